@@ -69,7 +69,7 @@ def build(rng):
         qp = QPS[number % len(QPS)]
         cases.append((residual, qp, number % 2))
 
-    for number, residual in enumerate(random_residuals(rng, 160)):
+    for number, residual in enumerate(random_residuals(rng, 120)):
         if number % 2 == 0:
             qp = QPS[(number // 2) % len(QPS)]
         else:

@@ -1,0 +1,234 @@
+#!/usr/bin/env python3
+import argparse
+from pathlib import Path
+
+import numpy as np
+
+import cclm
+import hexfile
+from cclm_model import AboveLine, LINE_ENTRIES, run_lane, run_pictures
+from dispatch import Picture
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# lane_poison plants: (address, kind), kind "ecc" is an uncorrectable read and "tag" a wrong writer tag
+POISON_PLANTS = ((4, "ecc"), (6, "ecc"), (92, "ecc"), (167, "ecc"), (191, "ecc"), (192, "ecc"),
+                 (228, "tag"), (250, "ecc"))
+
+# top_ecc plants in the 39-bit stored word
+ECC_SINGLE = (108, (5,))
+ECC_DOUBLE = (20, (11, 30))
+
+
+def make_content(rng, width, height):
+    """reconstructed luma and original Cb, Cr with a few local linear relations"""
+    rows, columns = np.mgrid[0:height, 0:width].astype(np.float64)
+
+    # luma: gradient, texture, objects, noise
+    luma = 512 + rng.uniform(-0.6, 0.6) * (columns - width / 2) + rng.uniform(-0.6, 0.6) * (rows - height / 2)
+    for _ in range(4):
+        frequency = rng.uniform(0.01, 0.25, 2)
+        luma += rng.uniform(10, 60) * np.sin(frequency[0] * columns + frequency[1] * rows + rng.uniform(0, 6.3))
+    for _ in range(width * height // 6000):
+        x0, y0 = rng.integers(0, width), rng.integers(0, height)
+        size_x, size_y = rng.integers(8, 96, 2)
+        luma[y0:y0 + size_y, x0:x0 + size_x] += rng.uniform(-220, 220)
+    luma += rng.normal(0, 5, luma.shape)
+    luma = np.clip(np.rint(luma), 0, 1023).astype(np.int64)
+
+    # chroma: local linear models of the downsampled luma
+    chroma_height, chroma_width = height // 2, width // 2
+    mean_luma = luma.reshape(chroma_height, 2, chroma_width, 2).mean(axis=(1, 3))
+    chroma_rows, chroma_columns = np.mgrid[0:chroma_height, 0:chroma_width].astype(np.float64)
+    components = []
+    for _ in range(2):
+        slope = np.full((chroma_height, chroma_width), rng.uniform(-0.5, 0.5))
+        slope += rng.uniform(-0.002, 0.002) * chroma_columns + rng.uniform(-0.002, 0.002) * chroma_rows
+        offset = np.full((chroma_height, chroma_width), rng.uniform(-60, 60))
+        for _ in range(chroma_width * chroma_height // 500):
+            x0, y0 = rng.integers(0, chroma_width), rng.integers(0, chroma_height)
+            size_x, size_y = rng.integers(6, 48, 2)
+            slope[y0:y0 + size_y, x0:x0 + size_x] = rng.uniform(-1.3, 1.3)
+            offset[y0:y0 + size_y, x0:x0 + size_x] = rng.uniform(-150, 150)
+        chroma = 512 + slope * (mean_luma - 512) + offset + rng.normal(0, 4, slope.shape)
+        components.append(np.clip(np.rint(chroma), 0, 1023).astype(np.int64))
+    return luma, components[0], components[1]
+
+
+def beat_lines(stream, data_bits):
+    return [hexfile.beat_line(first, last, data, data_bits) for first, last, data in stream]
+
+
+def result_lines(stream):
+    return [f"{int(first) << 1:x}{word:08x}" for first, _, word in stream]
+
+
+def write_streams(directory, streams, pictures, lane, first_row):
+    hexfile.write_lines(directory / "luma.hex", beat_lines(streams.luma, 80))
+    hexfile.write_lines(directory / "chroma.hex", beat_lines(streams.chroma, 80))
+    hexfile.write_lines(directory / "coeff.hex", beat_lines(streams.coeff, 128))
+    hexfile.write_lines(directory / "recon.hex", beat_lines(streams.recon, 80))
+    hexfile.write_lines(directory / "result.hex", result_lines(streams.result))
+    counts = (len(streams.luma), len(streams.chroma), len(streams.coeff), len(streams.recon),
+              len(streams.result), len(streams.blocks), len(pictures), lane, first_row)
+    hexfile.write_lines(directory / "meta.hex", [hexfile.word_line(count, 8) for count in counts])
+
+
+def write_top_case(out, name, pictures, contents, poison=()):
+    streams, _, line = run_pictures(pictures, contents, AboveLine(poison=poison))
+    directory = out / name
+    write_streams(directory, streams, pictures, 0, 0)
+    hexfile.write_lines(directory / "pictures.hex",
+                        [f"{p.width // 32:02x}{p.height // 32:02x}{p.qp:02x}" for p in pictures])
+    return streams, line
+
+
+def write_lane_case(out, name, picture, content, row, line_init, poison=()):
+    line = line_init.copy(poison)
+    streams, _, line = run_lane(picture, content, row, line)
+    directory = out / name
+    write_streams(directory, streams, [picture], row % 4, row)
+    hexfile.write_lines(directory / "info.hex", [hexfile.word_line(block.descriptor(), 6) for block in streams.blocks])
+    hexfile.write_lines(directory / "line_init.hex", [hexfile.word_line(entry, 8) for entry in line_init.entries])
+    hexfile.write_lines(directory / "line_final.hex", [hexfile.word_line(entry, 8) for entry in line.entries])
+    hexfile.write_lines(directory / "line_poison.hex",
+                        ["1" if address in line.poison else "0" for address in range(LINE_ENTRIES)])
+    return streams, line
+
+
+def line_after_row(picture, content, row):
+    """the above line as a CTU row leaves it, for the row below to read"""
+    line = AboveLine()
+    if row > 0:
+        line = line_after_row(picture, content, row - 1)
+    _, _, line = run_lane(picture, content, row, line.copy())
+    return line
+
+
+def same_outputs(lane_streams, top_streams, row):
+    top_words = [word for block, (_, _, word) in zip(top_streams.blocks, top_streams.result) if block.row == row]
+    lane_words = [word for _, _, word in lane_streams.result]
+    return top_words == lane_words
+
+
+def winner_counts(streams):
+    counts = [0, 0, 0]
+    for outcome in streams.results:
+        counts[outcome.mode] += 1
+    return counts
+
+
+def describe_picks(streams, addresses):
+    lines = []
+    for outcome in streams.results:
+        block = outcome.block
+        for mode, picked in zip(cclm.MODES, outcome.picked_addresses):
+            hits = sorted(set(picked) & set(addresses))
+            if hits:
+                name = ("LT", "L", "T")[mode]
+                lines.append(f"CTU row {block.row}, column {block.column}, block {block.index}: {name} picks "
+                             f"{', '.join(str(a) for a in hits)}, result mode {outcome.mode}, error {int(outcome.error)}")
+    return lines
+
+
+def write_poison_readme(directory, notes):
+    ecc = ", ".join(str(address) for address, kind in POISON_PLANTS if kind == "ecc")
+    tag = ", ".join(str(address) for address, kind in POISON_PLANTS if kind == "tag")
+    text = f"""lane_poison is lane_row with poisoned above-line entries.
+
+Reads of addresses {ecc} return above_rsp_poison high (line_poison.hex).
+The entry at address {tag} holds row tag 2 in line_init.hex where the lane expects 0, so the
+lane must treat it as poisoned (an order error). Addresses 167, 191 and 192 are never
+picked, so they must change nothing.
+
+The picks that meet a planted address (mode numbers as in the result word):
+
+""" + "\n".join(notes) + "\n"
+    (directory / "README").write_text(text)
+
+
+def write_ecc_readme(directory, notes):
+    text = f"""top_ecc is one 256x384 picture at qp 32 with two faults planted in the above-line memory.
+
+| address | bits of the 39-bit stored word | expected |
+|---|---|---|
+| {ECC_SINGLE[0]} | {", ".join(str(bit) for bit in ECC_SINGLE[1])} | corrected, outputs unchanged |
+| {ECC_DOUBLE[0]} | {", ".join(str(bit) for bit in ECC_DOUBLE[1])} | uncorrectable, every read returns poison |
+
+The faults are permanent: every read of the address returns the stored word with these bits
+inverted, whichever CTU row wrote it last, so both CTU row 1 and CTU row 2 meet them.
+The expected outputs treat every read of address {ECC_DOUBLE[0]} as poisoned. ECC_FIRST must read
+0x{(1 << 31) | ECC_DOUBLE[0]:08x}. If a lane reads each picked address once per block, ECC_CORRECTED and
+ECC_UNCORRECTED count one read for every block listed below against the address.
+
+The picks that meet a planted address (mode numbers as in the result word):
+
+""" + "\n".join(notes) + "\n"
+    (directory / "README").write_text(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    args = parser.parse_args()
+    out = Path(args.out)
+    summary = []
+
+    # lane cases
+    row_picture = Picture(512, 384, 32)
+    row_content = make_content(np.random.default_rng(101), row_picture.width, row_picture.height)
+    row_line = line_after_row(row_picture, row_content, 0)
+    lane_row, _ = write_lane_case(out, "lane_row", row_picture, row_content, 1, row_line)
+    top_check, _, _ = run_pictures([row_picture], [row_content])
+    assert same_outputs(lane_row, top_check, 1), "lane run and picture run disagree"
+    summary.append(("lane_row", winner_counts(lane_row)))
+
+    edge_picture = Picture(352, 288, 30)
+    edge_content = make_content(np.random.default_rng(102), edge_picture.width, edge_picture.height)
+    lane_top, _ = write_lane_case(out, "lane_top", edge_picture, edge_content, 0, AboveLine())
+    summary.append(("lane_top", winner_counts(lane_top)))
+
+    poisoned_line = row_line.copy()
+    ecc_addresses = [address for address, kind in POISON_PLANTS if kind == "ecc"]
+    for address, kind in POISON_PLANTS:
+        if kind == "tag":
+            entry = poisoned_line.entries[address]
+            poisoned_line.entries[address] = (entry & 0x3FFFFFFF) | (((entry >> 30) + 2) % 4) << 30
+    lane_poison, line = write_lane_case(out, "lane_poison", row_picture, row_content, 1, poisoned_line, ecc_addresses)
+    plants = [address for address, _ in POISON_PLANTS]
+    poison_notes = describe_picks(lane_poison, plants)
+    summary.append(("lane_poison", winner_counts(lane_poison)))
+
+    # top cases
+    workload = Picture(512, 512, 32)
+    streams, _ = write_top_case(out, "top_workload", [workload],
+                                [make_content(np.random.default_rng(201), workload.width, workload.height)])
+    summary.append(("top_workload", winner_counts(streams)))
+
+    pair = [Picture(256, 512, 27), Picture(256, 512, 37)]
+    streams, _ = write_top_case(out, "top_pictures", pair,
+                                [make_content(np.random.default_rng(202 + n), p.width, p.height) for n, p in enumerate(pair)])
+    summary.append(("top_pictures", winner_counts(streams)))
+
+    streams, _ = write_top_case(out, "top_edges", [edge_picture], [edge_content])
+    summary.append(("top_edges", winner_counts(streams)))
+
+    ecc_picture = Picture(256, 384, 32)
+    ecc_content = make_content(np.random.default_rng(204), ecc_picture.width, ecc_picture.height)
+    ecc_streams, _ = write_top_case(out, "top_ecc", [ecc_picture], [ecc_content], poison=[ECC_DOUBLE[0]])
+    ecc_notes = describe_picks(ecc_streams, [ECC_SINGLE[0], ECC_DOUBLE[0]])
+    summary.append(("top_ecc", winner_counts(ecc_streams)))
+
+    reset_picture = Picture(256, 256, 32)
+    streams, _ = write_top_case(out, "top_reset", [reset_picture],
+                                [make_content(np.random.default_rng(205), reset_picture.width, reset_picture.height)])
+    summary.append(("top_reset", winner_counts(streams)))
+
+    write_poison_readme(out / "lane_poison", poison_notes)
+    write_ecc_readme(out / "top_ecc", ecc_notes)
+    for name, counts in summary:
+        print(f"{name}: wins LT {counts[0]}, L {counts[1]}, T {counts[2]}")
+
+
+if __name__ == "__main__":
+    main()
