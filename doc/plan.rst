@@ -1,0 +1,614 @@
+Sefton-CCLM specification
+=========================
+
+Sefton-CCLM is the chroma search of a 4K60 VVC intra encoder. For every 16x16 chroma block it fits the CCLM, CCLM-left and CCLM-top models of ITU-T H.266 from reconstructed luma and the reconstructed neighbours, scores each model by Hadamard SATD against the original Cb and Cr, and runs the winner through a 16-point DCT-II, scalar quantization, the inverse transform and reconstruction. It returns quantized coefficients, reconstructed chroma and one result word per block. The process is ASAP7 and the core clock is 1.1 GHz.
+
+The RTL is not frozen yet. The lane's pipeline latencies given here are planned estimates until the lane RTL reports its own, and the lane outline is fixed at RTL freeze. What is seen at the ports and registers, and the rules on the sources, are specified in the interface specification.
+
+Levels
+------
+
+The design has two levels. The top level contains four copies of one hardened lane partition, the spine that connects them to the south edge, and the above-line memory.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 18 40
+
+   * - level
+     - module
+     - copies
+     - cells (estimate)
+     - macros
+   * - top
+     - ``sefton_cclm``
+     - 1
+     - 12,000 own
+     - one ``fakeram7_2048x39`` (above-line memory)
+   * - partition
+     - ``cclm_lane``
+     - 4, ``u_lane0`` to ``u_lane3``
+     - 26,000 each
+     - five ``fakeregfile_64x64``, two ``fakeregfile_128x64``
+
+The whole design is about 116,000 cells and 29 macros. The lane is instantiated four times without parameter overrides, and one abstract serves all four placements.
+
+The sizing parameter is ``SCORE_WIDTH`` in the package ``cclm_pkg``, the number of samples scored per cycle. It is 4. At 2 the scorer reads half a memory word per cycle and a pair takes about 1,000 cycles. At 8 it scores Cb and Cr side by side at four samples each and shares the luma read, since one 64-bit word holds at most six 10-bit samples of one component. A pair then takes about 520 cycles. The value is set once, after the first synthesis, to the width whose cell count comes nearest 26,000 per lane, and the throughput target follows it.
+
+Top-level units
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - unit
+     - function
+   * - ``cclm_io_regs``
+     - south-edge registers on every stream bit, with a registered ready (skid buffer)
+   * - ``cclm_dispatch``
+     - dispatch order, block descriptors, picture queue, credit counters for each lane
+   * - ``cclm_station``
+     - one spine pipeline stage, registered in both directions
+   * - ``cclm_collect``
+     - collects lane outputs in dispatch order and drives the three output streams
+   * - ``cclm_above_line``
+     - above-line memory with its SECDED code, request queues and four-lane arbiter
+   * - ``cclm_axi_regs``
+     - AXI4-Lite registers, the only logic on ``aclk``
+   * - ``cclm_reset_sync``, ``cclm_clock_gate``, ``cclm_ram2048x39``
+     - wrappers for the synchronizers, clock gates and the memory macro
+
+Lane units
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - unit
+     - function
+   * - ``cclm_lane_ports``
+     - port registers on every lane input and output, credit counters
+   * - ``cclm_lane_ctrl``
+     - block sequencer, ping-pong selection, schedule of one pair
+   * - ``cclm_downsample``
+     - luma downsampling filter, writes the luma ping-pong, and the 1-2-1 line filter
+   * - ``cclm_neighbor``
+     - neighbour store of the CTU, above-line requests, bypass of reconstructed samples
+   * - ``cclm_fit``
+     - sample selection, minimum and maximum pairs and the normalized division, for three models and two components
+   * - ``cclm_score``
+     - prediction, residual, Hadamard SATD at ``SCORE_WIDTH`` samples per cycle, mode decision
+   * - ``cclm_transform``
+     - forward DCT, quantization, dequantization and inverse DCT through the transpose buffers
+   * - ``cclm_recon``
+     - prediction plus residual with clipping, to the outputs and the neighbour store
+   * - ``cclm_rf64x64``, ``cclm_rf128x64``, ``cclm_clock_gate``
+     - wrappers
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 22 53
+
+   * - memory
+     - macro
+     - contents
+   * - luma ping, luma pong
+     - ``fakeregfile_64x64``
+     - downsampled luma of one block each
+   * - Cb original, Cr original
+     - ``fakeregfile_128x64``
+     - original chroma of two blocks each, one word per chroma beat
+   * - neighbours
+     - ``fakeregfile_64x64``
+     - the template positions of the CTU that a selection can pick (downsampled luma, Cb, Cr) and the full-resolution luma column left of each block row (128 entries)
+   * - transpose A, transpose B
+     - ``fakeregfile_64x64``
+     - 16x16 coefficients at 16 bits, one buffer for each direction of a pass
+
+Every macro is behind a wrapper, and read data of a macro is registered in a flop before use. The macros have a typical view only, so their timing carries the 10% derate that sign-off applies to such views, and every figure that rests on them is an estimate.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 60
+
+   * - clock
+     - period
+     - relation
+   * - ``clk``
+     - 909 ps
+     - core clock of the top and the lanes
+   * - ``aclk``
+     - 1818 ps
+     - AXI4-Lite clock, ``clk`` divided by two, rising edges aligned at the ports
+
+``aclk`` is written in the constraints as a clock generated from ``clk`` by division by two, at the port ``aclk``. Paths between the two domains are ordinary synchronous paths and carry no synchronizer. AXI ports are timed against ``aclk``. A one-cycle ``clk`` strobe would be seen by ``aclk`` logic twice or not at all, so commands cross to the core as toggles that the core compares with its own copy, and events are counted in the core and read by AXI as stable totals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - mode
+     - clocks
+     - case analysis
+   * - ``func``
+     - ``clk`` 909 ps, ``aclk`` 1818 ps
+     - ``scan_en`` = 0
+   * - ``scan_shift``
+     - ``clk`` and ``aclk`` at 10 ns
+     - ``scan_en`` = 1, ``rst_n`` = 1, ``axi_rst_n`` = 1
+
+Setup is checked at SS, 0.63 V, 100 C with maximum RC, and hold at SS and FF, with 25 ps setup and 8 ps hold uncertainty and 5% OCV on cells and nets.
+
+Resets
+------
+
+There are two resets, each active low and each in its own domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - port
+     - domain
+     - clears
+   * - ``rst_n``
+     - ``clk``
+     - dispatcher, picture queue, stations, collector, above-line arbiter and queues, counters and status, the lanes, and the stream ports. Blocks in flight are dropped.
+   * - ``axi_rst_n``
+     - ``aclk``
+     - the AXI4-Lite registers and their handshake state. Pictures already started run on their captured settings.
+
+Each reset pin is sampled by a two-flop synchronizer (``cclm_reset_sync``) clocked in its own domain. The synchronizer flops have no asynchronous clear, so both the assertion and the release of the reset reach the logic on a clock edge, and no flop of a running domain can capture a reset edge that arrives between edges. ASAP7 scan flops have no reset pin, so every other flop has a synchronous reset or none. The data flops of a pipeline carry no reset, and its valid and state flops do.
+
+The synchronized core reset drives the top's own units directly. The lanes receive it as the ordinary timed input ``rst_n`` through one spine reset register, and each lane registers it once more at its port, so a lane enters and leaves reset two cycles after the top. The top therefore leaves reset first. No transfer can reach a lane still in reset, because a beat accepted at the south edge takes five cycles to reach a lane port register.
+
+While either domain is in reset, the ports of that domain accept no transfer. The core-side AXI registers are held off during a core reset, as the interface specification describes. Neither reset issues a command. While either reset is active, and for two ``clk`` cycles after it ends, the core's copy of each command toggle follows the live toggle and command detection is suppressed. The state of the AXI reset is passed to the core for this purpose.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset is long enough when its last flop has entered reset and everything launched before the reset has landed in logic that is still in reset. The core reset must therefore cover the synchronizer, the distribution to the lanes, the lane's own pipelines and the credit loops of the lane links.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - core reset
+     - ``clk`` cycles
+   * - the pin meets the first synchronizer flop (a pulse can lose one cycle there)
+     - 1
+   * - two-flop synchronizer
+     - 2
+   * - spine reset register and lane port register
+     - 2
+   * - lane pipelines, one cycle to clear the valid and state flops and one for a macro access already launched (planned)
+     - 2
+   * - credit loops, a beat or credit pulse launched just before its unit entered reset lands within the 8-cycle loop of a lane link
+     - 8
+   * - total
+     - 15
+
+The minimum core reset is 16 ``clk`` cycles, which leaves one cycle of margin.
+
+The AXI reset must cover its synchronizer and the command toggles, so that the core sees the toggles at their reset value before the reset ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - AXI reset
+     - ``aclk`` cycles
+   * - the pin meets the first synchronizer flop
+     - 1
+   * - two-flop synchronizer
+     - 2
+   * - registers, handshake state and command toggles take their reset values
+     - 1
+   * - the core registers the AXI reset state and loads its toggle copies from the settled toggles
+     - 1
+   * - total
+     - 5
+
+The minimum AXI reset is 8 ``aclk`` cycles (16 ``clk`` cycles), which leaves three cycles of margin. The two resets can be asserted and released in any order relative to each other.
+
+Data flow
+---------
+
+Geometry
+~~~~~~~~
+
+Video is 4:2:0 with 10-bit samples. A CTU is 128x128 luma (64x64 chroma). The unit of work is one block of 32x32 luma and the collocated 16x16 Cb and Cr, so a CTU holds 16 blocks. Blocks in a CTU follow z-scan order. Block index ``b`` (0 to 15) lies at block column ``bx = b[0] | b[2] << 1`` and block row ``by = b[1] | b[3] << 1``. Transforms are capped at 32 luma, so no block is split further.
+
+Picture width ``W`` and height ``H`` are multiples of 32 luma, with ``W`` up to 3,840 and ``H`` up to 4,096. A picture has ``nx = ceil(W / 128)`` CTU columns and ``ny = ceil(H / 128)`` CTU rows. A block is sent only if it lies inside the picture, so a partial CTU at the right or bottom edge sends only its inside blocks, in z-scan order. A picture whose height is not a multiple of 32 is padded by the luma pipeline, and its padded blocks are processed like any other.
+
+Each block arrives as 128 luma beats and 64 chroma beats and leaves as 64 coefficient beats, 64 reconstructed chroma beats and one result beat. At the planned 640 cycles per pair with four lanes busy, the luma input carries 0.8 beats per cycle, the chroma input, coefficient and reconstruction outputs 0.4, and the result output 0.006.
+
+Dispatch order
+~~~~~~~~~~~~~~
+
+CTU row ``r`` of a picture is processed by lane ``r mod 4``. Time is counted in steps, and a CTU row takes one CTU per step, so CTU column ``c`` of a row that starts in step ``start`` is processed in step ``start + c``. Each row starts at least two steps after the row above it, so the row above has written every neighbour that a block reads, including the above-right CTU. Row 0 of a picture is scheduled as the row below the previous picture's last row, with the same two-step lag. A row also waits until its lane has finished its previous row, which may belong to the previous picture.
+
+The order below is exact. The dispatcher, the sources and the reference model all produce it.
+
+.. code-block:: text
+
+   # schedule: rows are numbered globally in arrival order
+   previous = none                       # start of the previous row
+   lane_end[0..3] = 0                    # first free step of each lane
+   for each picture q:
+       nx = ceil(W / 128)
+       ny = ceil(H / 128)
+       for r in 0 .. ny - 1:
+           lane = r mod 4
+           start = 0 if previous is none else previous + 2
+           start = max(start, lane_end[lane])
+           if r == 0 and q has two predecessors since reset:
+               start = max(start, last_step(q - 2) + 1)
+           if r == 0 and q was deferred:
+               start = max(start, last_step(q - 1) + 1)
+           lane_end[lane] = start + nx
+           previous = start
+
+   # emission
+   for s = 0, 1, 2, ...:
+       for k in 0 .. 15:
+           for each row with start <= s < start + nx, oldest row first:
+               c = s - start
+               if block k of CTU c lies inside its picture:
+                   emit block k of CTU (r, c)
+
+``last_step(q)`` is the last step in which picture ``q`` has a block. Steps in which nothing is emitted are skipped, so only the relative order matters. The term on ``last_step(q - 2)`` keeps at most two pictures in the schedule at any step, which the two-entry picture queue requires. Without it a wide picture followed by two short, narrow ones would put three pictures in the schedule (for example 1024x512, 384x256 and 128x128, where the third starts in step 12 and the first ends in step 13), and the third picture's START could never be accepted.
+
+The dispatcher knows the next picture only once its settings have been taken by START and its first beat has arrived. Where the order places block 0 of picture ``q + 1`` while blocks of ``q`` remain, the dispatcher looks at the next luma block. If its first beat carries ``first``, picture ``q + 1`` joins the schedule there, and the dispatcher holds that beat until the picture's START has been taken. If it does not, ``q + 1`` is deferred. The rest of ``q`` is then sent without it, and ``q + 1`` starts in the step after the last step of ``q``. Where no blocks of ``q`` remain, the next beat must carry ``first`` in any case.
+
+The order interleaves the active rows block by block within a step, so every lane with work receives one block in each round of ``k``.
+
+Worked cases:
+
+* A 640x512 picture has 5 CTU columns and 4 rows. Rows 0 to 3 start in steps 0, 2, 4 and 6 and end in steps 4, 6, 8 and 10. In step 2 the order runs block 0 of row 0 CTU 2, block 0 of row 1 CTU 0, block 1 of row 0 CTU 2, and so on. Row 0 of a following picture starts in step 8 (two steps after row 3, and lane 0 has been free since step 5), so it overwrites the above line of CTU ``c`` in step ``8 + c``, two steps after row 3 read it.
+* A 3840x2160 picture is sent as 3840x2176, 30 CTU columns and 17 rows. Rows 0 to 3 start in steps 0, 2, 4 and 6, row 4 waits for lane 0 until step 30, and row 16 starts in step 120. The picture ends in step 149, and row 0 of the next picture starts in step 150, because row 16 occupies lane 0 until then.
+* A picture one CTU wide runs one row at a time (rows in steps 0, 2, 4, and so on), and the steps between them are skipped.
+
+Outputs leave in the same order as the blocks were dispatched.
+
+Above-line ordering
+~~~~~~~~~~~~~~~~~~~
+
+A block in the top block row of its CTU reads its top template from the above-line memory, which the row above wrote. The two-step lag separates the two in dispatch order but not in time, because a lane whose outputs are held back can fall behind the lane below it. Two rules keep every read behind the writes that it depends on:
+
+* A lane sends a block's result beat only after every above-line write of that block has been performed, that is, after all its ``above_req_credit`` credits have returned.
+* The dispatcher sends the first beat of a block with ``top_from_line`` in step ``s`` only after the result beats of every block dispatched in steps up to ``s - 2`` have left the collector. For z-index 5, whose above-right block lies in the next CTU, the condition extends to step ``s - 1``.
+
+The row above writes CTU ``c`` in step ``start + c`` of its own row, which is at most ``s - 2``, and CTU ``c + 1`` at most in ``s - 1``. In steady state those results left thousands of cycles earlier, so the rule costs nothing, and it costs only pipeline drain in pictures one CTU wide. A lane overwrites the entries of a CTU only after it has read them itself, and the first row of the next picture writes them only two steps after the last row of the previous picture read them. That read is complete before the writer's block is dispatched, because the reader's lane must score its block before it can take the blocks that precede the writer's in dispatch order. The row tag in each entry checks these rules, and a mismatch is counted as an order error.
+
+Spine
+~~~~~
+
+The spine carries every stream between the south edge and the lanes through registers only. Inbound luma and chroma are broadcast up the spine on one bus each, with a valid for each lane. Outbound, the two lanes of a pair share one bus below their merge station, granted in dispatch order. The links to the lanes use credits in both directions instead of ready, so no handshake crosses the spine combinationally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - cycle
+     - inbound
+     - outbound
+   * - 1
+     - south-edge input register
+     - lane port register
+   * - 2
+     - dispatcher output register
+     - north station (south station for the south pair)
+   * - 3
+     - south station
+     - south station, merge of the pair
+   * - 4
+     - north station (second register in the south station for the south pair)
+     - collector output register
+   * - 5
+     - lane port register
+     - south-edge output register
+
+The latency from the south-edge input register to the port register of the farthest lane is five cycles, counting the input register's own cycle, and the outbound latency is the same. This meets the limit of five cycles in the project's requirements with no stage to spare. Every lane has the same latency, so the south pair's second register stands in the south station.
+
+A credit loop is eight cycles: three registers from the dispatcher to the lane port register, two cycles in the lane to free the entry and register the credit, and three registers back. The dispatcher therefore holds eight credits for each lane's luma and chroma input buffers (``LUMA_CREDITS``, ``CHROMA_CREDITS``), and the collector keeps an eight-entry queue for each lane and output stream (``OUT_CREDITS``), so one beat per cycle is sustained on every link. A lane without output credit holds its output and stalls its transform, so backpressure at a south-edge output reaches every lane without loss. Above-line requests use four credits (``ABOVE_CREDITS``) because the memory port is shared by four lanes.
+
+CCLM arithmetic
+---------------
+
+The lane computes the following, bit-exact with the reference model. The chroma block is always 16x16 and the chroma sample position is not vertically shifted. Shifts to the right are arithmetic, and ``clip(v, lo, hi)`` limits ``v`` to the range.
+
+Downsampling
+~~~~~~~~~~~~
+
+The downsampled luma of the block is::
+
+   pDsY[x][y] = (pY[2x-1][2y] + pY[2x-1][2y+1] + 2*pY[2x][2y] + 2*pY[2x][2y+1]
+                 + pY[2x+1][2y] + pY[2x+1][2y+1] + 4) >> 3
+
+``pY[-1][*]`` is the reconstructed luma column left of the block when ``availL`` is set, and ``pY[0][*]`` otherwise (padding). The left column belongs to an earlier block of the lane, so the neighbour store keeps the full-resolution luma column left of each block row of the CTU.
+
+The left template sample at chroma (-1, y) is ``pDsY`` of column 15 of the left block, computed by that block with its own left tap. Inside a CTU, the top template sample at (x, -1) is ``pDsY`` of row 15 of the block above.
+
+At a CTU row boundary H.266 filters only the nearest luma row, with weights 1-2-1 (ITU-T H.266, clause on the specification of the INTRA_LT_CCLM, INTRA_L_CCLM and INTRA_T_CCLM intra prediction mode). A block with ``write_line`` therefore stores, for each of its 16 chroma columns, ::
+
+   line[x] = (pY[2x-1][31] + 2*pY[2x][31] + pY[2x+1][31] + 2) >> 2
+
+taken on its own last luma row, with ``pY[-1][31]`` from its left tap when ``availL`` is set and ``pY[0][31]`` otherwise. It stores the value with the reconstructed Cb and Cr of its chroma row 15. The block below reads these as its top template. The ordinary two-row filter would give a different slope and offset from the decoder's, and the reconstructed chroma would drift in every CTU row after the first.
+
+Sample selection
+~~~~~~~~~~~~~~~~
+
+The number of template samples on each side is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - model
+     - top (numSampT)
+     - left (numSampL)
+   * - CCLM (mode 0)
+     - 16 if ``availT``, else 0
+     - 16 if ``availL``, else 0
+   * - CCLM-left (mode 1)
+     - 0
+     - 16 + (16 if ``availBL``) if ``availL``, else 0
+   * - CCLM-top (mode 2)
+     - 16 + (16 if ``availTR``) if ``availT``, else 0
+     - 0
+
+``numIs4N`` is 0 for mode 0 with both ``availT`` and ``availL``, and 1 otherwise. On each side with ``numSamp`` above 0, the picked positions are ``startPos + i * pickStep`` for ``i < cnt``, with ``startPos = numSamp >> (2 + numIs4N)``, ``pickStep = max(1, numSamp >> (1 + numIs4N))`` and ``cnt = min(numSamp, (1 + numIs4N) << 1)``. The picks of the top come first, then those of the left, giving four samples. For example, mode 0 with both sides picks top 4 and 12 and left 4 and 12, a side of 16 alone gives 2, 6, 10 and 14, and a side of 32 gives 4, 12, 20 and 28. The formula is authoritative. A template therefore needs positions 2, 4, 6, 10, 12 and 14 of a neighbouring block edge only, and positions 4 and 12 of an above-right or below-left block. The luma picks are shared by Cb and Cr.
+
+A model with no samples on either side predicts 512 everywhere (``a = 0``, ``k = 0``, ``b = 512``).
+
+Minimum and maximum
+~~~~~~~~~~~~~~~~~~~
+
+With ``minGrp = {0, 2}`` and ``maxGrp = {1, 3}`` over the four picks:
+
+1. if ``Y[minGrp[0]] > Y[minGrp[1]]``, swap ``minGrp[0]`` and ``minGrp[1]``
+2. if ``Y[maxGrp[0]] > Y[maxGrp[1]]``, swap ``maxGrp[0]`` and ``maxGrp[1]``
+3. if ``Y[minGrp[0]] > Y[maxGrp[1]]``, swap the groups
+4. if ``Y[minGrp[1]] > Y[maxGrp[0]]``, swap ``minGrp[1]`` and ``maxGrp[0]``
+
+Then ``maxY = (Y[maxGrp[0]] + Y[maxGrp[1]] + 1) >> 1``, and ``maxC``, ``minY`` and ``minC`` are formed in the same way.
+
+Normalized division
+~~~~~~~~~~~~~~~~~~~
+
+With ``diff = maxY - minY``:
+
+* If ``diff`` is 0, then ``a = 0``, ``k = 0`` and ``b = minC``.
+* Otherwise, with ``diffC = maxC - minC``::
+
+     x = floor(log2(diff))
+     normDiff = ((diff << 4) >> x) & 15
+     x = x + (normDiff != 0)
+     y = |diffC| > 0 ? floor(log2(|diffC|)) + 1 : 0
+     a = (diffC * (divSigTable[normDiff] | 8) + ((1 << y) >> 1)) >> y
+     if 3 + x - y < 1:  k = 1, a = sign(a) * 15
+     else:              k = 3 + x - y
+     b = minC - ((a * minY) >> k)
+
+  with ``divSigTable = {0, 7, 6, 5, 5, 4, 4, 3, 3, 2, 2, 1, 1, 1, 1, 0}``.
+
+``a`` lies in -15 to 15, ``k`` in 0 to 13, and ``b`` fits 17 bits signed. Each component has its own ``a``, ``k`` and ``b``.
+
+Prediction and SATD
+~~~~~~~~~~~~~~~~~~~
+
+The prediction is ``pred = clip(((pDsY * a) >> k) + b, 0, 1023)`` and the residual is ``original - pred`` (11 bits signed). The block is scored in 16 4x4 sub-blocks for each component. With ``H`` the 4x4 Hadamard matrix in natural order (rows ``1 1 1 1``, ``1 -1 1 -1``, ``1 1 -1 -1``, ``1 -1 -1 1``), the sub-block cost is ``(sum |H r H^T| + 1) >> 1``. A model's cost is the sum over both components, at most 4,190,208, in 24 bits.
+
+Decision and poison
+~~~~~~~~~~~~~~~~~~~
+
+A model that picks any poisoned sample gets the cost 0xFFFFFF, which no clean model can reach. The winner is the model of minimum cost, with ties going to the lower mode number. CCLM-left reads only the lane's own neighbour store and is always clean, so a clean winner always exists. The result's error bit is set when poison disqualified at least one model of the block.
+
+Transform and quantization
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``T`` is the 16-point DCT-II matrix of ITU-T H.266 (clause on the transformation process, ``transMatrix`` for 16 points), whose row 1 is ``90 87 80 70 57 43 25 9 -9 -25 -43 -57 -70 -80 -87 -90``. For each component of the winner::
+
+   t[y][u] = (sum_n T[u][n] * r[y][n] + 16) >> 5
+   c[v][u] = clip((sum_y T[v][y] * t[y][u] + 512) >> 10, -32768, 32767)
+
+The quantizer is the encoder's own and is not normative. With ``scale = {26214, 23302, 20560, 18396, 16384, 14564}[qp mod 6]``, ``qbits = 15 + qp / 6`` and ``add = (171 << qbits) >> 9``::
+
+   level = sign(c) * min(32767, (|c| * scale + add) >> qbits)
+
+``level`` is the coefficient output.
+
+Inverse and reconstruction
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dequantization and the inverse follow ITU-T H.266 (clauses on the scaling process for transform coefficients and on the transformation process) with a flat scaling list::
+
+   d[v][u]  = clip((((level * 16 * {40, 45, 51, 57, 64, 72}[qp mod 6]) << (qp / 6)) + 256) >> 9, -32768, 32767)
+   e[y][u]  = clip((sum_v T[v][y] * d[v][u] + 64) >> 7, -32768, 32767)
+   rr[y][x] = (sum_u T[u][x] * e[y][u] + 512) >> 10
+   rec      = clip(pred + rr, 0, 1023)
+
+The reconstructed samples go to the reconstruction output and to the neighbour store, and the bottom row of a block with ``write_line`` goes to the above-line memory.
+
+Lane schedule
+-------------
+
+A lane runs one pair through fit, scoring, decision, transform and reconstruction. The next block's fit needs samples that this block reconstructs, so the pair time is a loop from one fit to the next. Downsampling and loading of the original chroma overlap the previous block, since 128 luma beats and 64 chroma beats take at most 128 cycles.
+
+The transform uses the two transpose buffers at four coefficients per cycle, so a 16x16 pass takes 64 cycles. It runs in four slots of 64 cycles. Slot 1 is the forward horizontal pass of Cb into A. Slot 2 reads A for Cb's forward vertical pass, quantization, dequantization and inverse vertical pass into B, while Cr's forward horizontal pass rewrites A in the order that it is read. Slot 3 is Cb's inverse horizontal pass and reconstruction from B together with Cr's second pass from A into B. Slot 4 is Cr's inverse horizontal pass and reconstruction. The final pass of each component emits first the rows that the next block in z-scan can pick. These are rows 2, 4, 6, 10, 12 and 14 (the right column), or row 15 alone when only the above-right positions of the next block fall in this one.
+
+Per-pair loop at ``SCORE_WIDTH`` = 4, planned estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - stage
+     - cycles
+   * - fit, from the reconstructed sample to the registered model (limit of the loop below)
+     - 13
+   * - scoring, three models by two components by 256 samples at 4 per cycle
+     - 384
+   * - scorer drain (prediction, residual, Hadamard, accumulation)
+     - 5
+   * - decision
+     - 1
+   * - transform slots 1 to 3
+     - 192
+   * - three pass turnarounds, each waiting for the last write of the previous pass (macro read, read register and multiply-add)
+     - 12
+   * - the six template rows first in Cr's final pass, four cycles each
+     - 24
+   * - inverse multiply-add, rounding and the reconstruction add and clip
+     - 3
+   * - loop
+     - 634
+
+The remaining 40 cycles of slot 4 overlap the next fit and scoring. Against the target of 640 cycles per pair, six cycles remain. In a straight sequence the same stages would take 653 cycles or more. The figure is measured by the sustained workload run of the testbench.
+
+Reconstruction-to-fit loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop from a reconstructed sample to the model fit that uses it is limited to 13 cycles. The reconstructed sample is written to the neighbour store and bypassed to the fit in the same cycle, so the loop does not wait for a macro read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - stage (planned)
+     - cycles
+   * - neighbour write with bypass
+     - 1
+   * - sample selection
+     - 1
+   * - minimum and maximum pairs
+     - 2
+   * - averages
+     - 1
+   * - normalized division and slope multiply
+     - 4
+   * - offset ``b``
+     - 1
+   * - total, three cycles spare
+     - 10
+
+The loop is counted from the cycle in which the reconstructed sample leaves ``cclm_recon`` to the cycle in which the ``a``, ``k`` and ``b`` that used it are registered. An assertion in the RTL and a register-stage count on the netlist hold it to 13.
+
+Floorplan
+---------
+
+The top is a rectangle near 1.7:1 with a vertical spine. The lanes stand two on each side of the spine, with every lane port on the spine edge. The east pair is mirrored (``MY``) from the west pair (``R0``). Every wide interface and the AXI port leave the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 22 42
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - south band
+     - 0 to 190
+     - 0 to 30
+     - pins, ``cclm_io_regs``, dispatcher, collector, AXI registers
+   * - west lanes
+     - 0 to 72
+     - 30 to 170, 180 to 320
+     - ``u_lane0`` (south), ``u_lane1`` (north), ``R0``
+   * - spine
+     - 72 to 118
+     - 30 to 322
+     - stations, above-line memory and arbiter
+   * - east lanes
+     - 118 to 190
+     - 30 to 170, 180 to 320
+     - ``u_lane2`` (south), ``u_lane3`` (north), ``MY``
+
+Lane
+~~~~
+
+The lane's height follows from its memory column. The luma ping and pong memories (two 8.36 x 28 um) and the Cb and Cr memories (two 8.36 x 33.6 um) stand in one column on the outer edge with 2 um gaps, 2 x 28 + 2 x 33.6 + 3 x 2 = 129.2 um tall. With the column's halo and the boundary cells at both ends, the lane is 140 um tall.
+
+Its width follows from the utilization of 54% in the project's requirements. The seven macros take 5 x 234.1 + 2 x 280.9 = 1,732 um2. At a planned average of 0.143 um2 per cell, 26,000 cells take 3,718 um2. The sum of 5,450 um2 at 54% needs 10,090 um2, which at 140 um tall gives a width of 72 um. Utilization is measured on the routed lane (standard cells with scan, clock tree, repair buffers and taps, plus macros, over the core, without fill or decap). Scan, the tree and repair grow the cell area by 8 to 24%, so the outline is fixed at RTL freeze from the scanned, placed netlist with the growth that the first full pass measured.
+
+Placement inside the west lane (the east lanes are its mirror):
+
+* The memory column stands at the outer edge with its pins facing the logic.
+* Transpose A stands upright beside the column (x 10.36 to 18.72 um, near mid-height) with its pins toward the spine.
+* Transpose B lies alone on the north edge and the neighbour memory on the south edge (x 10.36 to 38.36 um), each turned so that its pins face the logic. Beside each remain 72 - 40.36 = 31.6 um of rows, more than the 14 um that the tap rule needs.
+* The strip at the outer edge above and below the column carries a placement blockage, so no row shorter than 14 um remains. Every macro keeps a 2 um halo.
+* Logic fills the space toward the spine edge in data-flow order: port registers, downsampler and fit next to the inbound ports, scorer next to the luma and chroma memories, transform between the transpose buffers, and reconstruction next to the outbound ports.
+
+Top
+~~~
+
+The top's width is two lanes and the spine, 72 + 46 + 72 = 190 um. Its height is the south band, two lanes and the channel between them, with a 2 um margin at the north edge, 30 + 140 + 10 + 140 + 2 = 322 um. The ratio is 1.69. The channel of 10 um between the two lanes of a side is within the limit of 12 um.
+
+The 2048x39 memory (20.33 x 166.6 um) stands in the middle of the spine, centred on the channel between the lane pairs (y 91.7 to 258.3 um), with its pins facing east. With its 2 um halo it leaves strips of 10.8 um on either side, which carry a placement blockage because they are shorter than 14 um. The stations stand in the spine south and north of the memory. About 500 signals cross the memory between them (the inbound broadcast buses, the north pair's outbound bus and credits, its above-line requests and responses, scan and reset). The memory blocks M1 to M3 only, so they cross on M5 and M7. Across the 46 um spine these give 958 and 718 vertical tracks, so the crossing takes about 30% of them, which leaves room for the straps and the memory's pin escapes.
+
+Pins
+~~~~
+
+The pins leave the south edge from west to east in this order: luma, chroma, coefficients, reconstructed chroma, result, control. Each bus is interleaved by sample, LSB first from the west. For a bus of ``S`` samples of ``B`` bits, the pin at position ``p`` from the west of the bus carries bit ``p / S`` of sample ``p mod S``. A stream's handshake pins follow its data to the east (``first``, ``last``, ``valid``, ``ready``). The 419 stream pins alternate between M5 and M7 at 0.256 um, four M7 tracks, which makes a window of about 110 um centred under the spine. The 123 control pins follow on M5 at four M5 tracks (0.192 um), about 24 um. The pin list ``doc/pinlist.csv`` is generated from this rule by ``scripts/gen_pinlist.py``, the floorplan places pins from it, and a check holds the routed top to it.
+
+Layers
+~~~~~~
+
+Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+
+Power
+-----
+
+There is one supply pair, ``VDD`` and ``VSS``, at 0.7 V typical and 0.63 V at the slow corner. A lane has M1 and M2 rails, M5 and M6 straps and M5 and M6 grids over its macros (whose power pins are on M4), with its power pins on M6. The top adds M7 straps and an M8 and M9 mesh, which lands on the lane pins through M7.
+
+Each rail has its own bump grid of 40 um pitch, with ``VSS`` offset from ``VDD`` by half a pitch each way (``VDD`` at x = 20 + 40i, y = 20 + 40j um, 40 bumps, and ``VSS`` at x = 40 + 40i, y = 40 + 40j um, 32 bumps). Each bump is fed as its pad footprint on M9, not as a point. Macro power alone is 92 mW (3 mW for each of the 28 lane memories and 8 mW for the above-line memory) on 0.061 mm2, about 1.5 W/mm2, so the drop is mostly in the top. At 0.7 V this is 131 mA, about 4 mA per ``VSS`` bump before logic power is added.
+
+The static IR drop limit of 3% per rail is shared out between the levels, because their drops add. A lane may drop 1.0%, measured from its power pins, and the top 2.0%, measured from the bumps to the lane pins and the top's own cells. A script adds the lane's worst drop to the top's drop at that lane's pins.
+
+Test and scan
+-------------
+
+Scan flops are ``SDFHx*`` cells swapped in by a script. Clock gates are ``ICGx*`` cells with ``SE`` tied to ``scan_en``, behind the wrapper ``cclm_clock_gate``. The reset synchronizer flops are not scanned, and the macros are not in the chains.
+
+Each lane has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). At the top, chain ``k`` for ``k`` below 4 passes through lanes 0, 1, 2 and 3 in turn, with a lockup latch between lanes, because each lane has its own clock tree. Chains 4 and 5 hold the top's own flops. A scan shift simulation at 100 MHz runs through every chain.
+
+Budgets kept by the project's scripts
+-------------------------------------
+
+The sign-off command checks timing, layout, power and the testbench. The following targets are held by the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - target
+     - limit
+   * - SLVT cells of each level
+     - at most 32%
+   * - lane utilization on the routed lane
+     - 54%
+   * - channels between lanes
+     - at most 12 um
+   * - south-edge input register to the farthest lane port register, and outbound
+     - at most 5 cycles (register-stage count on the netlist and RTL assertions)
+   * - reconstructed sample to the fit that uses it
+     - at most 13 cycles
+   * - pin order of the routed top
+     - as ``doc/pinlist.csv``
+   * - static IR drop of a lane plus the top at its pins
+     - at most 3% per rail
+   * - flat timing over both levels on extracted parasitics
+     - every lane port meets its budget in all four placements
+   * - scan shift through every chain
+     - passes
+   * - four-state simulation after reset
+     - no control output unknown
+   * - cycles per pair in the sustained workload (``FIGURE pair_cycles``)
+     - at most 640
+
+The placed design and the flow's settings are also held to this floorplan by a script (utilization, keep-outs, pin sides, macro orientation, chains and routing layers).
