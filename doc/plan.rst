@@ -166,7 +166,7 @@ Each reset pin is sampled by a two-flop synchronizer (``cclm_reset_sync``) clock
 
 The synchronized core reset drives the top's own units directly. The lanes receive it as the ordinary timed input ``rst_n`` through one spine reset register, and each lane registers it once more at its port, so a lane enters and leaves reset two cycles after the top. The top therefore leaves reset first. No transfer can reach a lane still in reset, because a beat accepted at the south edge takes five cycles to reach a lane port register.
 
-While either domain is in reset, the ports of that domain accept no transfer. The core-side AXI registers are held off during a core reset, as the interface specification describes. Neither reset issues a command. While either reset is active, and for two ``clk`` cycles after it ends, the core's copy of each command toggle follows the live toggle and command detection is suppressed. The state of the AXI reset is passed to the core for this purpose.
+While either domain is in reset, the ports of that domain accept no transfer. The core-side AXI registers are held off during a core reset, as the interface specification describes. Neither reset produces a command. While either reset is active, and for two ``clk`` cycles after it ends, the core's copy of each command toggle follows the live toggle and command detection is suppressed. The state of the AXI reset is passed to the core for this purpose.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
