@@ -31,12 +31,12 @@ Every port is on the south edge. The budget is the external input or output dela
      - in
      - 1
      - ``clk``
-     - 360 ps
+     - asynchronous, into a two-flop synchronizer, wire to the first stage within one ``clk`` period
    * - ``axi_rst_n``
      - in
      - 1
      - ``aclk``
-     - 360 ps
+     - asynchronous, as ``rst_n``
    * - ``luma_in_data``
      - in
      - 80

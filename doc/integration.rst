@@ -1,0 +1,74 @@
+Sefton-CCLM integration notes
+=============================
+
+``sefton_cclm`` is a hard block of 190 x 322 um (first estimate) that abuts the luma pipeline on its south edge. All of its signal pins are on that edge, and its power comes from bumps over the block. It contains four instances of the hardened partition ``cclm_lane``.
+
+Pins
+----
+
+The pins leave the south edge from west to east in the order that the luma pipeline fixed: luma, chroma, coefficients, reconstructed chroma, result, control. Each bus is interleaved by sample, LSB first from the west. For a bus of ``S`` samples of ``B`` bits, the pin at position ``p`` from the west of the bus carries bit ``p / S`` of sample ``p mod S``. The handshake pins of a stream follow its data to the east (``first``, ``last``, ``valid``, ``ready``).
+
+The pin list ``doc/pinlist.csv`` gives every pin with its position, group, direction, edge and layer. It is generated from the rule above by ``scripts/gen_pinlist.py`` and is never edited by hand. The floorplan places pins from the list, and a check holds the routed top to it. Stream pins alternate between M5 and M7 at 0.256 um in a window of about 110 um centred under the spine, and the control pins follow on M5.
+
+Hand-off views
+--------------
+
+The Makefile builds the following views for both levels from a clean checkout. They are written under ``build/`` and are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - view
+     - contents
+   * - GDS
+     - routed layout of the top with the lane layouts merged, and of the lane alone
+   * - LEF
+     - abstract of the top for the parent, and the lane abstract used inside the top
+   * - Liberty
+     - timing model of each level at the sign-off corners, from its routed database
+   * - netlist
+     - Verilog netlist of each level after scan insertion and routing
+   * - SPEF
+     - extracted parasitics of each level
+   * - SDC
+     - constraints of each level for ``func`` and ``scan_shift``
+
+The lane abstract is one view used in both orientations. ``u_lane0`` and ``u_lane1`` are placed ``R0`` and ``u_lane2`` and ``u_lane3`` ``MY``, with their ports on the spine edge in both cases. The lane's port budgets are one set for all four placements, and flat timing over both levels on extracted parasitics proves that every port meets them in each placement.
+
+Clocks, resets and test
+-----------------------
+
+``aclk`` must be ``clk`` divided by two with rising edges aligned at the pins, because paths between the two clocks are timed as synchronous paths. In ``scan_shift`` both clocks run at 10 ns.
+
+``rst_n`` and ``axi_rst_n`` are asynchronous inputs, each sampled by a two-flop synchronizer. The core reset must be held for at least 16 ``clk`` cycles and the AXI reset for at least 8 ``aclk`` cycles. The AXI master must share ``axi_rst_n``.
+
+There are six scan chains (``scan_in[5:0]``, ``scan_out[5:0]``), enabled by ``scan_en``. Chains 0 to 3 pass through the four lanes and chains 4 and 5 hold the top's own flops.
+
+Rules on the sources
+--------------------
+
+The luma and chroma sources must meet the rules of the interface specification:
+
+* Both send their blocks in the dispatch order of the specification, and both make the same choice at a picture join.
+* Both share ``rst_n`` with the core and restart at the first beat of the same picture, with ``first``, after a core reset.
+* Neither makes one stream wait for the other's beats of a later block.
+* Downstream logic shares ``rst_n``, because an output block cut short by a core reset is not completed.
+
+Software writes START for each picture, and again for the first picture after a core reset, before or while its sources send it.
+
+Power
+-----
+
+The block has one supply pair. Each rail has its own bump grid of 40 um pitch, ``VSS`` offset from ``VDD`` by half a pitch each way, and each bump lands on the block as its pad footprint on M9. The block routes signals on M1 to M7 and uses M8 and M9 for power only. The static IR drop inside the block is held to 3% per rail, 1.0% in the lanes and 2.0% in the top, so the parent's own drop to the bumps comes on top of this.
+
+Not signed off
+--------------
+
+None of the following is signed off yet:
+
+* The RTL is not frozen, so the lane outline, its port budgets and ``SCORE_WIDTH`` are not fixed. The sizes above are first estimates.
+* No flat timing run over both levels has been made.
+* The IR drop has not been measured. Its budget rests on 3 mW for each lane memory and 8 mW for the above-line memory.
+* The memories have a typical view only, so every timing figure that rests on them is an estimate.
+* The throughput of 640 cycles per pair is a planned estimate until the sustained workload run of the testbench measures it.
