@@ -290,13 +290,13 @@ class Streams:
         self.result.append((first, False, outcome.result_word()))
 
 
-def run_pictures(pictures, contents, line=None):
+def run_pictures(pictures, contents, line=None, deferred=()):
     """top-level run: pictures back to back in dispatch order"""
     line = line if line is not None else AboveLine()
     states = [PictureState(*content) for content in contents]
     streams = Streams()
     seen = set()
-    for block in dispatch_order(pictures):
+    for block in dispatch_order(pictures, deferred):
         outcome = process_block(block, states[block.picture], line)
         first = block.picture not in seen
         seen.add(block.picture)

@@ -136,25 +136,36 @@ def make_block(picture_number, picture, row, column, index):
     )
 
 
-def row_schedule(pictures):
+def row_schedule(pictures, deferred=()):
     """(picture number, row, start step) for every CTU row, in global row order"""
     rows = []
     lane_end = {}
+    last_step = []
     previous_start = None
     for number, picture in enumerate(pictures):
+        last = 0
         for row in range(picture.ctu_rows):
             lane = row % LANES
             start = 0 if previous_start is None else previous_start + LAG
             if lane in lane_end:
                 start = max(start, lane_end[lane])
+
+            # two pictures at most in the schedule, and a deferred picture waits for the whole previous one
+            if row == 0 and number >= 2:
+                start = max(start, last_step[number - 2] + 1)
+            if row == 0 and number in deferred:
+                start = max(start, last_step[number - 1] + 1)
+
             rows.append((number, row, start))
             lane_end[lane] = start + picture.ctu_columns
+            last = max(last, start + picture.ctu_columns - 1)
             previous_start = start
+        last_step.append(last)
     return rows
 
 
-def dispatch_order(pictures):
-    schedule = row_schedule(pictures)
+def dispatch_order(pictures, deferred=()):
+    schedule = row_schedule(pictures, deferred)
     last_step = max(start + pictures[number].ctu_columns for number, _, start in schedule)
     blocks = []
     for step in range(last_step):

@@ -1,4 +1,5 @@
 import itertools
+import subprocess
 import sys
 from collections import Counter
 from pathlib import Path
@@ -11,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 import cclm  # noqa: E402
 import transform  # noqa: E402
 from cclm_model import AboveLine, build_templates, run_lane, run_pictures  # noqa: E402
-from dispatch import Picture, block_x, block_y, dispatch_order, inside  # noqa: E402
+from dispatch import Picture, block_x, block_y, dispatch_order, inside, row_schedule  # noqa: E402
 from gen_cases import make_content  # noqa: E402
 
 SEQUENCES = [
@@ -20,6 +21,7 @@ SEQUENCES = [
     [Picture(256, 512, 27), Picture(256, 512, 37)],
     [Picture(3840, 256, 20), Picture(128, 640, 40), Picture(96, 96, 10)],
     [Picture(160, 1024, 22), Picture(1024, 160, 33)],
+    [Picture(1024, 512, 30), Picture(384, 256, 31), Picture(128, 128, 32), Picture(640, 512, 33)],
 ]
 
 
@@ -132,6 +134,37 @@ def test_rows_lag_and_lanes_hold_one_row(pictures):
     assert len(closed) == len(rows)
 
 
+def test_worked_schedules():
+    starts = [start for _, _, start in row_schedule([Picture(640, 512, 32), Picture(640, 512, 32)])]
+    assert starts[:5] == [0, 2, 4, 6, 8]
+
+    uhd = row_schedule([Picture(3840, 2176, 32), Picture(3840, 2176, 32)])
+    assert [uhd[row][2] for row in (0, 1, 2, 3, 4, 16)] == [0, 2, 4, 6, 30, 120]
+    assert uhd[17] == (1, 0, 150)
+
+    narrow = row_schedule([Picture(128, 512, 32)])
+    assert [start for _, _, start in narrow] == [0, 2, 4, 6]
+
+
+@pytest.mark.parametrize("pictures", SEQUENCES)
+def test_at_most_two_pictures_per_step(pictures):
+    schedule = row_schedule(pictures)
+    last = max(start + pictures[number].ctu_columns for number, _, start in schedule)
+    for step in range(last):
+        active = {number for number, _, start in schedule if start <= step < start + pictures[number].ctu_columns}
+        assert len(active) <= 2
+
+
+def test_deferred_picture_follows_the_whole_previous_one():
+    pictures = [Picture(1024, 512, 30), Picture(384, 256, 31)]
+    joined = dispatch_order(pictures)
+    assert any(block.picture == 0 for block in joined[[b.picture for b in joined].index(1):])
+    deferred = dispatch_order(pictures, deferred={1})
+    first = [b.picture for b in deferred].index(1)
+    assert all(block.picture == 0 for block in deferred[:first])
+    assert all(block.picture == 1 for block in deferred[first:])
+
+
 def small_picture(seed, width, height, qp=32):
     picture = Picture(width, height, qp)
     return picture, make_content(np.random.default_rng(seed), width, height)
@@ -198,3 +231,17 @@ def test_all_three_models_win_in_the_workload():
     streams, _, _ = run_pictures([picture], [content])
     wins = Counter(outcome.mode for outcome in streams.results)
     assert all(wins[mode] >= 20 for mode in cclm.MODES)
+
+
+def test_committed_cases_match_the_model(tmp_path):
+    root = Path(__file__).resolve().parent.parent
+    cases = root / "tests" / "cases"
+    for script in ("gen_cases.py", "gen_transform_cases.py"):
+        out = tmp_path / "transform" if script == "gen_transform_cases.py" else tmp_path
+        subprocess.run([sys.executable, str(root / "model" / script), "--out", str(out)],
+                       check=True, capture_output=True)
+    generated = sorted(path.relative_to(tmp_path) for path in tmp_path.rglob("*") if path.is_file())
+    committed = sorted(path.relative_to(cases) for path in cases.rglob("*") if path.is_file() and path.name != "README")
+    assert [p for p in generated if p.name != "README"] == committed
+    for relative in generated:
+        assert (tmp_path / relative).read_bytes() == (cases / relative).read_bytes(), str(relative)
