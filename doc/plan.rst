@@ -313,7 +313,7 @@ The spine carries every stream between the south edge and the lanes through regi
      - lane port register
      - south-edge output register
 
-The latency from the south-edge input register to the port register of the farthest lane is five cycles, counting the input register's own cycle, and the outbound latency is the same. This meets the limit of five cycles in the project's requirements with no stage to spare. Every lane has the same latency, so the south pair's second register stands in the south station.
+The latency from the south-edge input register to the port register of the farthest lane is five cycles, counting the input register's own cycle, and the outbound latency is the same. This meets the limit of five cycles in the project's requirements with no stage to spare. To give every lane the same latency, the south pair's second register stands in the south station.
 
 A credit loop is eight cycles: three registers from the dispatcher to the lane port register, two cycles in the lane to free the entry and register the credit, and three registers back. The dispatcher therefore holds eight credits for each lane's luma and chroma input buffers (``LUMA_CREDITS``, ``CHROMA_CREDITS``), and the collector keeps an eight-entry queue for each lane and output stream (``OUT_CREDITS``), so one beat per cycle is sustained on every link. A lane without output credit holds its output and stalls its transform, so backpressure at a south-edge output reaches every lane without loss. Above-line requests use four credits (``ABOVE_CREDITS``) because the memory port is shared by four lanes.
 
