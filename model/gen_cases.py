@@ -136,10 +136,10 @@ def write_poison_readme(directory, notes):
     tag = ", ".join(str(address) for address, kind in POISON_PLANTS if kind == "tag")
     text = f"""lane_poison is lane_row with poisoned above-line entries.
 
-Reads of addresses {ecc} return above_rsp_poison high (line_poison.hex).
-The entry at address {tag} holds row tag 2 in line_init.hex where the lane expects 0, so the
-lane must treat it as poisoned (an order error). Addresses 167, 191 and 192 are never
-picked, so they must change nothing.
+Reads of addresses {ecc} return above_rsp_poison high as an uncorrectable
+error. The entry at address {tag} holds row tag 2 in line_init.hex where a reader in CTU row 1
+expects 0, so its read also returns poison (an order error). line_poison.hex marks all of them.
+Addresses 167, 191 and 192 are never picked, so they must change nothing.
 
 The picks that meet a planted address (mode numbers as in the result word):
 
@@ -147,7 +147,7 @@ The picks that meet a planted address (mode numbers as in the result word):
     (directory / "README").write_text(text)
 
 
-def write_ecc_readme(directory, notes):
+def write_ecc_readme(directory, notes, counts):
     text = f"""top_ecc is one 256x384 picture at qp 32 with two faults planted in the above-line memory.
 
 | address | bits of the 39-bit stored word | expected |
@@ -157,9 +157,9 @@ def write_ecc_readme(directory, notes):
 
 The faults are permanent: every read of the address returns the stored word with these bits
 inverted, whichever CTU row wrote it last, so both CTU row 1 and CTU row 2 meet them.
-The expected outputs treat every read of address {ECC_DOUBLE[0]} as poisoned. ECC_FIRST must read
-0x{(1 << 31) | ECC_DOUBLE[0]:08x}. If a lane reads each picked address once per block, ECC_CORRECTED and
-ECC_UNCORRECTED count one read for every block listed below against the address.
+The expected outputs treat every read of address {ECC_DOUBLE[0]} as poisoned. A block reads each
+entry that one of its models can pick once, so after the picture ECC_CORRECTED reads {counts[0]},
+ECC_UNCORRECTED reads {counts[1]}, ECC_FIRST reads 0x{(1 << 31) | ECC_DOUBLE[0]:08x} and ORDER_ERRORS reads 0.
 
 The picks that meet a planted address (mode numbers as in the result word):
 
@@ -189,7 +189,8 @@ def main():
     summary.append(("lane_top", winner_counts(lane_top)))
 
     poisoned_line = row_line.copy()
-    ecc_addresses = [address for address, kind in POISON_PLANTS if kind == "ecc"]
+    # the top checks the row tag, so a wrong tag also comes back as poison
+    ecc_addresses = [address for address, _ in POISON_PLANTS]
     for address, kind in POISON_PLANTS:
         if kind == "tag":
             entry = poisoned_line.entries[address]
@@ -215,8 +216,9 @@ def main():
 
     ecc_picture = Picture(256, 384, 32)
     ecc_content = make_content(np.random.default_rng(204), ecc_picture.width, ecc_picture.height)
-    ecc_streams, _ = write_top_case(out, "top_ecc", [ecc_picture], [ecc_content], poison=[ECC_DOUBLE[0]])
+    ecc_streams, ecc_line = write_top_case(out, "top_ecc", [ecc_picture], [ecc_content], poison=[ECC_DOUBLE[0]])
     ecc_notes = describe_picks(ecc_streams, [ECC_SINGLE[0], ECC_DOUBLE[0]])
+    ecc_counts = [sum(address == planted for address, _ in ecc_line.reads) for planted in (ECC_SINGLE[0], ECC_DOUBLE[0])]
     summary.append(("top_ecc", winner_counts(ecc_streams)))
 
     reset_picture = Picture(256, 256, 32)
@@ -225,7 +227,7 @@ def main():
     summary.append(("top_reset", winner_counts(streams)))
 
     write_poison_readme(out / "lane_poison", poison_notes)
-    write_ecc_readme(out / "top_ecc", ecc_notes)
+    write_ecc_readme(out / "top_ecc", ecc_notes, ecc_counts)
     for name, counts in summary:
         print(f"{name}: wins LT {counts[0]}, L {counts[1]}, T {counts[2]}")
 
