@@ -28,9 +28,7 @@ class AboveLine:
         self.written = [entries is not None] * LINE_ENTRIES
         self.poison = set(poison)
         self.order_errors = 0
-        self.poisoned_reads = 0
         self.reads = []
-        self.writes = []
 
     def copy(self, poison=()):
         other = AboveLine(self.entries, poison)
@@ -46,15 +44,12 @@ class AboveLine:
         if mismatch:
             self.order_errors += 1
         poisoned = mismatch or address in self.poison
-        if poisoned:
-            self.poisoned_reads += 1
         self.reads.append((address, poisoned))
         return luma, cb, cr, poisoned
 
     def write(self, address, luma, cb, cr, tag):
         self.entries[address] = line_entry(luma, cb, cr, tag)
         self.written[address] = True
-        self.writes.append(address)
 
 
 class PictureState:

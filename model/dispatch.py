@@ -52,10 +52,6 @@ class Block:
         return CTU_LUMA * self.row + BLOCK_LUMA * self.by
 
     @property
-    def lane(self):
-        return self.row % LANES
-
-    @property
     def picture_tag(self):
         return self.picture & 1
 

@@ -159,7 +159,7 @@ The faults are permanent: every read of the address returns the stored word with
 inverted, whichever CTU row wrote it last, so both CTU row 1 and CTU row 2 meet them.
 The expected outputs treat every read of address {ECC_DOUBLE[0]} as poisoned. A block reads each
 entry that one of its models can pick once, so after the picture ECC_CORRECTED reads {counts[0]},
-ECC_UNCORRECTED reads {counts[1]}, ECC_FIRST reads 0x{(1 << 31) | ECC_DOUBLE[0]:08x} and ORDER_ERRORS reads 0.
+ECC_UNCORRECTED reads {counts[1]}, ECC_FIRST reads 0x{(1 << 31) | ECC_DOUBLE[0]:08x} and ORDER_ERRORS reads {counts[2]}.
 
 The picks that meet a planted address (mode numbers as in the result word):
 
@@ -219,6 +219,7 @@ def main():
     ecc_streams, ecc_line = write_top_case(out, "top_ecc", [ecc_picture], [ecc_content], poison=[ECC_DOUBLE[0]])
     ecc_notes = describe_picks(ecc_streams, [ECC_SINGLE[0], ECC_DOUBLE[0]])
     ecc_counts = [sum(address == planted for address, _ in ecc_line.reads) for planted in (ECC_SINGLE[0], ECC_DOUBLE[0])]
+    ecc_counts.append(ecc_line.order_errors)
     summary.append(("top_ecc", winner_counts(ecc_streams)))
 
     reset_picture = Picture(256, 256, 32)

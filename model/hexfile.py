@@ -9,17 +9,6 @@ def pack(values, width):
     return word
 
 
-def unpack(word, width, count, signed=False):
-    mask = (1 << width) - 1
-    values = []
-    for index in range(count):
-        value = (word >> (width * index)) & mask
-        if signed and value >> (width - 1):
-            value -= 1 << width
-        values.append(value)
-    return values
-
-
 def beat_line(first, last, data, data_bits):
     flags = (int(bool(first)) << 1) | int(bool(last))
     return f"{flags:x}{data:0{data_bits // 4}x}"
@@ -34,6 +23,3 @@ def write_lines(path, lines):
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text("".join(line + "\n" for line in lines))
 
-
-def read_lines(path):
-    return [line.strip() for line in Path(path).read_text().splitlines() if line.strip()]
