@@ -1,0 +1,79 @@
+module cclm_io_regs #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic [WIDTH-1:0] in_data,
+  input  logic             in_valid,
+  output logic             in_ready,
+
+  output logic [WIDTH-1:0] out_data,
+  output logic             out_valid,
+  input  logic             out_ready
+);
+
+  logic [WIDTH-1:0] skid_data;
+  logic skid_valid;
+  logic accept;
+  logic out_free;
+  logic skid_load;
+  logic skid_valid_next;
+
+  // in_ready is a flop and is high only while the skid register is empty
+  assign accept = in_valid && in_ready;
+  assign out_free = !out_valid || out_ready;
+  assign skid_load = !out_free && accept;
+
+  always_comb begin
+    skid_valid_next = skid_valid;
+    if (out_free) begin
+      skid_valid_next = 1'b0;
+    end else if (accept) begin
+      skid_valid_next = 1'b1;
+    end
+  end
+
+  // handshake state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_valid <= skid_valid || accept;
+      end
+      skid_valid <= skid_valid_next;
+      in_ready <= !skid_valid_next;
+    end
+  end
+
+  // data registers, clocked only when they load
+  logic out_clk;
+  logic skid_clk;
+
+  cclm_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (out_free),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  cclm_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= skid_valid ? skid_data : in_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
+  end
+
+endmodule
