@@ -1,0 +1,281 @@
+module cclm_idct16 #(
+  parameter  int SHIFT = 7,
+  parameter  bit CLIP  = 1'b1,
+  parameter  int TAG_W = 1
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 enable,
+  input  logic                 in_valid,
+  input  logic [3:0][15:0]     in_data,
+  input  logic [TAG_W-1:0]     in_tag,
+  output logic                 out_valid,
+  output logic [1:0]           out_quad,
+  output logic [3:0][15:0]     out_data,
+  output logic [TAG_W-1:0]     out_tag
+);
+
+  localparam int PROD_W = 24;
+  localparam int ACC_W = 25;
+  localparam int SUM_W = 26;
+  localparam logic signed [ACC_W-1:0] ROUND = ACC_W'(1) <<< (SHIFT - 1);
+
+  function automatic int matrix(input int u, input int n);
+    int cosine [17];
+    int m;
+    cosine = '{64, 90, 89, 87, 83, 80, 75, 70, 64, 57, 50, 43, 36, 25, 18, 9, 0};
+    if (u == 0) begin
+      return 64;
+    end
+    m = ((2 * n + 1) * u) % 64;
+    if (m > 32) begin
+      m = 64 - m;
+    end
+    return m > 16 ? -cosine[32-m] : cosine[m];
+  endfunction
+
+  function automatic logic [7:0][PROD_W-1:0] odd_fundamentals(input logic signed [PROD_W-1:0] x);
+    logic signed [PROD_W-1:0] x3;
+    logic signed [PROD_W-1:0] x5;
+    logic signed [PROD_W-1:0] x9;
+    x3 = x + (x <<< 1);
+    x5 = x + (x <<< 2);
+    x9 = x + (x <<< 3);
+    // 9, 25, 43, 45, 57, 87, 35, 5
+    return {x5, (x <<< 5) + x3, (x3 <<< 5) - x9, x9 + (x3 <<< 4), x5 + (x5 <<< 3), (x5 <<< 3) + x3, x9 + (x <<< 4), x9};
+  endfunction
+
+  function automatic logic signed [PROD_W-1:0] odd_product(input logic [7:0][PROD_W-1:0] fundamental, input int constant);
+    case (constant < 0 ? -constant : constant)
+      90: return PROD_W'(signed'(fundamental[3]) <<< 1);
+      87: return fundamental[5];
+      80: return PROD_W'(signed'(fundamental[7]) <<< 4);
+      70: return PROD_W'(signed'(fundamental[6]) <<< 1);
+      57: return fundamental[4];
+      43: return fundamental[2];
+      25: return fundamental[1];
+      default: return fundamental[0];
+    endcase
+  endfunction
+
+  function automatic logic signed [PROD_W-1:0] eo_product(input logic [3:0][PROD_W-1:0] product, input int constant);
+    case (constant < 0 ? -constant : constant)
+      89: return product[3];
+      75: return product[2];
+      50: return PROD_W'(signed'(product[1]) <<< 1);
+      default: return PROD_W'(signed'(product[0]) <<< 1);
+    endcase
+  endfunction
+
+  function automatic logic signed [PROD_W-1:0] ee_product(input logic [2:0][PROD_W-1:0] product, input int constant);
+    case (constant < 0 ? -constant : constant)
+      83: return product[2];
+      64: return PROD_W'(signed'(product[0]) <<< 6);
+      default: return PROD_W'(signed'(product[1]) <<< 2);
+    endcase
+  endfunction
+
+  // a subtracted product is inverted here and its carry added with the accumulation
+  function automatic logic signed [ACC_W-1:0] signed_term(input logic signed [PROD_W-1:0] value, input int constant);
+    return ACC_W'(value) ^ {ACC_W{constant < 0}};
+  endfunction
+
+  // products of each beat (v = 4k to 4k+3)
+  logic [1:0] beat;
+  logic signed [PROD_W-1:0] wide [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      wide[i] = PROD_W'(signed'(in_data[i]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat <= 2'd0;
+    end else if (enable && in_valid) begin
+      beat <= beat + 2'd1;
+    end
+  end
+
+  logic product_valid;
+  logic [1:0] product_beat;
+  logic [TAG_W-1:0] product_tag;
+  logic [7:0][PROD_W-1:0] product_1;
+  logic [7:0][PROD_W-1:0] product_3;
+  logic [3:0][PROD_W-1:0] product_2;
+  logic [2:0][PROD_W-1:0] product_0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else if (enable) begin
+      product_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable && in_valid) begin
+      product_beat <= beat;
+      product_tag <= in_tag;
+      product_1 <= odd_fundamentals(wide[1]);
+      product_3 <= odd_fundamentals(wide[3]);
+      product_2 <= {((wide[2] + (wide[2] <<< 2)) <<< 4) + wide[2] + (wide[2] <<< 3),
+                    ((wide[2] + (wide[2] <<< 2)) <<< 4) - (wide[2] + (wide[2] <<< 2)),
+                    wide[2] + (wide[2] <<< 3) + (wide[2] <<< 4),
+                    wide[2] + (wide[2] <<< 3)};
+      product_0 <= {((wide[0] + (wide[0] <<< 2)) <<< 4) + wide[0] + (wide[0] <<< 1),
+                    wide[0] + (wide[0] <<< 3),
+                    wide[0]};
+    end
+  end
+
+  // terms of this beat for every accumulator
+  logic signed [ACC_W-1:0] odd_term_1 [8];
+  logic signed [ACC_W-1:0] odd_term_3 [8];
+  logic [7:0] odd_carry_1;
+  logic [7:0] odd_carry_3;
+  logic signed [ACC_W-1:0] eo_term [4];
+  logic [3:0] eo_carry;
+  logic signed [ACC_W-1:0] ee_term [4];
+  logic [3:0] ee_carry;
+
+  always_comb begin
+    for (int y = 0; y < 8; y++) begin
+      odd_term_1[y] = '0;
+      odd_term_3[y] = '0;
+      odd_carry_1[y] = 1'b0;
+      odd_carry_3[y] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        if (product_beat == 2'(k)) begin
+          odd_term_1[y] = signed_term(odd_product(product_1, matrix(4*k+1, y)), matrix(4*k+1, y));
+          odd_term_3[y] = signed_term(odd_product(product_3, matrix(4*k+3, y)), matrix(4*k+3, y));
+          odd_carry_1[y] = matrix(4*k+1, y) < 0;
+          odd_carry_3[y] = matrix(4*k+3, y) < 0;
+        end
+      end
+    end
+    for (int y = 0; y < 4; y++) begin
+      eo_term[y] = '0;
+      ee_term[y] = '0;
+      eo_carry[y] = 1'b0;
+      ee_carry[y] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        if (product_beat == 2'(k)) begin
+          eo_term[y] = signed_term(eo_product(product_2, matrix(4*k+2, y)), matrix(4*k+2, y));
+          ee_term[y] = signed_term(ee_product(product_0, matrix(4*k, y)), matrix(4*k, y));
+          eo_carry[y] = matrix(4*k+2, y) < 0;
+          ee_carry[y] = matrix(4*k, y) < 0;
+        end
+      end
+    end
+  end
+
+  // accumulation; the last beat writes the sums into the output hold
+  logic signed [ACC_W-1:0] odd_acc [8];
+  logic signed [ACC_W-1:0] eo_acc [4];
+  logic signed [ACC_W-1:0] ee_acc [4];
+  logic signed [ACC_W-1:0] odd_hold [8];
+  logic signed [ACC_W-1:0] eo_hold [4];
+  logic signed [ACC_W-1:0] ee_hold [4];
+  logic [TAG_W-1:0] hold_tag;
+  logic signed [ACC_W-1:0] odd_next [8];
+  logic signed [ACC_W-1:0] eo_next [4];
+  logic signed [ACC_W-1:0] ee_next [4];
+  logic first_beat;
+  logic last_product;
+
+  assign first_beat = product_beat == 2'd0;
+  assign last_product = product_valid && product_beat == 2'd3;
+
+  always_comb begin
+    for (int y = 0; y < 8; y++) begin
+      odd_next[y] = (first_beat ? '0 : odd_acc[y]) + odd_term_1[y] + odd_term_3[y]
+                  + ACC_W'(odd_carry_1[y]) + ACC_W'(odd_carry_3[y]);
+    end
+    for (int y = 0; y < 4; y++) begin
+      eo_next[y] = (first_beat ? '0 : eo_acc[y]) + eo_term[y] + ACC_W'(eo_carry[y]);
+      ee_next[y] = (first_beat ? ROUND : ee_acc[y]) + ee_term[y] + ACC_W'(ee_carry[y]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable && product_valid && !last_product) begin
+      odd_acc <= odd_next;
+      eo_acc <= eo_next;
+      ee_acc <= ee_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable && last_product) begin
+      odd_hold <= odd_next;
+      eo_hold <= eo_next;
+      ee_hold <= ee_next;
+      hold_tag <= product_tag;
+    end
+  end
+
+  // output butterflies, one quad of x per cycle
+  logic hold_valid;
+  logic [1:0] hold_quad;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      hold_quad <= 2'd0;
+    end else if (enable) begin
+      if (last_product) begin
+        hold_valid <= 1'b1;
+        hold_quad <= 2'd0;
+      end else begin
+        if (hold_quad == 2'd3) begin
+          hold_valid <= 1'b0;
+        end
+        hold_quad <= hold_quad + 2'd1;
+      end
+    end
+  end
+
+  logic signed [SUM_W-1:0] quad_sum [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      case (hold_quad)
+        2'd0: quad_sum[i] = SUM_W'(ee_hold[i]) + SUM_W'(eo_hold[i]) + SUM_W'(odd_hold[i]);
+        2'd1: quad_sum[i] = SUM_W'(ee_hold[3-i]) - SUM_W'(eo_hold[3-i]) + SUM_W'(odd_hold[4+i]);
+        2'd2: quad_sum[i] = SUM_W'(ee_hold[i]) - SUM_W'(eo_hold[i]) - SUM_W'(odd_hold[7-i]);
+        default: quad_sum[i] = SUM_W'(ee_hold[3-i]) + SUM_W'(eo_hold[3-i]) - SUM_W'(odd_hold[3-i]);
+      endcase
+    end
+  end
+
+  logic signed [SUM_W-1:0] sum [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (enable) begin
+      out_valid <= hold_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable && hold_valid) begin
+      sum <= quad_sum;
+      out_quad <= hold_quad;
+      out_tag <= hold_tag;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (CLIP && sum[i][SUM_W-1:SHIFT+15] != {(SUM_W-SHIFT-15){sum[i][SUM_W-1]}}) begin
+        out_data[i] = {sum[i][SUM_W-1], {15{!sum[i][SUM_W-1]}}};
+      end else begin
+        out_data[i] = sum[i][SHIFT+15:SHIFT];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,174 @@
+module cclm_quant #(
+  parameter int TAG_W = 1
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               enable,
+  input  logic               in_valid,
+  input  logic [3:0][16:0]   in_data,
+  input  logic [5:0]         in_qp,
+  input  logic [TAG_W-1:0]   in_tag,
+  output logic               out_valid,
+  output logic [3:0][15:0]   out_level,
+  output logic [TAG_W-1:0]   out_tag
+);
+
+  localparam int PRODUCT_W = 31;
+
+  function automatic logic [14:0] quant_scale(input logic [5:0] qp);
+    case (qp % 6)
+      0: return 15'd26214;
+      1: return 15'd23302;
+      2: return 15'd20560;
+      3: return 15'd18396;
+      4: return 15'd16384;
+      default: return 15'd14564;
+    endcase
+  endfunction
+
+  // carry-save reduction of the partial products to two rows
+  function automatic logic [1:0][PRODUCT_W-1:0] compress(input logic [15:0][PRODUCT_W-1:0] rows);
+    logic [15:0][PRODUCT_W-1:0] level;
+    logic [15:0][PRODUCT_W-1:0] reduced;
+    int count;
+    int next;
+    int i;
+    level = rows;
+    count = 16;
+    while (count > 2) begin
+      reduced = '0;
+      next = 0;
+      for (i = 0; i + 2 < count; i += 3) begin
+        reduced[next] = level[i] ^ level[i+1] ^ level[i+2];
+        reduced[next+1] = ((level[i] & level[i+1]) | (level[i] & level[i+2]) | (level[i+1] & level[i+2])) << 1;
+        next += 2;
+      end
+      for (; i < count; i++) begin
+        reduced[next] = level[i];
+        next++;
+      end
+      level = reduced;
+      count = next;
+    end
+    return {level[1], level[0]};
+  endfunction
+
+  // stage 1: clip to 16 bits, magnitude as ones' complement plus a correction row, partial products
+  logic [14:0] scale;
+  logic [1:0][PRODUCT_W-1:0] reduced [4];
+  logic [3:0] negative;
+
+  assign scale = quant_scale(in_qp);
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [15:0] clipped;
+      logic [14:0] magnitude;
+      logic [15:0][PRODUCT_W-1:0] rows;
+      if (in_data[lane][16] != in_data[lane][15]) begin
+        clipped = {in_data[lane][16], {15{!in_data[lane][16]}}};
+      end else begin
+        clipped = in_data[lane][15:0];
+      end
+      negative[lane] = clipped[15];
+      magnitude = clipped[14:0] ^ {15{clipped[15]}};
+      for (int bit_index = 0; bit_index < 15; bit_index++) begin
+        rows[bit_index] = scale[bit_index] ? PRODUCT_W'(magnitude) << bit_index : '0;
+      end
+      rows[15] = clipped[15] ? PRODUCT_W'(scale) : '0;
+      reduced[lane] = compress(rows);
+    end
+  end
+
+  logic stage1_valid;
+  logic [5:0] stage1_qp;
+  logic [TAG_W-1:0] stage1_tag;
+  logic [3:0] stage1_negative;
+  logic [1:0][PRODUCT_W-1:0] stage1_rows [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+    end else if (enable) begin
+      stage1_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable && in_valid) begin
+      stage1_qp <= in_qp;
+      stage1_tag <= in_tag;
+      stage1_negative <= negative;
+      stage1_rows <= reduced;
+    end
+  end
+
+  // stage 2: product, shifted right by qbits - 9
+  logic [4:0] shift;
+  logic [24:0] shifted [4];
+
+  assign shift = 5'd6 + 5'(stage1_qp / 6);
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [PRODUCT_W-1:0] product;
+      product = stage1_rows[lane][0] + stage1_rows[lane][1];
+      shifted[lane] = 25'(product >> shift);
+    end
+  end
+
+  logic stage2_valid;
+  logic [TAG_W-1:0] stage2_tag;
+  logic [3:0] stage2_negative;
+  logic [24:0] stage2_shifted [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage2_valid <= 1'b0;
+    end else if (enable) begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable && stage1_valid) begin
+      stage2_tag <= stage1_tag;
+      stage2_negative <= stage1_negative;
+      stage2_shifted <= shifted;
+    end
+  end
+
+  // stage 3: add the rounding offset and saturate. A negative level is formed directly as
+  // (340 - y) >> 9, which equals -((y + 171) >> 9), so no negation follows the shift.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (enable) begin
+      out_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable && stage2_valid) begin
+      out_tag <= stage2_tag;
+      for (int lane = 0; lane < 4; lane++) begin
+        logic signed [26:0] rounded;
+        logic signed [17:0] level;
+        if (stage2_negative[lane]) begin
+          rounded = signed'(~{2'b00, stage2_shifted[lane]}) + 27'sd341;
+        end else begin
+          rounded = signed'({2'b00, stage2_shifted[lane]}) + 27'sd171;
+        end
+        level = rounded[26:9];
+        if (level > 18'sd32767) begin
+          out_level[lane] <= 16'sd32767;
+        end else if (level < -18'sd32767) begin
+          out_level[lane] <= -16'sd32767;
+        end else begin
+          out_level[lane] <= level[15:0];
+        end
+      end
+    end
+  end
+
+endmodule
