@@ -1,6 +1,39 @@
 include = "signoff/cclm_lane.limits.toml"
 design = "designs/cclm_lane.json"
 
+[[mode]]
+name = "func"
+sdc = ["sdc/cclm_lane_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["sdc/cclm_lane_scan_shift.sdc"]
+
+# trial budgets: 35% of the period outside the lane on every port; the final ones come from flat timing at RTL freeze
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.318]
+output_ns = [0.0, 0.318]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
 [files]
 synth = "build/cclm_lane/synth.v"
 odb = "build/cclm_lane/final.odb"
