@@ -161,6 +161,7 @@ module cclm_dispatch
   logic [4:0] slot_columns [LANES];
   logic [1:0] slot_last_bx [LANES];
   logic [1:0] slot_last_by [LANES];
+  logic [LANES-1:0] slot_tentative;
   logic [LANES-1:0] slot_row_zero;
   logic [LANES-1:0] slot_row_last;
   logic [5:0] slot_qp [LANES];
@@ -206,7 +207,11 @@ module cclm_dispatch
   // row creation
   logic create;
   logic create_new_picture;
+  logic create_tentative;
+  logic confirm;
   logic defer;
+  logic others_remain;
+  logic tentative_here;
   logic join_blocked;
   logic any_active;
   logic [1:0] create_lane;
@@ -233,16 +238,17 @@ module cclm_dispatch
       end
     end
 
-    create = 1'b0;
-    defer = 1'b0;
+    // Row 0 of a picture that would join the running one is entered as a
+    // tentative row, and the next luma block decides at its first block.
+    create_tentative = 1'b0;
+    create = confirm;
     if (state == CREATE && next_wait == 5'd0) begin
       if (!next_new_picture) begin
         create = 1'b1;
-      end else if (!join_blocked && !any_active) begin
+      end else if (!join_blocked && any_active) begin
+        create_tentative = 1'b1;
+      end else if (!join_blocked) begin
         create = !waiting_empty;
-      end else if (!join_blocked && luma_desc_empty && luma_between_blocks && luma_valid) begin
-        create = luma_first && !waiting_empty;
-        defer = !luma_first;
       end
     end
     create_new_picture = next_new_picture;
@@ -298,6 +304,7 @@ module cclm_dispatch
 
   // block of the current scan position
   logic [LANES-1:0] selected;
+  logic slot_found;
   logic [1:0] lane_sel;
   logic [1:0] bx;
   logic [1:0] by;
@@ -327,10 +334,11 @@ module cclm_dispatch
         lane_sel = 2'(lane);
       end
     end
+    slot_found = selected != '0;
     bx = {k[2], k[0]};
     by = {k[3], k[1]};
     last_column = slot_column[lane_sel] == slot_columns[lane_sel] - 5'd1;
-    block_inside = (!last_column || bx <= slot_last_bx[lane_sel])
+    block_inside = slot_found && !slot_tentative[lane_sel] && (!last_column || bx <= slot_last_bx[lane_sel])
           && (!slot_row_last[lane_sel] || by <= slot_last_by[lane_sel]);
     avail_left = slot_column[lane_sel] != 5'd0 || bx != 2'd0;
     avail_top = !slot_row_zero[lane_sel] || by != 2'd0;
@@ -358,15 +366,29 @@ module cclm_dispatch
     block_first = slot_row_zero[lane_sel] && slot_column[lane_sel] == 5'd0 && k == 4'd0;
     block_last = slot_row_last[lane_sel] && last_column && k == slot_last_k[lane_sel];
 
-    // the schedule empties when no other row has a block left in this step
-    schedule_end = block_last;
+    // blocks of other rows still to come after this position
+    others_remain = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (slot_active[lane] && !selected[lane]) begin
+      if (slot_active[lane] && !selected[lane] && !slot_tentative[lane]) begin
         if (slot_column[lane] != slot_columns[lane] - 5'd1
             || slot_last_k[lane] > k
             || (slot_last_k[lane] == k && slot_rank[lane] > position)) begin
-          schedule_end = 1'b0;
+          others_remain = 1'b1;
         end
+      end
+    end
+    schedule_end = block_last && !others_remain;
+
+    // a tentative row joins on a luma block with first, and is deferred otherwise
+    tentative_here = state == SCAN && slot_found && slot_tentative[lane_sel];
+    confirm = 1'b0;
+    defer = 1'b0;
+    if (tentative_here) begin
+      if (!others_remain) begin
+        confirm = !waiting_empty;
+      end else if (luma_desc_empty && luma_between_blocks && luma_valid) begin
+        confirm = luma_first && !waiting_empty;
+        defer = !luma_first;
       end
     end
 
@@ -397,7 +419,7 @@ module cclm_dispatch
       end
     end
     emit = state == SCAN && block_inside && room;
-    scan_step = state == SCAN && (!block_inside || room);
+    scan_step = state == SCAN && (tentative_here ? defer : !block_inside || room);
   end
 
   cclm_fifo #(
@@ -438,6 +460,7 @@ module cclm_dispatch
       k <= '0;
       position <= '0;
       slot_active <= '0;
+      slot_tentative <= '0;
       active_count <= '0;
       picture_id <= 2'd3;
       next_row <= '0;
@@ -452,6 +475,44 @@ module cclm_dispatch
         slot_rank[lane] <= rank_next[lane];
       end
       active_count <= active_next;
+
+      // row creation, in CREATE or when a tentative row is confirmed
+      if (create) begin
+        slot_active[create_lane] <= 1'b1;
+        slot_tentative[create_lane] <= 1'b0;
+        slot_column[create_lane] <= '0;
+        slot_columns[create_lane] <= create_columns;
+        slot_last_bx[create_lane] <= create_last_bx;
+        slot_last_by[create_lane] <= create_row_last ? create_last_by : 2'd3;
+        slot_row_zero[create_lane] <= create_row == 6'd0;
+        slot_row_last[create_lane] <= create_row_last;
+        slot_qp[create_lane] <= create_qp;
+        slot_picture[create_lane] <= create_picture;
+        slot_last_k[create_lane] <= z_index(create_last_bx, create_row_last ? create_last_by : 2'd3);
+        if (create_new_picture) begin
+          picture_id <= create_picture;
+          picture_columns <= create_columns;
+          picture_rows <= create_rows;
+          picture_last_bx <= create_last_bx;
+          picture_last_by <= create_last_by;
+          picture_qp <= create_qp;
+          next_deferred <= 1'b0;
+        end
+        next_row <= create_row_last ? 6'd0 : create_row + 6'd1;
+        next_new_picture <= create_row_last;
+        next_wait <= follow_busy > 5'd2 ? follow_busy : 5'd2;
+      end
+      if (create_tentative) begin
+        slot_active[0] <= 1'b1;
+        slot_tentative[0] <= 1'b1;
+        slot_column[0] <= '0;
+        slot_picture[0] <= picture_id + 2'd1;
+      end
+      if (defer) begin
+        slot_active[lane_sel] <= 1'b0;
+        slot_tentative[lane_sel] <= 1'b0;
+        next_deferred <= 1'b1;
+      end
 
       case (state)
         ADVANCE: begin
@@ -473,34 +534,7 @@ module cclm_dispatch
         end
 
         CREATE: begin
-          if (create) begin
-            slot_active[create_lane] <= 1'b1;
-            slot_column[create_lane] <= '0;
-            slot_columns[create_lane] <= create_columns;
-            slot_last_bx[create_lane] <= create_last_bx;
-            slot_last_by[create_lane] <= create_row_last ? create_last_by : 2'd3;
-            slot_row_zero[create_lane] <= create_row == 6'd0;
-            slot_row_last[create_lane] <= create_row_last;
-            slot_qp[create_lane] <= create_qp;
-            slot_picture[create_lane] <= create_picture;
-            slot_last_k[create_lane] <= z_index(create_last_bx, create_row_last ? create_last_by : 2'd3);
-            if (create_new_picture) begin
-              picture_id <= create_picture;
-              picture_columns <= create_columns;
-              picture_rows <= create_rows;
-              picture_last_bx <= create_last_bx;
-              picture_last_by <= create_last_by;
-              picture_qp <= create_qp;
-              next_deferred <= 1'b0;
-            end
-            next_row <= create_row_last ? 6'd0 : create_row + 6'd1;
-            next_new_picture <= create_row_last;
-            next_wait <= follow_busy > 5'd2 ? follow_busy : 5'd2;
-            state <= RANK;
-          end else if (defer) begin
-            next_deferred <= 1'b1;
-            state <= RANK;
-          end else if (next_wait != 5'd0 || !next_new_picture || join_blocked) begin
+          if (create || create_tentative || next_wait != 5'd0 || !next_new_picture || join_blocked) begin
             state <= RANK;
           end
         end
@@ -513,7 +547,8 @@ module cclm_dispatch
 
         SCAN: begin
           if (scan_step) begin
-            if (3'(position) == active_count - 3'd1) begin
+            // the count can drop a cycle late after a deferral, so compare by order
+            if (3'(position) + 3'd1 >= active_count) begin
               position <= '0;
               k <= k + 4'd1;
               if (k == 4'd15) begin

@@ -1,5 +1,6 @@
 module cclm_io_regs #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit GATED = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -50,30 +51,42 @@ module cclm_io_regs #(
     end
   end
 
-  // data registers, clocked only when they load
-  logic out_clk;
-  logic skid_clk;
+  // Data registers. The output side gates their clocks, and the input side
+  // keeps load enables so that no port drives a gated flop directly.
+  if (GATED) begin : g_gated
+    logic out_clk;
+    logic skid_clk;
 
-  cclm_clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (out_free),
-    .scan_en   (scan_en),
-    .gated_clk (out_clk)
-  );
+    cclm_clock_gate u_out_gate (
+      .clk       (clk),
+      .enable    (out_free),
+      .scan_en   (scan_en),
+      .gated_clk (out_clk)
+    );
 
-  cclm_clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (skid_load),
-    .scan_en   (scan_en),
-    .gated_clk (skid_clk)
-  );
+    cclm_clock_gate u_skid_gate (
+      .clk       (clk),
+      .enable    (skid_load),
+      .scan_en   (scan_en),
+      .gated_clk (skid_clk)
+    );
 
-  always_ff @(posedge out_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
-  end
+    always_ff @(posedge out_clk) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
+    always_ff @(posedge skid_clk) begin
+      skid_data <= in_data;
+    end
+  end else begin : g_enabled
+    always_ff @(posedge clk) begin
+      if (out_free) begin
+        out_data <= skid_valid ? skid_data : in_data;
+      end
+      if (skid_load) begin
+        skid_data <= in_data;
+      end
+    end
   end
 
 endmodule

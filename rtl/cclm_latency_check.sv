@@ -34,7 +34,7 @@ module cclm_latency_check #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (in_flight + 8'(depart) - 8'(arrive) <= recent)
-        else $error("path latency above %0d cycles", LIMIT);
+        else $error("a beat stayed more than %0d cycles on the path", LIMIT);
     end
   end
 

@@ -486,7 +486,8 @@ module sefton_cclm
   logic result_port_picture_last;
 
   cclm_io_regs #(
-    .WIDTH (COEFF_PAYLOAD_W)
+    .WIDTH (COEFF_PAYLOAD_W),
+    .GATED (1'b1)
   ) u_coeff_out (
     .clk       (clk),
     .rst_n     (core_early_n),
@@ -500,7 +501,8 @@ module sefton_cclm
   );
 
   cclm_io_regs #(
-    .WIDTH (RECON_PAYLOAD_W)
+    .WIDTH (RECON_PAYLOAD_W),
+    .GATED (1'b1)
   ) u_recon_out (
     .clk       (clk),
     .rst_n     (core_early_n),
@@ -514,7 +516,8 @@ module sefton_cclm
   );
 
   cclm_io_regs #(
-    .WIDTH (RESULT_PAYLOAD_W + 1)
+    .WIDTH (RESULT_PAYLOAD_W + 1),
+    .GATED (1'b1)
   ) u_result_out (
     .clk       (clk),
     .rst_n     (core_early_n),
