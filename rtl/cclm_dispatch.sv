@@ -542,7 +542,11 @@ module cclm_dispatch
         RANK: begin
           k <= '0;
           position <= '0;
-          state <= active_next == 3'd0 ? ADVANCE : SCAN;
+          if (active_next == 3'd0) begin
+            state <= ADVANCE;
+          end else begin
+            state <= SCAN;
+          end
         end
 
         SCAN: begin
