@@ -1,0 +1,77 @@
+LEVEL ?= cclm_lane
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+# the platform's list, plus DFFHQx4, which has no scan twin
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+WORK = $(CURDIR)/build/flow/$(LEVEL)
+RESULTS = $(WORK)/results/asap7/$(LEVEL)/base
+PRODUCTS = build/$(LEVEL)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(WORK) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: synth floorplan gplace place cts route final gate check-floorplan early image ci-place ci clean
+
+synth:
+	$(ORFS) $(RESULTS)/1_2_yosys.v
+	mkdir -p $(PRODUCTS)
+	cp $(RESULTS)/1_2_yosys.v $(PRODUCTS)/synth.v
+
+floorplan: synth
+	$(ORFS) floorplan
+
+gplace: floorplan
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	cp $(RESULTS)/3_3_place_gp.odb $(PRODUCTS)/placed.odb
+
+place: floorplan
+	$(ORFS) place
+	cp $(RESULTS)/3_place.odb $(PRODUCTS)/placed.odb
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+	cp $(RESULTS)/6_final.odb $(PRODUCTS)/final.odb
+	cp $(RESULTS)/6_final.gds $(PRODUCTS)/final.gds
+
+# constraints, macros and supplies of the placed database
+gate:
+	rm -f $(PRODUCTS)/gate.rpt
+	-$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/gate.tcl GATE_ODB=$(CURDIR)/$(PRODUCTS)/placed.odb \
+	  GATE_REPORT=$(CURDIR)/$(PRODUCTS)/gate.rpt GATE_LEGAL_ODB=$(CURDIR)/$(PRODUCTS)/legal.odb
+	grep -qx 'gate: PASS' $(PRODUCTS)/gate.rpt
+
+# the gate's legalized copy of a global placement, or a detailed placement
+FLOORPLAN_ODB ?= $(PRODUCTS)/legal.odb
+check-floorplan:
+	openroad -python -no_splash -exit scripts/check_floorplan.py --level $(LEVEL) --odb $(FLOORPLAN_ODB)
+
+early:
+	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out build/signoff/$(LEVEL).early
+
+# layout picture of a database
+KIT = $(FLOW_HOME)/platforms/asap7
+IMAGE_ODB ?= $(PRODUCTS)/placed.odb
+IMAGE_PNG ?= $(PRODUCTS)/placed.png
+image:
+	ODB_FILE=$(CURDIR)/$(IMAGE_ODB) DEF_FILE=$(CURDIR)/$(IMAGE_ODB:.odb=.def) \
+	  openroad -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl
+	klayout -zz -r scripts/layout_image.py -rd def=$(IMAGE_ODB:.odb=.def) -rd png=$(IMAGE_PNG) \
+	  -rd lyp=$(KIT)/KLayout/asap7.lyp \
+	  -rd lefs="$(wildcard $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(KIT)/lef/fake*.lef)"
+
+ci-place:
+	$(MAKE) LEVEL=cclm_lane gplace gate
+
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf $(WORK) $(PRODUCTS)

@@ -1,0 +1,24 @@
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails, straps and the lane's pins on M6
+define_pdn_grid -name lane -voltage_domains CORE -pins M6
+add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers {M2 M5}
+add_pdn_connect -grid lane -layers {M5 M6}
+
+# upright memories: M4 pin rails under the M5 straps
+define_pdn_grid -name memory_upright -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
+  -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_connect -grid memory_upright -layers {M4 M5}
+
+# turned memories: their M4 rails run with the M5 straps, so they are reached from the M6 straps
+define_pdn_grid -name memory_turned -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} \
+  -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_connect -grid memory_turned -layers {M4 M6}

@@ -1,0 +1,18 @@
+source $::env(LEVEL_DIR)/setup.tcl
+source $::env(LEVEL_DIR)/clock.tcl
+source $::env(FLOW_LIB)/clock_tree.tcl
+
+attach_macro_clocks
+global_connect
+
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+unset_case_analysis [get_ports scan_en]
+set_wire_rc -clock -layer $::clock_layer
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+global_connect
+check_placement -verbose

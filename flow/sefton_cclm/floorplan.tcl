@@ -1,0 +1,44 @@
+source $::env(LEVEL_DIR)/setup.tcl
+
+set die [[ord::get_db_block] getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+
+# two lanes a side, the east pair mirrored so that every lane's ports face the spine
+set lane_master [[role_macro lane0] getMaster]
+set lane_width [um [$lane_master getWidth]]
+set lane_height [um [$lane_master getHeight]]
+set south_y $::env(TOP_BAND)
+set north_y [expr {$south_y + $lane_height + $::env(TOP_CHANNEL)}]
+set east_x [expr {$die_width - $lane_width}]
+place_role_macro [role_macro lane0] 0 $south_y R0
+place_role_macro [role_macro lane1] 0 $north_y R0
+place_role_macro [role_macro lane2] $east_x $south_y MY
+place_role_macro [role_macro lane3] $east_x $north_y MY
+
+# above-line memory in the middle of the spine, centred on the channel, pins facing east
+set memory [role_macro above_line]
+set south_top [macro_top [role_macro lane0]]
+set north_bottom [um [[[role_macro lane1] getBBox] yMin]]
+set channel_middle [expr {($south_top + $north_bottom) / 2}]
+set memory_width [um [[$memory getMaster] getWidth]]
+set memory_height [macro_height $memory MY]
+place_role_macro $memory [expr {($die_width - $memory_width) / 2}] [expr {$channel_middle - $memory_height / 2}] MY
+
+# the strips beside the memory are narrower than the tap rule allows, so they hold no rows
+set memory_box [$memory getBBox]
+set strip_low [expr {[um [$memory_box yMin]] - $::macro_halo}]
+set strip_high [expr {[macro_top $memory] + $::macro_halo}]
+place_blockage [macro_right [role_macro lane0]] $strip_low [um [$memory_box xMin]] $strip_high
+place_blockage [macro_right $memory] $strip_low [um [[[role_macro lane2] getBBox] xMin]] $strip_high
+
+foreach role {lane0 lane1 lane2 lane3 above_line} {
+  set inst [role_macro $role]
+  set box [$inst getBBox]
+  puts [format "floorplan: %-10s %-3s %8.3f %8.3f %8.3f %8.3f" $role [$inst getOrient] \
+    [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+puts [format "floorplan: die %.3f x %.3f um, ratio %.3f, channel %.3f um" \
+  $die_width $die_height [expr {$die_height / $die_width}] [expr {$north_bottom - $south_top}]]
+
+source $::env(LEVEL_DIR)/pins.tcl

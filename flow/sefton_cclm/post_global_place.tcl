@@ -1,0 +1,37 @@
+source $::env(LEVEL_DIR)/setup.tcl
+source $::env(FLOW_LIB)/scan.tcl
+
+# Stitch the top's scan flops into the chains of ::scan_chains by location, as the library does for a lane, but
+# from the chain's own port: chain 4 takes the southern half of the flops and chain 5 the northern half.
+set flops [lsort -integer -index 2 [scan_flops]]
+set count [llength $flops]
+set chain_count [llength $::scan_chains]
+if {$count < $chain_count} {
+  error "scan: $count scan flops for $chain_count chains"
+}
+set lengths {}
+for {set part 0} {$part < $chain_count} {incr part} {
+  set chain [lindex $::scan_chains $part]
+  set band [lrange $flops [expr {$part * $count / $chain_count}] [expr {($part + 1) * $count / $chain_count - 1}]]
+  set half [expr {[llength $band] / 2}]
+  set order [concat \
+    [serpentine [lrange $band 0 [expr {$half - 1}]] [dbu 4.0] -decreasing] \
+    [serpentine [lrange $band $half end] [dbu 4.0] -increasing]]
+
+  set previous [port_net scan_in\[$chain\]]
+  foreach flop $order {
+    set iterm [[lindex $flop 0] findITerm SI]
+    $iterm disconnect
+    $iterm connect $previous
+    set previous [[[lindex $flop 0] findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create [ord::get_db_block] [[lindex $flop 0] getName]_scan_q]
+      [[lindex $flop 0] findITerm QN] connect $previous
+    }
+  }
+  drive_port scan_out\[$chain\] $previous
+  lappend lengths [llength $order]
+}
+puts "scan: $count flops in chains $::scan_chains of $lengths"
+
+estimate_parasitics -placement

@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# landing checks: every step runs, the lane's flow beside the top's, and the last line counts them
+set -u
+cd "$(dirname "$0")/.."
+rm -rf build/ci
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  local result=PASS
+  "$@" >"build/ci/$name.log" 2>&1 || result=FAIL
+  printf '%s %s %d\n' "$result" "$name" $((SECONDS - start)) >>build/ci/results
+  printf '%-4s %-22s %4d s\n' "$result" "$name" $((SECONDS - start))
+  if [ "$result" = FAIL ]; then
+    tail -n 12 "build/ci/$name.log" | sed 's/^/      /'
+  fi
+}
+
+start=$SECONDS
+step lane-signoff signoff run signoff/cclm_lane.toml --only lock,design,bench --out build/signoff/cclm_lane.ci
+step top-signoff signoff run signoff/sefton_cclm.toml --only lock,design,bench --out build/signoff/sefton_cclm.ci
+
+# the top's synthesis and early check run beside the lane's placement, four threads each
+(
+  step top-synth make synth LEVEL=sefton_cclm
+  step top-early signoff run signoff/sefton_cclm.toml --early build/sefton_cclm/synth.v
+) &
+step lane-place make ci-place
+step lane-floorplan make check-floorplan LEVEL=cclm_lane
+step lane-early signoff run signoff/cclm_lane.toml --early build/cclm_lane/placed.odb
+wait
+
+passed=$(grep -c '^PASS' build/ci/results)
+failed=$(grep -c '^FAIL' build/ci/results)
+echo "ci: $((SECONDS - start)) s"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
