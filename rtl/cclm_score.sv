@@ -56,7 +56,7 @@ module cclm_score
   localparam int SCORE_LANES = (SCORE_WIDTH == 8) ? 2 : 1;
   localparam int SAMPLES = (SCORE_WIDTH == 2) ? 2 : 4;
   localparam int HALVES = 4 / SAMPLES;
-  localparam int FIFO_DEPTH = 7;
+  localparam int FIFO_DEPTH = 9;
 
   // models of the block, loaded by the fit
   logic                       model_clk;
@@ -108,7 +108,7 @@ module cclm_score
   logic       step_done_half;
   logic       models_ready;
   logic       fifo_space;
-  logic [2:0] fifo_count;
+  logic [3:0] fifo_count;
   logic [2:0] in_flight;
   logic       cost_final;
   logic [1:0] winner;
@@ -165,7 +165,7 @@ module cclm_score
           end
         end
         default: begin
-          if (fifo_count == 3'd0 && in_flight == 3'd0) begin
+          if (fifo_count == 4'd0 && in_flight == 3'd0) begin
             state <= IDLE;
           end
         end
@@ -231,28 +231,28 @@ module cclm_score
   assign cr_read_enable = issue && from_memory && (SCORE_LANES == 2 ? (state == SCORE || comp) : comp);
 
   // pipeline control
-  logic       stage_valid [1:10];
-  logic       stage_resgen [1:6];
-  logic       stage_comp [1:3];
-  logic [1:0] stage_model [1:10];
-  logic [1:0] stage_row [1:6];
-  logic       stage_half [1:6];
+  logic       stage_valid [1:12];
+  logic       stage_resgen [1:8];
+  logic       stage_comp [1:2];
+  logic [1:0] stage_model [1:12];
+  logic [1:0] stage_row [1:8];
+  logic       stage_half [1:8];
   logic       stage_memory [1:2];
   logic       stage_parity [1:2];
-  logic       stage_last [1:10];
+  logic       stage_last [1:12];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int stage = 1; stage <= 10; stage++) begin
+      for (int stage = 1; stage <= 12; stage++) begin
         stage_valid[stage] <= 1'b0;
       end
     end else begin
       stage_valid[1] <= issue;
-      for (int stage = 2; stage <= 6; stage++) begin
+      for (int stage = 2; stage <= 8; stage++) begin
         stage_valid[stage] <= stage_valid[stage-1];
       end
-      stage_valid[7] <= stage_valid[6] && !stage_resgen[6] && stage_row[6] == 2'd3 && (HALVES == 1 || stage_half[6]);
-      for (int stage = 8; stage <= 10; stage++) begin
+      stage_valid[9] <= stage_valid[8] && !stage_resgen[8] && stage_row[8] == 2'd3 && (HALVES == 1 || stage_half[8]);
+      for (int stage = 10; stage <= 12; stage++) begin
         stage_valid[stage] <= stage_valid[stage-1];
       end
     end
@@ -269,18 +269,16 @@ module cclm_score
     stage_last[1] <= last_step && state == SCORE;
     stage_memory[2] <= stage_memory[1];
     stage_parity[2] <= stage_parity[1];
-    for (int stage = 2; stage <= 6; stage++) begin
+    for (int stage = 2; stage <= 8; stage++) begin
       stage_resgen[stage] <= stage_resgen[stage-1];
       stage_half[stage] <= stage_half[stage-1];
     end
-    for (int stage = 2; stage <= 3; stage++) begin
-      stage_comp[stage] <= stage_comp[stage-1];
-    end
-    for (int stage = 2; stage <= 10; stage++) begin
+    stage_comp[2] <= stage_comp[1];
+    for (int stage = 2; stage <= 12; stage++) begin
       stage_model[stage] <= stage_model[stage-1];
       stage_last[stage] <= stage_last[stage-1];
     end
-    for (int stage = 2; stage <= 6; stage++) begin
+    for (int stage = 2; stage <= 8; stage++) begin
       stage_row[stage] <= stage_row[stage-1];
     end
   end
@@ -336,6 +334,7 @@ module cclm_score
     logic [SHIFT_W-1:0]         shift_s2;
     logic signed [OFFSET_W-1:0] offset_s2;
     logic signed [15:0]         product [SAMPLES];
+    logic [9:0]                 luma_s3 [SAMPLES];
     logic [9:0]                 orig_s3 [SAMPLES];
     logic [9:0]                 orig_s4 [SAMPLES];
     logic [9:0]                 prediction [SAMPLES];
@@ -365,45 +364,59 @@ module cclm_score
       assign buffer[buffer_index] = buffer_word;
     end
 
-    // the model is selected a cycle ahead of the multiply
-    logic selection_comp;
-
-    assign selection_comp = (lane == 1) || stage_comp[1];
-
+    // samples and model are registered ahead of the multiply, away from the ping-pong select
     always_ff @(posedge clk) begin
-      if (stage_resgen[1]) begin
-        slope <= winner_slope[winner_parity][selection_comp];
-        shift_s2 <= winner_shift[winner_parity][selection_comp];
-        offset_s2 <= winner_offset[winner_parity][selection_comp];
+      for (int i = 0; i < SAMPLES; i++) begin
+        luma_s3[i] <= luma_word[10*(SAMPLES*stage_half[2]+i) +: 10];
+        orig_s3[i] <= orig_word[10*(SAMPLES*stage_half[2]+i) +: 10];
+      end
+      if (stage_resgen[2]) begin
+        slope <= winner_slope[winner_parity][lane_comp];
+        shift_s2 <= winner_shift[winner_parity][lane_comp];
+        offset_s2 <= winner_offset[winner_parity][lane_comp];
       end else begin
-        slope <= model_slope[selection_comp][stage_model[1]];
-        shift_s2 <= model_shift[selection_comp][stage_model[1]];
-        offset_s2 <= model_offset[selection_comp][stage_model[1]];
+        slope <= model_slope[lane_comp][stage_model[2]];
+        shift_s2 <= model_shift[lane_comp][stage_model[2]];
+        offset_s2 <= model_offset[lane_comp][stage_model[2]];
       end
     end
 
     always_ff @(posedge clk) begin
       for (int i = 0; i < SAMPLES; i++) begin
-        product[i] <= 16'(slope) * signed'({6'b000000, luma_word[10*(SAMPLES*stage_half[2]+i) +: 10]});
-        orig_s3[i] <= orig_word[10*(SAMPLES*stage_half[2]+i) +: 10];
+        product[i] <= 16'(slope) * signed'({6'b000000, luma_s3[i]});
+        orig_s4[i] <= orig_s3[i];
       end
       shift <= shift_s2;
       offset <= offset_s2;
     end
 
 
+    // shift, then offset and clip, in separate stages
+    logic signed [15:0]         shifted [SAMPLES];
+    logic signed [OFFSET_W-1:0] offset_s5;
+    logic [9:0]                 orig_s5 [SAMPLES];
+    logic [9:0]                 orig_s6 [SAMPLES];
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < SAMPLES; i++) begin
+        shifted[i] <= product[i] >>> shift;
+        orig_s5[i] <= orig_s4[i];
+      end
+      offset_s5 <= offset;
+    end
+
     always_ff @(posedge clk) begin
       for (int i = 0; i < SAMPLES; i++) begin
         logic signed [16:0] sum;
-        sum = 17'(product[i] >>> shift) + 17'(offset);
+        sum = 17'(shifted[i]) + 17'(offset_s5);
         prediction[i] <= (sum < 0) ? 10'd0 : (sum > 17'sd1023) ? 10'd1023 : sum[9:0];
-        orig_s4[i] <= orig_s3[i];
+        orig_s6[i] <= orig_s5[i];
       end
     end
 
     always_ff @(posedge clk) begin
       for (int i = 0; i < SAMPLES; i++) begin
-        residual[i] <= signed'({1'b0, orig_s4[i]}) - signed'({1'b0, prediction[i]});
+        residual[i] <= signed'({1'b0, orig_s6[i]}) - signed'({1'b0, prediction[i]});
       end
     end
 
@@ -414,7 +427,7 @@ module cclm_score
       logic signed [10:0] first_half [2];
 
       always_ff @(posedge clk) begin
-        if (!stage_half[5]) begin
+        if (!stage_half[7]) begin
           first_half[0] <= residual[0];
           first_half[1] <= residual[1];
         end
@@ -434,14 +447,21 @@ module cclm_score
       assign residual_row[lane][i] = 13'(row_samples[i]);
     end
 
-    // row transform
+    // row transform as two butterfly levels
     logic signed [12:0] row_transform [4];
+    logic signed [12:0] pair_plus [2];
+    logic signed [12:0] pair_minus [2];
+
+    assign pair_plus[0] = residual_row[lane][0] + residual_row[lane][1];
+    assign pair_minus[0] = residual_row[lane][0] - residual_row[lane][1];
+    assign pair_plus[1] = residual_row[lane][2] + residual_row[lane][3];
+    assign pair_minus[1] = residual_row[lane][2] - residual_row[lane][3];
 
     always_ff @(posedge clk) begin
-      row_transform[0] <= residual_row[lane][0] + residual_row[lane][1] + residual_row[lane][2] + residual_row[lane][3];
-      row_transform[1] <= residual_row[lane][0] - residual_row[lane][1] + residual_row[lane][2] - residual_row[lane][3];
-      row_transform[2] <= residual_row[lane][0] + residual_row[lane][1] - residual_row[lane][2] - residual_row[lane][3];
-      row_transform[3] <= residual_row[lane][0] - residual_row[lane][1] - residual_row[lane][2] + residual_row[lane][3];
+      row_transform[0] <= pair_plus[0] + pair_plus[1];
+      row_transform[1] <= pair_minus[0] + pair_minus[1];
+      row_transform[2] <= pair_plus[0] - pair_plus[1];
+      row_transform[3] <= pair_minus[0] - pair_minus[1];
     end
 
     // column transform accumulated over the four rows of a sub-block; the finished sums are read
@@ -452,7 +472,7 @@ module cclm_score
 
     cclm_clock_gate u_column_gate (
       .clk       (clk),
-      .enable    (stage_valid[6] && !stage_resgen[6] && (HALVES == 1 || stage_half[6])),
+      .enable    (stage_valid[8] && !stage_resgen[8] && (HALVES == 1 || stage_half[8])),
       .scan_en   (scan_en),
       .gated_clk (column_clk)
     );
@@ -462,8 +482,8 @@ module cclm_score
         for (int u = 0; u < 4; u++) begin
           logic               negate;
           logic signed [14:0] base;
-          negate = ((v == 1 || v == 3) && stage_row[6][0]) ^ ((v == 2 || v == 3) && stage_row[6][1]);
-          base = (stage_row[6] == 2'd0) ? 15'sd0 : column_sum[v][u];
+          negate = ((v == 1 || v == 3) && stage_row[8][0]) ^ ((v == 2 || v == 3) && stage_row[8][1]);
+          base = (stage_row[8] == 2'd0) ? 15'sd0 : column_sum[v][u];
           column_sum[v][u] <= base + (15'(row_transform[u]) ^ {15{negate}}) + 15'(negate);
         end
       end
@@ -516,8 +536,12 @@ module cclm_score
       cost[0] <= '0;
       cost[1] <= '0;
       cost[2] <= '0;
-    end else if (stage_valid[10]) begin
-      cost[stage_model[10]] <= cost[stage_model[10]] + lane_total;
+    end else begin
+      for (int mode = 0; mode < 3; mode++) begin
+        if (stage_valid[12] && stage_model[12] == 2'(mode)) begin
+          cost[mode] <= cost[mode] + lane_total;
+        end
+      end
     end
   end
 
@@ -525,7 +549,7 @@ module cclm_score
     if (!rst_n) begin
       cost_final <= 1'b0;
     end else begin
-      cost_final <= stage_valid[10] && stage_last[10];
+      cost_final <= stage_valid[12] && stage_last[12];
     end
   end
 
@@ -565,20 +589,20 @@ module cclm_score
 
   // residuals for the transform
   logic [43:0] fifo_data [FIFO_DEPTH];
-  logic [2:0]  fifo_read;
-  logic [2:0]  fifo_write;
+  logic [3:0]  fifo_read;
+  logic [3:0]  fifo_write;
   logic        fifo_push;
   logic        fifo_pop;
   logic [43:0] push_data;
   logic        beat_issue;
-  logic [5:1]  beat_stage;
+  logic [7:1]  beat_stage;
 
   // at width 2 the first half of a beat waits in the gather register of lane 0
   assign beat_issue = issue && state == RESGEN && step_done_half;
-  assign fifo_push = stage_valid[5] && stage_resgen[5] && (HALVES == 1 || stage_half[5]);
+  assign fifo_push = stage_valid[7] && stage_resgen[7] && (HALVES == 1 || stage_half[7]);
   assign fifo_pop = res_valid && res_ready;
   assign in_flight = 3'($countones(beat_stage));
-  assign fifo_space = 4'(fifo_count) + 4'(in_flight) < 4'(FIFO_DEPTH);
+  assign fifo_space = fifo_count + 4'(in_flight) < 4'(FIFO_DEPTH);
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -593,14 +617,14 @@ module cclm_score
       fifo_count <= '0;
       beat_stage <= '0;
     end else begin
-      beat_stage <= {beat_stage[4:1], beat_issue};
+      beat_stage <= {beat_stage[6:1], beat_issue};
       if (fifo_push) begin
-        fifo_write <= (fifo_write == 3'(FIFO_DEPTH - 1)) ? 3'd0 : fifo_write + 3'd1;
+        fifo_write <= (fifo_write == 4'(FIFO_DEPTH - 1)) ? 4'd0 : fifo_write + 4'd1;
       end
       if (fifo_pop) begin
-        fifo_read <= (fifo_read == 3'(FIFO_DEPTH - 1)) ? 3'd0 : fifo_read + 3'd1;
+        fifo_read <= (fifo_read == 4'(FIFO_DEPTH - 1)) ? 4'd0 : fifo_read + 4'd1;
       end
-      fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+      fifo_count <= fifo_count + 4'(fifo_push) - 4'(fifo_pop);
     end
   end
 
@@ -610,7 +634,7 @@ module cclm_score
 
     cclm_clock_gate u_gate (
       .clk       (clk),
-      .enable    (fifo_push && fifo_write == 3'(entry)),
+      .enable    (fifo_push && fifo_write == 4'(entry)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -622,7 +646,7 @@ module cclm_score
     assign fifo_data[entry] = entry_data;
   end
 
-  assign res_valid = fifo_count != 3'd0;
+  assign res_valid = fifo_count != 4'd0;
   assign res_data = fifo_data[fifo_read];
 
 endmodule
