@@ -2,27 +2,29 @@ export DESIGN_NAME = sefton_cclm
 include $(dir $(DESIGN_CONFIG))../common.mk
 export LEVEL_DIR = $(PROJECT_DIR)/flow/sefton_cclm
 
-# lane views: the placed lane's abstract once it exists, else a private placeholder
-LANE_VIEWS ?= $(firstword $(wildcard $(PROJECT_DIR)/build/cclm_lane/abstract) $(PROJECT_DIR)/build/top_flow/placeholder)
-export LANE_LEF = $(LANE_VIEWS)/cclm_lane.lef
-export LANE_LIB = $(LANE_VIEWS)/cclm_lane.lib
-
-# synthesis: the lanes are hardened apart and stay black boxes here, timed by their abstract
+# synthesis: the lanes are hardened apart and stay black boxes here
 export VERILOG_FILES := $(shell python3 $(PROJECT_DIR)/scripts/design_files.py sefton_cclm)
 ifeq ($(strip $(VERILOG_FILES)),)
 $(error no synthesis sources for $(DESIGN_NAME))
 endif
-
-# The lane's module must come from its Liberty alone: with its source read as well, the front end gives the
-# instances a parameter that the Liberty cell lacks, and the hierarchy check stops.
-export VERILOG_FILES := $(filter-out %/cclm_lane.sv,$(VERILOG_FILES))
 export SDC_FILE = $(PROJECT_DIR)/sdc/sefton_cclm_func.sdc
 export SYNTH_BLACKBOXES = cclm_lane
-export ADDITIONAL_LEFS = $(LANE_LEF) $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
-export ADDITIONAL_LIBS = $(LANE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 
 # the front end reads the lane's own sources too, whose register files it only knows from their Liberty
 export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Lane views: the placed lane's abstract once it exists, else a private placeholder, else none, which serves
+# synthesis alone. The lane's module then comes from its Liberty: with its source read as well, the front end
+# gives the instances a parameter that the Liberty cell lacks, and the hierarchy check stops.
+LANE_VIEWS ?= $(firstword $(wildcard $(PROJECT_DIR)/build/cclm_lane/abstract $(PROJECT_DIR)/build/top_flow/placeholder))
+ifneq ($(LANE_VIEWS),)
+export LANE_LEF = $(LANE_VIEWS)/cclm_lane.lef
+export ADDITIONAL_LEFS += $(LANE_LEF)
+export ADDITIONAL_LIBS += $(LANE_VIEWS)/cclm_lane.lib
+export VERILOG_FILES := $(filter-out %/cclm_lane.sv,$(VERILOG_FILES))
+endif
 
 # floorplan: outline from the lane, macros and pins in floorplan.tcl, grid in pdn.tcl
 export TOP_BAND = 30
@@ -30,9 +32,11 @@ export TOP_CHANNEL = 10
 export TOP_SPINE = 46
 export TOP_MARGIN = 2
 export PINLIST = $(PROJECT_DIR)/doc/pinlist.csv
+ifneq ($(LANE_VIEWS),)
 OUTLINE = python3 $(LEVEL_DIR)/outline.py $(1) $(LANE_LEF) $(TOP_BAND) $(TOP_CHANNEL) $(TOP_SPINE) $(TOP_MARGIN)
 export DIE_AREA := $(shell $(call OUTLINE,die))
 export CORE_AREA := $(shell $(call OUTLINE,core))
+endif
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/pdn_check.tcl

@@ -11,6 +11,7 @@ set ::macro_roles {
   lane3      {cclm_lane *u_lane3}
 }
 
-# the reset synchronizers stay out of the chains
-set ::scan_chains 6
+# The RTL runs chains 0 to 3 through the lanes, so the flow stitches the top's own flops into chains 4 and 5
+# only. The reset synchronizers stay out of the chains.
+set ::scan_chains {4 5}
 set ::scan_excluded {*u_core_reset_sync* *u_axi_reset_sync*}
