@@ -199,7 +199,9 @@ module cclm_downsample
 
   always_ff @(posedge clk) begin
     b_beat <= a_beat;
-    b_horizontal <= horizontal;
+    for (int i = 0; i < 4; i++) begin
+      b_horizontal[i] <= horizontal[i];
+    end
     b_line_first <= (a_quad == 2'd0) ? line_first : horizontal[0][11:0];
     b_last_pixel <= pixel[7];
   end

@@ -107,12 +107,16 @@ module cclm_lane_ctrl
     logic [3:0] block;
   } block_tag_t;
 
-  typedef struct packed {
-    block_tag_t        tag;
-    logic [1:0]        mode;
-    logic              error;
-    logic [COST_W-1:0] cost;
-  } record_t;
+  // decided block record: tag, mode, error bit and cost, kept for each block parity
+  localparam int RECORD_W = 41;
+  localparam int RECORD_ERROR = 24;
+  localparam int RECORD_MODE = 25;
+  localparam int RECORD_BLOCK = 27;
+  localparam int RECORD_CTU = 31;
+  localparam int RECORD_WRITE_LINE = 36;
+  localparam int RECORD_PICTURE = 37;
+  localparam int RECORD_ROW_TAG = 38;
+  localparam int RECORD_FIRST = 40;
 
   // block counts of each stage, modulo 8
   logic [2:0] ds_count;
@@ -145,7 +149,7 @@ module cclm_lane_ctrl
   logic [3:0]  fill_avail;
   logic        fill_bottom;
   block_tag_t  score_tag;
-  record_t     record [2];
+  logic [RECORD_W-1:0] record [2];
 
   // downsampling and chroma loading run at most two blocks ahead of retirement
   assign ds_start = block_valid && !ds_busy && 3'(ds_count - retire_count) < 3'd2 && fill_count == ds_count;
@@ -237,31 +241,31 @@ module cclm_lane_ctrl
   assign recon_start = decided_count != recon_count && recon_count == recon_done_count && line_done_count == recon_done_count
                     && (fill_ahead == 3'd2 || ds_count == recon_count + 3'd1);
   assign recon_parity = recon_block;
-  assign recon_bx = {record[recon_block].tag.block[2], record[recon_block].tag.block[0]};
-  assign recon_by = {record[recon_block].tag.block[3], record[recon_block].tag.block[1]};
-  assign recon_write_line = record[recon_block].tag.write_line;
+  assign recon_bx = {record[recon_block][RECORD_BLOCK+2], record[recon_block][RECORD_BLOCK]};
+  assign recon_by = {record[recon_block][RECORD_BLOCK+3], record[recon_block][RECORD_BLOCK+1]};
+  assign recon_write_line = record[recon_block][RECORD_WRITE_LINE];
 
   // raster output and above-line writes after reconstruction
   logic line_wanted;
 
   assign stream_start = !stream_busy && stream_count != recon_done_count;
   assign stream_parity = stream_count[0];
-  assign stream_first = record[stream_count[0]].tag.first;
+  assign stream_first = record[stream_count[0]][RECORD_FIRST];
   assign line_wanted = line_count == line_done_count && line_count != recon_done_count;
-  assign line_start = line_wanted && record[line_count[0]].tag.write_line;
-  assign line_ctu = record[line_count[0]].tag.ctu;
-  assign line_bx = {record[line_count[0]].tag.block[2], record[line_count[0]].tag.block[0]};
-  assign line_row_tag = record[line_count[0]].tag.row_tag;
+  assign line_start = line_wanted && record[line_count[0]][RECORD_WRITE_LINE];
+  assign line_ctu = record[line_count[0]][RECORD_CTU +: 5];
+  assign line_bx = {record[line_count[0]][RECORD_BLOCK+2], record[line_count[0]][RECORD_BLOCK]};
+  assign line_row_tag = record[line_count[0]][RECORD_ROW_TAG +: 2];
 
   // result, sent once the block's above-line writes are performed
   logic retiring;
 
   assign retiring = retire_count[0];
   assign result_valid = stream_done_count != retire_count && line_done_count != retire_count
-                     && (!record[retiring].tag.write_line || above_idle);
-  assign result_data = {record[retiring].tag.block, record[retiring].cost, record[retiring].tag.picture,
-                        record[retiring].error, record[retiring].mode};
-  assign result_first = record[retiring].tag.first;
+                     && (!record[retiring][RECORD_WRITE_LINE] || above_idle);
+  assign result_data = {record[retiring][RECORD_BLOCK +: 4], record[retiring][COST_W-1:0], record[retiring][RECORD_PICTURE],
+                        record[retiring][RECORD_ERROR], record[retiring][RECORD_MODE +: 2]};
+  assign result_first = record[retiring][RECORD_FIRST];
 
   // counters and flags
   always_ff @(posedge clk) begin
@@ -372,14 +376,7 @@ module cclm_lane_ctrl
       ds_first <= block_first;
     end
     if (fill_start) begin
-      fill_tag <= '{
-        first: ds_first,
-        row_tag: ds_desc.row_tag,
-        picture: ds_desc.picture,
-        write_line: ds_desc.write_line,
-        ctu: ds_desc.ctu,
-        block: ds_desc.block
-      };
+      fill_tag <= {ds_first, ds_desc.row_tag, ds_desc.picture, ds_desc.write_line, ds_desc.ctu, ds_desc.block};
       fill_qp <= ds_desc.qp;
       fill_avail <= {ds_desc.avail_below_left, ds_desc.avail_top_right, ds_desc.avail_top, ds_desc.avail_left};
       fill_bottom <= fill_bypass[0] | fill_bypass[1];
@@ -388,12 +385,7 @@ module cclm_lane_ctrl
       score_tag <= fill_tag;
     end
     if (decision_valid) begin
-      record[decided_count[0]] <= '{
-        tag: score_tag,
-        mode: decision_mode,
-        error: decision_error,
-        cost: decision_cost
-      };
+      record[decided_count[0]] <= {score_tag, decision_mode, decision_error, decision_cost};
     end
   end
 

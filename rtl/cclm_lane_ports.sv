@@ -170,7 +170,7 @@ module cclm_lane_ports
   end
 
   chroma_framing: assert property (@(posedge clk) disable iff (!rst_n)
-    chroma_valid_q |-> (chroma_last_q == (chroma_port_beat == 6'd63)) && (!chroma_first_q || chroma_port_beat == 6'd0));
+    !chroma_valid_q || ((chroma_last_q == (chroma_port_beat == 6'd63)) && (!chroma_first_q || chroma_port_beat == 6'd0)));
 
   // input buffers, one entry for each credit
   logic [LUMA_W-1:0]   luma_buffer [LUMA_CREDITS];

@@ -631,7 +631,7 @@ module cclm_neighbor
 
   // the top folds a row tag mismatch into the poison flag
   clean_response_tag: assert property (@(posedge clk) disable iff (!rst_n)
-    above_rsp_valid && !above_rsp_poison |-> above_rsp_data[31:30] == row_tag - 2'd1);
+    !(above_rsp_valid && !above_rsp_poison) || above_rsp_data[31:30] == row_tag - 2'd1);
 
   assign template_ready_cb = filled && pending_cb == '0;
   assign template_ready_cr = filled && pending_cr == '0;

@@ -79,20 +79,20 @@ module cclm_recon
   assign luma_read_address = {rres_row, rres_quad};
 
   // stage valids and beat position
-  logic [6:1] valid;
-  logic [6:1] last;
-  logic       cr [6:1];
-  logic [3:0] row [6:1];
-  logic [1:0] quad [6:1];
-  logic       parity [6:1];
-  logic [43:0] residual [5:1];
+  logic [7:1] valid;
+  logic [7:1] last;
+  logic       cr [7:1];
+  logic [3:0] row [7:1];
+  logic [1:0] quad [7:1];
+  logic       parity [7:1];
+  logic [43:0] residual [6:1];
   logic [43:0] clamped;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[5:1], take};
+      valid <= {valid[6:1], take};
     end
   end
 
@@ -112,58 +112,56 @@ module cclm_recon
   end
 
   always_ff @(posedge clk) begin
-    last <= {last[5:1], rres_last};
+    last <= {last[6:1], rres_last};
     cr[1] <= rres_cr;
     row[1] <= rres_row;
     quad[1] <= rres_quad;
     parity[1] <= block_parity;
     residual[1] <= clamped;
-    for (int stage = 2; stage <= 6; stage++) begin
+    for (int stage = 2; stage <= 7; stage++) begin
       cr[stage] <= cr[stage-1];
       row[stage] <= row[stage-1];
       quad[stage] <= quad[stage-1];
       parity[stage] <= parity[stage-1];
     end
-    for (int stage = 2; stage <= 5; stage++) begin
+    for (int stage = 2; stage <= 6; stage++) begin
       residual[stage] <= residual[stage-1];
     end
   end
 
-  // prediction
-  logic [39:0]              luma_word;
-  logic signed [SLOPE_W-1:0] slope;
-  logic [SHIFT_W-1:0]        shift;
+  // prediction, with the ping-pong select and the slope registered ahead of the multiply
+  logic signed [SLOPE_W-1:0]  slope;
+  logic [SHIFT_W-1:0]         shift;
   logic signed [OFFSET_W-1:0] offset;
-  logic signed [15:0]        product [4];
-  logic [9:0]                luma_s3 [4];
-  logic [9:0]                luma_s4 [4];
-  logic [9:0]                prediction [4];
+  logic [9:0]                 luma_s3 [4];
+  logic signed [15:0]         product [4];
+  logic [9:0]                 luma_s4 [4];
+  logic signed [15:0]         shifted [4];
+  logic [9:0]                 luma_s5 [4];
+  logic [9:0]                 prediction [4];
+  logic [9:0]                 luma_s6 [4];
 
-  assign luma_word = parity[2] ? luma_read_data_1 : luma_read_data_0;
-
-  // the slope is selected a cycle ahead of the multiply
   always_ff @(posedge clk) begin
-    slope <= cr[1] ? slope_cr : slope_cb;
+    for (int i = 0; i < 4; i++) begin
+      luma_s3[i] <= parity[2] ? luma_read_data_1[10*i +: 10] : luma_read_data_0[10*i +: 10];
+    end
+    slope <= cr[2] ? slope_cr : slope_cb;
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      product[i] <= 16'(slope) * signed'({6'b000000, luma_word[10*i +: 10]});
-      luma_s3[i] <= luma_word[10*i +: 10];
+      product[i] <= 16'(slope) * signed'({6'b000000, luma_s3[i]});
+      luma_s4[i] <= luma_s3[i];
     end
   end
 
-  assign shift = cr[3] ? shift_cr : shift_cb;
-  assign offset = cr[4] ? offset_cr : offset_cb;
-
-  // shift, then offset and clip, in separate stages
-  logic signed [15:0] shifted [4];
-  logic [9:0]         luma_s5 [4];
+  assign shift = cr[4] ? shift_cr : shift_cb;
+  assign offset = cr[5] ? offset_cr : offset_cb;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       shifted[i] <= product[i] >>> shift;
-      luma_s4[i] <= luma_s3[i];
+      luma_s5[i] <= luma_s4[i];
     end
   end
 
@@ -172,7 +170,7 @@ module cclm_recon
       logic signed [16:0] sum;
       sum = 17'(shifted[i]) + 17'(offset);
       prediction[i] <= (sum < 0) ? 10'd0 : (sum > 17'sd1023) ? 10'd1023 : sum[9:0];
-      luma_s5[i] <= luma_s4[i];
+      luma_s6[i] <= luma_s5[i];
     end
   end
 
@@ -180,23 +178,23 @@ module cclm_recon
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       logic signed [16:0] sum;
-      sum = signed'({7'b0000000, prediction[i]}) + 17'(signed'(residual[5][11*i +: 11]));
+      sum = signed'({7'b0000000, prediction[i]}) + 17'(signed'(residual[6][11*i +: 11]));
       out_samples[10*i +: 10] <= (sum < 0) ? 10'd0 : (sum > 17'sd1023) ? 10'd1023 : sum[9:0];
-      out_luma[10*i +: 10] <= luma_s5[i];
+      out_luma[10*i +: 10] <= luma_s6[i];
     end
   end
 
-  assign out_valid = valid[6];
-  assign out_cr = cr[6];
-  assign out_row = row[6];
-  assign out_quad = quad[6];
-  assign out_last = last[6];
-  assign done = valid[6] && last[6];
+  assign out_valid = valid[7];
+  assign out_cr = cr[7];
+  assign out_row = row[7];
+  assign out_quad = quad[7];
+  assign out_last = last[7];
+  assign done = valid[7] && last[7];
 
   // reconstructed samples replace the block's original chroma, which scoring no longer needs
-  assign orig_write_cb = valid[6] && !cr[6];
-  assign orig_write_cr = valid[6] && cr[6];
-  assign orig_write_address = {parity[6], row[6], quad[6]};
+  assign orig_write_cb = valid[7] && !cr[7];
+  assign orig_write_cr = valid[7] && cr[7];
+  assign orig_write_address = {parity[7], row[7], quad[7]};
   assign orig_write_data = out_samples;
 
   // raster output of the reconstructed block

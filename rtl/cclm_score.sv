@@ -109,7 +109,7 @@ module cclm_score
   logic       models_ready;
   logic       fifo_space;
   logic [3:0] fifo_count;
-  logic [2:0] in_flight;
+  logic [3:0] occupancy;
   logic       cost_final;
   logic [1:0] winner;
 
@@ -165,7 +165,7 @@ module cclm_score
           end
         end
         default: begin
-          if (fifo_count == 4'd0 && in_flight == 3'd0) begin
+          if (occupancy == 4'd0) begin
             state <= IDLE;
           end
         end
@@ -595,14 +595,13 @@ module cclm_score
   logic        fifo_pop;
   logic [43:0] push_data;
   logic        beat_issue;
-  logic [7:1]  beat_stage;
 
   // at width 2 the first half of a beat waits in the gather register of lane 0
   assign beat_issue = issue && state == RESGEN && step_done_half;
   assign fifo_push = stage_valid[7] && stage_resgen[7] && (HALVES == 1 || stage_half[7]);
   assign fifo_pop = res_valid && res_ready;
-  assign in_flight = 3'($countones(beat_stage));
-  assign fifo_space = fifo_count + 4'(in_flight) < 4'(FIFO_DEPTH);
+  // beats in the pipeline and in the FIFO together, so that every issued beat has a place
+  assign fifo_space = occupancy < 4'(FIFO_DEPTH);
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -615,9 +614,9 @@ module cclm_score
       fifo_read <= '0;
       fifo_write <= '0;
       fifo_count <= '0;
-      beat_stage <= '0;
+      occupancy <= '0;
     end else begin
-      beat_stage <= {beat_stage[6:1], beat_issue};
+      occupancy <= occupancy + 4'(beat_issue) - 4'(fifo_pop);
       if (fifo_push) begin
         fifo_write <= (fifo_write == 4'(FIFO_DEPTH - 1)) ? 4'd0 : fifo_write + 4'd1;
       end
