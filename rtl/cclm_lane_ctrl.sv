@@ -257,12 +257,11 @@ module cclm_lane_ctrl
   assign line_bx = {record[line_count[0]][RECORD_BLOCK+2], record[line_count[0]][RECORD_BLOCK]};
   assign line_row_tag = record[line_count[0]][RECORD_ROW_TAG +: 2];
 
-  // result, sent once the block's above-line writes are performed
+  // result, sent once the block's above-line writes are performed and every above-line credit is back
   logic retiring;
 
   assign retiring = retire_count[0];
-  assign result_valid = stream_done_count != retire_count && line_done_count != retire_count
-                     && (!record[retiring][RECORD_WRITE_LINE] || above_idle);
+  assign result_valid = stream_done_count != retire_count && line_done_count != retire_count && above_idle;
   assign result_data = {record[retiring][RECORD_BLOCK +: 4], record[retiring][COST_W-1:0], record[retiring][RECORD_PICTURE],
                         record[retiring][RECORD_ERROR], record[retiring][RECORD_MODE +: 2]};
   assign result_first = record[retiring][RECORD_FIRST];
