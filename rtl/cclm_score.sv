@@ -516,7 +516,8 @@ module cclm_score
     always_ff @(posedge clk) begin
       quarter_sum[0] <= 18'(pair_sum[0]) + 18'(pair_sum[1]) + 18'(pair_sum[2]) + 18'(pair_sum[3]);
       quarter_sum[1] <= 18'(pair_sum[4]) + 18'(pair_sum[5]) + 18'(pair_sum[6]) + 18'(pair_sum[7]);
-      sign_count <= 4'($countones(odd_sign));
+      sign_count <= 4'(odd_sign[0]) + 4'(odd_sign[1]) + 4'(odd_sign[2]) + 4'(odd_sign[3])
+                  + 4'(odd_sign[4]) + 4'(odd_sign[5]) + 4'(odd_sign[6]) + 4'(odd_sign[7]);
     end
 
       always_ff @(posedge clk) begin
