@@ -421,14 +421,33 @@ module cclm_neighbor
       send_bx <= line_bx;
       send_row_tag <= line_row_tag;
     end
-    if (line_read_d2) begin
-      case (line_word_d2)
-        2'd0: send_luma <= read_data[39:0];
-        2'd1: send_cb <= read_data[39:0];
-        default: send_cr <= read_data[39:0];
-      endcase
-    end
   end
+
+  // one word each of luma, Cb and Cr for four entries
+  logic [39:0] send_word [3];
+
+  for (genvar word_index = 0; word_index < 3; word_index++) begin : g_send
+    logic word_clk;
+
+    cclm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (line_read_d2 && line_word_d2 == 2'(word_index)),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    logic [39:0] captured;
+
+    always_ff @(posedge word_clk) begin
+      captured <= read_data[39:0];
+    end
+
+    assign send_word[word_index] = captured;
+  end
+
+  assign send_luma = send_word[0];
+  assign send_cb = send_word[1];
+  assign send_cr = send_word[2];
 
   // above-line request, fill reads first
   always_comb begin
@@ -562,35 +581,57 @@ module cclm_neighbor
 
   assign bypass_mask = bypass_write;
 
-  // template register, clocked only when a slot is written
-  logic        template_clk;
-  logic        template_enable;
+  // template register, one clock gate for each field of each slot
   logic [9:0]  slot_luma [16];
   logic [9:0]  slot_cb [16];
   logic [9:0]  slot_cr [16];
   logic [7:0]  slot_poison;
 
-  assign template_enable = fill_start | (|write_luma);
+  for (genvar slot = 0; slot < 16; slot++) begin : g_slot
+    logic [2:0] field_clk;
+    logic [9:0] luma_field;
+    logic [9:0] cb_field;
+    logic [9:0] cr_field;
 
-  cclm_clock_gate u_template_gate (
-    .clk       (clk),
-    .enable    (template_enable),
-    .scan_en   (scan_en),
-    .gated_clk (template_clk)
-  );
+    cclm_clock_gate u_luma_gate (
+      .clk       (clk),
+      .enable    (write_luma[slot]),
+      .scan_en   (scan_en),
+      .gated_clk (field_clk[0])
+    );
 
-  always_ff @(posedge template_clk) begin
-    for (int slot = 0; slot < 16; slot++) begin
-      if (write_luma[slot]) begin
-        slot_luma[slot] <= slot_entry[slot][9:0];
-      end
-      if (write_cb[slot]) begin
-        slot_cb[slot] <= slot_entry[slot][19:10];
-      end
-      if (write_cr[slot]) begin
-        slot_cr[slot] <= slot_entry[slot][29:20];
-      end
+    cclm_clock_gate u_cb_gate (
+      .clk       (clk),
+      .enable    (write_cb[slot]),
+      .scan_en   (scan_en),
+      .gated_clk (field_clk[1])
+    );
+
+    cclm_clock_gate u_cr_gate (
+      .clk       (clk),
+      .enable    (write_cr[slot]),
+      .scan_en   (scan_en),
+      .gated_clk (field_clk[2])
+    );
+
+    always_ff @(posedge field_clk[0]) begin
+      luma_field <= slot_entry[slot][9:0];
     end
+
+    always_ff @(posedge field_clk[1]) begin
+      cb_field <= slot_entry[slot][19:10];
+    end
+
+    always_ff @(posedge field_clk[2]) begin
+      cr_field <= slot_entry[slot][29:20];
+    end
+
+    assign slot_luma[slot] = luma_field;
+    assign slot_cb[slot] = cb_field;
+    assign slot_cr[slot] = cr_field;
+  end
+
+  always_ff @(posedge clk) begin
     for (int slot = 0; slot < 8; slot++) begin
       if (poison_write[slot]) begin
         slot_poison[slot] <= !fill_start && !memory_fill[slot] && above_rsp_poison;
