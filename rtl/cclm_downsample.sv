@@ -44,7 +44,7 @@ module cclm_downsample
   input  logic                orig_write_grant
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 2;
 
   // block settings
   logic       parity;
@@ -142,10 +142,17 @@ module cclm_downsample
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (left_read_d2) begin
-      left_word <= neighbor_read_data;
-    end
+  logic left_clk;
+
+  cclm_clock_gate u_left_gate (
+    .clk       (clk),
+    .enable    (left_read_d2),
+    .scan_en   (scan_en),
+    .gated_clk (left_clk)
+  );
+
+  always_ff @(posedge left_clk) begin
+    left_word <= neighbor_read_data;
   end
 
   // horizontal 1-2-1 sums of one luma row, the left tap of column 0 added once per output row
@@ -303,8 +310,8 @@ module cclm_downsample
   logic [5:0]  queue_address [QUEUE_DEPTH];
   logic [53:0] queue_data [QUEUE_DEPTH];
   logic [1:0]  queue_mask [QUEUE_DEPTH];
-  logic [1:0]  queue_head;
-  logic [1:0]  queue_tail;
+  logic        queue_head;
+  logic        queue_tail;
   logic        queue_pop;
 
   assign neighbor_write_request = queue_count != 3'd0;
@@ -322,12 +329,12 @@ module cclm_downsample
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_head <= 2'd0;
-      queue_tail <= 2'd0;
+      queue_head <= 1'b0;
+      queue_tail <= 1'b0;
       queue_count <= 3'd0;
     end else begin
-      queue_head <= queue_head + 2'(queue_pop);
-      queue_tail <= queue_tail + pushes;
+      queue_head <= queue_head ^ queue_pop;
+      queue_tail <= queue_tail ^ (pushes == 2'd1);
       queue_count <= queue_count + 3'(pushes) - 3'(queue_pop);
     end
   end
@@ -339,9 +346,9 @@ module cclm_downsample
       queue_mask[queue_tail] <= 2'd0;
     end
     if (push_left) begin
-      queue_address[queue_tail + 2'(push_line)] <= left_address;
-      queue_data[queue_tail + 2'(push_line)] <= left_data;
-      queue_mask[queue_tail + 2'(push_line)] <= (b_chroma_row == 4'd15) ? 2'd2 : 2'd1;
+      queue_address[queue_tail ^ push_line] <= left_address;
+      queue_data[queue_tail ^ push_line] <= left_data;
+      queue_mask[queue_tail ^ push_line] <= (b_chroma_row == 4'd15) ? 2'd2 : 2'd1;
     end
   end
 

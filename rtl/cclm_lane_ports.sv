@@ -306,9 +306,19 @@ module cclm_lane_ports
     if (coeff_send && coeff_last && coeff_block_start && first_count == 2'd2) begin
       first_queue[1] <= coeff_block_first;
     end
-    if (coeff_valid && !coeff_half) begin
-      coeff_low <= coeff_data;
-    end
+  end
+
+  logic coeff_low_clk;
+
+  cclm_clock_gate u_coeff_gate (
+    .clk       (clk),
+    .enable    (coeff_valid && !coeff_half),
+    .scan_en   (scan_en),
+    .gated_clk (coeff_low_clk)
+  );
+
+  always_ff @(posedge coeff_low_clk) begin
+    coeff_low <= coeff_data;
   end
 
   // outbound port registers, data qualified by valid
