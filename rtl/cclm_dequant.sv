@@ -6,15 +6,16 @@ module cclm_dequant #(
   input  logic               enable,
   input  logic               in_valid,
   input  logic [3:0][15:0]   in_level,
-  input  logic [5:0]         in_qp,
+  input  logic [2:0]         in_qp_mod,
+  input  logic [3:0]         in_qp_div,
   input  logic [TAG_W-1:0]   in_tag,
   output logic               out_valid,
   output logic [3:0][15:0]   out_data,
   output logic [TAG_W-1:0]   out_tag
 );
 
-  function automatic logic [6:0] level_scale(input logic [5:0] qp);
-    case (qp % 6)
+  function automatic logic [6:0] level_scale(input logic [2:0] qp_mod);
+    case (qp_mod)
       0: return 7'd40;
       1: return 7'd45;
       2: return 7'd51;
@@ -29,8 +30,8 @@ module cclm_dequant #(
   logic [6:0] scale;
   logic signed [23:0] offset;
 
-  assign group = 4'(in_qp / 6);
-  assign scale = level_scale(in_qp);
+  assign group = in_qp_div;
+  assign scale = level_scale(in_qp_mod);
   assign offset = group < 4'd5 ? 24'sd1 <<< (4'd4 - group) : 24'sd0;
 
   logic stage1_valid;

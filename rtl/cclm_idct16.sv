@@ -237,16 +237,29 @@ module cclm_idct16 #(
     end
   end
 
+  // lane i of quad q is ee[a] +/- eo[a] +/- odd[b], with one adder per lane and the operands
+  // and their signs selected by quad
   logic signed [SUM_W-1:0] quad_sum [4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
+      logic signed [ACC_W-1:0] ee_operand;
+      logic signed [ACC_W-1:0] eo_operand;
+      logic signed [ACC_W-1:0] odd_operand;
+      logic eo_subtract;
+      logic odd_subtract;
+      ee_operand = hold_quad[0] ? ee_hold[3-i] : ee_hold[i];
+      eo_operand = hold_quad[0] ? eo_hold[3-i] : eo_hold[i];
       case (hold_quad)
-        2'd0: quad_sum[i] = SUM_W'(ee_hold[i]) + SUM_W'(eo_hold[i]) + SUM_W'(odd_hold[i]);
-        2'd1: quad_sum[i] = SUM_W'(ee_hold[3-i]) - SUM_W'(eo_hold[3-i]) + SUM_W'(odd_hold[4+i]);
-        2'd2: quad_sum[i] = SUM_W'(ee_hold[i]) - SUM_W'(eo_hold[i]) - SUM_W'(odd_hold[7-i]);
-        default: quad_sum[i] = SUM_W'(ee_hold[3-i]) + SUM_W'(eo_hold[3-i]) - SUM_W'(odd_hold[3-i]);
+        2'd0: odd_operand = odd_hold[i];
+        2'd1: odd_operand = odd_hold[4+i];
+        2'd2: odd_operand = odd_hold[7-i];
+        default: odd_operand = odd_hold[3-i];
       endcase
+      eo_subtract = hold_quad == 2'd1 || hold_quad == 2'd2;
+      odd_subtract = hold_quad[1];
+      quad_sum[i] = SUM_W'(ee_operand) + (SUM_W'(eo_operand) ^ {SUM_W{eo_subtract}}) + (SUM_W'(odd_operand) ^ {SUM_W{odd_subtract}})
+                  + SUM_W'(eo_subtract) + SUM_W'(odd_subtract);
     end
   end
 

@@ -6,7 +6,8 @@ module cclm_quant #(
   input  logic               enable,
   input  logic               in_valid,
   input  logic [3:0][16:0]   in_data,
-  input  logic [5:0]         in_qp,
+  input  logic [2:0]         in_qp_mod,
+  input  logic [3:0]         in_qp_div,
   input  logic [TAG_W-1:0]   in_tag,
   output logic               out_valid,
   output logic [3:0][15:0]   out_level,
@@ -15,8 +16,8 @@ module cclm_quant #(
 
   localparam int PRODUCT_W = 31;
 
-  function automatic logic [14:0] quant_scale(input logic [5:0] qp);
-    case (qp % 6)
+  function automatic logic [14:0] quant_scale(input logic [2:0] qp_mod);
+    case (qp_mod)
       0: return 15'd26214;
       1: return 15'd23302;
       2: return 15'd20560;
@@ -53,12 +54,27 @@ module cclm_quant #(
     return {level[1], level[0]};
   endfunction
 
-  // stage 1: clip to 16 bits, magnitude as ones' complement plus a correction row, partial products
+  // stage 1: clip to 16 bits, magnitude as ones' complement plus a correction row, radix-4
+  // Booth partial products of the block's scale
   logic [14:0] scale;
+  logic [7:0] booth_one;
+  logic [7:0] booth_two;
+  logic [7:0] booth_negative;
   logic [1:0][PRODUCT_W-1:0] reduced [4];
   logic [3:0] negative;
 
-  assign scale = quant_scale(in_qp);
+  assign scale = quant_scale(in_qp_mod);
+
+  always_comb begin
+    logic [16:0] bits;
+    bits = {1'b0, scale, 1'b0};
+    for (int digit = 0; digit < 8; digit++) begin
+      booth_one[digit] = bits[2*digit+1] ^ bits[2*digit];
+      booth_two[digit] = (bits[2*digit+2] && !bits[2*digit+1] && !bits[2*digit])
+                      || (!bits[2*digit+2] && bits[2*digit+1] && bits[2*digit]);
+      booth_negative[digit] = bits[2*digit+2] && !(bits[2*digit+1] && bits[2*digit]);
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -72,16 +88,22 @@ module cclm_quant #(
       end
       negative[lane] = clipped[15];
       magnitude = clipped[14:0] ^ {15{clipped[15]}};
-      for (int bit_index = 0; bit_index < 15; bit_index++) begin
-        rows[bit_index] = scale[bit_index] ? PRODUCT_W'(magnitude) << bit_index : '0;
+      rows = '0;
+      for (int digit = 0; digit < 8; digit++) begin
+        logic [PRODUCT_W-1:0] multiple;
+        multiple = booth_one[digit] ? PRODUCT_W'(magnitude) : booth_two[digit] ? PRODUCT_W'(magnitude) << 1 : '0;
+        rows[digit] = (multiple << (2 * digit)) ^ {PRODUCT_W{booth_negative[digit]}};
       end
-      rows[15] = clipped[15] ? PRODUCT_W'(scale) : '0;
+      rows[8] = PRODUCT_W'(booth_negative[0]) + PRODUCT_W'(booth_negative[1]) + PRODUCT_W'(booth_negative[2])
+              + PRODUCT_W'(booth_negative[3]) + PRODUCT_W'(booth_negative[4]) + PRODUCT_W'(booth_negative[5])
+              + PRODUCT_W'(booth_negative[6]) + PRODUCT_W'(booth_negative[7]);
+      rows[9] = clipped[15] ? PRODUCT_W'(scale) : '0;
       reduced[lane] = compress(rows);
     end
   end
 
   logic stage1_valid;
-  logic [5:0] stage1_qp;
+  logic [3:0] stage1_qp_div;
   logic [TAG_W-1:0] stage1_tag;
   logic [3:0] stage1_negative;
   logic [1:0][PRODUCT_W-1:0] stage1_rows [4];
@@ -96,7 +118,7 @@ module cclm_quant #(
 
   always_ff @(posedge clk) begin
     if (enable && in_valid) begin
-      stage1_qp <= in_qp;
+      stage1_qp_div <= in_qp_div;
       stage1_tag <= in_tag;
       stage1_negative <= negative;
       stage1_rows <= reduced;
@@ -107,7 +129,7 @@ module cclm_quant #(
   logic [4:0] shift;
   logic [24:0] shifted [4];
 
-  assign shift = 5'd6 + 5'(stage1_qp / 6);
+  assign shift = 5'd6 + 5'(stage1_qp_div);
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin

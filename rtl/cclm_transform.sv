@@ -24,13 +24,14 @@ module cclm_transform
   output logic        rres_last
 );
 
-  // component information: Cr, order_bottom, qp
-  localparam int COMPONENT_W = 8;
+  // component information: Cr, order_bottom, qp / 6 and qp mod 6
+  localparam int COMPONENT_W = 9;
 
   typedef struct packed {
     logic       cr;
     logic       order_bottom;
-    logic [5:0] qp;
+    logic [3:0] qp_div;
+    logic [2:0] qp_mod;
   } info_t;
 
   // Strip addresses alternate between two layouts from one block to the next, so that each
@@ -92,7 +93,8 @@ module cclm_transform
 
   // residual intake
   logic [6:0] input_beat;
-  logic [5:0] pair_qp;
+  logic [3:0] pair_qp_div;
+  logic [2:0] pair_qp_mod;
   logic pair_order;
   logic take;
   info_t input_info;
@@ -110,12 +112,13 @@ module cclm_transform
 
   always_ff @(posedge clk) begin
     if (take && input_beat == 7'd0) begin
-      pair_qp <= res_qp;
+      pair_qp_div <= 4'(res_qp / 6);
+      pair_qp_mod <= 3'(res_qp % 6);
       pair_order <= res_order_bottom;
     end
   end
 
-  assign input_info = '{cr: input_beat[6], order_bottom: pair_order, qp: pair_qp};
+  assign input_info = '{cr: input_beat[6], order_bottom: pair_order, qp_div: pair_qp_div, qp_mod: pair_qp_mod};
 
   // forward horizontal pass
   logic [3:0][10:0] residual;
@@ -329,7 +332,8 @@ module cclm_transform
     .enable    (enable_mid),
     .in_valid  (serial_valid),
     .in_data   (serial[4*serial_quad +: 4]),
-    .in_qp     (serial_info.qp),
+    .in_qp_mod (serial_info.qp_mod),
+    .in_qp_div (serial_info.qp_div),
     .in_tag    ({serial_tag, serial_quad}),
     .out_valid (level_valid),
     .out_level (level),
@@ -393,7 +397,8 @@ module cclm_transform
     .enable    (enable_mid),
     .in_valid  (level_valid),
     .in_level  (level),
-    .in_qp     (level_info.qp),
+    .in_qp_mod (level_info.qp_mod),
+    .in_qp_div (level_info.qp_div),
     .in_tag    (level_tag),
     .out_valid (scaled_valid),
     .out_data  (scaled),
