@@ -17,6 +17,14 @@ model = ["rtl/macros/fakeram7_2048x39.sv"]
 name = "cclm_lane"
 model = ["rtl/cclm_lane.sv"]
 
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
 [files]
 synth = "build/sefton_cclm/synth.v"
 odb = "build/sefton_cclm/final.odb"
