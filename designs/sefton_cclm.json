@@ -19,7 +19,7 @@
               "+test=stalls +case=top_edges +seed=2",
               "+test=long_stalls +case=top_reset +seed=3",
               "+test=pictures +case=top_pictures",
-              "+test=ecc_single +case=top_reset +line_flip_addr=108 +line_flip_mask=20",
+              "+test=ecc_single +case=top_reset +line_flip_addr=20 +line_flip_mask=20",
               "+test=ecc_double +case=top_ecc +line_flip_addr=20 +line_flip_mask=40000800",
               "+test=framing +case=top_reset",
               "+test=core_reset +case=top_reset +seed=4",

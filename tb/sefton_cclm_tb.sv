@@ -1207,12 +1207,12 @@ module sefton_cclm_tb;
     start_picture(0);
     sources_on = 1'b1;
     if (test == "ecc_single") begin
-      run_until(56);
-      expect_register(ECC_CORRECTED, 2, "corrected reads (entry 108 is picked by two blocks of row 1)");
+      run_until(36);
+      expect_register(ECC_CORRECTED, 2, "corrected reads (entry 20 is picked by two blocks of row 1)");
       expect_register(ECC_UNCORRECTED, 0, "uncorrectable reads");
       expect_register(ECC_FIRST, 0, "first uncorrectable error");
     end else begin
-      run_until(40);
+      run_until(36);
       expect_register(ECC_CORRECTED, 0, "corrected reads");
       expect_register(ECC_UNCORRECTED, 2, "uncorrectable reads (entry 20 is picked by two blocks of row 1)");
       expect_register(ECC_FIRST, 32'h80000014, "address of the first uncorrectable error");
