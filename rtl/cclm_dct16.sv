@@ -186,6 +186,15 @@ module cclm_dct16 #(
   logic product_valid;
   logic [1:0] product_phase;
   logic [TAG_W-1:0] product_tag;
+
+  // phase decoded once per slot a stage early, so no decoder fans out to every accumulator bit
+  logic [7:0] odd_first;
+  logic [7:0] odd_add_a;
+  logic [7:0] odd_add_b;
+  logic [3:0] eo_first;
+  logic [3:0] eo_add;
+  logic [3:0] ee_first;
+  logic [2:0] ee_add;
   logic [7:0][PROD_W-1:0] product_a;
   logic [7:0][PROD_W-1:0] product_b;
   logic signed [PROD_W-1:0] eo_9;
@@ -208,6 +217,17 @@ module cclm_dct16 #(
     if (enable) begin
       product_phase <= butterfly_phase;
       product_tag <= butterfly_tag;
+      odd_first <= {8{butterfly_phase == 2'd0}};
+      eo_first <= {4{butterfly_phase == 2'd0}};
+      ee_first <= {4{butterfly_phase == 2'd0}};
+      for (int slot = 0; slot < 8; slot++) begin
+        odd_add_a[slot] <= ODD_ADD_A[slot][butterfly_phase];
+        odd_add_b[slot] <= ODD_ADD_B[slot][butterfly_phase];
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        eo_add[slot] <= EO_ADD[slot][butterfly_phase];
+      end
+      ee_add <= {EE36_ADD[butterfly_phase], EE83_ADD[butterfly_phase], EE8_ADD[butterfly_phase]};
       product_a <= odd_fundamentals(wide_a);
       product_b <= odd_fundamentals(wide_b);
       eo_9 <= wide_eo + (wide_eo <<< 3);
@@ -227,9 +247,6 @@ module cclm_dct16 #(
   logic signed [ACC_W-1:0] ee8_acc;
   logic signed [ACC_W-1:0] ee83_acc;
   logic signed [ACC_W-1:0] ee36_acc;
-  logic first_phase;
-
-  assign first_phase = product_phase == 2'd0;
 
   function automatic logic signed [PROD_W-1:0] eo_product(input int constant, input logic signed [PROD_W-1:0] p9,
                                                           input logic signed [PROD_W-1:0] p25, input logic signed [PROD_W-1:0] p75,
@@ -245,23 +262,20 @@ module cclm_dct16 #(
   always_ff @(posedge clk) begin
     if (enable && product_valid) begin
       for (int slot = 0; slot < 8; slot++) begin
-        odd_acc[slot] <= (first_phase ? ROUND : odd_acc[(slot+7)%8])
-                       + signed_term(odd_product(product_a, ODD_CONST_A[slot]), ODD_ADD_A[slot][product_phase])
-                       + signed_term(odd_product(product_b, ODD_CONST_B[slot]), ODD_ADD_B[slot][product_phase])
-                       + ACC_W'(!ODD_ADD_A[slot][product_phase]) + ACC_W'(!ODD_ADD_B[slot][product_phase]);
+        odd_acc[slot] <= (odd_first[slot] ? ROUND : odd_acc[(slot+7)%8])
+                       + signed_term(odd_product(product_a, ODD_CONST_A[slot]), odd_add_a[slot])
+                       + signed_term(odd_product(product_b, ODD_CONST_B[slot]), odd_add_b[slot])
+                       + ACC_W'(!odd_add_a[slot]) + ACC_W'(!odd_add_b[slot]);
       end
       for (int slot = 0; slot < 4; slot++) begin
-        eo_acc[slot] <= (first_phase ? ROUND : eo_acc[(slot+3)%4])
-                      + signed_term(eo_product(EO_CONST[slot], eo_9, eo_25, eo_75, eo_89), EO_ADD[slot][product_phase])
-                      + ACC_W'(!EO_ADD[slot][product_phase]);
+        eo_acc[slot] <= (eo_first[slot] ? ROUND : eo_acc[(slot+3)%4])
+                      + signed_term(eo_product(EO_CONST[slot], eo_9, eo_25, eo_75, eo_89), eo_add[slot])
+                      + ACC_W'(!eo_add[slot]);
       end
-      ee0_acc <= (first_phase ? ROUND : ee0_acc) + (ACC_W'(ee_1) <<< 6);
-      ee8_acc <= (first_phase ? ROUND : ee8_acc) + signed_term(PROD_W'(ee_1 <<< 6), EE8_ADD[product_phase])
-               + ACC_W'(!EE8_ADD[product_phase]);
-      ee83_acc <= (first_phase ? ROUND : ee36_acc) + signed_term(ee_83, EE83_ADD[product_phase])
-                + ACC_W'(!EE83_ADD[product_phase]);
-      ee36_acc <= (first_phase ? ROUND : ee83_acc) + signed_term(PROD_W'(ee_9 <<< 2), EE36_ADD[product_phase])
-                + ACC_W'(!EE36_ADD[product_phase]);
+      ee0_acc <= (ee_first[0] ? ROUND : ee0_acc) + (ACC_W'(ee_1) <<< 6);
+      ee8_acc <= (ee_first[1] ? ROUND : ee8_acc) + signed_term(PROD_W'(ee_1 <<< 6), ee_add[0]) + ACC_W'(!ee_add[0]);
+      ee83_acc <= (ee_first[2] ? ROUND : ee36_acc) + signed_term(ee_83, ee_add[1]) + ACC_W'(!ee_add[1]);
+      ee36_acc <= (ee_first[3] ? ROUND : ee83_acc) + signed_term(PROD_W'(ee_9 <<< 2), ee_add[2]) + ACC_W'(!ee_add[2]);
     end
   end
 
