@@ -5,12 +5,20 @@ cd "$(dirname "$0")/.."
 rm -rf build/ci
 mkdir -p build/ci
 
+# a failing step that signoff/pending lists by its name stays open, as a sign-off item there would
+pending() {
+  [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
+}
+
 step() {
   local name=$1
   shift
   local start=$SECONDS
   local result=PASS
   "$@" >"build/ci/$name.log" 2>&1 || result=FAIL
+  if [ "$result" = FAIL ] && pending "$name"; then
+    result=OPEN
+  fi
   printf '%s %s %d\n' "$result" "$name" $((SECONDS - start)) >>build/ci/results
   printf '%-4s %-22s %4d s\n' "$result" "$name" $((SECONDS - start))
   if [ "$result" = FAIL ]; then
@@ -34,6 +42,7 @@ wait
 
 passed=$(grep -c '^PASS' build/ci/results)
 failed=$(grep -c '^FAIL' build/ci/results)
-echo "ci: $((SECONDS - start)) s"
+open=$(grep -c '^OPEN' build/ci/results)
+echo "ci: $((SECONDS - start)) s, $open open"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -3,11 +3,11 @@ source $::env(FLOW_LIB)/util.tcl
 set ::macro_halo 2.0
 set ::min_row_width 14.0
 
-# memory roles: master, and a pattern on the instance path (? stands for a bracket)
+# memory roles: master, and a pattern on the instance path
 set ::macro_roles {
   cb          {fakeregfile_128x64 *u_cb_memory/*}
-  luma_ping   {fakeregfile_64x64 *g_luma?0?.u_memory/*}
-  luma_pong   {fakeregfile_64x64 *g_luma?1?.u_memory/*}
+  luma_ping   {fakeregfile_64x64 *g_luma*0*u_memory/*}
+  luma_pong   {fakeregfile_64x64 *g_luma*1*u_memory/*}
   cr          {fakeregfile_128x64 *u_cr_memory/*}
   neighbour   {fakeregfile_64x64 *u_neighbor/u_memory/*}
   transpose_a {fakeregfile_64x64 *u_transpose_a/*}

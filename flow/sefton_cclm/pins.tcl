@@ -15,8 +15,9 @@ proc track_step {layer} {
 
 proc place_south_pin {pin layer x} {
   set width [um [[[ord::get_db_tech] findLayer $layer] getWidth]]
-  place_pin -pin_name $pin -layer $layer -location [list [um [on_track $layer $x]] 0] \
-    -pin_size [list $width 0.5] -force_to_die_boundary
+  set x [on_track $layer $x]
+  place_pin -pin_name $pin -layer $layer -location [list [um $x] 0] -pin_size [list $width 0.5] -force_to_die_boundary
+  return $x
 }
 
 # pin list, west to east
@@ -50,20 +51,20 @@ if {$listed != $ports} {
 # stream window centred under the spine, four M7 tracks apart, M5 and M7 in turn
 set stream_step [expr {4 * [track_step M7]}]
 set x [expr {([[$block getDieArea] dx] - ([llength $stream_pins] - 1) * $stream_step) / 2}]
-set window_start $x
+set placed {}
 foreach entry $stream_pins {
-  place_south_pin {*}$entry $x
-  set window_end $x
+  lappend placed [place_south_pin {*}$entry $x]
   set x [expr {$x + $stream_step}]
 }
 
 # control pins east of the window, four M5 tracks apart
 set control_step [expr {4 * [track_step M5]}]
 foreach entry $control_pins {
-  place_south_pin {*}$entry $x
-  set control_end $x
+  lappend placed [place_south_pin {*}$entry $x]
   set x [expr {$x + $control_step}]
 }
 
-puts [format "pins: %d stream pins from %.3f to %.3f um, %d control pins to %.3f um" \
-  [llength $stream_pins] [um $window_start] [um $window_end] [llength $control_pins] [um $control_end]]
+set stream_count [llength $stream_pins]
+puts [format "pins: %d stream pins from %.3f to %.3f um, %d control pins from %.3f to %.3f um" $stream_count \
+  [um [lindex $placed 0]] [um [lindex $placed $stream_count-1]] \
+  [llength $control_pins] [um [lindex $placed $stream_count]] [um [lindex $placed end]]]

@@ -34,4 +34,7 @@ for {set part 0} {$part < $chain_count} {incr part} {
 }
 puts "scan: $count flops in chains $::scan_chains of $lengths"
 
+# buffers that timing-driven placement added have no supply yet
+global_connect
+
 estimate_parasitics -placement
