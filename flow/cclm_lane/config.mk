@@ -14,6 +14,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DI
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # floorplan: outline and macros in floorplan.tcl, grid in pdn.tcl
+# The height is the memory column (129.2 um) with its halo and boundary rows. The width puts the planned
+# 1,732 um2 of memories and 3,718 um2 of cells at 54% of the core, measured on the routed lane.
 export DIE_AREA = 0 0 72 140
 export CORE_AREA = 0.432 0.54 71.568 139.46
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl

@@ -1,0 +1,23 @@
+read_db $::env(IMAGE_ODB)
+set block [ord::get_db_block]
+set out [open $::env(IMAGE_BOXES) w]
+set die [$block getDieArea]
+puts $out "die die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* [$master getName]]} {
+    continue
+  } else {
+    set kind cell
+  }
+  set group [lindex [split [$inst getName] /] 0]
+  if {$group eq [$inst getName]} {
+    set group top
+  }
+  puts $out "$kind $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $out
