@@ -70,6 +70,28 @@ image:
 	  openroad -no_splash -exit flow/lib/dump_placement.tcl
 	klayout -zz -r scripts/layout_image.py -rd boxes=$(IMAGE_PNG:.png=.tsv) -rd png=$(IMAGE_PNG)
 
+# top level through global placement on the lane's abstract, its floorplan check and picture
+KIT = $(FLOW_HOME)/platforms/asap7
+TOP = $(MAKE) LEVEL=sefton_cclm WORK=$(CURDIR)/build/top_flow
+TOP_ODB ?= build/sefton_cclm/legal.odb
+TOP_PNG ?= runs/sefton_cclm_floorplan.png
+TOP_LANE_LEF = $(abspath $(firstword $(wildcard build/cclm_lane/abstract/cclm_lane.lef build/top_flow/placeholder/cclm_lane.lef)))
+top-place:
+	$(TOP) gplace gate
+
+top-check:
+	openroad -python -no_splash -exit scripts/check_top_floorplan.py --odb $(TOP_ODB)
+
+top-image:
+	ODB_FILE=$(CURDIR)/$(TOP_ODB) DEF_FILE=$(CURDIR)/$(TOP_ODB:.odb=.def) \
+	  openroad -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl
+	klayout -zz -r flow/sefton_cclm/picture.py -rd def=$(TOP_ODB:.odb=.def) -rd png=$(TOP_PNG) \
+	  -rd lefs="$(wildcard $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(KIT)/lef/fake*.lef) $(TOP_LANE_LEF)"
+
+top-power-sources:
+	openroad -python -no_splash -exit scripts/gen_power_sources.py \
+	  --odb build/top_flow/results/asap7/sefton_cclm/base/2_floorplan.odb
+
 ci-place:
 	$(MAKE) LEVEL=cclm_lane gplace gate
 

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Print the synthesis sources of one level: the package, then the files of every module below the top.
 
-One module stands in each file of rtl/, named after it. A hardened block below the top is read whole, because
-the front end elaborates a black box before it drops it. The clock gate wrapper is replaced by its mapping to
-the kit's cell.
+One module stands in each file of rtl/, named after it. A hardened block named by --block is read as its port
+list alone, written to --stubs, since its generate loops would otherwise reach the netlist as parameters of
+the black box. The clock gate wrapper is replaced by its mapping to the kit's cell.
 """
 import argparse
 import pathlib
@@ -13,6 +13,8 @@ import sys
 root = pathlib.Path(__file__).resolve().parent.parent
 parser = argparse.ArgumentParser()
 parser.add_argument("top")
+parser.add_argument("--block", action="append", default=[])
+parser.add_argument("--stubs", type=pathlib.Path)
 arguments = parser.parse_args()
 
 modules = {path.stem: path for path in (root / "rtl").glob("*.sv")}
@@ -28,6 +30,8 @@ while pending:
     if name not in modules:
         sys.exit(f"design_files: no file for module {name}")
     needed.append(name)
+    if name in arguments.block:
+        continue
     text = comment.sub("", modules[name].read_text())
     for used in word.findall(text):
         if used in modules and used != name and used != "cclm_pkg" and used not in needed:
@@ -37,6 +41,15 @@ files = [modules["cclm_pkg"]]
 for name in sorted(needed):
     if name == "cclm_clock_gate":
         files.append(root / "flow" / "lib" / "cclm_clock_gate.v")
+    elif name in arguments.block:
+        text = comment.sub("", modules[name].read_text())
+        header = re.search(rf"module\s+{name}\b.*?\n\s*\);", text, re.S)
+        if header is None or arguments.stubs is None:
+            sys.exit(f"design_files: no port list for the block {name}")
+        arguments.stubs.mkdir(parents=True, exist_ok=True)
+        stub = arguments.stubs / f"{name}.sv"
+        stub.write_text(header.group(0) + "\n\nendmodule\n")
+        files.append(stub)
     else:
         files.append(modules[name])
 print(" ".join(str(path) for path in files))

@@ -3,7 +3,7 @@ include $(dir $(DESIGN_CONFIG))../common.mk
 export LEVEL_DIR = $(PROJECT_DIR)/flow/sefton_cclm
 
 # synthesis: the lanes are hardened apart and stay black boxes here
-export VERILOG_FILES := $(shell python3 $(PROJECT_DIR)/scripts/design_files.py sefton_cclm)
+export VERILOG_FILES := $(shell python3 $(PROJECT_DIR)/scripts/design_files.py sefton_cclm --block cclm_lane --stubs $(PROJECT_DIR)/build/flow/sefton_cclm/stubs)
 ifeq ($(strip $(VERILOG_FILES)),)
 $(error no synthesis sources for $(DESIGN_NAME))
 endif
