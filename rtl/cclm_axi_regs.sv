@@ -73,31 +73,30 @@ module cclm_axi_regs
     return word == ID || writable(word) || word == STATUS || (word >= BLOCKS && word <= ORDER_ERRORS);
   endfunction
 
-  // Every input is registered before use, so a request is seen one cycle
-  // before its ready is raised. Core-side registers are held off while the
-  // core is in reset or its command detection is suppressed.
-  typedef enum logic [1:0] {
-    IDLE,
-    ACCEPT,
-    RESPOND
-  } channel_state_t;
+  // Readies stand high while a channel is idle, so a transfer offered right
+  // after reset is taken on the next edge. During a core reset a core-side
+  // address must not be taken, so there a ready waits to see the address first.
 
-  // write channel
-  channel_state_t write_state;
-  logic write_seen;
+  // write channel, address and data in either order
+  logic address_taken;
+  logic data_taken;
+  logic address_held;
+  logic data_held;
   logic [9:0] write_word;
   logic [7:0] write_data;
   logic [3:0] write_strobe;
   logic write_allowed;
   logic write_ok;
 
-  assign write_allowed = !core_side(write_word) || core_ready;
+  assign address_taken = axi_awvalid && axi_awready;
+  assign data_taken = axi_wvalid && axi_wready;
+  assign write_allowed = core_ready || axi_awvalid && !core_side(axi_awaddr[AXI_ADDR_W-1:2]);
   assign write_ok = writable(write_word) && write_strobe == 4'hF;
 
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
-      write_state <= IDLE;
-      write_seen <= 1'b0;
+      address_held <= 1'b0;
+      data_held <= 1'b0;
       axi_awready <= 1'b0;
       axi_wready <= 1'b0;
       axi_bvalid <= 1'b0;
@@ -107,69 +106,57 @@ module cclm_axi_regs
       qp <= '0;
       start_toggle <= 1'b0;
       clear_toggle <= 1'b0;
+    end else if (address_held && data_held) begin
+      address_held <= 1'b0;
+      data_held <= 1'b0;
+      axi_bvalid <= 1'b1;
+      axi_bresp <= write_ok ? OKAY : SLVERR;
+      if (write_ok) begin
+        case (write_word)
+          CONTROL: begin
+            start_toggle <= start_toggle ^ write_data[0];
+            clear_toggle <= clear_toggle ^ write_data[1];
+          end
+          WIDTH: width <= write_data[6:0];
+          HEIGHT: height <= write_data[7:0];
+          QP: qp <= write_data[5:0];
+          default: begin
+          end
+        endcase
+      end
+    end else if (axi_bvalid) begin
+      if (axi_bready) begin
+        axi_bvalid <= 1'b0;
+        axi_awready <= write_allowed;
+        axi_wready <= write_allowed;
+      end
     end else begin
-      case (write_state)
-        IDLE: begin
-          write_seen <= axi_awvalid && axi_wvalid;
-          if (write_seen && write_allowed) begin
-            axi_awready <= 1'b1;
-            axi_wready <= 1'b1;
-            write_seen <= 1'b0;
-            write_state <= ACCEPT;
-          end
-        end
-
-        ACCEPT: begin
-          axi_awready <= 1'b0;
-          axi_wready <= 1'b0;
-          axi_bvalid <= 1'b1;
-          axi_bresp <= write_ok ? OKAY : SLVERR;
-          if (write_ok) begin
-            case (write_word)
-              CONTROL: begin
-                start_toggle <= start_toggle ^ write_data[0];
-                clear_toggle <= clear_toggle ^ write_data[1];
-              end
-              WIDTH: width <= write_data[6:0];
-              HEIGHT: height <= write_data[7:0];
-              QP: qp <= write_data[5:0];
-              default: begin
-              end
-            endcase
-          end
-          write_state <= RESPOND;
-        end
-
-        RESPOND: begin
-          if (axi_bready) begin
-            axi_bvalid <= 1'b0;
-            write_state <= IDLE;
-          end
-        end
-
-        default: begin
-          write_state <= IDLE;
-        end
-      endcase
+      address_held <= address_held || address_taken;
+      data_held <= data_held || data_taken;
+      axi_awready <= !(address_held || address_taken) && write_allowed;
+      axi_wready <= !(data_held || data_taken) && (write_allowed || address_held || address_taken);
     end
   end
 
   always_ff @(posedge aclk) begin
-    if (write_state == IDLE) begin
+    if (address_taken) begin
       write_word <= axi_awaddr[AXI_ADDR_W-1:2];
+    end
+    if (data_taken) begin
       write_data <= axi_wdata[7:0];
       write_strobe <= axi_wstrb;
     end
   end
 
   // read channel
-  channel_state_t read_state;
-  logic read_seen;
+  logic read_taken;
   logic [9:0] read_word;
   logic read_allowed;
   logic [31:0] read_value;
 
-  assign read_allowed = !core_side(read_word) || core_ready;
+  assign read_taken = axi_arvalid && axi_arready;
+  assign read_word = axi_araddr[AXI_ADDR_W-1:2];
+  assign read_allowed = core_ready || axi_arvalid && !core_side(read_word);
 
   always_comb begin
     case (read_word)
@@ -191,49 +178,26 @@ module cclm_axi_regs
 
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
-      read_state <= IDLE;
-      read_seen <= 1'b0;
       axi_arready <= 1'b0;
       axi_rvalid <= 1'b0;
       axi_rresp <= OKAY;
+    end else if (read_taken) begin
+      axi_arready <= 1'b0;
+      axi_rvalid <= 1'b1;
+      axi_rresp <= mapped(read_word) ? OKAY : SLVERR;
+    end else if (axi_rvalid) begin
+      if (axi_rready) begin
+        axi_rvalid <= 1'b0;
+        axi_arready <= read_allowed;
+      end
     end else begin
-      case (read_state)
-        IDLE: begin
-          read_seen <= axi_arvalid;
-          if (read_seen && read_allowed) begin
-            axi_arready <= 1'b1;
-            read_seen <= 1'b0;
-            read_state <= ACCEPT;
-          end
-        end
-
-        ACCEPT: begin
-          axi_arready <= 1'b0;
-          axi_rvalid <= 1'b1;
-          axi_rresp <= mapped(read_word) ? OKAY : SLVERR;
-          read_state <= RESPOND;
-        end
-
-        RESPOND: begin
-          if (axi_rready) begin
-            axi_rvalid <= 1'b0;
-            read_state <= IDLE;
-          end
-        end
-
-        default: begin
-          read_state <= IDLE;
-        end
-      endcase
+      axi_arready <= read_allowed;
     end
   end
 
-  // values are taken at the edge that completes the handshake
+  // values are taken at the edge that accepts the read
   always_ff @(posedge aclk) begin
-    if (read_state == IDLE) begin
-      read_word <= axi_araddr[AXI_ADDR_W-1:2];
-    end
-    if (read_state == ACCEPT) begin
+    if (read_taken) begin
       axi_rdata <= read_value;
     end
   end

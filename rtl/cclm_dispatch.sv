@@ -69,7 +69,11 @@ module cclm_dispatch
   assign command_hold = !rst_n || !axi_rst_n || hold_count != 2'd0;
   assign start_command = !command_hold && start_toggle != start_seen;
   assign clear = !command_hold && clear_toggle != clear_seen;
-  assign core_ready = early_rst_n && !command_hold;
+
+  // The hold is left out of the AXI side's ready, so its readies can rise right
+  // after an AXI reset. A CONTROL write is taken an aclk edge after its ready rises
+  // and applied on the next, so it lands after the hold cycles that follow rst_n.
+  assign core_ready = early_rst_n && rst_n;
 
   always_ff @(posedge clk) begin
     core_in_reset <= !rst_n;
