@@ -264,9 +264,23 @@ module cclm_above_line
     end
   end
 
+  // Checks start after the first reset of eight cycles or more, because a random
+  // start can leave a shorter low pulse in the reset registers ahead of this unit.
+  // Synthesis removes these flops with the assertions, so the initial values
+  // serve simulation only.
+  logic [7:0] reset_history = '0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // credits bound every queue
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ((req_valid & queue_full & ~queue_pop) == '0) else $error("above-line request without credit");
     end
   end

@@ -105,9 +105,23 @@ module cclm_collect
     end
   end
 
+  // Checks start after the first reset of eight cycles or more, because a random
+  // start can leave a shorter low pulse in the reset registers ahead of this unit.
+  // Synthesis removes these flops with the assertions, so the initial values
+  // serve simulation only.
+  logic [7:0] reset_history = '0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the dispatcher bounds the order queue, and credits bound the lane queues
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(order_valid && order_full)) else $error("order queue overflow");
       assert ((lane_valid & lane_full & ~lane_pop) == '0) else $error("lane sent without credit");
     end

@@ -773,9 +773,23 @@ module cclm_dispatch
     chroma_depart[chroma_lane] = chroma_forward;
   end
 
+  // Checks start after the first reset of eight cycles or more, because a random
+  // start can leave a shorter low pulse in the reset registers ahead of this unit.
+  // Synthesis removes these flops with the assertions, so the initial values
+  // serve simulation only.
+  logic [7:0] reset_history = '0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // credits never exceed the lane buffers
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(start_accept && waiting_full)) else $error("picture queue overflow");
       for (int lane = 0; lane < LANES; lane++) begin
         assert (luma_credits[lane] <= 4'(LUMA_CREDITS)) else $error("luma credit overflow, lane %0d", lane);

@@ -112,9 +112,23 @@ module cclm_fifo #(
   assign empty = count == '0;
   assign full = count == (POINTER_W + 1)'(DEPTH);
 
+  // Checks start after the first reset of eight cycles or more, because a random
+  // start can leave a shorter low pulse in the reset registers ahead of this unit.
+  // Synthesis removes these flops with the assertions, so the initial values
+  // serve simulation only.
+  logic [7:0] reset_history = '0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // overflow and underflow
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && full && !pop)) else $error("push into a full queue");
       assert (!(pop && empty)) else $error("pop from an empty queue");
     end

@@ -683,7 +683,21 @@ module cclm_lane
     end
   end
 
-  recon_to_fit_cb: assert property (@(posedge clk) disable iff (!rst_n) loop_age_cb <= 4'(RECON_TO_FIT_LIMIT));
-  recon_to_fit_cr: assert property (@(posedge clk) disable iff (!rst_n) loop_age_cr <= 4'(RECON_TO_FIT_LIMIT));
+  // Checks start after the first reset of eight cycles or more, because a random
+  // start can leave a shorter low pulse in the reset registers ahead of this unit.
+  // Synthesis removes these flops with the assertions, so the initial values
+  // serve simulation only.
+  logic [7:0] reset_history = '0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  recon_to_fit_cb: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) loop_age_cb <= 4'(RECON_TO_FIT_LIMIT));
+  recon_to_fit_cr: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) loop_age_cr <= 4'(RECON_TO_FIT_LIMIT));
 
 endmodule

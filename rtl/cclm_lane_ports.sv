@@ -169,7 +169,21 @@ module cclm_lane_ports
     end
   end
 
-  chroma_framing: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start after the first reset of eight cycles or more, because a random
+  // start can leave a shorter low pulse in the reset registers ahead of this unit.
+  // Synthesis removes these flops with the assertions, so the initial values
+  // serve simulation only.
+  logic [7:0] reset_history = '0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  chroma_framing: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !chroma_valid_q || ((chroma_last_q == (chroma_port_beat == 6'd63)) && (!chroma_first_q || chroma_port_beat == 6'd0)));
 
   // input buffers, one entry for each credit

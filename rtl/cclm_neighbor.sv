@@ -670,8 +670,22 @@ module cclm_neighbor
     end
   end
 
+  // Checks start after the first reset of eight cycles or more, because a random
+  // start can leave a shorter low pulse in the reset registers ahead of this unit.
+  // Synthesis removes these flops with the assertions, so the initial values
+  // serve simulation only.
+  logic [7:0] reset_history = '0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the top folds a row tag mismatch into the poison flag
-  clean_response_tag: assert property (@(posedge clk) disable iff (!rst_n)
+  clean_response_tag: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(above_rsp_valid && !above_rsp_poison) || above_rsp_data[31:30] == row_tag - 2'd1);
 
   assign template_ready_cb = filled && pending_cb == '0;
