@@ -9,20 +9,35 @@ module fakeram7_2048x39 (
 
   logic [38:0] memory [2048];
 
-  // planted error, applied once at the next write of its address
-  logic        flip_armed;
-  logic [10:0] flip_addr;
-  logic [38:0] flip_mask;
+  // planted faults, inverted in every write of their address
+  logic        fault_on;
+  logic [10:0] fault_addr;
+  logic [38:0] fault_mask;
+  logic        fault2_on;
+  logic [10:0] fault2_addr;
+  logic [38:0] fault2_mask;
+  logic [38:0] stored;
 
   initial begin
-    flip_armed = 1'b0;
-    flip_addr = '0;
-    flip_mask = '0;
-    if ($value$plusargs("line_flip_addr=%d", flip_addr)) begin
-      flip_armed = 1'b1;
+    fault_addr = '0;
+    fault2_addr = '0;
+    fault_on = $value$plusargs("line_flip_addr=%d", fault_addr);
+    if (!$value$plusargs("line_flip_mask=%h", fault_mask)) begin
+      fault_mask = 39'd1;
     end
-    if (!$value$plusargs("line_flip_mask=%h", flip_mask)) begin
-      flip_mask = 39'd1;
+    fault2_on = $value$plusargs("line_flip2_addr=%d", fault2_addr);
+    if (!$value$plusargs("line_flip2_mask=%h", fault2_mask)) begin
+      fault2_mask = 39'd1;
+    end
+  end
+
+  always_comb begin
+    stored = wd_in;
+    if (fault_on && addr_in == fault_addr) begin
+      stored = stored ^ fault_mask;
+    end
+    if (fault2_on && addr_in == fault2_addr) begin
+      stored = stored ^ fault2_mask;
     end
   end
 
@@ -31,12 +46,7 @@ module fakeram7_2048x39 (
     if (ce_in) begin
       rd_out <= memory[addr_in];
       if (we_in) begin
-        if (flip_armed && addr_in == flip_addr) begin
-          memory[addr_in] <= wd_in ^ flip_mask;
-          flip_armed <= 1'b0;
-        end else begin
-          memory[addr_in] <= wd_in;
-        end
+        memory[addr_in] <= stored;
       end
     end
   end
