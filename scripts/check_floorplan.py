@@ -100,6 +100,8 @@ def main():
     target = TARGETS[arguments.level]
     roles, groups = tcl_setup(arguments.level)
 
+    if not os.path.isfile(arguments.odb):
+        raise SystemExit(f"check_floorplan: no database {arguments.odb}")
     database = odb.dbDatabase.create()
     odb.read_db(database, arguments.odb)
     block = database.getChip().getBlock()
