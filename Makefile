@@ -74,7 +74,7 @@ image:
 KIT = $(FLOW_HOME)/platforms/asap7
 TOP = $(MAKE) LEVEL=sefton_cclm WORK=$(CURDIR)/build/top_flow
 TOP_ODB ?= build/sefton_cclm/legal.odb
-TOP_PNG ?= runs/sefton_cclm_floorplan.png
+TOP_PNG ?= build/sefton_cclm/placed.png
 TOP_LANE_LEF = $(abspath $(firstword $(wildcard build/cclm_lane/abstract/cclm_lane.lef build/top_flow/placeholder/cclm_lane.lef)))
 top-place:
 	$(TOP) gplace gate

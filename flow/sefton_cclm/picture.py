@@ -5,7 +5,7 @@ import pya
 STYLE = {
     "OUTLINE": (0x606060, 0xbfbfbf, 1),
     "PLACEMENT_BLK": (0xc00000, 0xc00000, 9),
-    "M9": (0xe69f00, 0xe69f00, 5),
+    "M9": (0xe69f00, 0xe69f00, 1),
     "M5.PIN": (0x0072b2, 0x0072b2, 0),
     "M7.PIN": (0x009e73, 0x009e73, 0),
 }

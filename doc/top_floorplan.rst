@@ -1,0 +1,147 @@
+Top-level floorplan and power grid
+==================================
+
+The top ``sefton_cclm`` is built by ``flow/sefton_cclm/``. Its outline follows from the lane's abstract, its macros and pins are placed by query, and its power grid runs from the bumps on M9 down to the lanes' M6 pins and the top's own rails. The regions and the plan behind them are given in the specification's Floorplan and Power sections. This document gives the figures as built.
+
+Outline
+-------
+
+The outline is computed by ``flow/sefton_cclm/outline.py`` from the ``SIZE`` of ``cclm_lane`` in the lane's LEF, so it follows the lane whenever the lane is resized. The width is two lanes and the spine, the height the south band, two lanes, the channel between them and the north margin, each rounded up to whole placement sites (0.054 um) and rows (0.27 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - quantity
+     - rule
+     - 72 x 140 um lane
+   * - width
+     - 2 x lane + spine (46 um)
+     - 190.026 um
+   * - height
+     - band (30 um) + 2 x lane + channel (10 um) + margin (2 um)
+     - 322.110 um
+   * - ratio
+     - height / width
+     - 1.695
+   * - core
+     - die less one row at the south and north edges
+     - y 0.270 to 321.840 um
+
+The core keeps one row clear of the south and north edges, because pdngen drops the vias of a rail that lies on the die edge, which leaves that rail and its row's cells off the grid.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 33 33
+
+   * - instance
+     - orientation
+     - lower left (um)
+     - rule
+   * - ``u_lane0``
+     - R0
+     - (0, 30.000)
+     - west edge, on the band
+   * - ``u_lane1``
+     - R0
+     - (0, 180.000)
+     - west edge, one channel above ``u_lane0``
+   * - ``u_lane2``
+     - MY
+     - (118.026, 30.000)
+     - east edge, on the band
+   * - ``u_lane3``
+     - MY
+     - (118.026, 180.000)
+     - east edge, one channel above ``u_lane2``
+   * - above-line memory
+     - MY
+     - (84.848, 91.728)
+     - centred in the spine and on the channel, pins facing east
+
+Every macro is moved up by less than one M4 pitch (0.048 um) so that its pin centres lie on the top's M4 tracks. The mirrored lanes keep their pins on the same M4 tracks as the west lanes, because MY changes x only. The channel between the two lanes of a side is 10.000 um, against the limit of 12 um.
+
+Rows are cut 2 um around every macro. The strips between the memory's halo and the lanes (10.835 um wide, from 2 um below to 2 um above the memory) are too narrow for the tap rule and carry placement blockages, so the spine's cells stand in the stations south and north of the memory.
+
+Pins
+----
+
+``flow/sefton_cclm/pins.tcl`` reads ``doc/pinlist.csv`` and places every pin on the south edge in the listed order, on the listed layer. Stream pins follow each other at four M7 tracks (0.256 um), alternating between M5 and M7, in a window centred on the die's middle, which is the spine's middle. Each pin is set on the nearest track of its own layer, which moves an M5 pin by up to 0.024 um and never changes the order. The control pins follow east of the window on M5 at four M5 tracks (0.192 um). Pins are 0.5 um long and the layer's minimum width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - pins
+     - count
+     - from x (um)
+     - to x (um)
+   * - streams
+     - 419
+     - 41.532
+     - 148.524
+   * - control
+     - 123
+     - 148.764
+     - 172.188
+
+Power grid
+----------
+
+One supply pair runs from the bumps to every rail. Straps are given as width and pitch for one net, with ``VSS`` offset from ``VDD`` as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 14 50
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails of the top's rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - band, spine and channels, and over the memory, whose M4 pins it joins
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - band, spine and channels
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - everywhere, ``VSS`` 5.4 um from ``VDD``; joins the lanes' M6 pins and the top's M6 straps
+   * - M8
+     - horizontal
+     - 1.6
+     - 8.0
+     - everywhere, ``VSS`` 4 um from ``VDD``
+   * - M9
+     - vertical
+     - 1.6
+     - 40
+     - four straps at 4.8 um under each bump column, spanning the 16 um pad
+
+The bumps give each rail its own 40 um grid, ``VDD`` at x = 20 + 40i, y = 20 + 40j and ``VSS`` at x = 40 + 40i, y = 40 + 40j. On this outline that is 40 ``VDD`` and 32 ``VSS`` bumps. M9 carries each rail only under its own bump columns, so every bump's 16 um pad lies over four straps of its own net and none of the other. M8 and M9 have a maximum width of 2 um, and pdngen drops a strap closer than about 2.4 um to another of the same layer, so the pad is covered by four straps of 1.6 um at 4.8 um.
+
+``scripts/gen_power_sources.py`` reads the M9 straps of the floorplan database and writes the ``[power]`` table of ``signoff/sefton_cclm.toml``: for each bump, four feed points on every strap under its pad, which is how sign-off is given the pad's footprint. It also states the above-line memory's 8 mW. Run it (``make top-power-sources``) whenever the outline or the grid changes.
+
+The vias between M6 and M7 are placed at a cut pitch of 0.078 um and those between M8 and M9 at 0.114 um, because pdngen's default arrays break the deck's cut spacing there. The platform gives M8 and M9 no resistance, so ``flow/sefton_cclm/setrc.tcl`` sets it from the extraction rules, without which the flow's grid analysis stops. After the grid is built, ``check_power_grid`` must find both nets whole, and the floorplan stage stops otherwise.
+
+Placement
+---------
+
+Global placement runs at a target density of 0.45 on the rows that remain in the band, the spine and the channels. The top's own flops are stitched after global placement into chains 4 and 5, southern half and northern half, while chains 0 to 3 run through the lanes as the RTL connects them.
+
+``scripts/check_top_floorplan.py`` holds the placed or routed top to this document: the outline ratio of 1.6 to 1.8, the lanes' orientations and edges, channels of at most 12 um, the memory in the spine and centred on the channel, no row or cell in a macro's halo, every pin on the south edge on its listed layer and in the listed order, the stream window centred under the spine, signal routing on M2 to M7 with only the supply on M8 and M9, and the scan chains. ``make top-check`` runs it on ``build/sefton_cclm/legal.odb``.

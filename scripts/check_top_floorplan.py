@@ -1,0 +1,256 @@
+"""Hold the placed or routed top and its flow settings to the floorplan targets.
+
+openroad -python -no_splash -exit scripts/check_top_floorplan.py --odb build/sefton_cclm/placed.odb
+"""
+import argparse
+import csv
+import os
+import pathlib
+import re
+import subprocess
+import sys
+
+import odb
+
+root = pathlib.Path(__file__).resolve().parent.parent
+
+RATIO = (1.6, 1.8)
+MAX_CHANNEL_UM = 12.0
+HALO_UM = 2.0
+LANES = {"u_lane0": ("R0", "west", "south"), "u_lane1": ("R0", "west", "north"),
+         "u_lane2": ("MY", "east", "south"), "u_lane3": ("MY", "east", "north")}
+MEMORY = ("fakeram7_2048x39", "MY")
+STREAM_WINDOW_UM = 115.0
+ROUTING_LAYERS = ("M2", "M7")
+SUPPLY_LAYERS = {"M8", "M9"}
+LANE_CHAINS = 4
+TOP_CHAINS = (4, 5)
+
+
+def box_of(shape):
+    return (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def flow_settings(names):
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    command = ["make", "-s", "--no-print-directory", "-f", f"{flow_home}/Makefile",
+               f"DESIGN_CONFIG={root}/flow/sefton_cclm/config.mk"] + [f"print-{name}" for name in names]
+    output = subprocess.run(command, capture_output=True, text=True, check=True, cwd=root).stdout
+    values = dict(re.findall(r"^(\w+): ?(.*)$", output, re.M))
+    return [values.get(name, "").strip() for name in names]
+
+
+def read_pinlist(path):
+    with open(path) as handle:
+        return list(csv.DictReader(line for line in handle if not line.startswith("#")))
+
+
+def follow_chain(block, chain, lanes):
+    # lanes and scan flops from scan_in to scan_out, through buffers and lockup latches, and where it stops
+    end = block.findBTerm(f"scan_out[{chain}]")
+    net = block.findBTerm(f"scan_in[{chain}]").getNet()
+    passed_lanes, flops = [], []
+    limit = len(block.getInsts())
+    while net is not None and (end.getNet() is None or net.getName() != end.getNet().getName()):
+        follow = None
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if inst.getName() in lanes and pin == f"scan_in[{chain}]":
+                passed_lanes.append(inst.getName())
+                follow = inst.findITerm(f"scan_out[{chain}]")
+            elif inst.getMaster().getName().startswith("SDFH") and pin == "SI":
+                flops.append(inst.getName())
+                follow = inst.findITerm("QN")
+            elif inst.getMaster().getName().startswith("DLL") and pin == "D":
+                follow = inst.findITerm("Q")
+            elif not inst.getMaster().isBlock() and iterm.isInputSignal():
+                outputs = [other for other in inst.getITerms() if other.isOutputSignal()]
+                if len(outputs) == 1 and len([other for other in inst.getITerms() if other.isInputSignal()]) == 1:
+                    follow = outputs[0]
+            if follow is not None:
+                break
+        if follow is None or len(flops) > limit:
+            return passed_lanes, flops, net.getName()
+        net = follow.getNet()
+    return passed_lanes, flops, None if net is not None else "an open output"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--pinlist", default=str(root / "doc" / "pinlist.csv"))
+    parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
+    arguments = parser.parse_args()
+
+    database = odb.dbDatabase.create()
+    odb.read_db(database, arguments.odb)
+    block = database.getChip().getBlock()
+    unit = block.getDbUnitsPerMicron()
+    die = box_of(block.getDieArea())
+    core = box_of(block.getCoreArea())
+    results, failures = [], []
+
+    def check(name, passed, figure, detail=""):
+        results.append((name, passed, figure))
+        if not passed:
+            failures.append(f"{name}: {detail or figure}")
+
+    # outline
+    width, height = (die[2] - die[0]) / unit, (die[3] - die[1]) / unit
+    ratio = height / width
+    check("outline", RATIO[0] <= ratio <= RATIO[1], f"{width:.3f} x {height:.3f} um, {ratio:.3f}:1",
+          f"ratio {ratio:.3f}, planned {RATIO[0]} to {RATIO[1]}")
+
+    # utilization: cells, taps and macros over the core, without fill or decap
+    cell_area = macro_area = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight()
+        if master.isBlock():
+            macro_area += area
+        elif not re.match(r"(FILLER|DECAP)", master.getName()):
+            cell_area += area
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    rows_area = sum((r.getBBox().xMax() - r.getBBox().xMin()) * (r.getBBox().yMax() - r.getBBox().yMin())
+                    for r in block.getRows())
+    check("utilization", True, f"{100.0 * (cell_area + macro_area) / core_area:.1f}% of the core, "
+          f"{100.0 * cell_area / rows_area:.1f}% of the top's rows")
+
+    # lanes: two a side, the east pair mirrored, channels within the limit
+    lanes = {}
+    for name, (orientation, side, level) in LANES.items():
+        inst = block.findInst(name)
+        if inst is None or inst.getMaster().getName() != "cclm_lane":
+            check(f"lane {name}", False, "", f"no cclm_lane instance {name}")
+            continue
+        box = box_of(inst.getBBox())
+        lanes[name] = box
+        on_side = box[0] == die[0] if side == "west" else box[2] == die[2]
+        check(f"lane {name}", inst.getOrient() == orientation and on_side,
+              f"{inst.getOrient()} at ({box[0] / unit:.3f}, {box[1] / unit:.3f})",
+              f"{inst.getOrient()} at ({box[0] / unit:.3f}, {box[1] / unit:.3f}), planned {orientation} on the {side} edge")
+    for south, north in (("u_lane0", "u_lane1"), ("u_lane2", "u_lane3")):
+        if south in lanes and north in lanes:
+            channel = (lanes[north][1] - lanes[south][3]) / unit
+            check(f"channel {south[-1]}-{north[-1]}", 0 < channel <= MAX_CHANNEL_UM, f"{channel:.3f} um",
+                  f"{channel:.3f} um between {south} and {north}, limit {MAX_CHANNEL_UM}")
+
+    # above-line memory: in the spine, pins facing east, centred on the channel
+    memories = [inst for inst in block.getInsts() if inst.getMaster().getName() == MEMORY[0]]
+    if len(memories) == 1 and len(lanes) == 4:
+        box = box_of(memories[0].getBBox())
+        channel_middle = (lanes["u_lane0"][3] + lanes["u_lane1"][1]) / 2
+        in_spine = lanes["u_lane0"][2] + HALO_UM * unit <= box[0] and box[2] + HALO_UM * unit <= lanes["u_lane2"][0]
+        offset = abs((box[1] + box[3]) / 2 - channel_middle) / unit
+        check("memory", memories[0].getOrient() == MEMORY[1] and in_spine and offset < 1.0,
+              f"{memories[0].getOrient()} at ({box[0] / unit:.3f}, {box[1] / unit:.3f})",
+              f"{memories[0].getOrient()}, {'in' if in_spine else 'outside'} the spine, {offset:.2f} um off the channel")
+    else:
+        check("memory", False, "", f"{len(memories)} {MEMORY[0]} instances and {len(lanes)} lanes")
+
+    # keep-outs: no row and no placed cell within a macro's halo
+    halo = HALO_UM * unit - 1
+    zones = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo)
+             for b in (box_of(inst.getBBox()) for inst in block.getInsts() if inst.getMaster().isBlock())]
+    rows = [row.getName() for row in block.getRows() if any(overlaps(box_of(row.getBBox()), z) for z in zones)]
+    check("row halo", not rows, f"{len(rows)} rows", f"{len(rows)} rows reach into a macro halo")
+    cells = [inst.getName() for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()
+             and any(overlaps(box_of(inst.getBBox()), z) for z in zones)]
+    check("cell halo", not cells, f"{len(cells)} cells", f"{len(cells)} cells in macro halos, such as {cells[:3]}")
+
+    # pins: the pin list's order, all on the south edge, on the listed layers, streams under the spine
+    listed = read_pinlist(arguments.pinlist)
+    names = [row["pin"] for row in listed]
+    ports = {term.getName(): term for term in block.getBTerms() if term.getSigType() not in ("POWER", "GROUND")}
+    extra = sorted(set(ports) - set(names))
+    missing = sorted(set(names) - set(ports))
+    check("pin names", not extra and not missing, f"{len(names)} pins",
+          f"ports not listed {extra[:3]}, listed pins without a port {missing[:3]}")
+    wrong, centres = [], {}
+    for row in listed:
+        term = ports.get(row["pin"])
+        if term is None:
+            continue
+        shapes = [shape for pin in term.getBPins() for shape in pin.getBoxes()]
+        if not shapes:
+            wrong.append(f"{row['pin']} unplaced")
+            continue
+        box = box_of(shapes[0])
+        layers = {shape.getTechLayer().getName() for shape in shapes}
+        if row["edge"] != "south" or box[1] != die[1] or layers != {row["layer"]}:
+            wrong.append(f"{row['pin']} on {sorted(layers)} at ({box[0] / unit:.3f}, {box[1] / unit:.3f})")
+        centres[row["pin"]] = (box[0] + box[2]) / 2
+    check("pin sides", not wrong, f"{len(centres)} pins south", f"{len(wrong)} pins off the list, such as {wrong[:3]}")
+    placed = [name for name in names if name in centres]
+    reversed_pairs = [(a, b) for a, b in zip(placed, placed[1:]) if centres[a] >= centres[b]]
+    check("pin order", not reversed_pairs, f"as {pathlib.Path(arguments.pinlist).name}",
+          f"{len(reversed_pairs)} pins out of order, such as {reversed_pairs[:2]}")
+    stream = [centres[row["pin"]] for row in listed if row["group"] != "control" and row["pin"] in centres]
+    if stream:
+        span = (max(stream) - min(stream)) / unit
+        middle_offset = ((max(stream) + min(stream)) / 2 - (die[0] + die[2]) / 2) / unit
+        check("stream window", span <= STREAM_WINDOW_UM and abs(middle_offset) < 1.0,
+              f"{span:.1f} um, {middle_offset:+.2f} um off the spine's centre")
+
+    # layers: signals routed on M2 to M7, supply alone on M8 and M9
+    layers = tuple(flow_settings(["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"]))
+    check("routing layers", layers == ROUTING_LAYERS, f"{layers[0]} to {layers[1]}",
+          f"the flow routes {layers[0]} to {layers[1]}, planned {ROUTING_LAYERS[0]} to {ROUTING_LAYERS[1]}")
+    top_level = block.getTech().findLayer(ROUTING_LAYERS[1]).getRoutingLevel()
+    high = []
+    for net in block.getNets():
+        supply = net.getSigType() in ("POWER", "GROUND")
+        for wire in net.getSWires():
+            for shape in wire.getWires():
+                layer = shape.getTechLayer()
+                if not supply and layer.getRoutingLevel() > top_level:
+                    high.append(net.getName())
+        wire = net.getWire()
+        if supply or wire is None:
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while decoder.next() != odb.dbWireDecoder.END_DECODE:
+            layer = decoder.getLayer()
+            if layer is not None and layer.getRoutingLevel() > top_level:
+                high.append(net.getName())
+                break
+    supply_layers = {shape.getTechLayer().getName() for net in block.getNets()
+                     if net.getSigType() in ("POWER", "GROUND") for wire in net.getSWires() for shape in wire.getWires()
+                     if not shape.isVia() and shape.getTechLayer().getRoutingLevel() > top_level}
+    check("wire layers", not high and supply_layers == SUPPLY_LAYERS,
+          f"signals to {ROUTING_LAYERS[1]}, supply on {sorted(supply_layers)} above",
+          f"{len(high)} signal nets above {ROUTING_LAYERS[1]}, supply above it on {sorted(supply_layers)}")
+
+    # scan: chains 0 to 3 through the lanes in turn, 4 and 5 through every top scan flop
+    flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+    lane_order = sorted(LANES)
+    broken, lengths, seen = [], [], set()
+    for chain in range(LANE_CHAINS):
+        passed_lanes, chained, stop = follow_chain(block, chain, lane_order)
+        if passed_lanes != lane_order or chained or stop:
+            broken.append(f"chain {chain} passes {passed_lanes} and {len(chained)} top flops, stops at {stop}")
+    for chain in TOP_CHAINS:
+        passed_lanes, chained, stop = follow_chain(block, chain, lane_order)
+        if passed_lanes or stop or seen & set(chained):
+            broken.append(f"chain {chain} passes {passed_lanes}, stops at {stop}")
+        seen |= set(chained)
+        lengths.append(len(chained))
+    balanced = max(lengths) - min(lengths) <= 1
+    check("scan chains", not broken and seen == flops and balanced, f"lanes on 0-3, {lengths} on 4-5",
+          f"{broken[:2]}, {len(flops - seen)} scan flops in no chain, lengths {lengths}")
+
+    for name, passed, figure in results:
+        print(f"{'PASS' if passed else 'FAIL'}  {name:15s} {figure}")
+    for failure in failures:
+        print(f"  {failure}")
+    print(f"check_top_floorplan: {len(results) - len(failures)} passed, {len(failures)} failed")
+    sys.exit(1 if failures else 0)
+
+
+main()
