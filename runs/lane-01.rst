@@ -1,7 +1,7 @@
 lane-01: first synthesis of the lane RTL
 ========================================
 
-The lane RTL synthesized at the slow corner, hierarchically, to 141,441 cells and 19,102 um2, of which
+The lane RTL, as it stood just before its commit 1ea8ef9, synthesized at the slow corner, hierarchically, to 141,441 cells and 19,102 um2, of which
 1,732 um2 are the seven memories and 4,579 um2 are registers (about 15,700 flops). The plan allows 26,000
 cells and 3,718 um2 of cells. On the planned core of 71.1 x 138.8 um the design would stand at 193%, so it
 cannot be placed there, and the lane's outline cannot be fixed from this netlist.

@@ -85,3 +85,18 @@ here; the target of the flow is a placed WNS within 45 ps of the period.
 
 Not checked: the clock tree, routing and any figure after detailed placement; congestion beyond global
 placement's own estimate; the planned outline, which this netlist cannot use.
+
+Floorplan check on a bad input
+------------------------------
+
+The floorplan database of this run was copied with transpose B turned to R0 and one coefficient pin moved to
+the north edge on M5. The check found both and failed (exit 1)::
+
+   FAIL  memory transpose_b R0 at (38.81, 130.96)
+   FAIL  port sides      534 signal ports
+     memory transpose_b: u_transform/u_transpose_b/u_macro is R0 at (38.81, 130.96), planned R90 on the north edge
+     port sides: 1 ports off the plan, such as ["coeff_out_data[0] on ['M5'] at (99.98, 139.93)"]
+   check_floorplan: 11 passed, 5 failed
+
+The other three failures of that run (halo, row halo, chains) come from reading a floorplan database, before
+the chains are stitched and the cells legal.
