@@ -92,8 +92,9 @@ top-power-sources:
 	openroad -python -no_splash -exit scripts/gen_power_sources.py \
 	  --odb build/top_flow/results/asap7/sefton_cclm/base/2_floorplan.odb
 
+# CI judges constraints, macros and supplies, not slack, so its global placement is not timing driven
 ci-place:
-	$(MAKE) LEVEL=cclm_lane gplace gate
+	$(MAKE) LEVEL=cclm_lane gplace gate GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 ci:
 	scripts/ci.sh
