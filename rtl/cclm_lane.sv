@@ -520,6 +520,7 @@ module cclm_lane
   cclm_transform u_transform (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .res_valid        (res_valid),
     .res_ready        (res_ready),
     .res_data         (res_data),

@@ -3,6 +3,7 @@ module cclm_transform
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        res_valid,
   output logic        res_ready,
@@ -225,7 +226,7 @@ module cclm_transform
   cclm_rf64x64 u_transpose_a (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .write_enable  (write_a),
     .write_address (strip_address(written_a[6], {written_a[1:0], written_a[3:2]}, written_a[5:4])),
     .write_data    (turn_a_strip),
@@ -363,7 +364,7 @@ module cclm_transform
   ) u_coeff_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (1'b0),
+    .scan_en   (scan_en),
     .push      (coeff_push),
     .push_data ({level_info.cr && level_column == 4'd15 && level_quad == 2'd3, level}),
     .pop       (coeff_pop),
@@ -502,7 +503,7 @@ module cclm_transform
   cclm_rf64x64 u_transpose_b (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .write_enable  (write_b),
     .write_address (strip_address(written_b[6], write_b_row, written_b[5:4])),
     .write_data    (turn_b_strip),
@@ -579,7 +580,7 @@ module cclm_transform
   ) u_rres_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (1'b0),
+    .scan_en   (scan_en),
     .push      (rres_push),
     .push_data ({output_tag[5], output_tag[3:0], output_quad, output_tag[5] && output_tag[4] && output_quad == 2'd3, output_data}),
     .pop       (rres_pop),

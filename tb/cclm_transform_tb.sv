@@ -12,6 +12,7 @@ module cclm_transform_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
 
   always #500 clk = !clk;
 
