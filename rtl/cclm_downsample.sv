@@ -288,9 +288,15 @@ module cclm_downsample
   assign push_line = b_valid && b_line_row && line;
   assign pushes = 2'(push_left) + 2'(push_line);
 
+  // fixed slices: yosys writes a variable base here as a part-select from a negative index, which verilator reads as zero
   always_ff @(posedge clk) begin
-    if (b_valid && b_odd && b_quad == 2'd3 && b_chroma_row[1:0] != 2'd3) begin
-      left_collect[11*b_chroma_row[1:0] +: 11] <= column_sum;
+    if (b_valid && b_odd && b_quad == 2'd3) begin
+      case (b_chroma_row[1:0])
+        2'd0: left_collect[10:0] <= column_sum;
+        2'd1: left_collect[21:11] <= column_sum;
+        2'd2: left_collect[32:22] <= column_sum;
+        default: ;
+      endcase
     end
   end
 
