@@ -93,11 +93,21 @@ module cclm_dct16 #(
   logic phase_valid;
   logic [1:0] phase;
 
+  // the pairs of later phases shift down to slot 0, so the butterflies need no phase select
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      if (last_beat) begin
+        for (int k = 0; k < 4; k++) begin
+          hold[k] <= {sample[15-PAIR_B[k]], sample[PAIR_B[k]], sample[15-PAIR_A[k]], sample[PAIR_A[k]]};
+        end
+      end else begin
+        hold[2:0] <= hold[3:1];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (enable && last_beat) begin
-      for (int k = 0; k < 4; k++) begin
-        hold[k] <= {sample[15-PAIR_B[k]], sample[PAIR_B[k]], sample[15-PAIR_A[k]], sample[PAIR_A[k]]};
-      end
       hold_tag <= in_tag;
     end
   end
@@ -127,10 +137,10 @@ module cclm_dct16 #(
   logic signed [DIFF_W-1:0] even_a;
   logic signed [DIFF_W-1:0] even_b;
 
-  assign sample_a = hold[phase][0];
-  assign mirror_a = hold[phase][1];
-  assign sample_b = hold[phase][2];
-  assign mirror_b = hold[phase][3];
+  assign sample_a = hold[0][0];
+  assign mirror_a = hold[0][1];
+  assign sample_b = hold[0][2];
+  assign mirror_b = hold[0][3];
   assign even_a = DIFF_W'(sample_a) + DIFF_W'(mirror_a);
   assign even_b = DIFF_W'(sample_b) + DIFF_W'(mirror_b);
 

@@ -82,13 +82,6 @@ module cclm_idct16 #(
 
   // products of each beat (v = 4k to 4k+3)
   logic [1:0] beat;
-  logic signed [PROD_W-1:0] wide [4];
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      wide[i] = PROD_W'(signed'(in_data[i]));
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -98,13 +91,66 @@ module cclm_idct16 #(
     end
   end
 
+  logic signed [PROD_W-1:0] wide [4];
+  logic [7:0][PROD_W-1:0] fundamental_1;
+  logic [7:0][PROD_W-1:0] fundamental_3;
+  logic [3:0][PROD_W-1:0] multiple_2;
+  logic [2:0][PROD_W-1:0] multiple_0;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      wide[i] = PROD_W'(signed'(in_data[i]));
+    end
+  end
+
+  assign fundamental_1 = odd_fundamentals(wide[1]);
+  assign fundamental_3 = odd_fundamentals(wide[3]);
+  assign multiple_2 = {((wide[2] + (wide[2] <<< 2)) <<< 4) + wide[2] + (wide[2] <<< 3),
+                       ((wide[2] + (wide[2] <<< 2)) <<< 4) - (wide[2] + (wide[2] <<< 2)),
+                       wide[2] + (wide[2] <<< 3) + (wide[2] <<< 4),
+                       wide[2] + (wide[2] <<< 3)};
+  assign multiple_0 = {((wide[0] + (wide[0] <<< 2)) <<< 4) + wide[0] + (wide[0] <<< 1),
+                       wide[0] + (wide[0] <<< 3),
+                       wide[0]};
+
+  // terms of this beat for every accumulator, selected before the register so that the beat
+  // does not fan out into the accumulation
+  logic signed [ACC_W-1:0] odd_term_1 [8];
+  logic signed [ACC_W-1:0] odd_term_3 [8];
+  logic signed [ACC_W-1:0] eo_term [4];
+  logic signed [ACC_W-1:0] ee_term [4];
+  logic signed [ACC_W-1:0] odd_select_1 [8];
+  logic signed [ACC_W-1:0] odd_select_3 [8];
+  logic signed [ACC_W-1:0] eo_select [4];
+  logic signed [ACC_W-1:0] ee_select [4];
+
+  always_comb begin
+    for (int y = 0; y < 8; y++) begin
+      odd_select_1[y] = '0;
+      odd_select_3[y] = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (beat == 2'(k)) begin
+          odd_select_1[y] = signed_term(odd_product(fundamental_1, matrix(4*k+1, y)), matrix(4*k+1, y));
+          odd_select_3[y] = signed_term(odd_product(fundamental_3, matrix(4*k+3, y)), matrix(4*k+3, y));
+        end
+      end
+    end
+    for (int y = 0; y < 4; y++) begin
+      eo_select[y] = '0;
+      ee_select[y] = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (beat == 2'(k)) begin
+          eo_select[y] = signed_term(eo_product(multiple_2, matrix(4*k+2, y)), matrix(4*k+2, y));
+          ee_select[y] = signed_term(ee_product(multiple_0, matrix(4*k, y)), matrix(4*k, y));
+        end
+      end
+    end
+  end
+
   logic product_valid;
   logic [1:0] product_beat;
+  logic [3:0] product_first;
   logic [TAG_W-1:0] product_tag;
-  logic [7:0][PROD_W-1:0] product_1;
-  logic [7:0][PROD_W-1:0] product_3;
-  logic [3:0][PROD_W-1:0] product_2;
-  logic [2:0][PROD_W-1:0] product_0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -117,53 +163,37 @@ module cclm_idct16 #(
   always_ff @(posedge clk) begin
     if (enable && in_valid) begin
       product_beat <= beat;
+      product_first <= {4{beat == 2'd0}};
       product_tag <= in_tag;
-      product_1 <= odd_fundamentals(wide[1]);
-      product_3 <= odd_fundamentals(wide[3]);
-      product_2 <= {((wide[2] + (wide[2] <<< 2)) <<< 4) + wide[2] + (wide[2] <<< 3),
-                    ((wide[2] + (wide[2] <<< 2)) <<< 4) - (wide[2] + (wide[2] <<< 2)),
-                    wide[2] + (wide[2] <<< 3) + (wide[2] <<< 4),
-                    wide[2] + (wide[2] <<< 3)};
-      product_0 <= {((wide[0] + (wide[0] <<< 2)) <<< 4) + wide[0] + (wide[0] <<< 1),
-                    wide[0] + (wide[0] <<< 3),
-                    wide[0]};
+      odd_term_1 <= odd_select_1;
+      odd_term_3 <= odd_select_3;
+      eo_term <= eo_select;
+      ee_term <= ee_select;
     end
   end
 
-  // terms of this beat for every accumulator
-  logic signed [ACC_W-1:0] odd_term_1 [8];
-  logic signed [ACC_W-1:0] odd_term_3 [8];
+  // carries of the inverted terms
   logic [7:0] odd_carry_1;
   logic [7:0] odd_carry_3;
-  logic signed [ACC_W-1:0] eo_term [4];
   logic [3:0] eo_carry;
-  logic signed [ACC_W-1:0] ee_term [4];
   logic [3:0] ee_carry;
 
   always_comb begin
     for (int y = 0; y < 8; y++) begin
-      odd_term_1[y] = '0;
-      odd_term_3[y] = '0;
       odd_carry_1[y] = 1'b0;
       odd_carry_3[y] = 1'b0;
       for (int k = 0; k < 4; k++) begin
         if (product_beat == 2'(k)) begin
-          odd_term_1[y] = signed_term(odd_product(product_1, matrix(4*k+1, y)), matrix(4*k+1, y));
-          odd_term_3[y] = signed_term(odd_product(product_3, matrix(4*k+3, y)), matrix(4*k+3, y));
           odd_carry_1[y] = matrix(4*k+1, y) < 0;
           odd_carry_3[y] = matrix(4*k+3, y) < 0;
         end
       end
     end
     for (int y = 0; y < 4; y++) begin
-      eo_term[y] = '0;
-      ee_term[y] = '0;
       eo_carry[y] = 1'b0;
       ee_carry[y] = 1'b0;
       for (int k = 0; k < 4; k++) begin
         if (product_beat == 2'(k)) begin
-          eo_term[y] = signed_term(eo_product(product_2, matrix(4*k+2, y)), matrix(4*k+2, y));
-          ee_term[y] = signed_term(ee_product(product_0, matrix(4*k, y)), matrix(4*k, y));
           eo_carry[y] = matrix(4*k+2, y) < 0;
           ee_carry[y] = matrix(4*k, y) < 0;
         end
@@ -182,20 +212,18 @@ module cclm_idct16 #(
   logic signed [ACC_W-1:0] odd_next [8];
   logic signed [ACC_W-1:0] eo_next [4];
   logic signed [ACC_W-1:0] ee_next [4];
-  logic first_beat;
   logic last_product;
 
-  assign first_beat = product_beat == 2'd0;
   assign last_product = product_valid && product_beat == 2'd3;
 
   always_comb begin
     for (int y = 0; y < 8; y++) begin
-      odd_next[y] = (first_beat ? '0 : odd_acc[y]) + odd_term_1[y] + odd_term_3[y]
+      odd_next[y] = (product_first[y/4] ? '0 : odd_acc[y]) + odd_term_1[y] + odd_term_3[y]
                   + ACC_W'(odd_carry_1[y]) + ACC_W'(odd_carry_3[y]);
     end
     for (int y = 0; y < 4; y++) begin
-      eo_next[y] = (first_beat ? '0 : eo_acc[y]) + eo_term[y] + ACC_W'(eo_carry[y]);
-      ee_next[y] = (first_beat ? ROUND : ee_acc[y]) + ee_term[y] + ACC_W'(ee_carry[y]);
+      eo_next[y] = (product_first[2] ? '0 : eo_acc[y]) + eo_term[y] + ACC_W'(eo_carry[y]);
+      ee_next[y] = (product_first[3] ? ROUND : ee_acc[y]) + ee_term[y] + ACC_W'(ee_carry[y]);
     end
   end
 
@@ -219,6 +247,10 @@ module cclm_idct16 #(
   // output butterflies, one quad of x per cycle
   logic hold_valid;
   logic [1:0] hold_quad;
+  logic [1:0] quad_next;
+  logic [3:0] quad_select;
+
+  assign quad_next = last_product ? 2'd0 : hold_quad + 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -227,38 +259,45 @@ module cclm_idct16 #(
     end else if (enable) begin
       if (last_product) begin
         hold_valid <= 1'b1;
-        hold_quad <= 2'd0;
-      end else begin
-        if (hold_quad == 2'd3) begin
-          hold_valid <= 1'b0;
-        end
-        hold_quad <= hold_quad + 2'd1;
+      end else if (hold_quad == 2'd3) begin
+        hold_valid <= 1'b0;
       end
+      hold_quad <= quad_next;
     end
   end
 
-  // lane i of quad q is ee[a] +/- eo[a] +/- odd[b], with one adder per lane and the operands
-  // and their signs selected by quad
+  // quad decoded a cycle early, so no decoder sits in front of the output adders
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      quad_select <= 4'b0001 << quad_next;
+    end
+  end
+
+  // lane i of quad q is ee[a] +/- eo[a] +/- odd[b]; a subtracted operand is selected inverted
+  // and its carry added in the same adder
   logic signed [SUM_W-1:0] quad_sum [4];
+  logic eo_subtract;
+  logic odd_subtract;
+
+  assign eo_subtract = quad_select[1] || quad_select[2];
+  assign odd_subtract = quad_select[2] || quad_select[3];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic signed [ACC_W-1:0] ee_operand;
       logic signed [ACC_W-1:0] eo_operand;
       logic signed [ACC_W-1:0] odd_operand;
-      logic eo_subtract;
-      logic odd_subtract;
-      ee_operand = hold_quad[0] ? ee_hold[3-i] : ee_hold[i];
-      eo_operand = hold_quad[0] ? eo_hold[3-i] : eo_hold[i];
-      case (hold_quad)
-        2'd0: odd_operand = odd_hold[i];
-        2'd1: odd_operand = odd_hold[4+i];
-        2'd2: odd_operand = odd_hold[7-i];
-        default: odd_operand = odd_hold[3-i];
-      endcase
-      eo_subtract = hold_quad == 2'd1 || hold_quad == 2'd2;
-      odd_subtract = hold_quad[1];
-      quad_sum[i] = SUM_W'(ee_operand) + (SUM_W'(eo_operand) ^ {SUM_W{eo_subtract}}) + (SUM_W'(odd_operand) ^ {SUM_W{odd_subtract}})
+      ee_operand = (ee_hold[i] & {ACC_W{quad_select[0] || quad_select[2]}})
+                 | (ee_hold[3-i] & {ACC_W{quad_select[1] || quad_select[3]}});
+      eo_operand = (eo_hold[i] & {ACC_W{quad_select[0]}})
+                 | (~eo_hold[3-i] & {ACC_W{quad_select[1]}})
+                 | (~eo_hold[i] & {ACC_W{quad_select[2]}})
+                 | (eo_hold[3-i] & {ACC_W{quad_select[3]}});
+      odd_operand = (odd_hold[i] & {ACC_W{quad_select[0]}})
+                  | (odd_hold[4+i] & {ACC_W{quad_select[1]}})
+                  | (~odd_hold[7-i] & {ACC_W{quad_select[2]}})
+                  | (~odd_hold[3-i] & {ACC_W{quad_select[3]}});
+      quad_sum[i] = SUM_W'(ee_operand) + SUM_W'(eo_operand) + SUM_W'(odd_operand)
                   + SUM_W'(eo_subtract) + SUM_W'(odd_subtract);
     end
   end

@@ -308,9 +308,19 @@ module cclm_transform
     end
   end
 
+  // the quads shift down to lanes 0 to 3, so the quantizer input needs no select
+  always_ff @(posedge clk) begin
+    if (enable_mid) begin
+      if (vertical_valid) begin
+        serial <= vertical;
+      end else begin
+        serial[11:0] <= serial[15:4];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (enable_mid && vertical_valid) begin
-      serial <= vertical;
       serial_tag <= vertical_tag;
     end
   end
@@ -332,7 +342,7 @@ module cclm_transform
     .rst_n     (rst_n),
     .enable    (enable_mid),
     .in_valid  (serial_valid),
-    .in_data   (serial[4*serial_quad +: 4]),
+    .in_data   (serial[3:0]),
     .in_qp_mod (serial_info.qp_mod),
     .in_qp_div (serial_info.qp_div),
     .in_tag    ({serial_tag, serial_quad}),
