@@ -25,19 +25,60 @@ module cclm_dequant #(
     endcase
   endfunction
 
-  // stage 1: level times scale, with the rounding offset of a right shift folded in
+  localparam int PRODUCT_W = 24;
+
+  // carry-save reduction of the partial products to two rows
+  function automatic logic [1:0][PRODUCT_W-1:0] compress(input logic [7:0][PRODUCT_W-1:0] rows);
+    logic [7:0][PRODUCT_W-1:0] level;
+    logic [7:0][PRODUCT_W-1:0] reduced;
+    int count;
+    int next;
+    int i;
+    level = rows;
+    count = 8;
+    while (count > 2) begin
+      reduced = '0;
+      next = 0;
+      for (i = 0; i + 2 < count; i += 3) begin
+        reduced[next] = level[i] ^ level[i+1] ^ level[i+2];
+        reduced[next+1] = ((level[i] & level[i+1]) | (level[i] & level[i+2]) | (level[i+1] & level[i+2])) << 1;
+        next += 2;
+      end
+      for (; i < count; i++) begin
+        reduced[next] = level[i];
+        next++;
+      end
+      level = reduced;
+      count = next;
+    end
+    return {level[1], level[0]};
+  endfunction
+
+  // stage 1: level times scale as two rows, with the rounding offset of a right shift folded in
   logic [3:0] group;
   logic [6:0] scale;
-  logic signed [23:0] offset;
+  logic [PRODUCT_W-1:0] offset;
+  logic [1:0][PRODUCT_W-1:0] reduced [4];
 
   assign group = in_qp_div;
   assign scale = level_scale(in_qp_mod);
-  assign offset = group < 4'd5 ? 24'sd1 <<< (4'd4 - group) : 24'sd0;
+  assign offset = group < 4'd5 ? PRODUCT_W'(1) << (4'd4 - group) : '0;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [7:0][PRODUCT_W-1:0] rows;
+      for (int bit_index = 0; bit_index < 7; bit_index++) begin
+        rows[bit_index] = scale[bit_index] ? PRODUCT_W'(signed'(in_level[lane])) << bit_index : '0;
+      end
+      rows[7] = offset;
+      reduced[lane] = compress(rows);
+    end
+  end
 
   logic stage1_valid;
   logic [3:0] stage1_group;
   logic [TAG_W-1:0] stage1_tag;
-  logic signed [23:0] product [4];
+  logic [1:0][PRODUCT_W-1:0] stage1_rows [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -51,30 +92,52 @@ module cclm_dequant #(
     if (enable && in_valid) begin
       stage1_group <= group;
       stage1_tag <= in_tag;
-      for (int lane = 0; lane < 4; lane++) begin
-        product[lane] <= 24'(signed'(in_level[lane]) * signed'({1'b0, scale})) + offset;
-      end
+      stage1_rows <= reduced;
     end
   end
 
-  // stage 2: shift by qp / 6 - 5 and clip
+  // stage 2: product
+  logic stage2_valid;
+  logic [3:0] stage2_group;
+  logic [TAG_W-1:0] stage2_tag;
+  logic signed [PRODUCT_W-1:0] product [4];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      stage2_valid <= 1'b0;
     end else if (enable) begin
-      out_valid <= stage1_valid;
+      stage2_valid <= stage1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (enable && stage1_valid) begin
-      out_tag <= stage1_tag;
+      stage2_group <= stage1_group;
+      stage2_tag <= stage1_tag;
+      for (int lane = 0; lane < 4; lane++) begin
+        product[lane] <= stage1_rows[lane][0] + stage1_rows[lane][1];
+      end
+    end
+  end
+
+  // stage 3: shift by qp / 6 - 5 and clip
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (enable) begin
+      out_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable && stage2_valid) begin
+      out_tag <= stage2_tag;
       for (int lane = 0; lane < 4; lane++) begin
         logic signed [28:0] value;
-        if (stage1_group >= 4'd5) begin
-          value = 29'(product[lane]) <<< (stage1_group - 4'd5);
+        if (stage2_group >= 4'd5) begin
+          value = 29'(product[lane]) <<< (stage2_group - 4'd5);
         end else begin
-          value = 29'(product[lane] >>> (4'd5 - stage1_group));
+          value = 29'(product[lane] >>> (4'd5 - stage2_group));
         end
         if (value > 29'sd32767) begin
           out_data[lane] <= 16'sd32767;
