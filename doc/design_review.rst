@@ -1,134 +1,151 @@
 Sefton-CCLM design review
 =========================
 
-The plan of the design was reviewed against the project's requirements before design work, by working concrete cases through it. Rows R1 to R13 are the faults of the first review and S1 to S6 the cases of a second review. Rows F1 to F5 were found while the specification was written. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Tests are named by bench and run, ``lane`` for ``tb/cclm_lane_tb.sv`` and ``top`` for ``tb/sefton_cclm_tb.sv``.
+The plan of the design was reviewed against the project's requirements before design work, by working concrete cases through it. Rows R1 to R13 are the faults of the first review and S1 to S6 the cases of a second review. Rows F1 to F5 were found while the specification was written, and F6 to F8 once the RTL and the testbenches existed. Each row gives the failing case, its severity, the fix and its state, and the committed test or run that checks it, or says that none does yet.
+
+Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` and ``top`` is ``tb/sefton_cclm_tb.sv``, a run is its ``+test`` value and a case is a folder under ``tests/cases``. Model tests are functions in ``tests/test_model.py``. Every output beat of a testbench run is compared in order with the beat that the reference model gives for its case.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 30 8 27 30
 
    * - id
      - failing case
      - severity
-     - fix, or reason for none
+     - fix and state
      - test or run
    * - R1
      - The transpose buffers move four coefficients per cycle, so Cb and Cr take 256 cycles through the transform. With fit 13 and scoring 384 a straight sequence ends at 653 cycles or later, over the 640 target.
      - serious
-     - The final inverse pass emits first the rows that the next block's template can pick, and the next fit starts on them. The loop is derived with every latency at 634 cycles (planned).
-     - ``lane`` and ``top`` test=workload, ``FIGURE pair_cycles`` at most 640
+     - Fixed. The final inverse pass emits first the rows that the next block's template can pick, and the next fit starts on them. The loop measures 594 to 611 cycles, 597 on average.
+     - ``lane`` test=workload on lane_row and ``top`` test=workload on top_workload print ``FIGURE pair_cycles`` (597.1 and 597.2), which sign-off holds to 640
    * - R2
      - An 80-bit chroma beat of one component is two 64-bit words for one write port, so back-to-back blocks leave 16 beats unwritten after 32 cycles.
      - serious
-     - A chroma beat holds four Cb and four Cr samples at the same positions, one word for each memory.
-     - ``lane`` test=workload with chroma at full rate, against the model
+     - Fixed. A chroma beat holds four Cb and four Cr samples at the same positions, one word for each memory.
+     - ``lane`` test=chroma_rate on lane_row, with luma offered in 30% of cycles and chroma in every cycle, fails unless a whole block of chroma is taken on consecutive cycles
    * - R3
      - The downsampler's left tap needs luma at x = -1, which arrived with an earlier block and was stored nowhere.
      - serious
-     - The neighbour memory keeps the luma column left of each block row (128 entries) and only the template positions that a selection can pick.
-     - ``lane`` test=workload, blocks with a left neighbour inside a CTU and across the CTU edge, and ``top`` test=edges
+     - Fixed. The neighbour memory keeps the luma column left of each block row as sums of row pairs, and only the template positions that a selection can pick.
+     - ``lane`` test=workload on lane_row (four CTUs of a row, left neighbours inside a CTU and across CTU edges), ``lane`` test=row0 on lane_top and ``top`` test=stalls on top_edges (partial CTUs at the right and bottom edges)
    * - R4
      - Outbound had credits only toward the dispatcher. Holding ``coeff_out_ready`` low for 64 cycles leaves 30 beats with nowhere to go.
      - serious
-     - The collector grants each lane credits for an eight-entry queue per stream, and a lane without credit stalls its transform.
-     - ``top`` test=stalls and test=long_stalls on every output, no loss or reordering
+     - Fixed. The collector grants each lane credits for an eight-entry queue per stream, and a lane without credit stalls its transform.
+     - ``top`` test=stalls on top_edges (random ready on every output, whole picture) and test=long_stalls on top_reset (outputs held for 200 to 1,200 cycles, first 16 blocks), with every output beat held until taken. ``lane`` test=stalls and test=long_stalls fail on any beat sent without credit.
    * - R5
      - The kit's memory models OR new data into old and have one address port, unlike the Liberty and LEF of the register files.
      - minor
-     - The project has its own models with the Liberty pin names and overwrite behaviour.
-     - macro pin check of sign-off, and the benches on the netlists
+     - Fixed. The project has its own models with the Liberty pin names and overwrite behaviour, and every testbench run uses them.
+     - the macros check of sign-off (LEF, Liberty and model agree on pins) and its gate-level runs of the testbenches, which need the routed netlists and have not been run
    * - R6
      - A one-cycle core strobe is missed by the ``aclk`` register in one phase, and a one-period ``aclk`` command is seen twice by the core. Static timing passes both.
      - serious
-     - Commands cross as toggles, and events are counted in the core and read as stable totals.
-     - ``top`` test=axi_phases, every command and event in both ``aclk`` phases and back to back
+     - Fixed. Commands cross as toggles, and events are counted in the core and read as stable totals.
+     - ``top`` test=framing makes framing errors one at a time in each ``aclk`` phase and then in a burst on both streams, and reads the exact count after each. A START seen twice would leave a second picture queued, which the idle check at the end of ``top`` test=workload would show. No committed test is aimed at commands in both ``aclk`` phases.
    * - R7
      - A core reset alone in mid-block loses stream framing for every later picture, and AXI accepts a START while the core is in reset.
      - serious
-     - ``first`` marks a picture's first beat on every stream, inputs discard beats until ``first`` after a core reset, and AXI holds off core-side registers during a core reset.
-     - ``top`` test=core_reset, reset at every beat position of a block, START during the reset, an access in the first cycle after it
+     - Fixed. ``first`` marks a picture's first beat on every stream, inputs discard beats until ``first`` after a core reset, and AXI holds off core-side registers during a core reset.
+     - ``top`` test=core_reset: six core resets in both ``aclk`` phases, at luma beat 300, chroma beat 70, coefficient beat 30, reconstruction beat 64, result 2 and luma beat 1. A START written during five of them must be accepted only after the core leaves reset, ID is read during the reset, a STATUS read is offered in the first cycle after one of them, and the picture is resent and checked after each. ``top`` test=framing checks that beats before ``first`` are discarded. ``lane`` test=reset and test=reset_out reset the lane at 8 and 9 points of its streams.
    * - R8
      - With one set of shadow settings, the last blocks of one picture are quantized with the next picture's QP, or the reverse.
      - serious
-     - Blocks carry their picture's tag and QP, and each lane loads its own settings with its first block of a picture.
-     - ``top`` test=pictures, back-to-back pictures with different QP and sizes
+     - Fixed. Blocks carry their picture's tag and QP, and each lane loads its own settings with its first block of a picture.
+     - ``top`` test=pictures on top_pictures: two 256x512 pictures back to back at QP 27 and 37, with settings written during the first, up to result 170 in the second picture. Both pictures have the same size, so no run changes the size between pictures.
    * - R9
      - An uncorrectable above-line error is used as read, so a wrong fit reaches the bitstream and spreads down the picture.
      - serious
-     - Poisoned samples give their models the maximum cost, and the first failing address is recorded.
-     - ``top`` test=ecc, single and double errors planted through the memory model, and ``lane`` test=ecc
+     - Fixed. Poisoned samples give their models the maximum cost, and the first failing address is recorded.
+     - ``top`` test=ecc_single on top_reset (one bit of entry 20, ECC_CORRECTED reads 2 and the outputs are unchanged) and test=ecc_double on top_ecc (two bits of entry 20, ECC_UNCORRECTED reads 2 and ECC_FIRST 0x80000014), both up to result 36. ``lane`` test=poison on lane_poison. The faults are planted through the memory model's plusargs (``+line_flip_addr``, ``+line_flip_mask``, and ``+line_flip2_addr``, ``+line_flip2_mask`` for a second one), which XOR the mask into every write of the address, so a planted fault is permanent. The committed runs plant one fault each.
    * - R10
      - Bumps on a 50 um grid alternating the rails carry 9.4 mA each. Scaled from an ASAP7 case, the top's drop is about 2.1% with pad feeds and 4.4% with point feeds, against a 1.5% share.
      - serious
-     - Each rail has its own 40 um bump grid fed as pad footprints, and the 3% is shared as 1.0% in the lane and 2.0% in the top.
-     - ``signoff`` IR drop at both levels and the project's script that adds the two drops
+     - Fixed in the plan. Each rail has its own 40 um bump grid fed as pad footprints, and the 3% is shared as 1.0% in the lane and 2.0% in the top.
+     - the IR check of sign-off at each level, not run yet. No committed script adds the two drops yet.
    * - R11
      - At 54% on the freeze netlist, scan, the tree and repair would read 57 to 63% on the routed lane.
      - minor
-     - Utilization is measured on the routed lane, and the outline is sized at freeze with the growth that the first full pass measured.
-     - floorplan check on the routed lane
+     - Fixed in the plan. Utilization is measured on the routed lane, and the outline is sized at freeze with the growth that the first full pass measured.
+     - lane floorplan check (``scripts/check_floorplan.py``), 54% within 2% on the routed lane. No lane has been routed yet.
    * - R12
      - With both transposes on the north edge, 12 um of rows remain at the spine edge, under the 14 um tap rule.
      - minor
-     - Transpose A stands upright beside the memory column and transpose B lies alone on the north edge, leaving 31.6 um of rows.
-     - floorplan check and the tap rule of ``signoff run --early``
+     - Fixed. Transpose A stands upright beside the memory column and transpose B lies alone on the north edge, leaving 31.6 um of rows on the planned outline.
+     - lane floorplan check (macro orientations and edges, rows of at least 14 um), which passed on the trial placement of run lane-02, and the tap rule of the early sign-off run, which has not passed on a placed lane yet
    * - R13
      - At ``SCORE_WIDTH`` = 8 one 64-bit word gives at most six samples of a component, so eight per cycle cannot be read.
      - minor
-     - Width 8 scores Cb and Cr side by side at four samples each, sharing the luma read.
-     - cell count of the first synthesis and ``pair_cycles`` recorded for the chosen width in runs/
+     - Fixed. Width 8 scores Cb and Cr side by side at four samples each, sharing the luma read. A pair was measured at about 476 cycles.
+     - no committed test yet. Every committed run uses ``SCORE_WIDTH`` = 4.
    * - S1
      - Above-line luma with the two-row filter at a CTU row boundary. With the CTU's last two luma rows at 100 and 200 the line stores 150 where a decoder uses 200, so every CTU row after the first drifts from the decoder.
      - serious
-     - The writer stores the 1-2-1 filter of its last luma row, with its own left tap. The model follows the same rule.
-     - ``top`` test=pictures and test=workload on multi-row pictures, with the model checking each line value against the picture
+     - Fixed in the model and the RTL. The writer stores the 1-2-1 filter of its last luma row, with its own left tap.
+     - every ``lane`` run on lane_row and lane_poison, whose blocks read the line, and ``top`` test=workload, test=stalls, test=pictures, test=ecc_single and test=ecc_double, which reach blocks of CTU row 1 or later. Every ``lane`` run also checks each above-line write against the model. Model test ``test_templates_across_ctu_edge_use_the_line_filter``.
    * - S2
      - After a core reset the two input sources resume on different pictures (luma at picture 6, chroma at picture 5), and every beat count and flag still looks right.
      - serious
-     - None in the core, which cannot see it. Both sources must share ``rst_n`` and restart at the first beat of the same picture, a rule of the interface specification.
-     - ``top`` test=core_reset with the two streams at different positions when the reset comes
+     - Settled outside the block. Both sources must share ``rst_n`` and restart at the first beat of the same picture, a rule on the sources in the interface specification. The core cannot see the fault.
+     - none possible inside the block
    * - S3
      - A reset of one domain alone makes a false command through a toggle, after an odd number of commands.
      - serious
-     - While either reset is active and for two ``clk`` cycles after, the core's copy follows the live toggle and detection is suppressed.
-     - ``top`` test=axi_reset, test=core_reset and test=both_resets, after odd and even numbers of commands
+     - Fixed. While either reset is active and for two ``clk`` cycles after, the core's copy follows the live toggle and detection is suppressed.
+     - ``top`` test=core_reset. Its last reset follows seven STARTs, and STATUS must then show one picture queued. For the AXI reset there is no committed test yet. A false START after an AXI reset alone would be refused, because the reset clears WIDTH, and would only set the start overflow bit, which ``top`` test=axi_reset does not read before its own refused STARTs set it.
    * - S4
      - The next picture's first row overwrites above-line entries that the current picture's last row still needs (640x512 pictures, lane 0 starts the next picture in step 5 and row 3 reads in step 6).
      - serious
-     - Row 0 of a picture is scheduled as the row below the previous picture's last row, with the two-step lag.
-     - ``top`` test=pictures, back-to-back 640x512 pictures, ORDER_ERRORS stays 0
+     - Fixed in the dispatch order. Row 0 of a picture is scheduled as the row below the previous picture's last row, with the two-step lag.
+     - ``top`` test=pictures on top_pictures (two 256x512 pictures). It runs through the first picture, whose last row reads entries that the second picture's row 0 then rewrites, and on until the second picture's row 1 has read them. Model tests ``test_rows_lag_and_lanes_hold_one_row`` and ``test_worked_schedules`` (two 640x512 pictures).
    * - S5
      - The block order that the sources must reproduce is not defined, nor the CTU size, so a source and the dispatcher can choose differently at ramp-up, row ends and picture changes.
      - serious
-     - The CTU is 128x128 luma and the exact order is given as pseudocode, used by the dispatcher, the sources and the model.
-     - ``top`` test=pictures and test=edges (one-CTU-wide and partial-CTU pictures)
+     - Fixed. The CTU is 128x128 luma and the exact order is given as pseudocode in the specification, which the model and the dispatcher follow.
+     - ``top`` test=workload (512x512), test=stalls (352x288, partial CTUs) and test=pictures (two 256x512, up to result 170) compare the dispatcher's output order with the model's. test=workload also recomputes the order in the testbench and fails if the case differs. Model tests ``test_every_block_sent_once``, ``test_rows_lag_and_lanes_hold_one_row``, ``test_worked_schedules`` and ``test_at_most_two_pictures_per_step`` over six picture sequences. No top case has a picture one CTU wide.
    * - S6
      - An asynchronous reset assertion reaches synchronous-reset flops through logic, so a running domain can capture mixed settings or a false command.
      - serious
-     - Both edges of each reset pass a two-flop synchronizer without asynchronous clear, and the minimum lengths include it.
-     - ``top`` test=both_resets from a random state with edges in every ``aclk`` phase, and the clock-domain check of sign-off
+     - Fixed. Both edges of each reset pass a two-flop synchronizer without asynchronous clear (``rtl/cclm_reset_sync.sv``), and the minimum lengths include it.
+     - core domain: ``top`` test=core_reset and test=both_resets, and ``lane`` test=reset and test=reset_out. AXI domain: ``top`` test=axi_reset (eight AXI resets alone at points of a transfer, in both ``aclk`` phases) and test=both_resets (from a random initial state, then both resets together and overlapping in either order). The crossings check of sign-off has not been run.
    * - F1
      - The result's error bit was to be set when no clean model remains, which never happens, because CCLM-left reads only the lane's own store.
      - minor
-     - The error bit is set when poison disqualified at least one model.
-     - ``top`` test=ecc and ``lane`` test=ecc
+     - Fixed. The error bit is set when poison disqualified at least one model.
+     - ``top`` test=ecc_double and ``lane`` test=poison, result words against the model
    * - F2
      - Under a long output stall a lane can fit a ``top_from_line`` block before the lane above has written the line (a picture one CTU wide, the writer's transform stalled after the right column of block 10), so the fit uses stale entries.
      - serious
-     - A lane sends a block's result only after its above-line writes, and the dispatcher holds a ``top_from_line`` block until the results of the steps it reads from have left.
-     - ``top`` test=long_stalls on multi-row pictures one and two CTUs wide, ORDER_ERRORS stays 0
+     - Fixed. A lane sends a block's result only after its above-line writes, and the dispatcher holds a ``top_from_line`` block until the results of the steps it reads from have left.
+     - every ``lane`` run fails on a result sent before its block's 16 writes are performed or with an above-line credit out. ``top`` test=stalls runs all of top_edges, whose later CTU rows read the line, with random ready on the outputs. No committed run holds the outputs for long while blocks read the line. ``top`` test=long_stalls stops after 16 results, before any block reads it, and no top case is one CTU wide.
    * - F3
      - Three pictures can be in the schedule at once (1024x512, 384x256 and 128x128), but the picture queue has two entries, so the third START is refused and dispatch stops.
      - serious
-     - Row 0 of a picture starts after the last step of the picture two before it.
-     - ``top`` test=pictures with that sequence
+     - Fixed. Row 0 of a picture starts after the last step of the picture two before it.
+     - model test ``test_at_most_two_pictures_per_step``, whose sequences include this one. No top case has three pictures.
    * - F4
      - Whether a next picture exists is not known where its first row would join, so the last picture would wait for ever, or the order would depend on when START arrives.
      - serious
-     - ``first`` on the next luma block decides at the join, and a picture without it is deferred until the previous one ends.
-     - ``top`` test=pictures with joined and deferred pictures
+     - Fixed. ``first`` on the next luma block decides at the join, and a picture without it is deferred until the previous one ends.
+     - model test ``test_deferred_picture_follows_the_whole_previous_one``. No committed top run joins or defers a picture, because the second picture of top_pictures starts after the first has ended.
    * - F5
      - The plan counts the spine as four cycles, but its path has five registers (input register, dispatcher, two stations, lane port register).
      - minor
-     - Counted as five cycles, at the limit, with every lane at the same latency.
-     - register-stage count on the netlist and the latency assertions in the RTL
+     - Fixed. Lanes 1 and 3 take five cycles and lanes 0 and 2 four, in each direction, within the limit of five. Equalizing them would cost about 690 flops and is not done.
+     - latency assertions of the top RTL, active in every ``top`` run. No register-stage count on the netlist is committed yet.
+   * - F6
+     - The lane synthesizes to about 132,000 cells (18,200 um2) against 26,000 planned. The transform alone takes about 68,000, because four passes at four samples per cycle need about 51 adders per pass in every cycle plus the corner turns. The top's own logic is about 33,900 cells against 12,000, of which the collector's output queues take about 7,840 flops. The lane stands on a trial outline of 280 x 140 um.
+     - serious
+     - open: rework the transform or replan the lane budget
+     - synthesis cell count, runs/lane-01 and lane-03
+   * - F7
+     - The plan's shared outbound bus below the merge station needs a queue above the merge point, but the collector's queues stand at the south edge.
+     - minor
+     - Fixed. Each lane has its own outbound bus through the stations. About 245 more wires cross the above-line memory, about 750 of the 1,676 tracks there.
+     - routing of the top, not run yet
+   * - F8
+     - ``cclm_downsample`` as Yosys reads it behaves differently from Verilator's reading. With Yosys' reading the lane testbench fails at coefficient beat 65 of block 1.
+     - serious
+     - Fixed. A variable-base part-select write in ``cclm_downsample`` was read differently by the two tools, and the write now goes to fixed slices.
+     - the testbench run of the sign-off mutant check on the RTL as Yosys reads it

@@ -173,7 +173,7 @@ The order of the pins along the edge is given by the pin list ``doc/pinlist.csv`
 Lane ports
 ----------
 
-Every lane port is registered inside the lane, and every driver or receiver of a lane port in the spine is a flop, so a lane port path is a flop, the wire and a flop. The port budgets are written at RTL freeze and proved by flat timing over both levels in all four placements. All lane ports are on ``clk``.
+Every lane port except ``rst_n`` is registered inside the lane, and every driver or receiver of a lane port in the spine is a flop, so a lane port path is a flop, the wire and a flop. ``rst_n`` comes from a spine register and fans out inside the lane without a further register. The port budgets are written at RTL freeze and proved by flat timing over both levels in all four placements. All lane ports are on ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ Every lane port is registered inside the lane, and every driver or receiver of a
    * - ``rst_n``
      - in
      - 1
-     - synchronized core reset, active low, registered in the spine
+     - synchronized core reset, active low, from a spine register. The lane uses it without a further register.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
@@ -327,7 +327,7 @@ Lane link
 
 The spine sends each beat to a lane as a one-cycle ``valid`` and holds a credit for it. After a core reset the dispatcher holds ``LUMA_CREDITS`` = 8 and ``CHROMA_CREDITS`` = 8 for each lane, the depth of the lane's input buffers, and the lane pulses ``luma_in_credit`` or ``chroma_in_credit`` once for each entry it frees. Outbound, the lane holds ``OUT_CREDITS`` = 8 for each output stream and sends a beat only while it holds a credit. The collector pulses the stream's credit once for each entry its queue for that lane frees. For above-line requests the lane holds ``ABOVE_CREDITS`` = 4.
 
-A lane sends a block's result beat only after every above-line write of that block has been performed, that is, with all four above-line credits returned.
+A lane sends a block's result beat only after every above-line write of that block has been performed. It waits for all four above-line credits to return before every result beat, also for a block that writes nothing.
 
 Block descriptor
 ~~~~~~~~~~~~~~~~
@@ -395,7 +395,7 @@ The above-line memory holds one entry for each chroma column of the picture, at 
    * - ``[31:30]``
      - row tag of the writer
 
-A request is a one-cycle ``above_req_valid`` for which the lane spends one credit. A write (``above_req_write`` = 1) carries the entry in ``above_req_data``. A read (``above_req_write`` = 0) carries the reader's own row tag in ``above_req_data[31:30]`` and zeros elsewhere. The top pulses ``above_req_credit`` when it takes the request from its queue and performs it on the memory. Reads are answered in request order by a one-cycle ``above_rsp_valid`` with the corrected entry in ``above_rsp_data``. ``above_rsp_poison`` is set when the entry had an uncorrectable error or its row tag was not (reader's row tag - 1) mod 4. Writes get no response.
+A request is a one-cycle ``above_req_valid`` for which the lane spends one credit. A write (``above_req_write`` = 1) carries the entry in ``above_req_data``. A read (``above_req_write`` = 0) carries the reader's own row tag in ``above_req_data[31:30]`` and zeros elsewhere. The top pulses ``above_req_credit`` when it takes the request from its queue and performs it on the memory. Reads are answered in request order by a one-cycle ``above_rsp_valid`` with the corrected entry in ``above_rsp_data``. The top compares the row tags, and ``above_rsp_poison`` is set when the entry had an uncorrectable error or its row tag was not (reader's row tag - 1) mod 4. The lane does not compare the tags itself and acts on ``above_rsp_poison`` only. Writes get no response.
 
 A block with ``write_line`` writes its 16 entries in increasing address order once its chroma row 15 is reconstructed. A block with ``top_from_line`` reads, before its fit and in increasing address order, each entry that at least one of the three models can pick, once. With the selection rule of the specification these are positions 4, 12, 20 and 28 when ``availTR`` and ``availL`` are set, and 2, 4, 6, 10, 12 and 14 when ``availL`` is set without ``availTR``. Without ``availL`` they are 2, 4, 6, 10, 12, 14, 20 and 28 when ``availTR`` is set, and 2, 6, 10 and 14 otherwise.
 
@@ -418,7 +418,7 @@ Resets
 
 The lengths are derived in the specification's section on resets. A shorter pulse is outside this specification. Either reset may be asserted at any time, and the two may overlap in any order. Neither reset produces a START or CLEAR, whatever the number of commands written before it.
 
-After the core reset ends, ``luma_in_ready`` and ``chroma_in_ready`` rise within three cycles. Each input then discards beats until one that carries ``first``, and the first picture after the reset needs a new START. The core's output streams resume with the first blocks of that picture. After the AXI reset ends, the AXI ready outputs rise within three ``aclk`` cycles. A transfer offered from the first cycle after either reset ends is accepted in turn, and a START or CLEAR so accepted is taken exactly once.
+After the core reset ends, ``luma_in_ready`` and ``chroma_in_ready`` rise within three cycles. Each input then discards beats until one that carries ``first``, and the first picture after the reset needs a new START. The core's output streams resume with the first blocks of that picture. After ``axi_rst_n`` rises, the AXI ready outputs rise on the third ``aclk`` edge, so a read offered at once is accepted on the fourth. A transfer offered from the first cycle after either reset ends is accepted in turn, and a START or CLEAR so accepted is taken once.
 
 Settings and picture queue
 --------------------------
@@ -511,7 +511,7 @@ The registers are 32 bits wide at byte addresses, on ``aclk``. Address bits ``[1
 
 CONTROL, STATUS and the registers from 0x020 up are core-side registers, and the counters count in the core modulo 2^32. A read returns a counter's value at the ``aclk`` edge that accepts the read. STATUS bit 4 is set while the core is in reset, but STATUS is held off then, so a completed read returns 0 there.
 
-An AXI write is accepted when the address and data are both valid, with ``axi_awready`` and ``axi_wready`` raised together, and no new write is accepted while a write response waits for ``axi_bready``. A read is accepted with ``axi_arready``, and no new read is accepted while read data waits for ``axi_rready``. Writes and reads are handled independently. The responses are:
+The readies ``axi_awready``, ``axi_wready`` and ``axi_arready`` are registered and stand high while their channel is idle. The write address and the write data may arrive in either order, each taken with its own ready, and the write is performed once both are held. No new write address or data is accepted until the write response has been taken with ``axi_bready``. A read is accepted with ``axi_arready``, and no new read is accepted while read data waits for ``axi_rready``. During a core reset a ready rises only after the offered address has been seen to name a register that is not core-side. Writes and reads are handled independently. The responses are:
 
 .. list-table::
    :header-rows: 1

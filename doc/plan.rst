@@ -3,7 +3,7 @@ Sefton-CCLM specification
 
 Sefton-CCLM is the chroma search of a 4K60 VVC intra encoder. For every 16x16 chroma block it fits the CCLM, CCLM-left and CCLM-top models of ITU-T H.266 from reconstructed luma and the reconstructed neighbours, scores each model by Hadamard SATD against the original Cb and Cr, and runs the winner through a 16-point DCT-II, scalar quantization, the inverse transform and reconstruction. It returns quantized coefficients, reconstructed chroma and one result word per block. The process is ASAP7 and the core clock is 1.1 GHz.
 
-The RTL is not frozen yet. The lane's pipeline latencies given here are planned estimates until the lane RTL reports its own, and the lane outline is fixed at RTL freeze. What is seen at the ports and registers, and the rules on the sources, are specified in the interface specification.
+The RTL of both levels and its testbenches exist, and the lane's latencies given here are measured on them. The RTL is not frozen. The lane synthesizes to about five times its planned size, so its outline is a trial one until the transform is reworked or the lane budget is replanned. What is seen at the ports and registers, and the rules on the sources, are specified in the interface specification.
 
 Levels
 ------
@@ -12,27 +12,32 @@ The design has two levels. The top level contains four copies of one hardened la
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 12 18 40
+   :widths: 10 14 14 12 18 32
 
    * - level
      - module
      - copies
-     - cells (estimate)
+     - cells planned
+     - cells synthesized
      - macros
    * - top
      - ``sefton_cclm``
      - 1
      - 12,000 own
+     - about 33,900 own
      - one ``fakeram7_2048x39`` (above-line memory)
    * - partition
      - ``cclm_lane``
      - 4, ``u_lane0`` to ``u_lane3``
      - 26,000 each
+     - about 132,000 each (18,200 um2)
      - five ``fakeregfile_64x64``, two ``fakeregfile_128x64``
 
-The whole design is about 116,000 cells and 29 macros. The lane is instantiated four times without parameter overrides, and one abstract serves all four placements.
+The design was planned at about 116,000 cells and has 29 macros. The lane is instantiated four times without parameter overrides, and one abstract serves all four placements.
 
-The sizing parameter is ``SCORE_WIDTH`` in the package ``cclm_pkg``, the number of samples scored per cycle. It is 4. At 2 the scorer reads half a memory word per cycle and a pair takes about 1,000 cycles. At 8 it scores Cb and Cr side by side at four samples each and shares the luma read, since one 64-bit word holds at most six 10-bit samples of one component. A pair then takes about 520 cycles. The value is set once, after the first synthesis, to the width whose cell count comes nearest 26,000 per lane, and the throughput target follows it.
+The transform takes about 68,000 of the lane's cells: four 16-point engines of 8,000 to 13,000 cells each, two corner turns of about 5,000, the quantizer at 6,700 and the dequantizer at 3,900. Four passes at four samples per cycle need about 51 adders per pass in every cycle, plus the corner turns, which a lane of 26,000 cells cannot hold. In the top, the collector's eight-entry queues for each lane and output stream take about 7,840 flops of the 33,900 cells. Both overruns are open (design review, row F6).
+
+The sizing parameter is ``SCORE_WIDTH`` in the package ``cclm_pkg``, the number of samples scored per cycle. It is 4, at which a pair takes 597 cycles on average. At 2 the scorer reads half a memory word per cycle and a pair takes about 1,112 cycles. At 8 it scores Cb and Cr side by side at four samples each and shares the luma read, since one 64-bit word holds at most six 10-bit samples of one component. A pair then takes about 476 cycles. The plan was to choose the width whose cell count comes nearest 26,000 per lane, but the transform alone exceeds that budget, so the rule cannot decide the width until the budget is settled.
 
 Top-level units
 ~~~~~~~~~~~~~~~
@@ -48,15 +53,17 @@ Top-level units
    * - ``cclm_dispatch``
      - dispatch order, block descriptors, picture queue, credit counters for each lane
    * - ``cclm_station``
-     - one spine pipeline stage, registered in both directions
+     - one spine pipeline stage, registered in both directions (a south and a north station)
    * - ``cclm_collect``
-     - collects lane outputs in dispatch order and drives the three output streams
+     - one for each output stream, which keeps a queue of ``OUT_CREDITS`` entries for each lane and sends the lane outputs on in dispatch order
    * - ``cclm_above_line``
      - above-line memory with its SECDED code, request queues and four-lane arbiter
    * - ``cclm_axi_regs``
      - AXI4-Lite registers, the only logic on ``aclk``
-   * - ``cclm_reset_sync``, ``cclm_clock_gate``, ``cclm_ram2048x39``
-     - wrappers for the synchronizers, clock gates and the memory macro
+   * - ``cclm_latency_check``
+     - assertion of the spine latency on every inbound and outbound path, removed by synthesis
+   * - ``cclm_reset_sync``, ``cclm_clock_gate``, ``cclm_ram2048x39``, ``cclm_fifo``
+     - wrappers for the synchronizers, clock gates and the memory macro, and the queue used throughout
 
 Lane units
 ~~~~~~~~~~
@@ -68,19 +75,19 @@ Lane units
    * - unit
      - function
    * - ``cclm_lane_ports``
-     - port registers on every lane input and output, credit counters
+     - port registers on every stream, credit and above-line port of the lane, credit counters
    * - ``cclm_lane_ctrl``
      - block sequencer, ping-pong selection, schedule of one pair
    * - ``cclm_downsample``
-     - luma downsampling filter, writes the luma ping-pong, and the 1-2-1 line filter
+     - luma downsampling filter, writes the luma ping-pong, the 1-2-1 line filter and the loading of the original chroma
    * - ``cclm_neighbor``
      - neighbour store of the CTU, above-line requests, bypass of reconstructed samples
    * - ``cclm_fit``
-     - sample selection, minimum and maximum pairs and the normalized division, for three models and two components
+     - sample selection, minimum and maximum pairs and the normalized division, one datapath shared by the three models (one model per cycle) for both components
    * - ``cclm_score``
      - prediction, residual, Hadamard SATD at ``SCORE_WIDTH`` samples per cycle, mode decision
    * - ``cclm_transform``
-     - forward DCT, quantization, dequantization and inverse DCT through the transpose buffers
+     - forward DCT, quantization, dequantization and inverse DCT, with one engine for each pass (``cclm_dct16`` twice, ``cclm_idct16`` twice), ``cclm_quant``, ``cclm_dequant`` and two corner turns (``cclm_corner_turn``) in front of the transpose buffers
    * - ``cclm_recon``
      - prediction plus residual with clipping, to the outputs and the neighbour store
    * - ``cclm_rf64x64``, ``cclm_rf128x64``, ``cclm_clock_gate``
@@ -101,10 +108,13 @@ Lane units
      - original chroma of two blocks each, one word per chroma beat
    * - neighbours
      - ``fakeregfile_64x64``
-     - the template positions of the CTU that a selection can pick (downsampled luma, Cb, Cr) and the full-resolution luma column left of each block row (128 entries)
-   * - transpose A, transpose B
+     - the template positions of the CTU that a selection can pick (downsampled luma, Cb, Cr), the line filter values, and the luma column left of each block row as 64 sums of row pairs, four to a word
+   * - transpose A
      - ``fakeregfile_64x64``
-     - 16x16 coefficients at 16 bits, one buffer for each direction of a pass
+     - 16x16 values at 16 bits between the forward horizontal and vertical passes
+   * - transpose B
+     - ``fakeregfile_64x64``
+     - 16x16 values at 16 bits between the inverse vertical and horizontal passes
 
 Every macro is behind a wrapper, and read data of a macro is registered in a flop before use. The macros have a typical view only, so their timing carries the 10% derate that sign-off applies to such views, and every figure that rests on them is an estimate.
 
@@ -164,7 +174,7 @@ There are two resets, each active low and each in its own domain.
 
 Each reset pin is sampled by a two-flop synchronizer (``cclm_reset_sync``) clocked in its own domain. The synchronizer flops have no asynchronous clear, so both the assertion and the release of the reset reach the logic on a clock edge, and no flop of a running domain can capture a reset edge that arrives between edges. ASAP7 scan flops have no reset pin, so every other flop has a synchronous reset or none. The data flops of a pipeline carry no reset, and its valid and state flops do.
 
-The synchronized core reset drives the top's own units directly. The lanes receive it as the ordinary timed input ``rst_n`` through one spine reset register, and each lane registers it once more at its port, so a lane enters and leaves reset two cycles after the top. The top therefore leaves reset first. No transfer can reach a lane still in reset, because a beat accepted at the south edge takes five cycles to reach a lane port register.
+The synchronized core reset drives the south-edge stream registers and the AXI side's view of the core. The top's core units (dispatcher, stations, collectors, above-line memory) take it one cycle later from a second register (``core_rst_n``), so that an AXI access whose ready rose just before the reset still completes on values from before it. The lanes take their ``rst_n`` port from a spine reset register fed by ``core_rst_n`` and use it without a further register. A lane therefore enters and leaves reset one cycle after the top's core units and two cycles after the stream registers. No transfer can reach a lane still in reset, because a beat accepted at the south edge takes at least four cycles to reach a lane port register, and the dispatcher holds a picture's first beat until its START has been taken.
 
 While either domain is in reset, the ports of that domain accept no transfer. The core-side AXI registers are held off during a core reset, as the interface specification describes. Neither reset produces a command. While either reset is active, and for two ``clk`` cycles after it ends, the core's copy of each command toggle follows the live toggle and command detection is suppressed. The state of the AXI reset is passed to the core for this purpose.
 
@@ -183,7 +193,7 @@ A reset is long enough when its last flop has entered reset and everything launc
      - 1
    * - two-flop synchronizer
      - 2
-   * - spine reset register and lane port register
+   * - core reset register (``core_rst_n``) and spine reset register
      - 2
    * - lane pipelines, one cycle to clear the valid and state flops and one for a macro access already launched (planned)
      - 2
@@ -192,7 +202,7 @@ A reset is long enough when its last flop has entered reset and everything launc
    * - total
      - 15
 
-The minimum core reset is 16 ``clk`` cycles, which leaves one cycle of margin.
+The minimum core reset is 16 ``clk`` cycles, which leaves one cycle of margin. The plan had placed the second register of this row at the lane's port. In the RTL it stands before the top's core units instead, so the count and the margin are unchanged. The lane pipelines row is still an estimate.
 
 The AXI reset must cover its synchronizer and the command toggles, so that the core sees the toggles at their reset value before the reset ends.
 
@@ -225,7 +235,7 @@ Video is 4:2:0 with 10-bit samples. A CTU is 128x128 luma (64x64 chroma). The un
 
 Picture width ``W`` and height ``H`` are multiples of 32 luma, with ``W`` up to 3,840 and ``H`` up to 4,096. A picture has ``nx = ceil(W / 128)`` CTU columns and ``ny = ceil(H / 128)`` CTU rows. A block is sent only if it lies inside the picture, so a partial CTU at the right or bottom edge sends only its inside blocks, in z-scan order. A picture whose height is not a multiple of 32 is padded by the luma pipeline, and its padded blocks are processed like any other.
 
-Each block arrives as 128 luma beats and 64 chroma beats and leaves as 64 coefficient beats, 64 reconstructed chroma beats and one result beat. At the planned 640 cycles per pair with four lanes busy, the luma input carries 0.8 beats per cycle, the chroma input, coefficient and reconstruction outputs 0.4, and the result output 0.006.
+Each block arrives as 128 luma beats and 64 chroma beats and leaves as 64 coefficient beats, 64 reconstructed chroma beats and one result beat. At the target of 640 cycles per pair with four lanes busy, the luma input carries 0.8 beats per cycle, the chroma input, coefficient and reconstruction outputs 0.4, and the result output 0.006. At the measured 597 cycles these become 0.86, 0.43 and 0.007.
 
 Dispatch order
 ~~~~~~~~~~~~~~
@@ -280,42 +290,58 @@ Above-line ordering
 
 A block in the top block row of its CTU reads its top template from the above-line memory, which the row above wrote. The two-step lag separates the two in dispatch order but not in time, because a lane whose outputs are held back can fall behind the lane below it. Two rules keep every read behind the writes that it depends on:
 
-* A lane sends a block's result beat only after every above-line write of that block has been performed, that is, after all its ``above_req_credit`` credits have returned.
+* A lane sends a block's result beat only after every above-line write of that block has been performed. The lane waits for all four ``above_req_credit`` credits to return, for every block, whether or not it writes the line.
 * The dispatcher sends the first beat of a block with ``top_from_line`` in step ``s`` only after the result beats of every block dispatched in steps up to ``s - 2`` have left the collector. For z-index 5, whose above-right block lies in the next CTU, the condition extends to step ``s - 1``.
 
-The row above writes CTU ``c`` in step ``start + c`` of its own row, which is at most ``s - 2``, and CTU ``c + 1`` at most in ``s - 1``. In steady state those results left thousands of cycles earlier, so the rule costs nothing, and it costs only pipeline drain in pictures one CTU wide. A lane overwrites the entries of a CTU only after it has read them itself, and the first row of the next picture writes them only two steps after the last row of the previous picture read them. That read is complete before the writer's block is dispatched, because the reader's lane must score its block before it can take the blocks that precede the writer's in dispatch order. The row tag in each entry checks these rules, and a mismatch is counted as an order error.
+The row above writes CTU ``c`` in step ``start + c`` of its own row, which is at most ``s - 2``, and CTU ``c + 1`` at most in ``s - 1``. In steady state those results left thousands of cycles earlier, so the rule costs nothing, and it costs only pipeline drain in pictures one CTU wide. A lane overwrites the entries of a CTU only after it has read them itself, and the first row of the next picture writes them only two steps after the last row of the previous picture read them. That read is complete before the writer's block is dispatched, because the reader's lane must score its block before it can take the blocks that precede the writer's in dispatch order.
+
+The row tag in each entry checks these rules. A lane sends its own row tag in ``above_req_data[31:30]`` of each read. The top compares it with the tag of the stored entry, returns a mismatch as poison and counts it in ORDER_ERRORS. The lane's logic does not check the tag and acts on the poison flag only, although an assertion in the lane checks the tag of every clean response in simulation.
 
 Spine
 ~~~~~
 
-The spine carries every stream between the south edge and the lanes through registers only. Inbound luma and chroma are broadcast up the spine on one bus each, with a valid for each lane. Outbound, the two lanes of a pair share one bus below their merge station, granted in dispatch order. The links to the lanes use credits in both directions instead of ready, so no handshake crosses the spine combinationally.
+The spine carries every stream between the south edge and the lanes through registers only. Inbound luma and chroma are broadcast up the spine on one bus each, with a valid for each lane. The south station serves lanes 0 and 2 and the north station lanes 1 and 3. Outbound, each lane has its own bus through the stations to its queue in the collector. The links to the lanes use credits in both directions instead of ready, so no handshake crosses the spine combinationally.
+
+The plan had the two lanes of a pair share one outbound bus below a merge station, granted in dispatch order. A shared bus needs a queue above the merge point, because the lane that is not granted must hold its beats there, but the collector's queues stand at the south edge. Separate buses avoid the queue and carry about 245 more wires across the above-line memory (design review, row F7).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 45 45
+   :widths: 8 23 23 23 23
 
    * - cycle
-     - inbound
-     - outbound
+     - inbound, lanes 1 and 3
+     - inbound, lanes 0 and 2
+     - outbound, lanes 1 and 3
+     - outbound, lanes 0 and 2
    * - 1
      - south-edge input register
+     - south-edge input register
+     - lane port register
      - lane port register
    * - 2
      - dispatcher output register
-     - north station (south station for the south pair)
+     - dispatcher output register
+     - north station
+     - south station
    * - 3
      - south station
-     - south station, merge of the pair
+     - south station
+     - south station
+     - collector queue
    * - 4
-     - north station (second register in the south station for the south pair)
-     - collector output register
+     - north station
+     - lane port register
+     - collector queue
+     - south-edge output register
    * - 5
      - lane port register
+     -
      - south-edge output register
+     -
 
-The latency from the south-edge input register to the port register of the farthest lane is five cycles, counting the input register's own cycle, and the outbound latency is the same. This meets the limit of five cycles in the project's requirements with no stage to spare. To give every lane the same latency, the south pair's second register stands in the south station.
+Counting the first register's own cycle, the latency is four cycles for lanes 0 and 2 and five for lanes 1 and 3, in each direction. Both meet the limit of five cycles in the project's requirements. Equalizing the lanes would cost about 690 flops and is not done. Assertions in the top RTL (``cclm_latency_check``) hold every inbound and outbound path to the limit in simulation.
 
-A credit loop is eight cycles: three registers from the dispatcher to the lane port register, two cycles in the lane to free the entry and register the credit, and three registers back. The dispatcher therefore holds eight credits for each lane's luma and chroma input buffers (``LUMA_CREDITS``, ``CHROMA_CREDITS``), and the collector keeps an eight-entry queue for each lane and output stream (``OUT_CREDITS``), so one beat per cycle is sustained on every link. A lane without output credit holds its output and stalls its transform, so backpressure at a south-edge output reaches every lane without loss. Above-line requests use four credits (``ABOVE_CREDITS``) because the memory port is shared by four lanes.
+A credit loop takes eight cycles for lanes 1 and 3: three registers from the dispatcher to the lane port register, two cycles in the lane to free the entry and register the credit, and three registers back. Lanes 0 and 2 pass one station fewer in each direction and close the loop in six. The dispatcher holds eight credits for each lane's luma and chroma input buffers (``LUMA_CREDITS``, ``CHROMA_CREDITS``), and the collector keeps an eight-entry queue for each lane and output stream (``OUT_CREDITS``), so one beat per cycle is sustained on every link. A lane without output credit holds its output and stalls its transform, so backpressure at a south-edge output reaches every lane without loss. Above-line requests use four credits (``ABOVE_CREDITS``) because the memory port is shared by four lanes.
 
 CCLM arithmetic
 ---------------
@@ -330,7 +356,7 @@ The downsampled luma of the block is::
    pDsY[x][y] = (pY[2x-1][2y] + pY[2x-1][2y+1] + 2*pY[2x][2y] + 2*pY[2x][2y+1]
                  + pY[2x+1][2y] + pY[2x+1][2y+1] + 4) >> 3
 
-``pY[-1][*]`` is the reconstructed luma column left of the block when ``availL`` is set, and ``pY[0][*]`` otherwise (padding). The left column belongs to an earlier block of the lane, so the neighbour store keeps the full-resolution luma column left of each block row of the CTU.
+``pY[-1][*]`` is the reconstructed luma column left of the block when ``availL`` is set, and ``pY[0][*]`` otherwise (padding). The left column belongs to an earlier block of the lane. The filter uses its two samples of a row pair with equal weight, so the neighbour store keeps that column for each block row of the CTU as sums of row pairs, ``pY[-1][2y] + pY[-1][2y+1]``.
 
 The left template sample at chroma (-1, y) is ``pDsY`` of column 15 of the left block, computed by that block with its own left tap. Inside a CTU, the top template sample at (x, -1) is ``pDsY`` of row 15 of the block above.
 
@@ -440,9 +466,38 @@ Lane schedule
 
 A lane runs one pair through fit, scoring, decision, transform and reconstruction. The next block's fit needs samples that this block reconstructs, so the pair time is a loop from one fit to the next. Downsampling and loading of the original chroma overlap the previous block, since 128 luma beats and 64 chroma beats take at most 128 cycles.
 
-The transform uses the two transpose buffers at four coefficients per cycle, so a 16x16 pass takes 64 cycles. It runs in four slots of 64 cycles. Slot 1 is the forward horizontal pass of Cb into A. Slot 2 reads A for Cb's forward vertical pass, quantization, dequantization and inverse vertical pass into B, while Cr's forward horizontal pass rewrites A in the order that it is read. Slot 3 is Cb's inverse horizontal pass and reconstruction from B together with Cr's second pass from A into B. Slot 4 is Cr's inverse horizontal pass and reconstruction. The final pass of each component emits first the rows that the next block in z-scan can pick. These are rows 2, 4, 6, 10, 12 and 14 (the right column), or row 15 alone when only the above-right positions of the next block fall in this one.
+Transform
+~~~~~~~~~
 
-Per-pair loop at ``SCORE_WIDTH`` = 4, planned estimates:
+Each of the four passes has its own 16-point engine at four values per cycle, so a component crosses a pass in 64 cycles and Cr follows Cb through each engine. Corner turn A and transpose A stand between the forward horizontal and vertical passes. The quantizer and the dequantizer follow the forward vertical pass, and corner turn B and transpose B stand between the inverse vertical and horizontal passes. The strip addresses in a transpose alternate between two layouts from one block to the next, so that each block is written into the words that the reader of the block before has just read.
+
+The final pass of each component emits first the rows that the next block in z-scan can pick. Row 15 comes first when the next block takes its top or top-right template from this block, and rows 2, 4, 6, 10, 12 and 14 (the right column) come first otherwise. The remaining rows follow in ascending order.
+
+The transform's own testbench (``tb/cclm_transform_tb.sv``) measures the following against the model's vectors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - interval
+     - cycles
+   * - first residual beat to first coefficient beat
+     - 86
+   * - first residual beat to first inverse residual beat of Cb
+     - 162
+   * - first residual beat of Cr to its first inverse residual beat, right column first
+     - 168
+   * - the same, row 15 first
+     - 169
+   * - one pair, sustained back to back
+     - 141.7
+
+A pair back to back would ideally take 128 cycles. When two consecutive blocks use different final-pass orders, the writer of transpose B waits for the reader of the block before, which accounts for the difference.
+
+Per-pair loop
+~~~~~~~~~~~~~
+
+The loop below is measured on the lane RTL with the real transform, in steady state at ``SCORE_WIDTH`` = 4. Reconstruction adds seven cycles from a transform beat to its output, and these are included in the three rows that follow the first. The first row includes the cycle that the dequantizer's two-stage multiply added, as the transform testbench measures it, while the other rows were measured before that change.
 
 .. list-table::
    :header-rows: 1
@@ -450,54 +505,56 @@ Per-pair loop at ``SCORE_WIDTH`` = 4, planned estimates:
 
    * - stage
      - cycles
-   * - fit, from the reconstructed sample to the registered model (limit of the loop below)
-     - 13
+   * - start of residual generation to the transform's first final-pass beat
+     - 171 to 174
+   * - first final-pass beat to the last template sample that the next block needs, with row 15 first
+     - 10
+   * - the same, when only rows 4 and 12 are needed
+     - 26
+   * - the same, right column (rows 2 to 14)
+     - 30
+   * - that sample to the last of the three models
+     - 12
    * - scoring, three models by two components by 256 samples at 4 per cycle
      - 384
-   * - scorer drain (prediction, residual, Hadamard, accumulation)
-     - 5
-   * - decision
-     - 1
-   * - transform slots 1 to 3
-     - 192
-   * - three pass turnarounds, each waiting for the last write of the previous pass (macro read, read register and multiply-add)
-     - 12
-   * - the six template rows first in Cr's final pass, four cycles each
-     - 24
-   * - inverse multiply-add, rounding and the reconstruction add and clip
-     - 3
-   * - loop
-     - 634
+   * - drain of the scorer to the decision
+     - 14
+   * - pair
+     - 594 to 611
 
-The remaining 40 cycles of slot 4 overlap the next fit and scoring. Against the target of 640 cycles per pair, six cycles remain. In a straight sequence the same stages would take 653 cycles or more. The figure is measured by the sustained workload run of the testbench.
+A pair takes 597.1 cycles on average in the sustained workload run of the lane testbench and 597.2 in that of the top testbench (worst lane), against the target of 640 cycles. At ``SCORE_WIDTH`` = 2 and 8 a pair was measured at about 1,112 and 476 cycles.
 
 Reconstruction-to-fit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The loop from a reconstructed sample to the model fit that uses it is limited to 13 cycles. The reconstructed sample is written to the neighbour store and bypassed to the fit in the same cycle, so the loop does not wait for a macro read.
+The loop from a reconstructed sample to the model fit that uses it is limited to 13 cycles. The reconstructed sample is written to the neighbour store and bypassed into the template register in the same cycle, so the loop does not wait for a macro read.
 
 .. list-table::
    :header-rows: 1
    :widths: 80 20
 
-   * - stage (planned)
+   * - stage
      - cycles
-   * - neighbour write with bypass
+   * - neighbour write with bypass into the template register
      - 1
    * - sample selection
      - 1
-   * - minimum and maximum pairs
+   * - minimum and maximum pairs, with the averages folded into the second cycle
      - 2
-   * - averages
+   * - differences
      - 1
-   * - normalized division and slope multiply
-     - 4
+   * - normalized division
+     - 3
+   * - slope multiply
+     - 1
    * - offset ``b``
      - 1
-   * - total, three cycles spare
-     - 10
+   * - the second and third model, because the three models share one fit datapath
+     - 2
+   * - total, one cycle spare
+     - 12
 
-The loop is counted from the cycle in which the reconstructed sample leaves ``cclm_recon`` to the cycle in which the ``a``, ``k`` and ``b`` that used it are registered. An assertion in the RTL and a register-stage count on the netlist hold it to 13.
+The loop is counted from the cycle in which the sample that completes a template leaves ``cclm_recon`` to the cycle in which the ``a``, ``k`` and ``b`` of the last of the three models are registered. Assertions in the lane RTL, one for each component, hold it to 13 cycles in simulation. No register-stage count on the netlist is committed yet.
 
 Floorplan
 ---------
@@ -529,12 +586,16 @@ The top is a rectangle near 1.7:1 with a vertical spine. The lanes stand two on 
      - 30 to 170, 180 to 320
      - ``u_lane2`` (south), ``u_lane3`` (north), ``MY``
 
+The coordinates are those of the planned lane of 72 x 140 um. The top's outline follows the lane's, so it is not fixed while the lane's is not.
+
 Lane
 ~~~~
 
 The lane's height follows from its memory column. The luma ping and pong memories (two 8.36 x 28 um) and the Cb and Cr memories (two 8.36 x 33.6 um) stand in one column on the outer edge with 2 um gaps, 2 x 28 + 2 x 33.6 + 3 x 2 = 129.2 um tall. With the column's halo and the boundary cells at both ends, the lane is 140 um tall.
 
 Its width follows from the utilization of 54% in the project's requirements. The seven macros take 5 x 234.1 + 2 x 280.9 = 1,732 um2. At a planned average of 0.143 um2 per cell, 26,000 cells take 3,718 um2. The sum of 5,450 um2 at 54% needs 10,090 um2, which at 140 um tall gives a width of 72 um. Utilization is measured on the routed lane (standard cells with scan, clock tree, repair buffers and taps, plus macros, over the core, without fill or decap). Scan, the tree and repair grow the cell area by 8 to 24%, so the outline is fixed at RTL freeze from the scanned, placed netlist with the growth that the first full pass measured.
+
+The lane RTL synthesizes to about 18,200 um2, which does not fit the planned outline. Until the transform is reworked or the lane budget is replanned, the lane is placed on a trial outline of 280 x 140 um, which keeps the height of the memory column. The widths given below are those of the planned lane.
 
 Placement inside the west lane (the east lanes are its mirror):
 
@@ -549,7 +610,7 @@ Top
 
 The top's width is two lanes and the spine, 72 + 46 + 72 = 190 um. Its height is the south band, two lanes and the channel between them, with a 2 um margin at the north edge, 30 + 140 + 10 + 140 + 2 = 322 um. The ratio is 1.69. The channel of 10 um between the two lanes of a side is within the limit of 12 um.
 
-The 2048x39 memory (20.33 x 166.6 um) stands in the middle of the spine, centred on the channel between the lane pairs (y 91.7 to 258.3 um), with its pins facing east. With its 2 um halo it leaves strips of 10.8 um on either side, which carry a placement blockage because they are shorter than 14 um. The stations stand in the spine south and north of the memory. About 500 signals cross the memory between them (the inbound broadcast buses, the north pair's outbound bus and credits, its above-line requests and responses, scan and reset). The memory blocks M1 to M3 only, so they cross on M5 and M7. Across the 46 um spine these give 958 and 718 vertical tracks, so the crossing takes about 30% of them, which leaves room for the straps and the memory's pin escapes.
+The 2048x39 memory (20.33 x 166.6 um) stands in the middle of the spine, centred on the channel between the lane pairs (y 91.7 to 258.3 um), with its pins facing east. With its 2 um halo it leaves strips of 10.8 um on either side, which carry a placement blockage because they are shorter than 14 um. The stations stand in the spine south and north of the memory. About 750 signals cross the memory between them (the inbound broadcast buses, the two outbound buses of the north pair and their credits, the north pair's above-line requests and responses, scan and reset). The memory blocks M1 to M3 only, so they cross on M5 and M7. Across the 46 um spine these give 958 and 718 vertical tracks, so the crossing takes about 750 of the 1,676 tracks. The plan had one shared outbound bus for the north pair, with about 500 signals crossing. Whether the rest leaves room for the straps and the memory's pin escapes will be known only when the top is routed.
 
 Pins
 ~~~~
@@ -568,47 +629,59 @@ There is one supply pair, ``VDD`` and ``VSS``, at 0.7 V typical and 0.63 V at th
 
 Each rail has its own bump grid of 40 um pitch, with ``VSS`` offset from ``VDD`` by half a pitch each way (``VDD`` at x = 20 + 40i, y = 20 + 40j um, 40 bumps, and ``VSS`` at x = 40 + 40i, y = 40 + 40j um, 32 bumps). Each bump is fed as its pad footprint on M9, not as a point. Macro power alone is 92 mW (3 mW for each of the 28 lane memories and 8 mW for the above-line memory) on 0.061 mm2, about 1.5 W/mm2, so the drop is mostly in the top. At 0.7 V this is 131 mA, about 4 mA per ``VSS`` bump before logic power is added.
 
-The static IR drop limit of 3% per rail is shared out between the levels, because their drops add. A lane may drop 1.0%, measured from its power pins, and the top 2.0%, measured from the bumps to the lane pins and the top's own cells. A script adds the lane's worst drop to the top's drop at that lane's pins.
+The static IR drop limit of 3% per rail is shared out between the levels, because their drops add. A lane may drop 1.0%, measured from its power pins, and the top 2.0%, measured from the bumps to the lane pins and the top's own cells. The lane's worst drop is added to the top's drop at that lane's pins. No committed script does this addition yet.
 
 Test and scan
 -------------
 
 Scan flops are ``SDFHx*`` cells swapped in by a script. Clock gates are ``ICGx*`` cells with ``SE`` tied to ``scan_en``, behind the wrapper ``cclm_clock_gate``. The reset synchronizer flops are not scanned, and the macros are not in the chains.
 
-Each lane has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). At the top, chain ``k`` for ``k`` below 4 passes through lanes 0, 1, 2 and 3 in turn, with a lockup latch between lanes, because each lane has its own clock tree. Chains 4 and 5 hold the top's own flops. A scan shift simulation at 100 MHz runs through every chain.
+Each lane has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). At the top, chain ``k`` for ``k`` below 4 passes through lanes 0, 1, 2 and 3 in turn. A lockup latch is needed between lanes, because each lane has its own clock tree, but the RTL connects the lanes' chains directly and the flow places no lockup latch yet. Chains 4 and 5 hold the top's own flops and are stitched by the flow after global placement. A scan shift simulation at 100 MHz must pass through every chain. None is committed yet.
 
-Budgets kept by the project's scripts
--------------------------------------
+Budgets
+-------
 
-The sign-off command checks timing, layout, power and the testbench. The following targets are held by the project's own scripts.
+The sign-off command checks timing, layout, power and the testbenches. The targets below are held by the project's own checks where one exists.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 34 26 40
 
    * - target
      - limit
+     - held by
    * - SLVT cells of each level
      - at most 32%
+     - lane floorplan check (``scripts/check_floorplan.py``). No check on the top yet.
    * - lane utilization on the routed lane
      - 54%
+     - lane floorplan check, within 2% on a routed lane
    * - channels between lanes
      - at most 12 um
+     - top floorplan check (``scripts/check_top_floorplan.py``)
    * - south-edge input register to the farthest lane port register, and outbound
-     - at most 5 cycles (register-stage count on the netlist and RTL assertions)
+     - at most 5 cycles
+     - assertions in the top RTL. No register-stage count on the netlist yet.
    * - reconstructed sample to the fit that uses it
      - at most 13 cycles
+     - assertions in the lane RTL
    * - pin order of the routed top
      - as ``doc/pinlist.csv``
+     - top floorplan check
    * - static IR drop of a lane plus the top at its pins
      - at most 3% per rail
+     - the IR check of sign-off at each level. The addition is not scripted yet.
    * - flat timing over both levels on extracted parasitics
      - every lane port meets its budget in all four placements
+     - not set up yet
    * - scan shift through every chain
      - passes
+     - no committed simulation yet
    * - four-state simulation after reset
      - no control output unknown
+     - no committed simulation yet
    * - cycles per pair in the sustained workload (``FIGURE pair_cycles``)
      - at most 640
+     - goal of sign-off on the workload runs of both testbenches
 
-The placed design and the flow's settings are also held to this floorplan by a script (utilization, keep-outs, pin sides, macro orientation, chains and routing layers).
+The placed design and the flow's settings are also held to this floorplan by the two floorplan checks (utilization, keep-outs, pin sides, macro orientation, chains and routing layers).
