@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan gplace place cts route final gate check-floorplan early image timing ci-place ci clean \
+.PHONY: synth floorplan gplace place cts route final gate check-floorplan early image timing ci-place ci clean transform-bench cases pinlist \
   top-place top-check top-image top-power-sources
 
 synth:
@@ -94,7 +94,25 @@ top-power-sources:
 
 # CI judges constraints, macros and supplies, not slack, so its global placement is not timing driven
 ci-place:
-	$(MAKE) LEVEL=cclm_lane gplace gate GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+	$(MAKE) LEVEL=cclm_lane gplace gate GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1
+
+# the transform's own bench against the model's vectors
+TRANSFORM_RTL = rtl/cclm_pkg.sv rtl/cclm_clock_gate.sv rtl/cclm_fifo.sv rtl/macros/fakeregfile_64x64.sv rtl/cclm_rf64x64.sv \
+  rtl/cclm_corner_turn.sv rtl/cclm_dct16.sv rtl/cclm_idct16.sv rtl/cclm_quant.sv rtl/cclm_dequant.sv rtl/cclm_transform.sv
+transform-bench:
+	verilator --binary --timing --assert -j $(NUM_CORES) -Wno-fatal --top-module cclm_transform_tb \
+	  -Mdir build/transform_bench $(TRANSFORM_RTL) tb/cclm_transform_tb.sv
+	build/transform_bench/Vcclm_transform_tb | tee build/transform_bench/run.log
+	grep -q '^BENCH PASS' build/transform_bench/run.log
+	! grep -q '^BENCH FAIL' build/transform_bench/run.log
+
+# the generated bench vectors and pin list
+cases:
+	python3 model/gen_cases.py
+	python3 model/gen_transform_cases.py
+
+pinlist:
+	python3 scripts/gen_pinlist.py
 
 ci:
 	scripts/ci.sh

@@ -14,27 +14,21 @@ step() {
   local name=$1
   shift
   local start=$SECONDS
-  local result=PASS
-  "$@" >"build/ci/$name.log" 2>&1 || result=FAIL
-  if [ "$result" = FAIL ] && pending "$name"; then
-    result=OPEN
-  fi
-  printf '%s %s %d\n' "$result" "$name" $((SECONDS - start)) >>build/ci/results
-  printf '%-4s %-22s %4d s\n' "$result" "$name" $((SECONDS - start))
-  if [ "$result" = FAIL ]; then
-    tail -n 12 "build/ci/$name.log" | sed 's/^/      /'
-  fi
-}
 
-start=$SECONDS
-step lane-signoff signoff run signoff/cclm_lane.toml --only lock,design,bench --out build/signoff/cclm_lane.ci
-step top-signoff signoff run signoff/sefton_cclm.toml --only lock,design,bench --out build/signoff/sefton_cclm.ci
+# sign-off of the sources, the model and the transform bench beside the flow
+(
+  step model-tests python3 -m pytest -q tests
+  step transform-bench make transform-bench
+  step lane-signoff signoff run signoff/cclm_lane.toml --only lock,design,bench,mutants -j 4 --out build/signoff/cclm_lane.ci
+  step top-signoff signoff run signoff/sefton_cclm.toml --only lock,design,bench,mutants -j 4 --out build/signoff/sefton_cclm.ci
+) &
 
-# the top's synthesis and early check run beside the lane's placement, four threads each
+# the top's synthesis and early check
 (
   step top-synth make synth LEVEL=sefton_cclm
   step top-early signoff run signoff/sefton_cclm.toml --early build/sefton_cclm/synth.v
 ) &
+
 step lane-place make ci-place
 step lane-floorplan make check-floorplan LEVEL=cclm_lane
 step lane-early signoff run signoff/cclm_lane.toml --early build/cclm_lane/placed.odb
