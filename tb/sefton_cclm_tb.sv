@@ -907,6 +907,24 @@ module sefton_cclm_tb;
     // STARTs refused for their settings
     write_register(WIDTH, 0);
     write_register(HEIGHT, 4);
+
+    // START and CLEAR, back to back and alone, from each aclk phase and in both toggle directions:
+    // a command seen twice, lost or taken as a level leaves the overflow bit wrong
+    for (int phase = 0; phase < 2; phase++) begin
+      while (aclk != phase)
+        step();
+      void'(start_write(CONTROL, 32'h1, 4'hF));
+      wait_write(start_write(CONTROL, 32'h2, 4'hF), response);
+      expect_register(STATUS, 32'h0, $sformatf("status after START then CLEAR back to back, pass %0d", phase));
+      write_register(CONTROL, 32'h1);
+      expect_register(STATUS, 32'h8, $sformatf("status after START alone, pass %0d", phase));
+      void'(start_write(CONTROL, 32'h2, 4'hF));
+      wait_write(start_write(CONTROL, 32'h1, 4'hF), response);
+      expect_register(STATUS, 32'h8, $sformatf("status after CLEAR then START back to back, pass %0d", phase));
+      write_register(CONTROL, 32'h2);
+      expect_register(STATUS, 32'h0, $sformatf("status after CLEAR alone, pass %0d", phase));
+    end
+
     write_register(CONTROL, 32'h1);
     expect_register(STATUS, 32'h8, "status after a START with width 0");
     write_register(WIDTH, 121);
@@ -1004,6 +1022,7 @@ module sefton_cclm_tb;
 
     // beats before first, one at a time in each aclk phase, then in a burst on both streams
     start_picture(0);
+    expect_register(STATUS, 32'h3, "status after one START (a START taken twice queues a second picture)");
     junk_beat(1'b1, 1'b0, 1);
     junk_beat(1'b1, 1'b1, 2);
     junk_beat(1'b0, 1'b0, 3);
@@ -1114,6 +1133,9 @@ module sefton_cclm_tb;
         fail($sformatf("setting read after the AXI reset: %h, response %b", data, response));
       if (r_accept_cycle > axi_release_cycle + 8)
         fail($sformatf("read offered after the AXI reset accepted %0d cycles after it", r_accept_cycle - axi_release_cycle));
+
+      // the reset cleared WIDTH, so a false START from it would be refused and set bit 3
+      expect_register(STATUS, 32'h3, $sformatf("status after AXI reset %0d, before any further START", r));
       check_blocks_counter();
       wait_cycles(300 + int'(next_random() % 1500));
     end
@@ -1127,6 +1149,7 @@ module sefton_cclm_tb;
     axi_reset_pulse(1'b0);
     run_until(received[RESULT] + 4);
     check_running(32'h8);
+    expect_register(PICTURES, 0, "pictures completed");
   endtask
 
   // both resets, applied by cycle counts from the falling edge where they start
