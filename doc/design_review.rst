@@ -43,7 +43,7 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - A one-cycle core strobe is missed by the ``aclk`` register in one phase, and a one-period ``aclk`` command is seen twice by the core. Static timing passes both.
      - serious
      - Fixed. Commands cross as toggles, and events are counted in the core and read as stable totals.
-     - ``top`` test=framing makes framing errors one at a time in each ``aclk`` phase and then in a burst on both streams, and reads the exact count after each. A START seen twice would leave a second picture queued, which the idle check at the end of ``top`` test=workload would show. No committed test is aimed at commands in both ``aclk`` phases.
+     - ``top`` test=framing makes framing errors one at a time in each ``aclk`` phase and then in a burst on both streams, and reads the exact count after each. ``top`` test=pictures writes START and CLEAR alone and back to back in both orders, twice with the toggles in opposite directions, and reads STATUS after each, and ``top`` test=framing requires exactly one picture queued after its single START, so a START taken twice fails it. Note that the bench's AXI master drives only on ``aclk`` edges, so both phases of ``clk`` are not reached separately, and a CLEAR taken twice is not seen by any run.
    * - R7
      - A core reset alone in mid-block loses stream framing for every later picture, and AXI accepts a START while the core is in reset.
      - serious
@@ -93,7 +93,7 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - A reset of one domain alone makes a false command through a toggle, after an odd number of commands.
      - serious
      - Fixed. While either reset is active and for two ``clk`` cycles after, the core's copy follows the live toggle and detection is suppressed.
-     - ``top`` test=core_reset. Its last reset follows seven STARTs, and STATUS must then show one picture queued. For the AXI reset there is no committed test yet. A false START after an AXI reset alone would be refused, because the reset clears WIDTH, and would only set the start overflow bit, which ``top`` test=axi_reset does not read before its own refused STARTs set it.
+     - ``top`` test=core_reset. Its last reset follows seven STARTs, and STATUS must then show one picture queued. ``top`` test=axi_reset reads STATUS after each AXI reset alone, the first following a single START, and requires one picture queued with the start overflow bit clear, then PICTURES at 0 at the end. With the suppression removed from a copy of the dispatcher, the run failed at the first reset (STATUS 0xb, expected 0x3).
    * - S4
      - The next picture's first row overwrites above-line entries that the current picture's last row still needs (640x512 pictures, lane 0 starts the next picture in step 5 and row 3 reads in step 6).
      - serious
