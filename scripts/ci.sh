@@ -14,12 +14,29 @@ step() {
   local name=$1
   shift
   local start=$SECONDS
+  local result=PASS
+  "$@" >"build/ci/$name.log" 2>&1 || result=FAIL
+  if [ "$result" = FAIL ] && pending "$name"; then
+    result=OPEN
+  fi
+  printf '%s %s %d\n' "$result" "$name" $((SECONDS - start)) >>build/ci/results
+  printf '%-4s %-22s %4d s\n' "$result" "$name" $((SECONDS - start))
+  if [ "$result" = FAIL ]; then
+    tail -n 12 "build/ci/$name.log" | sed 's/^/      /'
+  fi
+}
+
+start=$SECONDS
 
 # sign-off of the sources, the model and the transform bench beside the flow
 (
   step model-tests python3 -m pytest -q tests
   step transform-bench make transform-bench
   step lane-signoff signoff run signoff/cclm_lane.toml --only lock,design,bench,mutants -j 4 --out build/signoff/cclm_lane.ci
+) &
+
+# the top's mutants take about as long as the lane's flow
+(
   step top-signoff signoff run signoff/sefton_cclm.toml --only lock,design,bench,mutants -j 4 --out build/signoff/sefton_cclm.ci
 ) &
 
