@@ -64,7 +64,7 @@ Macros
 
 Every macro is moved up by less than one M4 pitch (0.048 um) so that its pin centres lie on the top's M4 tracks. The mirrored lanes keep their pins on the same M4 tracks as the west lanes, because MY changes x only. The channel between the two lanes of a side is 10.000 um, against the limit of 12 um.
 
-Rows are cut 2 um around every macro. The strips between the memory's halo and the lanes (10.835 um wide, from 2 um below to 2 um above the memory) are too narrow for the tap rule and carry placement blockages, so the spine's cells stand in the stations south and north of the memory.
+Rows are cut 2 um around every macro. The strips between the memory's halo and the lanes (10.835 um wide, from 2 um below to 2 um above the memory) are too narrow for the tap rule and carry placement blockages, so the spine's cells stand in the stations south and north of the memory. The channels between the lanes of a side carry placement blockages too. A cell there reaches the spine only through the channel's own 10 um, and its wires to the band cross a lane, where only M7 is free.
 
 Pins
 ----
@@ -142,6 +142,6 @@ The vias between M6 and M7 are placed at a cut pitch of 0.078 um and those betwe
 Placement
 ---------
 
-Global placement runs at a target density of 0.45 on the rows that remain in the band, the spine and the channels. The top's own flops are stitched after global placement into chains 4 and 5, southern half and northern half, while chains 0 to 3 run through the lanes as the RTL connects them.
+Global placement runs on the rows that remain in the band and the spine. Its target density is set to 0.45, and the flow raises it to the lower bound that the cell area gives (0.66 for the first RTL). The top's own flops are stitched after global placement into chains 4 and 5, southern half and northern half, while chains 0 to 3 run through the lanes as the RTL connects them.
 
 ``scripts/check_top_floorplan.py`` holds the placed or routed top to this document: the outline ratio of 1.6 to 1.8, the lanes' orientations and edges, channels of at most 12 um, the memory in the spine and centred on the channel, no row or cell in a macro's halo, every pin on the south edge on its listed layer and in the listed order, the stream window centred under the spine, signal routing on M2 to M7 with only the supply on M8 and M9, and the scan chains. ``make top-check`` runs it on ``build/sefton_cclm/legal.odb``.

@@ -116,10 +116,11 @@ def main():
         elif not re.match(r"(FILLER|DECAP)", master.getName()):
             cell_area += area
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    blocked = [box_of(blockage.getBBox()) for blockage in block.getBlockages()]
     rows_area = sum((r.getBBox().xMax() - r.getBBox().xMin()) * (r.getBBox().yMax() - r.getBBox().yMin())
-                    for r in block.getRows())
+                    for r in block.getRows() if not any(overlaps(box_of(r.getBBox()), b) for b in blocked))
     check("utilization", True, f"{100.0 * (cell_area + macro_area) / core_area:.1f}% of the core, "
-          f"{100.0 * cell_area / rows_area:.1f}% of the top's rows")
+          f"{100.0 * cell_area / rows_area:.1f}% of the free rows")
 
     # lanes: two a side, the east pair mirrored, channels within the limit
     lanes = {}
@@ -134,11 +135,13 @@ def main():
         check(f"lane {name}", inst.getOrient() == orientation and on_side,
               f"{inst.getOrient()} at ({box[0] / unit:.3f}, {box[1] / unit:.3f})",
               f"{inst.getOrient()} at ({box[0] / unit:.3f}, {box[1] / unit:.3f}), planned {orientation} on the {side} edge")
+    channels = []
     for south, north in (("u_lane0", "u_lane1"), ("u_lane2", "u_lane3")):
         if south in lanes and north in lanes:
             channel = (lanes[north][1] - lanes[south][3]) / unit
             check(f"channel {south[-1]}-{north[-1]}", 0 < channel <= MAX_CHANNEL_UM, f"{channel:.3f} um",
                   f"{channel:.3f} um between {south} and {north}, limit {MAX_CHANNEL_UM}")
+            channels.append((lanes[south][0], lanes[south][3], lanes[south][2], lanes[north][1]))
 
     # above-line memory: in the spine, pins facing east, centred on the channel
     memories = [inst for inst in block.getInsts() if inst.getMaster().getName() == MEMORY[0]]
@@ -162,6 +165,10 @@ def main():
     cells = [inst.getName() for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()
              and any(overlaps(box_of(inst.getBBox()), z) for z in zones)]
     check("cell halo", not cells, f"{len(cells)} cells", f"{len(cells)} cells in macro halos, such as {cells[:3]}")
+    cells = [inst.getName() for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()
+             and not inst.getMaster().getType().startswith(("CORE_WELLTAP", "ENDCAP"))
+             and any(overlaps(box_of(inst.getBBox()), c) for c in channels)]
+    check("channel cells", not cells, f"{len(cells)} cells", f"{len(cells)} cells between the lanes, such as {cells[:3]}")
 
     # pins: the pin list's order, all on the south edge, on the listed layers, streams under the spine
     listed = read_pinlist(arguments.pinlist)

@@ -32,6 +32,13 @@ set strip_high [expr {[macro_top $memory] + $::macro_halo}]
 place_blockage [macro_right [role_macro lane0]] $strip_low [um [$memory_box xMin]] $strip_high
 place_blockage [macro_right $memory] $strip_low [um [[[role_macro lane2] getBBox] xMin]] $strip_high
 
+# The channels between the lanes of a side reach the spine only through their own 10 um, and only M7 crosses
+# the lanes, so cells placed there overflowed global routing over the lanes. They hold no cells.
+set west_right [macro_right [role_macro lane0]]
+set east_left [um [[[role_macro lane2] getBBox] xMin]]
+place_blockage 0 $south_top $west_right $north_bottom
+place_blockage $east_left $south_top $die_width $north_bottom
+
 foreach role {lane0 lane1 lane2 lane3 above_line} {
   set inst [role_macro $role]
   set box [$inst getBBox]
