@@ -44,7 +44,7 @@ Results
    * - scan chains 4 and 5
      - 6,535 and 6,536 flops; 0 to 3 through the lanes in order
    * - floorplan check (``make top-check``)
-     - 18 of 18 passed, pin order as the pin list
+     - 18 of 18 passed, pin order as the pin list (the check of cells in the channels came later)
    * - gate
      - 1 failure (an unconstrained endpoint)
 
@@ -133,8 +133,19 @@ cells each) and the stations. Its rows are 61.5% full before the tree and repair
 could not bring its congestion estimate down to target. The band, the spine and the channels hold all of
 the top's logic, and only M7 crosses the lanes, so the floorplan has little room left at this size.
 
-Global routing of the legalized placement was tried outside the flow, to see whether the floorplan
-routes. GLOBAL_ROUTE_RESULT
+Global routing of the legalized placement was tried outside the flow (5 congestion iterations, 4
+threads, 2 minutes), to see whether the floorplan routes. It left 19,696 overflows, 15,949 of them on M3
+and 3,741 on M5::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M3              607440        340488           56.05%             0 /  3 / 15949
+   M5              480004        190895           39.77%             0 /  1 / 3741
+   Total          2664448        919783           34.52%             2 /  5 / 19696
+
+Almost all of them (11,413) are vertical, over ``u_lane0``, spread evenly from the band to the channel,
+on nets of the south station and the coefficient collector. The placer had put 1,662 cells in the
+channels between the lanes, and their wires to the band cross the lane, where only M7 is free. This is
+taken up in top-01.
 
 The gate's remaining failure is in the constraints::
 
@@ -145,8 +156,8 @@ The gate's remaining failure is in the constraints::
 ``axi_*`` also gives it the AXI input delay of 900 ps, and its first synchronizer stage then misses the
 ``set_max_delay`` by 28.6 ps.
 
-The worst setup paths are the counters of the result and coefficient queues of ``u_lane1``, which is the
-collector's wires across the band. They were not repaired, since this run stops at global placement.
+The worst setup paths end at the counters of the collector's queues for ``u_lane1``, whose cells are
+spread across the band. They were not repaired, since this run stops at global placement.
 
 Not run: the IR drop, which needs the routed top and the workload's power; routing; the clock tree; flat
 timing with the lanes. The scan chains 0 to 3 run through the lanes with no lockup latch between lanes,
