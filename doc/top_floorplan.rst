@@ -142,6 +142,6 @@ The vias between M6 and M7 are placed at a cut pitch of 0.078 um and those betwe
 Placement
 ---------
 
-Global placement runs on the rows that remain in the band and the spine. Its target density is set to 0.45, and the flow raises it to the lower bound that the cell area gives (0.66 for the first RTL). The top's own flops are stitched after global placement into chains 4 and 5, southern half and northern half, while chains 0 to 3 run through the lanes as the RTL connects them.
+Global placement runs on the rows that remain in the band and the spine. Its target density is set to 0.45, and the flow raises it to the lower bound that the cell area gives (0.66 for the first RTL). Timing-driven placement can leave repair buffers on a lane, out of the legalizer's reach, so every cell that lies on a macro or a blockage after global placement is moved to the nearest free row. The top's own flops are then stitched into chains 4 and 5, the southern half and the northern half. Each chain climbs the west half of its flops row by row and comes back down the east half, so that both of its ends lie near the scan pins on the south edge. Chains 0 to 3 run through the lanes as the RTL connects them.
 
 ``scripts/check_top_floorplan.py`` holds the placed or routed top to this document: the outline ratio of 1.6 to 1.8, the lanes' orientations and edges, channels of at most 12 um, the memory in the spine and centred on the channel, no row or cell in a macro's halo, every pin on the south edge on its listed layer and in the listed order, the stream window centred under the spine, signal routing on M2 to M7 with only the supply on M8 and M9, and the scan chains. ``make top-check`` runs it on ``build/sefton_cclm/legal.odb``.

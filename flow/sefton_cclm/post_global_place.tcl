@@ -1,8 +1,9 @@
 source $::env(LEVEL_DIR)/setup.tcl
 source $::env(FLOW_LIB)/scan.tcl
 
-# Stitch the top's scan flops into the chains of ::scan_chains by location, as the library does for a lane, but
-# from the chain's own port: chain 4 takes the southern half of the flops and chain 5 the northern half.
+# Stitch the top's scan flops into the chains of ::scan_chains by location: chain 4 takes the southern half of
+# the flops and chain 5 the northern half. Each chain climbs the west half of its flops row by row and comes
+# back down the east half, so that both of its ends lie at its southern edge, nearest the scan pins.
 set flops [lsort -integer -index 2 [scan_flops]]
 set count [llength $flops]
 set chain_count [llength $::scan_chains]
@@ -13,10 +14,11 @@ set lengths {}
 for {set part 0} {$part < $chain_count} {incr part} {
   set chain [lindex $::scan_chains $part]
   set band [lrange $flops [expr {$part * $count / $chain_count}] [expr {($part + 1) * $count / $chain_count - 1}]]
-  set half [expr {[llength $band] / 2}]
+  set rows [lmap flop [lsort -integer -index 1 $band] {list [lindex $flop 0] [lindex $flop 2] [lindex $flop 1]}]
+  set half [expr {[llength $rows] / 2}]
   set order [concat \
-    [serpentine [lrange $band 0 [expr {$half - 1}]] [dbu 4.0] -decreasing] \
-    [serpentine [lrange $band $half end] [dbu 4.0] -increasing]]
+    [serpentine [lrange $rows 0 [expr {$half - 1}]] [dbu 4.0] -increasing] \
+    [serpentine [lrange $rows $half end] [dbu 4.0] -decreasing]]
 
   set previous [port_net scan_in\[$chain\]]
   foreach flop $order {
