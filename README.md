@@ -18,8 +18,8 @@ Figures come from the commits and runs named in each row. Runs are recorded in `
 | recon-to-fit loop | at most 13 cycles | 12 (RTL assertion, fires at a limit of 11) | lane RTL at 1ea8ef9 |
 | spine latency, each way | at most 5 cycles | 4 for lanes 0 and 2, 5 for lanes 1 and 3 (RTL assertions) | top RTL at 326f5cd |
 | setup at SS, lane | WNS 0 at sign-off; trial target within 45 ps after placement | -25.4 ps (TNS -407 ps) after detailed placement, ideal clocks, on a 280 x 140 um trial outline | lane-04 at f8a0648 |
-| setup at SS, top | as above | -241.7 ps after global placement, on a placeholder lane abstract | top-00 at 39383ff |
-| hold at FF | 0 | -6.1 ps lane, -5.0 ps top, before any hold repair | lane-04, top-00 |
+| setup at SS, top | as above | -88.2 ps after global placement, on a placeholder lane abstract | top-01 at 31cf705 |
+| hold at FF | 0 | -6.1 ps lane (top +3.7 ps), before any hold repair | lane-04, top-01 |
 | lane size | about 26,000 cells planned; at most 78,000 synthesized cells (1.5 times the specification's 52,000) | 131,375 cells, 18,224 um2; the transform is about two thirds | lane-04 at f8a0648 |
 | top size, own cells | about 12,000 planned; at most 36,000 synthesized | 33,872 cells | top-00 at 39383ff |
 | SLVT share per level | at most 32% | 25.1% of the lane's synthesized cells | lane-04 |
@@ -42,7 +42,7 @@ Closed at this commit:
 
 Open:
 - The lane is about five times its planned size. The transform alone is about 68,000 cells, because four 16-point passes at four samples per cycle need about 200 adders in every cycle. The lane's outline and the top's outline cannot be fixed until the transform is reworked or the budget replanned (design review table, row F6).
-- Placed setup of the top misses the trial target (-242 ps after global placement on a placeholder lane abstract). The lane meets it (-25.4 ps) but not yet zero.
+- Placed setup of the top misses the trial target (-88.2 ps after global placement on a placeholder lane abstract, run top-01). The lane meets it (-25.4 ps) but not yet zero.
 - Seven mutants of the lane survive its bench (four in the transform and quantizer, one each in the neighbour store, the scorer and the fit); the check passes its bars (26 of 30 and 17 of 20 caught), but each survivor still needs a better test.
 - Mutants of the top that survive its bench: six (in the lane's score grant, a clock gate, a register-file read flag, the recon collector's block flag, the downsampler's line flag and the dispatcher's reset), each needing a better test. The top's check passes its bars.
 - The review table lists the rows whose test is missing or partial (R8, R13, F2, F3, F4, and CLEAR taken twice under R6).
