@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: synth floorplan gplace place cts route final gate check-floorplan early image timing ci-place ci clean transform-bench cases pinlist \
-  top-place top-check top-image top-power-sources
+  top-place top-check top-image top-lane-abstract top-power-sources
 
 synth:
 	$(ORFS) $(RESULTS)/1_2_yosys.v
@@ -75,7 +75,8 @@ KIT = $(FLOW_HOME)/platforms/asap7
 TOP = $(MAKE) LEVEL=sefton_cclm WORK=$(CURDIR)/build/top_flow
 TOP_ODB ?= build/sefton_cclm/legal.odb
 TOP_PNG ?= build/sefton_cclm/placed.png
-TOP_LANE_LEF = $(abspath $(firstword $(wildcard build/cclm_lane/abstract/cclm_lane.lef build/top_flow/placeholder/cclm_lane.lef)))
+TOP_LANE_LEF = $(abspath $(firstword $(wildcard build/cclm_lane/abstract/cclm_lane.lef build/top_flow/lane_abstract/cclm_lane.lef \
+  build/top_flow/placeholder/cclm_lane.lef)))
 top-place:
 	$(TOP) gplace gate
 
@@ -87,6 +88,14 @@ top-image:
 	  openroad -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl
 	klayout -zz -r flow/sefton_cclm/picture.py -rd def=$(TOP_ODB:.odb=.def) -rd png=$(TOP_PNG) \
 	  -rd lefs="$(wildcard $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(KIT)/lef/fake*.lef) $(TOP_LANE_LEF)"
+
+# lane views from the placed lane, for the top until the lane's own abstract exists
+LANE_ABSTRACT = $(CURDIR)/build/top_flow/lane_abstract
+top-lane-abstract:
+	mkdir -p $(LANE_ABSTRACT)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/cclm_lane/config.mk \
+	  WORK_HOME=$(LANE_ABSTRACT)/work run RUN_SCRIPT=$(CURDIR)/flow/sefton_cclm/lane_abstract.tcl \
+	  LANE_ODB=$(CURDIR)/build/cclm_lane/placed.odb LANE_ABSTRACT=$(LANE_ABSTRACT)
 
 top-power-sources:
 	openroad -python -no_splash -exit scripts/gen_power_sources.py \

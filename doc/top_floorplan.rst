@@ -28,6 +28,8 @@ The outline is computed by ``flow/sefton_cclm/outline.py`` from the ``SIZE`` of 
      - die less one row at the south and north edges
      - y 0.270 to 321.840 um
 
+The placed lane of the lane's trial outline (280 x 140 um) gives 606.042 x 322.110 um by the same rule, a ratio of 0.531, far outside the plan's 1.6 to 1.8, and the floorplan check fails on it. Two lanes a side keep a ratio near 1.7 only with lanes near 72 x 140 um, or with a lane of the same area turned tall: at 39,200 um2 a lane of about 147 x 267 um gives a top of about 339 x 577 um.
+
 The core keeps one row clear of the south and north edges, because pdngen drops the vias of a rail that lies on the die edge, which leaves that rail and its row's cells off the grid.
 
 Macros
@@ -133,7 +135,7 @@ One supply pair runs from the bumps to every rail. Straps are given as width and
      - 40
      - four straps at 4.8 um under each bump column, spanning the 16 um pad
 
-The bumps give each rail its own 40 um grid, ``VDD`` at x = 20 + 40i, y = 20 + 40j and ``VSS`` at x = 40 + 40i, y = 40 + 40j. On this outline that is 40 ``VDD`` and 32 ``VSS`` bumps. M9 carries each rail only under its own bump columns, so every bump's 16 um pad lies over four straps of its own net and none of the other. M8 and M9 have a maximum width of 2 um, and pdngen drops a strap closer than about 2.4 um to another of the same layer, so the pad is covered by four straps of 1.6 um at 4.8 um.
+The bumps give each rail its own 40 um grid, ``VDD`` at x = 20 + 40i, y = 20 + 40j and ``VSS`` at x = 40 + 40i, y = 40 + 40j. On the outline of a 72 x 140 um lane that is 40 ``VDD`` and 32 ``VSS`` bumps, and on that of the 280 x 140 um trial lane 120 of each. M9 carries each rail only under its own bump columns, so every bump's 16 um pad lies over four straps of its own net and none of the other. M8 and M9 have a maximum width of 2 um, and pdngen drops a strap closer than about 2.4 um to another of the same layer, so the pad is covered by four straps of 1.6 um at 4.8 um.
 
 ``scripts/gen_power_sources.py`` reads the M9 straps of the floorplan database and writes the ``[power]`` table of ``signoff/sefton_cclm.toml``: for each bump, four feed points on every strap under its pad, which is how sign-off is given the pad's footprint. It also states the above-line memory's 8 mW. Run it (``make top-power-sources``) whenever the outline or the grid changes.
 

@@ -15,10 +15,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 # the front end reads the lane's own sources too, whose register files it only knows from their Liberty
 export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-# Lane views: the placed lane's abstract once it exists, else a private placeholder, else none, which serves
-# synthesis alone. The lane's module then comes from its Liberty: with its source read as well, the front end
-# gives the instances a parameter that the Liberty cell lacks, and the hierarchy check stops.
-LANE_VIEWS ?= $(firstword $(wildcard $(PROJECT_DIR)/build/cclm_lane/abstract $(PROJECT_DIR)/build/top_flow/placeholder))
+# Lane views: the lane's own abstract, else views written from the placed lane (make top-lane-abstract), else
+# a private placeholder, else none, which serves synthesis alone. The lane's module then comes from its
+# Liberty: with its source read as well, the front end gives the instances a parameter that the Liberty cell
+# lacks, and the hierarchy check stops.
+LANE_VIEWS ?= $(firstword $(wildcard $(PROJECT_DIR)/build/cclm_lane/abstract $(PROJECT_DIR)/build/top_flow/lane_abstract \
+  $(PROJECT_DIR)/build/top_flow/placeholder))
 ifneq ($(LANE_VIEWS),)
 export LANE_LEF = $(LANE_VIEWS)/cclm_lane.lef
 export ADDITIONAL_LEFS += $(LANE_LEF)
