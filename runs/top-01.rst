@@ -86,4 +86,15 @@ one failure is still the unconstrained first stage of the core reset synchronize
 the constraints. The floorplan check failed as it should on the swapped pin list and on the moved lane
 of top-00, run again on this placement.
 
+The early sign-off run on the legalized placement (``signoff run signoff/sefton_cclm.toml --early``, its
+own ``--out``) passed the tap rule, the constraints and the exceptions::
+
+   PASS  placement    2 of 2 items passed, 12 s
+           note: only taps were judged, by the rows and by the 34695 of 34695 cells that lie on one
+   PASS  constrained  12 of 12 items passed, 136 s
+   SIGNOFF PARTIAL sefton_cclm (not signed off): 5 passed
+
+It judged no path into or out of the lanes, since the sign-off configuration gives the lane no Liberty
+view yet.
+
 Not run: the IR drop, routing, the clock tree and flat timing. The lane is still the placeholder.
