@@ -25,7 +25,7 @@ Figures come from the commits and runs named in each row. Runs are recorded in `
 | SLVT share per level | at most 32% | 25.1% of the lane's synthesized cells | lane-04 |
 | lane utilization | 54% on the routed lane | 49% after detailed placement, on the trial outline | lane-04 |
 | channels between lanes | at most 12 um | 10 um | top-00 |
-| top outline | near 1.7:1 | 190.0 x 322.1 um (1.695) with placeholder lanes | top-00 |
+| top outline | near 1.7:1 | 190.0 x 322.1 um (1.695) on a 72 x 140 um placeholder lane (top-01); 606.0 x 322.1 um (0.531, fails) on the placed trial lane (top-02) | top-01 at 31cf705, top-02 at 043725d |
 | pin order | as doc/pinlist.csv | 542 pins in order, south edge | top-00 |
 | static IR drop | 3% per rail (1.0% lane, 2.0% top) | not run | |
 | routing, DRC, LVS, antennas | clean | not run | |
@@ -48,7 +48,8 @@ Open:
 - The review table lists the rows whose test is missing or partial (R8, R13, F2, F3, F4, and CLEAR taken twice under R6).
 - Clock trees, routing, GDS, the lane abstract, flat timing, IR drop, DRC and LVS have not been run.
 - The top bench takes 46 to 63 s for its ten runs, depending on the machine's load, over the 40 s that sign-off asks for.
-- The top level was placed only on a 72 x 140 um placeholder lane abstract; the real lane does not fit the planned top outline.
+- On views of the placed trial lane the top comes out 606 x 322 um (ratio 0.531) and misses setup by about 2 ns across the 280 um lanes (top-02), so only the placeholder run (top-01) says anything about the planned top. The top flow's gate reports one unconstrained endpoint (the first stage of the core reset synchronizer), and `axi_rst_n` takes the AXI input delay through the `axi_*` budget and misses its maximum delay by 28 ps.
+- The two register-file wrappers, the quantizer's and dequantizer's carry-save reduction functions, and the two benches' random, verdict and file-reading routines are near copies that could each be one shared piece.
 
 ## Tools
 
