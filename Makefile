@@ -128,3 +128,6 @@ ci:
 
 clean:
 	rm -rf $(WORK) $(PRODUCTS)
+
+# targets kept by area: scan and simulation, checks, sign-off
+include $(sort $(wildcard mk/*.mk))
