@@ -43,7 +43,12 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # AXI4-Lite against aclk
 stream_budget axi [at_mean_arrival aclk] 900
 
-# rst_n and axi_rst_n are asynchronous and each enters a two-flop synchronizer, so the wire to the first stage is
-# bounded to one clk period and has no hold check.
-set_max_delay -ignore_clock_latency $clock_period -from [get_ports {rst_n axi_rst_n}]
+# resets
+# rst_n and axi_rst_n are asynchronous, and each enters a two-flop synchronizer on its own clock. The wire to the
+# first stage is bounded to one period of that clock and has no hold check. The bound counts from the port's own
+# budget, so rst_n takes the budget of the other control pins and axi_rst_n keeps the AXI one.
+set_input_delay {*}$outside -max 360 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clock_period -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency [expr {2 * $clock_period}] -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
