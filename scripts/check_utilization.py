@@ -1,0 +1,81 @@
+"""Utilization of the lane, against the 54% that fixes its outline.
+
+openroad -python -no_splash -exit scripts/check_utilization.py --odb build/cclm_lane/final.odb
+"""
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+TARGET_PCT = 54.0
+TOLERANCE_PCT = 2.0
+
+
+def physical_only(master):
+    return re.match(r"(FILLER|DECAP)", master.getName()) or master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--doctor", action="store_true")
+    arguments = parser.parse_args()
+    if not os.path.isfile(arguments.odb):
+        print(f"FAIL  utilization  no database {arguments.odb}")
+        sys.exit(1)
+
+    database = odb.dbDatabase.create()
+    odb.read_db(database, arguments.odb)
+    block = database.getChip().getBlock()
+    unit = block.getDbUnitsPerMicron()
+
+    # a bad input: every third standard cell is removed in memory
+    if arguments.doctor:
+        cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+        for inst in cells[::3]:
+            odb.dbInst.destroy(inst)
+        print(f"doctored: {len(cells[::3])} cells removed in memory")
+
+    # stage: routed once signal nets carry wires
+    signal_nets = [net for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")]
+    routed = sum(1 for net in signal_nets if net.getWire() is not None)
+    unplaced = sum(1 for inst in block.getInsts() if not inst.isPlaced())
+    if routed:
+        stage = f"routed ({routed} of {len(signal_nets)} signal nets carry wires)"
+    else:
+        stage = "placed, not routed, so the tree and the repair after placement are missing"
+    print(f"database {arguments.odb}: design {block.getName()}, {stage}")
+    if unplaced:
+        print(f"FAIL  utilization  {unplaced} instances are not placed")
+        sys.exit(1)
+
+    # cells with taps and ties, plus macros, without fill or decap
+    cell_area = macro_area = left_out = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight()
+        if master.isBlock():
+            macro_area += area
+        elif physical_only(master):
+            left_out += area
+        else:
+            cell_area += area
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy()
+    if core_area == 0:
+        print("FAIL  utilization  the database has no core area")
+        sys.exit(1)
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    square = unit * unit
+    print(f"  cells {cell_area / square:.1f} um2, macros {macro_area / square:.1f} um2, "
+          f"core {core.dx() / unit:.3f} x {core.dy() / unit:.3f} um, fill and decap {left_out / square:.1f} um2 left out")
+    low, high = TARGET_PCT - TOLERANCE_PCT, TARGET_PCT + TOLERANCE_PCT
+    passed = low <= utilization <= high
+    print(f"{'PASS' if passed else 'FAIL'}  utilization  {utilization:.1f}% (target {TARGET_PCT:g}%, "
+          f"{low:g} to {high:g}% accepted)")
+    sys.exit(0 if passed else 1)
+
+
+main()
