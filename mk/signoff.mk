@@ -1,0 +1,57 @@
+.PHONY: signoff
+
+SIGNOFF_JOBS ?= 2
+SIGNOFF_LOGS = build/checks/signoff
+FLAT_TIMING ?= flat-timing
+
+# One line of the summary for each step: its result, name and seconds. A failing step whose name signoff/pending
+# lists is marked open there, and still fails the run.
+define step
+	@start=$$(date +%s); \
+	( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1 && result=PASS || result=FAIL; \
+	note=; \
+	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_LOGS)/$(1).log | tail -n 1); \
+	if [ $$result = FAIL ] && grep -q "No rule to make target" $(SIGNOFF_LOGS)/$(1).log; then \
+	  note="no such make target"; \
+	elif [ -n "$$verdict" ]; then \
+	  note=$$verdict; \
+	elif [ $$result = FAIL ] && grep -q "^$(1)[[:space:]]" signoff/pending; then \
+	  result=OPEN; note="listed in signoff/pending"; \
+	fi; \
+	printf '%-4s %-22s %6d s  %s\n' $$result $(1) $$(( $$(date +%s) - start )) "$$note" | tee -a $(SIGNOFF_LOGS)/summary
+endef
+
+# signoff gives exit 0 for an open or partial run, so only its last line decides
+define signoff_level
+	$(call step,$(1)-signoff,signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(1).signoff 2>&1; \
+	  cat $(SIGNOFF_LOGS)/$(1).signoff; tail -n 1 $(SIGNOFF_LOGS)/$(1).signoff | grep -q '^SIGNOFF PASS')
+endef
+
+signoff:
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+
+	$(call step,lane-final,$(MAKE) final LEVEL=cclm_lane NUM_CORES=$(SIGNOFF_JOBS))
+	$(call step,lane-eco,$(MAKE) eco LEVEL=cclm_lane NUM_CORES=$(SIGNOFF_JOBS))
+	$(call step,lane-abstract,$(MAKE) lane-abstract LEVEL=cclm_lane NUM_CORES=$(SIGNOFF_JOBS))
+	$(call signoff_level,cclm_lane)
+
+	$(call step,top-final,$(MAKE) top-final NUM_CORES=$(SIGNOFF_JOBS))
+	$(call step,top-eco,$(MAKE) top-eco NUM_CORES=$(SIGNOFF_JOBS))
+	$(call signoff_level,sefton_cclm)
+
+	$(call step,slvt,$(MAKE) check-slvt)
+	$(call step,lane_utilization,$(MAKE) check-utilization)
+	$(call step,channels,$(MAKE) check-channels)
+	$(call step,pin_order,$(MAKE) check-pin-order)
+	$(call step,latency_count,$(MAKE) check-latency)
+	$(call step,ir_sum,$(MAKE) check-ir-sum)
+	$(call step,clock_slew,$(MAKE) check-clock-slew)
+	$(call step,scan_shift_sim,$(MAKE) scan-sim)
+	$(call step,four_state_sim,$(MAKE) four-state)
+	$(call step,flat_timing,$(MAKE) $(FLAT_TIMING))
+
+	@passed=$$(grep -c '^PASS' $(SIGNOFF_LOGS)/summary); \
+	failed=$$(grep -c -v '^PASS' $(SIGNOFF_LOGS)/summary); \
+	echo "make signoff: $$passed passed, $$failed failed or open; logs in $(SIGNOFF_LOGS)"; \
+	[ $$failed -eq 0 ]
