@@ -1,10 +1,12 @@
 .PHONY: checks checks-doctored check-slvt check-utilization check-channels check-pin-order check-latency check-ir-sum \
   check-clock-slew
 
-# the databases that sign-off reads, unless given
+# the databases that sign-off reads, or the placed ones until those exist
 signoff_file = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/$(1).toml", "rb"))["files"]["$(2)"])')
-LANE_CHECK_ODB ?= $(call signoff_file,cclm_lane,odb)
-TOP_CHECK_ODB ?= $(call signoff_file,sefton_cclm,odb)
+LANE_SIGNOFF_ODB = $(call signoff_file,cclm_lane,odb)
+TOP_SIGNOFF_ODB = $(call signoff_file,sefton_cclm,odb)
+LANE_CHECK_ODB ?= $(firstword $(wildcard $(LANE_SIGNOFF_ODB) build/cclm_lane/placed.odb) $(LANE_SIGNOFF_ODB))
+TOP_CHECK_ODB ?= $(firstword $(wildcard $(TOP_SIGNOFF_ODB) build/sefton_cclm/placed.odb) $(TOP_SIGNOFF_ODB))
 LANE_REPORT ?= build/signoff/cclm_lane/report.json
 TOP_REPORT ?= build/signoff/sefton_cclm/report.json
 

@@ -27,6 +27,9 @@ define signoff_level
 	  cat $(SIGNOFF_LOGS)/$(1).signoff; tail -n 1 $(SIGNOFF_LOGS)/$(1).signoff | grep -q '^SIGNOFF PASS')
 endef
 
+# the own checks read exactly what sign-off read, never a placed database left from an earlier run
+FINAL_DATABASES = LANE_CHECK_ODB=$(LANE_SIGNOFF_ODB) TOP_CHECK_ODB=$(TOP_SIGNOFF_ODB)
+
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
@@ -40,11 +43,11 @@ signoff:
 	$(call step,top-eco,$(MAKE) top-eco NUM_CORES=$(SIGNOFF_JOBS))
 	$(call signoff_level,sefton_cclm)
 
-	$(call step,slvt,$(MAKE) check-slvt)
-	$(call step,lane_utilization,$(MAKE) check-utilization)
-	$(call step,channels,$(MAKE) check-channels)
-	$(call step,pin_order,$(MAKE) check-pin-order)
-	$(call step,latency_count,$(MAKE) check-latency)
+	$(call step,slvt,$(MAKE) check-slvt $(FINAL_DATABASES))
+	$(call step,lane_utilization,$(MAKE) check-utilization $(FINAL_DATABASES))
+	$(call step,channels,$(MAKE) check-channels $(FINAL_DATABASES))
+	$(call step,pin_order,$(MAKE) check-pin-order $(FINAL_DATABASES))
+	$(call step,latency_count,$(MAKE) check-latency $(FINAL_DATABASES))
 	$(call step,ir_sum,$(MAKE) check-ir-sum)
 	$(call step,clock_slew,$(MAKE) check-clock-slew)
 	$(call step,scan_shift_sim,$(MAKE) scan-sim)
