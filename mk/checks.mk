@@ -7,8 +7,10 @@ LANE_SIGNOFF_ODB = $(call signoff_file,cclm_lane,odb)
 TOP_SIGNOFF_ODB = $(call signoff_file,sefton_cclm,odb)
 LANE_CHECK_ODB ?= $(firstword $(wildcard $(LANE_SIGNOFF_ODB) build/cclm_lane/placed.odb) $(LANE_SIGNOFF_ODB))
 TOP_CHECK_ODB ?= $(firstword $(wildcard $(TOP_SIGNOFF_ODB) build/sefton_cclm/placed.odb) $(TOP_SIGNOFF_ODB))
-LANE_REPORT ?= build/signoff/cclm_lane/report.json
-TOP_REPORT ?= build/signoff/sefton_cclm/report.json
+LANE_REPORT ?= $(firstword $(wildcard build/signoff/cclm_lane/report.json build/signoff/cclm_lane.full/report.json) \
+  build/signoff/cclm_lane/report.json)
+TOP_REPORT ?= $(firstword $(wildcard build/signoff/sefton_cclm/report.json build/signoff/sefton_cclm.full/report.json) \
+  build/signoff/sefton_cclm/report.json)
 
 ODB_PYTHON = openroad -python -no_splash -exit
 
@@ -47,7 +49,7 @@ check-clock-slew:
 
 CHECK_TARGETS = check-slvt check-utilization check-channels check-pin-order check-latency check-ir-sum check-clock-slew
 checks:
-	status=0; \
+	@status=0; \
 	for target in $(CHECK_TARGETS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 
@@ -55,9 +57,9 @@ checks:
 # input was read, so a missing database does not pass for a caught fault.
 DOCTORED = build/checks/doctored
 checks-doctored:
-	mkdir -p $(DOCTORED)
-	echo 'set_max_transition -clock_path 60 [all_clocks]' > $(DOCTORED)/clock_slew.sdc
-	status=0; \
+	@mkdir -p $(DOCTORED)
+	@echo 'set_max_transition -clock_path 60 [all_clocks]' > $(DOCTORED)/clock_slew.sdc
+	@status=0; \
 	for target in $(CHECK_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target DOCTOR=--doctor CLOCK_SLEW_SDC=$(DOCTORED)/clock_slew.sdc \
 	    > $(DOCTORED)/$$target.log 2>&1; \

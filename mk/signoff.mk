@@ -27,8 +27,9 @@ define signoff_level
 	  cat $(SIGNOFF_LOGS)/$(1).signoff; tail -n 1 $(SIGNOFF_LOGS)/$(1).signoff | grep -q '^SIGNOFF PASS')
 endef
 
-# the own checks read exactly what sign-off read, never a placed database left from an earlier run
+# the own checks read exactly what sign-off read and wrote, never a database or report left from an earlier run
 FINAL_DATABASES = LANE_CHECK_ODB=$(LANE_SIGNOFF_ODB) TOP_CHECK_ODB=$(TOP_SIGNOFF_ODB)
+SIGNOFF_REPORTS = LANE_REPORT=build/signoff/cclm_lane/report.json TOP_REPORT=build/signoff/sefton_cclm/report.json
 
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
@@ -48,7 +49,7 @@ signoff:
 	$(call step,channels,$(MAKE) check-channels $(FINAL_DATABASES))
 	$(call step,pin_order,$(MAKE) check-pin-order $(FINAL_DATABASES))
 	$(call step,latency_count,$(MAKE) check-latency $(FINAL_DATABASES))
-	$(call step,ir_sum,$(MAKE) check-ir-sum)
+	$(call step,ir_sum,$(MAKE) check-ir-sum $(SIGNOFF_REPORTS))
 	$(call step,clock_slew,$(MAKE) check-clock-slew)
 	$(call step,scan_shift_sim,$(MAKE) scan-sim)
 	$(call step,four_state_sim,$(MAKE) four-state)
