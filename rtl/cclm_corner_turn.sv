@@ -1,6 +1,7 @@
 module cclm_corner_turn (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  enable,
   input  logic [3:0]            load,
   input  logic [3:0][3:0][15:0] load_data,
@@ -32,17 +33,25 @@ module cclm_corner_turn (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int tile = 0; tile < 4; tile++) begin
-      for (int row = 0; row < 4; row++) begin
-        for (int column = 0; column < 4; column++) begin
-          if (enable && load[tile] && !columns[tile] && count[tile] == 2'(row)) begin
-            storage[tile][row][column] <= load_data[tile][column];
-          end
-          if (enable && load[tile] && columns[tile] && count[tile] == 2'(column)) begin
-            storage[tile][row][column] <= load_data[tile][row];
-          end
+  // one clock gate for each value, which a vector writes in either orientation
+  for (genvar tile = 0; tile < 4; tile++) begin : g_tile
+    for (genvar row = 0; row < 4; row++) begin : g_row
+      for (genvar column = 0; column < 4; column++) begin : g_column
+        logic value_clk;
+        logic [15:0] value;
+
+        cclm_clock_gate u_gate (
+          .clk       (clk),
+          .enable    (enable && load[tile] && count[tile] == 2'(columns[tile] ? column : row)),
+          .scan_en   (scan_en),
+          .gated_clk (value_clk)
+        );
+
+        always_ff @(posedge value_clk) begin
+          value <= columns[tile] ? load_data[tile][row] : load_data[tile][column];
         end
+
+        assign storage[tile][row][column] = value;
       end
     end
   end

@@ -7,6 +7,7 @@ module cclm_dct16 #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  enable,
   input  logic                  in_valid,
   input  logic [3:0][IN_W-1:0]  in_data,
@@ -79,13 +80,33 @@ module cclm_dct16 #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int quad = 0; quad < 3; quad++) begin
-      if (enable && in_valid && beat == 2'(quad)) begin
-        collect[4*quad +: 4] <= in_data;
-      end
+  for (genvar quad = 0; quad < 3; quad++) begin : g_collect
+    logic quad_clk;
+    logic [3:0][IN_W-1:0] quad_data;
+
+    cclm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (enable && in_valid && beat == 2'(quad)),
+      .scan_en   (scan_en),
+      .gated_clk (quad_clk)
+    );
+
+    always_ff @(posedge quad_clk) begin
+      quad_data <= in_data;
     end
+
+    assign collect[4*quad +: 4] = quad_data;
   end
+
+  // registers that follow every enabled cycle
+  logic stage_clk;
+
+  cclm_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
 
   // vector held for four phases
   logic [3:0][3:0][IN_W-1:0] hold;
@@ -94,20 +115,18 @@ module cclm_dct16 #(
   logic [1:0] phase;
 
   // the pairs of later phases shift down to slot 0, so the butterflies need no phase select
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      if (last_beat) begin
-        for (int k = 0; k < 4; k++) begin
-          hold[k] <= {sample[15-PAIR_B[k]], sample[PAIR_B[k]], sample[15-PAIR_A[k]], sample[PAIR_A[k]]};
-        end
-      end else begin
-        hold[2:0] <= hold[3:1];
+  always_ff @(posedge stage_clk) begin
+    if (last_beat) begin
+      for (int k = 0; k < 4; k++) begin
+        hold[k] <= {sample[15-PAIR_B[k]], sample[PAIR_B[k]], sample[15-PAIR_A[k]], sample[PAIR_A[k]]};
       end
+    end else begin
+      hold[2:0] <= hold[3:1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable && last_beat) begin
+  always_ff @(posedge stage_clk) begin
+    if (last_beat) begin
       hold_tag <= in_tag;
     end
   end
@@ -160,15 +179,13 @@ module cclm_dct16 #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      butterfly_phase <= phase;
-      butterfly_tag <= hold_tag;
-      odd_a <= DIFF_W'(sample_a) - DIFF_W'(mirror_a);
-      odd_b <= DIFF_W'(sample_b) - DIFF_W'(mirror_b);
-      even_sum <= EVEN_W'(even_a) + EVEN_W'(even_b);
-      even_difference <= EVEN_W'(even_a) - EVEN_W'(even_b);
-    end
+  always_ff @(posedge stage_clk) begin
+    butterfly_phase <= phase;
+    butterfly_tag <= hold_tag;
+    odd_a <= DIFF_W'(sample_a) - DIFF_W'(mirror_a);
+    odd_b <= DIFF_W'(sample_b) - DIFF_W'(mirror_b);
+    even_sum <= EVEN_W'(even_a) + EVEN_W'(even_b);
+    even_difference <= EVEN_W'(even_a) - EVEN_W'(even_b);
   end
 
   // shared constant multipliers
@@ -223,31 +240,29 @@ module cclm_dct16 #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      product_phase <= butterfly_phase;
-      product_tag <= butterfly_tag;
-      odd_first <= {8{butterfly_phase == 2'd0}};
-      eo_first <= {4{butterfly_phase == 2'd0}};
-      ee_first <= {4{butterfly_phase == 2'd0}};
-      for (int slot = 0; slot < 8; slot++) begin
-        odd_add_a[slot] <= ODD_ADD_A[slot][butterfly_phase];
-        odd_add_b[slot] <= ODD_ADD_B[slot][butterfly_phase];
-      end
-      for (int slot = 0; slot < 4; slot++) begin
-        eo_add[slot] <= EO_ADD[slot][butterfly_phase];
-      end
-      ee_add <= {EE36_ADD[butterfly_phase], EE83_ADD[butterfly_phase], EE8_ADD[butterfly_phase]};
-      product_a <= odd_fundamentals(wide_a);
-      product_b <= odd_fundamentals(wide_b);
-      eo_9 <= wide_eo + (wide_eo <<< 3);
-      eo_25 <= wide_eo + (wide_eo <<< 3) + (wide_eo <<< 4);
-      eo_75 <= ((wide_eo + (wide_eo <<< 2)) <<< 4) - (wide_eo + (wide_eo <<< 2));
-      eo_89 <= ((wide_eo + (wide_eo <<< 2)) <<< 4) + wide_eo + (wide_eo <<< 3);
-      ee_1 <= wide_ee;
-      ee_9 <= wide_ee + (wide_ee <<< 3);
-      ee_83 <= ((wide_ee + (wide_ee <<< 2)) <<< 4) + wide_ee + (wide_ee <<< 1);
+  always_ff @(posedge stage_clk) begin
+    product_phase <= butterfly_phase;
+    product_tag <= butterfly_tag;
+    odd_first <= {8{butterfly_phase == 2'd0}};
+    eo_first <= {4{butterfly_phase == 2'd0}};
+    ee_first <= {4{butterfly_phase == 2'd0}};
+    for (int slot = 0; slot < 8; slot++) begin
+      odd_add_a[slot] <= ODD_ADD_A[slot][butterfly_phase];
+      odd_add_b[slot] <= ODD_ADD_B[slot][butterfly_phase];
     end
+    for (int slot = 0; slot < 4; slot++) begin
+      eo_add[slot] <= EO_ADD[slot][butterfly_phase];
+    end
+    ee_add <= {EE36_ADD[butterfly_phase], EE83_ADD[butterfly_phase], EE8_ADD[butterfly_phase]};
+    product_a <= odd_fundamentals(wide_a);
+    product_b <= odd_fundamentals(wide_b);
+    eo_9 <= wide_eo + (wide_eo <<< 3);
+    eo_25 <= wide_eo + (wide_eo <<< 3) + (wide_eo <<< 4);
+    eo_75 <= ((wide_eo + (wide_eo <<< 2)) <<< 4) - (wide_eo + (wide_eo <<< 2));
+    eo_89 <= ((wide_eo + (wide_eo <<< 2)) <<< 4) + wide_eo + (wide_eo <<< 3);
+    ee_1 <= wide_ee;
+    ee_9 <= wide_ee + (wide_ee <<< 3);
+    ee_83 <= ((wide_ee + (wide_ee <<< 2)) <<< 4) + wide_ee + (wide_ee <<< 1);
   end
 
   // accumulators
@@ -269,24 +284,31 @@ module cclm_dct16 #(
     endcase
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (enable && product_valid) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        odd_acc[slot] <= (odd_first[slot] ? ROUND : odd_acc[(slot+7)%8])
-                       + signed_term(odd_product(product_a, ODD_CONST_A[slot]), odd_add_a[slot])
-                       + signed_term(odd_product(product_b, ODD_CONST_B[slot]), odd_add_b[slot])
-                       + ACC_W'(!odd_add_a[slot]) + ACC_W'(!odd_add_b[slot]);
-      end
-      for (int slot = 0; slot < 4; slot++) begin
-        eo_acc[slot] <= (eo_first[slot] ? ROUND : eo_acc[(slot+3)%4])
-                      + signed_term(eo_product(EO_CONST[slot], eo_9, eo_25, eo_75, eo_89), eo_add[slot])
-                      + ACC_W'(!eo_add[slot]);
-      end
-      ee0_acc <= (ee_first[0] ? ROUND : ee0_acc) + (ACC_W'(ee_1) <<< 6);
-      ee8_acc <= (ee_first[1] ? ROUND : ee8_acc) + signed_term(PROD_W'(ee_1 <<< 6), ee_add[0]) + ACC_W'(!ee_add[0]);
-      ee83_acc <= (ee_first[2] ? ROUND : ee36_acc) + signed_term(ee_83, ee_add[1]) + ACC_W'(!ee_add[1]);
-      ee36_acc <= (ee_first[3] ? ROUND : ee83_acc) + signed_term(PROD_W'(ee_9 <<< 2), ee_add[2]) + ACC_W'(!ee_add[2]);
+  logic acc_clk;
+
+  cclm_clock_gate u_acc_gate (
+    .clk       (clk),
+    .enable    (enable && product_valid),
+    .scan_en   (scan_en),
+    .gated_clk (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    for (int slot = 0; slot < 8; slot++) begin
+      odd_acc[slot] <= (odd_first[slot] ? ROUND : odd_acc[(slot+7)%8])
+                     + signed_term(odd_product(product_a, ODD_CONST_A[slot]), odd_add_a[slot])
+                     + signed_term(odd_product(product_b, ODD_CONST_B[slot]), odd_add_b[slot])
+                     + ACC_W'(!odd_add_a[slot]) + ACC_W'(!odd_add_b[slot]);
     end
+    for (int slot = 0; slot < 4; slot++) begin
+      eo_acc[slot] <= (eo_first[slot] ? ROUND : eo_acc[(slot+3)%4])
+                    + signed_term(eo_product(EO_CONST[slot], eo_9, eo_25, eo_75, eo_89), eo_add[slot])
+                    + ACC_W'(!eo_add[slot]);
+    end
+    ee0_acc <= (ee_first[0] ? ROUND : ee0_acc) + (ACC_W'(ee_1) <<< 6);
+    ee8_acc <= (ee_first[1] ? ROUND : ee8_acc) + signed_term(PROD_W'(ee_1 <<< 6), ee_add[0]) + ACC_W'(!ee_add[0]);
+    ee83_acc <= (ee_first[2] ? ROUND : ee36_acc) + signed_term(ee_83, ee_add[1]) + ACC_W'(!ee_add[1]);
+    ee36_acc <= (ee_first[3] ? ROUND : ee83_acc) + signed_term(PROD_W'(ee_9 <<< 2), ee_add[2]) + ACC_W'(!ee_add[2]);
   end
 
   always_ff @(posedge clk) begin
@@ -297,8 +319,8 @@ module cclm_dct16 #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable && product_valid && product_phase == 2'd3) begin
+  always_ff @(posedge acc_clk) begin
+    if (product_phase == 2'd3) begin
       out_tag <= product_tag;
     end
   end

@@ -3,6 +3,7 @@ module cclm_dequant #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               enable,
   input  logic               in_valid,
   input  logic [3:0][15:0]   in_level,
@@ -88,12 +89,19 @@ module cclm_dequant #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable && in_valid) begin
-      stage1_group <= group;
-      stage1_tag <= in_tag;
-      stage1_rows <= reduced;
-    end
+  logic stage1_clk;
+
+  cclm_clock_gate u_stage1_gate (
+    .clk       (clk),
+    .enable    (enable && in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    stage1_group <= group;
+    stage1_tag <= in_tag;
+    stage1_rows <= reduced;
   end
 
   // stage 2: product
@@ -110,13 +118,20 @@ module cclm_dequant #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable && stage1_valid) begin
-      stage2_group <= stage1_group;
-      stage2_tag <= stage1_tag;
-      for (int lane = 0; lane < 4; lane++) begin
-        product[lane] <= stage1_rows[lane][0] + stage1_rows[lane][1];
-      end
+  logic stage2_clk;
+
+  cclm_clock_gate u_stage2_gate (
+    .clk       (clk),
+    .enable    (enable && stage1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_group <= stage1_group;
+    stage2_tag <= stage1_tag;
+    for (int lane = 0; lane < 4; lane++) begin
+      product[lane] <= stage1_rows[lane][0] + stage1_rows[lane][1];
     end
   end
 
@@ -129,23 +144,30 @@ module cclm_dequant #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable && stage2_valid) begin
-      out_tag <= stage2_tag;
-      for (int lane = 0; lane < 4; lane++) begin
-        logic signed [28:0] value;
-        if (stage2_group >= 4'd5) begin
-          value = 29'(product[lane]) <<< (stage2_group - 4'd5);
-        end else begin
-          value = 29'(product[lane] >>> (4'd5 - stage2_group));
-        end
-        if (value > 29'sd32767) begin
-          out_data[lane] <= 16'sd32767;
-        end else if (value < -29'sd32768) begin
-          out_data[lane] <= -16'sd32768;
-        end else begin
-          out_data[lane] <= value[15:0];
-        end
+  logic out_clk;
+
+  cclm_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (enable && stage2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_tag <= stage2_tag;
+    for (int lane = 0; lane < 4; lane++) begin
+      logic signed [28:0] value;
+      if (stage2_group >= 4'd5) begin
+        value = 29'(product[lane]) <<< (stage2_group - 4'd5);
+      end else begin
+        value = 29'(product[lane] >>> (4'd5 - stage2_group));
+      end
+      if (value > 29'sd32767) begin
+        out_data[lane] <= 16'sd32767;
+      end else if (value < -29'sd32768) begin
+        out_data[lane] <= -16'sd32768;
+      end else begin
+        out_data[lane] <= value[15:0];
       end
     end
   end

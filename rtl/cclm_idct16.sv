@@ -5,6 +5,7 @@ module cclm_idct16 #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 enable,
   input  logic                 in_valid,
   input  logic [3:0][15:0]     in_data,
@@ -160,16 +161,23 @@ module cclm_idct16 #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable && in_valid) begin
-      product_beat <= beat;
-      product_first <= {4{beat == 2'd0}};
-      product_tag <= in_tag;
-      odd_term_1 <= odd_select_1;
-      odd_term_3 <= odd_select_3;
-      eo_term <= eo_select;
-      ee_term <= ee_select;
-    end
+  logic term_clk;
+
+  cclm_clock_gate u_term_gate (
+    .clk       (clk),
+    .enable    (enable && in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    product_beat <= beat;
+    product_first <= {4{beat == 2'd0}};
+    product_tag <= in_tag;
+    odd_term_1 <= odd_select_1;
+    odd_term_3 <= odd_select_3;
+    eo_term <= eo_select;
+    ee_term <= ee_select;
   end
 
   // carries of the inverted terms
@@ -227,21 +235,34 @@ module cclm_idct16 #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable && product_valid && !last_product) begin
-      odd_acc <= odd_next;
-      eo_acc <= eo_next;
-      ee_acc <= ee_next;
-    end
+  logic acc_clk;
+  logic hold_clk;
+
+  cclm_clock_gate u_acc_gate (
+    .clk       (clk),
+    .enable    (enable && product_valid && !last_product),
+    .scan_en   (scan_en),
+    .gated_clk (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    odd_acc <= odd_next;
+    eo_acc <= eo_next;
+    ee_acc <= ee_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (enable && last_product) begin
-      odd_hold <= odd_next;
-      eo_hold <= eo_next;
-      ee_hold <= ee_next;
-      hold_tag <= product_tag;
-    end
+  cclm_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (enable && last_product),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    odd_hold <= odd_next;
+    eo_hold <= eo_next;
+    ee_hold <= ee_next;
+    hold_tag <= product_tag;
   end
 
   // output butterflies, one quad of x per cycle
@@ -312,12 +333,19 @@ module cclm_idct16 #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable && hold_valid) begin
-      sum <= quad_sum;
-      out_quad <= hold_quad;
-      out_tag <= hold_tag;
-    end
+  logic sum_clk;
+
+  cclm_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (enable && hold_valid),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum <= quad_sum;
+    out_quad <= hold_quad;
+    out_tag <= hold_tag;
   end
 
   always_comb begin

@@ -3,6 +3,7 @@ module cclm_quant #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               enable,
   input  logic               in_valid,
   input  logic [3:0][16:0]   in_data,
@@ -116,13 +117,20 @@ module cclm_quant #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable && in_valid) begin
-      stage1_qp_div <= in_qp_div;
-      stage1_tag <= in_tag;
-      stage1_negative <= negative;
-      stage1_rows <= reduced;
-    end
+  logic stage1_clk;
+
+  cclm_clock_gate u_stage1_gate (
+    .clk       (clk),
+    .enable    (enable && in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    stage1_qp_div <= in_qp_div;
+    stage1_tag <= in_tag;
+    stage1_negative <= negative;
+    stage1_rows <= reduced;
   end
 
   // stage 2: product, shifted right by qbits - 9
@@ -152,12 +160,19 @@ module cclm_quant #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable && stage1_valid) begin
-      stage2_tag <= stage1_tag;
-      stage2_negative <= stage1_negative;
-      stage2_shifted <= shifted;
-    end
+  logic stage2_clk;
+
+  cclm_clock_gate u_stage2_gate (
+    .clk       (clk),
+    .enable    (enable && stage1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_tag <= stage1_tag;
+    stage2_negative <= stage1_negative;
+    stage2_shifted <= shifted;
   end
 
   // stage 3: add the rounding offset and saturate. A negative level is formed directly as
@@ -170,25 +185,32 @@ module cclm_quant #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable && stage2_valid) begin
-      out_tag <= stage2_tag;
-      for (int lane = 0; lane < 4; lane++) begin
-        logic signed [26:0] rounded;
-        logic signed [17:0] level;
-        if (stage2_negative[lane]) begin
-          rounded = signed'(~{2'b00, stage2_shifted[lane]}) + 27'sd341;
-        end else begin
-          rounded = signed'({2'b00, stage2_shifted[lane]}) + 27'sd171;
-        end
-        level = rounded[26:9];
-        if (level > 18'sd32767) begin
-          out_level[lane] <= 16'sd32767;
-        end else if (level < -18'sd32767) begin
-          out_level[lane] <= -16'sd32767;
-        end else begin
-          out_level[lane] <= level[15:0];
-        end
+  logic out_clk;
+
+  cclm_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (enable && stage2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_tag <= stage2_tag;
+    for (int lane = 0; lane < 4; lane++) begin
+      logic signed [26:0] rounded;
+      logic signed [17:0] level;
+      if (stage2_negative[lane]) begin
+        rounded = signed'(~{2'b00, stage2_shifted[lane]}) + 27'sd341;
+      end else begin
+        rounded = signed'({2'b00, stage2_shifted[lane]}) + 27'sd171;
+      end
+      level = rounded[26:9];
+      if (level > 18'sd32767) begin
+        out_level[lane] <= 16'sd32767;
+      end else if (level < -18'sd32767) begin
+        out_level[lane] <= -16'sd32767;
+      end else begin
+        out_level[lane] <= level[15:0];
       end
     end
   end

@@ -140,6 +140,7 @@ module cclm_transform
   ) u_horizontal (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .enable    (enable_in),
     .in_valid  (take),
     .in_data   (residual),
@@ -171,6 +172,7 @@ module cclm_transform
   cclm_corner_turn u_turn_a (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (enable_in),
     .load       ({4{horizontal_valid}}),
     .load_data  (turn_a_load),
@@ -257,10 +259,17 @@ module cclm_transform
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable_mid) begin
-      read_a_tag <= {read_a_tag[0], block_a_info[read_a[6]], read_a_column};
-    end
+  logic mid_clk;
+
+  cclm_clock_gate u_mid_gate (
+    .clk       (clk),
+    .enable    (enable_mid),
+    .scan_en   (scan_en),
+    .gated_clk (mid_clk)
+  );
+
+  always_ff @(posedge mid_clk) begin
+    read_a_tag <= {read_a_tag[0], block_a_info[read_a[6]], read_a_column};
   end
 
   // forward vertical pass
@@ -275,6 +284,7 @@ module cclm_transform
   ) u_vertical (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .enable    (enable_mid),
     .in_valid  (read_a_valid[1]),
     .in_data   (read_a_data),
@@ -309,18 +319,16 @@ module cclm_transform
   end
 
   // the quads shift down to lanes 0 to 3, so the quantizer input needs no select
-  always_ff @(posedge clk) begin
-    if (enable_mid) begin
-      if (vertical_valid) begin
-        serial <= vertical;
-      end else begin
-        serial[11:0] <= serial[15:4];
-      end
+  always_ff @(posedge mid_clk) begin
+    if (vertical_valid) begin
+      serial <= vertical;
+    end else begin
+      serial[11:0] <= serial[15:4];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable_mid && vertical_valid) begin
+  always_ff @(posedge mid_clk) begin
+    if (vertical_valid) begin
       serial_tag <= vertical_tag;
     end
   end
@@ -340,6 +348,7 @@ module cclm_transform
   ) u_quant (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .enable    (enable_mid),
     .in_valid  (serial_valid),
     .in_data   (serial[3:0]),
@@ -370,7 +379,8 @@ module cclm_transform
 
   cclm_fifo #(
     .WIDTH (65),
-    .DEPTH (2)
+    .DEPTH (2),
+    .GATED (1'b1)
   ) u_coeff_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -405,6 +415,7 @@ module cclm_transform
   ) u_dequant (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .enable    (enable_mid),
     .in_valid  (level_valid),
     .in_level  (level),
@@ -423,6 +434,7 @@ module cclm_transform
   ) u_inverse_vertical (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .enable    (enable_mid),
     .in_valid  (scaled_valid),
     .in_data   (scaled),
@@ -455,6 +467,7 @@ module cclm_transform
   cclm_corner_turn u_turn_b (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (enable_mid),
     .load       (turn_b_load),
     .load_data  ({4{inverse}}),
@@ -561,6 +574,7 @@ module cclm_transform
   ) u_inverse_horizontal (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .enable    (enable_out),
     .in_valid  (read_b_valid[1]),
     .in_data   (read_b_data),
@@ -586,7 +600,8 @@ module cclm_transform
 
   cclm_fifo #(
     .WIDTH (72),
-    .DEPTH (2)
+    .DEPTH (2),
+    .GATED (1'b1)
   ) u_rres_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
