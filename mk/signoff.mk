@@ -2,7 +2,6 @@
 
 SIGNOFF_JOBS ?= 2
 SIGNOFF_LOGS = build/checks/signoff
-FLAT_TIMING ?= flat-timing
 
 # One line of the summary for each step: its result, name and seconds. A failing step whose name signoff/pending
 # lists is marked open there, and still fails the run.
@@ -30,6 +29,9 @@ endef
 # the own checks read exactly what sign-off read and wrote, never a database or report left from an earlier run
 FINAL_DATABASES = LANE_CHECK_ODB=$(LANE_SIGNOFF_ODB) TOP_CHECK_ODB=$(TOP_SIGNOFF_ODB)
 SIGNOFF_REPORTS = LANE_REPORT=build/signoff/cclm_lane/report.json TOP_REPORT=build/signoff/sefton_cclm/report.json
+SCAN_LANE = LEVEL=cclm_lane SCAN_ODB=$(LANE_SIGNOFF_ODB)
+SCAN_TOP = LEVEL=sefton_cclm SCAN_ODB=$(TOP_SIGNOFF_ODB) SCAN_LANE_ODB=$(LANE_SIGNOFF_ODB)
+both_levels = status=0; $(MAKE) $(1) $(SCAN_LANE) || status=1; $(MAKE) $(1) $(SCAN_TOP) || status=1; exit $$status
 
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
@@ -51,9 +53,9 @@ signoff:
 	$(call step,latency_count,$(MAKE) check-latency $(FINAL_DATABASES))
 	$(call step,ir_sum,$(MAKE) check-ir-sum $(SIGNOFF_REPORTS))
 	$(call step,clock_slew,$(MAKE) check-clock-slew)
-	$(call step,scan_shift_sim,$(MAKE) scan-sim)
-	$(call step,four_state_sim,$(MAKE) four-state)
-	$(call step,flat_timing,$(MAKE) $(FLAT_TIMING))
+	$(call step,scan_shift_sim,$(call both_levels,scan-sim))
+	$(call step,four_state_sim,$(call both_levels,four-state))
+	$(call step,flat_timing,$(MAKE) flat-timing FLAT_LANE_ODB=$(LANE_SIGNOFF_ODB) FLAT_TOP_ODB=$(TOP_SIGNOFF_ODB))
 
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_LOGS)/summary); \
 	failed=$$(grep -c -v '^PASS' $(SIGNOFF_LOGS)/summary); \
