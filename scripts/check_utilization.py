@@ -9,6 +9,8 @@ import sys
 
 import odb
 
+# The outline is sized for 54% at RTL freeze, and a lane within two points of it is taken as on target, the band
+# that the lane floorplan check allows a routed lane.
 TARGET_PCT = 54.0
 TOLERANCE_PCT = 2.0
 
