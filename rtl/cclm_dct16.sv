@@ -2,7 +2,7 @@ module cclm_dct16 #(
   parameter  int IN_W  = 11,
   parameter  int SHIFT = 5,
   parameter  int TAG_W = 1,
-  localparam int ACC_W = IN_W + 11,
+  localparam int ACC_W = IN_W + 10,
   localparam int OUT_W = ACC_W - SHIFT
 ) (
   input  logic                  clk,
@@ -17,6 +17,8 @@ module cclm_dct16 #(
   output logic [TAG_W-1:0]      out_tag
 );
 
+  // The magnitudes in a row of T add up to 1024 at most, so every sum of a row with the rounding
+  // offset fits in IN_W + 10 bits.
   localparam int DIFF_W = IN_W + 1;
   localparam int EVEN_W = IN_W + 2;
   localparam int PROD_W = IN_W + 9;

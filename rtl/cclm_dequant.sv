@@ -26,7 +26,7 @@ module cclm_dequant #(
     endcase
   endfunction
 
-  localparam int PRODUCT_W = 24;
+  localparam int PRODUCT_W = 23;
 
   // carry-save reduction of the partial products to two rows
   function automatic logic [1:0][PRODUCT_W-1:0] compress(input logic [7:0][PRODUCT_W-1:0] rows);

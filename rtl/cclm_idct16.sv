@@ -16,10 +16,13 @@ module cclm_idct16 #(
   output logic [TAG_W-1:0]     out_tag
 );
 
-  localparam int PROD_W = 24;
-  localparam int ACC_W = 25;
+  // Widths for a 16-bit input. The odd constants of a column add up to 461 and the even ones
+  // to at most 247, and a whole column of T to at most 1020.
+  localparam int PROD_W = 23;
+  localparam int ODD_W = 25;
+  localparam int EVEN_W = 24;
   localparam int SUM_W = 26;
-  localparam logic signed [ACC_W-1:0] ROUND = ACC_W'(1) <<< (SHIFT - 1);
+  localparam logic signed [EVEN_W-1:0] ROUND = EVEN_W'(1) <<< (SHIFT - 1);
 
   function automatic int matrix(input int u, input int n);
     int cosine [17];
@@ -77,8 +80,8 @@ module cclm_idct16 #(
   endfunction
 
   // a subtracted product is inverted here and its carry added with the accumulation
-  function automatic logic signed [ACC_W-1:0] signed_term(input logic signed [PROD_W-1:0] value, input int constant);
-    return ACC_W'(value) ^ {ACC_W{constant < 0}};
+  function automatic logic signed [PROD_W-1:0] signed_term(input logic signed [PROD_W-1:0] value, input int constant);
+    return value ^ {PROD_W{constant < 0}};
   endfunction
 
   // products of each beat (v = 4k to 4k+3)
@@ -116,14 +119,14 @@ module cclm_idct16 #(
 
   // terms of this beat for every accumulator, selected before the register so that the beat
   // does not fan out into the accumulation
-  logic signed [ACC_W-1:0] odd_term_1 [8];
-  logic signed [ACC_W-1:0] odd_term_3 [8];
-  logic signed [ACC_W-1:0] eo_term [4];
-  logic signed [ACC_W-1:0] ee_term [4];
-  logic signed [ACC_W-1:0] odd_select_1 [8];
-  logic signed [ACC_W-1:0] odd_select_3 [8];
-  logic signed [ACC_W-1:0] eo_select [4];
-  logic signed [ACC_W-1:0] ee_select [4];
+  logic signed [PROD_W-1:0] odd_term_1 [8];
+  logic signed [PROD_W-1:0] odd_term_3 [8];
+  logic signed [PROD_W-1:0] eo_term [4];
+  logic signed [PROD_W-1:0] ee_term [4];
+  logic signed [PROD_W-1:0] odd_select_1 [8];
+  logic signed [PROD_W-1:0] odd_select_3 [8];
+  logic signed [PROD_W-1:0] eo_select [4];
+  logic signed [PROD_W-1:0] ee_select [4];
 
   always_comb begin
     for (int y = 0; y < 8; y++) begin
@@ -210,28 +213,28 @@ module cclm_idct16 #(
   end
 
   // accumulation; the last beat writes the sums into the output hold
-  logic signed [ACC_W-1:0] odd_acc [8];
-  logic signed [ACC_W-1:0] eo_acc [4];
-  logic signed [ACC_W-1:0] ee_acc [4];
-  logic signed [ACC_W-1:0] odd_hold [8];
-  logic signed [ACC_W-1:0] eo_hold [4];
-  logic signed [ACC_W-1:0] ee_hold [4];
+  logic signed [ODD_W-1:0] odd_acc [8];
+  logic signed [EVEN_W-1:0] eo_acc [4];
+  logic signed [EVEN_W-1:0] ee_acc [4];
+  logic signed [ODD_W-1:0] odd_hold [8];
+  logic signed [EVEN_W-1:0] eo_hold [4];
+  logic signed [EVEN_W-1:0] ee_hold [4];
   logic [TAG_W-1:0] hold_tag;
-  logic signed [ACC_W-1:0] odd_next [8];
-  logic signed [ACC_W-1:0] eo_next [4];
-  logic signed [ACC_W-1:0] ee_next [4];
+  logic signed [ODD_W-1:0] odd_next [8];
+  logic signed [EVEN_W-1:0] eo_next [4];
+  logic signed [EVEN_W-1:0] ee_next [4];
   logic last_product;
 
   assign last_product = product_valid && product_beat == 2'd3;
 
   always_comb begin
     for (int y = 0; y < 8; y++) begin
-      odd_next[y] = (product_first[y/4] ? '0 : odd_acc[y]) + odd_term_1[y] + odd_term_3[y]
-                  + ACC_W'(odd_carry_1[y]) + ACC_W'(odd_carry_3[y]);
+      odd_next[y] = (product_first[y/4] ? '0 : odd_acc[y]) + ODD_W'(odd_term_1[y]) + ODD_W'(odd_term_3[y])
+                  + ODD_W'(odd_carry_1[y]) + ODD_W'(odd_carry_3[y]);
     end
     for (int y = 0; y < 4; y++) begin
-      eo_next[y] = (product_first[2] ? '0 : eo_acc[y]) + eo_term[y] + ACC_W'(eo_carry[y]);
-      ee_next[y] = (product_first[3] ? ROUND : ee_acc[y]) + ee_term[y] + ACC_W'(ee_carry[y]);
+      eo_next[y] = (product_first[2] ? '0 : eo_acc[y]) + EVEN_W'(eo_term[y]) + EVEN_W'(eo_carry[y]);
+      ee_next[y] = (product_first[3] ? ROUND : ee_acc[y]) + EVEN_W'(ee_term[y]) + EVEN_W'(ee_carry[y]);
     end
   end
 
@@ -305,19 +308,19 @@ module cclm_idct16 #(
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic signed [ACC_W-1:0] ee_operand;
-      logic signed [ACC_W-1:0] eo_operand;
-      logic signed [ACC_W-1:0] odd_operand;
-      ee_operand = (ee_hold[i] & {ACC_W{quad_select[0] || quad_select[2]}})
-                 | (ee_hold[3-i] & {ACC_W{quad_select[1] || quad_select[3]}});
-      eo_operand = (eo_hold[i] & {ACC_W{quad_select[0]}})
-                 | (~eo_hold[3-i] & {ACC_W{quad_select[1]}})
-                 | (~eo_hold[i] & {ACC_W{quad_select[2]}})
-                 | (eo_hold[3-i] & {ACC_W{quad_select[3]}});
-      odd_operand = (odd_hold[i] & {ACC_W{quad_select[0]}})
-                  | (odd_hold[4+i] & {ACC_W{quad_select[1]}})
-                  | (~odd_hold[7-i] & {ACC_W{quad_select[2]}})
-                  | (~odd_hold[3-i] & {ACC_W{quad_select[3]}});
+      logic signed [EVEN_W-1:0] ee_operand;
+      logic signed [EVEN_W-1:0] eo_operand;
+      logic signed [ODD_W-1:0] odd_operand;
+      ee_operand = (ee_hold[i] & {EVEN_W{quad_select[0] || quad_select[2]}})
+                 | (ee_hold[3-i] & {EVEN_W{quad_select[1] || quad_select[3]}});
+      eo_operand = (eo_hold[i] & {EVEN_W{quad_select[0]}})
+                 | (~eo_hold[3-i] & {EVEN_W{quad_select[1]}})
+                 | (~eo_hold[i] & {EVEN_W{quad_select[2]}})
+                 | (eo_hold[3-i] & {EVEN_W{quad_select[3]}});
+      odd_operand = (odd_hold[i] & {ODD_W{quad_select[0]}})
+                  | (odd_hold[4+i] & {ODD_W{quad_select[1]}})
+                  | (~odd_hold[7-i] & {ODD_W{quad_select[2]}})
+                  | (~odd_hold[3-i] & {ODD_W{quad_select[3]}});
       quad_sum[i] = SUM_W'(ee_operand) + SUM_W'(eo_operand) + SUM_W'(odd_operand)
                   + SUM_W'(eo_subtract) + SUM_W'(odd_subtract);
     end

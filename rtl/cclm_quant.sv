@@ -6,7 +6,7 @@ module cclm_quant #(
   input  logic               scan_en,
   input  logic               enable,
   input  logic               in_valid,
-  input  logic [3:0][16:0]   in_data,
+  input  logic [3:0][15:0]   in_data,
   input  logic [2:0]         in_qp_mod,
   input  logic [3:0]         in_qp_div,
   input  logic [TAG_W-1:0]   in_tag,
@@ -15,7 +15,7 @@ module cclm_quant #(
   output logic [TAG_W-1:0]   out_tag
 );
 
-  localparam int PRODUCT_W = 31;
+  localparam int PRODUCT_W = 30;
 
   function automatic logic [14:0] quant_scale(input logic [2:0] qp_mod);
     case (qp_mod)
@@ -55,8 +55,8 @@ module cclm_quant #(
     return {level[1], level[0]};
   endfunction
 
-  // stage 1: clip to 16 bits, magnitude as ones' complement plus a correction row, radix-4
-  // Booth partial products of the block's scale
+  // stage 1: magnitude as ones' complement plus a correction row, radix-4 Booth partial
+  // products of the block's scale
   logic [14:0] scale;
   logic [7:0] booth_one;
   logic [7:0] booth_two;
@@ -79,16 +79,10 @@ module cclm_quant #(
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      logic [15:0] clipped;
       logic [14:0] magnitude;
       logic [15:0][PRODUCT_W-1:0] rows;
-      if (in_data[lane][16] != in_data[lane][15]) begin
-        clipped = {in_data[lane][16], {15{!in_data[lane][16]}}};
-      end else begin
-        clipped = in_data[lane][15:0];
-      end
-      negative[lane] = clipped[15];
-      magnitude = clipped[14:0] ^ {15{clipped[15]}};
+      negative[lane] = in_data[lane][15];
+      magnitude = in_data[lane][14:0] ^ {15{in_data[lane][15]}};
       rows = '0;
       for (int digit = 0; digit < 8; digit++) begin
         logic [PRODUCT_W-1:0] multiple;
@@ -98,7 +92,7 @@ module cclm_quant #(
       rows[8] = PRODUCT_W'(booth_negative[0]) + PRODUCT_W'(booth_negative[1]) + PRODUCT_W'(booth_negative[2])
               + PRODUCT_W'(booth_negative[3]) + PRODUCT_W'(booth_negative[4]) + PRODUCT_W'(booth_negative[5])
               + PRODUCT_W'(booth_negative[6]) + PRODUCT_W'(booth_negative[7]);
-      rows[9] = clipped[15] ? PRODUCT_W'(scale) : '0;
+      rows[9] = in_data[lane][15] ? PRODUCT_W'(scale) : '0;
       reduced[lane] = compress(rows);
     end
   end
@@ -135,7 +129,7 @@ module cclm_quant #(
 
   // stage 2: product, shifted right by qbits - 9
   logic [4:0] shift;
-  logic [24:0] shifted [4];
+  logic [23:0] shifted [4];
 
   assign shift = 5'd6 + 5'(stage1_qp_div);
 
@@ -143,14 +137,14 @@ module cclm_quant #(
     for (int lane = 0; lane < 4; lane++) begin
       logic [PRODUCT_W-1:0] product;
       product = stage1_rows[lane][0] + stage1_rows[lane][1];
-      shifted[lane] = 25'(product >> shift);
+      shifted[lane] = 24'(product >> shift);
     end
   end
 
   logic stage2_valid;
   logic [TAG_W-1:0] stage2_tag;
   logic [3:0] stage2_negative;
-  logic [24:0] stage2_shifted [4];
+  logic [23:0] stage2_shifted [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,8 +169,10 @@ module cclm_quant #(
     stage2_shifted <= shifted;
   end
 
-  // stage 3: add the rounding offset and saturate. A negative level is formed directly as
-  // (340 - y) >> 9, which equals -((y + 171) >> 9), so no negation follows the shift.
+  // stage 3: add the rounding offset. A negative level is formed directly as (340 - y) >> 9,
+  // which equals -((y + 171) >> 9), so no negation follows the shift. A 16-bit coefficient
+  // times the largest scale gives a level of at most 26,214, so the specified limit of 32,767
+  // is never reached and no saturation is built.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -198,20 +194,12 @@ module cclm_quant #(
     out_tag <= stage2_tag;
     for (int lane = 0; lane < 4; lane++) begin
       logic signed [26:0] rounded;
-      logic signed [17:0] level;
       if (stage2_negative[lane]) begin
-        rounded = signed'(~{2'b00, stage2_shifted[lane]}) + 27'sd341;
+        rounded = signed'(~{3'b000, stage2_shifted[lane]}) + 27'sd341;
       end else begin
-        rounded = signed'({2'b00, stage2_shifted[lane]}) + 27'sd171;
+        rounded = signed'({3'b000, stage2_shifted[lane]}) + 27'sd171;
       end
-      level = rounded[26:9];
-      if (level > 18'sd32767) begin
-        out_level[lane] <= 16'sd32767;
-      end else if (level < -18'sd32767) begin
-        out_level[lane] <= -16'sd32767;
-      end else begin
-        out_level[lane] <= level[15:0];
-      end
+      out_level[lane] <= rounded[24:9];
     end
   end
 

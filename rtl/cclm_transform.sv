@@ -124,7 +124,7 @@ module cclm_transform
   // forward horizontal pass
   logic [3:0][10:0] residual;
   logic horizontal_valid;
-  logic [15:0][16:0] horizontal;
+  logic [15:0][15:0] horizontal;
   info_t horizontal_info;
 
   always_comb begin
@@ -164,7 +164,7 @@ module cclm_transform
   always_comb begin
     for (int tile = 0; tile < 4; tile++) begin
       for (int i = 0; i < 4; i++) begin
-        turn_a_load[tile][i] = horizontal[4*tile+i][15:0];
+        turn_a_load[tile][i] = horizontal[4*tile+i];
       end
     end
   end
@@ -274,7 +274,7 @@ module cclm_transform
 
   // forward vertical pass
   logic vertical_valid;
-  logic [15:0][16:0] vertical;
+  logic [15:0][15:0] vertical;
   logic [COMPONENT_W+3:0] vertical_tag;
 
   cclm_dct16 #(
@@ -297,7 +297,7 @@ module cclm_transform
   // one quad of vertical frequencies per cycle
   logic serial_valid;
   logic [1:0] serial_quad;
-  logic [15:0][16:0] serial;
+  logic [15:0][15:0] serial;
   logic [COMPONENT_W+3:0] serial_tag;
   info_t serial_info;
 
