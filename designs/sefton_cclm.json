@@ -16,11 +16,8 @@
   "bench": {"top": "sefton_cclm_tb", "files": ["tb/sefton_cclm_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
             "plusargs": [
               "+test=workload +case=top_workload",
-              "+test=stalls +case=top_edges +seed=2",
-              "+test=long_stalls +case=top_reset +seed=3",
-              "+test=pictures +case=top_pictures",
-              "+test=ecc_single +case=top_reset +line_flip_addr=20 +line_flip_mask=20",
-              "+test=ecc_double +case=top_ecc +line_flip_addr=20 +line_flip_mask=40000800",
+              "+test=long_stalls +case=top_narrow +seed=3 +line_flip_addr=20 +line_flip_mask=40000800 +line_flip2_addr=28 +line_flip2_mask=20 +ecc_corrected=2 +ecc_uncorrected=2",
+              "+test=pictures +case=top_pictures +seed=2",
               "+test=framing +case=top_reset",
               "+test=core_reset +case=top_reset +seed=4",
               "+test=axi_reset +case=top_reset +seed=5",

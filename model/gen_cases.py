@@ -6,8 +6,8 @@ import numpy as np
 
 import cclm
 import hexfile
-from cclm_model import AboveLine, LINE_ENTRIES, run_lane, run_pictures
-from dispatch import Picture
+from cclm_model import AboveLine, LINE_ENTRIES, PictureState, Streams, process_block, run_lane, run_pictures
+from dispatch import Picture, ctu_row_blocks
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -15,9 +15,16 @@ ROOT = Path(__file__).resolve().parent.parent
 POISON_PLANTS = ((4, "ecc"), (6, "ecc"), (92, "ecc"), (167, "ecc"), (191, "ecc"), (192, "ecc"),
                  (228, "tag"), (250, "ecc"))
 
-# top_ecc plants in the 39-bit stored word
-ECC_SINGLE = (108, (5,))
+# top_narrow plants in the 39-bit stored word, both read by blocks 0 and 1 of CTU row 1
+ECC_SINGLE = (28, (5,))
 ECC_DOUBLE = (20, (11, 30))
+
+# top_workload: the third picture's row 0 waits for the end of the first picture, and the second joins the first
+WORKLOAD = (Picture(544, 288, 32), Picture(32, 32, 22), Picture(32, 32, 42))
+
+# top_pictures: the second picture joins the first and rewrites its above line, the third is deferred
+PICTURES = (Picture(320, 160, 27), Picture(288, 160, 37), Picture(32, 32, 22))
+PICTURES_DEFERRED = {2}
 
 
 def make_content(rng, width, height):
@@ -74,8 +81,8 @@ def write_streams(directory, streams, pictures, lane, first_row):
     hexfile.write_lines(directory / "meta.hex", [hexfile.word_line(count, 8) for count in counts])
 
 
-def write_top_case(out, name, pictures, contents, poison=()):
-    streams, _, line = run_pictures(pictures, contents, AboveLine(poison=poison))
+def write_top_case(out, name, pictures, contents, poison=(), deferred=()):
+    streams, _, line = run_pictures(pictures, contents, AboveLine(poison=poison), deferred)
     directory = out / name
     write_streams(directory, streams, pictures, 0, 0)
     hexfile.write_lines(directory / "pictures.hex",
@@ -83,11 +90,22 @@ def write_top_case(out, name, pictures, contents, poison=()):
     return streams, line
 
 
-def write_lane_case(out, name, picture, content, row, line_init, poison=()):
+def run_lane_pictures(pictures, contents, row, line):
+    """one CTU row of each picture on its lane, one picture after the other"""
+    streams = Streams()
+    for number, (picture, content) in enumerate(zip(pictures, contents)):
+        state = PictureState(*content, holds_rows_above=False)
+        for index, block in enumerate(ctu_row_blocks(picture, row, number)):
+            outcome = process_block(block, state, line)
+            streams.add(block, state, outcome, index == 0)
+    return streams, line
+
+
+def write_lane_case(out, name, pictures, contents, row, line_init, poison=()):
     line = line_init.copy(poison)
-    streams, _, line = run_lane(picture, content, row, line)
+    streams, line = run_lane_pictures(pictures, contents, row, line)
     directory = out / name
-    write_streams(directory, streams, [picture], row % 4, row)
+    write_streams(directory, streams, pictures, row % 4, row)
     hexfile.write_lines(directory / "info.hex", [hexfile.word_line(block.descriptor(), 6) for block in streams.blocks])
     hexfile.write_lines(directory / "line_init.hex", [hexfile.word_line(entry, 8) for entry in line_init.entries])
     hexfile.write_lines(directory / "line_final.hex", [hexfile.word_line(entry, 8) for entry in line.entries])
@@ -134,7 +152,7 @@ def describe_picks(streams, addresses):
 def write_poison_readme(directory, notes):
     ecc = ", ".join(str(address) for address, kind in POISON_PLANTS if kind == "ecc")
     tag = ", ".join(str(address) for address, kind in POISON_PLANTS if kind == "tag")
-    text = f"""lane_poison is lane_row with poisoned above-line entries.
+    text = f"""lane_poison is lane 1 on CTU row 1 of a 512x384 picture at qp 32, with poisoned above-line entries.
 
 Reads of addresses {ecc} return above_rsp_poison high as an uncorrectable
 error. The entry at address {tag} holds row tag 2 in line_init.hex where a reader in CTU row 1
@@ -148,7 +166,8 @@ The picks that meet a planted address (mode numbers as in the result word):
 
 
 def write_ecc_readme(directory, notes, counts):
-    text = f"""top_ecc is one 256x384 picture at qp 32 with two faults planted in the above-line memory.
+    text = f"""top_narrow is one 128x256 picture at qp 30, one CTU wide, with two faults planted in the
+above-line memory.
 
 | address | bits of the 39-bit stored word | expected |
 |---|---|---|
@@ -156,7 +175,7 @@ def write_ecc_readme(directory, notes, counts):
 | {ECC_DOUBLE[0]} | {", ".join(str(bit) for bit in ECC_DOUBLE[1])} | uncorrectable, every read returns poison |
 
 The faults are permanent: every read of the address returns the stored word with these bits
-inverted, whichever CTU row wrote it last, so both CTU row 1 and CTU row 2 meet them.
+inverted, whichever CTU row wrote it last. CTU row 1 reads the line that CTU row 0 wrote.
 The expected outputs treat every read of address {ECC_DOUBLE[0]} as poisoned. A block reads each
 entry that one of its models can pick once, so after the picture ECC_CORRECTED reads {counts[0]},
 ECC_UNCORRECTED reads {counts[1]}, ECC_FIRST reads 0x{(1 << 31) | ECC_DOUBLE[0]:08x} and ORDER_ERRORS reads {counts[2]}.
@@ -174,53 +193,55 @@ def main():
     out = Path(args.out)
     summary = []
 
-    # lane cases
-    row_picture = Picture(512, 384, 32)
-    row_content = make_content(np.random.default_rng(101), row_picture.width, row_picture.height)
-    row_line = line_after_row(row_picture, row_content, 0)
-    lane_row, _ = write_lane_case(out, "lane_row", row_picture, row_content, 1, row_line)
+    # lane cases: lane_row on CTU row 2, so that both bits of the row tag are 1 somewhere in the lane cases
+    row_picture = Picture(384, 512, 32)
+    row_content = make_content(np.random.default_rng(104), row_picture.width, row_picture.height)
+    row_line = line_after_row(row_picture, row_content, 1)
+    lane_row, _ = write_lane_case(out, "lane_row", [row_picture], [row_content], 2, row_line)
     top_check, _, _ = run_pictures([row_picture], [row_content])
-    assert same_outputs(lane_row, top_check, 1), "lane run and picture run disagree"
+    assert same_outputs(lane_row, top_check, 2), "lane run and picture run disagree"
     summary.append(("lane_row", winner_counts(lane_row)))
 
     edge_picture = Picture(352, 288, 30)
     edge_content = make_content(np.random.default_rng(102), edge_picture.width, edge_picture.height)
-    lane_top, _ = write_lane_case(out, "lane_top", edge_picture, edge_content, 0, AboveLine())
+    lane_top, _ = write_lane_case(out, "lane_top", [edge_picture], [edge_content], 0, AboveLine())
     summary.append(("lane_top", winner_counts(lane_top)))
 
-    poisoned_line = row_line.copy()
+    poison_picture = Picture(512, 384, 32)
+    poison_content = make_content(np.random.default_rng(101), poison_picture.width, poison_picture.height)
+    poison_line = line_after_row(poison_picture, poison_content, 0)
+
+    poisoned_line = poison_line.copy()
     # the top checks the row tag, so a wrong tag also comes back as poison
     ecc_addresses = [address for address, _ in POISON_PLANTS]
     for address, kind in POISON_PLANTS:
         if kind == "tag":
             entry = poisoned_line.entries[address]
             poisoned_line.entries[address] = (entry & 0x3FFFFFFF) | (((entry >> 30) + 2) % 4) << 30
-    lane_poison, line = write_lane_case(out, "lane_poison", row_picture, row_content, 1, poisoned_line, ecc_addresses)
+    lane_poison, line = write_lane_case(out, "lane_poison", [poison_picture], [poison_content], 1, poisoned_line,
+                                        ecc_addresses)
     plants = [address for address, _ in POISON_PLANTS]
     poison_notes = describe_picks(lane_poison, plants)
     summary.append(("lane_poison", winner_counts(lane_poison)))
 
     # top cases
-    workload = Picture(512, 512, 32)
-    streams, _ = write_top_case(out, "top_workload", [workload],
-                                [make_content(np.random.default_rng(201), workload.width, workload.height)])
+    streams, _ = write_top_case(out, "top_workload", WORKLOAD,
+                                [make_content(np.random.default_rng(201 + 5 * n), p.width, p.height)
+                                 for n, p in enumerate(WORKLOAD)])
     summary.append(("top_workload", winner_counts(streams)))
 
-    pair = [Picture(256, 512, 27), Picture(256, 512, 37)]
-    streams, _ = write_top_case(out, "top_pictures", pair,
-                                [make_content(np.random.default_rng(202 + n), p.width, p.height) for n, p in enumerate(pair)])
+    streams, _ = write_top_case(out, "top_pictures", PICTURES,
+                                [make_content(np.random.default_rng(202 + 5 * n), p.width, p.height)
+                                 for n, p in enumerate(PICTURES)], deferred=PICTURES_DEFERRED)
     summary.append(("top_pictures", winner_counts(streams)))
 
-    streams, _ = write_top_case(out, "top_edges", [edge_picture], [edge_content])
-    summary.append(("top_edges", winner_counts(streams)))
-
-    ecc_picture = Picture(256, 384, 32)
-    ecc_content = make_content(np.random.default_rng(204), ecc_picture.width, ecc_picture.height)
-    ecc_streams, ecc_line = write_top_case(out, "top_ecc", [ecc_picture], [ecc_content], poison=[ECC_DOUBLE[0]])
-    ecc_notes = describe_picks(ecc_streams, [ECC_SINGLE[0], ECC_DOUBLE[0]])
-    ecc_counts = [sum(address == planted for address, _ in ecc_line.reads) for planted in (ECC_SINGLE[0], ECC_DOUBLE[0])]
-    ecc_counts.append(ecc_line.order_errors)
-    summary.append(("top_ecc", winner_counts(ecc_streams)))
+    narrow = Picture(128, 256, 30)
+    narrow_content = make_content(np.random.default_rng(203), narrow.width, narrow.height)
+    narrow_streams, narrow_line = write_top_case(out, "top_narrow", [narrow], [narrow_content], poison=[ECC_DOUBLE[0]])
+    ecc_notes = describe_picks(narrow_streams, [ECC_SINGLE[0], ECC_DOUBLE[0]])
+    ecc_counts = [sum(address == planted for address, _ in narrow_line.reads) for planted in (ECC_SINGLE[0], ECC_DOUBLE[0])]
+    ecc_counts.append(narrow_line.order_errors)
+    summary.append(("top_narrow", winner_counts(narrow_streams)))
 
     reset_picture = Picture(256, 256, 32)
     streams, _ = write_top_case(out, "top_reset", [reset_picture],
@@ -228,7 +249,7 @@ def main():
     summary.append(("top_reset", winner_counts(streams)))
 
     write_poison_readme(out / "lane_poison", poison_notes)
-    write_ecc_readme(out / "top_ecc", ecc_notes, ecc_counts)
+    write_ecc_readme(out / "top_narrow", ecc_notes, ecc_counts)
     for name, counts in summary:
         print(f"{name}: wins LT {counts[0]}, L {counts[1]}, T {counts[2]}")
 

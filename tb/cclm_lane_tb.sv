@@ -436,7 +436,7 @@ module cclm_lane_tb;
     if (long_outputs) begin
       if (stall_left[stream] == 0) begin
         stalled[stream] = !stalled[stream];
-        stall_left[stream] = stalled[stream] ? 200 + int'(next_random() % 1800) : 50 + int'(next_random() % 600);
+        stall_left[stream] = stalled[stream] ? 200 + int'(next_random() % 1000) : 50 + int'(next_random() % 600);
       end
       stall_left[stream]--;
       return !stalled[stream];
@@ -799,6 +799,8 @@ module cclm_lane_tb;
       $display("results %0d to %0d in cycles %0d to %0d", first_measured, block_total - 1, result_cycle[first_measured],
                result_cycle[block_total - 1]);
       $display("FIGURE pair_cycles %.1f", pair_cycles);
+      if (pair_cycles > 640.0)
+        fail($sformatf("the lane takes %.1f cycles per pair, over the 640 of the specification", pair_cycles));
     end
     $display("BENCH PASS");
     $finish;

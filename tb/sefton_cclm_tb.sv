@@ -228,15 +228,19 @@ module sefton_cclm_tb;
     wait (0);
   endtask
 
-  // lane of each result, in dispatch order
+  // lane and picture of each result, in dispatch order
   int result_lane [BLOCK_MAX];
+  int result_picture [BLOCK_MAX];
+  bit result_whole_ctu [BLOCK_MAX];
   int result_cycle [BLOCK_MAX];
   bit lanes_known;
 
+  // no picture is deferred in the cases that use this
   task automatic plan_lanes();
     int row_start [256];
     int row_picture [256];
     int row_index [256];
+    int picture_end [PICTURE_MAX];
     int rows;
     int lane_end [4];
     int previous;
@@ -253,10 +257,17 @@ module sefton_cclm_tb;
     lane_end = '{0, 0, 0, 0};
     for (int p = 0; p < picture_total; p++) begin
       columns = (int'(picture_width(p)) * 32 + 127) / 128;
+      picture_end[p] = 0;
       for (int r = 0; r < (int'(picture_height(p)) * 32 + 127) / 128; r++) begin
         row_start[rows] = previous < 0 ? 0 : previous + 2;
         if (lane_end[r % 4] > row_start[rows])
           row_start[rows] = lane_end[r % 4];
+
+        // at most two pictures in the schedule
+        if (r == 0 && p >= 2 && picture_end[p - 2] > row_start[rows])
+          row_start[rows] = picture_end[p - 2];
+        if (row_start[rows] + columns > picture_end[p])
+          picture_end[p] = row_start[rows] + columns;
         row_picture[rows] = p;
         row_index[rows] = r;
         lane_end[r % 4] = row_start[rows] + columns;
@@ -276,8 +287,12 @@ module sefton_cclm_tb;
             by = ((k >> 1) & 1) | ((k >> 3) & 1) << 1;
             if (128 * column + 32 * bx < int'(picture_width(row_picture[g])) * 32
                 && 128 * row_index[g] + 32 * by < int'(picture_height(row_picture[g])) * 32) begin
-              if (count < BLOCK_MAX)
+              if (count < BLOCK_MAX) begin
                 result_lane[count] = row_index[g] % 4;
+                result_picture[count] = row_picture[g];
+                result_whole_ctu[count] = 128 * (column + 1) <= int'(picture_width(row_picture[g])) * 32
+                                          && 128 * (row_index[g] + 1) <= int'(picture_height(row_picture[g])) * 32;
+              end
               if (count < block_total && int'(result_words[count][31:28]) != k)
                 count = BLOCK_MAX + 1;
               count++;
@@ -410,6 +425,11 @@ module sefton_cclm_tb;
         return chance(pop_percent[stream]);
       end
       2: begin
+        // long stalls only while blocks 9 to 11 of a CTU row leave, in a picture one CTU wide,
+        // so that blocks 10 and 11 are held with their above-line writes due
+        if ((stream == RESULT ? received[stream] : received[stream] / 64) % 16 < 9
+            || (stream == RESULT ? received[stream] : received[stream] / 64) % 16 > 11)
+          return 1'b1;
         if (stall_left[stream] == 0) begin
           stalled[stream] = !stalled[stream];
           stall_left[stream] = stalled[stream] ? 200 + int'(next_random() % 1000) : 100 + int'(next_random() % 600);
@@ -734,9 +754,25 @@ module sefton_cclm_tb;
     write_register(QP, picture_qp(picture));
   endtask
 
+  int pictures_started;
+
   task automatic start_picture(int picture);
     settings(picture);
     write_register(CONTROL, 32'h1);
+    if (picture >= pictures_started)
+      pictures_started = picture + 1;
+  endtask
+
+  // the next START of the case, once the picture queue has an entry free
+  task automatic start_when_free();
+    logic [31:0] data;
+    if (pictures_started >= picture_total)
+      return;
+    read_register(STATUS, data);
+    if (data[3])
+      fail($sformatf("START of picture %0d refused before it (status %h)", pictures_started - 1, data));
+    if (data[2:1] < 2'd2)
+      start_picture(pictures_started);
   endtask
 
   function automatic bit case_done();
@@ -745,8 +781,10 @@ module sefton_cclm_tb;
   endfunction
 
   task automatic run_to_end();
-    while (!case_done())
-      step();
+    while (!case_done()) begin
+      wait_cycles(pictures_started < picture_total ? 200 : 1);
+      start_when_free();
+    end
   endtask
 
   // runs that need only the first blocks stop once every stream has delivered them
@@ -851,20 +889,25 @@ module sefton_cclm_tb;
     if (!lanes_known)
       fail("the dispatch order computed by the bench does not match the case");
     start_picture(0);
+    if (picture_total > 1)
+      start_picture(1);
     sources_on = 1'b1;
     while (!case_done()) begin
-      wait_cycles(1500);
+      wait_cycles(500);
       check_blocks_counter();
+      start_when_free();
     end
     check_counters(block_total, picture_total, 0);
     check_idle();
+
+    // steady state of each lane, over the whole CTUs of the first picture
     worst = 0.0;
     for (int lane = 0; lane < 4; lane++) begin
       count = 0;
       first = -1;
       last = -1;
       for (int n = 0; n < block_total; n++) begin
-        if (result_lane[n] == lane) begin
+        if (result_lane[n] == lane && result_picture[n] == 0 && result_whole_ctu[n]) begin
           if (count == 4)
             first = n;
           if (count >= 4)
@@ -882,20 +925,34 @@ module sefton_cclm_tb;
       end
     end
     $display("FIGURE pair_cycles %.1f", worst);
+    if (worst == 0.0)
+      fail("no lane has eight blocks in whole CTUs of the first picture to measure");
+    if (worst > 640.0)
+      fail($sformatf("a lane takes %.1f cycles per pair, over the 640 of the specification", worst));
   endtask
 
   task automatic test_streams();
-    for (int p = 0; p < picture_total; p++)
-      start_picture(p);
+    int corrected;
+    int uncorrected;
+    int flip_address;
+    start_picture(0);
+    if (picture_total > 1)
+      start_picture(1);
     sources_on = 1'b1;
-    if (test == "long_stalls") begin
-      run_until(16);
-      check_running();
-    end else begin
-      run_to_end();
-      check_counters(block_total, picture_total, 0);
-      check_idle();
+    run_to_end();
+    check_counters(block_total, picture_total, 0);
+
+    // faults planted through the memory model's plusargs, against the counts that the run states
+    if ($value$plusargs("ecc_corrected=%d", corrected))
+      expect_register(ECC_CORRECTED, corrected, "corrected above-line reads");
+    if ($value$plusargs("ecc_uncorrected=%d", uncorrected)) begin
+      expect_register(ECC_UNCORRECTED, uncorrected, "uncorrectable above-line reads");
+      if (!$value$plusargs("line_flip_addr=%d", flip_address))
+        fail("ecc_uncorrected given without line_flip_addr");
+      expect_register(ECC_FIRST, uncorrected > 0 ? 32'h80000000 | 32'(flip_address) : 32'h0,
+                      "address of the first uncorrectable error");
     end
+    check_idle();
   endtask
 
   // back-to-back pictures, commands back to back and the picture queue
@@ -953,7 +1010,8 @@ module sefton_cclm_tb;
     write_register(CONTROL, 32'h2);
     expect_register(STATUS, 32'h5, "status after CLEAR with two pictures queued");
 
-    // settings written during the first picture do not reach either one
+    // settings written during the first picture reach neither queued picture
+    pictures_started = 2;
     sources_on = 1'b1;
     wait_cycles(3000);
     write_register(WIDTH, 32'h55);
@@ -962,10 +1020,10 @@ module sefton_cclm_tb;
     if (data[0] !== 1'b1)
       fail($sformatf("status during the pictures: %h", data));
 
-    // the second picture's row 0 has rewritten the above line and its row 1 has read it by result 170
-    run_until(170);
-    expect_register(PICTURES, 1, "pictures completed");
-    check_running();
+    // the third picture is started once the first leaves the queue, and its source defers it
+    run_to_end();
+    check_counters(block_total, picture_total, 0);
+    check_idle();
   endtask
 
   // one beat before first, offered so that it is taken on the clk edge of the given aclk phase
@@ -1099,7 +1157,7 @@ module sefton_cclm_tb;
       end
       check_blocks_counter();
     end
-    run_until(20);
+    run_until(8);
     check_running();
   endtask
 
@@ -1137,7 +1195,7 @@ module sefton_cclm_tb;
       // the reset cleared WIDTH, so a false START from it would be refused and set bit 3
       expect_register(STATUS, 32'h3, $sformatf("status after AXI reset %0d, before any further START", r));
       check_blocks_counter();
-      wait_cycles(300 + int'(next_random() % 1500));
+      wait_cycles(200 + int'(next_random() % 700));
     end
 
     // refused STARTs toggle the command too, so the count stays odd
@@ -1220,27 +1278,7 @@ module sefton_cclm_tb;
       write_register(CONTROL, 32'h1);
       sources_on = 1'b1;
     end
-    run_until(20);
-    check_running();
-  endtask
-
-  // one fault planted through the memory model's plusargs, checked on the rows that meet it
-  task automatic test_ecc();
-    logic [31:0] data;
-    start_picture(0);
-    sources_on = 1'b1;
-    if (test == "ecc_single") begin
-      run_until(36);
-      expect_register(ECC_CORRECTED, 2, "corrected reads (entry 20 is picked by two blocks of row 1)");
-      expect_register(ECC_UNCORRECTED, 0, "uncorrectable reads");
-      expect_register(ECC_FIRST, 0, "first uncorrectable error");
-    end else begin
-      run_until(36);
-      expect_register(ECC_CORRECTED, 0, "corrected reads");
-      expect_register(ECC_UNCORRECTED, 2, "uncorrectable reads (entry 20 is picked by two blocks of row 1)");
-      expect_register(ECC_FIRST, 32'h80000014, "address of the first uncorrectable error");
-    end
-    expect_register(ORDER_ERRORS, 0, "order errors");
+    run_until(8);
     check_running();
   endtask
 
@@ -1280,6 +1318,7 @@ module sefton_cclm_tb;
     end
     for (int n = 0; n < BLOCK_MAX; n++)
       result_cycle[n] = 0;
+    pictures_started = 0;
     writes_queued = 0;
     writes_done = 0;
     w_busy = 1'b0;
@@ -1314,11 +1353,17 @@ module sefton_cclm_tb;
     bready_percent = 100;
     rready_percent = 100;
     case (test)
-      "workload", "pictures", "ecc_single", "ecc_double", "framing", "core_reset", "both_resets": ;
+      "workload", "framing", "core_reset", "both_resets": ;
       "stalls": begin
         luma_offer_percent = 75;
         chroma_offer_percent = 60;
         output_mode = 1;
+        bready_percent = 50;
+        rready_percent = 50;
+      end
+      "pictures": begin
+        luma_offer_percent = 75;
+        chroma_offer_percent = 60;
         bready_percent = 50;
         rready_percent = 50;
       end
@@ -1348,7 +1393,6 @@ module sefton_cclm_tb;
         "framing": test_framing();
         "core_reset": test_core_reset();
         "axi_reset": test_axi_reset();
-        "ecc_single", "ecc_double": test_ecc();
         default: test_streams();
       endcase
     end

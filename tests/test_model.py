@@ -13,7 +13,7 @@ import cclm  # noqa: E402
 import transform  # noqa: E402
 from cclm_model import AboveLine, build_templates, run_lane, run_pictures  # noqa: E402
 from dispatch import Picture, block_x, block_y, dispatch_order, inside, row_schedule  # noqa: E402
-from gen_cases import make_content  # noqa: E402
+from gen_cases import PICTURES, PICTURES_DEFERRED, WORKLOAD, make_content  # noqa: E402
 
 SEQUENCES = [
     [Picture(512, 512, 32)],
@@ -163,6 +163,34 @@ def test_deferred_picture_follows_the_whole_previous_one():
     first = [b.picture for b in deferred].index(1)
     assert all(block.picture == 0 for block in deferred[:first])
     assert all(block.picture == 1 for block in deferred[first:])
+
+
+def last_steps(pictures, schedule):
+    last = {}
+    for number, _, start in schedule:
+        last[number] = max(last.get(number, 0), start + pictures[number].ctu_columns - 1)
+    return last
+
+
+def test_top_cases_reach_the_picture_rules():
+    # top_workload: the second picture joins the first, and the third would join it but for the two-picture rule
+    schedule = row_schedule(WORKLOAD)
+    last = last_steps(WORKLOAD, schedule)
+    starts = {number: start for number, row, start in reversed(schedule) if row == 0}
+    assert starts[1] <= last[0]
+    previous = max(start for number, _, start in schedule if number == 1)
+    assert previous + 2 <= last[0] and starts[2] == last[0] + 1
+
+    # top_pictures: the second joins the first, and the third is deferred where it would join the second
+    joined = row_schedule(PICTURES)
+    last = last_steps(PICTURES, joined)
+    starts = {number: start for number, row, start in reversed(joined) if row == 0}
+    assert starts[1] <= last[0] and PICTURES[1].ctu_rows > 1
+    assert starts[2] <= last[1]
+    order = dispatch_order(PICTURES, PICTURES_DEFERRED)
+    third = [b.picture for b in order].index(2)
+    assert all(block.picture == 2 for block in order[third:])
+    assert PICTURES[0].width != PICTURES[1].width and len({p.qp for p in PICTURES}) == 3
 
 
 def small_picture(seed, width, height, qp=32):
