@@ -25,6 +25,7 @@ ROUTING_LAYERS = ("M2", "M7")
 SUPPLY_LAYERS = {"M8", "M9"}
 LANE_CHAINS = 4
 TOP_CHAINS = (4, 5)
+SYNCHRONIZERS = ("u_core_reset_sync", "u_axi_reset_sync")
 
 
 def box_of(shape):
@@ -50,10 +51,10 @@ def read_pinlist(path):
 
 
 def follow_chain(block, chain, lanes):
-    # lanes and scan flops from scan_in to scan_out, through buffers and lockup latches, and where it stops
+    # lanes, lockup latches and scan flops from scan_in to scan_out, through buffers, and where it stops
     end = block.findBTerm(f"scan_out[{chain}]")
     net = block.findBTerm(f"scan_in[{chain}]").getNet()
-    passed_lanes, flops = [], []
+    passed, flops = [], []
     limit = len(block.getInsts())
     while net is not None and (end.getNet() is None or net.getName() != end.getNet().getName()):
         follow = None
@@ -61,12 +62,13 @@ def follow_chain(block, chain, lanes):
             inst = iterm.getInst()
             pin = iterm.getMTerm().getName()
             if inst.getName() in lanes and pin == f"scan_in[{chain}]":
-                passed_lanes.append(inst.getName())
+                passed.append(inst.getName())
                 follow = inst.findITerm(f"scan_out[{chain}]")
             elif inst.getMaster().getName().startswith("SDFH") and pin == "SI":
                 flops.append(inst.getName())
                 follow = inst.findITerm("QN")
             elif inst.getMaster().getName().startswith("DLL") and pin == "D":
+                passed.append(inst)
                 follow = inst.findITerm("Q")
             elif not inst.getMaster().isBlock() and iterm.isInputSignal():
                 outputs = [other for other in inst.getITerms() if other.isOutputSignal()]
@@ -75,9 +77,25 @@ def follow_chain(block, chain, lanes):
             if follow is not None:
                 break
         if follow is None or len(flops) > limit:
-            return passed_lanes, flops, net.getName()
+            return passed, flops, net.getName()
         net = follow.getNet()
-    return passed_lanes, flops, None if net is not None else "an open output"
+    return passed, flops, None if net is not None else "an open output"
+
+
+def clocked_by(inst, port):
+    # the clock pin's net leads back to the port through buffers alone, so the latch opens while it is low
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(64):
+        if net is None:
+            return False
+        if any(term.getName() == port for term in net.getBTerms()):
+            return True
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith(("BUF", "CLKBUF", "HB")):
+            return False
+        inputs = [iterm for iterm in drivers[0].getInst().getITerms() if iterm.isInputSignal()]
+        net = inputs[0].getNet() if len(inputs) == 1 else None
+    return False
 
 
 def main():
@@ -234,22 +252,36 @@ def main():
           f"signals to {ROUTING_LAYERS[1]}, supply on {sorted(supply_layers)} above",
           f"{len(high)} signal nets above {ROUTING_LAYERS[1]}, supply above it on {sorted(supply_layers)}")
 
-    # scan: chains 0 to 3 through the lanes in turn, 4 and 5 through every top scan flop
+    # scan: chains 0 to 3 through the lanes in turn with a lockup latch between lanes, 4 and 5 through every
+    # top scan flop, and no reset synchronizer flop in a chain
     flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
     lane_order = sorted(LANES)
-    broken, lengths, seen = [], [], set()
+    broken, lengths, seen, latches = [], [], set(), 0
     for chain in range(LANE_CHAINS):
-        passed_lanes, chained, stop = follow_chain(block, chain, lane_order)
-        if passed_lanes != lane_order or chained or stop:
-            broken.append(f"chain {chain} passes {passed_lanes} and {len(chained)} top flops, stops at {stop}")
+        passed, chained, stop = follow_chain(block, chain, lane_order)
+        names = [item if isinstance(item, str) else "latch" for item in passed]
+        expected = [item for lane in lane_order for item in ("latch", lane)][1:]
+        if names != expected or chained or stop:
+            broken.append(f"chain {chain} passes {names} and {len(chained)} top flops, stops at {stop}")
+        for item in passed:
+            if isinstance(item, str):
+                continue
+            latches += 1
+            if not clocked_by(item, "clk"):
+                broken.append(f"lockup latch {item.getName()} of chain {chain} is not clocked by clk")
     for chain in TOP_CHAINS:
-        passed_lanes, chained, stop = follow_chain(block, chain, lane_order)
-        if passed_lanes or stop or seen & set(chained):
-            broken.append(f"chain {chain} passes {passed_lanes}, stops at {stop}")
+        passed, chained, stop = follow_chain(block, chain, lane_order)
+        if passed or stop or seen & set(chained):
+            broken.append(f"chain {chain} passes {[getattr(item, 'getName', lambda: item)() for item in passed]}, "
+                          f"stops at {stop}")
         seen |= set(chained)
         lengths.append(len(chained))
     balanced = max(lengths) - min(lengths) <= 1
-    check("scan chains", not broken and seen == flops and balanced, f"lanes on 0-3, {lengths} on 4-5",
+    synchronizers = sorted(name for name in flops if any(part in name for part in SYNCHRONIZERS))
+    if synchronizers:
+        broken.append(f"reset synchronizer flops scanned: {synchronizers[:2]}")
+    check("scan chains", not broken and seen == flops and balanced,
+          f"lanes on 0-3 with {latches} lockup latches, {lengths} on 4-5",
           f"{broken[:2]}, {len(flops - seen)} scan flops in no chain, lengths {lengths}")
 
     for name, passed, figure in results:

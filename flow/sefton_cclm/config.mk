@@ -47,5 +47,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.45
+# At a target density of 0.45 global placement diverged past an overflow of 0.3 on the tall lanes and did not
+# notice it (wire length 30 times the start). At 0.65 it detects the divergence and returns to its best snapshot.
+export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl

@@ -36,9 +36,42 @@ for {set part 0} {$part < $chain_count} {incr part} {
 }
 puts "scan: $count flops in chains $::scan_chains of $lengths"
 
+# Lockup latches between lanes. Each lane has its own clock tree, so chains 0 to 3 hold their bit in a latch
+# that is open while clk is low on the way from one lane to the next. The latch stands beside the receiving
+# lane's scan_in pin, which the loop below moves into the spine.
+set block [ord::get_db_block]
+set latch_master [[ord::get_db] findMaster $::lockup_master]
+if {$latch_master eq "NULL"} {
+  error "scan: no lockup latch $::lockup_master"
+}
+set lanes [lmap role {lane0 lane1 lane2 lane3} {role_macro $role}]
+set latches 0
+for {set chain 0} {$chain < 4} {incr chain} {
+  for {set index 1} {$index < [llength $lanes]} {incr index} {
+    set lane [lindex $lanes $index]
+    set scan_in [$lane findITerm scan_in\[$chain\]]
+    set chain_net [$scan_in getNet]
+    if {$chain_net eq "NULL"} {
+      error "scan: [$lane getName]/scan_in\[$chain\] is open"
+    }
+    set name scan_lockup_chain${chain}_lane${index}
+    set latch [odb::dbInst_create $block $latch_master $name]
+    set latched [odb::dbNet_create $block $name]
+    $scan_in disconnect
+    $scan_in connect $latched
+    [$latch findITerm D] connect $chain_net
+    [$latch findITerm Q] connect $latched
+    [$latch findITerm CLK] connect [[$lane findITerm clk] getNet]
+    set pin [$scan_in getBBox]
+    $latch setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    $latch setPlacementStatus PLACED
+    incr latches
+  }
+}
+puts "scan: $latches lockup latches between lanes"
+
 # Timing-driven placement strings repair buffers straight across a lane, out of the legalizer's reach
 # (DPL-0036), so every cell that lies on a macro or a blockage is moved to the nearest free row first.
-set block [ord::get_db_block]
 set keepouts {}
 foreach inst [block_macros] {
   lappend keepouts [$inst getBBox]

@@ -15,3 +15,4 @@ set ::macro_roles {
 # only. The reset synchronizers stay out of the chains.
 set ::scan_chains {4 5}
 set ::scan_excluded {*u_core_reset_sync* *u_axi_reset_sync*}
+set ::lockup_master DLLx1_ASAP7_75t_R
