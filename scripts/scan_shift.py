@@ -1,0 +1,195 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+import time
+
+import scan_netlist
+from scan_netlist import CheckError, root
+
+MARGIN = 256
+
+
+def connection(text, instance, pin, netlist):
+    match = re.search(r"_ASAP7_75t_\w+\s+" + re.escape(instance) + r"\s*\([^;]*?\." + pin + r"\(([^)]*)\)", text)
+    if not match:
+        raise CheckError(f"no {pin} connection of {instance} in {netlist}")
+    return match.start(1), match.end(1)
+
+
+def break_copy(netlist, module, chains, cells, fault):
+    text = netlist.read_text()
+    instances = {name: (cell, pins) for cell, name, pins in module.instances}
+
+    if fault == "gate":
+        clocked = {net for cell, _, pins in module.instances if cell.startswith("SDFH") for net in pins.get("CLK", [])}
+        for cell, name, pins in module.instances:
+            if cells.get(cell, {}).get("gate") and set(pins.get("GCLK", [])) & clocked:
+                start, end = connection(text, name, "SE", netlist)
+                netlist.write_text(text[:start] + "1'b0" + text[end:])
+                print(f"fault: SE of the clock gate {name} tied low")
+                return
+        raise CheckError("no clock gate drives a scan flop")
+
+    own = [record for record in chains if any("/chain" not in name for name in record["path"])]
+    if len(own) < 2:
+        raise CheckError("fewer than two chains hold flops of the level itself")
+    flops = []
+    for record in own[:2]:
+        path = [name for name in record["path"] if "/chain" not in name and "SI" in instances[name][1]]
+        flops.append(path[len(path) // 2])
+    if fault == "broken":
+        start, end = connection(text, flops[0], "SI", netlist)
+        text = text[:start] + "1'b0" + text[end:]
+        print(f"fault: SI of {flops[0]} (chain {own[0]['chain']}) tied low")
+    else:
+        first, second = connection(text, flops[0], "SI", netlist), connection(text, flops[1], "SI", netlist)
+        if first[0] > second[0]:
+            first, second = second, first
+        a, b = text[first[0]:first[1]], text[second[0]:second[1]]
+        text = text[:first[0]] + b + text[first[1]:second[0]] + a + text[second[1]:]
+        print(f"fault: SI of {flops[0]} (chain {own[0]['chain']}) and {flops[1]} (chain {own[1]['chain']}) swapped")
+    netlist.write_text(text)
+
+
+def build(level, directory, netlists, models, chains_count, controls):
+    sources = [str(models), str(directory / "physical_cells.v")] + [str(path) for path in scan_netlist.macro_models]
+    sources += [str(path) for path in netlists.values()] + [str(directory / "harness.v"), str(root / "tb/scan_shift_tb.sv")]
+    if scan_netlist.up_to_date(directory / "obj/Vscan_shift_tb", sources):
+        return
+
+    # A hardened block is built once for all of its instances. The hierarchical build compiles a block from
+    # two makes at once when given two jobs, so it gets one.
+    blocks = scan_netlist.levels[level]["blocks"]
+    hierarchy = []
+    jobs = "2"
+    if blocks:
+        configuration = directory / "blocks.vlt"
+        scan_netlist.write_if_changed(configuration, "`verilator_config\n" +
+                                      "".join(f'hier_block -module "{block}"\n' for block in blocks))
+        hierarchy = ["--hierarchical", str(configuration)]
+        jobs = "1"
+
+    # The C++ of a netlist this size takes most of the build, and the shift takes seconds at any level of
+    # optimization, so the compiler does not optimize.
+    command = ["verilator", "--binary", "--timing", "-j", jobs, "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--x-initial", "unique", "--top-module", "scan_shift_tb", "-Mdir", str(directory / "obj"),
+               "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_SLOW=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O0",
+               f"-GCHAINS={chains_count}", f"-GCONTROLS={controls}"] + hierarchy + sources
+    scan_netlist.run(command, directory / "verilator.log", timeout=3600)
+
+
+def shift(directory, cycles, seed):
+    log = directory / "shift.log"
+    command = [str(directory / "obj/Vscan_shift_tb"), f"+cycles={cycles}", f"+seed={seed}",
+               "+verilator+rand+reset+2", f"+verilator+seed+{seed}", "+verilator+noassert"]
+    scan_netlist.run(command, log, timeout=3600)
+    rows = re.findall(r"^SHIFT (\d+) ([01]+) ([01xz]+)$", log.read_text(), re.M)
+    if len(rows) != cycles or "SHIFT END" not in log.read_text():
+        raise CheckError(f"the shift stopped after {len(rows)} of {cycles} cycles, see {log}")
+    return rows
+
+
+def as_integer(rows, column, chain, chains_count):
+    value = 0
+    for cycle, row in enumerate(rows):
+        if row[column][chains_count - 1 - chain] == "1":
+            value |= 1 << cycle
+    return value
+
+
+def mismatches(inputs, outputs, delay, inverting, cycles):
+    window = ((1 << cycles) - 1) ^ ((1 << delay) - 1)
+    expected = inputs << delay
+    if inverting:
+        expected = ~expected
+    return ((expected ^ outputs) & window).bit_count()
+
+
+def observed_delay(inputs, outputs, cycles):
+    for delay in range(0, cycles - MARGIN // 2):
+        for inverting in (False, True):
+            if mismatches(inputs, outputs, delay, inverting, cycles) == 0:
+                return delay, inverting
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=sorted(scan_netlist.levels))
+    parser.add_argument("--odb", help="database of the level (default: its latest, final else placed)")
+    parser.add_argument("--lane-odb", help="database of the lane for the top (default: its latest)")
+    parser.add_argument("--fault", choices=("broken", "swap", "gate"), help="break a copy of the netlist first")
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+
+    level = arguments.level
+    name = level + (f"-{arguments.fault}" if arguments.fault else "")
+    directory = root / "build/scan" / name / "shift"
+    chains_count = scan_netlist.levels[level]["chains"]
+    started = time.time()
+    failures = []
+    try:
+        databases, netlists = scan_netlist.prepare(level, arguments.odb, arguments.lane_odb, directory,
+                                                   again=bool(arguments.fault))
+        for block, path in databases.items():
+            print(f"database {block}: {path}")
+        cells, models, _ = scan_netlist.shared_models(four_state=False)
+        if arguments.fault:
+            modules, chains, _ = scan_netlist.trace(level, netlists, cells)
+            break_copy(netlists[level], modules[level], chains[level], cells, arguments.fault)
+        modules, chains, left_out = scan_netlist.trace(level, netlists, cells)
+
+        # chains as the netlist stitches them
+        for block in list(scan_netlist.levels[level]["blocks"]) + [level]:
+            for record in chains[block]:
+                if record["error"]:
+                    failures.append(f"{block} chain {record['chain']}: {record['error']}")
+            if left_out[block]:
+                failures.append(f"{block}: {len(left_out[block])} scan flops on no chain, first {left_out[block][0]}")
+        chains = chains[level]
+
+        # shift through every chain
+        controls = scan_netlist.control_outputs(modules[level])
+        scan_netlist.write_harness(directory / "harness.v", modules[level], chains_count, controls)
+        scan_netlist.physical_cells(directory / "physical_cells.v", modules.values(),
+                                    set(cells) | set(modules) | {path.stem for path in scan_netlist.macro_models})
+        build(level, directory, netlists, models, chains_count, len(controls))
+        built = time.time()
+        cycles = max(record["length"] for record in chains) + MARGIN
+        rows = shift(directory, cycles, arguments.seed)
+        shifted = time.time()
+
+        print(f"{'chain':>5} {'flops':>6} {'lockups':>7} {'inverts':>7} {'observed':>9}  result")
+        for record in chains:
+            inputs = as_integer(rows, 1, record["chain"], chains_count)
+            outputs = as_integer(rows, 2, record["chain"], chains_count)
+            wrong = None
+            if not record["error"]:
+                wrong = mismatches(inputs, outputs, record["length"], record["inverting"], cycles)
+            found = observed_delay(inputs, outputs, cycles)
+            seen = "none" if found is None else f"{found[0]}{' inv' if found[1] else ''}"
+            if record["error"]:
+                result = "FAIL (netlist)"
+            elif wrong:
+                result = f"FAIL ({wrong} of {cycles - record['length']} bits wrong)"
+                failures.append(f"chain {record['chain']}: {wrong} bits differ after {record['length']} cycles")
+            else:
+                result = "ok"
+            print(f"{record['chain']:>5} {record['length']:>6} {record['lockups']:>7} "
+                  f"{'yes' if record['inverting'] else 'no':>7} {seen:>9}  {result}")
+        print(f"time: {built - started:.0f} s to build, {shifted - built:.0f} s for {cycles} shift cycles")
+    except CheckError as error:
+        failures.append(str(error))
+    except Exception as error:
+        failures.append(f"the check stopped: {error!r}")
+
+    for failure in failures:
+        print(f"error: {failure}")
+    verdict = "FAIL" if failures else "PASS"
+    print(f"scan-sim {name}: {verdict}")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
