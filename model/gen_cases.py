@@ -19,8 +19,9 @@ POISON_PLANTS = ((4, "ecc"), (6, "ecc"), (92, "ecc"), (167, "ecc"), (191, "ecc")
 ECC_SINGLE = (28, (5,))
 ECC_DOUBLE = (20, (11, 30))
 
-# top_workload: the third picture's row 0 waits for the end of the first picture, and the second joins the first
-WORKLOAD = (Picture(544, 288, 32), Picture(32, 32, 22), Picture(32, 32, 42))
+# top_workload: the second picture joins the first, and the third picture's row 0 waits for the end of the first,
+# which holds two blocks in its last step, so the rule changes the order
+WORKLOAD = (Picture(576, 288, 32), Picture(32, 32, 22), Picture(32, 32, 42))
 
 # top_pictures: the second picture joins the first and rewrites its above line, the third is deferred
 PICTURES = (Picture(320, 160, 27), Picture(288, 160, 37), Picture(32, 32, 22))

@@ -180,6 +180,9 @@ def test_top_cases_reach_the_picture_rules():
     assert starts[1] <= last[0]
     previous = max(start for number, _, start in schedule if number == 1)
     assert previous + 2 <= last[0] and starts[2] == last[0] + 1
+    final = [(row, last[0] - start) for number, row, start in schedule
+             if number == 0 and start + WORKLOAD[0].ctu_columns - 1 == last[0]]
+    assert sum(inside(WORKLOAD[0], row, column, block_x(k), block_y(k)) for row, column in final for k in range(16)) > 1
 
     # top_pictures: the second joins the first, and the third is deferred where it would join the second
     joined = row_schedule(PICTURES)
