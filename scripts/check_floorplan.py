@@ -25,7 +25,7 @@ TARGETS = {
             "luma_ping": ("MY", "west"),
             "luma_pong": ("MY", "west"),
             "cr": ("MY", "west"),
-            "transpose_a": ("MY", None),
+            "transpose_a": ("MY", "west"),
             "transpose_b": ("R90", "north"),
             "neighbour": ("R270", "south"),
         },
@@ -259,21 +259,37 @@ def main():
             if end.getNet() is not None and net.getName() == end.getNet().getName():
                 break
             follow = None
-            for iterm in net.getITerms():
-                inst = iterm.getInst()
-                pin = iterm.getMTerm().getName()
-                if inst.getName() in flops and pin == "SI":
-                    follow = inst.findITerm("QN")
-                    length += 1
-                    if inst.getName() in visited:
-                        broken.append(f"{inst.getName()} is in two chains")
-                    visited.add(inst.getName())
+            # the next scan input on this net, or behind buffers and inverters that hold and repair added
+            frontier = [net]
+            finished = False
+            for depth in range(24):
+                passed = []
+                for current in frontier:
+                    if end.getNet() is not None and current.getName() == end.getNet().getName():
+                        finished = True
+                    for iterm in current.getITerms():
+                        if not iterm.isInputSignal():
+                            continue
+                        inst = iterm.getInst()
+                        if inst.getName() in flops:
+                            if iterm.getMTerm().getName() == "SI" and follow is None:
+                                follow = inst.findITerm("QN")
+                            continue
+                        outputs = [other for other in inst.getITerms() if other.isOutputSignal()]
+                        inputs = [other for other in inst.getITerms() if other.isInputSignal()]
+                        if len(outputs) == 1 and len(inputs) == 1 and outputs[0].getNet() is not None:
+                            passed.append(outputs[0].getNet())
+                if follow is not None or finished or not passed:
                     break
-                outputs = [other for other in inst.getITerms() if other.isOutputSignal()]
-                inputs = [other for other in inst.getITerms() if other.isInputSignal()]
-                if inst.getName() not in flops and len(outputs) == 1 and len(inputs) == 1:
-                    follow = outputs[0]
-                    break
+                frontier = passed
+            if finished and follow is None:
+                break
+            if follow is not None:
+                inst = follow.getInst()
+                length += 1
+                if inst.getName() in visited:
+                    broken.append(f"{inst.getName()} is in two chains")
+                visited.add(inst.getName())
             if follow is None or follow.getNet() is None:
                 broken.append(f"chain {chain} stops at {net.getName()}")
                 break

@@ -1,0 +1,42 @@
+.PHONY: lane-pin groute eco lane-abstract lane-signoff
+
+# Sources of one pass, copied from the checkout, so that an RTL commit during the pass does not start synthesis
+# again. Pass them to every stage: make place VERILOG_FILES="$(cat build/lane_pd/files.txt)"
+LANE_PIN = build/lane_pd
+lane-pin:
+	rm -rf $(LANE_PIN)/rtl
+	mkdir -p $(LANE_PIN)/rtl
+	cp $$(python3 scripts/design_files.py cclm_lane) $(LANE_PIN)/rtl/
+	git rev-parse --short HEAD > $(LANE_PIN)/commit
+	for file in $$(python3 scripts/design_files.py cclm_lane); do \
+	  printf '%s ' $(CURDIR)/$(LANE_PIN)/rtl/$$(basename $$file); done > $(LANE_PIN)/files.txt
+
+# global routing alone, to judge overflow and timing before the detailed router starts
+groute: cts
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+	cp $(RESULTS)/5_1_grt.odb $(PRODUCTS)/groute.odb
+
+# last setup and hold repair on the routed lane, against its extracted parasitics
+eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(LEVEL)/eco.tcl ECO_ODB=$(CURDIR)/$(PRODUCTS)/final.odb \
+	  ECO_SPEF=$(RESULTS)/6_final.spef ECO_OUTPUT=$(CURDIR)/$(PRODUCTS)/eco
+	grep -q '^eco: PASS' $(PRODUCTS)/eco.rpt
+
+# Lane views for the top, one corner a session, because with several corners loaded every view gets the slow
+# clock-to-output. The slow view is also the default cclm_lane.lib.
+ABSTRACT = $(CURDIR)/$(PRODUCTS)/abstract
+ABSTRACT_ODB ?= $(PRODUCTS)/final.odb
+ABSTRACT_SPEF ?= $(RESULTS)/6_final.spef
+lane-abstract:
+	mkdir -p $(ABSTRACT)
+	for corner in slow typical fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl CORNERS=$$corner ABSTRACT_ODB=$(CURDIR)/$(ABSTRACT_ODB) \
+	    ABSTRACT_SPEF=$(ABSTRACT_SPEF) ABSTRACT_DIR=$(ABSTRACT) || exit 1; \
+	done
+	test -s $(ABSTRACT)/$(LEVEL)_typical.lib
+	test -s $(ABSTRACT)/$(LEVEL)_fast.lib
+	test -s $(ABSTRACT)/$(LEVEL).lef
+	cp $(ABSTRACT)/$(LEVEL)_slow.lib $(ABSTRACT)/$(LEVEL).lib
+
+lane-signoff:
+	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL).full
