@@ -18,7 +18,7 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - The transpose buffers move four coefficients per cycle, so Cb and Cr take 256 cycles through the transform. With fit 13 and scoring 384 a straight sequence ends at 653 cycles or later, over the 640 target.
      - serious
      - Fixed. The final inverse pass emits first the rows that the next block's template can pick, and the next fit starts on them. The loop measures 594 to 611 cycles, 597 on average.
-     - ``lane`` test=workload on lane_row and ``top`` test=workload on top_workload print ``FIGURE pair_cycles`` (597.1 and 597.2), which sign-off holds to 640
+     - ``lane`` test=workload on lane_row and ``top`` test=workload on top_workload print ``FIGURE pair_cycles`` (597.1 and 597.4), which sign-off holds to 640, and each run fails above 640. The top figure is the slowest lane over the whole CTUs of the case's first picture. A copy of the lane whose scorer yields the luma port to every reconstruction read, whichever memory it reads, gave 692.7 and 693.0 and failed both runs.
    * - R2
      - An 80-bit chroma beat of one component is two 64-bit words for one write port, so back-to-back blocks leave 16 beats unwritten after 32 cycles.
      - serious
@@ -28,12 +28,12 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - The downsampler's left tap needs luma at x = -1, which arrived with an earlier block and was stored nowhere.
      - serious
      - Fixed. The neighbour memory keeps the luma column left of each block row as sums of row pairs, and only the template positions that a selection can pick.
-     - ``lane`` test=workload on lane_row (four CTUs of a row, left neighbours inside a CTU and across CTU edges), ``lane`` test=row0 on lane_top and ``top`` test=stalls on top_edges (partial CTUs at the right and bottom edges)
+     - ``lane`` test=workload on lane_row (three CTUs of a row, left neighbours inside a CTU and across CTU edges), ``lane`` test=row0 on lane_top, and ``top`` test=workload on top_workload and test=pictures on top_pictures (partial CTUs at the right and bottom edges)
    * - R4
      - Outbound had credits only toward the dispatcher. Holding ``coeff_out_ready`` low for 64 cycles leaves 30 beats with nowhere to go.
      - serious
      - Fixed. The collector grants each lane credits for an eight-entry queue per stream, and a lane without credit stalls its transform.
-     - ``top`` test=stalls on top_edges (random ready on every output, whole picture) and test=long_stalls on top_reset (outputs held for 200 to 1,200 cycles, first 16 blocks), with every output beat held until taken. ``lane`` test=stalls and test=long_stalls fail on any beat sent without credit.
+     - ``top`` test=long_stalls on top_narrow holds each output on its own for 200 to 1,200 cycles at a time while blocks 9 to 11 of each CTU row leave, over the whole picture, and requires every output beat to be held until taken. ``top`` test=axi_reset has random ready on every output over its first 12 blocks. ``lane`` test=stalls, test=long_stalls, test=poison and test=reset_out fail on any beat sent without credit.
    * - R5
      - The kit's memory models OR new data into old and have one address port, unlike the Liberty and LEF of the register files.
      - minor
@@ -43,7 +43,7 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - A one-cycle core strobe is missed by the ``aclk`` register in one phase, and a one-period ``aclk`` command is seen twice by the core. Static timing passes both.
      - serious
      - Fixed. Commands cross as toggles, and events are counted in the core and read as stable totals.
-     - ``top`` test=framing makes framing errors one at a time in each ``aclk`` phase and then in a burst on both streams, and reads the exact count after each. ``top`` test=pictures writes START and CLEAR alone and back to back in both orders, twice with the toggles in opposite directions, and reads STATUS after each, and ``top`` test=framing requires exactly one picture queued after its single START, so a START taken twice fails it. Note that the bench's AXI master drives only on ``aclk`` edges, so both phases of ``clk`` are not reached separately, and a CLEAR taken twice is not seen by any run.
+     - ``top`` test=framing makes framing errors one at a time in each ``aclk`` phase and then in a burst on both streams, and reads the exact count after each. ``top`` test=pictures writes START and CLEAR alone and back to back in both orders, twice with the toggles in opposite directions, and reads STATUS after each, and ``top`` test=framing requires exactly one picture queued after its single START, so a START taken twice fails it. A CLEAR taken twice fails ``top`` test=pictures at the STATUS read after START and CLEAR in one write with two pictures queued, because the second CLEAR removes the start overflow that the refused START set. A copy of the dispatcher that repeats each CLEAR in the next cycle read 0x5 there against 0xd. Note that the bench's AXI master drives only on ``aclk`` edges, so both phases of ``clk`` are not reached separately.
    * - R7
      - A core reset alone in mid-block loses stream framing for every later picture, and AXI accepts a START while the core is in reset.
      - serious
@@ -53,12 +53,12 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - With one set of shadow settings, the last blocks of one picture are quantized with the next picture's QP, or the reverse.
      - serious
      - Fixed. Blocks carry their picture's tag and QP, and each lane loads its own settings with its first block of a picture.
-     - ``top`` test=pictures on top_pictures: two 256x512 pictures back to back at QP 27 and 37, with settings written during the first, up to result 170 in the second picture. Both pictures have the same size, so no run changes the size between pictures.
+     - ``top`` test=workload on top_workload: a 576x288 picture at QP 32, a 32x32 picture at QP 22 that joins it while two of its CTU rows still run on other lanes, and a 32x32 picture at QP 42. ``top`` test=pictures on top_pictures: 320x160 at QP 27, 288x160 at QP 37 that joins it, and 32x32 at QP 22, with settings written during the first picture and the third START written once the queue has an entry free. Both runs go to the end of the case.
    * - R9
      - An uncorrectable above-line error is used as read, so a wrong fit reaches the bitstream and spreads down the picture.
      - serious
      - Fixed. Poisoned samples give their models the maximum cost, and the first failing address is recorded.
-     - ``top`` test=ecc_single on top_reset (one bit of entry 20, ECC_CORRECTED reads 2 and the outputs are unchanged) and test=ecc_double on top_ecc (two bits of entry 20, ECC_UNCORRECTED reads 2 and ECC_FIRST 0x80000014), both up to result 36. ``lane`` test=poison on lane_poison. The faults are planted through the memory model's plusargs (``+line_flip_addr``, ``+line_flip_mask``, and ``+line_flip2_addr``, ``+line_flip2_mask`` for a second one), which XOR the mask into every write of the address, so a planted fault is permanent. The committed runs plant one fault each.
+     - ``top`` test=long_stalls on top_narrow plants one bit in entry 28 and two bits in entry 20, both read by blocks 0 and 1 of CTU row 1, and at the end requires ECC_CORRECTED 2, ECC_UNCORRECTED 2 and ECC_FIRST 0x80000014, with outputs unchanged by the corrected fault and poisoned by the other. ``lane`` test=poison on lane_poison. The faults are planted through the memory model's plusargs (``+line_flip_addr``, ``+line_flip_mask``, and ``+line_flip2_addr``, ``+line_flip2_mask`` for a second one), which XOR the mask into every write of the address, so a planted fault is permanent.
    * - R10
      - Bumps on a 50 um grid alternating the rails carry 9.4 mA each. Scaled from an ASAP7 case, the top's drop is about 2.1% with pad feeds and 4.4% with point feeds, against a 1.5% share.
      - serious
@@ -78,12 +78,12 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - At ``SCORE_WIDTH`` = 8 one 64-bit word gives at most six samples of a component, so eight per cycle cannot be read.
      - minor
      - Fixed. Width 8 scores Cb and Cr side by side at four samples each, sharing the luma read. A pair was measured at about 476 cycles.
-     - no committed test yet. Every committed run uses ``SCORE_WIDTH`` = 4.
+     - run record lane-width, with the lane's synthesized cells and the lane testbench's pair cycles at widths 2, 4 and 8 (1,111.9, 597.1 and 476.5), measured on lane_row as it stood then (CTU row 1 of 512x384). Every committed testbench run uses ``SCORE_WIDTH`` = 4.
    * - S1
      - Above-line luma with the two-row filter at a CTU row boundary. With the CTU's last two luma rows at 100 and 200 the line stores 150 where a decoder uses 200, so every CTU row after the first drifts from the decoder.
      - serious
      - Fixed in the model and the RTL. The writer stores the 1-2-1 filter of its last luma row, with its own left tap.
-     - every ``lane`` run on lane_row and lane_poison, whose blocks read the line, and ``top`` test=workload, test=stalls, test=pictures, test=ecc_single and test=ecc_double, which reach blocks of CTU row 1 or later. Every ``lane`` run also checks each above-line write against the model. Model test ``test_templates_across_ctu_edge_use_the_line_filter``.
+     - every ``lane`` run on lane_row and lane_poison, whose blocks read the line, and ``top`` test=workload, test=pictures and test=long_stalls, which reach blocks of CTU row 1 or later. Every ``lane`` run also checks each above-line write against the model. Model test ``test_templates_across_ctu_edge_use_the_line_filter``.
    * - S2
      - After a core reset the two input sources resume on different pictures (luma at picture 6, chroma at picture 5), and every beat count and flag still looks right.
      - serious
@@ -98,12 +98,12 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - The next picture's first row overwrites above-line entries that the current picture's last row still needs (640x512 pictures, lane 0 starts the next picture in step 5 and row 3 reads in step 6).
      - serious
      - Fixed in the dispatch order. Row 0 of a picture is scheduled as the row below the previous picture's last row, with the two-step lag.
-     - ``top`` test=pictures on top_pictures (two 256x512 pictures). It runs through the first picture, whose last row reads entries that the second picture's row 0 then rewrites, and on until the second picture's row 1 has read them. Model tests ``test_rows_lag_and_lanes_hold_one_row`` and ``test_worked_schedules`` (two 640x512 pictures).
+     - ``top`` test=pictures on top_pictures. The 288x160 picture joins the 320x160 one, so its row 0 rewrites the entries that the first picture's last row reads, two steps later, and its row 1 reads them back. Model tests ``test_rows_lag_and_lanes_hold_one_row``, ``test_worked_schedules`` (two 640x512 pictures) and ``test_top_cases_reach_the_picture_rules``.
    * - S5
      - The block order that the sources must reproduce is not defined, nor the CTU size, so a source and the dispatcher can choose differently at ramp-up, row ends and picture changes.
      - serious
      - Fixed. The CTU is 128x128 luma and the exact order is given as pseudocode in the specification, which the model and the dispatcher follow.
-     - ``top`` test=workload (512x512), test=stalls (352x288, partial CTUs) and test=pictures (two 256x512, up to result 170) compare the dispatcher's output order with the model's. test=workload also recomputes the order in the testbench and fails if the case differs. Model tests ``test_every_block_sent_once``, ``test_rows_lag_and_lanes_hold_one_row``, ``test_worked_schedules`` and ``test_at_most_two_pictures_per_step`` over six picture sequences. No top case has a picture one CTU wide.
+     - ``top`` test=workload (576x288 and two 32x32), test=pictures (320x160, 288x160 and 32x32, partial CTUs, a join and a deferral) and test=long_stalls (128x256, one CTU wide) compare the dispatcher's output order with the model's. test=workload also recomputes the order in the testbench and fails if the case differs. Model tests ``test_every_block_sent_once``, ``test_rows_lag_and_lanes_hold_one_row``, ``test_worked_schedules`` and ``test_at_most_two_pictures_per_step`` over six picture sequences.
    * - S6
      - An asynchronous reset assertion reaches synchronous-reset flops through logic, so a running domain can capture mixed settings or a false command.
      - serious
@@ -113,22 +113,22 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - The result's error bit was to be set when no clean model remains, which never happens, because CCLM-left reads only the lane's own store.
      - minor
      - Fixed. The error bit is set when poison disqualified at least one model.
-     - ``top`` test=ecc_double and ``lane`` test=poison, result words against the model
+     - ``top`` test=long_stalls on top_narrow and ``lane`` test=poison, result words against the model
    * - F2
      - Under a long output stall a lane can fit a ``top_from_line`` block before the lane above has written the line (a picture one CTU wide, the writer's transform stalled after the right column of block 10), so the fit uses stale entries.
      - serious
      - Fixed. A lane sends a block's result only after its above-line writes, and the dispatcher holds a ``top_from_line`` block until the results of the steps it reads from have left.
-     - every ``lane`` run fails on a result sent before its block's 16 writes are performed or with an above-line credit out. ``top`` test=stalls runs all of top_edges, whose later CTU rows read the line, with random ready on the outputs. No committed run holds the outputs for long while blocks read the line. ``top`` test=long_stalls stops after 16 results, before any block reads it, and no top case is one CTU wide.
+     - every ``lane`` run fails on a result sent before its block's 16 writes are performed or with an above-line credit out. ``top`` test=long_stalls on top_narrow, a picture one CTU wide, holds the outputs for 200 to 1,200 cycles at a time while blocks 9 to 11 of each CTU row leave, so row 0's writers of the line are held back while the dispatcher has row 1's ``top_from_line`` blocks to send. Every output of the picture and the above-line counters are checked, and an order error fails the run.
    * - F3
      - Three pictures can be in the schedule at once (1024x512, 384x256 and 128x128), but the picture queue has two entries, so the third START is refused and dispatch stops.
      - serious
      - Fixed. Row 0 of a picture starts after the last step of the picture two before it.
-     - model test ``test_at_most_two_pictures_per_step``, whose sequences include this one. No top case has three pictures.
+     - ``top`` test=workload on top_workload, whose third picture starts in the step after the first picture's last step (9, where the row lag alone gives 8). The testbench writes a third START only once STATUS shows a free queue entry, here and in test=pictures, and fails on a refused START. A dispatcher without the rule is not caught, because at the third picture's join the source offers a block of the first picture, so the dispatcher defers the third picture to the same place (a copy of the dispatcher without the rule passed test=workload). Model tests ``test_at_most_two_pictures_per_step`` and ``test_top_cases_reach_the_picture_rules``.
    * - F4
      - Whether a next picture exists is not known where its first row would join, so the last picture would wait for ever, or the order would depend on when START arrives.
      - serious
      - Fixed. ``first`` on the next luma block decides at the join, and a picture without it is deferred until the previous one ends.
-     - model test ``test_deferred_picture_follows_the_whole_previous_one``. No committed top run joins or defers a picture, because the second picture of top_pictures starts after the first has ended.
+     - ``top`` test=workload (the second picture joins the first) and test=pictures (the second joins, the third is deferred) on their cases, outputs against the model. Model tests ``test_deferred_picture_follows_the_whole_previous_one`` and ``test_top_cases_reach_the_picture_rules``.
    * - F5
      - The plan counts the spine as four cycles, but its path has five registers (input register, dispatcher, two stations, lane port register).
      - minor

@@ -1369,6 +1369,7 @@ module sefton_cclm_tb;
       end
       "long_stalls": output_mode = 2;
       "axi_reset": begin
+        output_mode = 1;
         bready_percent = 40;
         rready_percent = 40;
       end
