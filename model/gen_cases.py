@@ -203,7 +203,8 @@ def main():
     assert same_outputs(lane_row, top_check, 2), "lane run and picture run disagree"
     summary.append(("lane_row", winner_counts(lane_row)))
 
-    edge_picture = Picture(352, 288, 30)
+    # qp 8 puts quantizer products within 256 of a rounding step for coefficients of a few hundred
+    edge_picture = Picture(352, 288, 8)
     edge_content = make_content(np.random.default_rng(102), edge_picture.width, edge_picture.height)
     lane_top, _ = write_lane_case(out, "lane_top", [edge_picture], [edge_content], 0, AboveLine())
     summary.append(("lane_top", winner_counts(lane_top)))
