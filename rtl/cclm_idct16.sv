@@ -79,140 +79,204 @@ module cclm_idct16 #(
     endcase
   endfunction
 
-  // a subtracted product is inverted here and its carry added with the accumulation
-  function automatic logic signed [PROD_W-1:0] signed_term(input logic signed [PROD_W-1:0] value, input int constant);
-    return value ^ {PROD_W{constant < 0}};
+  // The four phases of a vector run as beats 2 and 3 arrive and in the two cycles after. Each
+  // phase takes two odd, one eo and one ee coefficient, in an order in which every odd and eo
+  // accumulator passes to its neighbour slot after each phase and keeps one constant per slot
+  // and product, as in the forward engine. Beats 0 and 1 and the late values are held until
+  // their phase, and the next vector's beats write a hold no earlier than its last use.
+  localparam int ODD_A_V [4] = '{7, 3, 15, 11};
+  localparam int ODD_B_V [4] = '{9, 13, 1, 5};
+  localparam int EO_V [4] = '{10, 2, 6, 14};
+  localparam int EE_V [4] = '{8, 12, 0, 4};
+
+  // output y held by each slot in phase 0; slot s holds ODD_START[s - p] in phase p
+  localparam int ODD_START [8] = '{0, 2, 3, 1, 7, 5, 4, 6};
+  localparam int EO_START [4] = '{0, 1, 3, 2};
+
+  function automatic int odd_output(input int slot, input int phase);
+    return ODD_START[(slot + 8 - phase) % 8];
   endfunction
 
-  // products of each beat (v = 4k to 4k+3)
+  function automatic int eo_output(input int slot, input int phase);
+    return EO_START[(slot + 4 - phase) % 4];
+  endfunction
+
+  function automatic int magnitude(input int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  // beat count and phases
   logic [1:0] beat;
+  logic [1:0] tail;
+  logic [1:0] beat_next;
+  logic [1:0] tail_next;
+  logic phase_run;
+  logic [1:0] phase;
+  logic [1:0] phase_next;
+
+  assign phase_run = (in_valid && beat[1]) || tail != 2'b00;
+  assign phase = tail[1] ? 2'd3 : tail[0] ? 2'd2 : {1'b0, beat[0]};
+  assign beat_next = !rst_n ? 2'd0 : enable && in_valid ? beat + 2'd1 : beat;
+  assign tail_next = !rst_n ? 2'b00 : enable ? {tail[0], in_valid && beat == 2'd3} : tail;
+  assign phase_next = tail_next[1] ? 2'd3 : tail_next[0] ? 2'd2 : {1'b0, beat_next[0]};
+
+  // The phase is decoded a cycle early into one copy for each operand and for the ee terms, so
+  // no decoder or wide fanout sits in front of the products.
+  logic [4:0][3:0] source;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat <= 2'd0;
-    end else if (enable && in_valid) begin
-      beat <= beat + 2'd1;
-    end
+    beat <= beat_next;
+    tail <= tail_next;
+    source <= {5{4'b0001 << phase_next}};
   end
 
-  logic signed [PROD_W-1:0] wide [4];
-  logic [7:0][PROD_W-1:0] fundamental_1;
-  logic [7:0][PROD_W-1:0] fundamental_3;
-  logic [3:0][PROD_W-1:0] multiple_2;
-  logic [2:0][PROD_W-1:0] multiple_0;
+  // holds of beats 0 and 1, and of the values used after their beat
+  logic [1:0][3:0][15:0] early;
+  logic [15:0] late_odd_2;
+  logic [15:0] late_odd_3;
+  logic [15:0] late_eo_3;
+  logic [TAG_W-1:0] late_tag;
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      wide[i] = PROD_W'(signed'(in_data[i]));
+  for (genvar k = 0; k < 2; k++) begin : g_early
+    logic beat_clk;
+    logic [3:0][15:0] beat_data;
+
+    cclm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (enable && in_valid && beat == 2'(k)),
+      .scan_en   (scan_en),
+      .gated_clk (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      beat_data <= in_data;
     end
+
+    assign early[k] = beat_data;
   end
 
-  assign fundamental_1 = odd_fundamentals(wide[1]);
-  assign fundamental_3 = odd_fundamentals(wide[3]);
-  assign multiple_2 = {((wide[2] + (wide[2] <<< 2)) <<< 4) + wide[2] + (wide[2] <<< 3),
-                       ((wide[2] + (wide[2] <<< 2)) <<< 4) - (wide[2] + (wide[2] <<< 2)),
-                       wide[2] + (wide[2] <<< 3) + (wide[2] <<< 4),
-                       wide[2] + (wide[2] <<< 3)};
-  assign multiple_0 = {((wide[0] + (wide[0] <<< 2)) <<< 4) + wide[0] + (wide[0] <<< 1),
-                       wide[0] + (wide[0] <<< 3),
-                       wide[0]};
+  logic late_2_clk;
+  logic late_3_clk;
 
-  // terms of this beat for every accumulator, selected before the register so that the beat
-  // does not fan out into the accumulation
-  logic signed [PROD_W-1:0] odd_term_1 [8];
-  logic signed [PROD_W-1:0] odd_term_3 [8];
-  logic signed [PROD_W-1:0] eo_term [4];
-  logic signed [PROD_W-1:0] ee_term [4];
-  logic signed [PROD_W-1:0] odd_select_1 [8];
-  logic signed [PROD_W-1:0] odd_select_3 [8];
-  logic signed [PROD_W-1:0] eo_select [4];
+  cclm_clock_gate u_late_2_gate (
+    .clk       (clk),
+    .enable    (enable && in_valid && beat == 2'd2),
+    .scan_en   (scan_en),
+    .gated_clk (late_2_clk)
+  );
+
+  always_ff @(posedge late_2_clk) begin
+    late_odd_2 <= in_data[3];
+  end
+
+  cclm_clock_gate u_late_3_gate (
+    .clk       (clk),
+    .enable    (enable && in_valid && beat == 2'd3),
+    .scan_en   (scan_en),
+    .gated_clk (late_3_clk)
+  );
+
+  always_ff @(posedge late_3_clk) begin
+    late_odd_3 <= in_data[3];
+    late_eo_3 <= in_data[2];
+    late_tag <= in_tag;
+  end
+
+  // coefficients of the phase
+  logic signed [PROD_W-1:0] odd_a;
+  logic signed [PROD_W-1:0] odd_b;
+  logic signed [PROD_W-1:0] eo_in;
+  logic signed [PROD_W-1:0] ee_in;
+
+  function automatic logic signed [PROD_W-1:0] pick(input logic [3:0] select, input logic [3:0][15:0] value);
+    logic [15:0] picked;
+    picked = '0;
+    for (int p = 0; p < 4; p++) begin
+      picked = picked | (value[p] & {16{select[p]}});
+    end
+    return PROD_W'(signed'(picked));
+  endfunction
+
+  assign odd_a = pick(source[0], {late_odd_2, late_odd_3, early[0][3], early[1][3]});
+  assign odd_b = pick(source[1], {early[1][1], early[0][1], in_data[1], in_data[1]});
+  assign eo_in = pick(source[2], {late_eo_3, early[1][2], early[0][2], in_data[2]});
+  assign ee_in = pick(source[3], {early[1][0], early[0][0], in_data[0], in_data[0]});
+
+  // products, with the signs of the next accumulation decoded here
+  logic [2:0][PROD_W-1:0] multiple_ee;
   logic signed [PROD_W-1:0] ee_select [4];
+  logic [3:0] ee_negative;
+
+  assign multiple_ee = {((ee_in + (ee_in <<< 2)) <<< 4) + ee_in + (ee_in <<< 1),
+                        ee_in + (ee_in <<< 3),
+                        ee_in};
 
   always_comb begin
-    for (int y = 0; y < 8; y++) begin
-      odd_select_1[y] = '0;
-      odd_select_3[y] = '0;
-      for (int k = 0; k < 4; k++) begin
-        if (beat == 2'(k)) begin
-          odd_select_1[y] = signed_term(odd_product(fundamental_1, matrix(4*k+1, y)), matrix(4*k+1, y));
-          odd_select_3[y] = signed_term(odd_product(fundamental_3, matrix(4*k+3, y)), matrix(4*k+3, y));
-        end
-      end
-    end
     for (int y = 0; y < 4; y++) begin
-      eo_select[y] = '0;
       ee_select[y] = '0;
-      for (int k = 0; k < 4; k++) begin
-        if (beat == 2'(k)) begin
-          eo_select[y] = signed_term(eo_product(multiple_2, matrix(4*k+2, y)), matrix(4*k+2, y));
-          ee_select[y] = signed_term(ee_product(multiple_0, matrix(4*k, y)), matrix(4*k, y));
-        end
+      ee_negative[y] = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        ee_select[y] = ee_select[y]
+                     | ((ee_product(multiple_ee, matrix(EE_V[p], y)) ^ {PROD_W{matrix(EE_V[p], y) < 0}}) & {PROD_W{source[4][p]}});
+        ee_negative[y] = ee_negative[y] || (source[4][p] && matrix(EE_V[p], y) < 0);
       end
     end
   end
 
   logic product_valid;
-  logic [1:0] product_beat;
-  logic [3:0] product_first;
-  logic [TAG_W-1:0] product_tag;
+  logic product_first;
+  logic product_last;
+  logic [7:0] odd_add_a;
+  logic [7:0] odd_add_b;
+  logic [3:0] eo_add;
+  logic [3:0] ee_carry;
+  logic [7:0][PROD_W-1:0] product_a;
+  logic [7:0][PROD_W-1:0] product_b;
+  logic [3:0][PROD_W-1:0] product_eo;
+  logic signed [PROD_W-1:0] ee_term [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else if (enable) begin
-      product_valid <= in_valid;
+      product_valid <= phase_run;
     end
   end
 
-  logic term_clk;
+  logic product_clk;
 
-  cclm_clock_gate u_term_gate (
+  cclm_clock_gate u_product_gate (
     .clk       (clk),
-    .enable    (enable && in_valid),
+    .enable    (enable && phase_run),
     .scan_en   (scan_en),
-    .gated_clk (term_clk)
+    .gated_clk (product_clk)
   );
 
-  always_ff @(posedge term_clk) begin
-    product_beat <= beat;
-    product_first <= {4{beat == 2'd0}};
-    product_tag <= in_tag;
-    odd_term_1 <= odd_select_1;
-    odd_term_3 <= odd_select_3;
-    eo_term <= eo_select;
+  always_ff @(posedge product_clk) begin
+    product_first <= phase == 2'd0;
+    product_last <= phase == 2'd3;
+    for (int p = 0; p < 4; p++) begin
+      if (phase == 2'(p)) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          odd_add_a[slot] <= matrix(ODD_A_V[p], odd_output(slot, p)) >= 0;
+          odd_add_b[slot] <= matrix(ODD_B_V[p], odd_output(slot, p)) >= 0;
+        end
+        for (int slot = 0; slot < 4; slot++) begin
+          eo_add[slot] <= matrix(EO_V[p], eo_output(slot, p)) >= 0;
+        end
+      end
+    end
+    ee_carry <= ee_negative;
+    product_a <= odd_fundamentals(odd_a);
+    product_b <= odd_fundamentals(odd_b);
+    product_eo <= {((eo_in + (eo_in <<< 2)) <<< 4) + eo_in + (eo_in <<< 3),
+                   ((eo_in + (eo_in <<< 2)) <<< 4) - (eo_in + (eo_in <<< 2)),
+                   eo_in + (eo_in <<< 3) + (eo_in <<< 4),
+                   eo_in + (eo_in <<< 3)};
     ee_term <= ee_select;
   end
 
-  // carries of the inverted terms
-  logic [7:0] odd_carry_1;
-  logic [7:0] odd_carry_3;
-  logic [3:0] eo_carry;
-  logic [3:0] ee_carry;
-
-  always_comb begin
-    for (int y = 0; y < 8; y++) begin
-      odd_carry_1[y] = 1'b0;
-      odd_carry_3[y] = 1'b0;
-      for (int k = 0; k < 4; k++) begin
-        if (product_beat == 2'(k)) begin
-          odd_carry_1[y] = matrix(4*k+1, y) < 0;
-          odd_carry_3[y] = matrix(4*k+3, y) < 0;
-        end
-      end
-    end
-    for (int y = 0; y < 4; y++) begin
-      eo_carry[y] = 1'b0;
-      ee_carry[y] = 1'b0;
-      for (int k = 0; k < 4; k++) begin
-        if (product_beat == 2'(k)) begin
-          eo_carry[y] = matrix(4*k+2, y) < 0;
-          ee_carry[y] = matrix(4*k, y) < 0;
-        end
-      end
-    end
-  end
-
-  // accumulation; the last beat writes the sums into the output hold
+  // accumulation; the last phase writes the sums into the output hold by output
   logic signed [ODD_W-1:0] odd_acc [8];
   logic signed [EVEN_W-1:0] eo_acc [4];
   logic signed [EVEN_W-1:0] ee_acc [4];
@@ -225,16 +289,24 @@ module cclm_idct16 #(
   logic signed [EVEN_W-1:0] ee_next [4];
   logic last_product;
 
-  assign last_product = product_valid && product_beat == 2'd3;
+  assign last_product = product_valid && product_last;
 
   always_comb begin
-    for (int y = 0; y < 8; y++) begin
-      odd_next[y] = (product_first[y/4] ? '0 : odd_acc[y]) + ODD_W'(odd_term_1[y]) + ODD_W'(odd_term_3[y])
-                  + ODD_W'(odd_carry_1[y]) + ODD_W'(odd_carry_3[y]);
+    for (int slot = 0; slot < 8; slot++) begin
+      logic signed [PROD_W-1:0] term_a;
+      logic signed [PROD_W-1:0] term_b;
+      term_a = odd_product(product_a, magnitude(matrix(ODD_A_V[0], ODD_START[slot]))) ^ {PROD_W{!odd_add_a[slot]}};
+      term_b = odd_product(product_b, magnitude(matrix(ODD_B_V[0], ODD_START[slot]))) ^ {PROD_W{!odd_add_b[slot]}};
+      odd_next[slot] = (product_first ? '0 : odd_acc[(slot+7)%8]) + ODD_W'(term_a) + ODD_W'(term_b)
+                     + ODD_W'(!odd_add_a[slot]) + ODD_W'(!odd_add_b[slot]);
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      logic signed [PROD_W-1:0] term;
+      term = eo_product(product_eo, magnitude(matrix(EO_V[0], EO_START[slot]))) ^ {PROD_W{!eo_add[slot]}};
+      eo_next[slot] = (product_first ? '0 : eo_acc[(slot+3)%4]) + EVEN_W'(term) + EVEN_W'(!eo_add[slot]);
     end
     for (int y = 0; y < 4; y++) begin
-      eo_next[y] = (product_first[2] ? '0 : eo_acc[y]) + EVEN_W'(eo_term[y]) + EVEN_W'(eo_carry[y]);
-      ee_next[y] = (product_first[3] ? ROUND : ee_acc[y]) + EVEN_W'(ee_term[y]) + EVEN_W'(ee_carry[y]);
+      ee_next[y] = (product_first ? ROUND : ee_acc[y]) + EVEN_W'(ee_term[y]) + EVEN_W'(ee_carry[y]);
     end
   end
 
@@ -243,7 +315,7 @@ module cclm_idct16 #(
 
   cclm_clock_gate u_acc_gate (
     .clk       (clk),
-    .enable    (enable && product_valid && !last_product),
+    .enable    (enable && product_valid && !product_last),
     .scan_en   (scan_en),
     .gated_clk (acc_clk)
   );
@@ -262,10 +334,21 @@ module cclm_idct16 #(
   );
 
   always_ff @(posedge hold_clk) begin
-    odd_hold <= odd_next;
-    eo_hold <= eo_next;
+    for (int slot = 0; slot < 8; slot++) begin
+      odd_hold[odd_output(slot, 3)] <= odd_next[slot];
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      eo_hold[eo_output(slot, 3)] <= eo_next[slot];
+    end
     ee_hold <= ee_next;
-    hold_tag <= product_tag;
+    hold_tag <= late_tag;
+  end
+
+  // a phase of the tail never meets beat 2 or 3 of the next vector
+  always_ff @(posedge clk) begin
+    if (rst_n && enable) begin
+      assert (!(tail != 2'b00 && in_valid && beat[1])) else $error("inverse phases overlap");
+    end
   end
 
   // output butterflies, one quad of x per cycle
