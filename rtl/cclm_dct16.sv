@@ -67,19 +67,19 @@ module cclm_dct16 #(
 
   // collection of beats 0 to 2
   logic [1:0] beat;
+  logic [2:0] tail;
+  logic [1:0] beat_next;
+  logic [2:0] tail_next;
   logic [11:0][IN_W-1:0] collect;
-  logic [15:0][IN_W-1:0] sample;
   logic last_beat;
 
   assign last_beat = in_valid && beat == 2'd3;
-  assign sample = {in_data, collect};
+  assign beat_next = !rst_n ? 2'd0 : enable && in_valid ? beat + 2'd1 : beat;
+  assign tail_next = !rst_n ? 3'b000 : enable ? {tail[1:0], last_beat} : tail;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat <= 2'd0;
-    end else if (enable && in_valid) begin
-      beat <= beat + 2'd1;
-    end
+    beat <= beat_next;
+    tail <= tail_next;
   end
 
   for (genvar quad = 0; quad < 3; quad++) begin : g_collect
@@ -100,6 +100,63 @@ module cclm_dct16 #(
     assign collect[4*quad +: 4] = quad_data;
   end
 
+  // Phase 0 runs as beat 3 arrives and phases 1 to 3 in the three cycles after. A sample is read
+  // from its beat's register until the next vector's beat can overwrite it, and the six that
+  // are needed later are held when beat 3 arrives (samples 14, 12, 13, 3, 2 and 5).
+  logic [5:0][IN_W-1:0] late;
+  logic [TAG_W-1:0] hold_tag;
+  logic late_clk;
+
+  cclm_clock_gate u_late_gate (
+    .clk       (clk),
+    .enable    (enable && last_beat),
+    .scan_en   (scan_en),
+    .gated_clk (late_clk)
+  );
+
+  always_ff @(posedge late_clk) begin
+    late <= {collect[5], collect[2], collect[3], in_data[1], in_data[0], in_data[2]};
+    hold_tag <= in_tag;
+  end
+
+  // the phase, decoded a cycle early into one copy for each operand
+  logic phase_valid;
+  logic [1:0] phase;
+  logic [1:0] phase_next;
+  logic [3:0][3:0] source;
+
+  assign phase_valid = last_beat || tail != 3'b000;
+  assign phase = tail[2] ? 2'd3 : tail[1] ? 2'd2 : tail[0] ? 2'd1 : 2'd0;
+  assign phase_next = tail_next[2] ? 2'd3 : tail_next[1] ? 2'd2 : tail_next[0] ? 2'd1 : 2'd0;
+
+  always_ff @(posedge clk) begin
+    source <= {4{4'b0001 << phase_next}};
+  end
+
+  function automatic logic signed [IN_W-1:0] pick(input logic [3:0] select, input logic [3:0][IN_W-1:0] value);
+    logic [IN_W-1:0] picked;
+    picked = '0;
+    for (int p = 0; p < 4; p++) begin
+      picked = picked | (value[p] & {IN_W{select[p]}});
+    end
+    return picked;
+  endfunction
+
+  // butterflies of the pair (PAIR_A, PAIR_B) of each phase
+  logic signed [IN_W-1:0] sample_a;
+  logic signed [IN_W-1:0] mirror_a;
+  logic signed [IN_W-1:0] sample_b;
+  logic signed [IN_W-1:0] mirror_b;
+  logic signed [DIFF_W-1:0] even_a;
+  logic signed [DIFF_W-1:0] even_b;
+
+  assign sample_a = pick(source[0], {late[4], late[3], collect[1], collect[7]});
+  assign mirror_a = pick(source[1], {late[2], late[1], late[0], collect[8]});
+  assign sample_b = pick(source[2], {late[5], collect[4], collect[6], collect[0]});
+  assign mirror_b = pick(source[3], {collect[10], collect[11], collect[9], in_data[3]});
+  assign even_a = DIFF_W'(sample_a) + DIFF_W'(mirror_a);
+  assign even_b = DIFF_W'(sample_b) + DIFF_W'(mirror_b);
+
   // registers that follow every enabled cycle
   logic stage_clk;
 
@@ -109,61 +166,6 @@ module cclm_dct16 #(
     .scan_en   (scan_en),
     .gated_clk (stage_clk)
   );
-
-  // vector held for four phases
-  logic [3:0][3:0][IN_W-1:0] hold;
-  logic [TAG_W-1:0] hold_tag;
-  logic phase_valid;
-  logic [1:0] phase;
-
-  // the pairs of later phases shift down to slot 0, so the butterflies need no phase select
-  always_ff @(posedge stage_clk) begin
-    if (last_beat) begin
-      for (int k = 0; k < 4; k++) begin
-        hold[k] <= {sample[15-PAIR_B[k]], sample[PAIR_B[k]], sample[15-PAIR_A[k]], sample[PAIR_A[k]]};
-      end
-    end else begin
-      hold[2:0] <= hold[3:1];
-    end
-  end
-
-  always_ff @(posedge stage_clk) begin
-    if (last_beat) begin
-      hold_tag <= in_tag;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase_valid <= 1'b0;
-      phase <= 2'd0;
-    end else if (enable) begin
-      if (last_beat) begin
-        phase_valid <= 1'b1;
-        phase <= 2'd0;
-      end else begin
-        if (phase == 2'd3) begin
-          phase_valid <= 1'b0;
-        end
-        phase <= phase + 2'd1;
-      end
-    end
-  end
-
-  // butterflies
-  logic signed [IN_W-1:0] sample_a;
-  logic signed [IN_W-1:0] mirror_a;
-  logic signed [IN_W-1:0] sample_b;
-  logic signed [IN_W-1:0] mirror_b;
-  logic signed [DIFF_W-1:0] even_a;
-  logic signed [DIFF_W-1:0] even_b;
-
-  assign sample_a = hold[0][0];
-  assign mirror_a = hold[0][1];
-  assign sample_b = hold[0][2];
-  assign mirror_b = hold[0][3];
-  assign even_a = DIFF_W'(sample_a) + DIFF_W'(mirror_a);
-  assign even_b = DIFF_W'(sample_b) + DIFF_W'(mirror_b);
 
   logic butterfly_valid;
   logic [1:0] butterfly_phase;
@@ -324,6 +326,13 @@ module cclm_dct16 #(
   always_ff @(posedge acc_clk) begin
     if (product_phase == 2'd3) begin
       out_tag <= product_tag;
+    end
+  end
+
+  // the tail of a vector never meets the next vector's beat 3
+  always_ff @(posedge clk) begin
+    if (rst_n && enable) begin
+      assert (!(tail != 3'b000 && last_beat)) else $error("forward phases overlap");
     end
   end
 
