@@ -7,3 +7,4 @@ top-00,sefton_cclm,39383ff,global placement,-241.7,-7626.1,-5.0,0.0995,,7311,82.
 lane-04,cclm_lane,f8a0648,detailed placement,-25.4,-406.6,-6.1,,,19153,49.0
 top-01,sefton_cclm,31cf705,global placement,-88.2,-2612.1,3.7,0.0983,,7346,82.9
 top-02,sefton_cclm,043725d,global placement,-2095.5,-1221173.5,7.8,0.0993,,7629,86.0
+lane-05,cclm_lane,1f275cd,clock tree,-1.2,-2.2,14.7,,,18534,46.4
