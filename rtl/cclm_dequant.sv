@@ -15,28 +15,17 @@ module cclm_dequant #(
   output logic [TAG_W-1:0]   out_tag
 );
 
-  function automatic logic [6:0] level_scale(input logic [2:0] qp_mod);
-    case (qp_mod)
-      0: return 7'd40;
-      1: return 7'd45;
-      2: return 7'd51;
-      3: return 7'd57;
-      4: return 7'd64;
-      default: return 7'd72;
-    endcase
-  endfunction
-
   localparam int PRODUCT_W = 23;
 
   // carry-save reduction of the partial products to two rows
-  function automatic logic [1:0][PRODUCT_W-1:0] compress(input logic [7:0][PRODUCT_W-1:0] rows);
-    logic [7:0][PRODUCT_W-1:0] level;
-    logic [7:0][PRODUCT_W-1:0] reduced;
+  function automatic logic [1:0][PRODUCT_W-1:0] compress(input logic [4:0][PRODUCT_W-1:0] rows);
+    logic [4:0][PRODUCT_W-1:0] level;
+    logic [4:0][PRODUCT_W-1:0] reduced;
     int count;
     int next;
     int i;
     level = rows;
-    count = 8;
+    count = 5;
     while (count > 2) begin
       reduced = '0;
       next = 0;
@@ -55,23 +44,35 @@ module cclm_dequant #(
     return {level[1], level[0]};
   endfunction
 
-  // stage 1: level times scale as two rows, with the rounding offset of a right shift folded in
+  // stage 1: level times scale as two rows, with the rounding offset of a right shift folded in.
+  // The scales 40, 45, 51, 57, 64 and 72 of qp mod 6 are taken as at most four powers of two
+  // (32 + 8, 32 + 8 + 4 + 1, 32 + 16 + 2 + 1, 32 + 16 + 8 + 1, 64 and 64 + 8), one row each.
   logic [3:0] group;
-  logic [6:0] scale;
   logic [PRODUCT_W-1:0] offset;
   logic [1:0][PRODUCT_W-1:0] reduced [4];
 
   assign group = in_qp_div;
-  assign scale = level_scale(in_qp_mod);
   assign offset = group < 4'd5 ? PRODUCT_W'(1) << (4'd4 - group) : '0;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      logic [7:0][PRODUCT_W-1:0] rows;
-      for (int bit_index = 0; bit_index < 7; bit_index++) begin
-        rows[bit_index] = scale[bit_index] ? PRODUCT_W'(signed'(in_level[lane])) << bit_index : '0;
-      end
-      rows[7] = offset;
+      logic [PRODUCT_W-1:0] level;
+      logic [4:0][PRODUCT_W-1:0] rows;
+      level = PRODUCT_W'(signed'(in_level[lane]));
+      rows[0] = in_qp_mod >= 3'd4 ? level << 6 : level << 5;
+      case (in_qp_mod)
+        3'd2: rows[1] = level << 4;
+        3'd4: rows[1] = '0;
+        default: rows[1] = level << 3;
+      endcase
+      case (in_qp_mod)
+        3'd1: rows[2] = level << 2;
+        3'd2: rows[2] = level << 1;
+        3'd3: rows[2] = level << 4;
+        default: rows[2] = '0;
+      endcase
+      rows[3] = in_qp_mod >= 3'd1 && in_qp_mod <= 3'd3 ? level : '0;
+      rows[4] = offset;
       reduced[lane] = compress(rows);
     end
   end
