@@ -119,18 +119,18 @@ module cclm_dct16 #(
     hold_tag <= in_tag;
   end
 
-  // the phase, decoded a cycle early into one copy for each operand
+  // phase decoded a cycle early, so no decoder sits in front of the butterflies
   logic phase_valid;
   logic [1:0] phase;
   logic [1:0] phase_next;
-  logic [3:0][3:0] source;
+  logic [3:0] source;
 
   assign phase_valid = last_beat || tail != 3'b000;
   assign phase = tail[2] ? 2'd3 : tail[1] ? 2'd2 : tail[0] ? 2'd1 : 2'd0;
   assign phase_next = tail_next[2] ? 2'd3 : tail_next[1] ? 2'd2 : tail_next[0] ? 2'd1 : 2'd0;
 
   always_ff @(posedge clk) begin
-    source <= {4{4'b0001 << phase_next}};
+    source <= 4'b0001 << phase_next;
   end
 
   function automatic logic signed [IN_W-1:0] pick(input logic [3:0] select, input logic [3:0][IN_W-1:0] value);
@@ -150,10 +150,10 @@ module cclm_dct16 #(
   logic signed [DIFF_W-1:0] even_a;
   logic signed [DIFF_W-1:0] even_b;
 
-  assign sample_a = pick(source[0], {late[4], late[3], collect[1], collect[7]});
-  assign mirror_a = pick(source[1], {late[2], late[1], late[0], collect[8]});
-  assign sample_b = pick(source[2], {late[5], collect[4], collect[6], collect[0]});
-  assign mirror_b = pick(source[3], {collect[10], collect[11], collect[9], in_data[3]});
+  assign sample_a = pick(source, {late[4], late[3], collect[1], collect[7]});
+  assign mirror_a = pick(source, {late[2], late[1], late[0], collect[8]});
+  assign sample_b = pick(source, {late[5], collect[4], collect[6], collect[0]});
+  assign mirror_b = pick(source, {collect[10], collect[11], collect[9], in_data[3]});
   assign even_a = DIFF_W'(sample_a) + DIFF_W'(mirror_a);
   assign even_b = DIFF_W'(sample_b) + DIFF_W'(mirror_b);
 

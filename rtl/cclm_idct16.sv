@@ -120,14 +120,13 @@ module cclm_idct16 #(
   assign tail_next = !rst_n ? 2'b00 : enable ? {tail[0], in_valid && beat == 2'd3} : tail;
   assign phase_next = tail_next[1] ? 2'd3 : tail_next[0] ? 2'd2 : {1'b0, beat_next[0]};
 
-  // The phase is decoded a cycle early into one copy for each operand and for the ee terms, so
-  // no decoder or wide fanout sits in front of the products.
-  logic [4:0][3:0] source;
+  // phase decoded a cycle early, so no decoder sits in front of the products
+  logic [3:0] source;
 
   always_ff @(posedge clk) begin
     beat <= beat_next;
     tail <= tail_next;
-    source <= {5{4'b0001 << phase_next}};
+    source <= 4'b0001 << phase_next;
   end
 
   // holds of beats 0 and 1, and of the values used after their beat
@@ -197,10 +196,10 @@ module cclm_idct16 #(
     return PROD_W'(signed'(picked));
   endfunction
 
-  assign odd_a = pick(source[0], {late_odd_2, late_odd_3, early[0][3], early[1][3]});
-  assign odd_b = pick(source[1], {early[1][1], early[0][1], in_data[1], in_data[1]});
-  assign eo_in = pick(source[2], {late_eo_3, early[1][2], early[0][2], in_data[2]});
-  assign ee_in = pick(source[3], {early[1][0], early[0][0], in_data[0], in_data[0]});
+  assign odd_a = pick(source, {late_odd_2, late_odd_3, early[0][3], early[1][3]});
+  assign odd_b = pick(source, {early[1][1], early[0][1], in_data[1], in_data[1]});
+  assign eo_in = pick(source, {late_eo_3, early[1][2], early[0][2], in_data[2]});
+  assign ee_in = pick(source, {early[1][0], early[0][0], in_data[0], in_data[0]});
 
   // products, with the signs of the next accumulation decoded here
   logic [2:0][PROD_W-1:0] multiple_ee;
@@ -217,8 +216,8 @@ module cclm_idct16 #(
       ee_negative[y] = 1'b0;
       for (int p = 0; p < 4; p++) begin
         ee_select[y] = ee_select[y]
-                     | ((ee_product(multiple_ee, matrix(EE_V[p], y)) ^ {PROD_W{matrix(EE_V[p], y) < 0}}) & {PROD_W{source[4][p]}});
-        ee_negative[y] = ee_negative[y] || (source[4][p] && matrix(EE_V[p], y) < 0);
+                     | ((ee_product(multiple_ee, matrix(EE_V[p], y)) ^ {PROD_W{matrix(EE_V[p], y) < 0}}) & {PROD_W{source[p]}});
+        ee_negative[y] = ee_negative[y] || (source[p] && matrix(EE_V[p], y) < 0);
       end
     end
   end
