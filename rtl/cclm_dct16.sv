@@ -329,9 +329,21 @@ module cclm_dct16 #(
     end
   end
 
-  // the tail of a vector never meets the next vector's beat 3
+  // The tail of a vector never meets the next vector's beat 3. The check starts after the first
+  // reset of eight cycles or more, since a random start can leave a shorter low pulse ahead of
+  // this unit. Synthesis removes these flops with the assertion.
+  logic [7:0] reset_history = '0;
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && enable) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && enable) begin
       assert (!(tail != 3'b000 && last_beat)) else $error("forward phases overlap");
     end
   end

@@ -89,7 +89,7 @@ module cclm_idct16 #(
   localparam int EO_V [4] = '{10, 2, 6, 14};
   localparam int EE_V [4] = '{8, 12, 0, 4};
 
-  // output y held by each slot in phase 0; slot s holds ODD_START[s - p] in phase p
+  // output held by each slot in phase 0, which moves one slot on in each later phase
   localparam int ODD_START [8] = '{0, 2, 3, 1, 7, 5, 4, 6};
   localparam int EO_START [4] = '{0, 1, 3, 2};
 
@@ -343,9 +343,21 @@ module cclm_idct16 #(
     hold_tag <= late_tag;
   end
 
-  // a phase of the tail never meets beat 2 or 3 of the next vector
+  // A phase of the tail never meets beat 2 or 3 of the next vector. The check starts after the
+  // first reset of eight cycles or more, since a random start can leave a shorter low pulse
+  // ahead of this unit. Synthesis removes these flops with the assertion.
+  logic [7:0] reset_history = '0;
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && enable) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && enable) begin
       assert (!(tail != 2'b00 && in_valid && beat[1])) else $error("inverse phases overlap");
     end
   end

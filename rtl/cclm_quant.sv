@@ -170,9 +170,9 @@ module cclm_quant #(
   end
 
   // stage 3: add the rounding offset. A negative level is formed directly as (340 - y) >> 9,
-  // which equals -((y + 171) >> 9), so no negation follows the shift. A 16-bit coefficient
-  // times the largest scale gives a level of at most 26,214, so the specified limit of 32,767
-  // is never reached and no saturation is built.
+  // which equals -((y + 171) >> 9), so no negation follows the shift. The largest scale keeps
+  // the level of a 16-bit coefficient within 26,214, below the specified limit of 32,767, and
+  // no saturation is built.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
