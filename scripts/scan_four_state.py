@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import pathlib
 import re
+import shutil
 import sys
 import time
 
@@ -8,6 +10,26 @@ import scan_netlist
 from scan_netlist import CheckError, root
 
 CHECK_CYCLES = 32
+
+
+# Icarus's pass that removes dangling events walks every pin of a clock net for each cell process on it,
+# which took over half an hour on the top, so the compiler runs from a copy of its base folder without it.
+def icarus_base():
+    compiler = shutil.which("iverilog")
+    if not compiler:
+        raise CheckError("no iverilog on PATH")
+    installed = pathlib.Path(compiler).resolve().parent.parent / "lib/ivl"
+    if not (installed / "vvp.conf").exists():
+        raise CheckError(f"no vvp.conf under {installed}")
+    base = root / "build/scan/icarus"
+    base.mkdir(parents=True, exist_ok=True)
+    for path in installed.iterdir():
+        link = base / path.name
+        if path.name != "vvp.conf" and not link.exists():
+            link.symlink_to(path)
+    configuration = [line for line in (installed / "vvp.conf").read_text().splitlines() if line != "functor:nodangle"]
+    scan_netlist.write_if_changed(base / "vvp.conf", "\n".join(configuration) + "\n")
+    return base
 
 
 def lose_reset(netlist, module, cells, controls):
@@ -61,7 +83,8 @@ def main():
         databases, netlists = scan_netlist.prepare(level, arguments.odb, arguments.lane_odb, directory,
                                                    again=bool(arguments.fault))
         for block, path in databases.items():
-            print(f"database {block}: {path}")
+            written = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(path.stat().st_mtime))
+            print(f"database {block}: {path}, written {written}")
         cells, models, unconverted = scan_netlist.shared_models(four_state=True)
         modules = {}
         for block in list(scan_netlist.levels[level]["blocks"]) + [level]:
@@ -84,7 +107,7 @@ def main():
         sources += [str(directory / "harness.v"), str(root / "tb/scan_four_state_tb.sv")]
         program = directory / "four_state.vvp"
         if not scan_netlist.up_to_date(program, sources):
-            scan_netlist.run(["iverilog", "-g2012", "-gsupported-assertions", "-o", str(program), "-s", "scan_four_state_tb",
+            scan_netlist.run(["iverilog", "-B", str(icarus_base()), "-g2012", "-gsupported-assertions", "-o", str(program), "-s", "scan_four_state_tb",
                               f"-Pscan_four_state_tb.CHAINS={chains_count}",
                               f"-Pscan_four_state_tb.CONTROLS={len(controls)}"] + sources,
                              directory / "iverilog.log", timeout=3600)

@@ -236,8 +236,13 @@ def cell_models(path, cells, four_state):
     unconverted = set()
     if four_state:
         text = re.sub(r"  always @\(posedge (\w+)\)\n    (\w+) <= (\w+);", four_state_edge, text)
+
+        # Icarus merges two processes on one clock of a cell by walking every pin of that clock net, which
+        # at a level's clock takes hours, so the two registers of each flop share one process.
+        text = re.sub(r"  always @\(posedge (\w+)\)\n(    [^\n]*;)\n  always @\(posedge \1\)\n(    [^\n]*;)\n",
+                      r"  always @(posedge \1) begin\n\2\n\3\n  end\n", text)
         for name, body in re.findall(r"^module (\w+)\((.*?)^endmodule", text, re.M | re.S):
-            if re.search(r"always @\((?:posedge|negedge) [^)]*\)\n(?!    \w+ <= \(\w+ === )", body):
+            if re.search(r"always @\((?:posedge|negedge) [^)]*\)(?: begin)?\n(?!    \w+ <= \(\w+ === )", body):
                 unconverted.add(name)
     gates = sorted(name for name, cell in cells.items() if cell["gate"])
     for name in gates:

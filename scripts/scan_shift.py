@@ -133,7 +133,8 @@ def main():
         databases, netlists = scan_netlist.prepare(level, arguments.odb, arguments.lane_odb, directory,
                                                    again=bool(arguments.fault))
         for block, path in databases.items():
-            print(f"database {block}: {path}")
+            written = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(path.stat().st_mtime))
+            print(f"database {block}: {path}, written {written}")
         cells, models, _ = scan_netlist.shared_models(four_state=False)
         if arguments.fault:
             modules, chains, _ = scan_netlist.trace(level, netlists, cells)
