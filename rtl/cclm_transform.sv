@@ -121,17 +121,39 @@ module cclm_transform
 
   assign input_info = '{cr: input_beat[6], order_bottom: pair_order, qp_div: pair_qp_div, qp_mod: pair_qp_mod};
 
-  // forward horizontal pass
+  // The residuals are registered on entry, because the scorer drives them from the read select
+  // of its queue and the forward engine runs a phase on the beat as it arrives.
+  logic residual_valid;
   logic [3:0][10:0] residual;
+  info_t residual_info;
+  logic residual_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      residual_valid <= 1'b0;
+    end else if (enable_in) begin
+      residual_valid <= take;
+    end
+  end
+
+  cclm_clock_gate u_residual_gate (
+    .clk       (clk),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (residual_clk)
+  );
+
+  always_ff @(posedge residual_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      residual[i] <= res_data[11*i +: 11];
+    end
+    residual_info <= input_info;
+  end
+
+  // forward horizontal pass
   logic horizontal_valid;
   logic [15:0][15:0] horizontal;
   info_t horizontal_info;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      residual[i] = res_data[11*i +: 11];
-    end
-  end
 
   cclm_dct16 #(
     .IN_W  (11),
@@ -142,9 +164,9 @@ module cclm_transform
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .enable    (enable_in),
-    .in_valid  (take),
+    .in_valid  (residual_valid),
     .in_data   (residual),
-    .in_tag    (input_info),
+    .in_tag    (residual_info),
     .out_valid (horizontal_valid),
     .out_data  (horizontal),
     .out_tag   (horizontal_info)
