@@ -26,6 +26,10 @@ export LANE_LEF = $(LANE_VIEWS)/cclm_lane.lef
 export ADDITIONAL_LEFS += $(LANE_LEF)
 export ADDITIONAL_LIBS += $(LANE_VIEWS)/cclm_lane.lib
 export VERILOG_FILES := $(filter-out %/cclm_lane.sv,$(VERILOG_FILES))
+
+# the routed lane's views come one corner a file, and the fast corner must not time the lane by its slow view
+LANE_FAST_LIB = $(firstword $(wildcard $(LANE_VIEWS)/cclm_lane_fast.lib) $(LANE_VIEWS)/cclm_lane.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(filter-out %/cclm_lane.lib,$(ADDITIONAL_LIBS)) $(LANE_FAST_LIB)
 endif
 
 # floorplan: outline from the lane, macros and pins in floorplan.tcl, grid in pdn.tcl
@@ -51,3 +55,14 @@ export MAX_ROUTING_LAYER = M7
 # notice it (wire length 30 times the start). At 0.65 it detects the divergence and returns to its best snapshot.
 export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
+
+# clock tree and routing: the top's hooks keep repair buffers off the lanes before each legalization
+export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
+
+# final: the routed lane's layout joins the top's GDS, and until the lane is routed its cell stays empty
+LANE_GDS = $(wildcard $(PROJECT_DIR)/build/cclm_lane/final.gds)
+export ADDITIONAL_GDS = $(LANE_GDS)
+ifeq ($(LANE_GDS),)
+export GDS_ALLOW_EMPTY = fake.*|cclm_lane
+endif

@@ -39,6 +39,15 @@ set east_left [um [[[role_macro lane2] getBBox] xMin]]
 place_blockage 0 $south_top $west_right $north_bottom
 place_blockage $east_left $south_top $die_width $north_bottom
 
+# Across the channels' height the memory and its strips fill the spine, so no row there can take a cell. The
+# rows are removed, because their taps and end caps would stand on the blockages and fail the placement check.
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if {[um [$box yMin]] >= $south_top && [um [$box yMax]] <= $north_bottom} {
+    odb::dbRow_destroy $row
+  }
+}
+
 foreach role {lane0 lane1 lane2 lane3 above_line} {
   set inst [role_macro $role]
   set box [$inst getBBox]

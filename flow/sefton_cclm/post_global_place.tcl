@@ -1,5 +1,6 @@
 source $::env(LEVEL_DIR)/setup.tcl
 source $::env(FLOW_LIB)/scan.tcl
+source $::env(LEVEL_DIR)/keepout.tcl
 
 # Stitch the top's scan flops into the chains of ::scan_chains by location: chain 4 takes the southern half of
 # the flops and chain 5 the northern half. Each chain climbs the west half of its flops row by row and comes
@@ -70,47 +71,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
 }
 puts "scan: $latches lockup latches between lanes"
 
-# Timing-driven placement strings repair buffers straight across a lane, out of the legalizer's reach
-# (DPL-0036), so every cell that lies on a macro or a blockage is moved to the nearest free row first.
-set keepouts {}
-foreach inst [block_macros] {
-  lappend keepouts [$inst getBBox]
-}
-foreach blockage [$block getBlockages] {
-  lappend keepouts [$blockage getBBox]
-}
-proc overlaps_any {box boxes} {
-  foreach other $boxes {
-    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
-set free_rows {}
-foreach row [$block getRows] {
-  if {![overlaps_any [$row getBBox] $keepouts]} {
-    lappend free_rows [$row getBBox]
-  }
-}
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} continue
-  if {![overlaps_any [$inst getBBox] $keepouts]} continue
-  set box [$inst getBBox]
-  set best {}
-  foreach row $free_rows {
-    set x [expr {min(max([$box xMin], [$row xMin]), [$row xMax] - [$box getDX])}]
-    set y [$row yMin]
-    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $x $y]
-    }
-  }
-  $inst setLocation [lindex $best 1] [lindex $best 2]
-  incr moved
-}
-puts "placement: $moved cells moved off macros and blockages"
+move_off_keepouts
 
 # buffers that timing-driven placement added have no supply yet
 global_connect

@@ -1,0 +1,51 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_IN)
+
+proc read_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+}
+
+proc slack {side} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+}
+
+# The parasitics are read again after the constraints, because the loads that the SDC sets are timed wrongly until
+# they are. The shift paths are repaired too, so scan_en is left free.
+set ::clock_tree_built 1
+read_parasitics
+read_sdc $::env(LEVEL_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+read_parasitics
+
+set setup_before [slack max]
+set hold_before [slack min]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+
+# repair on the routed top, then route only what changed
+set block [ord::get_db_block]
+set count_before [llength [$block getInsts]]
+if {$setup_before < 0 || $hold_before < 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_timing_helper
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(ECO_OUT).drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  estimate_parasitics -global_routing
+}
+write_db $::env(ECO_OUT)
+
+set report [open $::env(ECO_OUT).rpt w]
+puts $report [format "setup before %.1f ps, after %.1f ps" $setup_before [slack max]]
+puts $report [format "hold before %.1f ps, after %.1f ps" $hold_before [slack min]]
+puts $report "cells added [expr {[llength [$block getInsts]] - $count_before}]"
+close $report

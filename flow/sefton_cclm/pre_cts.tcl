@@ -1,0 +1,2 @@
+source $::env(FLOW_LIB)/pre_cts.tcl
+source $::env(LEVEL_DIR)/keepout.tcl

@@ -1,0 +1,2 @@
+source $::env(LEVEL_DIR)/setup.tcl
+source $::env(LEVEL_DIR)/keepout.tcl
