@@ -16,7 +16,7 @@
   "bench": {"top": "sefton_cclm_tb", "files": ["tb/sefton_cclm_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
             "plusargs": [
               "+test=workload +case=top_workload",
-              "+test=long_stalls +case=top_narrow +seed=3 +line_flip_addr=20 +line_flip_mask=40000800 +line_flip2_addr=28 +line_flip2_mask=20 +ecc_corrected=2 +ecc_uncorrected=2",
+              "+test=long_stalls +case=top_narrow +seed=3 +line_flip_addr=20 +line_flip_mask=40000800 +line_flip2_addr=28 +line_flip2_mask=20 +ecc_corrected=6 +ecc_uncorrected=6",
               "+test=pictures +case=top_pictures +seed=2",
               "+test=framing +case=top_reset",
               "+test=core_reset +case=top_reset +seed=4",

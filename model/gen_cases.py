@@ -167,7 +167,7 @@ The picks that meet a planted address (mode numbers as in the result word):
 
 
 def write_ecc_readme(directory, notes, counts):
-    text = f"""top_narrow is one 128x256 picture at qp 30, one CTU wide, with two faults planted in the
+    text = f"""top_narrow is one 128x512 picture at qp 30, one CTU wide, with two faults planted in the
 above-line memory.
 
 | address | bits of the 39-bit stored word | expected |
@@ -176,7 +176,7 @@ above-line memory.
 | {ECC_DOUBLE[0]} | {", ".join(str(bit) for bit in ECC_DOUBLE[1])} | uncorrectable, every read returns poison |
 
 The faults are permanent: every read of the address returns the stored word with these bits
-inverted, whichever CTU row wrote it last. CTU row 1 reads the line that CTU row 0 wrote.
+inverted, whichever CTU row wrote it last, so CTU rows 1, 2 and 3 meet them.
 The expected outputs treat every read of address {ECC_DOUBLE[0]} as poisoned. A block reads each
 entry that one of its models can pick once, so after the picture ECC_CORRECTED reads {counts[0]},
 ECC_UNCORRECTED reads {counts[1]}, ECC_FIRST reads 0x{(1 << 31) | ECC_DOUBLE[0]:08x} and ORDER_ERRORS reads {counts[2]}.
@@ -237,7 +237,7 @@ def main():
                                  for n, p in enumerate(PICTURES)], deferred=PICTURES_DEFERRED)
     summary.append(("top_pictures", winner_counts(streams)))
 
-    narrow = Picture(128, 256, 30)
+    narrow = Picture(128, 512, 30)
     narrow_content = make_content(np.random.default_rng(203), narrow.width, narrow.height)
     narrow_streams, narrow_line = write_top_case(out, "top_narrow", [narrow], [narrow_content], poison=[ECC_DOUBLE[0]])
     ecc_notes = describe_picks(narrow_streams, [ECC_SINGLE[0], ECC_DOUBLE[0]])
