@@ -58,7 +58,7 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - An uncorrectable above-line error is used as read, so a wrong fit reaches the bitstream and spreads down the picture.
      - serious
      - Fixed. Poisoned samples give their models the maximum cost, and the first failing address is recorded.
-     - ``top`` test=long_stalls on top_narrow plants one bit in entry 28 and two bits in entry 20, both read by blocks 0 and 1 of CTU row 1, and at the end requires ECC_CORRECTED 2, ECC_UNCORRECTED 2 and ECC_FIRST 0x80000014, with outputs unchanged by the corrected fault and poisoned by the other. ``lane`` test=poison on lane_poison. The faults are planted through the memory model's plusargs (``+line_flip_addr``, ``+line_flip_mask``, and ``+line_flip2_addr``, ``+line_flip2_mask`` for a second one), which XOR the mask into every write of the address, so a planted fault is permanent.
+     - ``top`` test=long_stalls on top_narrow plants one bit in entry 28 and two bits in entry 20, both read by blocks 0 and 1 of CTU rows 1 to 3, and at the end requires ECC_CORRECTED 6, ECC_UNCORRECTED 6 and ECC_FIRST 0x80000014, with outputs unchanged by the corrected fault and poisoned by the other. ``lane`` test=poison on lane_poison. The faults are planted through the memory model's plusargs (``+line_flip_addr``, ``+line_flip_mask``, and ``+line_flip2_addr``, ``+line_flip2_mask`` for a second one), which XOR the mask into every write of the address, so a planted fault is permanent.
    * - R10
      - Bumps on a 50 um grid alternating the rails carry 9.4 mA each. Scaled from an ASAP7 case, the top's drop is about 2.1% with pad feeds and 4.4% with point feeds, against a 1.5% share.
      - serious
@@ -103,7 +103,7 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - The block order that the sources must reproduce is not defined, nor the CTU size, so a source and the dispatcher can choose differently at ramp-up, row ends and picture changes.
      - serious
      - Fixed. The CTU is 128x128 luma and the exact order is given as pseudocode in the specification, which the model and the dispatcher follow.
-     - ``top`` test=workload (576x288 and two 32x32), test=pictures (320x160, 288x160 and 32x32, partial CTUs, a join and a deferral) and test=long_stalls (128x256, one CTU wide) compare the dispatcher's output order with the model's. test=workload also recomputes the order in the testbench and fails if the case differs. Model tests ``test_every_block_sent_once``, ``test_rows_lag_and_lanes_hold_one_row``, ``test_worked_schedules`` and ``test_at_most_two_pictures_per_step`` over six picture sequences.
+     - ``top`` test=workload (576x288 and two 32x32), test=pictures (320x160, 288x160 and 32x32, partial CTUs, a join and a deferral) and test=long_stalls (128x512, one CTU wide, the only top case that reaches lane 3) compare the dispatcher's output order with the model's. test=workload also recomputes the order in the testbench and fails if the case differs. Model tests ``test_every_block_sent_once``, ``test_rows_lag_and_lanes_hold_one_row``, ``test_worked_schedules`` and ``test_at_most_two_pictures_per_step`` over six picture sequences.
    * - S6
      - An asynchronous reset assertion reaches synchronous-reset flops through logic, so a running domain can capture mixed settings or a false command.
      - serious
@@ -118,7 +118,7 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - Under a long output stall a lane can fit a ``top_from_line`` block before the lane above has written the line (a picture one CTU wide, the writer's transform stalled after the right column of block 10), so the fit uses stale entries.
      - serious
      - Fixed. A lane sends a block's result only after its above-line writes, and the dispatcher holds a ``top_from_line`` block until the results of the steps it reads from have left.
-     - every ``lane`` run fails on a result sent before its block's 16 writes are performed or with an above-line credit out. ``top`` test=long_stalls on top_narrow, a picture one CTU wide, holds the outputs for 200 to 1,200 cycles at a time while blocks 9 to 11 of each CTU row leave, so row 0's writers of the line are held back while the dispatcher has row 1's ``top_from_line`` blocks to send. Every output of the picture and the above-line counters are checked, and an order error fails the run.
+     - every ``lane`` run fails on a result sent before its block's 16 writes are performed or with an above-line credit out. ``top`` test=long_stalls on top_narrow, a picture one CTU wide, holds the outputs for 200 to 1,200 cycles at a time while blocks 9 to 11 of each CTU row leave, so the writers of the line in each CTU row are held back while the dispatcher has the next row's ``top_from_line`` blocks to send. Every output of the picture and the above-line counters are checked, and an order error fails the run.
    * - F3
      - Three pictures can be in the schedule at once (1024x512, 384x256 and 128x128), but the picture queue has two entries, so the third START is refused and dispatch stops.
      - serious
