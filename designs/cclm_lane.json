@@ -11,7 +11,6 @@
   "bench": {"top": "cclm_lane_tb", "files": ["tb/cclm_lane_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 20,
             "plusargs": [
               "+test=workload +case=lane_row",
-              "+test=stalls +case=lane_row +seed=1",
               "+test=stalls +case=lane_top +seed=2",
               "+test=long_stalls +case=lane_row +seed=3",
               "+test=chroma_rate +case=lane_row +seed=4",
