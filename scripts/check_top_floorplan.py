@@ -50,36 +50,66 @@ def read_pinlist(path):
         return list(csv.DictReader(line for line in handle if not line.startswith("#")))
 
 
-def follow_chain(block, chain, lanes):
-    # lanes, lockup latches and scan flops from scan_in to scan_out, through buffers, and where it stops
-    end = block.findBTerm(f"scan_out[{chain}]")
-    net = block.findBTerm(f"scan_in[{chain}]").getNet()
-    passed, flops = [], []
-    limit = len(block.getInsts())
-    while net is not None and (end.getNet() is None or net.getName() != end.getNet().getName()):
-        follow = None
+def is_buffer(inst):
+    if inst.getMaster().isBlock():
+        return False
+    inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+    outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+    return len(inputs) == 1 and len(outputs) == 1
+
+
+def next_link(net, chain, lanes, end):
+    # the nearest scan element or the chain's end behind this net, through buffers alone, since repair can hang a
+    # buffer for other loads on the same net
+    queue, seen = [net], set()
+    while queue:
+        net = queue.pop(0)
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        if end.getNet() is not None and net.getName() == end.getNet().getName():
+            return "end", None
+        buffers = []
         for iterm in net.getITerms():
             inst = iterm.getInst()
             pin = iterm.getMTerm().getName()
             if inst.getName() in lanes and pin == f"scan_in[{chain}]":
-                passed.append(inst.getName())
-                follow = inst.findITerm(f"scan_out[{chain}]")
-            elif inst.getMaster().getName().startswith("SDFH") and pin == "SI":
-                flops.append(inst.getName())
-                follow = inst.findITerm("QN")
-            elif inst.getMaster().getName().startswith("DLL") and pin == "D":
-                passed.append(inst)
-                follow = inst.findITerm("Q")
-            elif not inst.getMaster().isBlock() and iterm.isInputSignal():
-                outputs = [other for other in inst.getITerms() if other.isOutputSignal()]
-                if len(outputs) == 1 and len([other for other in inst.getITerms() if other.isInputSignal()]) == 1:
-                    follow = outputs[0]
-            if follow is not None:
-                break
-        if follow is None or len(flops) > limit:
-            return passed, flops, net.getName()
-        net = follow.getNet()
-    return passed, flops, None if net is not None else "an open output"
+                return "lane", inst
+            if inst.getMaster().getName().startswith("SDFH") and pin == "SI":
+                return "flop", inst
+            if inst.getMaster().getName().startswith("DLL") and pin == "D":
+                return "latch", inst
+            if iterm.isInputSignal() and is_buffer(inst):
+                buffers.append(inst)
+        for inst in buffers:
+            output = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()][0].getNet()
+            if output is not None:
+                queue.append(output)
+    return None, net
+
+
+def follow_chain(block, chain, lanes):
+    # lanes, lockup latches and scan flops from scan_in to scan_out, and where it stops
+    end = block.findBTerm(f"scan_out[{chain}]")
+    net = block.findBTerm(f"scan_in[{chain}]").getNet()
+    passed, flops = [], []
+    limit = len(block.getInsts())
+    while net is not None and len(flops) <= limit:
+        kind, item = next_link(net, chain, lanes, end)
+        if kind == "end":
+            return passed, flops, None
+        if kind is None:
+            return passed, flops, item.getName()
+        if kind == "lane":
+            passed.append(item.getName())
+            net = item.findITerm(f"scan_out[{chain}]").getNet()
+        elif kind == "flop":
+            flops.append(item.getName())
+            net = item.findITerm("QN").getNet()
+        else:
+            passed.append(item)
+            net = item.findITerm("Q").getNet()
+    return passed, flops, "an open output"
 
 
 def clocked_by(inst, port):
