@@ -14,21 +14,21 @@ The outline is computed by ``flow/sefton_cclm/outline.py`` from the ``SIZE`` of 
 
    * - quantity
      - rule
-     - 72 x 140 um lane
+     - 156.4 x 284 um lane
    * - width
      - 2 x lane + spine (46 um)
-     - 190.026 um
+     - 358.830 um
    * - height
      - band (30 um) + 2 x lane + channel (10 um) + margin (2 um)
-     - 322.110 um
+     - 610.200 um
    * - ratio
      - height / width
-     - 1.695
+     - 1.701
    * - core
      - die less one row at the south and north edges
-     - y 0.270 to 321.840 um
+     - y 0.270 to 609.930 um
 
-The placed lane of the lane's trial outline (280 x 140 um) gives 606.042 x 322.110 um by the same rule, a ratio of 0.531, far outside the plan's 1.6 to 1.8, and the floorplan check fails on it. Two lanes a side keep a ratio near 1.7 only with lanes near 72 x 140 um, or with a lane of the same area turned tall: at 39,200 um2 a lane of about 147 x 267 um gives a top of about 339 x 577 um.
+The lane is tall, with its ports on its 284 um east edge, so that two lanes a side keep the top near 1.7:1. With a lane of width w and height h, the top is 2w + 46 wide and 2h + 42 tall, and a ratio of 1.7 needs h = 1.7w + 18.1. The lane's own area then fixes w (see the lane's configuration). The earlier trial lane of 280 x 140 um gave a top of 606 x 322 um, a ratio of 0.531.
 
 The core keeps one row clear of the south and north edges, because pdngen drops the vias of a rail that lies on the die edge, which leaves that rail and its row's cells off the grid.
 
@@ -49,24 +49,26 @@ Macros
      - west edge, on the band
    * - ``u_lane1``
      - R0
-     - (0, 180.000)
+     - (0, 324.000)
      - west edge, one channel above ``u_lane0``
    * - ``u_lane2``
      - MY
-     - (118.026, 30.000)
+     - (202.430, 30.000)
      - east edge, on the band
    * - ``u_lane3``
      - MY
-     - (118.026, 180.000)
+     - (202.430, 324.000)
      - east edge, one channel above ``u_lane2``
    * - above-line memory
      - MY
-     - (84.848, 91.728)
+     - (169.250, 235.728)
      - centred in the spine and on the channel, pins facing east
 
 Every macro is moved up by less than one M4 pitch (0.048 um) so that its pin centres lie on the top's M4 tracks. The mirrored lanes keep their pins on the same M4 tracks as the west lanes, because MY changes x only. The channel between the two lanes of a side is 10.000 um, against the limit of 12 um.
 
-Rows are cut 2 um around every macro. The strips between the memory's halo and the lanes (10.835 um wide, from 2 um below to 2 um above the memory) are too narrow for the tap rule and carry placement blockages, so the spine's cells stand in the stations south and north of the memory. The channels between the lanes of a side carry placement blockages too. A cell there reaches the spine only through the channel's own 10 um, and its wires to the band cross a lane, where only M7 is free.
+Rows are cut 2 um around every macro. The strips between the memory's halo and the lanes (10.850 um wide, from 2 um below to 2 um above the memory) are too narrow for the tap rule and carry placement blockages, so the spine's cells stand in the stations south (y 30 to 233.7 um) and north (y 404.3 to 608 um) of the memory. The channels between the lanes of a side carry placement blockages too. A cell there reaches the spine only through the channel's own 10 um, and its wires to the band cross a lane, where only M7 is free. Across the channels' height the memory and its strips fill the spine, so the floorplan removes every row there. Their taps and end caps would otherwise stand on the blockages, and the detailed placer's check rejects them.
+
+The memory's control and address pins lie at its north end (y 376 to 400 um), its write data in the middle and its read data at the south end (y 236 to 303 um), all on its east edge.
 
 Pins
 ----
@@ -83,12 +85,12 @@ Pins
      - to x (um)
    * - streams
      - 419
-     - 41.532
-     - 148.524
+     - 125.916
+     - 232.908
    * - control
      - 123
-     - 148.764
-     - 172.188
+     - 233.196
+     - 256.620
 
 Power grid
 ----------
@@ -135,7 +137,7 @@ One supply pair runs from the bumps to every rail. Straps are given as width and
      - 40
      - four straps at 4.8 um under each bump column, spanning the 16 um pad
 
-The bumps give each rail its own 40 um grid, ``VDD`` at x = 20 + 40i, y = 20 + 40j and ``VSS`` at x = 40 + 40i, y = 40 + 40j. On the outline of a 72 x 140 um lane that is 40 ``VDD`` and 32 ``VSS`` bumps, and on that of the 280 x 140 um trial lane 120 of each. M9 carries each rail only under its own bump columns, so every bump's 16 um pad lies over four straps of its own net and none of the other. M8 and M9 have a maximum width of 2 um, and pdngen drops a strap closer than about 2.4 um to another of the same layer, so the pad is covered by four straps of 1.6 um at 4.8 um.
+The bumps give each rail its own 40 um grid, ``VDD`` at x = 20 + 40i, y = 20 + 40j and ``VSS`` at x = 40 + 40i, y = 40 + 40j. On the outline of the 156.4 x 284 um lane that is 135 ``VDD`` bumps (9 columns of 15) and 120 ``VSS`` bumps (8 columns of 15), with 4,080 feed points in all. M9 carries each rail only under its own bump columns, so every bump's 16 um pad lies over four straps of its own net and none of the other. M8 and M9 have a maximum width of 2 um, and pdngen drops a strap closer than about 2.4 um to another of the same layer, so the pad is covered by four straps of 1.6 um at 4.8 um.
 
 ``scripts/gen_power_sources.py`` reads the M9 straps of the floorplan database and writes the ``[power]`` table of ``signoff/sefton_cclm.toml``: for each bump, four feed points on every strap under its pad, which is how sign-off is given the pad's footprint. It also states the above-line memory's 8 mW. Run it (``make top-power-sources``) whenever the outline or the grid changes.
 
@@ -144,6 +146,16 @@ The vias between M6 and M7 are placed at a cut pitch of 0.078 um and those betwe
 Placement
 ---------
 
-Global placement runs on the rows that remain in the band and the spine. Its target density is set to 0.45, and the flow raises it to the lower bound that the cell area gives (0.66 for the first RTL). Timing-driven placement can leave repair buffers on a lane, out of the legalizer's reach, so every cell that lies on a macro or a blockage after global placement is moved to the nearest free row. The top's own flops are then stitched into chains 4 and 5, the southern half and the northern half. Each chain climbs the west half of its flops row by row and comes back down the east half, so that both of its ends lie near the scan pins on the south edge. Chains 0 to 3 run through the lanes as the RTL connects them.
+Global placement runs on the rows that remain in the band and the spine, at a target density of 0.65 and timing driven. At 0.45 it diverged on the tall lanes once the overflow fell below 0.3 and carried on with a wire length 30 times its start. At 0.65 it detects the divergence and returns to its best snapshot (overflow about 0.2), which the legalizer then spreads. Timing-driven placement can leave repair buffers on a lane, out of the legalizer's reach, so every cell that lies on a macro or a blockage after global placement is moved to the nearest free row.
 
-``scripts/check_top_floorplan.py`` holds the placed or routed top to this document: the outline ratio of 1.6 to 1.8, the lanes' orientations and edges, channels of at most 12 um, the memory in the spine and centred on the channel, no row or cell in a macro's halo, every pin on the south edge on its listed layer and in the listed order, the stream window centred under the spine, signal routing on M2 to M7 with only the supply on M8 and M9, and the scan chains. ``make top-check`` runs it on ``build/sefton_cclm/legal.odb``.
+Scan chains
+-----------
+
+The top's own flops are stitched after global placement into chains 4 and 5, the southern half and the northern half. Each chain climbs the west half of its flops row by row and comes back down the east half, so that both of its ends lie near the scan pins on the south edge. The reset synchronizer flops are not scanned.
+
+Chains 0 to 3 run through the lanes as the RTL connects them, ``u_lane0`` to ``u_lane3`` in turn. Each lane has its own clock tree, so a lockup latch stands between consecutive lanes on every one of these chains. The latch is a ``DLLx1_ASAP7_75t_R``, open while ``clk`` is low, placed after global placement beside the receiving lane's ``scan_in`` pin and clocked from the same net as that lane's ``clk``. It holds the bit for half a period, which covers the lanes' insertion delay on the hold side. The twelve latches are named ``scan_lockup_chainC_laneL`` after the chain and the receiving lane.
+
+Checks
+------
+
+``scripts/check_top_floorplan.py`` holds the placed or routed top to this document: the outline ratio of 1.6 to 1.8, the lanes' orientations and edges, channels of at most 12 um, the memory in the spine and centred on the channel, no row or cell in a macro's halo, every pin on the south edge on its listed layer and in the listed order, the stream window centred under the spine, signal routing on M2 to M7 with only the supply on M8 and M9, and the scan chains. A chain through the lanes must pass ``u_lane0`` to ``u_lane3`` in turn with exactly one latch between lanes, whose clock pin leads back to ``clk`` through buffers alone, and no synchronizer flop may be scanned. ``make top-check`` runs it on ``build/sefton_cclm/legal.odb``.
