@@ -85,7 +85,7 @@ def main():
         for block, path in databases.items():
             written = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(path.stat().st_mtime))
             print(f"database {block}: {path}, written {written}")
-        cells, models, unconverted = scan_netlist.shared_models(four_state=True)
+        cells, models, unconverted = scan_netlist.kit_models(four_state=True)
         modules = {}
         for block in list(scan_netlist.levels[level]["blocks"]) + [level]:
             modules[block] = scan_netlist.read_netlist(netlists[block])[block]

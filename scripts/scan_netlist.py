@@ -629,7 +629,7 @@ def prepare(level, database, block_database, directory, again=False):
     return databases, netlists
 
 
-def shared_models(four_state):
+def kit_models(four_state):
     directory = root / "build/scan/models"
     cells = read_cells(directory / "cells.json")
     path = directory / ("cells_four_state.v" if four_state else "cells_two_state.v")

@@ -135,7 +135,7 @@ def main():
         for block, path in databases.items():
             written = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(path.stat().st_mtime))
             print(f"database {block}: {path}, written {written}")
-        cells, models, _ = scan_netlist.shared_models(four_state=False)
+        cells, models, _ = scan_netlist.kit_models(four_state=False)
         if arguments.fault:
             modules, chains, _ = scan_netlist.trace(level, netlists, cells)
             break_copy(netlists[level], modules[level], chains[level], cells, arguments.fault)
