@@ -206,8 +206,10 @@ module cclm_idct16 #(
   logic signed [PROD_W-1:0] ee_select [4];
   logic [3:0] ee_negative;
 
-  assign multiple_ee = {((ee_in + (ee_in <<< 2)) <<< 4) + ee_in + (ee_in <<< 1),
-                        ee_in + (ee_in <<< 3),
+  // The eo and ee multiples are sums of shifted copies, so that a carry-save tree and one adder
+  // follow the operand select, rather than two adders in series.
+  assign multiple_ee = {(ee_in <<< 6) + (ee_in <<< 4) + (ee_in <<< 1) + ee_in,
+                        (ee_in <<< 3) + ee_in,
                         ee_in};
 
   always_comb begin
@@ -268,10 +270,10 @@ module cclm_idct16 #(
     ee_carry <= ee_negative;
     product_a <= odd_fundamentals(odd_a);
     product_b <= odd_fundamentals(odd_b);
-    product_eo <= {((eo_in + (eo_in <<< 2)) <<< 4) + eo_in + (eo_in <<< 3),
-                   ((eo_in + (eo_in <<< 2)) <<< 4) - (eo_in + (eo_in <<< 2)),
-                   eo_in + (eo_in <<< 3) + (eo_in <<< 4),
-                   eo_in + (eo_in <<< 3)};
+    product_eo <= {(eo_in <<< 6) + (eo_in <<< 4) + (eo_in <<< 3) + eo_in,
+                   (eo_in <<< 6) + (eo_in <<< 3) + (eo_in <<< 1) + eo_in,
+                   (eo_in <<< 4) + (eo_in <<< 3) + eo_in,
+                   (eo_in <<< 3) + eo_in};
     ee_term <= ee_select;
   end
 
