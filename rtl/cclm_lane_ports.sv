@@ -348,23 +348,28 @@ module cclm_lane_ports
       recon_out_valid <= 1'b0;
       result_out_valid <= 1'b0;
       above_req_valid <= 1'b0;
+      coeff_out_first <= 1'b0;
+      coeff_out_last <= 1'b0;
+      recon_out_first <= 1'b0;
+      recon_out_last <= 1'b0;
+      result_out_first <= 1'b0;
     end else begin
       coeff_out_valid <= coeff_send;
       recon_out_valid <= recon_valid;
       result_out_valid <= result_send;
       above_req_valid <= above_send;
+      coeff_out_first <= first_queue[0] && coeff_beat == 6'd0;
+      coeff_out_last <= coeff_last;
+      recon_out_first <= recon_first;
+      recon_out_last <= recon_last;
+      result_out_first <= result_first;
     end
   end
 
   always_ff @(posedge clk) begin
     coeff_out_data <= {coeff_data, coeff_low};
-    coeff_out_first <= first_queue[0] && coeff_beat == 6'd0;
-    coeff_out_last <= coeff_last;
     recon_out_data <= recon_data;
-    recon_out_first <= recon_first;
-    recon_out_last <= recon_last;
     result_out_data <= result_data;
-    result_out_first <= result_first;
     above_req_write <= above_write;
     above_req_addr <= above_addr;
     above_req_data <= above_data;
