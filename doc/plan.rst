@@ -3,7 +3,7 @@ Sefton-CCLM specification
 
 Sefton-CCLM is the chroma search of a 4K60 VVC intra encoder. For every 16x16 chroma block it fits the CCLM, CCLM-left and CCLM-top models of ITU-T H.266 from reconstructed luma and the reconstructed neighbours, scores each model by Hadamard SATD against the original Cb and Cr, and runs the winner through a 16-point DCT-II, scalar quantization, the inverse transform and reconstruction. It returns quantized coefficients, reconstructed chroma and one result word per block. The process is ASAP7 and the core clock is 1.1 GHz.
 
-The RTL of both levels and its testbenches exist, and the lane's latencies given here are measured on them. The RTL is not frozen. The lane synthesizes to about five times its planned size, so its outline is a trial one until the transform is reworked or the lane budget is replanned. What is seen at the ports and registers, and the rules on the sources, are specified in the interface specification.
+The RTL of both levels and its testbenches exist, and the lane's latencies given here are measured on them. The RTL is not frozen. The lane synthesizes to about four times its planned size, so its outline is a trial one until the lane budget is settled. What is seen at the ports and registers, and the rules on the sources, are specified in the interface specification.
 
 Levels
 ------
@@ -30,12 +30,12 @@ The design has two levels. The top level contains four copies of one hardened la
      - ``cclm_lane``
      - 4, ``u_lane0`` to ``u_lane3``
      - 26,000 each
-     - about 132,000 each (18,200 um2)
+     - about 106,600 each (15,900 um2)
      - five ``fakeregfile_64x64``, two ``fakeregfile_128x64``
 
 The design was planned at about 116,000 cells and has 29 macros. The lane is instantiated four times without parameter overrides, and one abstract serves all four placements.
 
-The transform takes about 68,000 of the lane's cells: four 16-point engines of 8,000 to 13,000 cells each, two corner turns of about 5,000, the quantizer at 6,700 and the dequantizer at 3,900. Four passes at four samples per cycle need about 51 adders per pass in every cycle, plus the corner turns, which a lane of 26,000 cells cannot hold. In the top, the collector's eight-entry queues for each lane and output stream take about 7,840 flops of the 33,900 cells. Both overruns are open (design review, row F6).
+The transform takes about 69,600 of the lane's cells, after a rework that took it from 94,700 (run lane-size). Four passes at four samples per cycle need about 230 adders in every cycle and about 6,900 flops of state, plus the corner turns, which a lane of 26,000 cells cannot hold. The lane is 37% over the limit of 78,000 cells. In the top, the collector's eight-entry queues for each lane and output stream take about 7,840 flops of the 33,900 cells. Both overruns are open (design review, row F6).
 
 The sizing parameter is ``SCORE_WIDTH`` in the package ``cclm_pkg``, the number of samples scored per cycle. It is 4, at which a pair takes 597 cycles on average. At 2 the scorer reads half a memory word per cycle and a pair takes about 1,112 cycles. At 8 it scores Cb and Cr side by side at four samples each and shares the luma read, since one 64-bit word holds at most six 10-bit samples of one component. A pair then takes about 476 cycles. The plan was to choose the width whose cell count comes nearest 26,000 per lane, but the transform alone exceeds that budget, so the rule cannot decide the width until the budget is settled.
 
@@ -482,13 +482,13 @@ The transform's own testbench (``tb/cclm_transform_tb.sv``) measures the followi
    * - interval
      - cycles
    * - first residual beat to first coefficient beat
-     - 86
+     - 85
    * - first residual beat to first inverse residual beat of Cb
-     - 162
+     - 165
    * - first residual beat of Cr to its first inverse residual beat, right column first
-     - 168
+     - 171
    * - the same, row 15 first
-     - 169
+     - 172
    * - one pair, sustained back to back
      - 141.7
 
@@ -497,7 +497,7 @@ A pair back to back would ideally take 128 cycles. When two consecutive blocks u
 Per-pair loop
 ~~~~~~~~~~~~~
 
-The loop below is measured on the lane RTL with the real transform, in steady state at ``SCORE_WIDTH`` = 4. Reconstruction adds seven cycles from a transform beat to its output, and these are included in the three rows that follow the first. The first row includes the cycle that the dequantizer's two-stage multiply added, as the transform testbench measures it, while the other rows were measured before that change.
+The loop below is measured on the lane RTL with the real transform, in steady state at ``SCORE_WIDTH`` = 4. Reconstruction adds seven cycles from a transform beat to its output, and these are included in the three rows that follow the first. The first row follows the transform's latencies above, which the engines' rework moved three cycles later, while the other rows were measured before that rework, which did not touch their units.
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +506,7 @@ The loop below is measured on the lane RTL with the real transform, in steady st
    * - stage
      - cycles
    * - start of residual generation to the transform's first final-pass beat
-     - 171 to 174
+     - 174 to 177
    * - first final-pass beat to the last template sample that the next block needs, with row 15 first
      - 10
    * - the same, when only rows 4 and 12 are needed
@@ -520,9 +520,9 @@ The loop below is measured on the lane RTL with the real transform, in steady st
    * - drain of the scorer to the decision
      - 14
    * - pair
-     - 594 to 611
+     - 597 to 614
 
-A pair takes 597.1 cycles on average in the sustained workload run of the lane testbench and 597.2 in that of the top testbench (worst lane), against the target of 640 cycles. At ``SCORE_WIDTH`` = 2 and 8 a pair was measured at about 1,112 and 476 cycles.
+A pair takes 599.8 cycles on average in the sustained workload run of the lane testbench and 600.0 in that of the top testbench (worst lane), against the target of 640 cycles. At ``SCORE_WIDTH`` = 2 and 8 a pair was measured at 1,111.9 and 476.5 cycles before the transform's rework (run lane-width).
 
 Reconstruction-to-fit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
