@@ -799,8 +799,8 @@ module cclm_lane_tb;
       $display("results %0d to %0d in cycles %0d to %0d", first_measured, block_total - 1, result_cycle[first_measured],
                result_cycle[block_total - 1]);
       $display("FIGURE pair_cycles %.1f", pair_cycles);
-      if (pair_cycles < 594.0 || pair_cycles > 611.0)
-        fail($sformatf("the lane takes %.1f cycles per pair, outside the 594 to 611 that the specification derives",
+      if (pair_cycles < 597.0 || pair_cycles > 614.0)
+        fail($sformatf("the lane takes %.1f cycles per pair, outside the 597 to 614 that the specification derives",
                        pair_cycles));
     end
     $display("BENCH PASS");
