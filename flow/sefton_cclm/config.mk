@@ -57,7 +57,12 @@ export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 
 # clock tree and routing: the top's hooks keep repair buffers off the lanes before each legalization
+# The tree is of BUFx12 alone with a buffer every 60 um, because without one the long branches of a tree over
+# 610 um cost up to 260 ps a stage. Clock gates cluster within 50 um, not across the die.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -distance_between_buffers 60 \
+  -macro_clustering_max_diameter 50 -macro_clustering_size 8
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 
 # final: the routed lane's layout joins the top's GDS, and until the lane is routed its cell stays empty
@@ -66,3 +71,6 @@ export ADDITIONAL_GDS = $(LANE_GDS)
 ifeq ($(LANE_GDS),)
 export GDS_ALLOW_EMPTY = fake.*|cclm_lane
 endif
+
+# reports: the worst paths come from make top-timing
+export SKIP_REPORT_METRICS = 1

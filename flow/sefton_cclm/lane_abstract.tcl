@@ -36,6 +36,15 @@ foreach line $lines {
   }
   lappend kept $line
 }
+
+# The unbuffered clock net also gives the clock pin the load of every register (6.4 pF on the tall lane), which put
+# 8.7 ns of latency on a lane hung from a leaf buffer of the top's tree. The routed lane presents the input of its
+# root buffer, so the pin takes that of a BUFx12.
+set root_load [get_property [lindex [get_lib_pins */BUFx12_ASAP7_75t_L/A] 0] capacitance]
+set clock_pin [lsearch -regexp $kept {^\s*pin\("?clk"?\)}]
+set load_line [lsearch -start $clock_pin -regexp $kept {^\s*capacitance\s*:}]
+lset kept $load_line [regsub {:\s*[-0-9.eE+]+} [lindex $kept $load_line] ": $root_load"]
+
 set handle [open $::env(LANE_ABSTRACT)/cclm_lane.lib w]
 puts -nonewline $handle [join $kept "\n"]
 close $handle

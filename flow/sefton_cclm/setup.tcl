@@ -16,3 +16,6 @@ set ::macro_roles {
 set ::scan_chains {4 5}
 set ::scan_excluded {*u_core_reset_sync* *u_axi_reset_sync*}
 set ::lockup_master DLLx1_ASAP7_75t_R
+
+set ::aclk_stage_master BUFx12_ASAP7_75t_L
+set ::aclk_stage_ps 24.0
