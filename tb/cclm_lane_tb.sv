@@ -463,6 +463,8 @@ module cclm_lane_tb;
     if (in_reset && reset_age >= 1) begin
       if (coeff_out_valid || recon_out_valid || result_out_valid || above_req_valid || luma_in_credit || chroma_in_credit)
         fail($sformatf("lane drives a valid or credit %0d cycles after its reset pin fell", reset_age + 1));
+      if (reset_age < RESET_CYCLES && (coeff_out_first || coeff_out_last || recon_out_first || recon_out_last || result_out_first))
+        fail($sformatf("lane drives a first or last flag %0d cycles after its reset pin fell", reset_age + 1));
       return;
     end
 
