@@ -41,6 +41,7 @@ final: route
 	$(ORFS) finish
 	cp $(RESULTS)/6_final.odb $(PRODUCTS)/final.odb
 	cp $(RESULTS)/6_final.gds $(PRODUCTS)/final.gds
+	cp $(RESULTS)/6_final.spef $(PRODUCTS)/final.spef
 
 # constraints, macros and supplies of the placed database
 gate:

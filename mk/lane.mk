@@ -1,4 +1,4 @@
-.PHONY: lane-pin groute eco lane-abstract lane-signoff
+.PHONY: lane-pin groute eco lane-abstract
 
 # Sources of one pass, copied from the checkout, so that an RTL commit during the pass does not start synthesis
 # again. Pass them to every stage: make place VERILOG_FILES="$(cat build/lane_pd/files.txt)"
@@ -16,17 +16,29 @@ groute: cts
 	$(ORFS) $(RESULTS)/5_1_grt.odb
 	cp $(RESULTS)/5_1_grt.odb $(PRODUCTS)/groute.odb
 
-# last setup and hold repair on the routed lane, against its extracted parasitics
+# Last setup and hold repair on the routed lane, against the flow's own extraction. A round with edits is written
+# as the fill stage of the variant eco, whose last step gives it its reports, netlist, SPEF and GDS, which then
+# replace the routed lane's. A round without edits leaves the routed lane as it is.
+ECO_RESULTS = $(WORK)/results/asap7/$(LEVEL)/eco
 eco:
+	mkdir -p $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(LEVEL)/eco.tcl ECO_ODB=$(CURDIR)/$(PRODUCTS)/final.odb \
-	  ECO_SPEF=$(RESULTS)/6_final.spef ECO_OUTPUT=$(CURDIR)/$(PRODUCTS)/eco
-	grep -q '^eco: PASS' $(PRODUCTS)/eco.rpt
+	  ECO_SPEF=$(CURDIR)/$(PRODUCTS)/final.spef ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill
+	cat $(ECO_RESULTS)/6_1_fill.rpt
+	if ! grep -qx 'edits 0' $(ECO_RESULTS)/6_1_fill.rpt; then \
+	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+	  cp $(ECO_RESULTS)/6_final.odb $(PRODUCTS)/final.odb && \
+	  cp $(ECO_RESULTS)/6_final.gds $(PRODUCTS)/final.gds && \
+	  cp $(ECO_RESULTS)/6_final.spef $(PRODUCTS)/final.spef; \
+	fi
+	grep -qx 'eco: PASS' $(ECO_RESULTS)/6_1_fill.rpt
 
 # Lane views for the top, one corner a session, because with several corners loaded every view gets the slow
 # clock-to-output. The slow view is also the default cclm_lane.lib.
 ABSTRACT = $(CURDIR)/$(PRODUCTS)/abstract
 ABSTRACT_ODB ?= $(PRODUCTS)/final.odb
-ABSTRACT_SPEF ?= $(RESULTS)/6_final.spef
+ABSTRACT_SPEF ?= $(CURDIR)/$(PRODUCTS)/final.spef
 lane-abstract:
 	mkdir -p $(ABSTRACT)
 	for corner in slow typical fast; do \
@@ -38,5 +50,3 @@ lane-abstract:
 	test -s $(ABSTRACT)/$(LEVEL).lef
 	cp $(ABSTRACT)/$(LEVEL)_slow.lib $(ABSTRACT)/$(LEVEL).lib
 
-lane-signoff:
-	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL).full

@@ -9,7 +9,11 @@ set_case_analysis 0 [get_ports scan_en]
 set typical_only_macros {fakeregfile_64x64 fakeregfile_128x64}
 source sdc/cclm_derates.sdc
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The lane's timing views are written without the driving cell, which the model would count into every arc while
+# the top times its own drivers.
+if {![info exists ::lane_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # trial budget: 35% of the period outside the lane on every port, since the top registers both ends of each lane

@@ -1,5 +1,6 @@
 include = "signoff/cclm_lane.limits.toml"
 design = "designs/cclm_lane.json"
+patience = 2
 
 [[mode]]
 name = "func"
@@ -33,6 +34,12 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches them into four chains after global placement, where the RTL passes scan_in to scan_out"
 
 [files]
 synth = "build/cclm_lane/synth.v"

@@ -1,0 +1,57 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+
+proc read_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+}
+
+# constraints against the routed tree, shift paths included
+set ::clock_tree_built 1
+read_parasitics
+read_sdc $::env(LEVEL_SDC)
+unset_case_analysis [get_ports scan_en]
+
+# scan_en changes only in shift at 10 ns, so its setup at the functional period is no real path; its hold is
+set_false_path -setup -from [get_ports scan_en]
+read_parasitics
+
+proc slack {side} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+}
+set setup_before [slack max]
+set hold_before [slack min]
+puts "eco: before, setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+set edits 0
+if {$setup_before < 0 || $hold_before < 0} {
+  set count_before [llength [[ord::get_db_block] getInsts]]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing_helper
+  detailed_placement
+  global_route -end_incremental
+  set edits [expr {[llength [[ord::get_db_block] getInsts]] - $count_before}]
+
+  # the router runs only over the nets that the repair touched
+  detailed_route -output_drc $::env(ECO_OUTPUT)_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  estimate_parasitics -global_routing
+}
+write_db $::env(ECO_OUTPUT).odb
+write_sdc $::env(ECO_OUTPUT).sdc
+
+set setup_after [slack max]
+set hold_after [slack min]
+set report [open $::env(ECO_OUTPUT).rpt w]
+puts $report "setup before [format %.1f $setup_before] ps, after [format %.1f $setup_after] ps"
+puts $report "hold before [format %.1f $hold_before] ps, after [format %.1f $hold_after] ps"
+puts $report "edits $edits"
+puts $report [expr {$setup_after >= 0 && $hold_after >= 0 ? "eco: PASS" : "eco: FAIL"}]
+close $report
