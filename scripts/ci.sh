@@ -32,12 +32,12 @@ start=$SECONDS
 (
   step model-tests python3 -m pytest -q tests
   step transform-bench make transform-bench
-  step lane-signoff signoff run signoff/cclm_lane.toml --only lock,design,bench,mutants -j 4 --out build/signoff/cclm_lane.ci
+  step lane-signoff signoff run signoff/cclm_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/cclm_lane.ci
 ) &
 
 # the top's mutants take about as long as the lane's flow
 (
-  step top-signoff signoff run signoff/sefton_cclm.toml --only lock,design,bench,mutants -j 4 --out build/signoff/sefton_cclm.ci
+  step top-signoff signoff run signoff/sefton_cclm.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/sefton_cclm.ci
 ) &
 
 # the top's synthesis and early check
