@@ -16,11 +16,11 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # streams against clk, a handshake with its own stream
-proc stream_budget {prefix outside delay} {
-  set inputs [get_ports -quiet ${prefix}_*  -filter "direction == input"]
-  set outputs [get_ports -quiet ${prefix}_* -filter "direction == output"]
+proc stream_budget {patterns outside delay} {
+  set inputs [get_ports -quiet $patterns -filter "direction == input"]
+  set outputs [get_ports -quiet $patterns -filter "direction == output"]
   if {![llength $inputs] || ![llength $outputs]} {
-    error "stream $prefix has no input or no output port"
+    error "stream $patterns has no input or no output port"
   }
   set_input_delay {*}$outside -max $delay $inputs
   set_input_delay {*}$outside -min 0 $inputs
@@ -28,11 +28,11 @@ proc stream_budget {prefix outside delay} {
   set_output_delay {*}$outside -min 0 $outputs
 }
 set outside [at_mean_arrival clk]
-stream_budget luma_in $outside 360
-stream_budget chroma_in $outside 450
-stream_budget coeff_out $outside 410
-stream_budget recon_out $outside 450
-stream_budget result_out $outside 360
+stream_budget luma_in_* $outside 360
+stream_budget chroma_in_* $outside 450
+stream_budget coeff_out_* $outside 410
+stream_budget recon_out_* $outside 450
+stream_budget result_out_* $outside 360
 
 # scan ports against clk
 set_input_delay {*}$outside -max 360 [get_ports {scan_en scan_in[*]}]
@@ -40,15 +40,18 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 360 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# AXI4-Lite against aclk
-stream_budget axi [at_mean_arrival aclk] 900
+# AXI4-Lite against aclk, every axi_ port but the reset
+stream_budget {axi_aw* axi_w* axi_b* axi_ar* axi_rdata* axi_rresp* axi_rvalid axi_rready} [at_mean_arrival aclk] 900
 
 # resets
 # rst_n and axi_rst_n are asynchronous, and each enters a two-flop synchronizer on its own clock. The wire to the
-# first stage is bounded to one period of that clock and has no hold check. The bound counts from the port's own
-# budget, so rst_n takes the budget of the other control pins and axi_rst_n keeps the AXI one.
-set_input_delay {*}$outside -max 360 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+# first stage is bounded to one period of that clock and has no hold check. The bound needs a start, so each
+# carries its clock's budget from the clock's edge, not from the registers' mean arrival, which after the tree
+# would count the tree's latency into a bound that ignores it.
+set_input_delay -clock clk -max 360 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock aclk -max 900 [get_ports axi_rst_n]
+set_input_delay -clock aclk -min 0 [get_ports axi_rst_n]
 set_max_delay -ignore_clock_latency $clock_period -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency [expr {2 * $clock_period}] -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
