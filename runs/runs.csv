@@ -9,3 +9,4 @@ top-01,sefton_cclm,31cf705,global placement,-88.2,-2612.1,3.7,0.0983,,7346,82.9
 top-02,sefton_cclm,043725d,global placement,-2095.5,-1221173.5,7.8,0.0993,,7629,86.0
 lane-05,cclm_lane,1f275cd,clock tree,-1.2,-2.2,14.7,,,18534,46.4
 top-03,sefton_cclm,8381380,detailed placement,-80.4,-589.0,15.0,0.190,,7096,86.1
+lane-06,cclm_lane,1f275cd,global routing,-36.0,-318.5,14.2,0,,18587,46.5

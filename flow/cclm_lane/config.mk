@@ -22,6 +22,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFO
 # The top is two lanes and the 46 um spine wide, and the 30 um south band, two lanes, the 10 um channel and a 2 um
 # margin tall. A top of 1.7:1 then needs 42 + 2h = 1.7 x (2w + 46), so h = 1.7 w + 18.1. Both together give
 # w = 156.4 um and h = 284 um, and a top of 358.8 x 610 um (1.70:1). The outline is fixed at RTL freeze.
+# Note that the placed cells of this netlist measured 17,296 um2 (runs/lane-05), since the 19,200 um2 counted
+# the memories and taps as well, so this outline is about 9% larger than 54% needs.
 export DIE_AREA = 0 0 156.4 284
 export CORE_AREA = 0.432 0.54 155.968 283.46
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl

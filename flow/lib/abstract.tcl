@@ -7,10 +7,14 @@ set design [[ord::get_db_block] getName]
 proc parasitics {} {
   if {$::env(ABSTRACT_SPEF) ne ""} {
     read_spef $::env(ABSTRACT_SPEF)
+    return
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(LEVEL_DIR)/clock.tcl
+  set_wire_rc -clock -layer $::clock_layer
+  if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
   } else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    source $::env(LEVEL_DIR)/clock.tcl
-    set_wire_rc -clock -layer $::clock_layer
     estimate_parasitics -placement
   }
 }

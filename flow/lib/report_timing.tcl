@@ -10,16 +10,24 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(TIMING_SPEF)]} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(TIMING_SPEF)
+source $::env(LEVEL_DIR)/clock.tcl
+set_wire_rc -clock -layer $::clock_layer
+
+# extracted, global-route or placement parasitics, read again after the constraints, whose loads they time
+proc parasitics {} {
+  if {[info exists ::env(TIMING_SPEF)]} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(TIMING_SPEF)
+    }
+  } elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
   }
-} else {
-  source $::env(LEVEL_DIR)/clock.tcl
-  set_wire_rc -clock -layer $::clock_layer
-  estimate_parasitics -placement
 }
+parasitics
 read_sdc $::env(LEVEL_SDC)
+parasitics
 
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
