@@ -120,46 +120,66 @@ module cclm_idct16 #(
   assign tail_next = !rst_n ? 2'b00 : enable ? {tail[0], in_valid && beat == 2'd3} : tail;
   assign phase_next = tail_next[1] ? 2'd3 : tail_next[0] ? 2'd2 : {1'b0, beat_next[0]};
 
-  // phase decoded a cycle early, so no decoder sits in front of the products
+  // Phase and operand selects are decoded a cycle early. live_pair and staged_eo_select hold
+  // other functions of the phase than source, so that synthesis does not merge them into it and
+  // each drives only its own operands.
   logic [3:0] source;
+  logic live_pair;
+  logic staged_eo_select;
 
   always_ff @(posedge clk) begin
     beat <= beat_next;
     tail <= tail_next;
     source <= 4'b0001 << phase_next;
+    live_pair <= !phase_next[1];
+    staged_eo_select <= phase_next != 2'd0;
   end
 
   // holds of beats 0 and 1, and of the values used after their beat
-  logic [1:0][3:0][15:0] early;
+  logic [3:0][15:0] early_0;
+  logic [2:0][15:0] early_1;
   logic [15:0] late_odd_2;
-  logic [15:0] late_odd_3;
   logic [15:0] late_eo_3;
   logic [TAG_W-1:0] late_tag;
+  logic [3:0] beat_load;
+  logic tail_load_2;
 
-  for (genvar k = 0; k < 2; k++) begin : g_early
-    logic beat_clk;
-    logic [3:0][15:0] beat_data;
-
-    cclm_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (enable && in_valid && beat == 2'(k)),
-      .scan_en   (scan_en),
-      .gated_clk (beat_clk)
-    );
-
-    always_ff @(posedge beat_clk) begin
-      beat_data <= in_data;
-    end
-
-    assign early[k] = beat_data;
+  for (genvar k = 0; k < 4; k++) begin : g_beat_load
+    assign beat_load[k] = enable && in_valid && beat == 2'(k);
   end
 
+  assign tail_load_2 = enable && tail[0];
+
+  logic early_0_clk;
+  logic early_1_clk;
   logic late_2_clk;
   logic late_3_clk;
 
+  cclm_clock_gate u_early_0_gate (
+    .clk       (clk),
+    .enable    (beat_load[0]),
+    .scan_en   (scan_en),
+    .gated_clk (early_0_clk)
+  );
+
+  always_ff @(posedge early_0_clk) begin
+    early_0 <= in_data;
+  end
+
+  cclm_clock_gate u_early_1_gate (
+    .clk       (clk),
+    .enable    (beat_load[1]),
+    .scan_en   (scan_en),
+    .gated_clk (early_1_clk)
+  );
+
+  always_ff @(posedge early_1_clk) begin
+    early_1 <= in_data[2:0];
+  end
+
   cclm_clock_gate u_late_2_gate (
     .clk       (clk),
-    .enable    (enable && in_valid && beat == 2'd2),
+    .enable    (beat_load[2]),
     .scan_en   (scan_en),
     .gated_clk (late_2_clk)
   );
@@ -170,15 +190,74 @@ module cclm_idct16 #(
 
   cclm_clock_gate u_late_3_gate (
     .clk       (clk),
-    .enable    (enable && in_valid && beat == 2'd3),
+    .enable    (beat_load[3]),
     .scan_en   (scan_en),
     .gated_clk (late_3_clk)
   );
 
   always_ff @(posedge late_3_clk) begin
-    late_odd_3 <= in_data[3];
     late_eo_3 <= in_data[2];
     late_tag <= in_tag;
+  end
+
+  // staged operands, each loaded in the cycle before the phase that reads it
+  logic [15:0] staged_odd_a;
+  logic [15:0] staged_odd_b;
+  logic [15:0] staged_eo;
+  logic [15:0] staged_ee;
+  logic staged_a_clk;
+  logic staged_pair_clk;
+  logic staged_eo_clk;
+
+  cclm_clock_gate u_staged_a_gate (
+    .clk       (clk),
+    .enable    (beat_load[1] || beat_load[2] || beat_load[3] || tail_load_2),
+    .scan_en   (scan_en),
+    .gated_clk (staged_a_clk)
+  );
+
+  always_ff @(posedge staged_a_clk) begin
+    if (beat_load[2]) begin
+      staged_odd_a <= early_0[3];
+    end else if (tail[0]) begin
+      staged_odd_a <= late_odd_2;
+    end else begin
+      staged_odd_a <= in_data[3];
+    end
+  end
+
+  cclm_clock_gate u_staged_pair_gate (
+    .clk       (clk),
+    .enable    (beat_load[3] || tail_load_2),
+    .scan_en   (scan_en),
+    .gated_clk (staged_pair_clk)
+  );
+
+  always_ff @(posedge staged_pair_clk) begin
+    if (tail[0]) begin
+      staged_odd_b <= early_1[1];
+      staged_ee <= early_1[0];
+    end else begin
+      staged_odd_b <= early_0[1];
+      staged_ee <= early_0[0];
+    end
+  end
+
+  cclm_clock_gate u_staged_eo_gate (
+    .clk       (clk),
+    .enable    (beat_load[2] || beat_load[3] || tail_load_2),
+    .scan_en   (scan_en),
+    .gated_clk (staged_eo_clk)
+  );
+
+  always_ff @(posedge staged_eo_clk) begin
+    if (beat_load[2]) begin
+      staged_eo <= early_0[2];
+    end else if (tail[0]) begin
+      staged_eo <= late_eo_3;
+    end else begin
+      staged_eo <= early_1[2];
+    end
   end
 
   // coefficients of the phase
@@ -187,19 +266,10 @@ module cclm_idct16 #(
   logic signed [PROD_W-1:0] eo_in;
   logic signed [PROD_W-1:0] ee_in;
 
-  function automatic logic signed [PROD_W-1:0] pick(input logic [3:0] select, input logic [3:0][15:0] value);
-    logic [15:0] picked;
-    picked = '0;
-    for (int p = 0; p < 4; p++) begin
-      picked = picked | (value[p] & {16{select[p]}});
-    end
-    return PROD_W'(signed'(picked));
-  endfunction
-
-  assign odd_a = pick(source, {late_odd_2, late_odd_3, early[0][3], early[1][3]});
-  assign odd_b = pick(source, {early[1][1], early[0][1], in_data[1], in_data[1]});
-  assign eo_in = pick(source, {late_eo_3, early[1][2], early[0][2], in_data[2]});
-  assign ee_in = pick(source, {early[1][0], early[0][0], in_data[0], in_data[0]});
+  assign odd_a = PROD_W'(signed'(staged_odd_a));
+  assign odd_b = PROD_W'(signed'(live_pair ? in_data[1] : staged_odd_b));
+  assign eo_in = PROD_W'(signed'(staged_eo_select ? staged_eo : in_data[2]));
+  assign ee_in = PROD_W'(signed'(live_pair ? in_data[0] : staged_ee));
 
   // products, with the signs of the next accumulation decoded here
   logic [2:0][PROD_W-1:0] multiple_ee;
@@ -225,7 +295,6 @@ module cclm_idct16 #(
   end
 
   logic product_valid;
-  logic product_first;
   logic product_last;
   logic [7:0] odd_add_a;
   logic [7:0] odd_add_b;
@@ -254,7 +323,6 @@ module cclm_idct16 #(
   );
 
   always_ff @(posedge product_clk) begin
-    product_first <= phase == 2'd0;
     product_last <= phase == 2'd3;
     for (int p = 0; p < 4; p++) begin
       if (phase == 2'(p)) begin
@@ -281,14 +349,11 @@ module cclm_idct16 #(
   logic signed [ODD_W-1:0] odd_acc [8];
   logic signed [EVEN_W-1:0] eo_acc [4];
   logic signed [EVEN_W-1:0] ee_acc [4];
-  logic signed [ODD_W-1:0] odd_hold [8];
-  logic signed [EVEN_W-1:0] eo_hold [4];
-  logic signed [EVEN_W-1:0] ee_hold [4];
-  logic [TAG_W-1:0] hold_tag;
   logic signed [ODD_W-1:0] odd_next [8];
   logic signed [EVEN_W-1:0] eo_next [4];
   logic signed [EVEN_W-1:0] ee_next [4];
   logic last_product;
+  logic acc_clear;
 
   assign last_product = product_valid && product_last;
 
@@ -298,51 +363,40 @@ module cclm_idct16 #(
       logic signed [PROD_W-1:0] term_b;
       term_a = odd_product(product_a, magnitude(matrix(ODD_A_V[0], ODD_START[slot]))) ^ {PROD_W{!odd_add_a[slot]}};
       term_b = odd_product(product_b, magnitude(matrix(ODD_B_V[0], ODD_START[slot]))) ^ {PROD_W{!odd_add_b[slot]}};
-      odd_next[slot] = (product_first ? '0 : odd_acc[(slot+7)%8]) + ODD_W'(term_a) + ODD_W'(term_b)
+      odd_next[slot] = odd_acc[(slot+7)%8] + ODD_W'(term_a) + ODD_W'(term_b)
                      + ODD_W'(!odd_add_a[slot]) + ODD_W'(!odd_add_b[slot]);
     end
     for (int slot = 0; slot < 4; slot++) begin
       logic signed [PROD_W-1:0] term;
       term = eo_product(product_eo, magnitude(matrix(EO_V[0], EO_START[slot]))) ^ {PROD_W{!eo_add[slot]}};
-      eo_next[slot] = (product_first ? '0 : eo_acc[(slot+3)%4]) + EVEN_W'(term) + EVEN_W'(!eo_add[slot]);
+      eo_next[slot] = eo_acc[(slot+3)%4] + EVEN_W'(term) + EVEN_W'(!eo_add[slot]);
     end
     for (int y = 0; y < 4; y++) begin
-      ee_next[y] = (product_first ? ROUND : ee_acc[y]) + EVEN_W'(ee_term[y]) + EVEN_W'(ee_carry[y]);
+      ee_next[y] = ee_acc[y] + EVEN_W'(ee_term[y]) + EVEN_W'(ee_carry[y]);
     end
   end
 
+  // The accumulators are cleared by the last phase and by reset rather than by a select in
+  // front of the adders, so the wide clear sits after the sums, off the path from the products.
+  assign acc_clear = product_last || !rst_n;
+
   logic acc_clk;
-  logic hold_clk;
 
   cclm_clock_gate u_acc_gate (
     .clk       (clk),
-    .enable    (enable && product_valid && !product_last),
+    .enable    ((enable && product_valid) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (acc_clk)
   );
 
   always_ff @(posedge acc_clk) begin
-    odd_acc <= odd_next;
-    eo_acc <= eo_next;
-    ee_acc <= ee_next;
-  end
-
-  cclm_clock_gate u_hold_gate (
-    .clk       (clk),
-    .enable    (enable && last_product),
-    .scan_en   (scan_en),
-    .gated_clk (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
     for (int slot = 0; slot < 8; slot++) begin
-      odd_hold[odd_output(slot, 3)] <= odd_next[slot];
+      odd_acc[slot] <= acc_clear ? '0 : odd_next[slot];
     end
     for (int slot = 0; slot < 4; slot++) begin
-      eo_hold[eo_output(slot, 3)] <= eo_next[slot];
+      eo_acc[slot] <= acc_clear ? '0 : eo_next[slot];
+      ee_acc[slot] <= acc_clear ? ROUND : ee_next[slot];
     end
-    ee_hold <= ee_next;
-    hold_tag <= late_tag;
   end
 
   // A phase of the tail never meets beat 2 or 3 of the next vector. The check starts after the
@@ -368,7 +422,6 @@ module cclm_idct16 #(
   logic hold_valid;
   logic [1:0] hold_quad;
   logic [1:0] quad_next;
-  logic [3:0] quad_select;
 
   assign quad_next = last_product ? 2'd0 : hold_quad + 2'd1;
 
@@ -386,38 +439,64 @@ module cclm_idct16 #(
     end
   end
 
-  // quad decoded a cycle early, so no decoder sits in front of the output adders
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      quad_select <= 4'b0001 << quad_next;
+  // Lane i of quad q is ee[a] +/- eo[a] +/- odd[b]. Rather than select these for the quad, the
+  // holds are permuted after each quad so that lane i always adds ee_hold[i], eo_hold[i] and
+  // odd_hold[i], with the subtracted ones stored inverted and their carries added here.
+  //   ee:  reversed after every quad
+  //   eo:  reversed after every quad, and inverted after quads 0 and 2
+  //   odd: halves swapped after quads 0 and 2, each half reversed and inverted after quad 1
+  logic signed [ODD_W-1:0] odd_hold [8];
+  logic signed [EVEN_W-1:0] eo_hold [4];
+  logic signed [EVEN_W-1:0] ee_hold [4];
+  logic [TAG_W-1:0] hold_tag;
+  logic eo_subtract;
+  logic odd_subtract;
+  logic hold_clk;
+
+  cclm_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (enable && (last_product || hold_valid)),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (last_product) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        odd_hold[odd_output(slot, 3)] <= odd_next[slot];
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        eo_hold[eo_output(slot, 3)] <= eo_next[slot];
+      end
+      ee_hold <= ee_next;
+      hold_tag <= late_tag;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        ee_hold[i] <= ee_hold[3-i];
+        eo_hold[i] <= eo_hold[3-i] ^ {EVEN_W{!hold_quad[0]}};
+        if (hold_quad[0]) begin
+          odd_hold[i] <= ~odd_hold[3-i];
+          odd_hold[4+i] <= ~odd_hold[7-i];
+        end else begin
+          odd_hold[i] <= odd_hold[4+i];
+          odd_hold[4+i] <= odd_hold[i];
+        end
+      end
     end
   end
 
-  // lane i of quad q is ee[a] +/- eo[a] +/- odd[b]; a subtracted operand is selected inverted
-  // and its carry added in the same adder
-  logic signed [SUM_W-1:0] quad_sum [4];
-  logic eo_subtract;
-  logic odd_subtract;
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      eo_subtract <= quad_next == 2'd1 || quad_next == 2'd2;
+      odd_subtract <= quad_next[1];
+    end
+  end
 
-  assign eo_subtract = quad_select[1] || quad_select[2];
-  assign odd_subtract = quad_select[2] || quad_select[3];
+  logic signed [SUM_W-1:0] quad_sum [4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic signed [EVEN_W-1:0] ee_operand;
-      logic signed [EVEN_W-1:0] eo_operand;
-      logic signed [ODD_W-1:0] odd_operand;
-      ee_operand = (ee_hold[i] & {EVEN_W{quad_select[0] || quad_select[2]}})
-                 | (ee_hold[3-i] & {EVEN_W{quad_select[1] || quad_select[3]}});
-      eo_operand = (eo_hold[i] & {EVEN_W{quad_select[0]}})
-                 | (~eo_hold[3-i] & {EVEN_W{quad_select[1]}})
-                 | (~eo_hold[i] & {EVEN_W{quad_select[2]}})
-                 | (eo_hold[3-i] & {EVEN_W{quad_select[3]}});
-      odd_operand = (odd_hold[i] & {ODD_W{quad_select[0]}})
-                  | (odd_hold[4+i] & {ODD_W{quad_select[1]}})
-                  | (~odd_hold[7-i] & {ODD_W{quad_select[2]}})
-                  | (~odd_hold[3-i] & {ODD_W{quad_select[3]}});
-      quad_sum[i] = SUM_W'(ee_operand) + SUM_W'(eo_operand) + SUM_W'(odd_operand)
+      quad_sum[i] = SUM_W'(ee_hold[i]) + SUM_W'(eo_hold[i]) + SUM_W'(odd_hold[i])
                   + SUM_W'(eo_subtract) + SUM_W'(odd_subtract);
     end
   end
