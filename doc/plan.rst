@@ -554,7 +554,7 @@ The loop from a reconstructed sample to the model fit that uses it is limited to
    * - total, one cycle spare
      - 12
 
-The loop is counted from the cycle in which the sample that completes a template leaves ``cclm_recon`` to the cycle in which the ``a``, ``k`` and ``b`` of the last of the three models are registered. Assertions in the lane RTL, one for each component, hold it to 13 cycles in simulation. No register-stage count on the netlist is committed yet.
+The loop is counted from the cycle in which the sample that completes a template leaves ``cclm_recon`` to the cycle in which the ``a``, ``k`` and ``b`` of the last of the three models are registered. Assertions in the lane RTL, one for each component, hold it to 13 cycles in simulation, and ``scripts/check_latency.py`` counts the register stages on the netlist (10 stages and the two cycles of the shared datapath).
 
 Floorplan
 ---------
@@ -570,47 +570,44 @@ The top is a rectangle near 1.7:1 with a vertical spine. The lanes stand two on 
      - y (um)
      - contents
    * - south band
-     - 0 to 190
+     - 0 to 358.8
      - 0 to 30
      - pins, ``cclm_io_regs``, dispatcher, collector, AXI registers
    * - west lanes
-     - 0 to 72
-     - 30 to 170, 180 to 320
+     - 0 to 156.4
+     - 30 to 314, 324 to 608
      - ``u_lane0`` (south), ``u_lane1`` (north), ``R0``
    * - spine
-     - 72 to 118
-     - 30 to 322
+     - 156.4 to 202.4
+     - 30 to 610.2
      - stations, above-line memory and arbiter
    * - east lanes
-     - 118 to 190
-     - 30 to 170, 180 to 320
+     - 202.4 to 358.8
+     - 30 to 314, 324 to 608
      - ``u_lane2`` (south), ``u_lane3`` (north), ``MY``
 
-The coordinates are those of the planned lane of 72 x 140 um. The top's outline follows the lane's, so it is not fixed while the lane's is not.
+The coordinates are those of the trial lane of 156.4 x 284 um. The top's outline follows the lane's, and both are fixed at RTL freeze.
 
 Lane
 ~~~~
 
-The lane's height follows from its memory column. The luma ping and pong memories (two 8.36 x 28 um) and the Cb and Cr memories (two 8.36 x 33.6 um) stand in one column on the outer edge with 2 um gaps, 2 x 28 + 2 x 33.6 + 3 x 2 = 129.2 um tall. With the column's halo and the boundary cells at both ends, the lane is 140 um tall.
+The plan's lane was 72 x 140 um, for 26,000 cells at an average of 0.143 um2 each and seven macros of 1,732 um2 in all (5 x 234.1 + 2 x 280.9) at 54% utilization. Utilization is measured on the routed lane (standard cells with scan, clock tree, repair buffers and taps, plus macros, over the core, without fill or decap).
 
-Its width follows from the utilization of 54% in the project's requirements. The seven macros take 5 x 234.1 + 2 x 280.9 = 1,732 um2. At a planned average of 0.143 um2 per cell, 26,000 cells take 3,718 um2. The sum of 5,450 um2 at 54% needs 10,090 um2, which at 140 um tall gives a width of 72 um. Utilization is measured on the routed lane (standard cells with scan, clock tree, repair buffers and taps, plus macros, over the core, without fill or decap). Scan, the tree and repair grow the cell area by 8 to 24%, so the outline is fixed at RTL freeze from the scanned, placed netlist with the growth that the first full pass measured.
-
-The lane RTL synthesizes to about 18,200 um2, which does not fit the planned outline. Until the transform is reworked or the lane budget is replanned, the lane is placed on a trial outline of 280 x 140 um, which keeps the height of the memory column. The widths given below are those of the planned lane.
+The lane RTL synthesizes to about four times that size, so the lane stands on a trial outline that keeps the top near 1.7:1. A lane of width ``w`` and height ``h`` gives a top of ``2w + 46`` by ``2h + 42`` um, so a ratio of 1.7 needs ``h = 1.7 w + 18.1``. With 19,200 um2 of cells and macros at placement (run lane-04), 16% growth from the tree and repair, and 54% routed utilization, the core needs 44,450 um2, which gives ``w`` = 156.4 and ``h`` = 284 um. The 19,200 um2 already counted the macros and taps, so the trial outline is about 9% larger than 54% needs, and the tall lane placed at 43.6% and reached 46.5% after global routing (runs lane-05 and lane-06). The outline is fixed at RTL freeze from the scanned, placed netlist with the growth that the first full pass measured.
 
 Placement inside the west lane (the east lanes are its mirror):
 
-* The memory column stands at the outer edge with its pins facing the logic.
-* Transpose A stands upright beside the column (x 10.36 to 18.72 um, near mid-height) with its pins toward the spine.
-* Transpose B lies alone on the north edge and the neighbour memory on the south edge (x 10.36 to 38.36 um), each turned so that its pins face the logic. Beside each remain 72 - 40.36 = 31.6 um of rows, more than the 14 um that the tap rule needs.
-* The strip at the outer edge above and below the column carries a placement blockage, so no row shorter than 14 um remains. Every macro keeps a 2 um halo.
-* Logic fills the space toward the spine edge in data-flow order: port registers, downsampler and fit next to the inbound ports, scorer next to the luma and chroma memories, transform between the transpose buffers, and reconstruction next to the outbound ports.
+* The luma and chroma memories stand in a column in the south-west corner with their pins facing the logic, and the neighbour memory lies on the south edge beside them.
+* Transpose A stands on the west edge at the middle of the rows north of the column, and transpose B lies on the north edge at mid-width, both with their pins toward the logic.
+* No row shorter than 14 um remains beside a macro, and every macro keeps a 2 um halo.
+* Logic fills the space toward the spine edge in data-flow order: port registers in the middle of the east edge, downsampler, fit and neighbour store next to the inbound ports and the neighbour memory, scorer next to the luma and chroma memories, and the transform in the northern rows between the transpose buffers.
 
 Top
 ~~~
 
-The top's width is two lanes and the spine, 72 + 46 + 72 = 190 um. Its height is the south band, two lanes and the channel between them, with a 2 um margin at the north edge, 30 + 140 + 10 + 140 + 2 = 322 um. The ratio is 1.69. The channel of 10 um between the two lanes of a side is within the limit of 12 um.
+The top's width is two lanes and the spine, 156.4 + 46 + 156.4 = 358.8 um. Its height is the south band, two lanes and the channel between them, with a 2 um margin at the north edge, 30 + 284 + 10 + 284 + 2 = 610.2 um. The ratio is 1.70. The channel of 10 um between the two lanes of a side is within the limit of 12 um.
 
-The 2048x39 memory (20.33 x 166.6 um) stands in the middle of the spine, centred on the channel between the lane pairs (y 91.7 to 258.3 um), with its pins facing east. With its 2 um halo it leaves strips of 10.8 um on either side, which carry a placement blockage because they are shorter than 14 um. The stations stand in the spine south and north of the memory. About 750 signals cross the memory between them (the inbound broadcast buses, the two outbound buses of the north pair and their credits, the north pair's above-line requests and responses, scan and reset). The memory blocks M1 to M3 only, so they cross on M5 and M7. Across the 46 um spine these give 958 and 718 vertical tracks, so the crossing takes about 750 of the 1,676 tracks. The plan had one shared outbound bus for the north pair, with about 500 signals crossing. Whether the rest leaves room for the straps and the memory's pin escapes will be known only when the top is routed.
+The 2048x39 memory (20.33 x 166.6 um) stands in the middle of the spine, centred on the channel between the lane pairs (y 235.7 to 402.3 um), with its pins facing east. With its 2 um halo it leaves strips of 10.8 um on either side, which carry a placement blockage because they are shorter than 14 um. The stations stand in the spine south and north of the memory. About 750 signals cross the memory between them (the inbound broadcast buses, the two outbound buses of the north pair and their credits, the north pair's above-line requests and responses, scan and reset). The memory blocks M1 to M3 only, so they cross on M5 and M7. Across the 46 um spine these give 958 and 718 vertical tracks, so the crossing takes about 750 of the 1,676 tracks. The figures as built are in the top-level floorplan reference.
 
 Pins
 ~~~~
@@ -629,14 +626,14 @@ There is one supply pair, ``VDD`` and ``VSS``, at 0.7 V typical and 0.63 V at th
 
 Each rail has its own bump grid of 40 um pitch, with ``VSS`` offset from ``VDD`` by half a pitch each way (``VDD`` at x = 20 + 40i, y = 20 + 40j um, 40 bumps, and ``VSS`` at x = 40 + 40i, y = 40 + 40j um, 32 bumps). Each bump is fed as its pad footprint on M9, not as a point. Macro power alone is 92 mW (3 mW for each of the 28 lane memories and 8 mW for the above-line memory) on 0.061 mm2, about 1.5 W/mm2, so the drop is mostly in the top. At 0.7 V this is 131 mA, about 4 mA per ``VSS`` bump before logic power is added.
 
-The static IR drop limit of 3% per rail is shared out between the levels, because their drops add. A lane may drop 1.0%, measured from its power pins, and the top 2.0%, measured from the bumps to the lane pins and the top's own cells. The lane's worst drop is added to the top's drop at that lane's pins. No committed script does this addition yet.
+The static IR drop limit of 3% per rail is shared out between the levels, because their drops add. A lane may drop 1.0%, measured from its power pins, and the top 2.0%, measured from the bumps to the lane pins and the top's own cells. ``scripts/check_ir_sum.py`` adds the lane's worst drop to the top's worst drop for each rail, which is the worst case of the addition at any lane's pins.
 
 Test and scan
 -------------
 
 Scan flops are ``SDFHx*`` cells swapped in by a script. Clock gates are ``ICGx*`` cells with ``SE`` tied to ``scan_en``, behind the wrapper ``cclm_clock_gate``. The reset synchronizer flops are not scanned, and the macros are not in the chains.
 
-Each lane has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). At the top, chain ``k`` for ``k`` below 4 passes through lanes 0, 1, 2 and 3 in turn. A lockup latch is needed between lanes, because each lane has its own clock tree, but the RTL connects the lanes' chains directly and the flow places no lockup latch yet. Chains 4 and 5 hold the top's own flops and are stitched by the flow after global placement. A scan shift simulation at 100 MHz must pass through every chain. None is committed yet.
+Each lane has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). At the top, chain ``k`` for ``k`` below 4 passes through lanes 0, 1, 2 and 3 in turn. Each lane has its own clock tree, so the flow places a lockup latch (``DLLx1``, open while ``clk`` is low) beside each receiving lane's ``scan_in`` after global placement, three on each chain. Chains 4 and 5 hold the top's own flops and are stitched by the flow after global placement. ``make scan-sim`` traces every chain on the netlist, with the inversions that ``SDFH`` cells bring, and shifts a random pattern through it in scan shift mode. A lane's chains hold 4,052 flops each, the top's chains 0 to 3 hold 16,208 and chains 4 and 5 hold 6,535 and 6,536.
 
 Budgets
 -------
@@ -652,36 +649,38 @@ The sign-off command checks timing, layout, power and the testbenches. The targe
      - held by
    * - SLVT cells of each level
      - at most 32%
-     - lane floorplan check (``scripts/check_floorplan.py``). No check on the top yet.
+     - ``scripts/check_slvt.py`` at both levels, and the lane floorplan check in CI
    * - lane utilization on the routed lane
      - 54%
-     - lane floorplan check, within 2% on a routed lane
+     - ``scripts/check_utilization.py``, within 2 points, and the lane floorplan check
    * - channels between lanes
      - at most 12 um
-     - top floorplan check (``scripts/check_top_floorplan.py``)
+     - ``scripts/check_top_layout.py`` on the routed top, and the top floorplan check
    * - south-edge input register to the farthest lane port register, and outbound
      - at most 5 cycles
-     - assertions in the top RTL. No register-stage count on the netlist yet.
+     - assertions in the top RTL, and ``scripts/check_latency.py`` on the netlists
    * - reconstructed sample to the fit that uses it
      - at most 13 cycles
-     - assertions in the lane RTL
+     - assertions in the lane RTL, and ``scripts/check_latency.py``
    * - pin order of the routed top
      - as ``doc/pinlist.csv``
-     - top floorplan check
+     - ``scripts/check_top_layout.py``, and the top floorplan check
    * - static IR drop of a lane plus the top at its pins
      - at most 3% per rail
-     - the IR check of sign-off at each level. The addition is not scripted yet.
+     - the IR check of sign-off at each level, added by ``scripts/check_ir_sum.py``
    * - flat timing over both levels on extracted parasitics
      - every lane port meets its budget in all four placements
-     - not set up yet
+     - ``make flat-timing`` (``flow/flat/``)
    * - scan shift through every chain
      - passes
-     - no committed simulation yet
+     - ``make scan-sim``
    * - four-state simulation after reset
      - no control output unknown
-     - no committed simulation yet
+     - ``make four-state``
    * - cycles per pair in the sustained workload (``FIGURE pair_cycles``)
      - at most 640
      - goal of sign-off on the workload runs of both testbenches
+
+``make checks`` runs the project's own checks and ``make checks-doctored`` shows each failing on a doctored input. ``make signoff`` rebuilds both levels, runs sign-off in full and then every one of these checks.
 
 The placed design and the flow's settings are also held to this floorplan by the two floorplan checks (utilization, keep-outs, pin sides, macro orientation, chains and routing layers).
