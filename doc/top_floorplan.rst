@@ -155,6 +155,26 @@ The top's own flops are stitched after global placement into chains 4 and 5, the
 
 Chains 0 to 3 run through the lanes as the RTL connects them, ``u_lane0`` to ``u_lane3`` in turn. Each lane has its own clock tree, so a lockup latch stands between consecutive lanes on every one of these chains. The latch is a ``DLLx1_ASAP7_75t_R``, open while ``clk`` is low, placed after global placement beside the receiving lane's ``scan_in`` pin and clocked from the same net as that lane's ``clk``. It holds the bit for half a period, which covers the lanes' insertion delay on the hold side. The twelve latches are named ``scan_lockup_chainC_laneL`` after the chain and the receiving lane.
 
+Clock tree
+----------
+
+``clk`` enters at its control pin on the south edge and ``aclk`` at its own. The tree is built by the flow's
+builder with BUFx12 alone, a buffer every 60 um and clock gates clustered within 50 um. Before the tree, the
+clock pins of the above-line memory and of the four lanes are taken off the net, because the builder would put
+them on its macro tree. On that tree the lanes, 570 um apart, and the clock gates formed one tree 1.2 mm deep,
+and latency balancing then added 4,913 delay buffers. After the tree, each of these pins hangs on the leaf buffer
+of the register tree nearest to it, so that a lane of zero insertion delay is clocked with the top's registers.
+
+``aclk``'s tree has 95 registers and is far shallower than that of ``clk``, although the two are timed as one
+synchronous pair. After the tree a chain of BUFx12 at the ``aclk`` pin brings its mean arrival to that of
+``clk``. The chain has one stage for every 24 ps of the gap (31 stages for 754 ps), and the gap that remains was
+67 ps.
+
+The lanes' clock pins must be hung ahead of the registers by the lane's own insertion delay once the routed
+lane's views give one. The tree does not meet timing yet: the builder's register tree over the band and the
+spine reaches its registers between 0.3 and 1.7 ns, while the clock gates' own tree reaches them in about 450 ps,
+so gate enables miss by up to 687 ps (run record top-04).
+
 Checks
 ------
 

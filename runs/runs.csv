@@ -10,3 +10,5 @@ top-02,sefton_cclm,043725d,global placement,-2095.5,-1221173.5,7.8,0.0993,,7629,
 lane-05,cclm_lane,1f275cd,clock tree,-1.2,-2.2,14.7,,,18534,46.4
 top-03,sefton_cclm,8381380,detailed placement,-80.4,-589.0,15.0,0.190,,7096,86.1
 lane-06,cclm_lane,1f275cd,global routing,-36.0,-318.5,14.2,0,,18587,46.5
+top-04,sefton_cclm,88a647b,clock tree,-687.0,-704813.8,-866.1,,,7731,86.4
+top-05,sefton_cclm,63bb521,global route (congestion),,,,114,,7731,86.4

@@ -70,8 +70,8 @@ Timing
 ------
 
 Ideal clocks and placement parasitics, setup at SS and hold at FF. The last column adds one ``repair_timing``
-round on the detailed placement (``build/top_flow/dev/place_repair.tcl``, outside the flow), to see what placement
-alone can reach.
+round on the detailed placement (``repair_timing -setup_margin 15 -hold_margin 15`` and a legalization, run by hand
+outside the flow), to see what placement alone can reach.
 
 .. list-table::
    :header-rows: 1
