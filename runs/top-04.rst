@@ -68,9 +68,11 @@ The fix that follows is an own trunk: buffers placed up the spine with taps at t
 the north station, the registers and clock gates of each region moved to their tap, and the builder run on the
 tap nets alone. The trial in the last row builds such a tree without latency balancing and halves the hold miss,
 but each tap still needs the delay that aligns its region's mean arrival with the latest region's, as the aclk
-chain does for aclk. The clock gates' taps then need about 125 ps of lead over the registers' taps (gate and gated
-branch). The lanes' views of the routed lane will bring their insertion delay, and their clock pins must then be
-hung that much ahead of the registers' mean arrival, which the hook does not do yet.
+chain does for aclk. The clock gates' taps then need to arrive about 125 ps ahead of the registers' taps (gate and
+gated branch). The views written from the globally routed lane give its clock an insertion delay of 256 to 374 ps
+at SS and hold constraints of about 175 ps at its inputs (``coeff_out_credit`` 173.5 ps), so the lanes' clock pins
+must be hung about 300 ps ahead of the registers' mean arrival. The hook does not do that yet, and the placed
+lane's views that this run used have no insertion delay.
 
 Resets after the tree
 ---------------------
