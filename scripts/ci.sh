@@ -35,9 +35,9 @@ start=$SECONDS
   step lane-signoff signoff run signoff/cclm_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/cclm_lane.ci
 ) &
 
-# the top's mutants take about as long as the lane's flow
+# the top's mutants take about as long as the lane's flow, so they get the cores that the lane's synthesis leaves
 (
-  step top-signoff signoff run signoff/sefton_cclm.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/sefton_cclm.ci
+  step top-signoff signoff run signoff/sefton_cclm.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/sefton_cclm.ci
 ) &
 
 # the top's synthesis and early check
