@@ -358,11 +358,13 @@ module cclm_lane_ports
       recon_out_valid <= recon_valid;
       result_out_valid <= result_send;
       above_req_valid <= above_send;
-      coeff_out_first <= first_queue[0] && coeff_beat == 6'd0;
-      coeff_out_last <= coeff_last;
-      recon_out_first <= recon_first;
-      recon_out_last <= recon_last;
-      result_out_first <= result_first;
+
+      // framing flags stay low without a beat, so none is unknown after a reset
+      coeff_out_first <= coeff_send && first_queue[0] && coeff_beat == 6'd0;
+      coeff_out_last <= coeff_send && coeff_last;
+      recon_out_first <= recon_valid && recon_first;
+      recon_out_last <= recon_valid && recon_last;
+      result_out_first <= result_send && result_first;
     end
   end
 

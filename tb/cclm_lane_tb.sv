@@ -468,6 +468,10 @@ module cclm_lane_tb;
       return;
     end
 
+    if (!coeff_out_valid && (coeff_out_first || coeff_out_last) || !recon_out_valid && (recon_out_first || recon_out_last)
+        || !result_out_valid && result_out_first)
+      fail($sformatf("lane drives a first or last flag without its valid (coeff %b%b%b recon %b%b%b result %b%b, reset %0d age %0d)", coeff_out_valid, coeff_out_first, coeff_out_last, recon_out_valid, recon_out_first, recon_out_last, result_out_valid, result_out_first, in_reset, reset_age));
+
     if (coeff_out_valid)
       take_output(COEFF, {2'b00, coeff_out_first, coeff_out_last, coeff_out_data});
     if (recon_out_valid)
