@@ -1,7 +1,7 @@
 Sefton-CCLM design review
 =========================
 
-The plan of the design was reviewed against the project's requirements before design work, by working concrete cases through it. Rows R1 to R13 are the faults of the first review and S1 to S6 the cases of a second review. Rows F1 to F5 were found while the specification was written, and F6 to F8 once the RTL and the testbenches existed. Each row gives the failing case, its severity, the fix and its state, and the committed test or run that checks it, or says that none does yet.
+The plan of the design was reviewed against the project's requirements before design work, by working concrete cases through it. Rows R1 to R13 are the faults of the first review and S1 to S6 the cases of a second review. Rows F1 to F5 were found while the specification was written, F6 to F8 once the RTL and the testbenches existed, and F9 to F12 in the first runs of the flow. Each row gives the failing case, its severity, the fix and its state, and the committed test or run that checks it, or says that none does yet.
 
 Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` and ``top`` is ``tb/sefton_cclm_tb.sv``, a run is its ``+test`` value and a case is a folder under ``tests/cases``. Model tests are functions in ``tests/test_model.py``. Every output beat of a testbench run is compared in order with the beat that the reference model gives for its case.
 
@@ -135,10 +135,30 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - Fixed. Lanes 1 and 3 take five cycles and lanes 0 and 2 four, in each direction, within the limit of five. Equalizing them would cost about 690 flops and is not done.
      - latency assertions of the top RTL, active in every ``top`` run. No register-stage count on the netlist is committed yet.
    * - F6
-     - The lane synthesizes to about 132,000 cells (18,200 um2) against 26,000 planned. The transform alone takes about 68,000, because four passes at four samples per cycle need about 51 adders per pass in every cycle plus the corner turns. The top's own logic is about 33,900 cells against 12,000, of which the collector's output queues take about 7,840 flops. The lane stands on a trial outline of 280 x 140 um.
+     - The lane synthesized to about 131,000 cells (18,200 um2) against 26,000 planned and a limit of 78,000. The transform took about 94,700, because four passes at four samples per cycle need about 230 adders in every cycle plus the corner turns, and each of its 9,300 flops carried a load enable. The top's own logic is about 33,900 cells against 12,000, of which the collector's output queues take about 7,840 flops.
      - serious
-     - open: rework the transform or replan the lane budget
-     - synthesis cell count, runs/lane-01 and lane-03
+     - open. The transform was reworked (gated clocks in place of load enables, proven widths, engines without per-beat selects, a dequantizer of five rows), which brought the lane to 106,631 cells, still 37% over the limit. Its arithmetic floor is about 25,000 cells for the transform and 62,000 for the lane.
+     - flow synthesis cell count, runs/lane-size and lane-width
+   * - F9
+     - On the trial lane of 280 x 140 um, which keeps the planned height and widens the lane for its cell area, the top comes out 606 x 322 um, ratio 0.531 against the required 1.7:1, and setup misses by about 2 ns across the wide band.
+     - serious
+     - Fixed for the trial netlist. The lane stands tall, 156.4 x 284 um with its ports on the 284 um spine edge, which gives a top of 358.8 x 610.2 um at 1.70:1 with the same two lanes a side. The lane's memory column moves to its south-west corner, and the transform takes the northern rows between the transpose buffers.
+     - top floorplan check on run top-03 (outline, channels, pin order), runs lane-05 and top-03
+   * - F10
+     - The four-state simulation of the placed netlists finds the stream outputs' ``first`` and ``last`` unknown after both resets at both levels, because they come from data registers without reset, and the control outputs must be known after a reset.
+     - minor
+     - Partly fixed. The lane's flags are reset and qualified by their beat (147475f). The top's ``cclm_io_regs`` flags are not yet.
+     - ``make four-state`` at both levels, and the lane testbench's check of a flag without its valid
+   * - F11
+     - Chains 0 to 3 end at ``u_lane3`` in the north-east, so ``scan_out[0]`` to ``[3]`` cross the whole top to the south edge, and at the 360 ps output budget of functional mode they miss by up to 80 ps after placement. The lockup latches also put the next lane's ``scan_in`` 640 to 685 ps outside it, against the lane's trial budget of 318 ps.
+     - minor
+     - open: end each lane chain at its ``scan_out`` pin, and give the scan ports budgets of their own at RTL freeze
+     - runs top-03 and flat-00
+   * - F12
+     - Synthesis merges the spine's four lane reset registers into one, which then drives all four lanes, and the north lanes' ``rst_n`` misses its budget by about 50 ps in flat timing.
+     - minor
+     - open: keep one register for each lane
+     - run flat-00
    * - F7
      - The plan's shared outbound bus below the merge station needs a queue above the merge point, but the collector's queues stand at the south edge.
      - minor

@@ -1,7 +1,7 @@
 Sefton-CCLM integration notes
 =============================
 
-``sefton_cclm`` is a hard block that abuts the luma pipeline on its south edge. All of its signal pins are on that edge, and its power comes from bumps over the block. It contains four instances of the hardened partition ``cclm_lane``. The block was planned at 190 x 322 um. Its outline follows the lane's, and the lane synthesizes to about five times its planned size, so the outline is not fixed until the transform is reworked or the lane budget is replanned.
+``sefton_cclm`` is a hard block that abuts the luma pipeline on its south edge. All of its signal pins are on that edge, and its power comes from bumps over the block. It contains four instances of the hardened partition ``cclm_lane``. The block was planned at 190 x 322 um. Its outline follows the lane's, and the lane synthesizes to about four times its planned size, so the block is now laid out at a trial 358.8 x 610.2 um and its outline is fixed only at RTL freeze.
 
 Pins
 ----
@@ -43,7 +43,7 @@ Clocks, resets and test
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous inputs, each sampled by a two-flop synchronizer. The core reset must be held for at least 16 ``clk`` cycles and the AXI reset for at least 8 ``aclk`` cycles. The AXI master must share ``axi_rst_n``.
 
-There are six scan chains (``scan_in[5:0]``, ``scan_out[5:0]``), enabled by ``scan_en``. Chains 0 to 3 pass through the four lanes and chains 4 and 5 hold the top's own flops. No scan shift simulation has been run yet.
+There are six scan chains (``scan_in[5:0]``, ``scan_out[5:0]``), enabled by ``scan_en``. Chains 0 to 3 pass through the four lanes in turn, with a lockup latch between lanes, and chains 4 and 5 hold the top's own flops. The chains invert as the scan cells do, and the scan shift simulation (``make scan-sim``) gives each chain's length and inversion from the netlist.
 
 Rules on the sources
 --------------------
@@ -67,9 +67,9 @@ Not signed off
 
 None of the following is signed off yet:
 
-* The RTL is not frozen, so the lane outline, its port budgets and ``SCORE_WIDTH`` are not fixed. The lane synthesizes to about 132,000 cells against 26,000 planned, and the top's own logic to about 33,900 against 12,000. The lane is placed on a trial outline of 280 x 140 um.
-* No level has been routed, and no flat timing run over both levels has been made.
+* The RTL is not frozen, so the lane outline, its port budgets and ``SCORE_WIDTH`` are not fixed. The lane synthesizes to about 107,000 cells against 26,000 planned, and the top's own logic to about 34,000 against 12,000. The lane is placed on a trial outline of 156.4 x 284 um.
+* No level has been routed in detail. Flat timing over both levels has run on placement parasitics only.
 * The IR drop has not been measured. Its budget rests on 3 mW for each lane memory and 8 mW for the above-line memory.
 * The memories have a typical view only, so every timing figure that rests on them is an estimate.
 
-The throughput is measured at 597 cycles per pair on average by the sustained workload run of both testbenches, against the target of 640.
+The throughput is measured at 599.8 cycles per pair on average by the sustained workload run of the lane testbench and 600.0 by that of the top, against the target of 640.
