@@ -12,3 +12,5 @@ top-03,sefton_cclm,8381380,detailed placement,-80.4,-589.0,15.0,0.190,,7096,86.1
 lane-06,cclm_lane,1f275cd,global routing,-36.0,-318.5,14.2,0,,18587,46.5
 top-04,sefton_cclm,88a647b,clock tree,-687.0,-704813.8,-866.1,,,7731,86.4
 top-05,sefton_cclm,63bb521,global route (congestion),,,,114,,7731,86.4
+lane-07,cclm_lane,33893a8,detailed placement,-52.6,-4195.8,-5.0,,,15288,39.0
+lane-08,cclm_lane,b3690d2,detailed placement,-4.5,-15.9,-4.0,,,15134,38.7
