@@ -167,6 +167,14 @@ Checks
      - pass, 11 of 11, ``pair_cycles`` 599.8
    * - ``signoff run signoff/sefton_cclm.toml --only bench``
      - pass, 11 of 11, ``pair_cycles`` 600.0
+   * - ``signoff run signoff/cclm_lane.toml --only mutants``
+     - pass, 2 of 2, four survivors
+
+One survivor of the mutant check is in the changed engine: ``ee_negative[2]`` inverted in the inverse
+vertical engine. The signs of that ee output over the four phases are -, +, +, -, so the inverted carries
+add -1, +1, +1 and -1 and cancel in the sum, and the mutant cannot be seen at the outputs. The other three
+(``read_b_tag`` in the transform, ``resgen_start`` in the scorer, a reset condition in the fit) lie outside
+this change.
 
 The latencies and pair cycles are those of lane-size, so the specification's tables under Transform and
 Per-pair loop and the lane testbench's window stay as they are. The transform testbench was built under
@@ -178,5 +186,5 @@ Not run or not checked
 * The five endpoints that still fail were not fixed. The forward vertical engine's worst path starts at its
   first-phase flag ``ee_first``, as the inverse accumulators' did before this change, and that engine was
   not changed.
-* The mutant, four-state, gate-level and equivalence checks of the sign-off were not run on the new engine.
+* The four-state, gate-level and equivalence checks of the sign-off were not run on the new engine.
 * No clock tree, routing or hold repair was run on lane-08.
