@@ -2,6 +2,52 @@ source $::env(LEVEL_DIR)/setup.tcl
 source $::env(LEVEL_DIR)/clock.tcl
 source $::env(FLOW_LIB)/clock_tree.tcl
 
+# Each region's tree starts at its tap, and the trunk reaches the taps one after another, so the earlier taps are
+# delayed by a chain of buffers until every region's registers arrive with the latest region's.
+proc region_mean {region} {
+  set total 0.0
+  set count 0
+  foreach leaf [get_pins -quiet clkbuf_leaf_*_clock_tap_${region}*/Y] {
+    foreach pin [lrange [get_pins -of_objects [get_nets -of_objects $leaf] -filter "direction == input"] 0 2] {
+      set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {[dict exists $found clk slow]} {
+        set total [expr {$total + [dict get $found clk slow]}]
+        incr count
+      }
+    }
+  }
+  if {!$count} {
+    error "clock: no register arrival under the tap of $region"
+  }
+  return [expr {1e12 * $total / $count}]
+}
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $::clock_layer
+estimate_parasitics -placement
+report_worst_slack -max
+set means {}
+foreach {region top} $::clock_regions {
+  dict set means $region [region_mean $region]
+}
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set block [ord::get_db_block]
+dict for {region mean} $means {
+  set stages [expr {round(($latest - $mean) / $::delay_stage_ps)}]
+  set input [[$block findInst clock_tap_$region] findITerm A]
+  set net [$input getNet]
+  lassign [centre $input] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set net [add_clock_buffer clock_align_${region}_$stage $net [expr {round($x)}] [expr {round($y)}]]
+  }
+  $input disconnect
+  $input connect $net
+  puts [format "clock: %s tap %.1f ps, %d buffers" $region $mean $stages]
+}
+detailed_placement
+global_connect
+
 # The memory and the lanes hang on the leaf buffer of the register tree nearest their clock pin. The builder's
 # other leaves drive the clock gates, which arrive several hundred ps before the registers.
 proc drives_register {net} {
@@ -49,7 +95,7 @@ estimate_parasitics -placement
 # aclk has its own pin and a tree of 95 registers, far shallower than that of clk, although the two are timed as
 # one synchronous pair. A chain of buffers at the aclk pin brings its mean arrival to that of clk.
 set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
-set stages [expr {max(0, min(60, round($gap / $::aclk_stage_ps)))}]
+set stages [expr {max(0, min(60, round($gap / $::delay_stage_ps)))}]
 set net [[$block findBTerm aclk] getNet]
 set sinks {}
 foreach iterm [$net getITerms] {
@@ -58,7 +104,7 @@ foreach iterm [$net getITerms] {
   }
 }
 set pin [lindex [[lindex [[$block findBTerm aclk] getBPins] 0] getBoxes] 0]
-set master [[ord::get_db] findMaster $::aclk_stage_master]
+set master [[ord::get_db] findMaster $::trunk_master]
 for {set stage 0} {$stage < $stages} {incr stage} {
   set buffer [odb::dbInst_create $block $master aclk_delay_$stage]
   set next [odb::dbNet_create $block aclk_delay_$stage]

@@ -1,2 +1,3 @@
 source $::env(FLOW_LIB)/pre_cts.tcl
 source $::env(LEVEL_DIR)/keepout.tcl
+source $::env(LEVEL_DIR)/trunk.tcl
