@@ -260,7 +260,7 @@ A transfer takes place in a ``clk`` cycle in which ``valid`` and ``ready`` are b
 Framing
 ~~~~~~~
 
-``first`` is high on the first beat of a picture, which is the first beat of its first block, on every stream. ``last`` is high on the final beat of every block: luma beat 127, chroma beat 63, coefficient beat 63 and reconstruction beat 63. The result stream has ``first`` only. Blocks follow the dispatch order of the specification (the wavefront of CTU rows, z-scan within a CTU), and every output stream carries the blocks in the same order.
+``first`` is high on the first beat of a picture, which is the first beat of its first block, on every stream. ``last`` is high on the final beat of every block: luma beat 127, chroma beat 63, coefficient beat 63 and reconstruction beat 63. The result stream has ``first`` only. On the three output streams, ``first`` and ``last`` are low in every cycle in which the stream's valid is low, during a core reset included. Blocks follow the dispatch order of the specification (the wavefront of CTU rows, z-scan within a CTU), and every output stream carries the blocks in the same order.
 
 Beat packing
 ~~~~~~~~~~~~
@@ -411,7 +411,7 @@ Resets
      - effect of this reset alone
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - ``luma_in_ready`` and ``chroma_in_ready`` are low, and the output valids and the outputs' ``first`` and ``last`` are low. The dispatcher, picture queue, stations, collector, arbiter, lanes, counters and status are cleared, and blocks in flight are dropped. An output block that was cut short is not completed. The settings registers keep their values and the above-line memory keeps its contents. AXI accesses to core-side registers are held off.
+     - ``luma_in_ready`` and ``chroma_in_ready`` are low, and the output valids are low. The dispatcher, picture queue, stations, collector, arbiter, lanes, counters and status are cleared, and blocks in flight are dropped. An output block that was cut short is not completed. The settings registers keep their values and the above-line memory keeps its contents. AXI accesses to core-side registers are held off.
    * - ``axi_rst_n``
      - 8 ``aclk`` cycles
      - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low. WIDTH, HEIGHT and QP return to 0 and an access that was accepted but not answered is dropped, so the AXI master must share this reset. The core keeps running the pictures already started on their captured settings, and the picture queue, counters and status are kept.

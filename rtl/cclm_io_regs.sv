@@ -1,5 +1,6 @@
 module cclm_io_regs #(
   parameter int WIDTH = 8,
+  parameter int FLAGS = 0,
   parameter bit GATED = 1'b0
 ) (
   input  logic             clk,
@@ -72,7 +73,18 @@ module cclm_io_regs #(
     );
 
     always_ff @(posedge out_clk) begin
-      out_data <= skid_valid ? skid_data : in_data;
+      out_data[WIDTH-1:FLAGS] <= skid_valid ? skid_data[WIDTH-1:FLAGS] : in_data[WIDTH-1:FLAGS];
+    end
+
+    // the low bits are framing flags, low without a beat so that none is unknown after a reset
+    if (FLAGS > 0) begin : g_flags
+      always_ff @(posedge out_clk) begin
+        if (!rst_n) begin
+          out_data[FLAGS-1:0] <= '0;
+        end else begin
+          out_data[FLAGS-1:0] <= skid_valid ? skid_data[FLAGS-1:0] : in_data[FLAGS-1:0] & {FLAGS{in_valid}};
+        end
+      end
     end
 
     always_ff @(posedge skid_clk) begin
@@ -81,10 +93,20 @@ module cclm_io_regs #(
   end else begin : g_enabled
     always_ff @(posedge clk) begin
       if (out_free) begin
-        out_data <= skid_valid ? skid_data : in_data;
+        out_data[WIDTH-1:FLAGS] <= skid_valid ? skid_data[WIDTH-1:FLAGS] : in_data[WIDTH-1:FLAGS];
       end
       if (skid_load) begin
         skid_data <= in_data;
+      end
+    end
+
+    if (FLAGS > 0) begin : g_flags
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          out_data[FLAGS-1:0] <= '0;
+        end else if (out_free) begin
+          out_data[FLAGS-1:0] <= skid_valid ? skid_data[FLAGS-1:0] : in_data[FLAGS-1:0] & {FLAGS{in_valid}};
+        end
       end
     end
   end

@@ -487,6 +487,7 @@ module sefton_cclm
 
   cclm_io_regs #(
     .WIDTH (COEFF_PAYLOAD_W),
+    .FLAGS (2),
     .GATED (1'b1)
   ) u_coeff_out (
     .clk       (clk),
@@ -502,6 +503,7 @@ module sefton_cclm
 
   cclm_io_regs #(
     .WIDTH (RECON_PAYLOAD_W),
+    .FLAGS (2),
     .GATED (1'b1)
   ) u_recon_out (
     .clk       (clk),
@@ -517,6 +519,7 @@ module sefton_cclm
 
   cclm_io_regs #(
     .WIDTH (RESULT_PAYLOAD_W + 1),
+    .FLAGS (2),
     .GATED (1'b1)
   ) u_result_out (
     .clk       (clk),

@@ -468,6 +468,7 @@ module sefton_cclm_tb;
 
   // resets as the bench applies them, and the core's view behind its synchronizer
   int core_reset_age;
+  bit flags_judged = 1'b0;
   int core_release_age;
   int axi_reset_age;
   int axi_release_age;
@@ -652,6 +653,13 @@ module sefton_cclm_tb;
         fail($sformatf("stream handshake active %0d cycles into the core reset or %0d cycles after it", core_reset_age,
                        core_release_age));
     end
+    // framing flags stay low without their valid, judged once a core reset has acted
+    if (!rst_n && core_reset_age >= 4)
+      flags_judged = 1'b1;
+    if (flags_judged && (!rst_n && core_reset_age >= 4 || rst_n)
+        && (!coeff_out_valid && (coeff_out_first || coeff_out_last) || !recon_out_valid && (recon_out_first || recon_out_last)
+            || !result_out_valid && result_out_first))
+      fail($sformatf("output first or last flag high without its valid (core reset %0d cycles)", core_reset_age));
 
     // AXI on its own edges
     if (aclk)
