@@ -158,22 +158,47 @@ Chains 0 to 3 run through the lanes as the RTL connects them, ``u_lane0`` to ``u
 Clock tree
 ----------
 
-``clk`` enters at its control pin on the south edge and ``aclk`` at its own. The tree is built by the flow's
-builder with BUFx12 alone, a buffer every 60 um and clock gates clustered within 50 um. Before the tree, the
-clock pins of the above-line memory and of the four lanes are taken off the net, because the builder would put
-them on its macro tree. On that tree the lanes, 570 um apart, and the clock gates formed one tree 1.2 mm deep,
-and latency balancing then added 4,913 delay buffers. After the tree, each of these pins hangs on the leaf buffer
-of the register tree nearest to it, so that a lane of zero insertion delay is clocked with the top's registers.
+``clk`` enters at its control pin on the south edge and ``aclk`` at its own. Before the tree is built, the
+clock pins of the above-line memory and of the four lanes are taken off the net, and every other ``clk`` sink is
+given to the tap of its region: the band (y below 30 um, 666 sinks), the south station (below 320 um, 2,087) and
+the north station (1,180). A trunk of BUFx12, one every 60 um, climbs the spine from the pin and feeds the taps at
+y = 15, 130 and 500 um. The builder then runs on the three tap nets, the 122 clock gates' outputs and ``aclk``
+alone, with BUFx12, a buffer every 60 um and clock gates clustered within 50 um.
+
+The trunk reaches the taps one after another, so after the tree the registers' mean arrival is measured under
+each tap, and a chain of BUFx12 ahead of each earlier tap brings its region to the latest one's. Each stage of a
+chain counts for 24 ps. The memory and the lanes then hang on the leaf buffer of the register tree nearest their
+clock pin, so that a lane of zero insertion delay is clocked with the top's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - region
+     - mean arrival before (ps)
+     - delay stages
+     - sinks
+   * - band
+     - 225.4
+     - 22
+     - 666
+   * - south station
+     - 519.0
+     - 10
+     - 2,087
+   * - north station
+     - 762.3
+     - 0
+     - 1,180
 
 ``aclk``'s tree has 95 registers and is far shallower than that of ``clk``, although the two are timed as one
-synchronous pair. After the tree a chain of BUFx12 at the ``aclk`` pin brings its mean arrival to that of
-``clk``. The chain has one stage for every 24 ps of the gap (31 stages for 754 ps), and the gap that remains was
-67 ps.
+synchronous pair. A chain of BUFx12 at the ``aclk`` pin brings its mean arrival to that of ``clk`` (33 stages for
+799 ps, leaving 66 ps).
 
-The lanes' clock pins must be hung ahead of the registers by the lane's own insertion delay once the routed
-lane's views give one. The tree does not meet timing yet: the builder's register tree over the band and the
-spine reaches its registers between 0.3 and 1.7 ns, while the clock gates' own tree reaches them in about 450 ps,
-so gate enables miss by up to 687 ps (run record top-04).
+The builder's own tree over the band and the spine, an H-tree whose quadrants are the lanes, reached its registers
+between 0.3 and 1.7 ns and its clock gates in about 450 ps. The lanes' clock pins must be hung ahead of the
+registers by the lane's insertion delay (about 300 ps at SS on the globally routed lane) once the routed lane's
+views give one, which the flow does not do yet.
 
 Checks
 ------

@@ -3,8 +3,8 @@ top-04: the top's clock tree on the tall lane
 
 The detailed placement of top-03 went through the clock tree step several times, each run changing one thing.
 The lane's views are those of top-03, so every lane figure is an estimate on a model with an ideal clock, and
-the lanes were to be balanced as registers of zero insertion delay. No run converged: the last one starts timing
-repair at -687 ps, against -80.4 ps after placement.
+the lanes were to be balanced as registers of zero insertion delay. No run converged: the best one starts timing
+repair at -440 ps, against -80.4 ps after placement.
 
 Runs
 ----
@@ -41,11 +41,15 @@ Runs
    * - builder's delay buffer derate 0
      - ``inserted 51 delay buffers``, ``-687.031`` ps
      - no effect, and taken back
-   * - by hand, outside the flow: a trunk of 10 buffers up the spine with taps at the band (666 sinks), the south
-       station (2,087) and the north station (1,180), the builder on the tap nets and the 122 gated nets
+   * - a trunk of 10 buffers up the spine with taps at the band (666 sinks), the south station (2,087) and the
+       north station (1,180), the builder on the tap nets, the 122 gated nets and aclk alone
      - ``inserted 0 delay buffers``, ``mean arrival clk 680.5 ps``, setup ``-841.65``, hold ``-473.69``
-     - the regions' trees are not yet aligned with each other, so paths between regions carry the trunk's
-       delay as skew
+     - the regions' trees are not aligned with each other, so paths between regions carry the trunk's delay as
+       skew
+   * - each earlier tap delayed to the latest region's arrival
+     - ``band tap 225.4 ps, 22 buffers``, ``south tap 519.0 ps, 10 buffers``, ``north tap 762.3 ps, 0 buffers``;
+       repair starts at ``-440.437`` ps
+     - the regions within 27 ps of each other. This is the flow's tree now (commit 3832bdd).
 
 Diagnosis
 ---------
@@ -64,11 +68,11 @@ whose quadrants are the lanes. Its branches detour around the lanes, and the bui
 from estimates that static timing does not confirm. A buffer every 60 um brought the mean arrival of clk from
 about 1.4 ns to 830 ps but left the gap to the clock gates.
 
-The fix that follows is an own trunk: buffers placed up the spine with taps at the band, the south station and
-the north station, the registers and clock gates of each region moved to their tap, and the builder run on the
-tap nets alone. The trial in the last row builds such a tree without latency balancing and halves the hold miss,
-but each tap still needs the delay that aligns its region's mean arrival with the latest region's, as the aclk
-chain does for aclk. The clock gates' taps then need to arrive about 125 ps ahead of the registers' taps (gate and
+The flow's tree is now an own trunk: buffers placed up the spine with taps at the band, the south station and
+the north station, the registers and clock gates of each region moved to their tap, the builder run on the tap
+nets alone, and each earlier tap delayed to the latest region's arrival, as the aclk chain does for aclk. It
+starts repair at -440 ps, against -687 ps, with the worst endpoints at the above-line error counters and at the
+clock gates' test enables, whose ``scan_en`` the flow leaves free. The clock gates' taps then need to arrive about 125 ps ahead of the registers' taps (gate and
 gated branch). The views written from the globally routed lane give its clock an insertion delay of 256 to 374 ps
 at SS and hold constraints of about 175 ps at its inputs (``coeff_out_credit`` 173.5 ps), so the lanes' clock pins
 must be hung about 300 ps ahead of the registers' mean arrival. The hook does not do that yet, and the placed
