@@ -45,6 +45,8 @@ The worst setup endpoints are the clock gates' test enables, which ``scan_en`` r
 leaving it free, and the above-line memory's error counters. The hold misses follow from the same spread inside
 each region: a region's clock gates and their gated branches still arrive apart from its ungated registers.
 
-Hold repair was stopped after ten minutes, so the tree has no hold figure after repair and no database was kept.
+Hold repair stood at -376.2 ps after 1,590 buffers and was stopped after about five minutes, because it was not
+converging: its worst endpoints are scan inputs between queue entries behind different clock gates. The tree
+therefore has no hold figure after repair, and no database was kept.
 What remains is to balance the clock gates inside each region (the gated branch is about 125 ps deep) and the
 lanes' insertion delay, and then to let the flow route.
