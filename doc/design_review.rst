@@ -147,8 +147,8 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
    * - F10
      - The four-state simulation of the placed netlists finds the stream outputs' ``first`` and ``last`` unknown after both resets at both levels, because they come from data registers without reset, and the control outputs must be known after a reset.
      - minor
-     - Partly fixed. The lane's flags are reset and qualified by their beat (147475f). The top's ``cclm_io_regs`` flags are not yet.
-     - ``make four-state`` at both levels, and the lane testbench's check of a flag without its valid
+     - Fixed. The flags are reset and loaded only with a beat, in the lane's port registers (147475f) and the top's ``cclm_io_regs`` (ffbaf4c).
+     - ``make four-state`` at both levels on the synthesized netlists, and the check of both testbenches on a flag without its valid
    * - F11
      - Chains 0 to 3 end at ``u_lane3`` in the north-east, so ``scan_out[0]`` to ``[3]`` cross the whole top to the south edge, and at the 360 ps output budget of functional mode they miss by up to 80 ps after placement. The lockup latches also put the next lane's ``scan_in`` 640 to 685 ps outside it, against the lane's trial budget of 318 ps.
      - minor
