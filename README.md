@@ -2,63 +2,67 @@
 
 Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 VVC intra encoder, implemented in ASAP7 for a 1.1 GHz core clock (909 ps at SS, 0.63 V, 100 C). For every 16x16 chroma block it fits the CCLM, CCLM-left and CCLM-top models for Cb and Cr, scores them by Hadamard SATD, and runs the winner through a 16-point DCT-II, quantization, the inverse transform and reconstruction. The top level `sefton_cclm` holds four hardened lanes `cclm_lane`, a 2048x39 above-line memory with SECDED, the wavefront dispatcher, the spine and an AXI4-Lite register block on a half-rate clock.
 
-![lane trial placement](runs/lane-04-place.png)
+<img src="runs/top-03-place.png" alt="top placement" width="240">
 
-The picture is the lane's trial placement (run lane-04), coloured by unit: the transform (green) takes most of the area.
+The picture is the top's detailed placement on the tall trial lane (run top-03), 358.8 x 610.2 um. The four lanes are the dark blocks on either side of the spine, the above-line memory stands in the spine, and the top's own logic is coloured by unit.
 
-**Status: not signed off.** The design is at its trial netlist. Both levels are synthesized and placed, the benches pass on the RTL, and no level has been routed. The RTL is not frozen.
+**Status: not signed off.** The design is at its trial netlist. Both levels are synthesized and placed on trial outlines. An earlier lane netlist has been taken through its clock tree and global routing, and the top through its clock tree and a congested global route. No level has been routed in detail, so there is no GDS and no full `signoff run`. The RTL is not frozen.
 
 ## Targets and measured results
 
-Figures come from the commits and runs named in each row. Runs are recorded in `runs/`.
+Figures come from the commits and runs named in each row. Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput | at most 640 cycles per Cb/Cr pair per lane | 597.1 (lane bench), 597.2 (top bench) | workload runs of both benches at ec44e72 |
-| recon-to-fit loop | at most 13 cycles | 12 (RTL assertion, fires at a limit of 11) | lane RTL at 1ea8ef9 |
-| spine latency, each way | at most 5 cycles | 4 for lanes 0 and 2, 5 for lanes 1 and 3 (RTL assertions) | top RTL at 326f5cd |
-| setup at SS, lane | WNS 0 at sign-off; trial target within 45 ps after placement | -25.4 ps (TNS -407 ps) after detailed placement, ideal clocks, on a 280 x 140 um trial outline | lane-04 at f8a0648 |
-| setup at SS, top | as above | -88.2 ps after global placement, on a placeholder lane abstract | top-01 at 31cf705 |
-| hold at FF | 0 | -6.1 ps lane (top +3.7 ps), before any hold repair | lane-04, top-01 |
-| lane size | about 26,000 cells planned; at most 78,000 synthesized cells (1.5 times the specification's 52,000) | 131,375 cells, 18,224 um2; the transform is about two thirds | lane-04 at f8a0648 |
-| top size, own cells | about 12,000 planned; at most 36,000 synthesized | 33,872 cells | top-00 at 39383ff |
-| SLVT share per level | at most 32% | 25.1% of the lane's synthesized cells | lane-04 |
-| lane utilization | 54% on the routed lane | 49% after detailed placement, on the trial outline | lane-04 |
-| channels between lanes | at most 12 um | 10 um | top-00 |
-| top outline | near 1.7:1 | 190.0 x 322.1 um (1.695) on a 72 x 140 um placeholder lane (top-01); 606.0 x 322.1 um (0.531, fails) on the placed trial lane (top-02) | top-01 at 31cf705, top-02 at 043725d |
-| pin order | as doc/pinlist.csv | 542 pins in order, south edge | top-00 |
+| throughput | at most 640 cycles per Cb/Cr pair per lane | 599.8 (lane testbench), 600.0 (top testbench) | workload runs of the CI run at f808414 |
+| recon-to-fit loop | at most 13 cycles | 12 (RTL assertions, and 10 register stages plus 2 shared-datapath cycles counted on the placed netlist) | lane RTL, `scripts/check_latency.py` on lane-05 |
+| spine latency, each way | at most 5 cycles | 4 for lanes 0 and 2, 5 for lanes 1 and 3 (RTL assertions and the netlist count) | top RTL, `scripts/check_latency.py` on top-03 |
+| setup at SS, lane | WNS 0 at sign-off; within 45 ps after placement | -4.5 ps (TNS -15.9 ps) after detailed placement with the reworked transform, on the tall trial outline; the earlier netlist read -51.1 ps placed, -1.2 ps after the tree and repair and -36.0 ps after global routing and repair | lane-08 at b3690d2; lane-05 and lane-06 at 1f275cd |
+| setup at SS, top | as above | -80.4 ps after detailed placement and one repair round, all of it on the lane chains' scan outputs (the top's own paths within 38 ps); -313.3 ps after the clock tree on its own trunk and setup repair | top-03 at 8381380, top-06 at 3832bdd |
+| hold at FF | 0 | lane -4.0 ps after detailed placement, before any hold repair, and +14.2 ps after global routing on the earlier netlist; top -376.2 ps where hold repair stopped after the tree | lane-08, lane-06, top-06 |
+| lane size | about 26,000 cells planned; at most 78,000 synthesized cells (1.5 times the specification's 52,000) | 107,217 cells after the transform's rework from 131,375 | lane-08 at b3690d2, runs/lane-size |
+| top size, own cells | about 12,000 planned; at most 36,000 synthesized | 33,858 cells | top synthesis of the CI run at e863eb6 |
+| SLVT share per level | at most 32% | lane 18.9% after global routing, top 24.2% after detailed placement | lane-06, top-03 (`scripts/check_slvt.py`) |
+| lane utilization | 54% on the routed lane | 46.5% after global routing on the trial outline | lane-06 |
+| channels between lanes | at most 12 um | 10.008 um | top-03 |
+| top outline | near 1.7:1 | 358.8 x 610.2 um, 1.70 | top-03 |
+| pin order | as doc/pinlist.csv | 542 pins in order on the south edge | top-03 |
+| global routing | no overflow | lane 0; top 114 (M5 63, M7 31, M4 14) beside the above-line memory | lane-06, top-05 |
+| scan shift through every chain | passes | passes at both levels: lane chains of 4,052 flops, top chains 0 to 3 of 16,208 through the lanes and their lockup latches, chains 4 and 5 of 6,535 and 6,536 | `make scan-sim` on lane-05 and top-03 |
+| four-state simulation after reset | no control output unknown | passes at both levels on the synthesized netlists of ffbaf4c (top) and 147475f (lane); the placed databases of lane-05 and top-03, older than the fix, left the stream outputs' first and last flags unknown | `make four-state` with `SCAN_ODB` on each synthesized database |
+| flat timing over both levels | every lane port on its budget in all four placements | placement estimates only: setup -140.6 ps at SS, hold -11.3 ps at FF, 2,318 port figures over the trial budgets | flat-00 |
 | static IR drop | 3% per rail (1.0% lane, 2.0% top) | not run | |
-| routing, DRC, LVS, antennas | clean | not run | |
-| flat timing over both levels | every lane port on its budget in all four placements | not run | |
+| detailed routing, DRC, LVS, antennas | clean | not run: the lane's detailed routing ran out of memory at 33.8 GB | lane-06 |
 
 ## What is closed and what is open
 
 Closed at this commit:
-- The specification (doc/plan.rst), the interface specification (doc/interface.rst), the review table (doc/design_review.rst) and integration notes (doc/integration.rst).
-- A bit-exact Python reference model (model/) and the bench vectors it writes (tests/cases/).
+- The specification (doc/plan.rst), the interface specification (doc/interface.rst), the review table (doc/design_review.rst), integration notes (doc/integration.rst) and the top floorplan reference (doc/top_floorplan.rst).
+- A bit-exact Python reference model (model/) and the testbench vectors it writes (tests/cases/).
 - The whole RTL at full size, both levels, with the project's own register-file and memory models.
-- Self-checking benches of the lane (nine runs) and the top (ten runs), passing on the RTL, and a unit bench of the transform. The sign-off mutant check passes at both levels (lane: 26 of 30 and 17 of 20 caught at 642890b).
-- Constraints by level and mode (sdc/), a make-driven flow on the OpenROAD flow scripts with the project's own floorplan, pin, grid, scan and clock scripts (flow/), and the pin list (doc/pinlist.csv) generated by scripts/gen_pinlist.py.
+- Self-checking testbenches of the lane (eight runs) and the top (seven runs), passing on the RTL in 7.0 s and 27.2 s of simulation, and a unit testbench of the transform. Coverage is 99.1% of lines and 98.1% of branches at the lane, 99.4% and 98.9% at the top. The mutant check passes at both levels (lane 29 of 30 and 17 of 20, top 28 of 30 and 18 of 20). All of these figures come from the CI run at f808414.
+- Constraints by level and mode (sdc/), a make-driven flow on the OpenROAD flow scripts with the project's own floorplan, pin, grid, scan, lockup-latch, clock and ECO scripts (flow/), and the pin list (doc/pinlist.csv) generated by scripts/gen_pinlist.py.
+- The project's own checks: SLVT share, lane utilization, channels, pin order, register-stage latencies and the IR sum (`make checks`, each shown failing on a doctored input by `make checks-doctored`), the scan shift and four-state simulations (`make scan-sim`, `make four-state`, shown failing by `make scan-doctored`), flat timing over both levels (`make flat-timing`), and `make signoff`, which chains the rebuild, sign-off and all of these.
 
 Open:
-- The lane is about five times its planned size. The transform alone is about 68,000 cells, because four 16-point passes at four samples per cycle need about 200 adders in every cycle. The lane's outline and the top's outline cannot be fixed until the transform is reworked or the budget replanned (design review table, row F6).
-- Placed setup of the top misses the trial target (-88.2 ps after global placement on a placeholder lane abstract, run top-01). The lane meets it (-25.4 ps) but not yet zero.
-- Seven mutants of the lane survive its bench (four in the transform and quantizer, one each in the neighbour store, the scorer and the fit); the check passes its bars (26 of 30 and 17 of 20 caught), but each survivor still needs a better test.
-- Mutants of the top that survive its bench: six (in the lane's score grant, a clock gate, a register-file read flag, the recon collector's block flag, the downsampler's line flag and the dispatcher's reset), each needing a better test. The top's check passes its bars.
-- The review table lists the rows whose test is missing or partial (R8, R13, F2, F3, F4, and CLEAR taken twice under R6).
-- Clock trees, routing, GDS, the lane abstract, flat timing, IR drop, DRC and LVS have not been run.
-- The top bench takes 46 to 63 s for its ten runs, depending on the machine's load, over the 40 s that sign-off asks for.
-- On views of the placed trial lane the top comes out 606 x 322 um (ratio 0.531) and misses setup by about 2 ns across the 280 um lanes (top-02), so only the placeholder run (top-01) says anything about the planned top. The top flow's gate reports one unconstrained endpoint (the first stage of the core reset synchronizer), and `axi_rst_n` takes the AXI input delay through the `axi_*` budget and misses its maximum delay by 28 ps.
-- The two register-file wrappers, the quantizer's and dequantizer's carry-save reduction functions, and the two benches' random, verdict and file-reading routines are near copies that could each be one shared piece.
+- The lane is 37% over its cell limit after the transform's rework (107,217 against 78,000; signoff/pending). The arithmetic floor of the transform at four samples per cycle per pass is about 25,000 cells, so the limit is not ruled out, but the mapping costs about 2.8 times that floor (runs/lane-size).
+- The lane's reworked netlist is placed (lane-08, -4.5 ps) but has not been taken through its clock tree and routing. Only the earlier netlist went through the tree and global routing (lane-05, lane-06).
+- The top's placed setup misses on the lane chains' scan outputs, which run from `u_lane3` in the north-east to the south edge (-80.4 ps, review row F11). Its clock tree does not converge yet: on its own trunk the regions agree within 27 ps, but clock gates and their branches arrive apart from the ungated registers, setup repair stops at -313.3 ps and hold repair at -376.2 ps (top-06), and the lanes' insertion delay is not yet balanced. Global routing overflows by 114 beside the above-line memory (top-05).
+- No level is routed in detail, so GDS, extraction, the ECO stage's first real run, the routed lane's views, the IR drop, DRC, LVS and the full sign-off at both levels have not run. The lane's detailed routing ran out of memory on a machine shared with other runs.
+- Flat timing has run on placement estimates only. The lane's port budgets are trial ones and miss for the above-line responses, the north lanes' inbound streams and every scan port behind a lockup latch (flat-00). Synthesis merged the spine's four lane reset registers into one, so the north lanes miss on `rst_n`.
+- The lane outline was sized from an area that counted the memories twice, so the routed lane will read below 54% (signoff/pending). The outline is fixed at RTL freeze.
+- Mutant survivors without a better test, at f808414: lane 4 (a sign bit of the inverse vertical engine, whose inverted carries cancel over a vector's four phases, a read-tag enable of the transform, the scorer's residual start and a lost reset of the fit's valid pipe) and top 4 (a register-file read flag, the recon collector's block flag beyond 32 blocks, the downsampler's line flag and the dispatcher's `slot_last_bx` reset). No input that reaches them has been found.
+- Tests still partial: F3 (a dispatcher without the two-picture rule passes the top testbench), no top case with all four lanes busy at once, and no testbench run at `SCORE_WIDTH` 8 (R13 rests on run lane-width).
+- The two register-file wrappers, and the two benches' random, verdict and file-reading routines, are near copies that could each be one shared piece.
 
 ## Tools
 
-The project needs these installed tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and the OpenROAD flow scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, KLayout, Python 3 with NumPy, and pytest (installed by `.ci/run`).
+The project needs these installed tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and the OpenROAD flow scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus Verilog, OpenSTA, KLayout, Python 3 with NumPy, and pytest (installed by `.ci/run`).
 
 ## Use
 
-The test command is `make ci`. It runs the model's tests, the transform's unit bench, `signoff run --only lock,design,bench,mutants` at both levels, the lane flow through global placement with its gate (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check, and `signoff run --early` on the placed lane and on the top's synthesized netlist. On a clean clone with an empty home folder it took 1,659 s (commit 1ec5284, with the machine shared), over the 20 minutes aimed at, because the lane's synthesis and placement alone take 24 minutes at its present size and the top's mutant check 25.
+The test command is `make ci`. It runs the model's tests, the transform's unit bench, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its gate (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check, and `signoff run --early` on the placed lane and on the top's synthesized netlist. On a clean clone with an empty home folder it took 1,409 s at f808414 (9 steps passed) on a machine shared with other runs, a little over the 20 minutes aimed at. The lane's synthesis, global placement and gate take most of it (1,200 s).
 
-Other targets: `make synth|floorplan|gplace|place|cts|route|final LEVEL=cclm_lane` (or `LEVEL=sefton_cclm`), `make top-place`, `make top-check`, `make cases` (regenerates tests/cases/), `make pinlist`.
+Other targets: `make synth|floorplan|gplace|place|cts|groute|route|final|eco|lane-abstract` for the lane, `make top-place|top-final|top-eco|top-check|top-timing|top-signoff` for the top, `make checks`, `make scan-sim|four-state LEVEL=...`, `make flat-timing`, `make signoff` (hours, outside CI), `make cases` (regenerates tests/cases/) and `make pinlist`.
 
 `build/` holds every generated file and is never committed.
