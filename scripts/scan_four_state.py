@@ -80,11 +80,7 @@ def main():
     started = time.time()
     failures = []
     try:
-        databases, netlists = scan_netlist.prepare(level, arguments.odb, arguments.lane_odb, directory,
-                                                   again=bool(arguments.fault))
-        for block, path in databases.items():
-            written = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(path.stat().st_mtime))
-            print(f"database {block}: {path}, written {written}")
+        netlists = scan_netlist.prepare(level, arguments.odb, arguments.lane_odb, directory, again=bool(arguments.fault))
         cells, models, unconverted = scan_netlist.kit_models(four_state=True)
         modules = {}
         for block in list(scan_netlist.levels[level]["blocks"]) + [level]:

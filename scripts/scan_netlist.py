@@ -4,6 +4,7 @@ import os
 import pathlib
 import re
 import subprocess
+import time
 
 root = pathlib.Path(__file__).resolve().parent.parent
 flow_home = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
@@ -624,9 +625,11 @@ def prepare(level, database, block_database, directory, again=False):
     for block in levels[level]["blocks"]:
         databases[block] = pathlib.Path(block_database) if block_database else latest_database(block)
     for name, path in databases.items():
+        written = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(path.stat().st_mtime))
+        print(f"database {name}: {path}, written {written}")
         netlists[name] = directory / f"{name}.v"
         write_netlist(path, netlists[name], again)
-    return databases, netlists
+    return netlists
 
 
 def kit_models(four_state):

@@ -130,11 +130,7 @@ def main():
     started = time.time()
     failures = []
     try:
-        databases, netlists = scan_netlist.prepare(level, arguments.odb, arguments.lane_odb, directory,
-                                                   again=bool(arguments.fault))
-        for block, path in databases.items():
-            written = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(path.stat().st_mtime))
-            print(f"database {block}: {path}, written {written}")
+        netlists = scan_netlist.prepare(level, arguments.odb, arguments.lane_odb, directory, again=bool(arguments.fault))
         cells, models, _ = scan_netlist.kit_models(four_state=False)
         if arguments.fault:
             modules, chains, _ = scan_netlist.trace(level, netlists, cells)
