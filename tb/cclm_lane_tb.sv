@@ -460,17 +460,17 @@ module cclm_lane_tb;
   task automatic sample_outputs();
     if (!judging)
       return;
+
+    // in reset too, since the valids are low there
+    if (!coeff_out_valid && (coeff_out_first || coeff_out_last) || !recon_out_valid && (recon_out_first || recon_out_last)
+        || !result_out_valid && result_out_first)
+      fail($sformatf("lane drives a first or last flag without its valid (in reset %0d, %0d cycles)", in_reset, reset_age));
+
     if (in_reset && reset_age >= 1) begin
       if (coeff_out_valid || recon_out_valid || result_out_valid || above_req_valid || luma_in_credit || chroma_in_credit)
         fail($sformatf("lane drives a valid or credit %0d cycles after its reset pin fell", reset_age + 1));
-      if (reset_age < RESET_CYCLES && (coeff_out_first || coeff_out_last || recon_out_first || recon_out_last || result_out_first))
-        fail($sformatf("lane drives a first or last flag %0d cycles after its reset pin fell", reset_age + 1));
       return;
     end
-
-    if (!coeff_out_valid && (coeff_out_first || coeff_out_last) || !recon_out_valid && (recon_out_first || recon_out_last)
-        || !result_out_valid && result_out_first)
-      fail($sformatf("lane drives a first or last flag without its valid (coeff %b%b%b recon %b%b%b result %b%b, reset %0d age %0d)", coeff_out_valid, coeff_out_first, coeff_out_last, recon_out_valid, recon_out_first, recon_out_last, result_out_valid, result_out_first, in_reset, reset_age));
 
     if (coeff_out_valid)
       take_output(COEFF, {2'b00, coeff_out_first, coeff_out_last, coeff_out_data});
