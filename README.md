@@ -53,7 +53,7 @@ Open:
 - The lane outline was sized from an area that counted the memories twice, so the routed lane will read below 54% (signoff/pending). The outline is fixed at RTL freeze.
 - Mutant survivors without a better test, at f808414: lane 4 (a sign bit of the inverse vertical engine, whose inverted carries cancel over a vector's four phases, a read-tag enable of the transform, the scorer's residual start and a lost reset of the fit's valid pipe) and top 4 (a register-file read flag, the recon collector's block flag beyond 32 blocks, the downsampler's line flag and the dispatcher's `slot_last_bx` reset). No input that reaches them has been found.
 - Tests still partial: F3 (a dispatcher without the two-picture rule passes the top testbench), no top case with all four lanes busy at once, and no testbench run at `SCORE_WIDTH` 8 (R13 rests on run lane-width).
-- The two register-file wrappers, and the two benches' random, verdict and file-reading routines, are near copies that could each be one shared piece.
+- The two register-file wrappers, the two benches' random, verdict and file-reading routines, and the block that arms the RTL assertions after the first long reset (written out in ten RTL units, two of them added by the transform's rework) are near copies that could each be one shared piece.
 
 ## Tools
 
