@@ -15,17 +15,19 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFO
 
 # floorplan: outline in this file, macros and ports in floorplan.tcl, grid in pdn.tcl
 #
-# Trial outline, tall, with the ports on the 284 um east edge. The core must hold 1.16 x 19,200 um2 of placed
-# cells (scan included, with the middle of the 8 to 24% growth that the tree and repair add) and 1,732 um2 of
-# memories at the routed utilization of 54%:
-#   (1.16 x 19,200 + 1,732) / 0.54 = 44,450 um2 = w x h
+# Outline for 54% routed utilization, tall, with the ports on the east edge. At b3690d2 the synthesized cells
+# took 14,151 um2, the placed cells with scan and taps 15,279 um2 (1.080 times, run lane-08), and the tree, repair
+# and global route added 7.4% in runs lane-05 and lane-06, taken here as 8.5% with the detailed route and the ECO.
+# With 13,883 um2 synthesized (31de063 without the flow's Kogge-Stone map, run lane-09) and 1,732 um2 of memories,
+# the core must hold
+#   13,883 x 1.080 x 1.085 + 1,732 = 18,000 um2 at 54%, so 33,334 um2 = (w - 0.864) x (h - 1.08)
 # The top is two lanes and the 46 um spine wide, and the 30 um south band, two lanes, the 10 um channel and a 2 um
 # margin tall. A top of 1.7:1 then needs 42 + 2h = 1.7 x (2w + 46), so h = 1.7 w + 18.1. Both together give
-# w = 156.4 um and h = 284 um, and a top of 358.8 x 610 um (1.70:1). The outline is fixed at RTL freeze.
-# Note that the placed cells of this netlist measured 17,296 um2 (runs/lane-05), since the 19,200 um2 counted
-# the memories and taps as well, so this outline is about 9% larger than 54% needs.
-export DIE_AREA = 0 0 156.4 284
-export CORE_AREA = 0.432 0.54 155.968 283.46
+# w = 135.54 um (2,510 sites) and h = 248.67 um (921 rows), and a top of 317.1 x 539.3 um. The netlist in use
+# keeps the map, because without it placement missed by 113 ps. It synthesizes to 14,152 um2 and placed at 50.9%,
+# which puts the routed lane near 54.8%.
+export DIE_AREA = 0 0 135.54 248.67
+export CORE_AREA = 0.432 0.54 135.108 248.13
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
