@@ -41,6 +41,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches them into four chains after global placement, where the RTL passes scan_in to scan_out"
 
+# the lane is fed at its M6 supply pins, each memory at the specification's 3 mW
+[power]
+macro_mw.fakeregfile_64x64 = 3.0
+macro_mw.fakeregfile_128x64 = 3.0
+
 [files]
 synth = "build/cclm_lane/synth.v"
 odb = "build/cclm_lane/final.odb"
