@@ -33,7 +33,8 @@ def main():
     die = block.getDieArea()
     width, height = die.xMax() / unit, die.yMax() / unit
 
-    lines = ["[power]"]
+    lines = [f"# written by scripts/gen_power_sources.py from the floorplan of a {width:.3f} x {height:.3f} um top",
+             "[power]"]
     for name, value in MACRO_MW.items():
         lines.append(f"macro_mw.{name} = {value}")
     for net_name, origin in BUMP_ORIGIN_UM.items():
@@ -72,7 +73,7 @@ def main():
     # replace the [power] table and keep the rest of the file
     path = pathlib.Path(arguments.toml)
     text = path.read_text()
-    text = re.sub(r"(?ms)^\[power\]\n.*?(?=^\[|\Z)", "", text).rstrip("\n")
+    text = re.sub(r"(?ms)^(# written by scripts/gen_power_sources.py.*?\n)?\[power\]\n.*?(?=^\[|\Z)", "", text).rstrip("\n")
     path.write_text(text + "\n\n" + "\n".join(lines) + "\n")
 
 
