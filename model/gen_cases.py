@@ -23,9 +23,17 @@ ECC_DOUBLE = (20, (11, 30))
 # which holds two blocks in its last step, so the rule changes the order
 WORKLOAD = (Picture(576, 288, 32), Picture(32, 32, 22), Picture(32, 32, 42))
 
+# top_lanes: four CTU rows and seven CTU columns, so that row 3 starts in step 6 while row 0 is in its last CTU
+# and all four lanes are busy at once
+LANES_PICTURE = Picture(800, 416, 34)
+
 # top_pictures: the second picture joins the first and rewrites its above line, the third is deferred
 PICTURES = (Picture(320, 160, 27), Picture(288, 160, 37), Picture(32, 32, 22))
 PICTURES_DEFERRED = {2}
+
+# lane_pictures: lane 0 on CTU row 0 of two pictures. The first ends on a CTU one block wide, so its last block
+# writes the above line from line slot 0 while the second picture's first block, also in slot 0, is downsampled.
+LANE_PICTURES = (Picture(160, 256, 30), Picture(64, 64, 34))
 
 
 def make_content(rng, width, height):
@@ -226,6 +234,11 @@ def main():
     poison_notes = describe_picks(lane_poison, plants)
     summary.append(("lane_poison", winner_counts(lane_poison)))
 
+    lane_pictures, _ = write_lane_case(out, "lane_pictures", list(LANE_PICTURES),
+                                       [make_content(np.random.default_rng(106 + 5 * n), p.width, p.height)
+                                        for n, p in enumerate(LANE_PICTURES)], 0, AboveLine())
+    summary.append(("lane_pictures", winner_counts(lane_pictures)))
+
     # top cases
     streams, _ = write_top_case(out, "top_workload", WORKLOAD,
                                 [make_content(np.random.default_rng(201 + 5 * n), p.width, p.height)
@@ -236,6 +249,10 @@ def main():
                                 [make_content(np.random.default_rng(202 + 5 * n), p.width, p.height)
                                  for n, p in enumerate(PICTURES)], deferred=PICTURES_DEFERRED)
     summary.append(("top_pictures", winner_counts(streams)))
+
+    streams, _ = write_top_case(out, "top_lanes", [LANES_PICTURE],
+                                [make_content(np.random.default_rng(206), LANES_PICTURE.width, LANES_PICTURE.height)])
+    summary.append(("top_lanes", winner_counts(streams)))
 
     narrow = Picture(128, 512, 30)
     narrow_content = make_content(np.random.default_rng(203), narrow.width, narrow.height)
