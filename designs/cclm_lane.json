@@ -17,7 +17,9 @@
               "+test=row0 +case=lane_top",
               "+test=poison +case=lane_poison +seed=5",
               "+test=reset +case=lane_top +seed=6",
-              "+test=reset_out +case=lane_row +seed=7"
+              "+test=reset_out +case=lane_row +seed=7",
+              "+test=pictures +case=lane_pictures +seed=55",
+              "+test=reset_short +case=lane_row +seed=8"
             ]},
   "spec": "doc/plan.rst",
   "model": "model/cclm_model.py",

@@ -17,6 +17,7 @@ module cclm_lane_tb;
   localparam int ABOVE_ARRIVAL_DELAY = 3;
   localparam int ABOVE_CREDIT_DELAY = 3;
   localparam int ABOVE_READ_DELAY = 4;
+  localparam int FIRST_BLOCK_DELAY = 250;
 
   localparam int COEFF = 0;
   localparam int RECON = 1;
@@ -244,8 +245,10 @@ module cclm_lane_tb;
   int chroma_offer_percent;
   int above_take_percent;
   int above_extra_delay;
+  bit first_block_delay;
   bit random_outputs;
   bit long_outputs;
+  int reset_length;
 
   // bench state, cleared by every reset
   int luma_sent;
@@ -264,6 +267,8 @@ module cclm_lane_tb;
   int pop_percent [3];
   int stall_left [3];
   bit stalled [3];
+  int hold_next;
+  int hold_left;
 
   logic [31:0] line [LINE_ENTRIES];
   int above_requests;
@@ -283,6 +288,7 @@ module cclm_lane_tb;
   int   response_last_due;
   int   writes_done [BLOCK_MAX];
   int   reads_seen;
+  int   reads_taken;
   int   writes_seen;
   int   writes_performed;
 
@@ -339,9 +345,12 @@ module cclm_lane_tb;
       result_cycle[b] = 0;
     end
     reads_seen = 0;
+    reads_taken = 0;
     writes_seen = 0;
     writes_performed = 0;
     chroma_run = 0;
+    hold_next = 0;
+    hold_left = 0;
   endtask
 
   // expected beats, with the flag digit above the data as in the case files
@@ -431,8 +440,36 @@ module cclm_lane_tb;
     last_progress = cycle;
   endtask
 
+  // Coefficient holds at a picture change: the queue stops freeing entries once the beats before a hold
+  // position are in, so that the lane keeps the first beat of the last block of a picture, and then that of the
+  // first block of the next, while the blocks after them are scored.
+  localparam int HOLD_CYCLES = 1500;
+  int hold_at [8];
+  int hold_total;
+
+  task automatic plan_holds();
+    hold_total = 0;
+    if (test != "pictures")
+      return;
+    for (int b = 1; b < block_total && hold_total < 7; b++) begin
+      if (coeff_beats[64 * b][129]) begin
+        hold_at[hold_total] = 64 * b - 72;
+        hold_at[hold_total + 1] = 64 * b - 8;
+        hold_total += 2;
+      end
+    end
+  endtask
+
   // collector side: which queues free an entry this cycle
   function automatic bit may_pop(int stream);
+    if (stream == COEFF && hold_next < hold_total && received[COEFF] >= hold_at[hold_next]) begin
+      hold_next++;
+      hold_left = HOLD_CYCLES;
+    end
+    if (stream == COEFF && hold_left > 0) begin
+      hold_left--;
+      return 1'b0;
+    end
     if (long_outputs) begin
       if (stall_left[stream] == 0) begin
         stalled[stream] = !stalled[stream];
@@ -538,7 +575,11 @@ module cclm_lane_tb;
       end else begin
         if (response_count >= 64)
           fail("too many above-line reads outstanding");
-        response_last_due = cycle + ABOVE_READ_DELAY + int'(next_random() % (above_extra_delay + 1));
+        if (first_block_delay && read_block[reads_taken] == 0)
+          response_last_due = cycle + ABOVE_READ_DELAY + FIRST_BLOCK_DELAY;
+        else
+          response_last_due = cycle + ABOVE_READ_DELAY + int'(next_random() % (above_extra_delay + 1));
+        reads_taken++;
         if (response_count > 0 && response_last_due <= response_due[(response_head + response_count - 1) % 64])
           response_last_due = response_due[(response_head + response_count - 1) % 64] + 1;
         response_due[(response_head + response_count) % 64] = response_last_due;
@@ -653,14 +694,14 @@ module cclm_lane_tb;
     end
   endtask
 
-  // core reset at the minimum length, and the lane's first cycle out of reset
+  // core reset, and the lane's first cycle out of reset
   task automatic core_reset();
     step();
     rst_n = 1'b0;
     in_reset = 1'b1;
     reset_age = 0;
     drive_idle();
-    repeat (RESET_CYCLES)
+    repeat (reset_length)
       step();
     rst_n = 1'b1;
     clear_state();
@@ -686,14 +727,32 @@ module cclm_lane_tb;
     endcase
   endfunction
 
-  // reset positions: kind (0 luma sent, 1 chroma sent, 2 coeff, 3 recon, 4 result, 5 above-line requests) and count
-  int reset_kind [12];
-  int reset_count [12];
+  // reset positions: kind (0 luma sent, 1 chroma sent, 2 coeff, 3 recon, 4 result, 5 above-line requests), count,
+  // and cycles from there to the reset
+  localparam int RESET_MAX = 32;
+  int reset_kind [RESET_MAX];
+  int reset_count [RESET_MAX];
+  int reset_delay [RESET_MAX];
   int reset_total;
 
   task automatic plan_resets();
     int kinds [12];
     int counts [12];
+    reset_delay = '{default: 0};
+    if (test == "reset_short") begin
+
+      // Resets of two cycles, the lane pipelines' share of the minimum core reset, are swept one cycle apart
+      // over the cycles after coefficient beat 40 in which the second block's fits are in flight.
+      // The first block after each reset waits FIRST_BLOCK_DELAY cycles for its above-line reads, so it is
+      // scored only after its own fits unless a fit from before the reset is taken for one.
+      reset_total = 20;
+      for (int r = 0; r < reset_total; r++) begin
+        reset_kind[r] = 2;
+        reset_count[r] = 40;
+        reset_delay[r] = 26 + r;
+      end
+      return;
+    end
     if (test == "reset") begin
       kinds = '{0, 0, 0, 1, 0, 1, 5, 0, 0, 0, 0, 0};
       counts = '{1, 2, 127, 64, 128, 65, 3, 129, 255, 0, 0, 0};
@@ -707,8 +766,10 @@ module cclm_lane_tb;
       counts = '{default: 0};
       reset_total = 0;
     end
-    reset_kind = kinds;
-    reset_count = counts;
+    for (int r = 0; r < 12; r++) begin
+      reset_kind[r] = kinds[r];
+      reset_count[r] = counts[r];
+    end
   endtask
 
   // main sequence
@@ -734,19 +795,37 @@ module cclm_lane_tb;
     load_case();
     clear_state();
     plan_resets();
+    plan_holds();
 
     luma_offer_percent = 100;
     chroma_offer_percent = 100;
     above_take_percent = 100;
     above_extra_delay = 0;
+    first_block_delay = 1'b0;
     random_outputs = 1'b0;
     long_outputs = 1'b0;
+    reset_length = RESET_CYCLES;
     case (test)
       "workload", "row0": ;
+      "reset_short": begin
+        reset_length = 2;
+        first_block_delay = 1'b1;
+      end
       "stalls", "poison", "reset_out": begin
         luma_offer_percent = 70;
         chroma_offer_percent = 60;
         above_take_percent = 40;
+        above_extra_delay = 8;
+        random_outputs = 1'b1;
+      end
+
+      // The above line takes a request in 3% of cycles, so the reconstruction of a block with above-line writes
+      // starts late and the inverse transform's output waits for it, while random coefficient pops leave gaps
+      // in the transform's reads.
+      "pictures": begin
+        luma_offer_percent = 70;
+        chroma_offer_percent = 60;
+        above_take_percent = 3;
         above_extra_delay = 8;
         random_outputs = 1'b1;
       end
@@ -759,7 +838,8 @@ module cclm_lane_tb;
       end
       default: fail($sformatf("unknown test %s", test));
     endcase
-    cycle_limit = 20000 + block_total * (random_outputs || long_outputs ? 3000 : 1500) + reset_total * 3000;
+    cycle_limit = 20000 + block_total * (random_outputs || long_outputs ? 3000 : 1500) + reset_total * 3000
+                  + hold_total * HOLD_CYCLES;
     $display("test %s, case %s, seed %0d, clk period %.3f ns", test, case_name, seed, period_ns);
 
     core_reset();
@@ -772,7 +852,10 @@ module cclm_lane_tb;
         if (case_done())
           fail($sformatf("case ended before reset position %0d", r));
       end
-      $display("core reset at %0d of kind %0d, cycle %0d", reset_count[r], reset_kind[r], cycle);
+      repeat (reset_delay[r])
+        step();
+      $display("core reset at %0d of kind %0d and %0d cycles on, cycle %0d", reset_count[r], reset_kind[r], reset_delay[r],
+               cycle);
       core_reset();
     end
 
