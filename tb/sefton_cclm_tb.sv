@@ -2,8 +2,8 @@
 
 module sefton_cclm_tb;
 
-  localparam int LUMA_MAX = 32768;
-  localparam int BEAT_MAX = 16384;
+  localparam int LUMA_MAX = 65536;
+  localparam int BEAT_MAX = 32768;
   localparam int BLOCK_MAX = 512;
   localparam int PICTURE_MAX = 4;
   localparam int CORE_RESET_CYCLES = 16;
@@ -939,6 +939,41 @@ module sefton_cclm_tb;
       fail($sformatf("a lane takes %.1f cycles per pair, over the 640 of the specification", worst));
   endtask
 
+  // All four lanes at once: the case's CTU row 3 starts while row 0 is still in its last CTU. The run stops
+  // once lane 3 has delivered four results, and every lane must have delivered one since lane 3's first.
+  task automatic test_lanes();
+    int first;
+    int last;
+    int count;
+    bit [3:0] seen;
+    plan_lanes();
+    if (!lanes_known)
+      fail("the dispatch order computed by the bench does not match the case");
+    first = -1;
+    last = -1;
+    count = 0;
+    for (int n = 0; n < block_total && count < 4; n++) begin
+      if (result_lane[n] == 3) begin
+        if (first < 0)
+          first = n;
+        last = n;
+        count++;
+      end
+    end
+    if (count < 4)
+      fail("the case sends fewer than four blocks to lane 3");
+    seen = '0;
+    for (int n = first; n <= last; n++)
+      seen[result_lane[n]] = 1'b1;
+    if (seen != 4'hF)
+      fail($sformatf("lanes %b deliver results between results %0d and %0d", seen, first, last));
+    start_picture(0);
+    sources_on = 1'b1;
+    run_until(last + 1);
+    $display("lane 3 delivered results %0d to %0d by cycle %0d, with every lane busy", first, last, result_cycle[last]);
+    check_running();
+  endtask
+
   task automatic test_streams();
     int corrected;
     int uncorrected;
@@ -1361,7 +1396,7 @@ module sefton_cclm_tb;
     bready_percent = 100;
     rready_percent = 100;
     case (test)
-      "workload", "framing", "core_reset", "both_resets": ;
+      "workload", "framing", "core_reset", "both_resets", "lanes": ;
       "stalls": begin
         luma_offer_percent = 75;
         chroma_offer_percent = 60;
@@ -1402,6 +1437,7 @@ module sefton_cclm_tb;
         "framing": test_framing();
         "core_reset": test_core_reset();
         "axi_reset": test_axi_reset();
+        "lanes": test_lanes();
         default: test_streams();
       endcase
     end
