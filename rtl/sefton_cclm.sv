@@ -87,7 +87,12 @@ module sefton_cclm
   // still completes on values from before it.
   always_ff @(posedge clk) begin
     core_rst_n <= core_early_n;
-    for (int lane = 0; lane < LANES; lane++) begin
+  end
+
+  // Each lane gets its own reset register, placed beside it. The four are equal, so synthesis would merge
+  // them into one that drives every lane, and keep on the process stops that (on the declaration it does not).
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_reset
+    (* keep *) always_ff @(posedge clk) begin
       lane_rst_n[lane] <= core_rst_n;
     end
   end
