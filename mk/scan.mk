@@ -1,7 +1,8 @@
 # scan shift through every chain and the four-state reset check, on a level's latest database by default
 SCAN_ODB ?= $(firstword $(wildcard build/$(LEVEL)/final.odb build/$(LEVEL)/placed.odb))
 SCAN_LANE_ODB ?= $(firstword $(wildcard build/cclm_lane/final.odb build/cclm_lane/placed.odb))
-SCAN_ARGS = --level $(LEVEL) $(if $(SCAN_ODB),--odb $(SCAN_ODB)) \
+SCAN_WORK ?= build/scan
+SCAN_ARGS = --level $(LEVEL) --work $(SCAN_WORK) $(if $(SCAN_ODB),--odb $(SCAN_ODB)) \
   $(if $(filter sefton_cclm,$(LEVEL)),$(if $(SCAN_LANE_ODB),--lane-odb $(SCAN_LANE_ODB))) \
   $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
 
@@ -25,7 +26,7 @@ scan-checks:
 
 # Each check must fail on a broken copy of the lane. A failure counts only where the copy was broken, and
 # for the four-state check only where the output behind the broken flop is among those reported unknown.
-SCAN_DOCTORED = build/scan/doctored
+SCAN_DOCTORED = $(SCAN_WORK)/doctored
 scan-doctored:
 	@mkdir -p $(SCAN_DOCTORED)
 	@status=0; \

@@ -14,14 +14,14 @@ CHECK_CYCLES = 32
 
 # Icarus's pass that removes dangling events walks every pin of a clock net for each cell process on it,
 # which took over half an hour on the top, so the compiler runs from a copy of its base folder without it.
-def icarus_base():
+def icarus_base(work):
     compiler = shutil.which("iverilog")
     if not compiler:
         raise CheckError("no iverilog on PATH")
     installed = pathlib.Path(compiler).resolve().parent.parent / "lib/ivl"
     if not (installed / "vvp.conf").exists():
         raise CheckError(f"no vvp.conf under {installed}")
-    base = root / "build/scan/icarus"
+    base = work / "icarus"
     base.mkdir(parents=True, exist_ok=True)
     for path in installed.iterdir():
         link = base / path.name
@@ -71,17 +71,19 @@ def main():
     parser.add_argument("--odb", help="database of the level (default: its latest, final else placed)")
     parser.add_argument("--lane-odb", help="database of the lane for the top (default: its latest)")
     parser.add_argument("--fault", choices=("lost-reset",), help="break a copy of the netlist first")
+    parser.add_argument("--work", type=pathlib.Path, default=root / "build/scan", help="build folder")
     arguments = parser.parse_args()
 
     level = arguments.level
     name = level + (f"-{arguments.fault}" if arguments.fault else "")
-    directory = root / "build/scan" / name / "four_state"
+    work = arguments.work.resolve()
+    directory = work / name / "four_state"
     chains_count = scan_netlist.levels[level]["chains"]
     started = time.time()
     failures = []
     try:
         netlists = scan_netlist.prepare(level, arguments.odb, arguments.lane_odb, directory, again=bool(arguments.fault))
-        cells, models, unconverted = scan_netlist.kit_models(four_state=True)
+        cells, models, unconverted = scan_netlist.kit_models(True, work)
         modules = {}
         for block in list(scan_netlist.levels[level]["blocks"]) + [level]:
             modules[block] = scan_netlist.read_netlist(netlists[block])[block]
@@ -103,7 +105,7 @@ def main():
         sources += [str(directory / "harness.v"), str(root / "tb/scan_four_state_tb.sv")]
         program = directory / "four_state.vvp"
         if not scan_netlist.up_to_date(program, sources):
-            scan_netlist.run(["iverilog", "-B", str(icarus_base()), "-g2012", "-gsupported-assertions", "-o", str(program), "-s", "scan_four_state_tb",
+            scan_netlist.run(["iverilog", "-B", str(icarus_base(work)), "-g2012", "-gsupported-assertions", "-o", str(program), "-s", "scan_four_state_tb",
                               f"-Pscan_four_state_tb.CHAINS={chains_count}",
                               f"-Pscan_four_state_tb.CONTROLS={len(controls)}"] + sources,
                              directory / "iverilog.log", timeout=3600)

@@ -108,7 +108,9 @@ def group_body(text, start):
 # pins, functions and storage of each kit cell
 def read_cells(cache):
     if cache.exists():
-        return json.loads(cache.read_text())
+        cells = json.loads(cache.read_text())
+        if all("clock" in cell for cell in cells.values()):
+            return cells
     cells = {}
     cell_start = re.compile(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", re.M)
     pin_start = re.compile(r"^\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", re.M)
@@ -116,7 +118,7 @@ def read_cells(cache):
         text = read_text(path)
         for match in cell_start.finditer(text):
             body = group_body(text, match.start())
-            cell = {"pins": {}, "ff": None, "latch": None, "gate": None}
+            cell = {"pins": {}, "ff": None, "clock": None, "latch": None, "gate": None}
             for pin in pin_start.finditer(body):
                 pin_body = group_body(body, pin.start())
                 direction = re.search(r"direction\s*:\s*(\w+)", pin_body)
@@ -126,6 +128,8 @@ def read_cells(cache):
             ff = re.search(r"\bff\s*\(\s*(\w+)\s*,\s*(\w+)\s*\)\s*\{[^}]*next_state\s*:\s*\"([^\"]*)\"", body)
             if ff:
                 cell["ff"] = ff.groups()
+                clock = re.search(r"\bff\s*\([^)]*\)\s*\{[^}]*clocked_on\s*:\s*\"?([^\";]*)", body)
+                cell["clock"] = clock.group(1).strip() if clock else None
             latch = re.search(r"\blatch\s*\(\s*(\w+)\s*,\s*(\w+)\s*\)\s*\{[^}]*data_in\s*:\s*\"([^\"]*)\"", body)
             if latch:
                 cell["latch"] = latch.groups()
@@ -175,7 +179,7 @@ def single_input(function, pin):
     return low
 
 
-# input pin, output pin and inversion of a scan flop or latch in shift
+# input pin, output pin, inversion and kind of a scan flop, plain register or latch in shift
 def chain_element(name, cell):
     outputs = [(pin, function) for pin, (direction, function) in cell["pins"].items() if direction == "output"]
     if len(outputs) != 1:
@@ -194,16 +198,29 @@ def chain_element(name, cell):
             raise CheckError(f"{name}: the scan input alone does not set the state in shift")
         follows = stored[True] == {True}
         if function == state:
-            return "SI", output, not follows
+            return "SI", output, not follows, "scan"
         if function in (inverse, f"!{state}", f"!({state})"):
-            return "SI", output, follows
+            return "SI", output, follows, "scan"
         raise CheckError(f"{name}: output {output} = {function} is not its state")
+
+    # A plain register on a chain (the top's chain end registers) shifts like a scan flop, one cycle a stage.
+    inputs = {pin for pin, (direction, _) in cell["pins"].items() if direction == "input"}
+    if cell["ff"] and inputs == {"CLK", "D"} and cell.get("clock") == "CLK":
+        state, inverse, next_state = cell["ff"]
+        if set(re.findall(r"[A-Za-z_]\w*", next_state)) != {"D"}:
+            return None
+        follows = evaluate(next_state, {"D": True})
+        if function == state:
+            return "D", output, not follows, "register"
+        if function in (inverse, f"!{state}", f"!({state})"):
+            return "D", output, follows, "register"
+        return None
     if cell["latch"]:
         state, inverse, data_in = cell["latch"]
         if function == state:
-            return data_in, output, False
+            return data_in, output, False, "latch"
         if function in (inverse, f"!{state}"):
-            return data_in, output, True
+            return data_in, output, True, "latch"
     return None
 
 
@@ -498,7 +515,8 @@ def trace_level(module, cells, blocks, block_chains, chain_count):
     visited = set()
     for chain in range(chain_count):
         start = f"scan_in[{chain}]"
-        record = {"chain": chain, "length": 0, "inverting": False, "lockups": 0, "path": [], "error": None}
+        record = {"chain": chain, "length": 0, "flops": 0, "registers": 0, "lockups": 0, "inverting": False,
+                  "path": [], "error": None}
         chains.append(record)
         if start not in connectivity.drivers:
             record["error"] = f"no port {start}"
@@ -528,17 +546,18 @@ def trace_level(module, cells, blocks, block_chains, chain_count):
                 if inner["error"]:
                     record["error"] = f"{instance}: {inner['error']}"
                     break
-                record["length"] += inner["length"]
-                record["lockups"] += inner["lockups"]
+                for count in ("length", "flops", "registers", "lockups"):
+                    record[count] += inner[count]
                 parity ^= inner["inverting"]
                 record["path"].append(f"{instance}/chain{bit}")
                 net = connectivity.net_of(instance, "scan_out", bit)
             else:
-                _, output, inverting = elements[cell]
-                if instance in scan_flops:
-                    record["length"] += 1
-                else:
+                _, output, inverting, kind = elements[cell]
+                if kind == "latch":
                     record["lockups"] += 1
+                else:
+                    record["length"] += 1
+                    record["flops" if kind == "scan" else "registers"] += 1
                 parity ^= inverting
                 record["path"].append(instance)
                 net = connectivity.net_of(instance, output)
@@ -632,8 +651,8 @@ def prepare(level, database, block_database, directory, again=False):
     return netlists
 
 
-def kit_models(four_state):
-    directory = root / "build/scan/models"
+def kit_models(four_state, work):
+    directory = work / "models"
     cells = read_cells(directory / "cells.json")
     path = directory / ("cells_four_state.v" if four_state else "cells_two_state.v")
     scratch = path.with_suffix(f".{os.getpid()}")

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import pathlib
 import re
 import sys
 import time
@@ -31,13 +32,15 @@ def break_copy(netlist, module, chains, cells, fault):
                 return
         raise CheckError("no clock gate drives a scan flop")
 
-    own = [record for record in chains if any("/chain" not in name for name in record["path"])]
-    if len(own) < 2:
-        raise CheckError("fewer than two chains hold flops of the level itself")
-    flops = []
-    for record in own[:2]:
+    own = []
+    for record in chains:
         path = [name for name in record["path"] if "/chain" not in name and "SI" in instances[name][1]]
-        flops.append(path[len(path) // 2])
+        if path:
+            own.append((record, path))
+    if len(own) < 2:
+        raise CheckError("fewer than two chains hold scan flops of the level itself")
+    flops = [path[len(path) // 2] for _, path in own[:2]]
+    own = [record for record, _ in own]
     if fault == "broken":
         start, end = connection(text, flops[0], "SI", netlist)
         text = text[:start] + "1'b0" + text[end:]
@@ -121,17 +124,19 @@ def main():
     parser.add_argument("--lane-odb", help="database of the lane for the top (default: its latest)")
     parser.add_argument("--fault", choices=("broken", "swap", "gate"), help="break a copy of the netlist first")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--work", type=pathlib.Path, default=root / "build/scan", help="build folder")
     arguments = parser.parse_args()
 
     level = arguments.level
     name = level + (f"-{arguments.fault}" if arguments.fault else "")
-    directory = root / "build/scan" / name / "shift"
+    work = arguments.work.resolve()
+    directory = work / name / "shift"
     chains_count = scan_netlist.levels[level]["chains"]
     started = time.time()
     failures = []
     try:
         netlists = scan_netlist.prepare(level, arguments.odb, arguments.lane_odb, directory, again=bool(arguments.fault))
-        cells, models, _ = scan_netlist.kit_models(four_state=False)
+        cells, models, _ = scan_netlist.kit_models(False, work)
         if arguments.fault:
             modules, chains, _ = scan_netlist.trace(level, netlists, cells)
             break_copy(netlists[level], modules[level], chains[level], cells, arguments.fault)
@@ -157,7 +162,7 @@ def main():
         rows = shift(directory, cycles, arguments.seed)
         shifted = time.time()
 
-        print(f"{'chain':>5} {'flops':>6} {'lockups':>7} {'inverts':>7} {'observed':>9}  result")
+        print(f"{'chain':>5} {'flops':>6} {'plain':>5} {'lockups':>7} {'inverts':>7} {'observed':>9}  result")
         for record in chains:
             inputs = as_integer(rows, 1, record["chain"], chains_count)
             outputs = as_integer(rows, 2, record["chain"], chains_count)
@@ -173,7 +178,7 @@ def main():
                 failures.append(f"chain {record['chain']}: {wrong} bits differ after {record['length']} cycles")
             else:
                 result = "ok"
-            print(f"{record['chain']:>5} {record['length']:>6} {record['lockups']:>7} "
+            print(f"{record['chain']:>5} {record['flops']:>6} {record['registers']:>5} {record['lockups']:>7} "
                   f"{'yes' if record['inverting'] else 'no':>7} {seen:>9}  {result}")
         print(f"time: {built - started:.0f} s to build, {shifted - built:.0f} s for {cycles} shift cycles")
     except CheckError as error:
