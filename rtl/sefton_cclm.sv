@@ -564,9 +564,17 @@ module sefton_cclm
 
   // scan chains 0 to 3 run through the lanes in turn, 4 and 5 are stitched by the flow
   logic [3:0] scan_chain [LANES + 1];
+  logic [3:0] scan_end;
 
   assign scan_chain[0] = scan_in[3:0];
-  assign scan_out = {2'b00, scan_chain[LANES]};
+
+  // Chains 0 to 3 leave u_lane3 in the north-east. Each ends at a register in the south band, so the wire
+  // across the top is a full cycle and the output budget covers only the last short hop.
+  always_ff @(posedge clk) begin
+    scan_end <= scan_chain[LANES];
+  end
+
+  assign scan_out = {2'b00, scan_end};
 
   cclm_lane u_lane0 (
     .clk               (clk),

@@ -24,6 +24,7 @@ STREAM_WINDOW_UM = 115.0
 ROUTING_LAYERS = ("M2", "M7")
 SUPPLY_LAYERS = {"M8", "M9"}
 LANE_CHAINS = 4
+END_REACH_UM = 20.0
 TOP_CHAINS = (4, 5)
 SYNCHRONIZERS = ("u_core_reset_sync", "u_axi_reset_sync")
 
@@ -79,6 +80,8 @@ def next_link(net, chain, lanes, end):
                 return "flop", inst
             if inst.getMaster().getName().startswith("DLL") and pin == "D":
                 return "latch", inst
+            if inst.getMaster().getName().startswith("DFFHQN") and pin == "D":
+                return "register", inst
             if iterm.isInputSignal() and is_buffer(inst):
                 buffers.append(inst)
         for inst in buffers:
@@ -89,7 +92,7 @@ def next_link(net, chain, lanes, end):
 
 
 def follow_chain(block, chain, lanes):
-    # lanes, lockup latches and scan flops from scan_in to scan_out, and where it stops
+    # lanes, lockup latches, plain registers and scan flops from scan_in to scan_out, and where it stops
     end = block.findBTerm(f"scan_out[{chain}]")
     net = block.findBTerm(f"scan_in[{chain}]").getNet()
     passed, flops = [], []
@@ -105,6 +108,9 @@ def follow_chain(block, chain, lanes):
             net = item.findITerm(f"scan_out[{chain}]").getNet()
         elif kind == "flop":
             flops.append(item.getName())
+            net = item.findITerm("QN").getNet()
+        elif kind == "register":
+            passed.append(item)
             net = item.findITerm("QN").getNet()
         else:
             passed.append(item)
@@ -282,23 +288,38 @@ def main():
           f"signals to {ROUTING_LAYERS[1]}, supply on {sorted(supply_layers)} above",
           f"{len(high)} signal nets above {ROUTING_LAYERS[1]}, supply above it on {sorted(supply_layers)}")
 
-    # scan: chains 0 to 3 through the lanes in turn with a lockup latch between lanes, 4 and 5 through every
-    # top scan flop, and no reset synchronizer flop in a chain
+    # scan: chains 0 to 3 through the lanes in turn with a lockup latch between lanes and a plain register in
+    # the south band beside scan_out at the end, 4 and 5 through every top scan flop, and no reset synchronizer
+    # flop in a chain
     flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
     lane_order = sorted(LANES)
-    broken, lengths, seen, latches = [], [], set(), 0
+    band_top = die[1] + float(flow_settings(["TOP_BAND"])[0]) * unit
+    broken, lengths, seen, latches, ends, reach = [], [], set(), 0, set(), 0.0
     for chain in range(LANE_CHAINS):
         passed, chained, stop = follow_chain(block, chain, lane_order)
-        names = [item if isinstance(item, str) else "latch" for item in passed]
-        expected = [item for lane in lane_order for item in ("latch", lane)][1:]
+        names = [item if isinstance(item, str) else "latch" if item.getMaster().getName().startswith("DLL")
+                 else "register" for item in passed]
+        expected = [item for lane in lane_order for item in ("latch", lane)][1:] + ["register"]
         if names != expected or chained or stop:
             broken.append(f"chain {chain} passes {names} and {len(chained)} top flops, stops at {stop}")
         for item in passed:
             if isinstance(item, str):
                 continue
+            if item.getMaster().getName().startswith("DFFHQN"):
+                ends.add(item.getName())
+                box = box_of(item.getBBox())
+                pin = box_of(block.findBTerm(f"scan_out[{chain}]").getBBox())
+                distance = (abs((box[0] + box[2] - pin[0] - pin[2]) / 2) + abs((box[1] + box[3] - pin[1] - pin[3]) / 2)) / unit
+                reach = max(reach, distance)
+                if box[3] > band_top or distance > END_REACH_UM or not clocked_by(item, "clk"):
+                    broken.append(f"end register {item.getName()} of chain {chain} at "
+                                  f"({box[0] / unit:.3f}, {box[1] / unit:.3f}), {distance:.1f} um from scan_out[{chain}]")
+                continue
             latches += 1
             if not clocked_by(item, "clk"):
                 broken.append(f"lockup latch {item.getName()} of chain {chain} is not clocked by clk")
+    if len(ends) != LANE_CHAINS:
+        broken.append(f"{len(ends)} end registers on chains 0 to {LANE_CHAINS - 1}")
     for chain in TOP_CHAINS:
         passed, chained, stop = follow_chain(block, chain, lane_order)
         if passed or stop or seen & set(chained):
@@ -311,7 +332,8 @@ def main():
     if synchronizers:
         broken.append(f"reset synchronizer flops scanned: {synchronizers[:2]}")
     check("scan chains", not broken and seen == flops and balanced,
-          f"lanes on 0-3 with {latches} lockup latches, {lengths} on 4-5",
+          f"lanes on 0-3 with {latches} lockup latches and {len(ends)} end registers within {reach:.1f} um "
+          f"of scan_out, {lengths} on 4-5",
           f"{broken[:2]}, {len(flops - seen)} scan flops in no chain, lengths {lengths}")
 
     for name, passed, figure in results:

@@ -71,6 +71,83 @@ for {set chain 0} {$chain < 4} {incr chain} {
 }
 puts "scan: $latches lockup latches between lanes"
 
+# End registers of chains 0 to 3. Global placement can leave a register anywhere on the line from u_lane3 to
+# its pin, so each register and the inverter behind it are moved beside scan_out, where the legalizer gives
+# them a site in the band.
+set core [$block getCoreArea]
+for {set chain 0} {$chain < 4} {incr chain} {
+  set port [$block findBTerm scan_out\[$chain\]]
+  set net [$port getNet]
+  set cells {}
+  set register NULL
+  while {$register eq "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "scan: no end register drives scan_out\[$chain\]"
+    }
+    lappend cells $driver
+    if {[string match DFFHQN* [[$driver getMaster] getName]]} {
+      set register $driver
+      continue
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      error "scan: scan_out\[$chain\] is driven by [$driver getName], not by a register through buffers"
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+
+  # The buffers that timing-driven placement put on the long port net serve no purpose beside the pin, so
+  # the loads of each buffer's output move to its input and the buffer goes.
+  set kept {}
+  set removed 0
+  foreach inst $cells {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      lappend kept $inst
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    foreach bterm [$output getBTerms] {
+      $bterm disconnect
+      $bterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+
+  set pin [$port getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  foreach inst $kept {
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [$core yMin]
+    $inst setPlacementStatus PLACED
+  }
+  puts "scan: [$register getName] and [expr {[llength $kept] - 1}] cells moved beside scan_out\[$chain\],\
+    $removed buffers removed"
+}
+
 move_off_keepouts
 
 # buffers that timing-driven placement added have no supply yet

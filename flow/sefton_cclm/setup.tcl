@@ -11,10 +11,10 @@ set ::macro_roles {
   lane3      {cclm_lane *u_lane3}
 }
 
-# The RTL runs chains 0 to 3 through the lanes, so the flow stitches the top's own flops into chains 4 and 5
-# only. The reset synchronizers stay out of the chains.
+# The RTL runs chains 0 to 3 through the lanes and ends each at a plain register, so the flow stitches the
+# top's own flops into chains 4 and 5 only. The reset synchronizers and the end registers are not swapped.
 set ::scan_chains {4 5}
-set ::scan_excluded {*u_core_reset_sync* *u_axi_reset_sync*}
+set ::scan_excluded {*u_core_reset_sync* *u_axi_reset_sync* scan_end*}
 set ::lockup_master DLLx1_ASAP7_75t_R
 
 # a BUFx12 driving the next delays the clock by about 24 ps
