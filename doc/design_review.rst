@@ -152,13 +152,13 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
    * - F11
      - Chains 0 to 3 end at ``u_lane3`` in the north-east, so ``scan_out[0]`` to ``[3]`` cross the whole top to the south edge, and at the 360 ps output budget of functional mode they miss by up to 80 ps after placement. The lockup latches also put the next lane's ``scan_in`` 640 to 685 ps outside it, against the lane's trial budget of 318 ps.
      - minor
-     - open: end each lane chain at its ``scan_out`` pin, and give the scan ports budgets of their own at RTL freeze
-     - runs top-03 and flat-00
+     - Fixed for the scan outputs (ced6ddb). Each of chains 0 to 3 ends at a plain register without reset in the south band, which the flow does not swap and moves beside its ``scan_out`` pin after global placement, so the wire from ``u_lane3`` is a full-cycle path into the register. On the detailed placement those four paths have 112.8 to 217.4 ps of setup slack at SS and the registers' paths to the pins 433.3 ps, with ideal clocks on the placed lane's views. The next lane's ``scan_in`` behind each lockup latch is still open, until the scan ports get budgets of their own at RTL freeze.
+     - scan item of the top floorplan check (each chain ends at its register in the band, within 20 um of its pin), which fails on a placed top without end registers. ``make scan-sim`` on the top placed at ced6ddb (16,161 and 16,165 shift cycles on chains 0 to 3). Run flat-00 for the scan inputs.
    * - F12
      - Synthesis merges the spine's four lane reset registers into one, which then drives all four lanes, and the north lanes' ``rst_n`` misses its budget by about 50 ps in flat timing.
      - minor
-     - open: keep one register for each lane
-     - run flat-00
+     - Fixed (fdb44a3). Each lane's reset register is a process of its own with ``keep``, because Yosys merges equal registers and does not honour ``keep`` on a register's declaration. Placement puts each register within 40 um of its lane's ``rst_n`` pin, with 328.2 to 375.6 ps of setup slack at SS on the placed lane's views.
+     - flow synthesis of the top at ced6ddb, whose netlist holds four ``lane_rst_n`` flops, each driving one lane's ``rst_n`` through an inverter. Flat timing has not been run again.
    * - F7
      - The plan's shared outbound bus below the merge station needs a queue above the merge point, but the collector's queues stand at the south edge.
      - minor

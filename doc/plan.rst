@@ -633,7 +633,11 @@ Test and scan
 
 Scan flops are ``SDFHx*`` cells swapped in by a script. Clock gates are ``ICGx*`` cells with ``SE`` tied to ``scan_en``, behind the wrapper ``cclm_clock_gate``. The reset synchronizer flops are not scanned, and the macros are not in the chains.
 
-Each lane has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). At the top, chain ``k`` for ``k`` below 4 passes through lanes 0, 1, 2 and 3 in turn. Each lane has its own clock tree, so the flow places a lockup latch (``DLLx1``, open while ``clk`` is low) beside each receiving lane's ``scan_in`` after global placement, three on each chain. Chains 4 and 5 hold the top's own flops and are stitched by the flow after global placement. ``make scan-sim`` traces every chain on the netlist, with the inversions that ``SDFH`` cells bring, and shifts a random pattern through it in scan shift mode. A lane's chains hold 4,052 flops each, the top's chains 0 to 3 hold 16,208 and chains 4 and 5 hold 6,535 and 6,536.
+Each lane has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). At the top, chain ``k`` for ``k`` below 4 passes through lanes 0, 1, 2 and 3 in turn and ends at a plain register without reset (``scan_end[k]``) in the south band. Each lane has its own clock tree, so the flow places a lockup latch (``DLLx1``, open while ``clk`` is low) beside each receiving lane's ``scan_in`` after global placement, three on each chain. Chains 4 and 5 hold the top's own flops and are stitched by the flow after global placement.
+
+The end registers keep the lane chains within the output budget. ``u_lane3`` stands in the north-east, so the wire from it to the band is a full-cycle path into the register, and only the short hop from the register to ``scan_out[k]`` is held to the 360 ps budget. The end registers are not swapped to scan flops, so they never join chains 4 and 5. After global placement the flow moves each one with its inverter beside its pin and removes the buffers that placement had put on the port net.
+
+``make scan-sim`` traces every chain on the netlist, with the inversions that ``SDFH`` and ``DFFHQN`` cells bring (both have only ``QN``), counts each end register as one more shift cycle, and shifts a random pattern through it in scan shift mode. A lane's chains hold 4,040 or 4,041 flops each. The top's chains 0 to 3 hold four of them and the end register (16,161 and 16,165 shift cycles), and chains 4 and 5 hold 6,537 flops each.
 
 Budgets
 -------
