@@ -570,30 +570,34 @@ The top is a rectangle near 1.7:1 with a vertical spine. The lanes stand two on 
      - y (um)
      - contents
    * - south band
-     - 0 to 358.8
+     - 0 to 317.1
      - 0 to 30
      - pins, ``cclm_io_regs``, dispatcher, collector, AXI registers
    * - west lanes
-     - 0 to 156.4
-     - 30 to 314, 324 to 608
+     - 0 to 135.5
+     - 30 to 278.7, 288.7 to 537.3
      - ``u_lane0`` (south), ``u_lane1`` (north), ``R0``
    * - spine
-     - 156.4 to 202.4
-     - 30 to 610.2
+     - 135.5 to 181.5
+     - 30 to 539.5
      - stations, above-line memory and arbiter
    * - east lanes
-     - 202.4 to 358.8
-     - 30 to 314, 324 to 608
+     - 181.5 to 317.1
+     - 30 to 278.7, 288.7 to 537.3
      - ``u_lane2`` (south), ``u_lane3`` (north), ``MY``
 
-The coordinates are those of the trial lane of 156.4 x 284 um. The top's outline follows the lane's, and both are fixed at RTL freeze.
+The coordinates follow from the lane's outline of 135.54 x 248.67 um, which is fixed at RTL freeze.
 
 Lane
 ~~~~
 
 The plan's lane was 72 x 140 um, for 26,000 cells at an average of 0.143 um2 each and seven macros of 1,732 um2 in all (5 x 234.1 + 2 x 280.9) at 54% utilization. Utilization is measured on the routed lane (standard cells with scan, clock tree, repair buffers and taps, plus macros, over the core, without fill or decap).
 
-The lane RTL synthesizes to about four times that size, so the lane stands on a trial outline that keeps the top near 1.7:1. A lane of width ``w`` and height ``h`` gives a top of ``2w + 46`` by ``2h + 42`` um, so a ratio of 1.7 needs ``h = 1.7 w + 18.1``. With 19,200 um2 of cells and macros at placement (run lane-04), 16% growth from the tree and repair, and 54% routed utilization, the core needs 44,450 um2, which gives ``w`` = 156.4 and ``h`` = 284 um. The 19,200 um2 already counted the macros and taps, so the trial outline is about 9% larger than 54% needs, and the tall lane placed at 43.6% and reached 46.5% after global routing (runs lane-05 and lane-06). The outline is fixed at RTL freeze from the scanned, placed netlist with the growth that the first full pass measured.
+The lane RTL synthesizes to about four times that size. A lane of width ``w`` and height ``h`` gives a top of ``2w + 46`` by ``2h + 42`` um, so a ratio of 1.7 needs ``h = 1.7 w + 18.1``. The outline is sized for 54% routed utilization from growth measured on earlier passes. Scan swapping, taps and placement repair made the placed cells 1.080 times the synthesized ones (run lane-08), and the tree, repair and global routing added another 7.4% (runs lane-05 and lane-06), taken as 8.5% to allow for detailed routing and the ECO. For 13,883 um2 of synthesized cells and 1,732 um2 of macros the core then needs
+
+``(13,883 x 1.080 x 1.085 + 1,732) / 0.54 = 33,334 um2 = (w - 0.864) x (h - 1.08)``
+
+which gives ``w`` = 135.54 um (2,510 sites) and ``h`` = 248.67 um (921 rows). The 13,883 um2 are those of a netlist mapped without the flow's Kogge-Stone adders. The netlist in use keeps them, because without them placement missed by 113 ps (run lane-09). It has 14,152 um2 of synthesized cells and placed at 50.9%, which puts the routed lane near 54.8%, within the 2 points that the floorplan check allows.
 
 Placement inside the west lane (the east lanes are its mirror):
 
@@ -605,9 +609,9 @@ Placement inside the west lane (the east lanes are its mirror):
 Top
 ~~~
 
-The top's width is two lanes and the spine, 156.4 + 46 + 156.4 = 358.8 um. Its height is the south band, two lanes and the channel between them, with a 2 um margin at the north edge, 30 + 284 + 10 + 284 + 2 = 610.2 um. The ratio is 1.70. The channel of 10 um between the two lanes of a side is within the limit of 12 um.
+The top's width is two lanes and the spine, 135.54 + 46 + 135.54 = 317.1 um. Its height is the south band, two lanes and the channel between them, with a 2 um margin at the north edge, 30 + 248.67 + 10 + 248.67 + 2 = 539.3 um. Both are rounded up to whole sites and rows (317.088 x 539.460 um). The ratio is 1.70. The channel of 10 um between the two lanes of a side is within the limit of 12 um.
 
-The 2048x39 memory (20.33 x 166.6 um) stands in the middle of the spine, centred on the channel between the lane pairs (y 235.7 to 402.3 um), with its pins facing east. With its 2 um halo it leaves strips of 10.8 um on either side, which carry a placement blockage because they are shorter than 14 um. The stations stand in the spine south and north of the memory. About 750 signals cross the memory between them (the inbound broadcast buses, the two outbound buses of the north pair and their credits, the north pair's above-line requests and responses, scan and reset). The memory blocks M1 to M3 only, so they cross on M5 and M7. Across the 46 um spine these give 958 and 718 vertical tracks, so the crossing takes about 750 of the 1,676 tracks. The figures as built are in the top-level floorplan reference.
+The 2048x39 memory (20.33 x 166.6 um) stands in the middle of the spine, centred on the channel between the lane pairs (y 200.4 to 367.0 um), with its pins facing east. With its 2 um halo it leaves strips of 10.8 um on either side, which carry a placement blockage because they are shorter than 14 um. The stations stand in the spine south and north of the memory. About 750 signals cross the memory between them (the inbound broadcast buses, the two outbound buses of the north pair and their credits, the north pair's above-line requests and responses, scan and reset). The memory blocks M1 to M3 only, so they cross on M5 and M7. Across the 46 um spine these give 958 and 718 vertical tracks, so the crossing takes about 750 of the 1,676 tracks. The figures as built are in the top-level floorplan reference.
 
 Pins
 ~~~~
