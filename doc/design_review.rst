@@ -142,7 +142,7 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
    * - F9
      - On the trial lane of 280 x 140 um, which keeps the planned height and widens the lane for its cell area, the top comes out 606 x 322 um, ratio 0.531 against the required 1.7:1, and setup misses by about 2 ns across the wide band.
      - serious
-     - Fixed for the trial netlist. The lane stands tall, 156.4 x 284 um with its ports on the 284 um spine edge, which gives a top of 358.8 x 610.2 um at 1.70:1 with the same two lanes a side. The lane's memory column moves to its south-west corner, and the transform takes the northern rows between the transpose buffers.
+     - Fixed. The lane stands tall with its ports on the spine edge, 156.4 x 284 um on the trial netlist and 135.54 x 248.67 um at its freeze outline (run lane-09), which gives a top of 317.1 x 539.3 um at 1.70:1 with the same two lanes a side. The lane's memory column moves to its south-west corner, and the transform takes the northern rows between the transpose buffers.
      - top floorplan check on run top-03 (outline, channels, pin order), runs lane-05 and top-03
    * - F10
      - The four-state simulation of the placed netlists finds the stream outputs' ``first`` and ``last`` unknown after both resets at both levels, because they come from data registers without reset, and the control outputs must be known after a reset.

@@ -1,7 +1,7 @@
 Sefton-CCLM integration notes
 =============================
 
-``sefton_cclm`` is a hard block that abuts the luma pipeline on its south edge. All of its signal pins are on that edge, and its power comes from bumps over the block. It contains four instances of the hardened partition ``cclm_lane``. The block was planned at 190 x 322 um. Its outline follows the lane's, and the lane synthesizes to about four times its planned size, so the block is now laid out at a trial 358.8 x 610.2 um and its outline is fixed only at RTL freeze.
+``sefton_cclm`` is a hard block that abuts the luma pipeline on its south edge. All of its signal pins are on that edge, and its power comes from bumps over the block. It contains four instances of the hardened partition ``cclm_lane``. The block was planned at 190 x 322 um. Its outline follows the lane's, and the lane synthesizes to about four times its planned size, so the block is laid out at 317.1 x 539.3 um, which follows from the lane's freeze outline of 135.54 x 248.67 um.
 
 Pins
 ----
@@ -67,7 +67,7 @@ Not signed off
 
 None of the following is signed off yet:
 
-* The RTL is not frozen, so the lane outline, its port budgets and ``SCORE_WIDTH`` are not fixed. The lane synthesizes to about 107,000 cells against 26,000 planned, and the top's own logic to about 34,000 against 12,000. The lane is placed on a trial outline of 156.4 x 284 um.
+* The RTL is not frozen, so the lane outline, its port budgets and ``SCORE_WIDTH`` are not fixed. The lane synthesizes to about 107,000 cells against 26,000 planned, and the top's own logic to about 34,000 against 12,000. The lane is laid out on its freeze outline of 135.54 x 248.67 um.
 * No level has been routed in detail. Flat timing over both levels has run on placement parasitics only.
 * The IR drop has not been measured. Its budget rests on 3 mW for each lane memory and 8 mW for the above-line memory.
 * The memories have a typical view only, so every timing figure that rests on them is an estimate.
