@@ -18,7 +18,7 @@
               "+test=poison +case=lane_poison +seed=5",
               "+test=reset +case=lane_top +seed=6",
               "+test=reset_out +case=lane_row +seed=7",
-              "+test=pictures +case=lane_pictures +seed=55",
+              "+test=pictures +case=lane_pictures +seed=9",
               "+test=reset_short +case=lane_row +seed=8"
             ]},
   "spec": "doc/plan.rst",

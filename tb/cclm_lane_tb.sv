@@ -248,6 +248,7 @@ module cclm_lane_tb;
   bit first_block_delay;
   bit random_outputs;
   bit long_outputs;
+  int coeff_pop_period;
   int reset_length;
 
   // bench state, cleared by every reset
@@ -470,6 +471,8 @@ module cclm_lane_tb;
       hold_left--;
       return 1'b0;
     end
+    if (stream == COEFF && coeff_pop_period > 0)
+      return cycle % coeff_pop_period == 0;
     if (long_outputs) begin
       if (stall_left[stream] == 0) begin
         stalled[stream] = !stalled[stream];
@@ -804,6 +807,7 @@ module cclm_lane_tb;
     first_block_delay = 1'b0;
     random_outputs = 1'b0;
     long_outputs = 1'b0;
+    coeff_pop_period = 0;
     reset_length = RESET_CYCLES;
     case (test)
       "workload", "row0": ;
@@ -820,14 +824,14 @@ module cclm_lane_tb;
       end
 
       // The above line takes a request in 3% of cycles, so the reconstruction of a block with above-line writes
-      // starts late and the inverse transform's output waits for it, while random coefficient pops leave gaps
-      // in the transform's reads.
+      // starts late and the inverse transform's output waits for it. The coefficient queue frees an entry in
+      // every fourth cycle, which leaves gaps in the transform's reads of its second transpose memory.
       "pictures": begin
         luma_offer_percent = 70;
         chroma_offer_percent = 60;
         above_take_percent = 3;
         above_extra_delay = 8;
-        random_outputs = 1'b1;
+        coeff_pop_period = 4;
       end
       "long_stalls": long_outputs = 1'b1;
       "chroma_rate": luma_offer_percent = 30;
