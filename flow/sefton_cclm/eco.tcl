@@ -13,11 +13,12 @@ proc slack {side} {
 }
 
 # The parasitics are read again after the constraints, because the loads that the SDC sets are timed wrongly until
-# they are. The shift paths are repaired too, so scan_en is left free.
+# they are. The shift paths are repaired too, so scan_en is left free, with its setup cut as after the tree.
 set ::clock_tree_built 1
 read_parasitics
 read_sdc $::env(LEVEL_SDC)
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 read_parasitics
 

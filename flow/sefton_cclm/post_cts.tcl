@@ -2,54 +2,197 @@ source $::env(LEVEL_DIR)/setup.tcl
 source $::env(LEVEL_DIR)/clock.tcl
 source $::env(FLOW_LIB)/clock_tree.tcl
 
-# Each region's tree starts at its tap, and the trunk reaches the taps one after another, so the earlier taps are
-# delayed by a chain of buffers until every region's registers arrive with the latest region's.
-proc region_mean {region} {
-  set total 0.0
-  set count 0
-  foreach leaf [get_pins -quiet clkbuf_leaf_*_clock_tap_${region}*/Y] {
-    foreach pin [lrange [get_pins -of_objects [get_nets -of_objects $leaf] -filter "direction == input"] 0 2] {
-      set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-      if {[dict exists $found clk slow]} {
-        set total [expr {$total + [dict get $found clk slow]}]
-        incr count
+# The flow leaves scan_en free, so that the shift paths get hold repair. Its setup to the scan and clock gate
+# enables is cut here alone, because functional timing holds it at 0 and the shift clock has 10 ns.
+proc clock_tree_timing {} {
+  read_sdc $::env(LEVEL_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer $::clock_layer
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# the sinks behind a clock pin, through the tree's buffers
+proc clock_loads {pin} {
+  set loads {}
+  set queue [list $pin]
+  while {[llength $queue]} {
+    set queue [lassign $queue driver]
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        lappend queue [get_pins -of_objects $cell -filter "direction == output"]
+      } else {
+        lappend loads $load
       }
     }
   }
-  if {!$count} {
-    error "clock: no register arrival under the tap of $region"
+  return $loads
+}
+
+proc clock_arrival {pin} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $found clk slow]} {
+    return ""
   }
-  return [expr {1e12 * $total / $count}]
+  return [expr {1e12 * [dict get $found clk slow]}]
 }
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer $::clock_layer
-estimate_parasitics -placement
-report_worst_slack -max
-set means {}
-foreach {region top} $::clock_regions {
-  dict set means $region [region_mean $region]
+
+proc mean_of {values} {
+  if {![llength $values]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
-set latest [tcl::mathfunc::max {*}[dict values $means]]
+
+# mean arrival of the registers behind a clock pin, and of those behind each clock gate among its loads
+proc register_mean {pin} {
+  set times {}
+  foreach load [clock_loads $pin] {
+    set time [clock_arrival $load]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  return [mean_of $times]
+}
+
+proc gate_means {tap} {
+  set means {}
+  foreach load [clock_loads [get_pins $tap/Y]] {
+    set gate [get_cells -of_objects $load]
+    set mean [register_mean [get_pins -of_objects $gate -filter "direction == output"]]
+    if {$mean ne ""} {
+      dict set means [sta::sta_to_db_pin $load] $mean
+    }
+  }
+  return $means
+}
+
+# Insertion delay of the lane at the slow corner, midway between its views' shortest and longest clock path.
+# The placed lane's views have an ideal clock and no such arcs, so the lane's registers take its pin's arrival.
+proc lane_insertion {} {
+  set handle [open [file dirname $::env(LANE_LEF)]/cclm_lane.lib]
+  set text [read $handle]
+  close $handle
+  set clock_pin [string first {pin("clk")} $text]
+  set values {}
+  foreach side {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $side]
+    if {[regexp -start $clock_pin $pattern $text -> value]} {
+      lappend values $value
+    }
+  }
+  if {![llength $values]} {
+    return 0.0
+  }
+  return [mean_of $values]
+}
+
+# Each lane's clock pin gets a buffer of its own, fed from the trunk buffer nearest to it, so that the lane
+# can be given its insertion delay ahead of the top's registers.
 set block [ord::get_db_block]
-dict for {region mean} $means {
-  set stages [expr {round(($latest - $mean) / $::delay_stage_ps)}]
-  set input [[$block findInst clock_tap_$region] findITerm A]
-  set net [$input getNet]
-  lassign [centre $input] x y
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set net [add_clock_buffer clock_align_${region}_$stage $net [expr {round($x)}] [expr {round($y)}]]
+set trunk {}
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk_* [$inst getName]]} {
+    lappend trunk [list [$inst findITerm Y] {*}[centre [$inst findITerm Y]]]
   }
-  $input disconnect
-  $input connect $net
-  puts [format "clock: %s tap %.1f ps, %d buffers" $region $mean $stages]
+}
+set lane_inputs {}
+set memories {}
+foreach inst [block_macros] {
+  foreach {master pin} $::macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {[[$inst getMaster] getName] ne $master || $iterm eq "NULL" || [$iterm getNet] ne "NULL"} continue
+    if {$master ne "cclm_lane"} {
+      lappend memories $iterm
+      continue
+    }
+    set lane [$inst getName]
+    lassign [centre $iterm] x y
+    set best {}
+    foreach node $trunk {
+      set distance [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list [lindex $node 0] $distance]
+      }
+    }
+    set net [add_clock_buffer clock_lane_$lane [[lindex $best 0] getNet] [expr {round($x)}] [expr {round($y)}]]
+    $iterm connect $net
+    dict set lane_inputs $lane [[$block findInst clock_lane_$lane] findITerm A]
+  }
 }
 detailed_placement
 global_connect
 
-# The memory and the lanes hang on the leaf buffer of the register tree nearest their clock pin. The builder's
-# other leaves drive the clock gates, which arrive several hundred ps before the registers.
+# Every group of registers is brought to the latest one's arrival: the registers under each region's tap, those
+# behind each clock gate, and each lane's registers, which follow its pin by the lane's insertion delay. The
+# gates' taps are delayed to the latest gate of their region, and each gate by the rest. A stage of the chains
+# costs about 24 ps, so a second round corrects what the first left.
+set ::clock_tree_built 1
+clock_tree_timing
+set insertion [lane_insertion]
+puts [format "clock: lane insertion delay %.1f ps" $insertion]
+for {set round 0} {$round < 2} {incr round} {
+  set registers {}
+  set gates {}
+  foreach {region top} [clock_regions] {
+    if {[llength [get_cells -quiet clock_tap_${region}_registers]]} {
+      dict set registers $region [register_mean [get_pins clock_tap_${region}_registers/Y]]
+    }
+    if {[llength [get_cells -quiet clock_tap_${region}_gates]]} {
+      dict set gates $region [gate_means clock_tap_${region}_gates]
+    }
+  }
+  set lanes {}
+  # the lane's own pin keeps no arrival, since no arc leaves it, so its buffer's output beside it stands in
+  dict for {lane input} $lane_inputs {
+    dict set lanes $lane [expr {[clock_arrival [get_pins clock_lane_$lane/Y]] + $insertion}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $registers] {*}[dict values $lanes] \
+    {*}[concat {*}[lmap {region means} $gates {dict values $means}]]]
+  if {$round == 0} {
+    set target $latest
+  }
+
+  set added 0
+  dict for {region mean} $registers {
+    set stages [expr {round(($target - $mean) / $::delay_stage_ps)}]
+    incr added [delay_clock_input [[$block findInst clock_tap_${region}_registers] findITerm A] \
+      clock_align_${region}_registers_$round $stages]
+    puts [format "clock: %d %-7s registers %6.1f ps, %2d stages" $round $region $mean $stages]
+  }
+  dict for {region means} $gates {
+    set gate_latest [tcl::mathfunc::max {*}[dict values $means]]
+    set stages [expr {max(0, int(($target - $gate_latest) / $::delay_stage_ps))}]
+    incr added [delay_clock_input [[$block findInst clock_tap_${region}_gates] findITerm A] \
+      clock_align_${region}_gates_$round $stages]
+    set gate_stages 0
+    set index 0
+    dict for {iterm mean} $means {
+      set own [expr {round(($target - $mean) / $::delay_stage_ps) - $stages}]
+      incr gate_stages [delay_clock_input $iterm clock_align_${region}_gate${index}_$round $own]
+      incr index
+    }
+    incr added $gate_stages
+    puts [format "clock: %d %-7s gates %6.1f to %6.1f ps, %2d stages at the tap, %d at %d gates" $round $region \
+      [tcl::mathfunc::min {*}[dict values $means]] $gate_latest $stages $gate_stages [dict size $means]]
+  }
+  dict for {lane arrival} $lanes {
+    set stages [expr {round(($target - $arrival) / $::delay_stage_ps)}]
+    incr added [delay_clock_input [dict get $lane_inputs $lane] clock_align_${lane}_$round $stages]
+    puts [format "clock: %d %-7s registers %6.1f ps, %2d stages" $round $lane $arrival $stages]
+  }
+  puts [format "clock: round %d, target %.1f ps, latest %.1f ps, %d buffers" $round $target $latest $added]
+  if {!$added} break
+  detailed_placement
+  global_connect
+  clock_tree_timing
+}
+
+# The memory hangs on the leaf buffer of the register tree nearest its clock pin.
 proc drives_register {net} {
   foreach sink [$net getITerms] {
     if {[$sink isInputSignal] && [regexp {^(SDFH|DFF|DLL)} [[[$sink getInst] getMaster] getName]]} {
@@ -58,10 +201,9 @@ proc drives_register {net} {
   }
   return 0
 }
-set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]] || ![ungated $inst clk]} continue
+  if {![string match clock_leaf_* [$inst getName]] || ![ungated $inst clk]} continue
   set output [lindex [pins_of $inst output] 0]
   if {[drives_register [$output getNet]]} {
     lappend leaves [list $output {*}[centre $output]]
@@ -78,19 +220,14 @@ proc nearest_leaf {iterm leaves} {
   }
   return [[lindex $best 0] getNet]
 }
-foreach entry $::detached_clocks {
-  set iterm [lindex $entry 0]
+foreach iterm $memories {
   $iterm connect [nearest_leaf $iterm $leaves]
 }
-puts "clock: [llength $::detached_clocks] memory and lane clock pins on register leaves"
+puts "clock: [llength $memories] memory clock pins on register leaves"
 global_connect
 
 # port budgets now count from the tree's mean arrival
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-unset_case_analysis [get_ports scan_en]
-set_wire_rc -clock -layer $::clock_layer
-estimate_parasitics -placement
+clock_tree_timing
 
 # aclk has its own pin and a tree of 95 registers, far shallower than that of clk, although the two are timed as
 # one synchronous pair. A chain of buffers at the aclk pin brings its mean arrival to that of clk.
@@ -121,10 +258,23 @@ foreach sink $sinks {
 puts [format "clock: aclk %.1f ps before clk, %d buffers at its pin" $gap $stages]
 detailed_placement
 global_connect
-read_sdc $::env(LEVEL_SDC)
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-puts [format "clock: mean arrival clk %.1f ps, aclk %.1f ps" [mean_clock_arrival clk slow] [mean_clock_arrival aclk slow]]
+clock_tree_timing
+
+# spread of the registers' arrivals
+set times {}
+foreach pin [sta::all_registers -clock_pins] {
+  set time [clock_arrival $pin]
+  if {$time ne ""} {
+    lappend times $time
+  }
+}
+set times [lsort -real $times]
+set count [llength $times]
+puts [format "clock: mean arrival clk %.1f ps, aclk %.1f ps, clk registers %.1f to %.1f ps, 90%% within %.1f to %.1f ps" \
+  [mean_clock_arrival clk slow] [mean_clock_arrival aclk slow] [lindex $times 0] [lindex $times end] \
+  [lindex $times [expr {$count / 20}]] [lindex $times [expr {$count - 1 - $count / 20}]]]
+report_worst_slack -max
+report_worst_slack -min
 
 repair_timing_helper
 detailed_placement
