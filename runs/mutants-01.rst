@@ -24,7 +24,7 @@ Results
      - 17 of 20
      - 29, 99, 101, 108
    * - lane, after
-     - e40dd3a
+     - a4b4c91
      - 29 of 30
      - 19 of 20
      - 29, 101
@@ -52,10 +52,10 @@ New runs
    * - run
      - content
      - fails on
-   * - lane ``+test=pictures +case=lane_pictures +seed=55``
-     - two pictures on lane 0, the above line taking 3% of requests, random pops, and the coefficient stream
-       held for 1,500 cycles before the first beats of the last block of the first picture and of the first
-       block of the second
+   * - lane ``+test=pictures +case=lane_pictures +seed=9``
+     - two pictures on lane 0, the above line taking 3% of requests, the coefficient queue freeing an entry in
+       every fourth cycle, and the coefficient stream held for 1,500 cycles before the first beats of the last
+       block of the first picture and of the first block of the second
      - 99, and the downsampler's line flag stuck at 1 (top mutant 91, which the lane's draw does not hold)
    * - lane ``+test=reset_short +case=lane_row +seed=8``
      - twenty resets of 2 cycles, one cycle apart, 26 to 45 cycles after coefficient beat 40, where the second
@@ -78,11 +78,12 @@ horizontal pass is stalled. A stall happens only when the reconstruction has not
 its inverse residual arrives, and the tag changes only between rows of four beats, so the mutant shows only
 if the stall begins with the last beat of a row in the pipe's second stage. On an instrumented copy the stalls
 of the existing runs began with beat 2 there. Slow above-line writes delay the reconstruction's start after a
-block with above-line writes, and random coefficient pops vary the transform's read gaps. Seeds 55 and 114
-of the pictures test put beat 3 there, and the mutant then places part of block 15's inverse residual in
-the wrong row::
+block with above-line writes, and a coefficient queue that frees an entry only in every fourth cycle slows
+the writes of the second transpose memory, so its reads wait and leave gaps. With that, 7 of 12 seeds put
+beat 3 there (random pops on every stream did so in 2 of 120), and the mutant then places part of block
+15's inverse residual in the wrong row::
 
-   error at cycle 11613: recon beat 976 (block 15, beat 16 of it): expected 00000000000003824a3a6453923d42a38,
+   error at cycle 11054: recon beat 976 (block 15, beat 16 of it): expected 00000000000003824a3a6453923d42a38,
    seen 00000000000003824c3a6433923f42a39
 
 108, the fit's ``valid`` pipe without reset. A reset of 16 cycles outlasts the 9 stages of the pipe, so a
@@ -143,7 +144,7 @@ still to be sent, which happens at the end of a CTU row whose last CTU is one or
 when the lane's next block is downsampled before the row's last block has sent its line. The lane pictures
 run does this and fails on it::
 
-   error at cycle 17579: above-line write 64 (block 19, entry 0): expected 1a480639 at 64, seen 1a4805fe at 64
+   error at cycle 16900: above-line write 64 (block 19, entry 0): expected 1a480639 at 64, seen 1a4805fe at 64
 
 At the top, lane 1 must take its next row straight after a row that writes the line, and the row below must
 then read it. That needs two pictures, the first of three CTU rows and six CTU columns and the second of two
@@ -186,8 +187,9 @@ machine loaded by other runs. CPU time varies with the load, so the simulated ti
      - 240 us
      - 30.5 s
 
-At the load of the CI run at f808414 (7.0 s and 27.2 s), the simulated times give about 8.5 s and 35.7 s
-after, 44 s together. The lanes run alone takes 57 us of the top's 240.
+The pictures run was timed with random pops on every stream (20 us), and takes 19 us as committed. At the load
+of the CI run at f808414 (7.0 s and 27.2 s), the simulated times give about 8.5 s and 35.7 s after, 44 s
+together. The lanes run alone takes 57 us of the top's 240.
 
 The lanes run cannot be short. CTU row 3 starts in step 6 at the earliest, and each of the six steps before
 it takes a whole CTU of 16 blocks on some lane, about 9,600 cycles, so the run needs about 60,000 cycles.
@@ -199,7 +201,9 @@ Together the two benches are over 40 s. The lanes run could instead become the w
 Not checked
 -----------
 
-* The hit of mutant 99 depends on the seed's stall pattern: 2 of 120 seeds of the pictures test reach it, so
-  a change of the lane's timing can lose it.
+* The hit of mutant 99 depends on the seed: 7 of 12 seeds of the pictures test reach it, so a change of the
+  lane's timing can lose it.
 * Mutant 91 has no top case, and mutant 29 no cycle-exact check.
-* Coverage, the gate-level runs and the transform's unit bench were not run on these changes.
+* Coverage was run at c5b19ef, before the pictures run's pops became periodic: lane 99.1% of lines and 98.4%
+  of branches, top 99.4% and 98.9%. The gate-level runs and the transform's unit bench were not run on these
+  changes.
