@@ -7,9 +7,11 @@ import os
 import pathlib
 import re
 import subprocess
-import sys
 
 import odb
+
+import checking
+from checking import box_of, overlaps
 
 root = pathlib.Path(__file__).resolve().parent.parent
 
@@ -81,14 +83,6 @@ def flow_settings(level, names):
     return values
 
 
-def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
-
-
-def box_of(shape):
-    return (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -102,34 +96,15 @@ def main():
 
     if not os.path.isfile(arguments.odb):
         raise SystemExit(f"check_floorplan: no database {arguments.odb}")
-    database = odb.dbDatabase.create()
-    odb.read_db(database, arguments.odb)
-    block = database.getChip().getBlock()
+    block = checking.read_block(arguments.odb)
     unit = block.getDbUnitsPerMicron()
     die = box_of(block.getDieArea())
     core = box_of(block.getCoreArea())
-    failures = []
-    results = []
-
-    def check(name, passed, figure, detail=""):
-        results.append((name, passed, figure))
-        if not passed:
-            failures.append(f"{name}: {detail or figure}")
+    results = checking.Results()
+    check = results.check
 
     # utilization: cells, taps and macros over the core, without fill or decap
-    cell_area = 0
-    macro_area = 0
-    slvt = logic = 0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        area = master.getWidth() * master.getHeight()
-        if master.isBlock():
-            macro_area += area
-        elif not re.match(r"(FILLER|DECAP)", master.getName()):
-            cell_area += area
-            if not master.getType().startswith(("CORE_WELLTAP", "ENDCAP")) and not master.getName().startswith("TAPCELL"):
-                logic += 1
-                slvt += master.getName().endswith("_SL")
+    cell_area, macro_area = checking.placed_area(block)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * (cell_area + macro_area) / core_area
     if arguments.stage == "placed":
@@ -139,6 +114,16 @@ def main():
         low = target["utilization_pct"] - target["routed_tolerance_pct"]
         high = target["utilization_pct"] + target["routed_tolerance_pct"]
         check("utilization", low <= utilization <= high, f"{utilization:.1f}%", f"{utilization:.1f}%, not {low} to {high}%")
+
+    # slvt share of the logic cells
+    slvt = logic = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or re.match(r"(FILLER|DECAP|TAPCELL)", master.getName()):
+            continue
+        if not master.getType().startswith(("CORE_WELLTAP", "ENDCAP")):
+            logic += 1
+            slvt += master.getName().endswith("_SL")
     share = 100.0 * slvt / logic if logic else 100.0
     check("slvt share", logic > 0 and share <= target["slvt_pct"], f"{share:.1f}% of {logic} cells")
 
@@ -303,12 +288,7 @@ def main():
     check("scan chains", not broken and not missing and balanced and len(lengths) == target["chains"],
           f"{lengths}", f"lengths {lengths}, {missing} scan flops in no chain, {broken[:3]}")
 
-    for name, passed, figure in results:
-        print(f"{'PASS' if passed else 'FAIL'}  {name:15s} {figure}")
-    for failure in failures:
-        print(f"  {failure}")
-    print(f"check_floorplan: {len(results) - len(failures)} passed, {len(failures)} failed")
-    sys.exit(1 if failures else 0)
+    results.finish("check_floorplan")
 
 
 main()

@@ -6,7 +6,8 @@ import argparse
 import json
 import pathlib
 import re
-import sys
+
+import checking
 
 LIMIT_PCT = 3.0
 RAILS = ("VDD", "VSS")
@@ -79,8 +80,7 @@ def main():
     print(f"lane: {lane_source}")
     print(f"top: {top_source}")
     if lane is None or top is None:
-        print("FAIL  ir_sum  cannot be added up without both levels' drops")
-        sys.exit(1)
+        checking.verdict("ir_sum", False, "cannot be added up without both levels' drops")
 
     failed = 0
     for rail in RAILS:
@@ -89,8 +89,7 @@ def main():
         failed += not passed
         print(f"{'PASS' if passed else 'FAIL'}  {rail:4s} {total:.3f}% = lane {lane[rail]:.3f}% + top {top[rail]:.3f}% "
               f"(at most {LIMIT_PCT:g}%)")
-    print(f"{'PASS' if not failed else 'FAIL'}  ir_sum")
-    sys.exit(1 if failed else 0)
+    checking.verdict("ir_sum", not failed)
 
 
 main()

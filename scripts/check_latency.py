@@ -4,11 +4,12 @@ openroad -python -no_splash -exit scripts/check_latency.py --lane build/cclm_lan
 """
 import argparse
 import collections
-import os
 import re
 import sys
 
 import odb
+
+import checking
 
 SPINE_LIMIT = 5
 LOOP_LIMIT = 13
@@ -157,23 +158,14 @@ def insert_register(block, iterm, name):
         register.findITerm("QN").connect(net)
 
 
-def read(path):
-    if not os.path.isfile(path):
-        print(f"FAIL  latency  no database {path}")
-        sys.exit(1)
-    database = odb.dbDatabase.create()
-    odb.read_db(database, path)
-    return database.getChip().getBlock()
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lane", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--doctor", action="store_true")
     arguments = parser.parse_args()
-    lane_block = read(arguments.lane)
-    top_block = read(arguments.top)
+    lane_block = checking.open_block(arguments.lane, "latency")
+    top_block = checking.open_block(arguments.top, "latency")
     print(f"lane {arguments.lane}, top {arguments.top}")
     results = []
 

@@ -2,13 +2,10 @@
 
 openroad -python -no_splash -exit scripts/check_slvt.py --odb build/cclm_lane/final.odb
 """
-import argparse
 import collections
-import os
 import re
-import sys
 
-import odb
+import checking
 
 LIMIT_PCT = 32.0
 FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
@@ -40,17 +37,8 @@ def doctor(block, flavours):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", required=True)
-    parser.add_argument("--doctor", action="store_true")
-    arguments = parser.parse_args()
-    if not os.path.isfile(arguments.odb):
-        print(f"FAIL  slvt  no database {arguments.odb}")
-        sys.exit(1)
-
-    database = odb.dbDatabase.create()
-    odb.read_db(database, arguments.odb)
-    block = database.getChip().getBlock()
+    arguments = checking.odb_arguments()
+    block = checking.open_block(arguments.odb, "slvt")
 
     flavours = collections.Counter()
     unknown = []
@@ -64,8 +52,8 @@ def main():
             continue
         flavours[match.group(1)] += 1
     if unknown:
-        print(f"FAIL  slvt  {len(unknown)} cells of no known threshold flavour, such as {sorted(set(unknown))[:3]}")
-        sys.exit(1)
+        checking.verdict("slvt", False,
+                         f"{len(unknown)} cells of no known threshold flavour, such as {sorted(set(unknown))[:3]}")
     if arguments.doctor:
         doctor(block, flavours)
         flavours = collections.Counter(FLAVOUR.search(inst.getMaster().getName()).group(1)
@@ -77,12 +65,9 @@ def main():
           + (f", {lanes} lanes left out" if lanes else ""))
     print("  " + ", ".join(f"{flavour} {flavours[flavour]}" for flavour in ("SL", "L", "R", "SRAM") if flavours[flavour]))
     if total == 0:
-        print("FAIL  slvt  no standard cells found")
-        sys.exit(1)
+        checking.verdict("slvt", False, "no standard cells found")
     share = 100.0 * flavours["SL"] / total
-    passed = share <= LIMIT_PCT
-    print(f"{'PASS' if passed else 'FAIL'}  slvt  {share:.1f}% of {total} cells (at most {LIMIT_PCT:g}%)")
-    sys.exit(0 if passed else 1)
+    checking.verdict("slvt", share <= LIMIT_PCT, f"{share:.1f}% of {total} cells (at most {LIMIT_PCT:g}%)")
 
 
 main()

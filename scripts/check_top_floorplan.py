@@ -8,9 +8,11 @@ import os
 import pathlib
 import re
 import subprocess
-import sys
 
 import odb
+
+import checking
+from checking import box_of, overlaps
 
 root = pathlib.Path(__file__).resolve().parent.parent
 
@@ -27,14 +29,6 @@ LANE_CHAINS = 4
 END_REACH_UM = 20.0
 TOP_CHAINS = (4, 5)
 SYNCHRONIZERS = ("u_core_reset_sync", "u_axi_reset_sync")
-
-
-def box_of(shape):
-    return (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-
-
-def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
 def flow_settings(names):
@@ -141,18 +135,12 @@ def main():
     parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
     arguments = parser.parse_args()
 
-    database = odb.dbDatabase.create()
-    odb.read_db(database, arguments.odb)
-    block = database.getChip().getBlock()
+    block = checking.read_block(arguments.odb)
     unit = block.getDbUnitsPerMicron()
     die = box_of(block.getDieArea())
     core = box_of(block.getCoreArea())
-    results, failures = [], []
-
-    def check(name, passed, figure, detail=""):
-        results.append((name, passed, figure))
-        if not passed:
-            failures.append(f"{name}: {detail or figure}")
+    results = checking.Results()
+    check = results.check
 
     # outline
     width, height = (die[2] - die[0]) / unit, (die[3] - die[1]) / unit
@@ -161,14 +149,7 @@ def main():
           f"ratio {ratio:.3f}, planned {RATIO[0]} to {RATIO[1]}")
 
     # utilization: cells, taps and macros over the core, without fill or decap
-    cell_area = macro_area = 0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        area = master.getWidth() * master.getHeight()
-        if master.isBlock():
-            macro_area += area
-        elif not re.match(r"(FILLER|DECAP)", master.getName()):
-            cell_area += area
+    cell_area, macro_area = checking.placed_area(block)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     blocked = [box_of(blockage.getBBox()) for blockage in block.getBlockages()]
     rows_area = sum((r.getBBox().xMax() - r.getBBox().xMin()) * (r.getBBox().yMax() - r.getBBox().yMin())
@@ -336,12 +317,7 @@ def main():
           f"of scan_out, {lengths} on 4-5",
           f"{broken[:2]}, {len(flops - seen)} scan flops in no chain, lengths {lengths}")
 
-    for name, passed, figure in results:
-        print(f"{'PASS' if passed else 'FAIL'}  {name:15s} {figure}")
-    for failure in failures:
-        print(f"  {failure}")
-    print(f"check_top_floorplan: {len(results) - len(failures)} passed, {len(failures)} failed")
-    sys.exit(1 if failures else 0)
+    results.finish("check_top_floorplan")
 
 
 main()

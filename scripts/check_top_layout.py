@@ -3,13 +3,13 @@
 openroad -python -no_splash -exit scripts/check_top_layout.py --odb build/sefton_cclm/final.odb --item channels
 """
 import argparse
-import os
 import pathlib
 import re
 import subprocess
-import sys
 
 import odb
+
+import checking
 
 root = pathlib.Path(__file__).resolve().parent.parent
 
@@ -21,9 +21,7 @@ ITEMS = {
 
 
 def doctor(path, item, copy):
-    database = odb.dbDatabase.create()
-    odb.read_db(database, path)
-    block = database.getChip().getBlock()
+    block = checking.read_block(path)
     unit = block.getDbUnitsPerMicron()
     if item == "channels":
         lane = block.findInst("u_lane1")
@@ -50,7 +48,7 @@ def doctor(path, item, copy):
             odb.dbBox.create(moved, layer, x1 + offset, y1, x2 + offset, y2)
             moved.setPlacementStatus(status)
         print("doctored: luma_in_data[0] and luma_in_data[10] trade places")
-    odb.write_db(database, copy)
+    odb.write_db(block.getDataBase(), copy)
     return copy
 
 
@@ -61,13 +59,8 @@ def main():
     parser.add_argument("--doctor", action="store_true")
     arguments = parser.parse_args()
     name = f"top_{arguments.item}"
-    if not os.path.isfile(arguments.odb):
-        print(f"FAIL  {name}  no database {arguments.odb}")
-        sys.exit(1)
-
-    database = odb.dbDatabase.create()
-    odb.read_db(database, arguments.odb)
-    routed = sum(1 for net in database.getChip().getBlock().getNets()
+    block = checking.open_block(arguments.odb, name)
+    routed = sum(1 for net in block.getNets()
                  if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None)
     stage = f"routed, {routed} signal nets carry wires" if routed else "not routed"
 
@@ -82,8 +75,7 @@ def main():
     try:
         run = subprocess.run(command, capture_output=True, text=True, timeout=1800, cwd=root)
     except subprocess.TimeoutExpired:
-        print(f"FAIL  {name}  the top floorplan check took over 30 minutes")
-        sys.exit(1)
+        checking.verdict(name, False, "the top floorplan check took over 30 minutes")
     lines = {}
     for line in run.stdout.splitlines():
         match = re.match(r"(PASS|FAIL)  (.{15}) (.*)$", line)
@@ -102,8 +94,7 @@ def main():
                 print(f"  {detail}")
     if not lines:
         print(run.stdout[-2000:] + run.stderr[-2000:])
-    print(f"{'PASS' if not failed else 'FAIL'}  {name}")
-    sys.exit(1 if failed else 0)
+    checking.verdict(name, not failed)
 
 
 main()

@@ -2,12 +2,11 @@
 
 openroad -python -no_splash -exit scripts/check_utilization.py --odb build/cclm_lane/final.odb
 """
-import argparse
-import os
 import re
-import sys
 
 import odb
+
+import checking
 
 # The outline is sized for 54% at RTL freeze, and a lane within two points of it is taken as on target, the band
 # that the lane floorplan check allows a routed lane.
@@ -20,17 +19,8 @@ def physical_only(master):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", required=True)
-    parser.add_argument("--doctor", action="store_true")
-    arguments = parser.parse_args()
-    if not os.path.isfile(arguments.odb):
-        print(f"FAIL  utilization  no database {arguments.odb}")
-        sys.exit(1)
-
-    database = odb.dbDatabase.create()
-    odb.read_db(database, arguments.odb)
-    block = database.getChip().getBlock()
+    arguments = checking.odb_arguments()
+    block = checking.open_block(arguments.odb, "utilization")
     unit = block.getDbUnitsPerMicron()
 
     # a bad input: every third standard cell is removed in memory
@@ -50,8 +40,7 @@ def main():
         stage = "placed, not routed, so the tree and the repair after placement are missing"
     print(f"database {arguments.odb}: design {block.getName()}, {stage}")
     if unplaced:
-        print(f"FAIL  utilization  {unplaced} instances are not placed")
-        sys.exit(1)
+        checking.verdict("utilization", False, f"{unplaced} instances are not placed")
 
     # cells with taps and ties, plus macros, without fill or decap
     cell_area = macro_area = left_out = 0
@@ -67,17 +56,14 @@ def main():
     core = block.getCoreArea()
     core_area = core.dx() * core.dy()
     if core_area == 0:
-        print("FAIL  utilization  the database has no core area")
-        sys.exit(1)
+        checking.verdict("utilization", False, "the database has no core area")
     utilization = 100.0 * (cell_area + macro_area) / core_area
     square = unit * unit
     print(f"  cells {cell_area / square:.1f} um2, macros {macro_area / square:.1f} um2, "
           f"core {core.dx() / unit:.3f} x {core.dy() / unit:.3f} um, fill and decap {left_out / square:.1f} um2 left out")
     low, high = TARGET_PCT - TOLERANCE_PCT, TARGET_PCT + TOLERANCE_PCT
-    passed = low <= utilization <= high
-    print(f"{'PASS' if passed else 'FAIL'}  utilization  {utilization:.1f}% (target {TARGET_PCT:g}%, "
-          f"{low:g} to {high:g}% accepted)")
-    sys.exit(0 if passed else 1)
+    checking.verdict("utilization", low <= utilization <= high,
+                     f"{utilization:.1f}% (target {TARGET_PCT:g}%, {low:g} to {high:g}% accepted)")
 
 
 main()

@@ -7,7 +7,7 @@ import pathlib
 import re
 import sys
 
-import odb
+import checking
 
 root = pathlib.Path(__file__).resolve().parent.parent
 
@@ -26,9 +26,7 @@ def main():
     parser.add_argument("--layer", default="M9")
     arguments = parser.parse_args()
 
-    database = odb.dbDatabase.create()
-    odb.read_db(database, arguments.odb)
-    block = database.getChip().getBlock()
+    block = checking.read_block(arguments.odb)
     unit = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     width, height = die.xMax() / unit, die.yMax() / unit
