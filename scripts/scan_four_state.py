@@ -1,13 +1,11 @@
 #!/usr/bin/env python3
-import argparse
 import pathlib
 import re
 import shutil
-import sys
 import time
 
 import scan_netlist
-from scan_netlist import CheckError, root
+from scan_netlist import CheckError
 
 CHECK_CYCLES = 32
 
@@ -65,93 +63,64 @@ def lose_reset(netlist, module, cells, controls):
     raise CheckError("no control output is driven by a flop through buffers alone")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--level", required=True, choices=sorted(scan_netlist.levels))
-    parser.add_argument("--odb", help="database of the level (default: its latest, final else placed)")
-    parser.add_argument("--lane-odb", help="database of the lane for the top (default: its latest)")
-    parser.add_argument("--fault", choices=("lost-reset",), help="break a copy of the netlist first")
-    parser.add_argument("--work", type=pathlib.Path, default=root / "build/scan", help="build folder")
-    arguments = parser.parse_args()
-
+def check_four_state(arguments, directory, netlists, started, failures):
     level = arguments.level
-    name = level + (f"-{arguments.fault}" if arguments.fault else "")
-    work = arguments.work.resolve()
-    directory = work / name / "four_state"
-    chains_count = scan_netlist.levels[level]["chains"]
-    started = time.time()
-    failures = []
-    try:
-        netlists = scan_netlist.prepare(level, arguments.odb, arguments.lane_odb, directory, again=bool(arguments.fault))
-        cells, models, unconverted = scan_netlist.kit_models(True, work)
-        modules = {}
-        for block in list(scan_netlist.levels[level]["blocks"]) + [level]:
-            modules[block] = scan_netlist.read_netlist(netlists[block])[block]
-        for module in modules.values():
-            for cell, instance, _ in module.instances:
-                if cell in unconverted:
-                    raise CheckError(f"no four-state model of {cell} ({instance})")
-        controls = scan_netlist.control_outputs(modules[level])
-        if arguments.fault:
-            lose_reset(netlists[level], modules[level], cells, controls)
-        print(f"control outputs: {' '.join(controls)}")
+    cells, models, unconverted = scan_netlist.kit_models(True, arguments.work)
+    modules = {}
+    for block in list(scan_netlist.levels[level]["blocks"]) + [level]:
+        modules[block] = scan_netlist.read_netlist(netlists[block])[block]
+    for module in modules.values():
+        for cell, instance, _ in module.instances:
+            if cell in unconverted:
+                raise CheckError(f"no four-state model of {cell} ({instance})")
+    controls = scan_netlist.control_outputs(modules[level])
+    if arguments.fault:
+        lose_reset(netlists[level], modules[level], cells, controls)
+    print(f"control outputs: {' '.join(controls)}")
 
-        # Icarus, with every flop and memory unknown at power-up
-        scan_netlist.write_harness(directory / "harness.v", modules[level], chains_count, controls)
-        scan_netlist.physical_cells(directory / "physical_cells.v", modules.values(),
-                                    set(cells) | set(modules) | {path.stem for path in scan_netlist.macro_models})
-        sources = [str(models), str(directory / "physical_cells.v")] + [str(path) for path in scan_netlist.macro_models]
-        sources += [str(path) for path in netlists.values()]
-        sources += [str(directory / "harness.v"), str(root / "tb/scan_four_state_tb.sv")]
-        program = directory / "four_state.vvp"
-        if not scan_netlist.up_to_date(program, sources):
-            scan_netlist.run(["iverilog", "-B", str(icarus_base(work)), "-g2012", "-gsupported-assertions", "-o", str(program), "-s", "scan_four_state_tb",
-                              f"-Pscan_four_state_tb.CHAINS={chains_count}",
-                              f"-Pscan_four_state_tb.CONTROLS={len(controls)}"] + sources,
-                             directory / "iverilog.log", timeout=3600)
-        built = time.time()
-        log = directory / "four_state.log"
-        scan_netlist.run(["vvp", "-n", str(program)], log, timeout=3600)
-        simulated = time.time()
+    # Icarus, with every flop and memory unknown at power-up
+    sources = scan_netlist.bench_sources(directory, level, modules, netlists, cells, models, controls,
+                                         "tb/scan_four_state_tb.sv")
+    program = directory / "four_state.vvp"
+    if not scan_netlist.up_to_date(program, sources):
+        scan_netlist.run(["iverilog", "-B", str(icarus_base(arguments.work)), "-g2012", "-gsupported-assertions",
+                          "-o", str(program), "-s", "scan_four_state_tb",
+                          f"-Pscan_four_state_tb.CHAINS={scan_netlist.levels[level]['chains']}",
+                          f"-Pscan_four_state_tb.CONTROLS={len(controls)}"] + sources,
+                         directory / "iverilog.log", timeout=3600)
+    built = time.time()
+    log = directory / "four_state.log"
+    scan_netlist.run(["vvp", "-n", str(program)], log, timeout=3600)
+    simulated = time.time()
 
-        # every control bit known from the first edge after the release
-        text = log.read_text()
-        after = re.findall(rf"^AFTER (\d+) ([01xz]{{{len(controls)}}})$", text, re.M)
-        during = re.findall(rf"^RESET (\d+) ([01xz]{{{len(controls)}}})$", text, re.M)
-        if len(after) != CHECK_CYCLES or "FOUR_STATE END" not in text:
-            raise CheckError(f"the simulation stopped after {len(after)} of {CHECK_CYCLES} cycles, see {log}")
-        known_from = {}
-        for cycle, bits in during:
-            for position, value in enumerate(reversed(bits)):
-                if value in "01":
-                    known_from.setdefault(controls[position], f"reset cycle {cycle}")
-                else:
-                    known_from.pop(controls[position], None)
-        unknown = {}
-        for cycle, bits in after:
-            for position, value in enumerate(reversed(bits)):
-                if value not in "01":
-                    unknown.setdefault(controls[position], (int(cycle), value))
-        print(f"{'output':<20} {'known from':<16} after reset")
-        for control in controls:
-            if control in unknown:
-                cycle, value = unknown[control]
-                print(f"{control:<20} {'-':<16} {value} in cycle {cycle}")
-                failures.append(f"{control} is {value} in cycle {cycle} after reset")
+    # every control bit known from the first edge after the release
+    text = log.read_text()
+    after = re.findall(rf"^AFTER (\d+) ([01xz]{{{len(controls)}}})$", text, re.M)
+    during = re.findall(rf"^RESET (\d+) ([01xz]{{{len(controls)}}})$", text, re.M)
+    if len(after) != CHECK_CYCLES or "FOUR_STATE END" not in text:
+        raise CheckError(f"the simulation stopped after {len(after)} of {CHECK_CYCLES} cycles, see {log}")
+    known_from = {}
+    for cycle, bits in during:
+        for position, value in enumerate(reversed(bits)):
+            if value in "01":
+                known_from.setdefault(controls[position], f"reset cycle {cycle}")
             else:
-                print(f"{control:<20} {known_from.get(control, 'release'):<16} known")
-        print(f"time: {built - started:.0f} s to build, {simulated - built:.0f} s to simulate")
-    except CheckError as error:
-        failures.append(str(error))
-    except Exception as error:
-        failures.append(f"the check stopped: {error!r}")
-
-    for failure in failures:
-        print(f"error: {failure}")
-    verdict = "FAIL" if failures else "PASS"
-    print(f"four-state {name}: {verdict}")
-    sys.exit(1 if failures else 0)
+                known_from.pop(controls[position], None)
+    unknown = {}
+    for cycle, bits in after:
+        for position, value in enumerate(reversed(bits)):
+            if value not in "01":
+                unknown.setdefault(controls[position], (int(cycle), value))
+    print(f"{'output':<20} {'known from':<16} after reset")
+    for control in controls:
+        if control in unknown:
+            cycle, value = unknown[control]
+            print(f"{control:<20} {'-':<16} {value} in cycle {cycle}")
+            failures.append(f"{control} is {value} in cycle {cycle} after reset")
+        else:
+            print(f"{control:<20} {known_from.get(control, 'release'):<16} known")
+    print(f"time: {built - started:.0f} s to build, {simulated - built:.0f} s to simulate")
 
 
 if __name__ == "__main__":
-    main()
+    scan_netlist.run_check("four-state", "four_state", ("lost-reset",), check_four_state)

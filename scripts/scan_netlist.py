@@ -1,9 +1,11 @@
+import argparse
 import gzip
 import json
 import os
 import pathlib
 import re
 import subprocess
+import sys
 import time
 
 root = pathlib.Path(__file__).resolve().parent.parent
@@ -633,6 +635,15 @@ def physical_cells(path, modules, known):
     write_if_changed(path, "".join(f"module {cell}();\nendmodule\n" for cell in sorted(empty)))
 
 
+def bench_sources(directory, level, modules, netlists, cells, models, controls, bench):
+    write_harness(directory / "harness.v", modules[level], levels[level]["chains"], controls)
+    physical_cells(directory / "physical_cells.v", modules.values(),
+                   set(cells) | set(modules) | {path.stem for path in macro_models})
+    sources = [str(models), str(directory / "physical_cells.v")] + [str(path) for path in macro_models]
+    sources += [str(path) for path in netlists.values()]
+    return sources + [str(directory / "harness.v"), str(root / bench)]
+
+
 # levels
 
 def prepare(level, database, block_database, directory, again=False):
@@ -676,3 +687,36 @@ def trace(level, netlists, cells):
         blocks = {block: modules[block] for block in levels[name]["blocks"]}
         chains[name], left_out[name] = trace_level(modules[name], cells, blocks, chains, levels[name]["chains"])
     return modules, chains, left_out
+
+
+# command line and verdict of a check
+
+def run_check(label, folder, faults, check, options=None):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=sorted(levels))
+    parser.add_argument("--odb", help="database of the level (default: its latest, final else placed)")
+    parser.add_argument("--lane-odb", help="database of the lane for the top (default: its latest)")
+    parser.add_argument("--fault", choices=faults, help="break a copy of the netlist first")
+    for flag, settings in (options or {}).items():
+        parser.add_argument(flag, **settings)
+    parser.add_argument("--work", type=pathlib.Path, default=root / "build/scan", help="build folder")
+    arguments = parser.parse_args()
+
+    name = arguments.level + (f"-{arguments.fault}" if arguments.fault else "")
+    arguments.work = arguments.work.resolve()
+    directory = arguments.work / name / folder
+    started = time.time()
+    failures = []
+    try:
+        netlists = prepare(arguments.level, arguments.odb, arguments.lane_odb, directory, again=bool(arguments.fault))
+        check(arguments, directory, netlists, started, failures)
+    except CheckError as error:
+        failures.append(str(error))
+    except Exception as error:
+        failures.append(f"the check stopped: {error!r}")
+
+    for failure in failures:
+        print(f"error: {failure}")
+    verdict = "FAIL" if failures else "PASS"
+    print(f"{label} {name}: {verdict}")
+    sys.exit(1 if failures else 0)

@@ -1,12 +1,9 @@
 #!/usr/bin/env python3
-import argparse
-import pathlib
 import re
-import sys
 import time
 
 import scan_netlist
-from scan_netlist import CheckError, root
+from scan_netlist import CheckError
 
 MARGIN = 256
 
@@ -55,9 +52,7 @@ def break_copy(netlist, module, chains, cells, fault):
     netlist.write_text(text)
 
 
-def build(level, directory, netlists, models, chains_count, controls):
-    sources = [str(models), str(directory / "physical_cells.v")] + [str(path) for path in scan_netlist.macro_models]
-    sources += [str(path) for path in netlists.values()] + [str(directory / "harness.v"), str(root / "tb/scan_shift_tb.sv")]
+def build(level, directory, sources, controls):
     if scan_netlist.up_to_date(directory / "obj/Vscan_shift_tb", sources):
         return
 
@@ -78,7 +73,7 @@ def build(level, directory, netlists, models, chains_count, controls):
     command = ["verilator", "--binary", "--timing", "-j", jobs, "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--x-initial", "unique", "--top-module", "scan_shift_tb", "-Mdir", str(directory / "obj"),
                "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_SLOW=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O0",
-               f"-GCHAINS={chains_count}", f"-GCONTROLS={controls}"] + hierarchy + sources
+               f"-GCHAINS={scan_netlist.levels[level]['chains']}", f"-GCONTROLS={controls}"] + hierarchy + sources
     scan_netlist.run(command, directory / "verilator.log", timeout=3600)
 
 
@@ -117,81 +112,55 @@ def observed_delay(inputs, outputs, cycles):
     return None
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--level", required=True, choices=sorted(scan_netlist.levels))
-    parser.add_argument("--odb", help="database of the level (default: its latest, final else placed)")
-    parser.add_argument("--lane-odb", help="database of the lane for the top (default: its latest)")
-    parser.add_argument("--fault", choices=("broken", "swap", "gate"), help="break a copy of the netlist first")
-    parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--work", type=pathlib.Path, default=root / "build/scan", help="build folder")
-    arguments = parser.parse_args()
-
+def check_shift(arguments, directory, netlists, started, failures):
     level = arguments.level
-    name = level + (f"-{arguments.fault}" if arguments.fault else "")
-    work = arguments.work.resolve()
-    directory = work / name / "shift"
     chains_count = scan_netlist.levels[level]["chains"]
-    started = time.time()
-    failures = []
-    try:
-        netlists = scan_netlist.prepare(level, arguments.odb, arguments.lane_odb, directory, again=bool(arguments.fault))
-        cells, models, _ = scan_netlist.kit_models(False, work)
-        if arguments.fault:
-            modules, chains, _ = scan_netlist.trace(level, netlists, cells)
-            break_copy(netlists[level], modules[level], chains[level], cells, arguments.fault)
-        modules, chains, left_out = scan_netlist.trace(level, netlists, cells)
+    cells, models, _ = scan_netlist.kit_models(False, arguments.work)
+    if arguments.fault:
+        modules, chains, _ = scan_netlist.trace(level, netlists, cells)
+        break_copy(netlists[level], modules[level], chains[level], cells, arguments.fault)
+    modules, chains, left_out = scan_netlist.trace(level, netlists, cells)
 
-        # chains as the netlist stitches them
-        for block in list(scan_netlist.levels[level]["blocks"]) + [level]:
-            for record in chains[block]:
-                if record["error"]:
-                    failures.append(f"{block} chain {record['chain']}: {record['error']}")
-            if left_out[block]:
-                failures.append(f"{block}: {len(left_out[block])} scan flops on no chain, first {left_out[block][0]}")
-        chains = chains[level]
-
-        # shift through every chain
-        controls = scan_netlist.control_outputs(modules[level])
-        scan_netlist.write_harness(directory / "harness.v", modules[level], chains_count, controls)
-        scan_netlist.physical_cells(directory / "physical_cells.v", modules.values(),
-                                    set(cells) | set(modules) | {path.stem for path in scan_netlist.macro_models})
-        build(level, directory, netlists, models, chains_count, len(controls))
-        built = time.time()
-        cycles = max(record["length"] for record in chains) + MARGIN
-        rows = shift(directory, cycles, arguments.seed)
-        shifted = time.time()
-
-        print(f"{'chain':>5} {'flops':>6} {'plain':>5} {'lockups':>7} {'inverts':>7} {'observed':>9}  result")
-        for record in chains:
-            inputs = as_integer(rows, 1, record["chain"], chains_count)
-            outputs = as_integer(rows, 2, record["chain"], chains_count)
-            wrong = None
-            if not record["error"]:
-                wrong = mismatches(inputs, outputs, record["length"], record["inverting"], cycles)
-            found = observed_delay(inputs, outputs, cycles)
-            seen = "none" if found is None else f"{found[0]}{' inv' if found[1] else ''}"
+    # chains as the netlist stitches them
+    for block in list(scan_netlist.levels[level]["blocks"]) + [level]:
+        for record in chains[block]:
             if record["error"]:
-                result = "FAIL (netlist)"
-            elif wrong:
-                result = f"FAIL ({wrong} of {cycles - record['length']} bits wrong)"
-                failures.append(f"chain {record['chain']}: {wrong} bits differ after {record['length']} cycles")
-            else:
-                result = "ok"
-            print(f"{record['chain']:>5} {record['flops']:>6} {record['registers']:>5} {record['lockups']:>7} "
-                  f"{'yes' if record['inverting'] else 'no':>7} {seen:>9}  {result}")
-        print(f"time: {built - started:.0f} s to build, {shifted - built:.0f} s for {cycles} shift cycles")
-    except CheckError as error:
-        failures.append(str(error))
-    except Exception as error:
-        failures.append(f"the check stopped: {error!r}")
+                failures.append(f"{block} chain {record['chain']}: {record['error']}")
+        if left_out[block]:
+            failures.append(f"{block}: {len(left_out[block])} scan flops on no chain, first {left_out[block][0]}")
+    chains = chains[level]
 
-    for failure in failures:
-        print(f"error: {failure}")
-    verdict = "FAIL" if failures else "PASS"
-    print(f"scan-sim {name}: {verdict}")
-    sys.exit(1 if failures else 0)
+    # shift through every chain
+    controls = scan_netlist.control_outputs(modules[level])
+    sources = scan_netlist.bench_sources(directory, level, modules, netlists, cells, models, controls,
+                                         "tb/scan_shift_tb.sv")
+    build(level, directory, sources, len(controls))
+    built = time.time()
+    cycles = max(record["length"] for record in chains) + MARGIN
+    rows = shift(directory, cycles, arguments.seed)
+    shifted = time.time()
+
+    print(f"{'chain':>5} {'flops':>6} {'plain':>5} {'lockups':>7} {'inverts':>7} {'observed':>9}  result")
+    for record in chains:
+        inputs = as_integer(rows, 1, record["chain"], chains_count)
+        outputs = as_integer(rows, 2, record["chain"], chains_count)
+        wrong = None
+        if not record["error"]:
+            wrong = mismatches(inputs, outputs, record["length"], record["inverting"], cycles)
+        found = observed_delay(inputs, outputs, cycles)
+        seen = "none" if found is None else f"{found[0]}{' inv' if found[1] else ''}"
+        if record["error"]:
+            result = "FAIL (netlist)"
+        elif wrong:
+            result = f"FAIL ({wrong} of {cycles - record['length']} bits wrong)"
+            failures.append(f"chain {record['chain']}: {wrong} bits differ after {record['length']} cycles")
+        else:
+            result = "ok"
+        print(f"{record['chain']:>5} {record['flops']:>6} {record['registers']:>5} {record['lockups']:>7} "
+              f"{'yes' if record['inverting'] else 'no':>7} {seen:>9}  {result}")
+    print(f"time: {built - started:.0f} s to build, {shifted - built:.0f} s for {cycles} shift cycles")
 
 
 if __name__ == "__main__":
-    main()
+    scan_netlist.run_check("scan-sim", "shift", ("broken", "swap", "gate"), check_shift,
+                           {"--seed": {"type": int, "default": 1}})
