@@ -32,12 +32,13 @@ proc clock_loads {pin} {
   return $loads
 }
 
+# arrival at the slow and the fast corner, in ps
 proc clock_arrival {pin} {
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $found clk slow]} {
+  if {![dict exists $found clk slow] || ![dict exists $found clk fast]} {
     return ""
   }
-  return [expr {1e12 * [dict get $found clk slow]}]
+  return [list [expr {1e12 * [dict get $found clk slow]}] [expr {1e12 * [dict get $found clk fast]}]]
 }
 
 proc mean_of {values} {
@@ -47,17 +48,33 @@ proc mean_of {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# mean arrival of the registers behind a clock pin, and of those behind each clock gate among its loads
+# mean arrival of the registers behind a clock pin at both corners
 proc register_mean {pin} {
-  set times {}
+  set slow {}
+  set fast {}
   foreach load [clock_loads $pin] {
     set time [clock_arrival $load]
     if {$time ne ""} {
-      lappend times $time
+      lappend slow [lindex $time 0]
+      lappend fast [lindex $time 1]
     }
   }
-  return [mean_of $times]
+  if {![llength $slow]} {
+    return ""
+  }
+  return [list [mean_of $slow] [mean_of $fast]]
 }
+
+# Stages that bring a group to the target at both corners, by least squares. A stage costs 24 ps at the slow
+# corner and 14 ps at the fast one, and the tree's loaded stages differ more between the corners than that.
+proc align_stages {mean target} {
+  set slow [expr {[lindex $target 0] - [lindex $mean 0]}]
+  set fast [expr {[lindex $target 1] - [lindex $mean 1]}]
+  set stages [expr {($slow * $::delay_stage_ps + $fast * $::fast_stage_ps) /
+    ($::delay_stage_ps * $::delay_stage_ps + $::fast_stage_ps * $::fast_stage_ps)}]
+  return [expr {max(0, round($stages))}]
+}
+set ::fast_stage_ps 14.0
 
 proc gate_means {tap} {
   set means {}
@@ -127,65 +144,53 @@ foreach inst [block_macros] {
 detailed_placement
 global_connect
 
-# Every group of registers is brought to the latest one's arrival: the registers under each region's tap, those
-# behind each clock gate, and each lane's registers, which follow its pin by the lane's insertion delay. The
-# gates' taps are delayed to the latest gate of their region, and each gate by the rest. A stage of the chains
-# costs about 24 ps, so a second round corrects what the first left.
+# Every group of registers is brought to the latest one's arrival: the registers under each branch buffer, of a
+# region's tap or of a clock gate, and each lane's registers, which follow its pin by the lane's insertion delay.
+# Branches, not taps or gates, are the groups, because a clock gate of a north lane's queue has registers on
+# both sides of the memory, under a branch each. Each group gets a chain ahead of its branch or lane buffer, and
+# a second round corrects what the first left.
 set ::clock_tree_built 1
 clock_tree_timing
 set insertion [lane_insertion]
 puts [format "clock: lane insertion delay %.1f ps" $insertion]
 for {set round 0} {$round < 2} {incr round} {
-  set registers {}
-  set gates {}
-  foreach {region top} [clock_regions] {
-    if {[llength [get_cells -quiet clock_tap_${region}_registers]]} {
-      dict set registers $region [register_mean [get_pins clock_tap_${region}_registers/Y]]
-    }
-    if {[llength [get_cells -quiet clock_tap_${region}_gates]]} {
-      dict set gates $region [gate_means clock_tap_${region}_gates]
+  set groups {}
+  foreach branch [get_cells -quiet clock_branch_*] {
+    set name [get_full_name $branch]
+    set mean [register_mean [get_pins $name/Y]]
+    if {$mean ne ""} {
+      dict set groups [string range $name 13 end] [list [[$block findInst $name] findITerm A] $mean]
     }
   }
-  set lanes {}
-  # the lane's own pin keeps no arrival, since no arc leaves it, so its buffer's output beside it stands in
   dict for {lane input} $lane_inputs {
-    dict set lanes $lane [expr {[clock_arrival [get_pins clock_lane_$lane/Y]] + $insertion}]
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $registers] {*}[dict values $lanes] \
-    {*}[concat {*}[lmap {region means} $gates {dict values $means}]]]
-  if {$round == 0} {
-    set target $latest
+    lassign [clock_arrival [get_pins clock_lane_$lane/Y]] slow fast
+    dict set groups $lane [list $input [list [expr {$slow + $insertion}] [expr {$fast + $insertion}]]]
   }
 
-  set added 0
-  dict for {region mean} $registers {
-    set stages [expr {round(($target - $mean) / $::delay_stage_ps)}]
-    incr added [delay_clock_input [[$block findInst clock_tap_${region}_registers] findITerm A] \
-      clock_align_${region}_registers_$round $stages]
-    puts [format "clock: %d %-7s registers %6.1f ps, %2d stages" $round $region $mean $stages]
-  }
-  dict for {region means} $gates {
-    set gate_latest [tcl::mathfunc::max {*}[dict values $means]]
-    set stages [expr {max(0, int(($target - $gate_latest) / $::delay_stage_ps))}]
-    incr added [delay_clock_input [[$block findInst clock_tap_${region}_gates] findITerm A] \
-      clock_align_${region}_gates_$round $stages]
-    set gate_stages 0
-    set index 0
-    dict for {iterm mean} $means {
-      set own [expr {round(($target - $mean) / $::delay_stage_ps) - $stages}]
-      incr gate_stages [delay_clock_input $iterm clock_align_${region}_gate${index}_$round $own]
-      incr index
+  # the latest group at the slow corner is the target at both
+  if {$round == 0} {
+    set target {0 0}
+    dict for {group entry} $groups {
+      if {[lindex $entry 1 0] > [lindex $target 0]} {
+        set target [lindex $entry 1]
+        set latest $group
+      }
     }
-    incr added $gate_stages
-    puts [format "clock: %d %-7s gates %6.1f to %6.1f ps, %2d stages at the tap, %d at %d gates" $round $region \
-      [tcl::mathfunc::min {*}[dict values $means]] $gate_latest $stages $gate_stages [dict size $means]]
   }
-  dict for {lane arrival} $lanes {
-    set stages [expr {round(($target - $arrival) / $::delay_stage_ps)}]
-    incr added [delay_clock_input [dict get $lane_inputs $lane] clock_align_${lane}_$round $stages]
-    puts [format "clock: %d %-7s registers %6.1f ps, %2d stages" $round $lane $arrival $stages]
+  set added 0
+  set errors {}
+  dict for {group entry} $groups {
+    lassign $entry input mean
+    set stages [align_stages $mean $target]
+    incr added [delay_clock_input $input clock_align_${group}_$round $stages]
+    lappend errors [expr {[lindex $mean 0] + $stages * $::delay_stage_ps - [lindex $target 0]}] \
+      [expr {[lindex $mean 1] + $stages * $::fast_stage_ps - [lindex $target 1]}]
+    if {![string match gate* $group] || $stages > 8} {
+      puts [format "clock: %d %-14s %6.1f ps slow, %6.1f ps fast, %2d stages" $round $group {*}$mean $stages]
+    }
   }
-  puts [format "clock: round %d, target %.1f ps, latest %.1f ps, %d buffers" $round $target $latest $added]
+  puts [format "clock: round %d, target %.1f ps slow and %.1f ps fast (%s), %d buffers, expected within %.1f to %.1f ps" \
+    $round {*}$target $latest $added [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
   if {!$added} break
   detailed_placement
   global_connect
@@ -262,17 +267,23 @@ clock_tree_timing
 
 # spread of the registers' arrivals
 set times {}
+set fast_times {}
 foreach pin [sta::all_registers -clock_pins] {
   set time [clock_arrival $pin]
   if {$time ne ""} {
-    lappend times $time
+    lappend times [lindex $time 0]
+    lappend fast_times [lindex $time 1]
   }
 }
+set fast_times [lsort -real $fast_times]
 set times [lsort -real $times]
 set count [llength $times]
 puts [format "clock: mean arrival clk %.1f ps, aclk %.1f ps, clk registers %.1f to %.1f ps, 90%% within %.1f to %.1f ps" \
   [mean_clock_arrival clk slow] [mean_clock_arrival aclk slow] [lindex $times 0] [lindex $times end] \
   [lindex $times [expr {$count / 20}]] [lindex $times [expr {$count - 1 - $count / 20}]]]
+puts [format "clock: at the fast corner clk registers %.1f to %.1f ps, 90%% within %.1f to %.1f ps" \
+  [lindex $fast_times 0] [lindex $fast_times end] [lindex $fast_times [expr {$count / 20}]] \
+  [lindex $fast_times [expr {$count - 1 - $count / 20}]]]
 report_worst_slack -max
 report_worst_slack -min
 

@@ -19,8 +19,4 @@ set ::lockup_master DLLx1_ASAP7_75t_R
 
 # a BUFx12 driving the next delays the clock by about 24 ps
 set ::delay_stage_ps 24.0
-
-# clock regions from the south, each up to a height in um, and the height of each region's tap
-set ::clock_regions {band 30.0 south 320.0 north 610.2}
-set ::tap_heights {band 15.0 south 130.0 north 500.0}
 set ::trunk_master BUFx12_ASAP7_75t_L

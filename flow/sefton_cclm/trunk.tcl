@@ -75,23 +75,40 @@ foreach inst [$block getInsts] {
 }
 puts "clock: $gates clock gates to ICGx4"
 
-# Below each tap and each clock gate the tree is built here, three levels deep at most: the sinks are cut in
-# halves across their longer side until a group holds 16 at most, each group gets a leaf buffer at its centre,
-# and the leaves are grouped again in sixteens under branch buffers. The tree builder's H-trees over the tall
-# stations took five levels (240 ps) below a tap, and over 400 ps below a clock gate.
+# Below each tap and each clock gate the tree is built here: the sinks are cut in halves across their longer
+# side until a group holds 16 at most, each group gets a leaf buffer at its centre, and the leaves are grouped
+# again in sixteens under branch buffers. The tree builder's H-trees over the tall stations took five levels
+# (240 ps) below a tap, and over 400 ps below a clock gate. A clock gate drives one BUFx24 branch of its own,
+# as a register tap does, so that its gated branch is made of the same stages as the registers' tree and
+# stays aligned with it at the fast corner as well.
+# A group is cut at its widest gap instead of its middle where the gap is over 20 um, so that no leaf serves
+# registers on both sides of the memory, as the queues of the north lanes have.
 proc bisect {items size} {
-  if {[llength $items] <= $size} {
+  if {[llength $items] <= 1} {
     return [list $items]
   }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set cut [expr {[llength $sorted] / 2}]
+  set widest 0
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set widest_index $index
+    }
+  }
+  if {$widest > [dbu 20.0]} {
+    set cut $widest_index
+  } elseif {[llength $items] <= $size} {
+    return [list $items]
+  }
+  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $size] [bisect [lrange $sorted $cut end] $size]]
 }
 
-proc build_local_tree {net name} {
+proc build_local_tree {net name {levels 0}} {
   set items {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -100,7 +117,7 @@ proc build_local_tree {net name} {
   }
   set level 0
   set buffers 0
-  while {[llength $items] > 16} {
+  while {[llength $items] > 16 || $level < $levels} {
     set master [expr {$level == 0 ? $::trunk_master : "BUFx24_ASAP7_75t_L"}]
     set next {}
     set index 0
@@ -125,9 +142,7 @@ proc build_local_tree {net name} {
 }
 
 foreach tap $::tap_nets {
-  if {[string match *_registers $tap]} {
-    [$block findInst $tap] swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-  }
+  [$block findInst $tap] swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
   lassign [build_local_tree [$block findNet $tap] [string range $tap 10 end]] levels buffers
   puts "clock: $tap, $levels levels of $buffers buffers"
 }
@@ -138,7 +153,7 @@ foreach inst [$block getInsts] {
   set clock [[$inst findITerm CLK] getNet]
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL" || $clock eq "NULL" || [$clock getName] eq [[[$block findBTerm aclk] getNet] getName]} continue
-  lassign [build_local_tree $gated gate$count] levels buffers
+  lassign [build_local_tree $gated gate$count 2] levels buffers
   incr total $buffers
   incr count
 }
