@@ -21,8 +21,7 @@
               "+test=framing +case=top_reset",
               "+test=core_reset +case=top_reset +seed=4",
               "+test=axi_reset +case=top_reset +seed=5",
-              "+test=both_resets +case=top_reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-              "+test=lanes +case=top_lanes"
+              "+test=both_resets +case=top_reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6"
             ]},
   "spec": "doc/plan.rst",
   "model": "model/cclm_model.py",

@@ -19,13 +19,11 @@ POISON_PLANTS = ((4, "ecc"), (6, "ecc"), (92, "ecc"), (167, "ecc"), (191, "ecc")
 ECC_SINGLE = (28, (5,))
 ECC_DOUBLE = (20, (11, 30))
 
-# top_workload: the second picture joins the first, and the third picture's row 0 waits for the end of the first,
-# which holds two blocks in its last step, so the rule changes the order
-WORKLOAD = (Picture(576, 288, 32), Picture(32, 32, 22), Picture(32, 32, 42))
-
-# top_lanes: four CTU rows and seven CTU columns, so that row 3 starts in step 6 while row 0 is in its last CTU
-# and all four lanes are busy at once
-LANES_PICTURE = Picture(800, 416, 34)
+# top_workload: the first picture has four CTU rows and seven CTU columns, so that row 3 starts in step 6 while
+# row 0 is in its last CTU and all four lanes are busy at once. The second picture joins the first, and the third
+# picture's row 0 waits for the end of the first. Width 832 puts two blocks into the first picture's last step, so
+# a third picture started in that step would change the order.
+WORKLOAD = (Picture(832, 416, 32), Picture(32, 32, 22), Picture(32, 32, 42))
 
 # top_pictures: the second picture joins the first and rewrites its above line, the third is deferred
 PICTURES = (Picture(320, 160, 27), Picture(288, 160, 37), Picture(32, 32, 22))
@@ -249,10 +247,6 @@ def main():
                                 [make_content(np.random.default_rng(202 + 5 * n), p.width, p.height)
                                  for n, p in enumerate(PICTURES)], deferred=PICTURES_DEFERRED)
     summary.append(("top_pictures", winner_counts(streams)))
-
-    streams, _ = write_top_case(out, "top_lanes", [LANES_PICTURE],
-                                [make_content(np.random.default_rng(206), LANES_PICTURE.width, LANES_PICTURE.height)])
-    summary.append(("top_lanes", winner_counts(streams)))
 
     narrow = Picture(128, 512, 30)
     narrow_content = make_content(np.random.default_rng(203), narrow.width, narrow.height)

@@ -886,16 +886,44 @@ module sefton_cclm_tb;
     axi_release_cycle = cycle;
   endtask
 
+  // All four lanes at once: the case's CTU row 3 starts while row 0 is still in its last CTU, so every lane
+  // delivers a result between lane 3's first and fourth.
+  task automatic check_lanes_busy(output int first, output int last);
+    int count;
+    bit [3:0] seen;
+    first = -1;
+    last = -1;
+    count = 0;
+    for (int n = 0; n < block_total && count < 4; n++) begin
+      if (result_lane[n] == 3) begin
+        if (first < 0)
+          first = n;
+        last = n;
+        count++;
+      end
+    end
+    if (count < 4)
+      fail("the case sends fewer than four blocks to lane 3");
+    seen = '0;
+    for (int n = first; n <= last; n++)
+      seen[result_lane[n]] = 1'b1;
+    if (seen != 4'hF)
+      fail($sformatf("lanes %b deliver results between results %0d and %0d", seen, first, last));
+  endtask
+
   // tests
   task automatic test_workload();
     int first;
     int count;
     int last;
+    int busy_first;
+    int busy_last;
     real lane_cycles;
     real worst;
     plan_lanes();
     if (!lanes_known)
       fail("the dispatch order computed by the bench does not match the case");
+    check_lanes_busy(busy_first, busy_last);
     start_picture(0);
     if (picture_total > 1)
       start_picture(1);
@@ -907,6 +935,8 @@ module sefton_cclm_tb;
     end
     check_counters(block_total, picture_total, 0);
     check_idle();
+    $display("lane 3 delivered results %0d to %0d in cycles %0d to %0d, with every lane busy", busy_first, busy_last,
+             result_cycle[busy_first], result_cycle[busy_last]);
 
     // steady state of each lane, over the whole CTUs of the first picture
     worst = 0.0;
@@ -937,41 +967,6 @@ module sefton_cclm_tb;
       fail("no lane has eight blocks in whole CTUs of the first picture to measure");
     if (worst > 640.0)
       fail($sformatf("a lane takes %.1f cycles per pair, over the 640 of the specification", worst));
-  endtask
-
-  // All four lanes at once: the case's CTU row 3 starts while row 0 is still in its last CTU. The run stops
-  // once lane 3 has delivered four results, and every lane must have delivered one since lane 3's first.
-  task automatic test_lanes();
-    int first;
-    int last;
-    int count;
-    bit [3:0] seen;
-    plan_lanes();
-    if (!lanes_known)
-      fail("the dispatch order computed by the bench does not match the case");
-    first = -1;
-    last = -1;
-    count = 0;
-    for (int n = 0; n < block_total && count < 4; n++) begin
-      if (result_lane[n] == 3) begin
-        if (first < 0)
-          first = n;
-        last = n;
-        count++;
-      end
-    end
-    if (count < 4)
-      fail("the case sends fewer than four blocks to lane 3");
-    seen = '0;
-    for (int n = first; n <= last; n++)
-      seen[result_lane[n]] = 1'b1;
-    if (seen != 4'hF)
-      fail($sformatf("lanes %b deliver results between results %0d and %0d", seen, first, last));
-    start_picture(0);
-    sources_on = 1'b1;
-    run_until(last + 1);
-    $display("lane 3 delivered results %0d to %0d by cycle %0d, with every lane busy", first, last, result_cycle[last]);
-    check_running();
   endtask
 
   task automatic test_streams();
@@ -1396,7 +1391,7 @@ module sefton_cclm_tb;
     bready_percent = 100;
     rready_percent = 100;
     case (test)
-      "workload", "framing", "core_reset", "both_resets", "lanes": ;
+      "workload", "framing", "core_reset", "both_resets": ;
       "stalls": begin
         luma_offer_percent = 75;
         chroma_offer_percent = 60;
@@ -1437,7 +1432,6 @@ module sefton_cclm_tb;
         "framing": test_framing();
         "core_reset": test_core_reset();
         "axi_reset": test_axi_reset();
-        "lanes": test_lanes();
         default: test_streams();
       endcase
     end
