@@ -198,6 +198,88 @@ Together the two benches are over 40 s. The lanes run could instead become the w
 602.2 cycles a pair with four lanes sharing the input streams, and ``pair_cycles`` would no longer be the
 600.0 of the present workload.
 
+Four lanes in the workload run
+------------------------------
+
+After the lanes run was added, the two benches took 11.8 s and 33.1 s, 44.9 s together, with each run's
+command timed one after another at a load near 7. The lanes run spent 57 us of the top's 240 us reaching lane
+3, while the workload run measured the throughput on a picture of three CTU rows that never used lane 3.
+
+At b4aad14 the workload's first picture is 832x416 at QP 32, four CTU rows and seven CTU columns, so its row
+3 starts in step 6 while row 0 is in its last CTU. The workload run fails before it sends the case unless
+every lane delivers a result between lane 3's first and fourth, which is the lanes run's check, and it still
+compares every beat of the whole case with the model. The lanes run and top_lanes are gone. A width of 800,
+as in top_lanes, leaves one block in the first picture's last step, and the model test
+``test_top_cases_reach_the_picture_rules`` then fails, because a third picture started in that step would not
+change the order. 832x416 keeps two blocks there for 3,036 cycles fewer than 800x448. The new check failed on
+the old 576x288 case and on top_narrow::
+
+   error at cycle 17: the case sends fewer than four blocks to lane 3
+   error at cycle 17: lanes 1000 deliver results between results 48 and 51
+
+It passes on the new case with lane 3's results 195 to 211 leaving in cycles 59,212 to 62,402. Four lanes
+now share the input streams during the measurement, so lane 1 reads 601.5 cycles a pair (lanes 0 and 2 read
+600.8 and 600.1), where the 576x288 picture gave 600.0. The lane bench is unchanged at 599.8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top bench
+     - runs
+     - workload cycles
+     - simulated
+     - mutants
+     - coverage, lines and branches
+   * - before, f550125 and c5b19ef
+     - 8
+     - 67,315, and 62,370 in the lanes run
+     - 240 us
+     - 28 of 30, 18 of 20
+     - 99.4%, 98.9%
+   * - after, b4aad14
+     - 7
+     - 105,999
+     - 218 us
+     - 28 of 30, 18 of 20
+     - 99.4%, 98.9%
+
+The survivors stay 22, 29, 91 and 107, and the proof again replaced two control mutants as equivalent.
+
+Both benches were then timed three times, before and after in turn, from the ``.log.cmd`` files of
+``signoff run --only bench``, with the cases of the earlier commit for the earlier binaries. The load
+average was 7.2 to 8.6 throughout, above that of the first measurement, and CPU time moved with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - lane, before
+     - top, before
+     - lane, after
+     - top, after
+   * - 1
+     - 12.1 s
+     - 40.1 s
+     - 13.2 s
+     - 38.2 s
+   * - 2
+     - 13.0 s
+     - 39.6 s
+     - 11.1 s
+     - 36.4 s
+   * - 3
+     - 13.3 s
+     - 47.0 s
+     - 15.8 s
+     - 41.9 s
+
+The lane bench is the same before and after, so its spread is that of the machine. The top saves 5% to 11%,
+about what its simulated time gives, and the two benches are still over 40 s together: 47.6 to 57.6 s at
+this load, and an estimated 42 s at the rate of the first measurement (44.9 s less 9% of the top's 33.1 s).
+The lane bench simulates 350 us at about 0.03 s per us and the top 0.10 to 0.17 s per us, so what is left lies
+in the top's pictures and long-stall runs (48 us and 43 us), whose cases are near their smallest for what
+they check.
+
 Not checked
 -----------
 
