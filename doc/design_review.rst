@@ -18,7 +18,7 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - The transpose buffers move four coefficients per cycle, so Cb and Cr take 256 cycles through the transform. With fit 13 and scoring 384 a straight sequence ends at 653 cycles or later, over the 640 target.
      - serious
      - Fixed. The final inverse pass emits first the rows that the next block's template can pick, and the next fit starts on them. The loop measures 594 to 611 cycles, 597 on average.
-     - ``lane`` test=workload on lane_row and ``top`` test=workload on top_workload print ``FIGURE pair_cycles`` (599.8 and 600.0 after the transform's rework), which sign-off holds to 640. The lane run fails outside the 597 to 614 cycles that the specification derives for a pair, and the top run fails above 640. The top figure is the slowest lane over the whole CTUs of the case's first picture. A copy of the lane whose scorer yields the luma port to every reconstruction read, whichever memory it reads, gave 692.7 and 693.0 and failed both runs, and a copy whose transform ignores the bottom-row-first order gave 615.2 and failed the lane run.
+     - ``lane`` test=workload on lane_row and ``top`` test=workload on top_workload print ``FIGURE pair_cycles`` (599.8 and 601.5), which sign-off holds to 640. The lane run fails outside the 597 to 614 cycles that the specification derives for a pair, and the top run fails above 640. The top figure is the slowest lane over the whole CTUs of the case's first picture, in which all four lanes are busy. A copy of the lane whose scorer yields the luma port to every reconstruction read, whichever memory it reads, gave 692.7 and 693.0 and failed both runs, and a copy whose transform ignores the bottom-row-first order gave 615.2 and failed the lane run.
    * - R2
      - An 80-bit chroma beat of one component is two 64-bit words for one write port, so back-to-back blocks leave 16 beats unwritten after 32 cycles.
      - serious
