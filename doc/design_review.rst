@@ -53,7 +53,7 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - With one set of shadow settings, the last blocks of one picture are quantized with the next picture's QP, or the reverse.
      - serious
      - Fixed. Blocks carry their picture's tag and QP, and each lane loads its own settings with its first block of a picture.
-     - ``top`` test=workload on top_workload: a 576x288 picture at QP 32, a 32x32 picture at QP 22 that joins it while two of its CTU rows still run on other lanes, and a 32x32 picture at QP 42. ``top`` test=pictures on top_pictures: 320x160 at QP 27, 288x160 at QP 37 that joins it, and 32x32 at QP 22, with settings written during the first picture and the third START written once the queue has an entry free. Both runs go to the end of the case.
+     - ``top`` test=workload on top_workload: an 832x416 picture at QP 32, a 32x32 picture at QP 22 that joins it while two of its CTU rows still run on other lanes, and a 32x32 picture at QP 42. ``top`` test=pictures on top_pictures: 320x160 at QP 27, 288x160 at QP 37 that joins it, and 32x32 at QP 22, with settings written during the first picture and the third START written once the queue has an entry free. Both runs go to the end of the case.
    * - R9
      - An uncorrectable above-line error is used as read, so a wrong fit reaches the bitstream and spreads down the picture.
      - serious
@@ -103,7 +103,7 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - The block order that the sources must reproduce is not defined, nor the CTU size, so a source and the dispatcher can choose differently at ramp-up, row ends and picture changes.
      - serious
      - Fixed. The CTU is 128x128 luma and the exact order is given as pseudocode in the specification, which the model and the dispatcher follow.
-     - ``top`` test=workload (576x288 and two 32x32), test=pictures (320x160, 288x160 and 32x32, partial CTUs, a join and a deferral) and test=long_stalls (128x512, one CTU wide, the only top case that reaches lane 3) compare the dispatcher's output order with the model's. test=workload also recomputes the order in the testbench and fails if the case differs. Model tests ``test_every_block_sent_once``, ``test_rows_lag_and_lanes_hold_one_row``, ``test_worked_schedules`` and ``test_at_most_two_pictures_per_step`` over six picture sequences.
+     - ``top`` test=workload (832x416, which keeps all four lanes busy, and two 32x32), test=pictures (320x160, 288x160 and 32x32, partial CTUs, a join and a deferral) and test=long_stalls (128x512, one CTU wide) compare the dispatcher's output order with the model's. test=workload also recomputes the order in the testbench and fails if the case differs. Model tests ``test_every_block_sent_once``, ``test_rows_lag_and_lanes_hold_one_row``, ``test_worked_schedules`` and ``test_at_most_two_pictures_per_step`` over six picture sequences.
    * - S6
      - An asynchronous reset assertion reaches synchronous-reset flops through logic, so a running domain can capture mixed settings or a false command.
      - serious
@@ -123,7 +123,7 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - Three pictures can be in the schedule at once (1024x512, 384x256 and 128x128), but the picture queue has two entries, so the third START is refused and dispatch stops.
      - serious
      - Fixed. Row 0 of a picture starts after the last step of the picture two before it.
-     - ``top`` test=workload on top_workload, whose third picture starts in the step after the first picture's last step (9, where the row lag alone gives 8). The testbench writes a third START only once STATUS shows a free queue entry, here and in test=pictures, and fails on a refused START. A dispatcher without the rule is not caught, because at the third picture's join the source offers a block of the first picture, so the dispatcher defers the third picture to the same place (a copy of the dispatcher without the rule passed test=workload). Model tests ``test_at_most_two_pictures_per_step`` and ``test_top_cases_reach_the_picture_rules``.
+     - ``top`` test=workload on top_workload, whose third picture starts in the step after the first picture's last step (13, where the row lag alone gives 10). The testbench writes a third START only once STATUS shows a free queue entry, here and in test=pictures, and fails on a refused START. A dispatcher without the rule is not caught, because at the third picture's join the source offers a block of the first picture, so the dispatcher defers the third picture to the same place (a copy of the dispatcher without the rule passed test=workload on the earlier 576x288 case, and that copy has not been run on the 832x416 case). Model tests ``test_at_most_two_pictures_per_step`` and ``test_top_cases_reach_the_picture_rules``.
    * - F4
      - Whether a next picture exists is not known where its first row would join, so the last picture would wait for ever, or the order would depend on when START arrives.
      - serious
