@@ -17,3 +17,4 @@ lane-08,cclm_lane,b3690d2,detailed placement,-4.5,-15.9,-4.0,,,15134,38.7
 top-06,sefton_cclm,3832bdd,clock tree (own trunk),-313.3,-1169175.0,-405.6,,,,
 lane-09,cclm_lane,31de063,detailed placement,-26.0,-60.8,-7.7,,,15238,50.9
 top-07,sefton_cclm,11812a6,detailed placement,-191.2,-6810.6,-8.9,0,,7179,85.1
+lane-10,cclm_lane,31de063,global route (no repair),-37.1,-4585.7,-55.3,0,,16716,55.3
