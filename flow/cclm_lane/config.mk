@@ -39,5 +39,9 @@ export PLACE_DENSITY = 0.62
 # clock tree: one buffer size, whose wires are estimated on M5 by the hooks
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
+# routing: hold repair after global routing did not converge over 3,000 endpoints behind the tree's gated
+# branches (run lane-10), so setup and hold are repaired once, by the ECO stage on the routed lane
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # reports: the worst paths come from make timing
 export SKIP_REPORT_METRICS = 1
