@@ -14,21 +14,21 @@ The outline is computed by ``flow/sefton_cclm/outline.py`` from the ``SIZE`` of 
 
    * - quantity
      - rule
-     - 156.4 x 284 um lane
+     - 135.54 x 248.67 um lane
    * - width
      - 2 x lane + spine (46 um)
-     - 358.830 um
+     - 317.088 um
    * - height
      - band (30 um) + 2 x lane + channel (10 um) + margin (2 um)
-     - 610.200 um
+     - 539.460 um
    * - ratio
      - height / width
      - 1.701
    * - core
      - die less one row at the south and north edges
-     - y 0.270 to 609.930 um
+     - y 0.270 to 539.190 um
 
-The lane is tall, with its ports on its 284 um east edge, so that two lanes a side keep the top near 1.7:1. With a lane of width w and height h, the top is 2w + 46 wide and 2h + 42 tall, and a ratio of 1.7 needs h = 1.7w + 18.1. The lane's own area then fixes w (see the lane's configuration). The earlier trial lane of 280 x 140 um gave a top of 606 x 322 um, a ratio of 0.531.
+The lane is tall, with its ports on its 248.67 um east edge, so that two lanes a side keep the top near 1.7:1. With a lane of width w and height h, the top is 2w + 46 wide and 2h + 42 tall, and a ratio of 1.7 needs h = 1.7w + 18.1. The lane's own area then fixes w (see the lane's configuration). The earlier trial lane of 280 x 140 um gave a top of 606 x 322 um, a ratio of 0.531.
 
 The core keeps one row clear of the south and north edges, because pdngen drops the vias of a rail that lies on the die edge, which leaves that rail and its row's cells off the grid.
 
@@ -49,26 +49,26 @@ Macros
      - west edge, on the band
    * - ``u_lane1``
      - R0
-     - (0, 324.000)
+     - (0, 288.672)
      - west edge, one channel above ``u_lane0``
    * - ``u_lane2``
      - MY
-     - (202.430, 30.000)
+     - (181.548, 30.000)
      - east edge, on the band
    * - ``u_lane3``
      - MY
-     - (202.430, 324.000)
+     - (181.548, 288.672)
      - east edge, one channel above ``u_lane2``
    * - above-line memory
      - MY
-     - (169.250, 235.728)
+     - (148.379, 200.400)
      - centred in the spine and on the channel, pins facing east
 
-Every macro is moved up by less than one M4 pitch (0.048 um) so that its pin centres lie on the top's M4 tracks. The mirrored lanes keep their pins on the same M4 tracks as the west lanes, because MY changes x only. The channel between the two lanes of a side is 10.000 um, against the limit of 12 um.
+Every macro is moved up by less than one M4 pitch (0.048 um) so that its pin centres lie on the top's M4 tracks. The mirrored lanes keep their pins on the same M4 tracks as the west lanes, because MY changes x only. The channel between the two lanes of a side is 10.002 um, against the limit of 12 um.
 
-Rows are cut 2 um around every macro. The strips between the memory's halo and the lanes (10.850 um wide, from 2 um below to 2 um above the memory) are too narrow for the tap rule and carry placement blockages, so the spine's cells stand in the stations south (y 30 to 233.7 um) and north (y 404.3 to 608 um) of the memory. The channels between the lanes of a side carry placement blockages too. A cell there reaches the spine only through the channel's own 10 um, and its wires to the band cross a lane, where only M7 is free. Across the channels' height the memory and its strips fill the spine, so the floorplan removes every row there. Their taps and end caps would otherwise stand on the blockages, and the detailed placer's check rejects them.
+Rows are cut 2 um around every macro. The strips between the memory's halo and the lanes (10.839 um wide, from 2 um below to 2 um above the memory) are too narrow for the tap rule and carry placement blockages, so the spine's cells stand in the stations south (y 30 to 198.4 um) and north (y 369.0 to 537.3 um) of the memory. The channels between the lanes of a side carry placement blockages too. A cell there reaches the spine only through the channel's own 10 um, and its wires to the band cross a lane, where only M7 is free. Across the channels' height the memory and its strips fill the spine, so the floorplan removes every row there. Their taps and end caps would otherwise stand on the blockages, and the detailed placer's check rejects them.
 
-The memory's control and address pins lie at its north end (y 376 to 400 um), its write data in the middle and its read data at the south end (y 236 to 303 um), all on its east edge.
+The memory's control and address pins lie at its north end (y 341 to 365 um), its write data in the middle and its read data at the south end (y 201 to 268 um), all on its east edge.
 
 Pins
 ----
@@ -85,12 +85,12 @@ Pins
      - to x (um)
    * - streams
      - 419
-     - 125.916
-     - 232.908
+     - 105.036
+     - 212.028
    * - control
      - 123
-     - 233.196
-     - 256.620
+     - 212.316
+     - 235.740
 
 Power grid
 ----------
@@ -137,7 +137,7 @@ One supply pair runs from the bumps to every rail. Straps are given as width and
      - 40
      - four straps at 4.8 um under each bump column, spanning the 16 um pad
 
-The bumps give each rail its own 40 um grid, ``VDD`` at x = 20 + 40i, y = 20 + 40j and ``VSS`` at x = 40 + 40i, y = 40 + 40j. On the outline of the 156.4 x 284 um lane that is 135 ``VDD`` bumps (9 columns of 15) and 120 ``VSS`` bumps (8 columns of 15), with 4,080 feed points in all. M9 carries each rail only under its own bump columns, so every bump's 16 um pad lies over four straps of its own net and none of the other. M8 and M9 have a maximum width of 2 um, and pdngen drops a strap closer than about 2.4 um to another of the same layer, so the pad is covered by four straps of 1.6 um at 4.8 um.
+The bumps give each rail its own 40 um grid, ``VDD`` at x = 20 + 40i, y = 20 + 40j and ``VSS`` at x = 40 + 40i, y = 40 + 40j. On the outline of the 135.54 x 248.67 um lane that is 104 ``VDD`` bumps (8 columns of 13) and 91 ``VSS`` bumps (7 columns of 13), with 3,120 feed points in all. M9 carries each rail only under its own bump columns, so every bump's 16 um pad lies over four straps of its own net and none of the other. M8 and M9 have a maximum width of 2 um, and pdngen drops a strap closer than about 2.4 um to another of the same layer, so the pad is covered by four straps of 1.6 um at 4.8 um.
 
 ``scripts/gen_power_sources.py`` reads the M9 straps of the floorplan database and writes the ``[power]`` table of ``signoff/sefton_cclm.toml``: for each bump, four feed points on every strap under its pad, which is how sign-off is given the pad's footprint. It also states the above-line memory's 8 mW. Run it (``make top-power-sources``) whenever the outline or the grid changes.
 
@@ -158,47 +158,103 @@ Chains 0 to 3 run through the lanes as the RTL connects them, ``u_lane0`` to ``u
 Clock tree
 ----------
 
-``clk`` enters at its control pin on the south edge and ``aclk`` at its own. Before the tree is built, the
-clock pins of the above-line memory and of the four lanes are taken off the net, and every other ``clk`` sink is
-given to the tap of its region: the band (y below 30 um, 666 sinks), the south station (below 320 um, 2,087) and
-the north station (1,180). A trunk of BUFx12, one every 60 um, climbs the spine from the pin and feeds the taps at
-y = 15, 130 and 500 um. The builder then runs on the three tap nets, the 122 clock gates' outputs and ``aclk``
-alone, with BUFx12, a buffer every 60 um and clock gates clustered within 50 um.
-
-The trunk reaches the taps one after another, so after the tree the registers' mean arrival is measured under
-each tap, and a chain of BUFx12 ahead of each earlier tap brings its region to the latest one's. Each stage of a
-chain counts for 24 ps. The memory and the lanes then hang on the leaf buffer of the register tree nearest their
-clock pin, so that a lane of zero insertion delay is clocked with the top's registers.
+``clk`` enters at its control pin on the south edge and ``aclk`` at its own. ``flow/sefton_cclm/trunk.tcl`` builds
+the tree of ``clk`` before the tree builder runs, and ``flow/sefton_cclm/post_cts.tcl`` aligns it after. The clock
+pins of the above-line memory and of the four lanes are taken off the net first, and every other ``clk`` sink is
+given to a tap by region and kind. The regions are found from the placed lanes: the band below the south lanes,
+the south station up to the middle of the channel, and the north station above it. Clock gates have taps of
+their own, apart from the registers of their region.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 30 20 25 25
 
-   * - region
-     - mean arrival before (ps)
-     - delay stages
+   * - tap
      - sinks
-   * - band
-     - 225.4
-     - 22
-     - 666
-   * - south station
-     - 519.0
-     - 10
-     - 2,087
-   * - north station
-     - 762.3
-     - 0
-     - 1,180
+     - at (um)
+     - buffer levels below
+   * - band, registers
+     - 942
+     - (154.9, 15.4)
+     - 2
+   * - south station, registers
+     - 1,742
+     - (159.1, 103.8)
+     - 2
+   * - south station, clock gates
+     - 97
+     - (157.0, 102.2)
+     - 1
+   * - north station, registers
+     - 1,134
+     - (158.5, 426.0)
+     - 2
+   * - north station, clock gates
+     - 24
+     - (160.1, 396.9)
+     - 1
 
-``aclk``'s tree has 95 registers and is far shallower than that of ``clk``, although the two are timed as one
-synchronous pair. A chain of BUFx12 at the ``aclk`` pin brings its mean arrival to that of ``clk`` (33 stages for
-799 ps, leaving 66 ps).
+Each tap stands at the centre of its sinks and is a BUFx24. The trunk starts with a BUFx12 at the ``clk`` pin,
+because the port is budgeted with a BUFx2 driver, and climbs the middle of the spine with a BUFx12 every 60 um,
+feeding each tap from the trunk at its height. The memory and its strips hold no rows, so the trunk crosses them
+in one hop of 172 um from a BUFx24 on the last row below.
 
-The builder's own tree over the band and the spine, an H-tree whose quadrants are the lanes, reached its registers
-between 0.3 and 1.7 ns and its clock gates in about 450 ps. The lanes' clock pins must be hung ahead of the
-registers by the lane's insertion delay (about 300 ps at SS on the globally routed lane) once the routed lane's
-views give one, which the flow does not do yet.
+Below each tap, and below each clock gate, the flow builds the tree itself. The sinks are cut in halves across
+their longer side until a group holds at most 16, each group gets a leaf buffer (BUFx12) at its centre, and the
+leaves are grouped in the same way under BUFx24 branches. A group is cut at its widest gap instead of its middle
+where that gap is over 20 um, so that no buffer serves registers on both sides of the memory, as the queues of
+the north lanes have. Every clock gate is an ICGx4 and drives a branch of its own, so that a gated register sees
+the same stages as an ungated one (branch and leaf), with the gate tap's leaf and the gate ahead of them. The
+tree builder runs on ``aclk`` alone. Its H-trees under the same taps took five levels (about 240 ps) below a
+register tap and 300 to 420 ps below a gate tap, and brought the latest registers to 793 ps.
+
+After the tree, the mean arrival of the registers under every branch is measured at both corners, and that of
+each lane, whose registers follow its pin by the insertion delay that its views give (the midpoint of the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its ``clk`` pin, zero for the placed lane's ideal
+views). Each lane's pin has a BUFx12 of its own, fed from the nearest trunk buffer. The latest group at the slow
+corner sets the target at both corners, and a chain of BUFx12 ahead of each branch and each lane buffer brings
+its group to it. A stage costs 24 ps at the slow corner and 14 ps at the fast one, while the tree's loaded stages
+scale by more between the corners, so the number of stages is chosen by least squares over both. A second round
+corrects what the first left. The memory then hangs on the nearest ungated leaf. ``aclk``'s tree has 88 registers
+and is far shallower than that of ``clk``, although the two are timed as one synchronous pair, so a chain of
+BUFx12 at the ``aclk`` pin brings its mean arrival to that of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - group
+     - mean arrival before, slow and fast (ps)
+     - delay stages
+   * - band registers (5 branches)
+     - 177 to 193, 117 to 130
+     - 14 to 15
+   * - south station registers (10 branches)
+     - 277 to 296, 180 to 202
+     - 9 to 10
+   * - north station registers (11 branches)
+     - 482 to 500, 325 to 343
+     - 1
+   * - gated branches (157)
+     - 182 to 512, 117 to 354
+     - 0 to 15
+   * - ``u_lane0``, ``u_lane2`` (pin)
+     - 216, 141
+     - 13
+   * - ``u_lane1``, ``u_lane3`` (pin)
+     - 392, 267
+     - 5
+
+The target is 511.6 ps at the slow corner and 353.5 ps at the fast one, set by a gated branch of the north
+station. After both rounds every ``clk`` register arrives between 499.3 and 541.6 ps at the slow corner and
+between 318.3 and 358.7 ps at the fast one. The trunk reaches the north station in about 365 ps, 0.85 ps per um,
+and the two levels below a tap add about 110 ps. Once the lanes' views carry an insertion delay, a north lane's
+registers arrive at its pin's 392 ps plus that delay, and the lanes then set the target.
+
+The tree has 1,106 leaves, 26 branches under the register taps and 157 under the clock gates. Timing repair
+follows the tree with a hold margin of 5 ps and 300 iterations of setup repair. Most of the 13,000 scan inputs are
+driven straight from a neighbour's output, and the lanes' margin of 15 ps gave 11,779 of them a hold buffer before
+repair stopped on its buffer limit.
 
 Checks
 ------

@@ -3,8 +3,9 @@ top-07: the top placed on the lane's freeze outline
 
 The lane was re-floorplanned to its freeze outline of 135.54 x 248.67 um, and the top was synthesized, floorplanned
 and placed on the views of that placed lane (its LEF and slow-corner Liberty, with an ideal clock). The RTL is that
-of commit fdb44a3 with the four end registers of chains 0 to 3 (``scan_end``) as they stood in the working tree,
-since they were not yet committed. The flow ran in a work folder of its own, with the scripts of commit 11812a6.
+of commit fdb44a3 with the four end registers of chains 0 to 3 (``scan_end``) as they stood in the working tree.
+They were committed unchanged in ced6ddb while the run went on, so the netlist is that of the RTL freeze. The flow
+ran in a work folder of its own, with the scripts of commit 11812a6.
 Every figure that involves a lane is an estimate on the placed lane's model.
 
 .. image:: top-07-place.png

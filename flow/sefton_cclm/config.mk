@@ -56,6 +56,10 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 
+# Most of the top's 13,000 scan inputs are driven straight from a neighbour's output, and the lanes' hold margin
+# of 15 ps gave 11,779 of them a buffer and stopped repair on its buffer limit (RSZ-0060). The top keeps 5 ps.
+export HOLD_SLACK_MARGIN = 5
+
 # clock tree and routing: the top's hooks keep repair buffers off the lanes before each legalization
 # The tree is of BUFx12 alone with a buffer every 60 um, because without one the long branches of a tree over
 # 610 um cost up to 260 ps a stage. Clock gates cluster within 50 um, not across the die.

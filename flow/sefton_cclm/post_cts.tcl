@@ -287,7 +287,12 @@ puts [format "clock: at the fast corner clk registers %.1f to %.1f ps, 90%% with
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper
+# Setup repair gets 300 iterations: the worst endpoints are clock gate enables and long paths across the memory,
+# on which it stood still for over 1,800 iterations. Hold repair can reach its buffer limit (RSZ-0060) on the
+# 13,000 scan inputs, and the flow then goes on with the buffers that it placed.
+if {[catch {repair_timing_helper -max_iterations 300} message]} {
+  puts "clock: repair stopped, $message"
+}
 detailed_placement
 global_connect
 check_placement -verbose
