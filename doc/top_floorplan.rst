@@ -148,6 +148,14 @@ Placement
 
 Global placement runs on the rows that remain in the band and the spine, at a target density of 0.65 and timing driven. At 0.45 it diverged on the tall lanes once the overflow fell below 0.3 and carried on with a wire length 30 times its start. At 0.65 it detects the divergence and returns to its best snapshot (overflow about 0.2), which the legalizer then spreads. Timing-driven placement can leave repair buffers on a lane, out of the legalizer's reach, so every cell that lies on a macro or a blockage after global placement is moved to the nearest free row.
 
+Routing
+-------
+
+Signals route on M2 to M7 with the flow's layer adjustment of 0.25 and no routing blockage. The strips beside
+the memory hold no cells, so the spine's buses pass them and cross the memory on M5 and M7 without meeting cell
+pins. After the tree and its repair, global routing has no overflow, with M3 at 34%, M5 at 31% and M7 at 16% of
+their tracks and 669.7 mm of wire.
+
 Scan chains
 -----------
 
