@@ -1,6 +1,7 @@
 .PHONY: top-final top-eco top-timing top-signoff
 
-TOP_RESULTS = $(CURDIR)/build/top_flow/results/asap7/sefton_cclm
+TOP_WORK ?= $(CURDIR)/build/top_flow
+TOP_RESULTS = $(TOP_WORK)/results/asap7/sefton_cclm
 
 # the top through the clock tree, routing, fill and GDS, on the lane views that top-place uses
 top-final:
@@ -12,12 +13,12 @@ top-final:
 top-eco:
 	mkdir -p $(TOP_RESULTS)/eco
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/sefton_cclm/config.mk \
-	  WORK_HOME=$(CURDIR)/build/top_flow NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/flow/sefton_cclm/eco.tcl \
+	  WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/flow/sefton_cclm/eco.tcl \
 	  ECO_IN=$(TOP_RESULTS)/base/6_final.odb ECO_SPEF=$(TOP_RESULTS)/base/6_final.spef ECO_OUT=$(TOP_RESULTS)/eco/6_1_fill.odb
 	cp $(TOP_RESULTS)/base/6_final.sdc $(TOP_RESULTS)/eco/6_1_fill.sdc
 	cp $(TOP_RESULTS)/base/6_final.sdc $(TOP_RESULTS)/eco/6_final.sdc
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/sefton_cclm/config.mk \
-	  WORK_HOME=$(CURDIR)/build/top_flow NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco do-6_report do-gds
+	  WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_RESULTS)/eco/6_final.odb build/sefton_cclm/final.odb
 	cp $(TOP_RESULTS)/eco/6_final.gds build/sefton_cclm/final.gds
 	cat $(TOP_RESULTS)/eco/6_1_fill.odb.rpt
