@@ -41,6 +41,15 @@ blockage or layer change was needed::
      - 32 min, 30 extra iterations
      - 19 min, of which pin access took most, 1 extra iteration
 
+The top floorplan check passes on the globally routed database as on the placement (``make top-check``, 19 of 19),
+the lockup latches' clock pins included, which now lead back to ``clk`` through the trunk, a tap, a branch and a
+leaf::
+
+   PASS  scan chains     lanes on 0-3 with 12 lockup latches and 4 end registers within 1.6 um of scan_out, [6537, 6537] on 4-5
+   check_top_floorplan: 19 passed, 0 failed
+
+The database is kept as ``build/sefton_cclm/groute.odb``, and the clock tree's as ``build/sefton_cclm/cts.odb``.
+
 Detailed routing
 ----------------
 
