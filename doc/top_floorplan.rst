@@ -146,7 +146,7 @@ The vias between M6 and M7 are placed at a cut pitch of 0.078 um and those betwe
 Placement
 ---------
 
-Global placement runs on the rows that remain in the band and the spine, at a target density of 0.65 and timing driven. At 0.45 it diverged on the tall lanes once the overflow fell below 0.3 and carried on with a wire length 30 times its start. At 0.65 it detects the divergence and returns to its best snapshot (overflow about 0.2), which the legalizer then spreads. Timing-driven placement can leave repair buffers on a lane, out of the legalizer's reach, so every cell that lies on a macro or a blockage after global placement is moved to the nearest free row.
+Global placement runs on the rows that remain in the band and the spine, at a target density of 0.65 and timing driven. At 0.45 it diverged on the tall lanes once the overflow fell below 0.3 and carried on with a wire length 30 times its start. At 0.65 it detects the divergence and returns to its best snapshot (overflow 0.14 to 0.2), which the legalizer then spreads. Timing-driven placement can leave repair buffers on a lane, out of the legalizer's reach, so every cell that lies on a macro or a blockage after global placement is moved to the nearest free row.
 
 Routing
 -------
@@ -161,7 +161,7 @@ Scan chains
 
 The top's own flops are stitched after global placement into chains 4 and 5, the southern half and the northern half. Each chain climbs the west half of its flops row by row and comes back down the east half, so that both of its ends lie near the scan pins on the south edge. The reset synchronizer flops are not scanned.
 
-Chains 0 to 3 run through the lanes as the RTL connects them, ``u_lane0`` to ``u_lane3`` in turn. Each lane has its own clock tree, so a lockup latch stands between consecutive lanes on every one of these chains. The latch is a ``DLLx1_ASAP7_75t_R``, open while ``clk`` is low, placed after global placement beside the receiving lane's ``scan_in`` pin and clocked from the same net as that lane's ``clk``. It holds the bit for half a period, which covers the lanes' insertion delay on the hold side. The twelve latches are named ``scan_lockup_chainC_laneL`` after the chain and the receiving lane.
+Chains 0 to 3 run through the lanes as the RTL connects them, ``u_lane0`` to ``u_lane3`` in turn. Each lane has its own clock tree, so a lockup latch stands between consecutive lanes on every one of these chains. The latch is a ``DLLx1_ASAP7_75t_R``, open while ``clk`` is low, placed after global placement beside the receiving lane's ``scan_in`` pin and clocked by ``clk`` from the register tree of its region. It holds the bit for half a period, which covers the lanes' insertion delay on the hold side. The twelve latches are named ``scan_lockup_chainC_laneL`` after the chain and the receiving lane.
 
 Clock tree
 ----------
