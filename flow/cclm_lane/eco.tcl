@@ -16,6 +16,7 @@ unset_case_analysis [get_ports scan_en]
 
 # scan_en changes only in shift at 10 ns, so its setup at the functional period is no real path; its hold is
 set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
 read_parasitics
 
 proc slack {side} {
@@ -27,17 +28,49 @@ puts "eco: before, setup [format %.1f $setup_before] ps, hold [format %.1f $hold
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
+# pins of every signal net, with the place and master of each instance on it
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set members {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend members "[$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $members]
+  }
+  return $pins
+}
+
 set edits 0
 if {$setup_before < 0 || $hold_before < 0} {
   set count_before [llength [[ord::get_db_block] getInsts]]
   remove_fillers
+  set pins_before [net_pins]
   global_route -start_incremental
-  repair_timing_helper
+
+  # Hold repair after global routing went on past 2,000 endpoints without gain (run lane-10), so it gets one pass.
+  repair_timing_helper -setup
+  repair_timing_helper -hold -max_passes 1
   detailed_placement
+
+  # the router keeps the wires of a net whose pins did not change, so those of every other net go
+  set rerouted 0
+  set pins_after [net_pins]
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_after $name]} continue
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  puts "eco: $rerouted nets to route again"
   global_route -end_incremental
   set edits [expr {[llength [[ord::get_db_block] getInsts]] - $count_before}]
 
-  # the router runs only over the nets that the repair touched
   detailed_route -output_drc $::env(ECO_OUTPUT)_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
   filler_placement $::env(FILL_CELLS)
