@@ -20,3 +20,4 @@ top-07,sefton_cclm,11812a6,detailed placement,-191.2,-6810.6,-8.9,0,,7179,85.1
 lane-10,cclm_lane,31de063,global route (no repair),-37.1,-4585.7,-55.3,0,,16716,55.3
 top-08,sefton_cclm,a60ab9a,clock tree,-124.3,-3214.2,-53.2,,,8446,85.8
 top-09,sefton_cclm,dc35535,global route (no repair),,,,0,,8446,85.8
+lane-11,cclm_lane,31de063,detailed route (stopped in iteration 2),,,,,30654,16716,55.3
