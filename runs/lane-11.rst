@@ -35,8 +35,45 @@ and shorts on M2. Global routing had used M2 at 36% and M3 at 46%, but M4 at 16%
 (lane-10), with the platform's flat adjustment of 0.25 on every layer. Long nets thus stay on the two densest
 layers, where the router spends its time. The global router is now given less of M2 and M3 (0.6 and 0.5) and
 more of M4 to M6 (0.15) by a hook before global routing (flow/cclm_lane/pre_global_route.tcl), so that its
-layer assignment sends the long nets up; that is to be judged by its layer usage and by the router's first
-iteration.
+layer assignment sends the long nets up. A global route of the same tree database with the hook, at 8 threads,
+moved about a fifth of the demand from M2 and M3 to M4 and M5, for 0.7% more wire and no overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              379481        193009           50.86%             0 /  0 /  0
+   M3              733983        399328           54.41%             0 /  0 /  0
+   M4              940042        214176           22.78%             0 /  0 /  0
+   M5              932804        195244           20.93%             0 /  0 /  0
+   M6              620444          6352            1.02%             0 /  0 /  0
+   Total          3606754       1008109           27.95%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 770806 um
+
+.. list-table:: Global routing demand by layer
+   :header-rows: 1
+
+   * - layer
+     - flat 0.25 (lane-10)
+     - 0.6, 0.5 and 0.15
+   * - M2
+     - 281,576
+     - 193,009
+   * - M3
+     - 505,125
+     - 399,328
+   * - M4
+     - 131,632
+     - 214,176
+   * - M5
+     - 83,620
+     - 195,244
+   * - M6
+     - 2,318
+     - 6,352
+   * - wire length
+     - 765.3 mm
+     - 770.8 mm
+
+The lane's flow now uses the hook. Whether the router's first iteration leaves fewer violations and takes less
+time with it has not been measured, because its detailed route did not fit in this pass.
 
 Not done
 --------

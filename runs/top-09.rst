@@ -61,9 +61,9 @@ iteration reached 10% with 44 violations in 16 s::
    [INFO DRT-0195] Start 0th optimization iteration.
        Completing 10% with 44 violations.
 
-It printed nothing more in the next ten minutes. The process was then found stopped (state ``T``) at 8.4 GB,
-with the machine at 41 of its 47 GB and the lane's own detailed route beside it, and it was ended, since it could
-not finish in the time left. So there is no routed database, fill, GDS or ECO round of this floorplan yet, and
+It printed nothing more in the next ten minutes, because the process had been suspended (state ``T``, 8.4 GB) to
+keep the machine's memory for the lane's detailed route beside it, which stood at 33 GB with 41 of the 47 GB in
+use. It was then ended, since it could not finish in the time left. So there is no routed database, fill, GDS or ECO round of this floorplan yet, and
 no DRC count.
 
 Sign-off

@@ -39,7 +39,10 @@ export PLACE_DENSITY = 0.62
 # clock tree: one buffer size, whose wires are estimated on M5 by the hooks
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
-# routing: hold repair after global routing did not converge over 3,000 endpoints behind the tree's gated
+# routing: less of M2 and M3 for global routing, so that long nets go up (run lane-11)
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
+
+# hold repair after global routing did not converge over 3,000 endpoints behind the tree's gated
 # branches (run lane-10), so setup and hold are repaired once, by the ECO stage on the routed lane
 export SKIP_INCREMENTAL_REPAIR = 1
 

@@ -1,0 +1,5 @@
+# M2 and M3 took 440 of 576 mm of wire and nearly all of the router's 30,654 first-pass violations while M4 to M6
+# stood at 16% or less (run lane-11), so global routing sees less of the lower layers and sends long nets up
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4-M6 0.15
