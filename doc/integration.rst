@@ -67,9 +67,9 @@ Not signed off
 
 None of the following is signed off yet:
 
-* The RTL is not frozen, so the lane outline, its port budgets and ``SCORE_WIDTH`` are not fixed. The lane synthesizes to about 107,000 cells against 26,000 planned, and the top's own logic to about 34,000 against 12,000. The lane is laid out on its freeze outline of 135.54 x 248.67 um.
+* The RTL is frozen at ced6ddb and the lane's outline is fixed at 135.54 x 248.67 um, with ``SCORE_WIDTH`` at 4, but the lane's port budgets are still the trial ones, because flat timing has not yet run on extracted parasitics. The lane synthesizes to about 107,000 cells against 26,000 planned, and the top's own logic to about 34,000 against 12,000.
 * No level has been routed in detail. Flat timing over both levels has run on placement parasitics only.
 * The IR drop has not been measured. Its budget rests on 3 mW for each lane memory and 8 mW for the above-line memory.
 * The memories have a typical view only, so every timing figure that rests on them is an estimate.
 
-The throughput is measured at 599.8 cycles per pair on average by the sustained workload run of the lane testbench and 600.0 by that of the top, against the target of 640.
+The throughput is measured at 599.8 cycles per pair on average by the sustained workload run of the lane testbench and 601.5 for the slowest lane by that of the top, with all four lanes busy, against the target of 640.
