@@ -72,8 +72,27 @@ moved about a fifth of the demand from M2 and M3 to M4 and M5, for 0.7% more wir
      - 765.3 mm
      - 770.8 mm
 
-The lane's flow now uses the hook. Whether the router's first iteration leaves fewer violations and takes less
-time with it has not been measured, because its detailed route did not fit in this pass.
+The lane's flow now uses the hook. Its detailed route was started on that global route at 8 threads and stopped
+at half its first iteration, at the end of the session, so only the router's running count can be compared. The
+machine was quieter during the second run, so its times are not a fair comparison:
+
+.. list-table:: Router's first iteration, running count of violations
+   :header-rows: 1
+
+   * - share of the die done
+     - flat 0.25
+     - 0.6, 0.5 and 0.15
+   * - 30%
+     - 6,337 at 9:24
+     - 5,815 at 6:55
+   * - 50%
+     - 6,337 at 20:33
+     - 5,815 at 15:00
+   * - 100%
+     - 21,394 at 66:05 (30,654 after the iteration's last pass)
+     - not reached
+
+Whether the hook shortens the whole route has not been measured.
 
 Not done
 --------

@@ -46,7 +46,7 @@ Closed at this commit:
 - The project's own checks: SLVT share, lane utilization, channels, pin order, register-stage latencies and the IR sum (`make checks`, each shown failing on a doctored input by `make checks-doctored`), the scan shift and four-state simulations (`make scan-sim`, `make four-state`, shown failing by `make scan-doctored`), flat timing over both levels (`make flat-timing`), and `make signoff`, which chains the rebuild, sign-off and all of these.
 
 Open:
-- Neither level is routed in detail. The lane's router left 30,654 violations after a first iteration of 66 minutes at 8 threads (33.5 GB), nearly all on M2 and M3, which carried 440 of 576 mm of wire while M4 to M6 stayed below 16% (lane-11). Global routing of the lane is now given less of M2 and M3 (flow/cclm_lane/pre_global_route.tcl); its effect on the router has not been measured. The top's router was stopped in its first iteration (top-09). So there is no GDS, extraction, ECO run, routed lane view, IR drop, DRC, LVS or full sign-off run at either level, and the lane's port budgets are not yet written from flat timing.
+- Neither level is routed in detail. The lane's router left 30,654 violations after a first iteration of 66 minutes at 8 threads (33.5 GB), nearly all on M2 and M3, which carried 440 of 576 mm of wire while M4 to M6 stayed below 16% (lane-11). Global routing of the lane is now given less of M2 and M3 (flow/cclm_lane/pre_global_route.tcl), which moved a fifth of the demand to M4 and M5; a router run with it stood at 5,815 violations halfway through its first iteration against 6,337 before, and was stopped there. The top's router was stopped in its first iteration (top-09). So there is no GDS, extraction, ECO run, routed lane view, IR drop, DRC, LVS or full sign-off run at either level, and the lane's port budgets are not yet written from flat timing.
 - The lane's clock tree balances its 270 clock gates against the ungated registers only roughly (147 ps of skew at SS), so its tree stage needs 6,329 hold buffers and the hold repair after global routing did not converge (lane-10). That repair is left to the ECO stage, whose script now reroutes only the nets whose pins changed; it has not been run. Hanging the memories' clock pins where the gated corner turns arrive, and balancing the gated branches as the top's tree does, are the fixes in view.
 - The top misses setup by 124.3 ps after its tree (clock-gate enables, the above-line write across the memory, the reconstructed chroma outputs from lane 3's queues) and hold by 53.2 ps (scan inputs behind AXI registers whose `aclk` chain is aligned at SS only), on views of the placed lane without insertion delay (top-08).
 - The lane is 37% over its cell limit (107,220 against 78,000; signoff/pending). Two attempts have missed it, the transform's rework (runs/lane-size) and the adder mapping (lane-09), so a third is still due before the limit can stand as missed.
