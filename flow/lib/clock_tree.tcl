@@ -59,35 +59,51 @@ proc ungated {buffer root} {
   return 0
 }
 
+# the net of the node nearest an instance pin, from a list of {iterm x y}, or NULL for an empty list
+proc nearest_net {iterm nodes} {
+  lassign [centre $iterm] x y
+  set best {}
+  foreach node $nodes {
+    lassign $node output node_x node_y
+    set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $output $distance]
+    }
+  }
+  if {$best eq ""} {
+    return NULL
+  }
+  return [[lindex $best 0] getNet]
+}
+
+# outputs of the tree's leaf buffers fed from the root without a clock gate
+proc ungated_leaves {root} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]] || ![ungated $inst $root]} continue
+    set output [lindex [pins_of $inst output] 0]
+    foreach sink [[$output getNet] getITerms] {
+      if {[$sink isInputSignal] && ![string match clkbuf* [[$sink getInst] getName]]} {
+        lappend leaves [list $output {*}[centre $output]]
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
 proc attach_macro_clocks {} {
-  set block [ord::get_db_block]
+  set leaves [dict create]
   foreach entry $::detached_clocks {
     lassign $entry iterm root
-    lassign [centre $iterm] x y
-    set best NULL
-    set best_distance 0
-    foreach inst [$block getInsts] {
-      if {![string match clkbuf* [$inst getName]] || ![ungated $inst $root]} continue
-      set output [lindex [pins_of $inst output] 0]
-      set leaf 0
-      foreach sink [[$output getNet] getITerms] {
-        if {[$sink isInputSignal] && ![string match clkbuf* [[$sink getInst] getName]]} {
-          set leaf 1
-          break
-        }
-      }
-      if {!$leaf} continue
-      lassign [centre $output] bx by
-      set distance [expr {abs($bx - $x) + abs($by - $y)}]
-      if {$best eq "NULL" || $distance < $best_distance} {
-        set best $output
-        set best_distance $distance
-      }
+    if {![dict exists $leaves $root]} {
+      dict set leaves $root [ungated_leaves $root]
     }
-    if {$best eq "NULL"} {
+    set net [nearest_net $iterm [dict get $leaves $root]]
+    if {$net eq "NULL"} {
       error "clock: no ungated leaf buffer of $root for [[$iterm getInst] getName]"
     }
-    $iterm connect [$best getNet]
+    $iterm connect $net
   }
   puts "clock: [llength $::detached_clocks] memory clock pins on leaf buffers"
 }

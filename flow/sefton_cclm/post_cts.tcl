@@ -129,14 +129,7 @@ foreach inst [block_macros] {
     }
     set lane [$inst getName]
     lassign [centre $iterm] x y
-    set best {}
-    foreach node $trunk {
-      set distance [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
-      if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list [lindex $node 0] $distance]
-      }
-    }
-    set net [add_clock_buffer clock_lane_$lane [[lindex $best 0] getNet] [expr {round($x)}] [expr {round($y)}]]
+    set net [add_clock_buffer clock_lane_$lane [nearest_net $iterm $trunk] [expr {round($x)}] [expr {round($y)}]]
     $iterm connect $net
     dict set lane_inputs $lane [[$block findInst clock_lane_$lane] findITerm A]
   }
@@ -214,19 +207,8 @@ foreach inst [$block getInsts] {
     lappend leaves [list $output {*}[centre $output]]
   }
 }
-proc nearest_leaf {iterm leaves} {
-  lassign [centre $iterm] x y
-  set best {}
-  foreach leaf $leaves {
-    set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list [lindex $leaf 0] $distance]
-    }
-  }
-  return [[lindex $best 0] getNet]
-}
 foreach iterm $memories {
-  $iterm connect [nearest_leaf $iterm $leaves]
+  $iterm connect [nearest_net $iterm $leaves]
 }
 puts "clock: [llength $memories] memory clock pins on register leaves"
 global_connect
