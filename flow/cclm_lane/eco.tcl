@@ -45,7 +45,6 @@ proc net_pins {} {
 
 set edits 0
 if {$setup_before < 0 || $hold_before < 0} {
-  set count_before [llength [[ord::get_db_block] getInsts]]
   remove_fillers
   set pins_before [net_pins]
   global_route -start_incremental
@@ -55,21 +54,18 @@ if {$setup_before < 0 || $hold_before < 0} {
   repair_timing_helper -hold -max_passes 1
   detailed_placement
 
-  # the router keeps the wires of a net whose pins did not change, so those of every other net go
-  set rerouted 0
-  set pins_after [net_pins]
-  foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {![dict exists $pins_after $name]} continue
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name]} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  # The router keeps the wires of a net whose pins did not change, so those of every other net go. A resized or
+  # moved cell changes its nets' pins too, so the count of these nets is also the count of edits.
+  dict for {name members} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $members} continue
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
-    incr rerouted
+    incr edits
   }
-  puts "eco: $rerouted nets to route again"
+  puts "eco: $edits nets to route again"
   global_route -end_incremental
-  set edits [expr {[llength [[ord::get_db_block] getInsts]] - $count_before}]
 
   detailed_route -output_drc $::env(ECO_OUTPUT)_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
