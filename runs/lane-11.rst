@@ -4,7 +4,8 @@ lane-11: detailed routing of the lane, stopped in its second iteration
 The global route of lane-10 (no repair after global routing) went into the flow's detailed routing at 8 threads.
 The router's first iteration took 66 minutes, peaked at 33.5 GB and left 30,654 violations. The second iteration
 reached 10% in 11 minutes, which put the end of routing well past the time left in the session, and the run was
-stopped there. No routed database, GDS or SPEF exists from this run.
+stopped there. No routed database, GDS or SPEF exists from this run, so it has no layout picture of its own; the
+global route it started from is pictured in lane-10.
 
 Router's lines
 --------------

@@ -7,6 +7,13 @@ Global routing ran without its incremental repair
 (``SKIP_INCREMENTAL_REPAIR=1``), because setup repair after the tree had stood still on the same endpoints, and
 detailed routing was given ten iterations (``DETAILED_ROUTE_END_ITERATION=10``) to fit the time left.
 
+.. image:: top-09-groute.png
+   :width: 40%
+
+The picture is the globally routed top (``make top-image`` on build/sefton_cclm/groute.odb, with the placed lane's
+LEF): the lanes' M5 and M6 supply straps, the top's cells in the spine and the band, and the blockages of the
+channels and of the memory's strips.
+
 Global routing
 --------------
 
