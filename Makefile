@@ -73,11 +73,10 @@ image:
 
 # top level through global placement on the lane's abstract, its floorplan check and picture
 KIT = $(FLOW_HOME)/platforms/asap7
-TOP = $(MAKE) LEVEL=sefton_cclm WORK=$(CURDIR)/build/top_flow
+TOP = $(MAKE) LEVEL=sefton_cclm WORK=$(TOP_WORK)
 TOP_ODB ?= build/sefton_cclm/legal.odb
 TOP_PNG ?= build/sefton_cclm/placed.png
-TOP_LANE_LEF = $(abspath $(firstword $(wildcard build/cclm_lane/abstract/cclm_lane.lef build/top_flow/lane_abstract/cclm_lane.lef \
-  build/top_flow/placeholder/cclm_lane.lef)))
+TOP_LANE_LEF = $(abspath $(or $(LANE_VIEWS),build/cclm_lane/abstract))/cclm_lane.lef
 top-place:
 	$(TOP) gplace gate
 
@@ -85,6 +84,7 @@ top-check:
 	openroad -python -no_splash -exit scripts/check_top_floorplan.py --odb $(TOP_ODB)
 
 top-image:
+	@test -f $(TOP_LANE_LEF) || { echo "top-image: no lane LEF $(TOP_LANE_LEF), name the views with LANE_VIEWS"; exit 1; }
 	ODB_FILE=$(CURDIR)/$(TOP_ODB) DEF_FILE=$(CURDIR)/$(TOP_ODB:.odb=.def) \
 	  openroad -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl
 	klayout -zz -r flow/sefton_cclm/picture.py -rd def=$(TOP_ODB:.odb=.def) -rd png=$(TOP_PNG) \
@@ -100,7 +100,7 @@ top-lane-abstract:
 
 top-power-sources:
 	openroad -python -no_splash -exit scripts/gen_power_sources.py \
-	  --odb build/top_flow/results/asap7/sefton_cclm/base/2_floorplan.odb
+	  --odb $(TOP_WORK)/results/asap7/sefton_cclm/base/2_floorplan.odb
 
 # CI judges constraints, macros and supplies, not slack, so its global placement is not timing driven
 ci-place:

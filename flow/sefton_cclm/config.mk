@@ -15,13 +15,16 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 # the front end reads the lane's own sources too, whose register files it only knows from their Liberty
 export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-# Lane views: the lane's own abstract, else views written from the placed lane (make top-lane-abstract), else
-# a private placeholder, else none, which serves synthesis alone. The lane's module then comes from its
-# Liberty: with its source read as well, the front end gives the instances a parameter that the Liberty cell
-# lacks, and the hierarchy check stops.
-LANE_VIEWS ?= $(firstword $(wildcard $(PROJECT_DIR)/build/cclm_lane/abstract $(PROJECT_DIR)/build/top_flow/lane_abstract \
-  $(PROJECT_DIR)/build/top_flow/placeholder))
+# Lane views: the lane's own abstract, or the folder that LANE_VIEWS names, and none for synthesis alone. The
+# lane's module then comes from its Liberty: with its source read as well, the front end gives the instances a
+# parameter that the Liberty cell lacks, and the hierarchy check stops. Older views are never picked up in their
+# place, because a lane of another size would silently give the top another outline, so a named folder without
+# its LEF and Liberty stops the flow.
+LANE_VIEWS ?= $(wildcard $(PROJECT_DIR)/build/cclm_lane/abstract)
 ifneq ($(LANE_VIEWS),)
+ifneq ($(words $(wildcard $(LANE_VIEWS)/cclm_lane.lef $(LANE_VIEWS)/cclm_lane.lib)),2)
+$(error lane views $(LANE_VIEWS) lack cclm_lane.lef or cclm_lane.lib)
+endif
 export LANE_LEF = $(LANE_VIEWS)/cclm_lane.lef
 export ADDITIONAL_LEFS += $(LANE_LEF)
 export ADDITIONAL_LIBS += $(LANE_VIEWS)/cclm_lane.lib
