@@ -87,8 +87,10 @@ def next_link(net, chain, lanes, end):
 
 def follow_chain(block, chain, lanes):
     # lanes, lockup latches, plain registers and scan flops from scan_in to scan_out, and where it stops
-    end = block.findBTerm(f"scan_out[{chain}]")
-    net = block.findBTerm(f"scan_in[{chain}]").getNet()
+    start, end = block.findBTerm(f"scan_in[{chain}]"), block.findBTerm(f"scan_out[{chain}]")
+    if start is None or end is None:
+        return [], [], f"no port scan_in[{chain}] or scan_out[{chain}]"
+    net = start.getNet()
     passed, flops = [], []
     limit = len(block.getInsts())
     while net is not None and len(flops) <= limit:
@@ -135,7 +137,10 @@ def main():
     parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
     arguments = parser.parse_args()
 
-    block = checking.read_block(arguments.odb)
+    block = checking.open_block(arguments.odb, "check_top_floorplan")
+    if block is None or block.getName() != "sefton_cclm":
+        design = "no design" if block is None else f"the design {block.getName()}"
+        checking.verdict("check_top_floorplan", False, f"{arguments.odb} holds {design}, not sefton_cclm")
     unit = block.getDbUnitsPerMicron()
     die = box_of(block.getDieArea())
     core = box_of(block.getCoreArea())
