@@ -67,14 +67,56 @@ proc register_mean {pin} {
 
 # Stages that bring a group to the target at both corners, by least squares. A stage costs 24 ps at the slow
 # corner and 14 ps at the fast one, and the tree's loaded stages differ more between the corners than that.
-proc align_stages {mean target} {
-  set slow [expr {[lindex $target 0] - [lindex $mean 0]}]
-  set fast [expr {[lindex $target 1] - [lindex $mean 1]}]
+proc gap_stages {gap} {
+  lassign $gap slow fast
   set stages [expr {($slow * $::delay_stage_ps + $fast * $::fast_stage_ps) /
     ($::delay_stage_ps * $::delay_stage_ps + $::fast_stage_ps * $::fast_stage_ps)}]
   return [expr {max(0, round($stages))}]
 }
 set ::fast_stage_ps 14.0
+
+# Hops and stacked stages that meet a gap at both corners. A stacked stage is gate delay alone, which at the fast
+# corner is 0.6 of the slow one, while a hop adds wire, whose delay is the same at both. A chain of stacked stages
+# alone that meets the slow corner therefore comes early at the fast one, by 46 ps on the band's 25 stages.
+proc chain_mix {gap hop} {
+  lassign $gap slow fast
+  lassign $hop hop_slow hop_fast
+  set stacked_slow $::delay_stage_ps
+  set stacked_fast $::fast_stage_ps
+  set determinant [expr {$hop_slow * $stacked_fast - $stacked_slow * $hop_fast}]
+  set hops [expr {($slow * $stacked_fast - $stacked_slow * $fast) / $determinant}]
+  set stages [expr {($hop_slow * $fast - $hop_fast * $slow) / $determinant}]
+  if {$hops < 0} {
+    set hops 0
+    set stages [expr {($slow * $stacked_slow + $fast * $stacked_fast) / ($stacked_slow ** 2 + $stacked_fast ** 2)}]
+  } elseif {$stages < 0} {
+    set stages 0
+    set hops [expr {($slow * $hop_slow + $fast * $hop_fast) / ($hop_slow ** 2 + $hop_fast ** 2)}]
+  }
+  return [list [expr {min(30, max(0, round($hops)))}] [expr {min(60, max(0, round($stages)))}]]
+}
+
+# A chain ahead of one clock input: hops back and forth along one axis across the input's location, then
+# stacked stages where the last hop ends, for the legalizer to spread.
+proc delay_clock_mix {iterm name hops stages length axis} {
+  if {$hops + $stages <= 0} {
+    return 0
+  }
+  set net [$iterm getNet]
+  lassign [centre $iterm] x y
+  set side -1
+  for {set stage 0} {$stage < $hops + $stages} {incr stage} {
+    if {$stage <= $hops} {
+      set offset [expr {$hops ? $side * $length / 2 : 0}]
+      set side [expr {-$side}]
+    }
+    set at [expr {$axis eq "x" ? [list [expr {$x + $offset}] $y] : [list $x [expr {$y + $offset}]]}]
+    set net [add_clock_buffer ${name}_$stage $net {*}[lmap value $at {expr {round($value)}}]]
+  }
+  $iterm disconnect
+  $iterm connect $net
+  return [expr {$hops + $stages}]
+}
 
 proc gate_means {tap} {
   set means {}
@@ -88,10 +130,16 @@ proc gate_means {tap} {
   return $means
 }
 
-# Insertion delay of the lane at the slow corner, midway between its views' shortest and longest clock path.
-# The placed lane's views have an ideal clock and no such arcs, so the lane's registers take its pin's arrival.
-proc lane_insertion {} {
-  set handle [open [file dirname $::env(LANE_LEF)]/cclm_lane.lib]
+# Insertion delay of the lane at one corner, midway between the shortest and the longest clock path of the view
+# that the flow reads for that corner. The placed lane's views have an ideal clock and no such arcs, so the
+# lane's registers then take its pin's arrival.
+proc lane_insertion {corner} {
+  set files $::env([string toupper $corner]_LIB_FILES)
+  set view [lsearch -inline -glob $files */cclm_lane*.lib]
+  if {$view eq ""} {
+    error "clock: no lane view among the $corner libraries"
+  }
+  set handle [open $view]
   set text [read $handle]
   close $handle
   set clock_pin [string first {pin("clk")} $text]
@@ -105,7 +153,28 @@ proc lane_insertion {} {
   if {![llength $values]} {
     return 0.0
   }
+  puts [format "clock: lane view %s, clock tree path %s ps" [file tail $view] [join $values " to "]]
   return [mean_of $values]
+}
+
+# the region's tap and the clock gate above a group's input, NULL where there is none, as for a lane
+proc clock_parents {iterm} {
+  set gate NULL
+  set inst [$iterm getInst]
+  while {$inst ne "NULL"} {
+    if {[string match clock_tap_* [$inst getName]]} {
+      return [list $inst $gate]
+    }
+    set input A
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set input CLK
+      if {$gate eq "NULL"} {
+        set gate $inst
+      }
+    }
+    set inst [driver_of [[$inst findITerm $input] getNet]]
+  }
+  return [list NULL $gate]
 }
 
 # Each lane's clock pin gets a buffer of its own, fed from the trunk buffer nearest to it, so that the lane
@@ -144,8 +213,8 @@ global_connect
 # a second round corrects what the first left.
 set ::clock_tree_built 1
 clock_tree_timing
-set insertion [lane_insertion]
-puts [format "clock: lane insertion delay %.1f ps" $insertion]
+set insertion [list [lane_insertion slow] [lane_insertion fast]]
+puts [format "clock: lane insertion delay %.1f ps slow, %.1f ps fast" {*}$insertion]
 for {set round 0} {$round < 2} {incr round} {
   set groups {}
   foreach branch [get_cells -quiet clock_branch_*] {
@@ -157,29 +226,74 @@ for {set round 0} {$round < 2} {incr round} {
   }
   dict for {lane input} $lane_inputs {
     lassign [clock_arrival [get_pins clock_lane_$lane/Y]] slow fast
-    dict set groups $lane [list $input [list [expr {$slow + $insertion}] [expr {$fast + $insertion}]]]
+    dict set groups $lane [list $input [list [expr {$slow + [lindex $insertion 0]}] [expr {$fast + [lindex $insertion 1]}]]]
   }
 
-  # the latest group at the slow corner is the target at both
-  if {$round == 0} {
-    set target {0 0}
-    dict for {group entry} $groups {
-      if {[lindex $entry 1 0] > [lindex $target 0]} {
-        set target [lindex $entry 1]
-        set latest $group
-      }
+  # The latest group at the slow corner is the target at both. A group that the first round brought past the
+  # target sets it for the second, because the chains' wire to and from the hops is not known before.
+  set target {0 0}
+  dict for {group entry} $groups {
+    if {[lindex $entry 1 0] > [lindex $target 0]} {
+      set target [lindex $entry 1]
+      set latest $group
     }
   }
+  set gaps {}
+  dict for {group entry} $groups {
+    dict set gaps $group [lmap time [lindex $entry 1] goal $target {expr {$goal - $time}}]
+  }
+
+  # The delay that every group of a tap shares stands ahead of the tap, in hops and stacked stages that meet
+  # both corners for the tap's latest group. What a clock gate's groups still share stands ahead of the gate,
+  # so that the gate's clock comes with its registers and its enable gets their cycle.
   set added 0
+  set taps {}
+  set gates {}
+  dict for {group entry} $groups {
+    lassign [clock_parents [lindex $entry 0]] tap gate
+    if {$tap ne "NULL"} {
+      dict lappend taps [$tap getName] $group
+    }
+    if {$gate ne "NULL"} {
+      dict lappend gates [$gate getName] $group
+    }
+  }
+  set tap_hop_ps {56.8 38.9}
+  dict for {name members} $taps {
+    set least [lindex [lsort -real -index 1 [lmap group $members {list $group [lindex [dict get $gaps $group] 0]}]] 0 0]
+    lassign [chain_mix [dict get $gaps $least] $tap_hop_ps] hops stages
+    set axis [expr {[string match *band* $name] ? "x" : "y"}]
+    set input [[$block findInst $name] findITerm A]
+    incr added [delay_clock_mix $input clock_align_${name}_$round $hops $stages [dbu 100.0] $axis]
+    set delay [lmap hop $tap_hop_ps stage [list $::delay_stage_ps $::fast_stage_ps] {expr {$hops * $hop + $stages * $stage}}]
+    foreach group $members {
+      dict set gaps $group [lmap gap [dict get $gaps $group] part $delay {expr {$gap - $part}}]
+    }
+    if {$hops + $stages} {
+      puts [format "clock: %d %-26s %d hops and %2d stages ahead of the tap" $round $name $hops $stages]
+    }
+  }
+  set gate_count 0
+  dict for {name members} $gates {
+    set stages [tcl::mathfunc::min {*}[lmap group $members {gap_stages [dict get $gaps $group]}]]
+    set input [[$block findInst $name] findITerm CLK]
+    incr added [delay_clock_input $input clock_gate_align_${gate_count}_$round $stages]
+    foreach group $members {
+      dict set gaps $group [lmap gap [dict get $gaps $group] stage [list $::delay_stage_ps $::fast_stage_ps] {
+        expr {$gap - $stages * $stage}}]
+    }
+    incr gate_count
+  }
+
   set errors {}
   dict for {group entry} $groups {
-    lassign $entry input mean
-    set stages [align_stages $mean $target]
-    incr added [delay_clock_input $input clock_align_${group}_$round $stages]
-    lappend errors [expr {[lindex $mean 0] + $stages * $::delay_stage_ps - [lindex $target 0]}] \
-      [expr {[lindex $mean 1] + $stages * $::fast_stage_ps - [lindex $target 1]}]
-    if {![string match gate* $group] || $stages > 8} {
-      puts [format "clock: %d %-14s %6.1f ps slow, %6.1f ps fast, %2d stages" $round $group {*}$mean $stages]
+    set gap [dict get $gaps $group]
+    set stages [gap_stages $gap]
+    incr added [delay_clock_input [lindex $entry 0] clock_align_${group}_$round $stages]
+    lappend errors [expr {$stages * $::delay_stage_ps - [lindex $gap 0]}] [expr {$stages * $::fast_stage_ps - [lindex $gap 1]}]
+    if {![string match gate* $group] || $stages > 4} {
+      puts [format "clock: %d %-14s %6.1f ps slow, %6.1f ps fast, %2d stages of its own" $round $group \
+        {*}[lindex $entry 1] $stages]
     }
   }
   puts [format "clock: round %d, target %.1f ps slow and %.1f ps fast (%s), %d buffers, expected within %.1f to %.1f ps" \
@@ -216,36 +330,46 @@ global_connect
 # port budgets now count from the tree's mean arrival
 clock_tree_timing
 
-# aclk has its own pin and a tree of 95 registers, far shallower than that of clk, although the two are timed as
-# one synchronous pair. A chain of buffers at the aclk pin brings its mean arrival to that of clk.
-set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
-set stages [expr {max(0, min(60, round($gap / $::delay_stage_ps)))}]
+# aclk has its own pin and a tree of 88 registers, far shallower than that of clk, although the two are timed as
+# one synchronous pair, so a chain at the aclk pin brings its mean arrival to that of clk at both corners.
+# Much of the delay of clk is wire, so the chain mixes stacked stages with hops of 140 um across the band (78 ps
+# slow and 56 ps fast each), in the numbers that meet both corners. A second round corrects what the first left.
+set hop_length [dbu 140.0]
+set aclk_hop_ps {77.5 55.6}
 set net [[$block findBTerm aclk] getNet]
-set sinks {}
-foreach iterm [$net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend sinks $iterm
-  }
-}
 set pin [lindex [[lindex [[$block findBTerm aclk] getBPins] 0] getBoxes] 0]
-set master [[ord::get_db] findMaster $::trunk_master]
-for {set stage 0} {$stage < $stages} {incr stage} {
-  set buffer [odb::dbInst_create $block $master aclk_delay_$stage]
-  set next [odb::dbNet_create $block aclk_delay_$stage]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $next
-  $buffer setLocation [$pin xMin] [$pin yMin]
-  $buffer setPlacementStatus PLACED
-  set net $next
+set x [$pin xMin]
+set y [expr {[$pin yMin] + [dbu 1.0]}]
+set direction [expr {$x > [[$block getDieArea] dx] / 2 ? -1 : 1}]
+set count 0
+for {set round 0} {$round < 2} {incr round} {
+  set gap [lmap corner {slow fast} {expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival aclk $corner]}}]
+  lassign [chain_mix $gap $aclk_hop_ps] hops stages
+  puts [format "clock: %d aclk %.1f ps slow, %.1f ps fast before clk, %d hops and %d stacked stages" \
+    $round {*}$gap $hops $stages]
+  if {!$hops && !$stages} break
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  for {set stage 0} {$stage < $hops + $stages} {incr stage} {
+    set net [add_clock_buffer aclk_delay_$count $net $x $y]
+    if {$stage < $hops} {
+      set x [expr {$x + $direction * $hop_length}]
+      set direction [expr {-$direction}]
+    }
+    incr count
+  }
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
+  }
+  detailed_placement
+  global_connect
+  clock_tree_timing
 }
-foreach sink $sinks {
-  $sink disconnect
-  $sink connect $net
-}
-puts [format "clock: aclk %.1f ps before clk, %d buffers at its pin" $gap $stages]
-detailed_placement
-global_connect
-clock_tree_timing
 
 # spread of the registers' arrivals
 set times {}
@@ -263,9 +387,14 @@ set count [llength $times]
 puts [format "clock: mean arrival clk %.1f ps, aclk %.1f ps, clk registers %.1f to %.1f ps, 90%% within %.1f to %.1f ps" \
   [mean_clock_arrival clk slow] [mean_clock_arrival aclk slow] [lindex $times 0] [lindex $times end] \
   [lindex $times [expr {$count / 20}]] [lindex $times [expr {$count - 1 - $count / 20}]]]
-puts [format "clock: at the fast corner clk registers %.1f to %.1f ps, 90%% within %.1f to %.1f ps" \
-  [lindex $fast_times 0] [lindex $fast_times end] [lindex $fast_times [expr {$count / 20}]] \
-  [lindex $fast_times [expr {$count - 1 - $count / 20}]]]
+puts [format "clock: at the fast corner clk %.1f ps, aclk %.1f ps, clk registers %.1f to %.1f ps, 90%% within %.1f to %.1f ps" \
+  [mean_clock_arrival clk fast] [mean_clock_arrival aclk fast] [lindex $fast_times 0] [lindex $fast_times end] \
+  [lindex $fast_times [expr {$count / 20}]] [lindex $fast_times [expr {$count - 1 - $count / 20}]]]
+dict for {lane input} $lane_inputs {
+  lassign [clock_arrival [get_pins $lane/clk]] slow fast
+  puts [format "clock: %s pin %.1f ps slow, %.1f ps fast, its registers' mean %.1f ps slow, %.1f ps fast" $lane \
+    $slow $fast [expr {$slow + [lindex $insertion 0]}] [expr {$fast + [lindex $insertion 1]}]]
+}
 report_worst_slack -max
 report_worst_slack -min
 
