@@ -153,8 +153,8 @@ Routing
 
 Signals route on M2 to M7 with the flow's layer adjustment of 0.25 and no routing blockage. The strips beside
 the memory hold no cells, so the spine's buses pass them and cross the memory on M5 and M7 without meeting cell
-pins. After the tree and its repair, global routing has no overflow, with M3 at 34%, M5 at 31% and M7 at 16% of
-their tracks and 669.7 mm of wire.
+pins. After the tree and its repair, global routing has no overflow, with M3 at 34%, M5 at 31% and M7 at 15% of
+their tracks and 672.6 mm of wire.
 
 Scan chains
 -----------
@@ -217,15 +217,24 @@ tree builder runs on ``aclk`` alone. Its H-trees under the same taps took five l
 register tap and 300 to 420 ps below a gate tap, and brought the latest registers to 793 ps.
 
 After the tree, the mean arrival of the registers under every branch is measured at both corners, and that of
-each lane, whose registers follow its pin by the insertion delay that its views give (the midpoint of the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its ``clk`` pin, zero for the placed lane's ideal
-views). Each lane's pin has a BUFx12 of its own, fed from the nearest trunk buffer. The latest group at the slow
-corner sets the target at both corners, and a chain of BUFx12 ahead of each branch and each lane buffer brings
-its group to it. A stage costs 24 ps at the slow corner and 14 ps at the fast one, while the tree's loaded stages
-scale by more between the corners, so the number of stages is chosen by least squares over both. A second round
-corrects what the first left. The memory then hangs on the nearest ungated leaf. ``aclk``'s tree has 88 registers
-and is far shallower than that of ``clk``, although the two are timed as one synchronous pair, so a chain of
-BUFx12 at the ``aclk`` pin brings its mean arrival to that of ``clk``.
+each lane, whose registers follow its pin by the insertion delay that its views give for the corner (the midpoint
+of the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its ``clk`` pin, zero for ideal views). On the
+views of the lane's tree that is 357.6 ps at the slow corner and 227.2 ps at the fast one, within 10 ps of the
+lane's port registers. Each lane's pin has a BUFx12 of its own, fed from the nearest trunk buffer. The latest
+group at the slow corner sets the target at both corners, which with these views is a lane of the north pair,
+whose pin the trunk reaches at about 395 ps.
+
+Every other group is brought to the target by delay in three places. What all groups of a tap share stands ahead
+of the tap, what the branches of one clock gate still share stands ahead of the gate, and each branch and each
+lane buffer gets the remainder. Delay ahead of the gate keeps the gate's clock with its registers, so that its
+enable gets their whole cycle. A BUFx12 stacked on the next costs 24 ps at the slow corner and 14 ps at the fast
+one, which is gate delay alone, while much of the delay of the trunk and the taps is wire, whose delay is the same
+at both corners. A chain of stacked stages that meets the slow corner therefore comes early at the fast one. The
+chain ahead of a tap mixes stacked stages with hops of 100 um across the tap (56.8 ps slow and 38.9 ps fast
+each, along the band or up and down a station), in the numbers that meet both corners for the tap's latest group.
+The chains ahead of a gate, a branch or a lane buffer are short and are sized by least squares over both corners.
+A second round corrects what the first left, with the latest group at the slow corner as its target. The memory
+then hangs on the nearest ungated leaf.
 
 .. list-table::
    :header-rows: 1
@@ -233,36 +242,43 @@ BUFx12 at the ``aclk`` pin brings its mean arrival to that of ``clk``.
 
    * - group
      - mean arrival before, slow and fast (ps)
-     - delay stages
+     - chain ahead of the tap or pin
    * - band registers (5 branches)
      - 177 to 193, 117 to 130
-     - 14 to 15
+     - 7 hops, 8 stages
    * - south station registers (10 branches)
      - 277 to 296, 180 to 202
-     - 9 to 10
+     - 5 hops, 8 stages
    * - north station registers (11 branches)
      - 482 to 500, 325 to 343
-     - 1
-   * - gated branches (157)
-     - 182 to 512, 117 to 354
-     - 0 to 15
-   * - ``u_lane0``, ``u_lane2`` (pin)
-     - 216, 141
-     - 13
-   * - ``u_lane1``, ``u_lane3`` (pin)
-     - 392, 267
-     - 5
+     - 1 hop, 9 stages
+   * - clock gates (157 branches)
+     - 182 to 512, 117 to 357
+     - band 8 hops and 6 stages, south station 1 hop and 10 stages, north station 4 hops and 4 stages
+   * - ``u_lane0``, ``u_lane2`` (registers)
+     - 582, 372
+     - 10 stages
+   * - ``u_lane1``, ``u_lane3`` (registers)
+     - 758, 498
+     - 2 stages
 
-The target is 511.6 ps at the slow corner and 353.5 ps at the fast one, set by a gated branch of the north
-station. After both rounds every ``clk`` register arrives between 499.3 and 541.6 ps at the slow corner and
-between 318.3 and 358.7 ps at the fast one. The trunk reaches the north station in about 365 ps, 0.85 ps per um,
-and the two levels below a tap add about 110 ps. Once the lanes' views carry an insertion delay, a north lane's
-registers arrive at its pin's 392 ps plus that delay, and the lanes then set the target.
+The second round set the target at 816.1 ps at the slow corner and 546.4 ps at the fast one, because the wire
+to and from the first round's hops had made the top's groups later than the lanes. After both rounds the mean
+arrival of the ``clk`` registers is 817.0 ps at the slow corner and 522.5 ps at the fast one, 90% of them within
+793.4 to 835.2 ps and 507.0 to 544.2 ps. The lanes' registers follow at 829.8 to 831.8 ps and 524.7 to 543.5 ps.
+These figures rest on placement estimates. On the global route a hop costs about 5 ps more at the fast corner,
+so the band's registers come up to 40 ps later there than the south station's gated ones.
+
+``aclk``'s tree has 88 registers and is far shallower than that of ``clk``, although the two are timed as one
+synchronous pair. A chain at the ``aclk`` pin brings its mean arrival to that of ``clk`` at both corners, mixing
+stacked stages with hops of 140 um across the band (77.5 ps slow and 55.6 ps fast each). It has 4 hops and 19
+stages, and brings ``aclk`` to 811.9 ps at the slow corner and 526.1 ps at the fast one.
 
 The tree has 1,106 leaves, 26 branches under the register taps and 157 under the clock gates. Timing repair
 follows the tree with a hold margin of 5 ps and 300 iterations of setup repair. Most of the 13,000 scan inputs are
-driven straight from a neighbour's output, and the lanes' margin of 15 ps gave 11,779 of them a hold buffer before
-repair stopped on its buffer limit.
+driven straight from a neighbour's output, and neighbours on a chain often lie under different taps, whose clock
+paths part at the first trunk buffer. With a latency of 820 ps the derates then count about 50 ps at the fast
+corner on such a pair, which hold repair meets with buffers on the scan inputs (7,223 after the tree).
 
 Checks
 ------
