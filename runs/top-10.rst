@@ -4,7 +4,9 @@ top-10: the top's tree on lane views that carry the lane's clock tree
 The clock tree step ran again on the detailed placement of top-07 (``build/sefton_cclm/placed.odb``), this time
 on the views written from the lane's globally routed database, one corner a file, so that each lane's registers
 follow its clock pin by the lane's own insertion delay. The flow ran in a work folder of its own with
-``LANE_VIEWS`` named on the command line. Every figure that involves a lane is an estimate on those views.
+``LANE_VIEWS`` named on the command line, from commit 59e3e23 with a working copy of ``post_cts.tcl`` that had
+the per-corner insertion, the chains ahead of the taps and the chain of ``aclk``. Commit 0ae491e holds it with
+the changes of top-11. Every figure that involves a lane is an estimate on those views.
 
 Lane insertion delay
 --------------------
