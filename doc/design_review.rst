@@ -123,7 +123,7 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - Three pictures can be in the schedule at once (1024x512, 384x256 and 128x128), but the picture queue has two entries, so the third START is refused and dispatch stops.
      - serious
      - Fixed. Row 0 of a picture starts after the last step of the picture two before it.
-     - ``top`` test=workload on top_workload, whose third picture starts in the step after the first picture's last step (13, where the row lag alone gives 10). The testbench writes a third START only once STATUS shows a free queue entry, here and in test=pictures, and fails on a refused START. A dispatcher without the rule is not caught, because at the third picture's join the source offers a block of the first picture, so the dispatcher defers the third picture to the same place (a copy of the dispatcher without the rule passed test=workload on the earlier 576x288 case, and that copy has not been run on the 832x416 case). Model tests ``test_at_most_two_pictures_per_step`` and ``test_top_cases_reach_the_picture_rules``.
+     - ``top`` test=workload on top_workload, whose third picture starts in the step after the first picture's last step (13, where the row lag and lane 0 give 12), while the second picture (448x160) runs until step 13 with two blocks in that step. The testbench writes a third START only once STATUS shows a free queue entry, here and in test=pictures, and fails on a refused START. A copy of the dispatcher without the rule tries the third picture in step 12, where the source offers a block of the first picture, so it defers the third picture behind the whole second one, to step 14. That copy fails test=workload at block 407 of 409 and passes the other six top runs (run bench-02). Model tests ``test_at_most_two_pictures_per_step`` and ``test_top_cases_reach_the_picture_rules``, which both fail on a model without the rule.
    * - F4
      - Whether a next picture exists is not known where its first row would join, so the last picture would wait for ever, or the order would depend on when START arrives.
      - serious

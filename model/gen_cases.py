@@ -23,10 +23,15 @@ ECC_DOUBLE = (20, (11, 30))
 # row 0 is in its last CTU and all four lanes are busy at once. The second picture joins the first, and the third
 # picture's row 0 waits for the end of the first. Width 832 puts two blocks into the first picture's last step, so
 # a third picture started in that step would change the order.
-WORKLOAD = (Picture(832, 416, 32), Picture(32, 32, 22), Picture(32, 32, 42))
+# The second picture is four CTUs wide and two rows high, so it is still in the schedule when the third starts, and
+# the last step of its row 1 holds two blocks. A dispatcher that lets the third picture try to join in step 12
+# finds a block of the first picture there and defers the third behind the whole second, which moves one block.
+WORKLOAD = (Picture(832, 416, 32), Picture(448, 160, 22), Picture(32, 32, 42))
 
-# top_pictures: the second picture joins the first and rewrites its above line, the third is deferred
-PICTURES = (Picture(320, 160, 27), Picture(288, 160, 37), Picture(32, 32, 22))
+# top_pictures: the second picture joins the first and rewrites its above line, the third is deferred. The last CTU
+# of the second picture's row 1 holds two blocks, so the deferral puts the third picture's block behind the second of
+# them, where a join would put it in between.
+PICTURES = (Picture(288, 160, 27), Picture(320, 160, 37), Picture(32, 32, 22))
 PICTURES_DEFERRED = {2}
 
 # lane_pictures: lane 0 on CTU row 0 of two pictures. The first ends on a CTU one block wide, so its last block

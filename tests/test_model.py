@@ -184,6 +184,12 @@ def test_top_cases_reach_the_picture_rules():
              if number == 0 and start + WORKLOAD[0].ctu_columns - 1 == last[0]]
     assert sum(inside(WORKLOAD[0], row, column, block_x(k), block_y(k)) for row, column in final for k in range(16)) > 1
 
+    # A dispatcher without the rule tries the third picture at the row lag, meets a block of the first picture and
+    # defers the third behind the whole second, so the second must outlast the rule's step and the orders differ.
+    join = max(previous + 2, starts[1] + WORKLOAD[1].ctu_columns)
+    assert join < starts[2] <= last[1]
+    assert dispatch_order(WORKLOAD) != dispatch_order(WORKLOAD, deferred={2})
+
     # top_pictures: the second joins the first, and the third is deferred where it would join the second
     joined = row_schedule(PICTURES)
     last = last_steps(PICTURES, joined)
@@ -193,6 +199,7 @@ def test_top_cases_reach_the_picture_rules():
     order = dispatch_order(PICTURES, PICTURES_DEFERRED)
     third = [b.picture for b in order].index(2)
     assert all(block.picture == 2 for block in order[third:])
+    assert order != dispatch_order(PICTURES)
     assert PICTURES[0].width != PICTURES[1].width and len({p.qp for p in PICTURES}) == 3
 
 

@@ -52,8 +52,8 @@ Open:
 - The lane is 37% over its cell limit (107,220 against 78,000; signoff/pending). Two attempts have missed it, the transform's rework (runs/lane-size) and the adder mapping (lane-09), so a third is still due before the limit can stand as missed.
 - Flat timing has run on placement estimates only (flat-00).
 - Mutant survivors (runs/mutants-01): lane 2 and top 4. Four of them change no output, by the arguments in the run record: the inverted sign carry of the inverse vertical engine cancels over a vector's four phases, the scorer's residual start stuck at 1 fills the first-flag queue with the flag of the block last scored, which is the right one whenever a block's first coefficient beat leaves, the register-file read flag stuck at 1 loads data that no reader takes, and the dispatcher's `slot_last_bx` loaded in reset is rewritten before it is read. The recon collector's inverted block flag moves only the cycle in which an input beat is taken, which no data check sees. The downsampler's line flag stuck at 1 is caught by the lane testbench, but the top case that reaches it in lane 1 would take about 96,000 more cycles.
-- The lane and top testbenches together take more than the 40 s aimed at: timed one after another at a load of 7 to 8.5, 11.1 to 15.8 s and 36.4 to 41.9 s (runs/mutants-01).
-- Tests still partial: F3 (a dispatcher without the two-picture rule passed the top testbench on the earlier workload and has not been tried on the present one) and no testbench run at `SCORE_WIDTH` 8 (R13 rests on run lane-width).
+- The lane and top testbenches took 28.2 to 29.1 s together, one run after another at a load of 11.2 to 11.9 (6.6 to 6.8 s and 21.5 to 22.4 s), where the same programs took 47.6 to 57.6 s on the machine of runs/mutants-01, so whether they stay under the 40 s aimed at depends on the machine's state. A top cycle costs 0.08 to 0.14 ms, set by the RTL, and no run could be shortened without losing a check (runs/bench-02).
+- Tests still partial: no testbench run at `SCORE_WIDTH` 8 (R13 rests on run lane-width).
 - Near copies still to merge: the two register-file wrappers and their memory models, the quantizer's and dequantizer's carry-save rows, the benches' random, verdict and file-reading routines, and the block that arms the RTL assertions after the first long reset (ten RTL units). They were left at RTL freeze, because a change would move the mutant draw and the lane's netlist.
 
 ## Tools
