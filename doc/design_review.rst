@@ -18,7 +18,7 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - The transpose buffers move four coefficients per cycle, so Cb and Cr take 256 cycles through the transform. With fit 13 and scoring 384 a straight sequence ends at 653 cycles or later, over the 640 target.
      - serious
      - Fixed. The final inverse pass emits first the rows that the next block's template can pick, and the next fit starts on them. The loop measures 594 to 611 cycles, 597 on average.
-     - ``lane`` test=workload on lane_row and ``top`` test=workload on top_workload print ``FIGURE pair_cycles`` (599.8 and 601.5), which sign-off holds to 640. The lane run fails outside the 597 to 614 cycles that the specification derives for a pair, and the top run fails above 640. The top figure is the slowest lane over the whole CTUs of the case's first picture, in which all four lanes are busy. A copy of the lane whose scorer yields the luma port to every reconstruction read, whichever memory it reads, gave 692.7 and 693.0 and failed both runs, and a copy whose transform ignores the bottom-row-first order gave 615.2 and failed the lane run.
+     - ``lane`` test=workload on lane_row and ``top`` test=workload on top_workload print ``FIGURE pair_cycles`` (599.8 and 602.7), which sign-off holds to 640. The lane run fails outside the 597 to 614 cycles that the specification derives for a pair, and the top run fails above 640. The top figure is the slowest lane over the whole CTUs of the case's first picture, in which all four lanes are busy. A copy of the lane whose scorer yields the luma port to every reconstruction read, whichever memory it reads, gave 692.7 and 693.0 and failed both runs, and a copy whose transform ignores the bottom-row-first order gave 615.2 and failed the lane run.
    * - R2
      - An 80-bit chroma beat of one component is two 64-bit words for one write port, so back-to-back blocks leave 16 beats unwritten after 32 cycles.
      - serious
@@ -53,7 +53,7 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - With one set of shadow settings, the last blocks of one picture are quantized with the next picture's QP, or the reverse.
      - serious
      - Fixed. Blocks carry their picture's tag and QP, and each lane loads its own settings with its first block of a picture.
-     - ``top`` test=workload on top_workload: an 832x416 picture at QP 32, a 32x32 picture at QP 22 that joins it while two of its CTU rows still run on other lanes, and a 32x32 picture at QP 42. ``top`` test=pictures on top_pictures: 320x160 at QP 27, 288x160 at QP 37 that joins it, and 32x32 at QP 22, with settings written during the first picture and the third START written once the queue has an entry free. Both runs go to the end of the case.
+     - ``top`` test=workload on top_workload: an 832x416 picture at QP 32, a 448x160 picture at QP 22 that joins it while two of its CTU rows still run on other lanes, and a 32x32 picture at QP 42. ``top`` test=pictures on top_pictures: 288x160 at QP 27, 320x160 at QP 37 that joins it, and 32x32 at QP 22, with settings written during the first picture and the third START written once the queue has an entry free. Both runs go to the end of the case.
    * - R9
      - An uncorrectable above-line error is used as read, so a wrong fit reaches the bitstream and spreads down the picture.
      - serious
@@ -103,7 +103,7 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - The block order that the sources must reproduce is not defined, nor the CTU size, so a source and the dispatcher can choose differently at ramp-up, row ends and picture changes.
      - serious
      - Fixed. The CTU is 128x128 luma and the exact order is given as pseudocode in the specification, which the model and the dispatcher follow.
-     - ``top`` test=workload (832x416, which keeps all four lanes busy, and two 32x32), test=pictures (320x160, 288x160 and 32x32, partial CTUs, a join and a deferral) and test=long_stalls (128x512, one CTU wide) compare the dispatcher's output order with the model's. test=workload also recomputes the order in the testbench and fails if the case differs. Model tests ``test_every_block_sent_once``, ``test_rows_lag_and_lanes_hold_one_row``, ``test_worked_schedules`` and ``test_at_most_two_pictures_per_step`` over six picture sequences.
+     - ``top`` test=workload (832x416, which keeps all four lanes busy, 448x160 and 32x32), test=pictures (288x160, 320x160 and 32x32, partial CTUs, a join and a deferral) and test=long_stalls (128x512, one CTU wide) compare the dispatcher's output order with the model's. test=workload also recomputes the order in the testbench and fails if the case differs. Model tests ``test_every_block_sent_once``, ``test_rows_lag_and_lanes_hold_one_row``, ``test_worked_schedules`` and ``test_at_most_two_pictures_per_step`` over six picture sequences.
    * - S6
      - An asynchronous reset assertion reaches synchronous-reset flops through logic, so a running domain can capture mixed settings or a false command.
      - serious
@@ -128,7 +128,7 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - Whether a next picture exists is not known where its first row would join, so the last picture would wait for ever, or the order would depend on when START arrives.
      - serious
      - Fixed. ``first`` on the next luma block decides at the join, and a picture without it is deferred until the previous one ends.
-     - ``top`` test=workload (the second picture joins the first) and test=pictures (the second joins, the third is deferred) on their cases, outputs against the model. Model tests ``test_deferred_picture_follows_the_whole_previous_one`` and ``test_top_cases_reach_the_picture_rules``.
+     - ``top`` test=workload (the second picture joins the first) and test=pictures (the second joins, the third is deferred behind a block of the second) on their cases, outputs against the model. A copy of the dispatcher whose tentative row always joins fails test=pictures at block 94 (run bench-02). Model tests ``test_deferred_picture_follows_the_whole_previous_one`` and ``test_top_cases_reach_the_picture_rules``.
    * - F5
      - The plan counts the spine as four cycles, but its path has five registers (input register, dispatcher, two stations, lane port register).
      - minor

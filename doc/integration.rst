@@ -72,4 +72,4 @@ None of the following is signed off yet:
 * The IR drop has not been measured. Its budget rests on 3 mW for each lane memory and 8 mW for the above-line memory.
 * The memories have a typical view only, so every timing figure that rests on them is an estimate.
 
-The throughput is measured at 599.8 cycles per pair on average by the sustained workload run of the lane testbench and 601.5 for the slowest lane by that of the top, with all four lanes busy, against the target of 640.
+The throughput is measured at 599.8 cycles per pair on average by the sustained workload run of the lane testbench and 602.7 for the slowest lane by that of the top, with all four lanes busy, against the target of 640.

@@ -522,7 +522,7 @@ The loop below is measured on the lane RTL with the real transform, in steady st
    * - pair
      - 597 to 614
 
-A pair takes 599.8 cycles on average in the sustained workload run of the lane testbench and 601.5 in that of the top testbench, against the target of 640 cycles. The top figure is that of the slowest lane while all four lanes share the input streams. At ``SCORE_WIDTH`` = 2 and 8 a pair was measured at 1,111.9 and 476.5 cycles before the transform's rework (run lane-width).
+A pair takes 599.8 cycles on average in the sustained workload run of the lane testbench and 602.7 in that of the top testbench, against the target of 640 cycles. The top figure is that of the slowest lane while all four lanes share the input streams. At ``SCORE_WIDTH`` = 2 and 8 a pair was measured at 1,111.9 and 476.5 cycles before the transform's rework (run lane-width).
 
 Reconstruction-to-fit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
