@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
+source $::env(LEVEL_DIR)/setup.tcl
+source $::env(LEVEL_DIR)/keepout.tcl
 
 proc read_parasitics {} {
   foreach corner $::env(CORNERS) {
@@ -28,14 +30,45 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_befo
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 
-# repair on the routed top, then route only what changed
+# pins of every signal net, with the place and master of each instance on it
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set members {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend members "[$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $members]
+  }
+  return $pins
+}
+
+# Repair on the routed top, then route again only the nets whose pins changed. Setup repair stood still on the
+# long paths across the memory (top-08), so it gets 300 iterations, and hold repair gets one pass over its
+# endpoints.
 set block [ord::get_db_block]
 set count_before [llength [$block getInsts]]
+set edits 0
 if {$setup_before < 0 || $hold_before < 0} {
   remove_fillers
+  set pins_before [net_pins]
   global_route -start_incremental
-  repair_timing_helper
+  repair_timing_helper -setup -max_iterations 300
+  repair_timing_helper -hold -max_passes 1
   detailed_placement
+
+  # the router keeps a net's wires where its pins did not change, so those of every other net go
+  dict for {name members} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $members} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr edits
+  }
+  puts "eco: $edits nets to route again"
   global_route -end_incremental
   detailed_route -output_drc $::env(ECO_OUT).drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
@@ -48,5 +81,5 @@ write_db $::env(ECO_OUT)
 set report [open $::env(ECO_OUT).rpt w]
 puts $report [format "setup before %.1f ps, after %.1f ps" $setup_before [slack max]]
 puts $report [format "hold before %.1f ps, after %.1f ps" $hold_before [slack min]]
-puts $report "cells added [expr {[llength [$block getInsts]] - $count_before}]"
+puts $report "cells added [expr {[llength [$block getInsts]] - $count_before}], nets routed again $edits"
 close $report
