@@ -24,3 +24,4 @@ lane-11,cclm_lane,31de063,detailed route (stopped in iteration 2),,,,,30654,1671
 top-10,sefton_cclm,59e3e23,clock tree,-136.2,-11430.7,-41.1,,,8447,85.8
 top-11,sefton_cclm,0ae491e,global route (no repair),-175.1,-8563.7,-92.6,0,,8536,85.9
 lane-size-3,cclm_lane,31de063 with runs/lane-size-3.patch,detailed placement,-9.3,-9.3,-6.6,,,14277,48.0
+top-12,sefton_cclm,0ae491e,detailed route (stopped in iteration 0 for memory),,,,,,8536,85.9
