@@ -105,24 +105,35 @@ registers, and a scan input between the two misses hold by 91 ps::
 The worst setup endpoint on the global route is the above-line arbiter's read request, fed from the queue of
 ``u_lane3`` through three long wires across the memory (216, 120 and 174 ps), -175.1 ps.
 
-The ports of the lanes, timed on the global route against the lanes' views:
+The ports of the lanes, timed on the global route against the lanes' views, inbound as paths that end at a
+lane's pins and outbound as paths that start at its clock:
 
 .. list-table::
    :header-rows: 1
 
    * - lane
-     - worst setup through its pins
-     - worst hold through its pins
+     - inbound setup
+     - inbound hold
+     - outbound setup
+     - outbound hold
    * - ``u_lane0``
+     - +163.2 ps
+     - +32.1 ps
      - +52.9 ps
      - -3.8 ps (``u_south_station/down_data_out[49]``)
    * - ``u_lane1``
+     - +135.4 ps
+     - +65.3 ps
      - 0.0 ps (a lockup latch that borrows)
      - +18.5 ps
    * - ``u_lane2``
+     - +110.1 ps
+     - +36.2 ps
      - +42.4 ps
      - -1.0 ps (``u_south_station/down_data_out[611]``)
    * - ``u_lane3``
+     - +132.5 ps
+     - +66.1 ps
      - +37.9 ps
      - +9.7 ps
 
