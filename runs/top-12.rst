@@ -58,3 +58,27 @@ Fill, the final stage, the ECO round and the GDS were not reached. ``flow/sefton
 lane's way of working for this round (setup repair capped at 300 iterations, one pass of hold repair, cells kept
 off the macros, and the wires of every net whose pins changed removed so that the router routes those again), but
 it has not run on a routed top. The lane's GDS (``build/cclm_lane/final.gds``) did not exist during this run.
+
+Sign-off
+--------
+
+The checks that ``make top-signoff`` lists ran as one whole run, with the lane's per-corner views named by
+``-D`` (``build/h6/signoff/full``). The checks on the RTL and the synthesized netlist pass, and every check that
+reads ``build/sefton_cclm/final.odb`` fails, since that file does not exist::
+
+   PASS  bench        11 of 11 items passed, 201 s
+   PASS  coverage     3 of 3 items passed, 276 s
+   FAIL  gatesim      0 of 8 items passed, 284 s
+   PASS  mutants      2 of 2 items passed, 1184 s
+   figures: bench_pair_cycles_lane0=600.8 bench_pair_cycles_lane1=601.5 bench_pair_cycles_lane2=602.7 bench_pair_cycles=602.7 synth_cells=33871
+
+Lock, design, size and goals pass as well. Gatesim fails on the synthesized netlist too. From a random start
+(seed 3) and from all ones, each of its seven runs stops at once on an assertion of the lane's neighbour memory
+model::
+
+   [2000] %Error: fakeregfile_64x64.sv:33: Assertion failed in sefton_cclm_tb.dut.u_u_lane3.u_neighbor.u_memory.u_macro.read_write_collision: 'assert' failed.
+
+The early run on the global route of top-11 passes lock, the tap rule, sdc (21 of 21), constrained (19 of 19) and
+exceptions (3 of 3), so the derates that failed on the placed lane's single view pass on the per-corner views. The
+pending list now has a row for every check that the whole run fails. A run of those checks alone with the new
+list gives each of them OPEN, and goals fails there only because bench, whose figure it reads, was left out.
