@@ -35,6 +35,11 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["chroma_in_first", "chroma_in_last", "above_rsp_data[30]", "above_rsp_data[31]"]
+reason = "read only by the RTL assertions that check the chroma stream's framing against the lane's beat count and the above-line row tag, so synthesis drops their port registers; the lane frames a chroma block by its 64 beats"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
