@@ -25,4 +25,4 @@ top-10,sefton_cclm,59e3e23,clock tree,-136.2,-11430.7,-41.1,,,8447,85.8
 top-11,sefton_cclm,0ae491e,global route (no repair),-175.1,-8563.7,-92.6,0,,8536,85.9
 lane-size-3,cclm_lane,31de063 with runs/lane-size-3.patch,detailed placement,-9.3,-9.3,-6.6,,,14277,48.0
 top-12,sefton_cclm,0ae491e,detailed route (stopped in iteration 0 for memory),,,,,,8536,85.9
-top-13,sefton_cclm,0ae491e with clock wire on M4 and M5,clock tree,-187.1,,-122.0,,,,
+top-13,sefton_cclm,0ae491e with clock wire on M4 and M5,global route (no repair),-158.3,-8530.6,-78.4,0,,,

@@ -56,7 +56,13 @@ and hold repair ran into its buffer limit:
    * - hold buffers
      - 7,223
      - 8,436 (limit)
+   * - setup and hold WNS on the global route
+     - -175.1 ps, -92.6 ps
+     - -158.3 ps, -78.4 ps
 
-The tree of top-11 stays the flow's, and the scripts were set back to it. Two things are needed before the
+Global routing of this tree has no overflow either (671.0 mm of wire). On its parasitics setup reads -158.3 ps
+and hold -78.4 ps, against -175.1 and -92.6 ps for top-11, but the hold TNS is -38,129 ps against -24,871 ps,
+and the south stations now miss hold behind the south lanes' outputs by up to 39.8 ps (3.8 ps in top-11). The
+tree of top-11 stays the flow's, and the scripts were set back to it. Two things are needed before the
 estimate per direction can be used: hop figures measured on the layer that each hop is routed on, and a second
 round that can also shorten a chain that the first made too long.
