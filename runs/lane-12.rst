@@ -179,3 +179,29 @@ samples the enables and addresses at the first clock edge, before any reset edge
 drive them, and unlike the RTL's own assertions it is not held off until the first reset. The lane's shorts,
 slack, slew and skew follow from the open route and the missing ECO round. The drop sits at the west memory column, where
 the macros draw 3 mW each, and how the lane's straps feed that column was not looked into.
+
+The rest of the run ended with these lines::
+
+   FAIL  routing      4 of 37 items passed, 3338 s
+           fail rules/Lef58EolKeepOut/M2: 7185 in .../routing/violations.txt ...
+   FAIL  rtl          4 of 6 items passed, 3422 s
+           fail registers: 1572 of 16253 registers' next states differ from the RTL: u_score.g_lane[0].pair_sum[1][0], ...
+           error macros: 1 of 1012 macro inputs are undecided, with differences elsewhere: u_transform.u_transpose_a.u_macro/ren_in
+   FAIL  drc          3 of 16 items passed, 3464 s
+           fail rule/V4.S.1-2-3: 73 of 'Min. spacing between V4 : 33nm' ...
+   PASS  mutants      2 of 2 items passed, 3483 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for cclm_lane: run once with --record, and commit it
+   figures: bench_pair_cycles=599.8 synth_cells=1.0721e+05 die_area_um2=33705 core_area_um2=33344 cell_area_um2=16603 wire_length_um=5.7333e+05 power_mw=96.665 period_ns=0.909 setup_slack_ns=-0.047252 hold_slack_ns=-0.054424 timed_endpoints=66810 exceptions=3 excepted_endpoints=0
+   SIGNOFF FAIL cclm_lane (not signed off): 17 passed; failed: gatesim, rtl, structure, routing, ir, drc, lvs, slack, clocks, electrical, record; open: size; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The deck found 216 markers in 13 rules, far fewer than the router's 27,180 or the routing check's 15,913, so most
+of the router's violations are its own end-of-line and cut-spacing rules. The register comparison of the rtl check
+fails where equivalence passes on the same netlist; why was not found in this pass. The run was made without
+``--record``, so the record check has no row to compare with. The whole run took 58 minutes at six jobs.
+
+Not done
+--------
+
+No ECO round (the script reroutes changed nets, which means little on a route with open violations), no flat
+timing (the top is not routed), no run of the lane's own checks for channels and pin order (they judge the top).
