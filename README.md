@@ -32,7 +32,7 @@ Figures come from the commits and runs named in each row. Runs are recorded in `
 | four-state simulation after reset | no control output unknown | passes at both levels | `make four-state` on the routed lane of lane-12 and a placed top at ced6ddb |
 | flat timing over both levels | every lane port on its budget in all four placements | placement estimates only (flat-00); not run on extracted parasitics, because the top is not routed. On the top's global route the stations meet the lanes' port registers for setup in all four placements and miss hold by 3.8 ps at most | flat-00, top-11 |
 | static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 1.38% on VDD and 1.32% on VSS at sign-off, worst at the west memory column; top not run | lane-12 |
-| detailed routing, DRC, LVS, antennas | clean | lane routed through the router's first iteration alone (27,180 violations, 59 min, 34.4 GB), LVS 1,060 shorts; the top's router needs over 16 GB and was ended at 30% of its first iteration (3,626 violations) | lane-12, top-12 |
+| detailed routing, DRC, LVS, antennas | clean | lane routed through the router's first iteration alone (27,180 violations, 59 min, 34.4 GB), sign-off's DRC deck 216 markers in 13 rules, its routing check 15,913, LVS 1,060 shorts; the top's router needs over 16 GB and was ended at 30% of its first iteration (3,626 violations) | lane-12, top-12 |
 
 ## What is closed and what is open
 
@@ -48,7 +48,7 @@ Closed at this commit:
 
 Open:
 - The lane's detailed route has not converged. Its first iteration takes about an hour at 8 threads and 34 GB and leaves 27,180 violations (lane-12), and the later iterations were slower, so this pass capped the router after the first iteration to get a routed database for the rest of the flow. LVS therefore reads 1,060 shorts, and DRC and the ECO round mean little until the route is clean. The global placement's target density of 0.62 on a core at 55% left the south-east corner empty and packed the rest; a target near the utilization is the fix in view (lane-12).
-- Lane sign-off misses (signoff/pending): setup -47.3 ps and hold -50.3 ps at FF before any ECO round, port register skew 65.3 ps against 45.5 ps, 104 scan enable pins over the slew limit and the scan outputs without a buffer, IR drop 1.38% against the lane's 1.0% share at the west memory column, and the gate-level runs, which all stop at the first clock edge from an all-ones start on the memory model's read/write collision assertion, which is not held off until the first reset as the RTL's assertions are.
+- Lane sign-off misses (signoff/pending): setup -47.3 ps and hold -50.3 ps at FF before any ECO round, port register skew 65.3 ps against 45.5 ps, 104 scan enable pins over the slew limit and the scan outputs without a buffer, IR drop 1.38% against the lane's 1.0% share at the west memory column, the gate-level runs, which all stop at the first clock edge from an all-ones start on the memory model's read/write collision assertion, which is not held off until the first reset as the RTL's assertions are, and the rtl check's register comparison, which finds 1,572 of 16,253 registers different from the RTL while equivalence passes on the same netlist (not yet diagnosed). The run was made without `--record`, so its record check has no row.
 - The lane's clock tree balances its 270 clock gates against the ungated registers only roughly (147 ps of skew at SS), so its tree stage needs 6,329 hold buffers (lane-10). Hanging the memories' clock pins where the gated corner turns arrive, and balancing the gated branches as the top's tree does, are the fixes in view.
 - The top is not routed in detail. Its router needs over 16 GB at 4 threads and could not run beside the lane's (top-12), so the top has no final database, GDS, ECO round, extraction or full sign-off, and its whole sign-off run fails every check that reads them. On its global route it misses setup by 175.1 ps (lane 3's queues across the memory) and hold by 92.6 ps (scan inputs), with repair left to the ECO stage (top-11). Its gate-level runs stop as the lane's do. The top's ECO script has not run.
 - The lane's port budgets are still the trial 35% of the period, because flat timing on extracted parasitics needs the routed top. Flat timing has run on placement estimates only (flat-00).
