@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
+source $::env(FLOW_LIB)/eco.tcl
 
 proc read_parasitics {} {
   foreach corner $::env(CORNERS) {
@@ -28,21 +29,6 @@ puts "eco: before, setup [format %.1f $setup_before] ps, hold [format %.1f $hold
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
-# pins of every signal net, with the place and master of each instance on it
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set members {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend members "[$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
-    }
-    dict set pins [$net getName] [lsort $members]
-  }
-  return $pins
-}
-
 set edits 0
 if {$setup_before < 0 || $hold_before < 0} {
   remove_fillers
@@ -54,17 +40,7 @@ if {$setup_before < 0 || $hold_before < 0} {
   repair_timing_helper -hold -max_passes 1
   detailed_placement
 
-  # The router keeps the wires of a net whose pins did not change, so those of every other net go. A resized or
-  # moved cell changes its nets' pins too, so the count of these nets is also the count of edits.
-  dict for {name members} [net_pins] {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $members} continue
-    set wire [[[ord::get_db_block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr edits
-  }
-  puts "eco: $edits nets to route again"
+  set edits [unroute_changed_nets $pins_before]
   global_route -end_incremental
 
   detailed_route -output_drc $::env(ECO_OUTPUT)_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \

@@ -3,6 +3,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
 source $::env(LEVEL_DIR)/setup.tcl
 source $::env(LEVEL_DIR)/keepout.tcl
+source $::env(FLOW_LIB)/eco.tcl
 
 proc read_parasitics {} {
   foreach corner $::env(CORNERS) {
@@ -30,21 +31,6 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_befo
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 
-# pins of every signal net, with the place and master of each instance on it
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set members {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend members "[$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
-    }
-    dict set pins [$net getName] [lsort $members]
-  }
-  return $pins
-}
-
 # Repair on the routed top, then route again only the nets whose pins changed. Setup repair stood still on the
 # long paths across the memory (top-08), so it gets 300 iterations, and hold repair gets one pass over its
 # endpoints.
@@ -59,16 +45,7 @@ if {$setup_before < 0 || $hold_before < 0} {
   repair_timing_helper -hold -max_passes 1
   detailed_placement
 
-  # the router keeps a net's wires where its pins did not change, so those of every other net go
-  dict for {name members} [net_pins] {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $members} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr edits
-  }
-  puts "eco: $edits nets to route again"
+  set edits [unroute_changed_nets $pins_before]
   global_route -end_incremental
   detailed_route -output_drc $::env(ECO_OUT).drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
