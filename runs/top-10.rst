@@ -8,6 +8,9 @@ follow its clock pin by the lane's own insertion delay. The flow ran in a work f
 the per-corner insertion, the chains ahead of the taps and the chain of ``aclk``. Commit 0ae491e holds it with
 the changes of top-11. Every figure that involves a lane is an estimate on those views.
 
+The run changed the clock tree alone on the placement of top-07, whose picture is top-07-place.png, and top-11
+keeps the tree that followed it, so this record has no picture of its own.
+
 Lane insertion delay
 --------------------
 

@@ -5,6 +5,8 @@ Detailed routing started from the global route of top-11 (``5_1_grt.odb``, no ov
 on four threads, beside the lane's own detailed route on eight. It did not finish, so this run leaves no routed
 top, fill, GDS, ECO round or DRC count.
 
+The router wrote no database, so the layout it started from is the global route pictured in top-11.
+
 What the router reached
 -----------------------
 

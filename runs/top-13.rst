@@ -1,6 +1,12 @@
 top-13: the tree aligned on clock wire estimated per direction
 ================================================================
 
+.. image:: top-13-groute.png
+   :width: 40%
+
+The picture is the globally routed top of this run (``make top-image`` on its ``5_1_grt.odb``, with
+``LANE_VIEWS=build/h3/lane_views_grt``).
+
 On the global route of top-11 a hop of the band's chain cost 45 ps at the fast corner against the 38.9 ps that
 aligned it. The flow estimates clock wire on M5 alone, while global routing takes the band's horizontal hops on
 M4, whose resistance is 5% and whose capacitance is 10% higher. Timed on the tree database of top-11 with the
