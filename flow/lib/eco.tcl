@@ -28,3 +28,32 @@ proc unroute_changed_nets {pins_before} {
   puts "eco: $edits nets to route again"
   return $edits
 }
+
+# output ports driven straight from a cell other than a buffer
+proc unbuffered_outputs {} {
+  set names {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend names [$term getName]
+      }
+    }
+  }
+  return $names
+}
+
+# a buffer beside each such port, between it and its driver
+proc buffer_outputs {names master} {
+  foreach name $names {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    set label [string map {[ _ ] {}} $name]
+    insert_buffer -buffer_cell $master -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+      -location [list $x $y] -buffer_name ${label}_buffer -net_name ${label}_driver
+  }
+  puts "eco: [llength $names] output ports buffered"
+}
