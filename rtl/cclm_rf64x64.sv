@@ -56,4 +56,21 @@ module cclm_rf64x64 #(
     read_data <= macro_data[WIDTH-1:0];
   end
 
+  // Checks start after the first reset of eight cycles or more, because a random
+  // start can leave a shorter low pulse in the reset registers ahead of this unit.
+  // Synthesis removes these flops with the assertions, so the initial values
+  // serve simulation only.
+  logic [7:0] reset_history = '0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  read_write_collision: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(read_enable && write_enable && write_address == read_address && |write_mask));
+
 endmodule

@@ -19,7 +19,8 @@ module fakeregfile_64x64 (
     end
   end
 
-  // a read of a word written on the same edge returns unknown bits where the mask is set
+  // a read of a word written on the same edge returns unknown bits where the mask is set,
+  // which the wrapper asserts against once it has seen a reset
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       if (wen_in && waddr_in == raddr_in) begin
@@ -29,7 +30,5 @@ module fakeregfile_64x64 (
       end
     end
   end
-
-  read_write_collision: assert property (@(posedge rclk) !(ren_in && wen_in && waddr_in == raddr_in && |wmask_in));
 
 endmodule
