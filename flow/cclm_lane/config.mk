@@ -49,6 +49,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # routing: less of M2 and M3 for global routing, so that long nets go up (run lane-11)
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 
+# the kit has no antenna rules, so the repair after detailed routing would only route again
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # hold repair after global routing did not converge over 3,000 endpoints behind the tree's gated
 # branches (run lane-10), so setup and hold are repaired once, by the ECO stage on the routed lane
 export SKIP_INCREMENTAL_REPAIR = 1
