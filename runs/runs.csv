@@ -27,3 +27,4 @@ lane-size-3,cclm_lane,31de063 with runs/lane-size-3.patch,detailed placement,-9.
 top-12,sefton_cclm,0ae491e,detailed route (stopped in iteration 0 for memory),,,,,,8536,85.9
 top-13,sefton_cclm,0ae491e with clock wire on M4 and M5,global route (no repair),-158.3,-8530.6,-78.4,0,,,
 lane-12,cclm_lane,31de063,detailed route (first iteration only) and full sign-off,-47.3,-617.5,-50.3,0,27180,16716,55.3
+top-14,sefton_cclm,0ae491e,detailed route (first iteration; stopped in the second for memory),,,,,15901,8536,85.9
