@@ -80,4 +80,7 @@ export GDS_ALLOW_EMPTY = fake.*|cclm_lane
 endif
 
 # reports: the worst paths come from make top-timing
+# the kit has no antenna rules, so the repair after detailed routing would only route again
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 export SKIP_REPORT_METRICS = 1
