@@ -28,3 +28,4 @@ top-12,sefton_cclm,0ae491e,detailed route (stopped in iteration 0 for memory),,,
 top-13,sefton_cclm,0ae491e with clock wire on M4 and M5,global route (no repair),-158.3,-8530.6,-78.4,0,,,
 lane-12,cclm_lane,31de063,detailed route (first iteration only) and full sign-off,-47.3,-617.5,-50.3,0,27180,16716,55.3
 top-14,sefton_cclm,0ae491e,detailed route (first iteration; stopped in the second for memory),,,,,15901,8536,85.9
+lane-13,cclm_lane,8769304,detailed route (stopped at 80% of the first iteration),-74.0,-6882.4,-94.2,0,13908,16750,55.0

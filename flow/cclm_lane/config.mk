@@ -35,13 +35,9 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 #
-# At a target of 0.62 the placer packed the cells of a 50% core and left its south-east corner empty, and the
-# router's first pass left 27,180 violations, most of them on M2 between abutting cells (run lane-12). One site
-# of padding on each side keeps a gap between neighbours, which puts the padded cells at 60% after placement and
-# 66% after the tree, so the target sits just above the first to spread them over the whole core.
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
-export PLACE_DENSITY = 0.64
+# One site of padding and a target of 0.64 spread the cells over the whole core but took 64 ps of setup after the
+# tree and removed only 5% of the router's first-pass violations (run lane-13), so the lane places unpadded.
+export PLACE_DENSITY = 0.62
 
 # clock tree: one buffer size, whose wires are estimated on M5 by the hooks
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
