@@ -46,6 +46,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches them into four chains after global placement, where the RTL passes scan_in to scan_out"
 
+[[retimed]]
+registers = ["u_transform.u_horizontal.odd_add_a[0]", "u_transform.u_horizontal.odd_add_b[3]",
+             "u_transform.u_vertical.odd_add_a[0]", "u_transform.u_vertical.odd_add_b[3]",
+             "u_transform.u_horizontal.ee8_acc[4]",
+             "u_transform.u_inverse_horizontal.odd_add_a[2]", "u_transform.u_inverse_horizontal.odd_add_b[2]",
+             "u_transform.u_inverse_horizontal.odd_add_b[7]", "u_transform.u_inverse_horizontal.eo_add[2]",
+             "u_transform.u_inverse_vertical.odd_add_a[2]", "u_transform.u_inverse_vertical.odd_add_b[2]",
+             "u_transform.u_inverse_vertical.odd_add_b[7]", "u_transform.u_inverse_vertical.eo_add[2]"]
+reason = "synthesis replaces each of these flops by constant 1, the value it takes at its first load and keeps. They are the add flags of the products whose sign is the same in all four phases, and the rounding bit of the horizontal engine's ee8 sum, which the added terms never reach"
+
 # the lane is fed at its M6 supply pins, each memory at the specification's 3 mW
 [power]
 macro_mw.fakeregfile_64x64 = 3.0
