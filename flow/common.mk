@@ -10,6 +10,7 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = $(FLOW_LIB)/synth_canonicalize.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 909
 
 # timing corners, memories in both
