@@ -6,6 +6,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/sefton_cclm
 # the top through the clock tree, routing, fill and GDS, on the lane views that top-place uses
 top-final:
 	$(TOP) final
+	NAMES_ODB=$(CURDIR)/build/sefton_cclm/final.odb openroad -no_splash -exit flow/sefton_cclm/unique_names.tcl
 
 # The ECO round repairs what the routed top still misses, on the flow's own extraction of it, and writes its
 # database as the fill stage of the variant eco. The flow's last step then gives that variant its reports, netlist
@@ -20,6 +21,7 @@ top-eco:
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/sefton_cclm/config.mk \
 	  WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_RESULTS)/eco/6_final.odb build/sefton_cclm/final.odb
+	NAMES_ODB=$(CURDIR)/build/sefton_cclm/final.odb openroad -no_splash -exit flow/sefton_cclm/unique_names.tcl
 	cp $(TOP_RESULTS)/eco/6_final.gds build/sefton_cclm/final.gds
 	cat $(TOP_RESULTS)/eco/6_1_fill.odb.rpt
 
