@@ -29,3 +29,5 @@ top-13,sefton_cclm,0ae491e with clock wire on M4 and M5,global route (no repair)
 lane-12,cclm_lane,31de063,detailed route (first iteration only) and full sign-off,-47.3,-617.5,-50.3,0,27180,16716,55.3
 top-14,sefton_cclm,0ae491e,detailed route (first iteration; stopped in the second for memory),,,,,15901,8536,85.9
 lane-13,cclm_lane,8769304,detailed route (stopped at 80% of the first iteration),-74.0,-6882.4,-94.2,0,13908,16750,55.0
+flat-01,both,bc0f3c0,flat timing on extracted parasitics (top-15 with four copies of lane-12),-313.3,-62475.3,-117.3,,,,
+top-15,sefton_cclm,0ae491e,detailed route (five iterations) fill and GDS,,,,0,6,8536,85.9
