@@ -107,3 +107,105 @@ proc attach_macro_clocks {} {
   }
   puts "clock: [llength $::detached_clocks] memory clock pins on leaf buffers"
 }
+
+# A BUFx12 driving the next delays the clock by about 24 ps at the slow corner and 14 ps at the fast one.
+set ::clock_buffer_master BUFx12_ASAP7_75t_L
+set ::delay_stage_ps 24.0
+set ::fast_stage_ps 14.0
+
+proc add_clock_buffer {name input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer_master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# delay chain fed from the net of some clock inputs, stacked at one point for the legalizer to spread
+proc delay_clock_loads {iterms name stages x y} {
+  if {$stages <= 0} {
+    return 0
+  }
+  set net [[lindex $iterms 0] getNet]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set net [add_clock_buffer ${name}_$stage $net [expr {round($x)}] [expr {round($y)}]]
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $stages
+}
+
+proc delay_clock_input {iterm name stages} {
+  return [delay_clock_loads [list $iterm] $name $stages {*}[centre $iterm]]
+}
+
+# the sinks behind a clock pin, through the tree's buffers
+proc clock_loads {pin} {
+  set loads {}
+  set queue [list $pin]
+  while {[llength $queue]} {
+    set queue [lassign $queue driver]
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        lappend queue [get_pins -of_objects $cell -filter "direction == output"]
+      } else {
+        lappend loads $load
+      }
+    }
+  }
+  return $loads
+}
+
+# arrival at the slow and the fast corner, in ps
+proc clock_arrival {pin} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $found clk slow] || ![dict exists $found clk fast]} {
+    return ""
+  }
+  return [list [expr {1e12 * [dict get $found clk slow]}] [expr {1e12 * [dict get $found clk fast]}]]
+}
+
+proc mean_of {values} {
+  if {![llength $values]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# mean arrival of some clock pins at both corners
+proc pins_mean {pins} {
+  set slow {}
+  set fast {}
+  foreach pin $pins {
+    set time [clock_arrival $pin]
+    if {$time ne ""} {
+      lappend slow [lindex $time 0]
+      lappend fast [lindex $time 1]
+    }
+  }
+  if {![llength $slow]} {
+    return ""
+  }
+  return [list [mean_of $slow] [mean_of $fast]]
+}
+
+# mean arrival of the registers behind a clock pin at both corners
+proc register_mean {pin} {
+  return [pins_mean [clock_loads $pin]]
+}
+
+# Stages that bring a group to the target at both corners, by least squares. A stage costs 24 ps at the slow
+# corner and 14 ps at the fast one, and the tree's loaded stages differ more between the corners than that.
+proc gap_stages {gap} {
+  lassign $gap slow fast
+  set stages [expr {($slow * $::delay_stage_ps + $fast * $::fast_stage_ps) /
+    ($::delay_stage_ps * $::delay_stage_ps + $::fast_stage_ps * $::fast_stage_ps)}]
+  return [expr {max(0, round($stages))}]
+}

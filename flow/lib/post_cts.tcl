@@ -5,6 +5,9 @@ source $::env(FLOW_LIB)/clock_tree.tcl
 attach_macro_clocks
 global_connect
 
+# registers of every clock gate and ungated leaf to one arrival
+source $::env(LEVEL_DIR)/balance.tcl
+
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)

@@ -24,30 +24,3 @@ proc clock_region {y} {
   }
   return north
 }
-
-proc add_clock_buffer {name input x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_master] $name]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $net
-}
-
-# delay chain of BUFx12 in front of one clock input, stacked where the input is for the legalizer to spread
-proc delay_clock_input {iterm name stages} {
-  if {$stages <= 0} {
-    return 0
-  }
-  set net [$iterm getNet]
-  lassign [centre $iterm] x y
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set net [add_clock_buffer ${name}_$stage $net [expr {round($x)}] [expr {round($y)}]]
-  }
-  $iterm disconnect
-  $iterm connect $net
-  return $stages
-}

@@ -14,67 +14,6 @@ proc clock_tree_timing {} {
   sta::worst_slack_cmd max
 }
 
-# the sinks behind a clock pin, through the tree's buffers
-proc clock_loads {pin} {
-  set loads {}
-  set queue [list $pin]
-  while {[llength $queue]} {
-    set queue [lassign $queue driver]
-    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"] {
-      set cell [get_cells -of_objects $load]
-      if {[string match BUF* [get_property $cell ref_name]]} {
-        lappend queue [get_pins -of_objects $cell -filter "direction == output"]
-      } else {
-        lappend loads $load
-      }
-    }
-  }
-  return $loads
-}
-
-# arrival at the slow and the fast corner, in ps
-proc clock_arrival {pin} {
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $found clk slow] || ![dict exists $found clk fast]} {
-    return ""
-  }
-  return [list [expr {1e12 * [dict get $found clk slow]}] [expr {1e12 * [dict get $found clk fast]}]]
-}
-
-proc mean_of {values} {
-  if {![llength $values]} {
-    return ""
-  }
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
-# mean arrival of the registers behind a clock pin at both corners
-proc register_mean {pin} {
-  set slow {}
-  set fast {}
-  foreach load [clock_loads $pin] {
-    set time [clock_arrival $load]
-    if {$time ne ""} {
-      lappend slow [lindex $time 0]
-      lappend fast [lindex $time 1]
-    }
-  }
-  if {![llength $slow]} {
-    return ""
-  }
-  return [list [mean_of $slow] [mean_of $fast]]
-}
-
-# Stages that bring a group to the target at both corners, by least squares. A stage costs 24 ps at the slow
-# corner and 14 ps at the fast one, and the tree's loaded stages differ more between the corners than that.
-proc gap_stages {gap} {
-  lassign $gap slow fast
-  set stages [expr {($slow * $::delay_stage_ps + $fast * $::fast_stage_ps) /
-    ($::delay_stage_ps * $::delay_stage_ps + $::fast_stage_ps * $::fast_stage_ps)}]
-  return [expr {max(0, round($stages))}]
-}
-set ::fast_stage_ps 14.0
-
 # Hops and stacked stages that meet a gap at both corners. A stacked stage is gate delay alone, which at the fast
 # corner is 0.6 of the slow one, while a hop adds wire, whose delay is the same at both. A chain of stacked stages
 # alone that meets the slow corner therefore comes early at the fast one, by 46 ps on the band's 25 stages.

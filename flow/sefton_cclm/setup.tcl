@@ -16,7 +16,3 @@ set ::macro_roles {
 set ::scan_chains {4 5}
 set ::scan_excluded {*u_core_reset_sync* *u_axi_reset_sync* scan_end*}
 set ::lockup_master DLLx1_ASAP7_75t_R
-
-# a BUFx12 driving the next delays the clock by about 24 ps
-set ::delay_stage_ps 24.0
-set ::trunk_master BUFx12_ASAP7_75t_L

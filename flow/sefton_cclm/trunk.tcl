@@ -118,7 +118,7 @@ proc build_local_tree {net name {levels 0}} {
   set level 0
   set buffers 0
   while {[llength $items] > 16 || $level < $levels} {
-    set master [expr {$level == 0 ? $::trunk_master : "BUFx24_ASAP7_75t_L"}]
+    set master [expr {$level == 0 ? $::clock_buffer_master : "BUFx24_ASAP7_75t_L"}]
     set next {}
     set index 0
     foreach group [bisect $items 16] {
