@@ -2,11 +2,11 @@
 
 Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 VVC intra encoder, implemented in ASAP7 for a 1.1 GHz core clock (909 ps at SS, 0.63 V, 100 C). For every 16x16 chroma block it fits the CCLM, CCLM-left and CCLM-top models for Cb and Cr, scores them by Hadamard SATD, and runs the winner through a 16-point DCT-II, quantization, the inverse transform and reconstruction. The top level `sefton_cclm` holds four hardened lanes `cclm_lane`, a 2048x39 above-line memory with SECDED, the wavefront dispatcher, the spine and an AXI4-Lite register block on a half-rate clock.
 
-<img src="runs/top-11-groute.png" alt="top after global routing" width="240">
+<img src="runs/top-15-route.png" alt="routed top" width="240">
 
-The picture is the top after its clock tree and global routing (run top-11), 317.1 x 539.5 um, with the lanes' views on either side of the spine and the above-line memory in the spine.
+The picture is the routed top (run top-15), 317.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine, the above-line memory in the spine, and the router's six open violations as white crosses.
 
-**Status: not signed off.** The RTL is frozen at ced6ddb and the lane's outline is fixed at 135.54 x 248.67 um. The lane is routed, but only through the detailed router's first iteration, which leaves 27,180 violations, and it has its GDS, extraction, per-corner views and a full `signoff run` on that database (lane-12). The top has its clock tree on the lane's own tree and a global route without overflow (top-11), but its detailed route needs more memory than was free beside the lane's and did not finish (top-12), so the top has no routed database, GDS or full sign-off yet, and no flat timing on extracted parasitics exists.
+**Status: not signed off.** The RTL is frozen at ced6ddb and the lane's outline is fixed at 135.54 x 248.67 um. Both levels have a routed database, a GDS and a full `signoff run`, and flat timing has run over both levels on extracted parasitics, all before any ECO round. The top's route is nearly clean (6 router violations after five iterations, top-15). The lane's route is not: its detailed router was capped after its first iteration (27,180 violations, lane-12), because a full route takes longer than a working session and cannot be resumed, and a placement with padding did not reduce the router's work (lane-13). The lane's figures below come from the routed lane of lane-12, and the top's from top-15 on that lane's views and GDS.
 
 ## Targets and measured results
 
@@ -18,8 +18,8 @@ Figures come from the commits and runs named in each row. Runs are recorded in `
 | recon-to-fit loop | at most 13 cycles | 12 (RTL assertions, and 10 register stages plus 2 shared-datapath cycles counted on the placed netlist) | lane RTL, `scripts/check_latency.py` on lane-05 |
 | spine latency, each way | at most 5 cycles | 4 for lanes 0 and 2, 5 for lanes 1 and 3 (RTL assertions and the netlist count) | top RTL, `scripts/check_latency.py` on top-03 |
 | setup at SS, lane | WNS 0 at sign-off; within 45 ps after placement | -26.0 ps after detailed placement, -9.9 ps after the tree and its repair, -37.1 ps after global routing without repair, -47.3 ps at sign-off on the routed lane before any ECO round (83 endpoints) | lane-09, lane-10, lane-12 at 31de063 |
-| setup at SS, top | as above | -191.2 ps after detailed placement (above-line write from lane 3's queue), -114.4 ps after its tree on the lane's own views, -175.1 ps on the global route without repair (the arbiter and the reconstructed chroma outputs fed across the memory from lane 3's queues) | top-07, top-11 |
-| hold at FF | 0 | lane -50.3 ps at sign-off on the routed lane before any ECO round (1,226 endpoints, mostly scan inputs); top -92.6 ps on the global route (scan inputs between the band and the stations) | lane-12, top-11 |
+| setup at SS, top | as above | -191.2 ps after detailed placement (above-line write from lane 3's queue), -114.4 ps after its tree on the lane's own views, -175.1 ps on the global route without repair, -313.3 ps at sign-off on the routed top before any ECO round (989 endpoints, into the above-line write register from lane 3's queue) | top-07, top-11, top-15 |
+| hold at FF | 0 | lane -50.3 ps at sign-off on the routed lane before any ECO round (1,226 endpoints, mostly scan inputs); top -114.4 ps at sign-off on the routed top before any ECO round (3,281 endpoints, scan inputs between the collectors and the south station) | lane-12, top-15 |
 | lane size | about 26,000 cells planned; at most 78,000 synthesized cells (1.5 times the specification's 52,000) | 107,220 cells in the frozen RTL; three attempts missed (transform rework from 131,375; adder mapping, lane-09; one horizontal engine for both directions, 99,929 cells, kept as a patch) | lane-09 at 31de063, runs/lane-size, runs/lane-size-3 |
 | top size, own cells | about 12,000 planned; at most 36,000 synthesized | 33,876 cells | top synthesis at fdb44a3 |
 | SLVT share per level | at most 32% | lane 16.5% on the routed lane; top 24.2% after detailed placement on an earlier netlist | lane-12, top-03 (`scripts/check_slvt.py`) |
@@ -30,9 +30,9 @@ Figures come from the commits and runs named in each row. Runs are recorded in `
 | global routing | no overflow | lane 0, top 0 | lane-11, top-11 |
 | scan shift through every chain | passes | passes at both levels, the lane on its routed netlist (four chains of 4,040 and 4,041 flops); chains 0 to 3 of the top end at a register in the south band (16,161 and 16,165 cycles) | `make scan-sim` on the routed lane of lane-12 and a placed top at ced6ddb |
 | four-state simulation after reset | no control output unknown | passes at both levels | `make four-state` on the routed lane of lane-12 and a placed top at ced6ddb |
-| flat timing over both levels | every lane port on its budget in all four placements | placement estimates only (flat-00); not run on extracted parasitics, because the top is not routed. On the top's global route the stations meet the lanes' port registers for setup in all four placements and miss hold by 3.8 ps at most | flat-00, top-11 |
-| static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 1.38% on VDD and 1.32% on VSS at sign-off, worst at the west memory column; top not run | lane-12 |
-| detailed routing, DRC, LVS, antennas | clean | lane routed through the router's first iteration alone (27,180 violations, 59 min, 34.4 GB), sign-off's DRC deck 216 markers in 13 rules, its routing check 15,913, LVS 1,060 shorts; the top's router needs over 16 GB and was ended at 30% of its first iteration (3,626 violations) | lane-12, top-12 |
+| flat timing over both levels | every lane port on its budget in all four placements | on extracted parasitics of both routed levels before any ECO round: setup -313.3 ps at SS inside the top, hold -117.3 ps; every path across a lane edge meets setup at SS, 3,378 port figures miss the trial budgets of 35% (the north lanes' inputs need up to 565 ps outside), and budgets per port group are derived but not yet written | flat-01 |
+| static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 1.38% on VDD and 1.32% on VSS at sign-off, worst at the west memory column, and 0.67% and 0.66% with the grid of a70d665 rebuilt on a copy of that lane; top 2.06% on VDD at sign-off (VSS within 2.0%) | lane-12, ir-01, top-15 |
+| detailed routing, DRC, LVS, antennas | clean | lane routed through the router's first iteration alone (27,180 violations, 59 min, 34.4 GB), sign-off's DRC deck 216 markers in 13 rules, its routing check 15,913, LVS 1,060 shorts; top routed in five iterations (6 router violations, 71.6 min at 10 threads, 23.2 GB), sign-off's routing check 3 markers, LVS 1 short (VDD, VSS and one signal net), DRC deck not finished (it cut the die into 357 windows and had judged 12 after 33 minutes at 3 jobs when the session ended); the kit has no antenna rules | lane-12, top-15 |
 
 ## What is closed and what is open
 
@@ -43,15 +43,21 @@ Closed at this commit:
 - The lane's outline, 135.54 x 248.67 um, derived for 54% routed utilization from the growth measured on earlier passes (flow/cclm_lane/config.mk, doc/plan.rst), and the top's 317.1 x 539.5 um that follows from it.
 - Self-checking testbenches of the lane (ten runs) and the top (seven runs, whose sustained workload keeps all four lanes busy at once), and a unit testbench of the transform. Coverage is 99.1% of lines and 98.4% of branches at the lane and 99.6% and 99.1% at the top (0240d56), and is part of CI. The mutant check passes at both levels, the lane with 29 of 30 and 19 of 20 at a4b4c91 and the top with 28 of 30 and 18 of 20 at b4aad14 (runs/mutants-01).
 - Constraints by level and mode (sdc/), a make-driven flow on the OpenROAD flow scripts with the project's own floorplan, pin, grid, scan, lockup-latch, clock and ECO scripts (flow/), and the pin list (doc/pinlist.csv) generated by scripts/gen_pinlist.py. The top has its own clock tree below a trunk, balanced to the lanes' own insertion delay at both corners with `aclk` within 5.1 ps of `clk` (top-11), and its global route has no overflow (top-11).
-- The lane routed through the router's first iteration, with its GDS, extraction and per-corner views (`make lane-abstract`, one corner a session), and a full `signoff run` of the lane on that database (lane-12). It passes lock, design, bench, coverage, placement, structure (after its unread inputs were listed), grid, crossings, equivalence, macros, parasitics, power, corners, sdc, constrained and exceptions; what fails stands in signoff/pending and below.
+- Both levels routed, with GDS: the lane through the router's first iteration (lane-12), with its extraction and per-corner views (`make lane-abstract`, one corner a session), and the top in five router iterations to 6 violations, filled and merged with the lane's GDS (top-15). A full `signoff run` of each: the lane's recorded in runs/signoff.csv (19 checks pass, among them gatesim, structure, equivalence, crossings, power, corners, sdc, mutants), the top's recorded too, without its DRC deck (lock, design, size, bench, coverage, mutants, goals pass, and gatesim on both netlists, placement, grid, parasitics, corners, crossings, power, sdc, constrained, exceptions and antenna pass every item; structure passes on a rerun with its `[[allow]]` entries). What fails stands in signoff/pending and below.
+- Flat timing over both levels on extracted parasitics, each lane copy with its own SPEF, at SS and FF in both modes (flat-01), before any ECO round.
+- The gate-level runs: the collision check moved from the memory models into the register-file wrappers, armed after the first reset like the other RTL assertions (cbc3184, an assertion-only RTL change made for the failing runs), and the lane's 20 runs and the top's synthesized netlist now pass from every start (gatesim-01).
+- The rtl check's 1,572 register differences on the lane were names that synthesis moved, not a mismatch (rtl-01): lockstep simulation found no output difference, the flow now maps register arrays before Yosys widens them (24c02b6), and the check passes 7 of 7 on a floorplanned netlist of that flow.
+- A balancing step for the lane's clock tree (flow/cclm_lane/balance.tcl, 5dbd8c2), measured on the lane-13 placement before repair: register arrivals within 33.9 ps at SS (112.3 before), port registers within 14.0 ps of the mean (57.3 before), setup -73.3 ps (-166.0 before). It has not yet run in a full pass.
 - The project's own checks: SLVT share, lane utilization, channels, pin order, register-stage latencies and the IR sum (`make checks`, each shown failing on a doctored input by `make checks-doctored`), the scan shift and four-state simulations (`make scan-sim`, `make four-state`, shown failing by `make scan-doctored`), flat timing over both levels (`make flat-timing`), and `make signoff`, which chains the rebuild, sign-off and all of these.
 
 Open:
-- The lane's detailed route has not converged. Its first iteration takes about an hour at 8 threads and 34 GB and leaves 27,180 violations (lane-12), and the later iterations were slower, so this pass capped the router after the first iteration to get a routed database for the rest of the flow. LVS therefore reads 1,060 shorts, and DRC and the ECO round mean little until the route is clean. The global placement's target density of 0.62 on a core at 55% left the south-east corner empty and packed the rest; a target near the utilization is the fix in view (lane-12).
-- Lane sign-off misses (signoff/pending): setup -47.3 ps and hold -50.3 ps at FF before any ECO round, port register skew 65.3 ps against 45.5 ps, 104 scan enable pins over the slew limit and the scan outputs without a buffer, IR drop 1.38% against the lane's 1.0% share at the west memory column, the gate-level runs, which all stop at the first clock edge from an all-ones start on the memory model's read/write collision assertion, which is not held off until the first reset as the RTL's assertions are, and the rtl check's register comparison, which finds 1,572 of 16,253 registers different from the RTL while equivalence passes on the same netlist (not yet diagnosed). The run was made without `--record`, so its record check has no row.
-- The lane's clock tree balances its 270 clock gates against the ungated registers only roughly (147 ps of skew at SS), so its tree stage needs 6,329 hold buffers (lane-10). Hanging the memories' clock pins where the gated corner turns arrive, and balancing the gated branches as the top's tree does, are the fixes in view.
-- The top is not routed in detail. Its router needs over 16 GB at 4 threads and could not run beside the lane's (top-12), so the top has no final database, GDS, ECO round, extraction or full sign-off, and its whole sign-off run fails every check that reads them. On its global route it misses setup by 175.1 ps (lane 3's queues across the memory) and hold by 92.6 ps (scan inputs), with repair left to the ECO stage (top-11). Its gate-level runs stop as the lane's do. The top's ECO script has not run.
-- The lane's port budgets are still the trial 35% of the period, because flat timing on extracted parasitics needs the routed top. Flat timing has run on placement estimates only (flat-00).
+- The lane's detailed route does not converge within a working session. Its first iteration takes about an hour at 8 threads and 34 GB and leaves 27,180 violations, the next two iterations take longer still, and a second call of the router starts again from the global route, so a route cannot be carried from one session to the next (lane-12, lane-13). One site of padding at placement spread the cells over the whole core but removed only 5% of the violations and cost 64 ps of setup, so it was taken out again (lane-13). The lane's LVS (1,060 shorts), DRC deck (216 markers in 13 rules) and routing check therefore fail, and its ECO round has not run. What is in view for the next pass: fewer cells for the router (the tree's 6,000 to 11,000 hold buffers, mostly scan inputs whose clock paths part high in the tree, which the balancing step alone did not reduce; scan chains ordered by clock gate are the next fix), and the router alone at 14 threads at the start of a session (the top's router grew only from 21 to 23 GB between 6 and 10 threads, top-15).
+- Lane sign-off misses on the routed lane of lane-12 (signoff/pending): setup -47.3 ps and hold -50.3 ps at FF before any ECO round, port register skew 65.3 ps against 45.5 ps (the balancing step measured 14.0 ps, not yet in a pass), 104 scan enable pins over the slew limit and the scan outputs without a buffer (both now handled by the ECO script, which has not run), IR drop 1.38% against the lane's 1.0% share at the west memory column (the new grid reads 0.67% rebuilt on a copy of the lane, ir-01, and comes with the next pass), and the rtl check, whose fix needs the next synthesis.
+- Top sign-off misses on the routed top of top-15 before any ECO round (signoff/pending): setup -313.3 ps at SS (989 endpoints, the above-line write register fed from lane 3's queue across the memory), hold -117.3 ps at SS and -114.4 ps at FF (scan inputs between the collectors and the south station), 523 pins over the slew limit on the collectors' spine wires and scan_out[4] without a buffer (the top's ECO script now handles both, not yet run), port register skew 48.3 ps against 45.5 ps (2 of 665), one short from the router's open violations that joins VDD, VSS and one signal net, a VDD drop of 2.06% against the top's 2.0% share, the lane abstract's obstructions on the threshold-voltage layers, which sign-off reads differently from the lane's layout, the equivalence and rtl checks on the lanes' scan inputs behind the lockup latches and, for rtl, on registers that the top's synthesis renamed before 24c02b6. The top's ECO round, whose detailed route would take about as long as the route itself, has not run.
+- The lane's port budgets are still the trial 35% of the period. Flat timing derives a budget for each port group (flat-01: the north lanes' inputs need up to 565 ps outside, and luma_in leaves 67 ps of room), but they are not yet written into the lane's constraints and signoff/cclm_lane.toml, which needs a new lane pass and new views.
+- The IR sum is over the 3% limit on VDD: 3.44% (lane 1.38% and top 2.06%), and VSS sums to 2.86% (`scripts/check_ir_sum.py` on the two recorded sign-off runs). The lane's new grid would bring VDD to about 2.7% once the lane is rebuilt with it.
+- The top's clock scripts now share their procedures with the lane's balancing step in flow/lib/clock_tree.tcl (5dbd8c2). They were compared procedure by procedure, but the top's tree has not been built with them.
+- CI takes 20.6 to 31.8 minutes on a clean clone (1,234 s at a70d665, 1,898 s at f8e0176), depending on what shares the machine, against the 20 minutes aimed at. The lane's synthesis and placement lie on its critical path.
 - The lane is 37% over its cell limit (107,220 against 78,000; signoff/pending), and the limit stands as missed after three attempts: the transform's rework (runs/lane-size), the adder mapping (lane-09) and one horizontal engine shared by the forward and inverse passes (runs/lane-size-3). The best of them, 99,929 cells with placement at -9.3 ps, is still 28% over and is kept as a patch that the frozen RTL does not carry. The transform's three engines, quantizers and corner turns alone hold about 60,000 cells at four samples per cycle.
 - Mutant survivors (runs/mutants-01): lane 2 and top 4. Four of them change no output, by the arguments in the run record: the inverted sign carry of the inverse vertical engine cancels over a vector's four phases, the scorer's residual start stuck at 1 fills the first-flag queue with the flag of the block last scored, which is the right one whenever a block's first coefficient beat leaves, the register-file read flag stuck at 1 loads data that no reader takes, and the dispatcher's `slot_last_bx` loaded in reset is rewritten before it is read. The recon collector's inverted block flag moves only the cycle in which an input beat is taken, which no data check sees. The downsampler's line flag stuck at 1 is caught by the lane testbench, but the top case that reaches it in lane 1 would take about 96,000 more cycles.
 - The lane and top testbenches took 28.2 to 29.1 s together, one run after another at a load of 11.2 to 11.9 (6.6 to 6.8 s and 21.5 to 22.4 s), where the same programs took 47.6 to 57.6 s on the machine of runs/mutants-01, so whether they stay under the 40 s aimed at depends on the machine's state. A top cycle costs 0.08 to 0.14 ms, set by the RTL, and no run could be shortened without losing a check (runs/bench-02).
@@ -64,7 +70,7 @@ The project needs these installed tools: the machine's `signoff` command (the pr
 
 ## Use
 
-The test command is `make ci`. It runs the model's tests, the transform's unit bench, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its gate (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check, and `signoff run --early` on the placed lane and on the top's synthesized netlist. On a clean clone with an empty home folder it took 1,383 s at 79e4ce7 (9 steps passed), over the 20 minutes aimed at, while the lane's full sign-off run went on beside it at six jobs, and 1,561 s at 8145b2a beside the lane's router. The lane's synthesis, global placement and gate take most of it (1,190 s).
+The test command is `make ci`. It runs the model's tests, the transform's unit bench, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its gate (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check, and `signoff run --early` on the placed lane and on the top's synthesized netlist. On a clean clone with an empty home folder it took 1,234 s at a70d665 (9 steps passed), just over the 20 minutes aimed at, with the top's sign-off and DRC runs beside it, and 1,898 s at f8e0176 and 1,907 s at b22eacf on a busier machine. The lane's synthesis, global placement and gate take most of it (1,088 s at a70d665).
 
 Other targets: `make synth|floorplan|gplace|place|cts|groute|route|final|eco|lane-abstract` for the lane, `make top-place|top-final|top-eco|top-check|top-timing|top-signoff` for the top, `make checks`, `make scan-sim|four-state LEVEL=...`, `make flat-timing`, `make signoff` (hours, outside CI), `make cases` (regenerates tests/cases/) and `make pinlist`.
 
