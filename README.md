@@ -6,7 +6,7 @@ Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 V
 
 The picture is the routed top (run top-15), 317.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine, the above-line memory in the spine, and the router's six open violations as white crosses.
 
-**Status: not signed off.** The RTL is frozen at ced6ddb and the lane's outline is fixed at 135.54 x 248.67 um. Both levels have a routed database, a GDS and a full `signoff run`, and flat timing has run over both levels on extracted parasitics, all before any ECO round. The top's route is nearly clean (6 router violations after five iterations, top-15). The lane's route is not: its detailed router was capped after its first iteration (27,180 violations, lane-12), because a full route takes longer than a working session and cannot be resumed, and a placement with padding did not reduce the router's work (lane-13). The lane's figures below come from the routed lane of lane-12, and the top's from top-15 on that lane's views and GDS.
+**Status: not signed off.** The RTL is frozen at ced6ddb and the lane's outline is fixed at 135.54 x 248.67 um. Both levels have a routed database, a GDS and a full `signoff run` (the top's DRC deck did not finish), and flat timing has run over both levels on extracted parasitics, all before any ECO round. The top's route is nearly clean (6 router violations after five iterations, top-15). The lane's route is not: its detailed router was capped after its first iteration (27,180 violations, lane-12), because a full route takes longer than a working session and cannot be resumed, and a placement with padding did not reduce the router's work (lane-13). The lane's figures below come from the routed lane of lane-12, and the top's from top-15 on that lane's views and GDS.
 
 ## Targets and measured results
 
@@ -58,11 +58,11 @@ Open:
 - The IR sum is over the 3% limit on VDD: 3.44% (lane 1.38% and top 2.06%), and VSS sums to 2.86% (`scripts/check_ir_sum.py` on the two recorded sign-off runs). The lane's new grid would bring VDD to about 2.7% once the lane is rebuilt with it.
 - The top's clock scripts now share their procedures with the lane's balancing step in flow/lib/clock_tree.tcl (5dbd8c2). They were compared procedure by procedure, but the top's tree has not been built with them.
 - CI takes 20.6 to 31.8 minutes on a clean clone (1,234 s at a70d665, 1,898 s at f8e0176), depending on what shares the machine, against the 20 minutes aimed at. The lane's synthesis and placement lie on its critical path.
-- The lane is 37% over its cell limit (107,220 against 78,000; signoff/pending), and the limit stands as missed after three attempts: the transform's rework (runs/lane-size), the adder mapping (lane-09) and one horizontal engine shared by the forward and inverse passes (runs/lane-size-3). The best of them, 99,929 cells with placement at -9.3 ps, is still 28% over and is kept as a patch that the frozen RTL does not carry. The transform's three engines, quantizers and corner turns alone hold about 60,000 cells at four samples per cycle.
+- The lane is 37% over its cell limit (107,220 against 78,000, and 108,061 with the synthesis of 24c02b6; signoff/pending), and the limit stands as missed after three attempts: the transform's rework (runs/lane-size), the adder mapping (lane-09) and one horizontal engine shared by the forward and inverse passes (runs/lane-size-3). The best of them, 99,929 cells with placement at -9.3 ps, is still 28% over and is kept as a patch that the frozen RTL does not carry. The transform's three engines, quantizers and corner turns alone hold about 60,000 cells at four samples per cycle.
 - Mutant survivors (runs/mutants-01): lane 2 and top 4. Four of them change no output, by the arguments in the run record: the inverted sign carry of the inverse vertical engine cancels over a vector's four phases, the scorer's residual start stuck at 1 fills the first-flag queue with the flag of the block last scored, which is the right one whenever a block's first coefficient beat leaves, the register-file read flag stuck at 1 loads data that no reader takes, and the dispatcher's `slot_last_bx` loaded in reset is rewritten before it is read. The recon collector's inverted block flag moves only the cycle in which an input beat is taken, which no data check sees. The downsampler's line flag stuck at 1 is caught by the lane testbench, but the top case that reaches it in lane 1 would take about 96,000 more cycles.
 - The lane and top testbenches took 28.2 to 29.1 s together, one run after another at a load of 11.2 to 11.9 (6.6 to 6.8 s and 21.5 to 22.4 s), where the same programs took 47.6 to 57.6 s on the machine of runs/mutants-01, so whether they stay under the 40 s aimed at depends on the machine's state. A top cycle costs 0.08 to 0.14 ms, set by the RTL, and no run could be shortened without losing a check (runs/bench-02).
 - Tests still partial: no testbench run at `SCORE_WIDTH` 8 (R13 rests on run lane-width).
-- Near copies still to merge: the two register-file wrappers and their memory models, the quantizer's and dequantizer's carry-save rows, the benches' random, verdict and file-reading routines, and the block that arms the RTL assertions after the first long reset (ten RTL units). They were left at RTL freeze, because a change would move the mutant draw and the lane's netlist.
+- Near copies still to merge: the two register-file wrappers and their memory models, the quantizer's and dequantizer's carry-save rows, the benches' random, verdict and file-reading routines, and the block that arms the RTL assertions after the first long reset (ten RTL units, and the two register-file wrappers since cbc3184). They were left at RTL freeze, because a change would move the mutant draw and the lane's netlist. The net rename of the top's final database (flow/sefton_cclm/unique_names.tcl) repeats the one in flow/flat/parasitics.tcl.
 
 ## Tools
 
