@@ -79,13 +79,7 @@ set added 0
 for {set round 0} {$round < 2} {incr round} {
   lassign [clock_groups] groups nodes
   if {$round == 0} {
-    set target {0 0}
-    dict for {group entry} $groups {
-      if {[lindex $entry 1 0] > [lindex $target 0]} {
-        set target [lindex $entry 1]
-        set latest $group
-      }
-    }
+    lassign [latest_group $groups] latest target
   }
   set need {}
   set errors {}

@@ -201,6 +201,19 @@ proc register_mean {pin} {
   return [pins_mean [clock_loads $pin]]
 }
 
+# the group that arrives last at the slow corner, and its arrival at both corners, from groups of {input {slow fast}}
+proc latest_group {groups} {
+  set latest ""
+  set target {0 0}
+  dict for {group entry} $groups {
+    if {[lindex $entry 1 0] > [lindex $target 0]} {
+      set target [lindex $entry 1]
+      set latest $group
+    }
+  }
+  return [list $latest $target]
+}
+
 # Stages that bring a group to the target at both corners, by least squares. A stage costs 24 ps at the slow
 # corner and 14 ps at the fast one, and the tree's loaded stages differ more between the corners than that.
 proc gap_stages {gap} {

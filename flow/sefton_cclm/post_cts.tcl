@@ -170,13 +170,7 @@ for {set round 0} {$round < 2} {incr round} {
 
   # The latest group at the slow corner is the target at both. A group that the first round brought past the
   # target sets it for the second, because the chains' wire to and from the hops is not known before.
-  set target {0 0}
-  dict for {group entry} $groups {
-    if {[lindex $entry 1 0] > [lindex $target 0]} {
-      set target [lindex $entry 1]
-      set latest $group
-    }
-  }
+  lassign [latest_group $groups] latest target
   set gaps {}
   dict for {group entry} $groups {
     dict set gaps $group [lmap time [lindex $entry 1] goal $target {expr {$goal - $time}}]
