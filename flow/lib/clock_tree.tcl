@@ -113,10 +113,11 @@ set ::clock_buffer_master BUFx12_ASAP7_75t_L
 set ::delay_stage_ps 24.0
 set ::fast_stage_ps 14.0
 
+# Verilog keeps instances and nets in one name space, so the output net must not take the buffer's name.
 proc add_clock_buffer {name input x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer_master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net

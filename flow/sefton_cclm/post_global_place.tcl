@@ -57,7 +57,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
     }
     set name scan_lockup_chain${chain}_lane${index}
     set latch [odb::dbInst_create $block $latch_master $name]
-    set latched [odb::dbNet_create $block $name]
+    set latched [odb::dbNet_create $block ${name}_net]
     $scan_in disconnect
     $scan_in connect $latched
     [$latch findITerm D] connect $chain_net

@@ -143,7 +143,7 @@ proc build_local_tree {net name {levels 0}} {
 
 foreach tap $::tap_nets {
   [$block findInst $tap] swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-  lassign [build_local_tree [$block findNet $tap] [string range $tap 10 end]] levels buffers
+  lassign [build_local_tree [$block findNet ${tap}_net] [string range $tap 10 end]] levels buffers
   puts "clock: $tap, $levels levels of $buffers buffers"
 }
 set count 0

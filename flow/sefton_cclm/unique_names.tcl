@@ -1,6 +1,6 @@
-# The lockup latches and the top's own clock buffers drive nets of their own names. Verilog keeps instances and
-# nets in one name space, so the written netlist cannot be read back and a SPEF node such as name:18 is taken for
-# a pin. Each such net gets a suffix; wires and connections stay as they are.
+# A net named like an instance makes the written netlist unreadable, and a SPEF node such as name:18 is taken for a
+# pin. The flow's own clock buffers and lockup latches name their nets apart, so this finds nothing on a database
+# built since; one built before (top-15) gets the same suffix here. Wires and connections stay as they are.
 read_db $::env(NAMES_ODB)
 set block [ord::get_db_block]
 set renamed 0
