@@ -43,4 +43,6 @@ The balancing step ran two rounds::
 The spread of the arrivals fell to 33 ps, as clock-01 measured, but hold repair still inserted nearly 12,000
 buffers, mostly on scan inputs, so the router gets no fewer cells. Ordering the chains by clock gate is the fix that
 remains for that. The tree's database is ``build/s5/l14/flow/results/asap7/cclm_lane/base/4_cts.odb``, which is not
-kept in the repository and rebuilds from f8e0176 with ``make cts``.
+kept in the repository and rebuilds with ``make cts``. It was made before the flow's clock buffers named their
+output nets apart from themselves, so its balancing buffers (``clock_root_0``, ``clock_balance_*``) drive nets of
+their own names, and its tree stage must be run again before the route.

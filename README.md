@@ -51,7 +51,7 @@ Closed at this commit:
 - The project's own checks: SLVT share, lane utilization, channels, pin order, register-stage latencies and the IR sum (`make checks`, each shown failing on a doctored input by `make checks-doctored`), the scan shift and four-state simulations (`make scan-sim`, `make four-state`, shown failing by `make scan-doctored`), flat timing over both levels (`make flat-timing`), and `make signoff`, which chains the rebuild, sign-off and all of these.
 
 Open:
-- The lane's detailed route does not converge within a working session. Its first iteration takes about an hour at 8 threads and 34 GB and leaves 27,180 violations, the next two iterations take longer still, and a second call of the router starts again from the global route, so a route cannot be carried from one session to the next (lane-12, lane-13). One site of padding at placement spread the cells over the whole core but removed only 5% of the violations and cost 64 ps of setup, so it was taken out again (lane-13). The lane's LVS (1,060 shorts), DRC deck (216 markers in 13 rules) and routing check therefore fail, and its ECO round has not run. What is in view for the next pass: fewer cells for the router (the tree's 6,000 to 11,000 hold buffers, mostly scan inputs whose clock paths part high in the tree, which the balancing step alone did not reduce; scan chains ordered by clock gate are the next fix; lane-14 takes the lane with every change of this session through its tree at -16.8 ps setup but with 11,898 hold buffers), and the router alone at 14 threads at the start of a session (the top's router grew only from 21 to 23 GB between 6 and 10 threads, top-15).
+- The lane's detailed route does not converge within a working session. Its first iteration takes about an hour at 8 threads and 34 GB and leaves 27,180 violations, the next two iterations take longer still, and a second call of the router starts again from the global route, so a route cannot be carried from one session to the next (lane-12, lane-13). One site of padding at placement spread the cells over the whole core but removed only 5% of the violations and cost 64 ps of setup, so it was taken out again (lane-13). The lane's LVS (1,060 shorts), DRC deck (216 markers in 13 rules) and routing check therefore fail, and its ECO round has not run. What is in view for the next pass: fewer cells for the router (the tree's 6,000 to 11,000 hold buffers, mostly scan inputs whose clock paths part high in the tree, which the balancing step alone did not reduce; scan chains ordered by clock gate are the next fix; lane-14 takes the lane with every change of this session through its tree at -16.8 ps setup but with 11,898 hold buffers, and its tree stage must be run again, since it was made before the clock buffers named their nets apart), and the router alone at 14 threads at the start of a session (the top's router grew only from 21 to 23 GB between 6 and 10 threads, top-15).
 - Lane sign-off misses on the routed lane of lane-12 (signoff/pending): setup -47.3 ps and hold -50.3 ps at FF before any ECO round, port register skew 65.3 ps against 45.5 ps (the balancing step measured 14.0 ps, not yet in a pass), 104 scan enable pins over the slew limit and the scan outputs without a buffer (both now handled by the ECO script, which has not run), IR drop 1.38% against the lane's 1.0% share at the west memory column (the new grid reads 0.67% rebuilt on a copy of the lane, ir-01, and comes with the next pass), and the rtl check, whose fix needs the next synthesis.
 - Top sign-off misses on the routed top of top-15 before any ECO round (signoff/pending): setup -313.3 ps at SS (989 endpoints, the above-line write register fed from lane 3's queue across the memory), hold -117.3 ps at SS and -114.4 ps at FF (scan inputs between the collectors and the south station), 523 pins over the slew limit on the collectors' spine wires and scan_out[4] without a buffer (the top's ECO script now handles both, not yet run), port register skew 48.3 ps against 45.5 ps (2 of 665), one short from the router's open violations that joins VDD, VSS and one signal net, a VDD drop of 2.06% against the top's 2.0% share, the lane abstract's obstructions on the threshold-voltage layers, which sign-off reads differently from the lane's layout, the equivalence and rtl checks on the lanes' scan inputs behind the lockup latches and, for rtl, on registers that the top's synthesis renamed before 24c02b6. The top's ECO round, whose detailed route would take about as long as the route itself, has not run.
 - The lane's port budgets are still the trial 35% of the period. Flat timing derives a budget for each port group (flat-01: the north lanes' inputs need up to 565 ps outside, and luma_in leaves 67 ps of room), but they are not yet written into the lane's constraints and signoff/cclm_lane.toml, which needs a new lane pass and new views.
