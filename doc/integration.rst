@@ -36,6 +36,88 @@ The Makefile builds the following views for both levels from a clean checkout. T
 
 The lane abstract is one view used in both orientations. ``u_lane0`` and ``u_lane1`` are placed ``R0`` and ``u_lane2`` and ``u_lane3`` ``MY``, with their ports on the spine edge in both cases. The lane's port budgets are one set for all four placements, and flat timing over both levels on extracted parasitics proves that every port meets them in each placement.
 
+Lane port budgets
+-----------------
+
+A lane port path runs from a register in the spine over the wire to a register in the lane, or back. Its budget is the part outside the lane, counted from the mean clock arrival at the lane's registers. The lane's own constraints hold the inside part to the rest of the period less the setup uncertainty, 909 - 25 = 884 ps. Every port is on ``clk``, and one set of budgets serves all four copies.
+
+The budgets come from run flat-01, which timed the routed top with its four routed lanes on extracted parasitics and split every lane port path at the lane's edge. For each group, the outside and inside parts of the worst copy at the slow corner leave room of 884 ps less both. The budget is the outside part plus half of that room, rounded down to 5 ps, so that both levels keep the same margin. The north copies' inputs need the most outside, up to 565 ps, and ``luma_in`` leaves the least room (67 ps), so its inside is held to 289 ps against the 253 ps measured.
+
+A group holds the ports of one interface in one direction, so that a stream's credit is a group of its own. Every port has a hold budget of 0. In ``func`` the inputs reach the lane at least 2.7 ps after the mean clock arrival in every copy. The south copies' outputs reach the top's registers up to 116 ps early, which the top's hold repair makes up on its side, because padding inside the lane would delay every output of all four copies. The scan ports carry data only in ``scan_shift``, where every port is budgeted at 4 ns. Run flat-01 gave them no budget in ``func``, where they keep 318 ps (35% of the period).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - group
+     - direction
+     - outside (ps)
+     - inside (ps)
+   * - ``rst_n``
+     - in
+     - 300
+     - 584
+   * - ``luma_in``
+     - in
+     - 595
+     - 289
+   * - ``luma_in_credit``
+     - out
+     - 395
+     - 489
+   * - ``chroma_in``
+     - in
+     - 640
+     - 244
+   * - ``chroma_in_credit``
+     - out
+     - 385
+     - 499
+   * - ``coeff_out``
+     - out
+     - 390
+     - 494
+   * - ``coeff_out_credit``
+     - in
+     - 480
+     - 404
+   * - ``recon_out``
+     - out
+     - 390
+     - 494
+   * - ``recon_out_credit``
+     - in
+     - 455
+     - 429
+   * - ``result_out``
+     - out
+     - 410
+     - 474
+   * - ``result_out_credit``
+     - in
+     - 480
+     - 404
+   * - ``above_req``
+     - out
+     - 435
+     - 449
+   * - ``above_req_credit``
+     - in
+     - 470
+     - 414
+   * - ``above_rsp``
+     - in
+     - 550
+     - 334
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 318
+     - 566
+   * - ``scan_out``
+     - out
+     - 318
+     - 566
+
 Clocks, resets and test
 -----------------------
 
@@ -67,8 +149,9 @@ Not signed off
 
 None of the following is signed off yet:
 
-* The RTL is frozen at ced6ddb and the lane's outline is fixed at 135.54 x 248.67 um, with ``SCORE_WIDTH`` at 4, but the lane's port budgets are still the trial ones, because flat timing has not yet run on extracted parasitics. The lane synthesizes to about 107,000 cells against 26,000 planned, and the top's own logic to about 34,000 against 12,000.
-* No level has been routed in detail. Flat timing over both levels has run on placement parasitics only.
+* The RTL is frozen at ced6ddb and the lane's outline is fixed at 135.54 x 248.67 um, with ``SCORE_WIDTH`` at 4. The lane synthesizes to about 107,000 cells against 26,000 planned, and the top's own logic to about 34,000 against 12,000.
+* The routed lane was built against 318 ps on every port, so the lane port budgets take effect at the lane's next pass, and flat timing has not yet run against them. In ``func`` the scan ports miss their 318 ps in run flat-01 (up to 785 ps outside at ``scan_in`` and 777 ps at ``scan_out``).
+* Neither level has had an ECO round. Flat timing over both levels has run once, on extracted parasitics, and the top misses setup and hold on its own paths there.
 * The IR drop has not been measured. Its budget rests on 3 mW for each lane memory and 8 mW for the above-line memory.
 * The memories have a typical view only, so every timing figure that rests on them is an estimate.
 

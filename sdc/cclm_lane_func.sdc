@@ -16,12 +16,67 @@ if {![info exists ::lane_views]} {
 }
 set_load 4 [all_outputs]
 
-# trial budget: 35% of the period outside the lane on every port, since the top registers both ends of each lane
-# link. The final budgets are written at RTL freeze from flat timing over both levels.
-set outside_delay [expr {round(0.35 * $clock_period)}]
+# Each budget is the worst copy's outside part in flat timing plus half of the room that copy leaves, so that
+# both levels keep the same margin. Inputs reach the lane after the mean clock arrival in every copy, so they
+# hold at 0. Outputs hold at 0 too, although the south copies' outputs reach the top's registers up to 116 ps
+# early. The top's hold repair pads those paths on its side, because padding inside the lane would delay every
+# output of all four copies.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max $outside_delay [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max $outside_delay [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+
+# reset
+set_input_delay {*}$outside -max 300 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# luma_in
+set inputs [get_ports {luma_in_data* luma_in_info* luma_in_first luma_in_last luma_in_valid}]
+set_input_delay {*}$outside -max 595 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 395 [get_ports luma_in_credit]
+set_output_delay {*}$outside -min 0 [get_ports luma_in_credit]
+
+# chroma_in
+set inputs [get_ports {chroma_in_data* chroma_in_first chroma_in_last chroma_in_valid}]
+set_input_delay {*}$outside -max 640 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 385 [get_ports chroma_in_credit]
+set_output_delay {*}$outside -min 0 [get_ports chroma_in_credit]
+
+# coeff_out
+set outputs [get_ports {coeff_out_data* coeff_out_first coeff_out_last coeff_out_valid}]
+set_output_delay {*}$outside -max 390 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+set_input_delay {*}$outside -max 480 [get_ports coeff_out_credit]
+set_input_delay {*}$outside -min 0 [get_ports coeff_out_credit]
+
+# recon_out
+set outputs [get_ports {recon_out_data* recon_out_first recon_out_last recon_out_valid}]
+set_output_delay {*}$outside -max 390 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+set_input_delay {*}$outside -max 455 [get_ports recon_out_credit]
+set_input_delay {*}$outside -min 0 [get_ports recon_out_credit]
+
+# result_out
+set outputs [get_ports {result_out_data* result_out_first result_out_valid}]
+set_output_delay {*}$outside -max 410 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+set_input_delay {*}$outside -max 480 [get_ports result_out_credit]
+set_input_delay {*}$outside -min 0 [get_ports result_out_credit]
+
+# above-line requests and responses
+set outputs [get_ports {above_req_valid above_req_write above_req_addr* above_req_data*}]
+set_output_delay {*}$outside -max 435 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+set_input_delay {*}$outside -max 470 [get_ports above_req_credit]
+set_input_delay {*}$outside -min 0 [get_ports above_req_credit]
+set inputs [get_ports {above_rsp_valid above_rsp_data* above_rsp_poison}]
+set_input_delay {*}$outside -max 550 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+
+# The scan ports shift only in scan_shift, and flat timing gave them no budget of their own, so they keep 318 ps
+# (35% of the period) here.
+set inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 318 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 318 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -10,9 +10,77 @@ sdc = ["sdc/cclm_lane_func.sdc"]
 name = "scan_shift"
 sdc = ["sdc/cclm_lane_scan_shift.sdc"]
 
-# trial budgets: 35% of the period outside the lane on every port; the final ones come from flat timing at RTL freeze
+# The func entries name every port between them, with no "*". Sign-off binds the first entry that matches, and a
+# "*" of one mode is not the catch-all that later entries tighten, so it would bind every port ahead of them. The
+# flat timing verdict takes the least of all budgets that match a port.
 [[timing.port]]
-name = ["*"]
+name = ["clk"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["luma_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.595]
+output_ns = [0.0, 0.395]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["chroma_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.385]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["coeff_out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.390]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["recon_out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.390]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["result_out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.410]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["above_req_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.435]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["above_rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_L"
+
+# scan ports shift only in scan_shift, and flat timing gave them no budget of their own
+[[timing.port]]
+name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.318]
 output_ns = [0.0, 0.318]
