@@ -3,3 +3,14 @@
 set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-M6 0.15
+
+# Slew on the scan links that the restitch after the tree left long, where a chain starts or ends far from its
+# port. repair_design crashed when it ran in the tree stage after the netlist edits there, so it runs here on the
+# freshly loaded database.
+source $::env(LEVEL_DIR)/setup.tcl
+unset_case_analysis [get_ports scan_en]
+set_wire_rc -clock -layer $::clock_layer
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+check_placement -verbose

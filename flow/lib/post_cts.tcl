@@ -8,6 +8,10 @@ global_connect
 # registers of every clock gate and ungated leaf to one arrival
 source $::env(LEVEL_DIR)/balance.tcl
 
+# chains along the finished tree
+source $::env(FLOW_LIB)/scan.tcl
+scan_restitch clk $::scan_chains
+
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)

@@ -148,3 +148,197 @@ proc drive_port {name net} {
   }
   $term connect $net
 }
+
+proc clock_cell {inst} {
+  return [regexp {^(BUF|HB|INV|ICG)} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Pick items nearest first, each from where the last one stands. Items are {instance center}.
+proc nearest_tour {items position_var} {
+  upvar $position_var position
+  set order {}
+  while {[llength $items]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $items {
+      set d [distance [lindex $item 1] $position]
+      if {$best_distance < 0 || $d < $best_distance} {
+        set best $index
+        set best_distance $d
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lappend order [lindex $item 0]
+    set position [lindex $item 1]
+  }
+  return $order
+}
+
+# Depth first through the clock tree: the scan flops on a net, then each branch below it, nearest first.
+proc tree_scan_order {net position_var} {
+  upvar $position_var position
+  set flops {}
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops [list $inst [inst_center $inst]]
+    } elseif {[clock_cell $inst] && [output_net $inst] ne "NULL"} {
+      lappend branches [list $inst [inst_center $inst]]
+    }
+  }
+  set order [nearest_tour $flops position]
+  foreach branch [nearest_tour $branches position] {
+    lappend order {*}[tree_scan_order [output_net $branch] position]
+  }
+  return $order
+}
+
+# Buffers between a port and the chain, which a restitch keeps.
+proc input_head {port} {
+  set net [port_net $port]
+  set kept {}
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+    lappend kept $inst
+    set net [output_net $inst]
+  }
+  return [list $net $kept]
+}
+
+proc output_tail {port} {
+  set sink [[ord::get_db_block] findBTerm $port]
+  set kept {}
+  while 1 {
+    set net [$sink getNet]
+    if {$net eq "NULL"} break
+    set driver NULL
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads != 1 || $driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+    lappend kept $driver
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        set sink $iterm
+      }
+    }
+  }
+  return [list $sink $kept]
+}
+
+# Stitch the chains again along the clock tree once it is built. Stitched by location, most shift paths ran
+# between registers whose clocks part near the root, where the 5% derating outweighs a flop's delay, and hold
+# repair put a buffer on over half of them (run lane-14). Along the tree, a link stays on one leaf or crosses to
+# a neighbouring one. The ports' own buffers and each chain's last flop stay where they are, since moving a port
+# to another net upsets the hierarchical netlist, and repair buffers left without a load are removed.
+proc scan_restitch {clock_port chain_count} {
+  set block [ord::get_db_block]
+  set heads {}
+  set tails {}
+  set kept {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lassign [input_head scan_in\[$chain\]] net buffers
+    lappend heads $net
+    lappend kept {*}$buffers
+    lassign [output_tail scan_out\[$chain\]] sink buffers
+    lappend kept {*}$buffers
+    set tail NULL
+    foreach iterm [[$sink getNet] getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set tail [$iterm getInst]
+      }
+    }
+    if {$tail eq "NULL" || ![string match SDFH* [[$tail getMaster] getName]]} {
+      error "scan: scan_out\[$chain\] is not driven by a scan flop"
+    }
+    lappend tails $tail
+  }
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      [$inst findITerm SI] disconnect
+    }
+  }
+
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [lsearch -exact $kept $inst] >= 0} continue
+      set net [output_net $inst]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL" && ![llength [$net getITerms]]} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set changed 1
+    }
+  }
+
+  set box [[$block findBTerm scan_in\[0\]] getBBox]
+  set position [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set order {}
+  foreach inst [tree_scan_order [port_net $clock_port] position] {
+    if {[lsearch -exact $tails $inst] < 0} {
+      lappend order $inst
+    }
+  }
+  set count [llength $order]
+  if {$count + $chain_count != [llength [scan_flops]]} {
+    error "scan: [expr {$count + $chain_count}] of [llength [scan_flops]] scan flops found on the tree of $clock_port"
+  }
+
+  set lengths {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $count / $chain_count}]
+    set last [expr {($chain + 1) * $count / $chain_count - 1}]
+    set previous [lindex $heads $chain]
+    foreach inst [concat [lrange $order $first $last] [list [lindex $tails $chain]]] {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block [$inst getName]_scan_q]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+    lappend lengths [expr {$last - $first + 2}]
+  }
+  puts "scan: [llength [scan_flops]] flops restitched along the tree of $clock_port in chains of $lengths, $removed buffers removed"
+}
