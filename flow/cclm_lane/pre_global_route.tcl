@@ -8,6 +8,7 @@ set_global_routing_layer_adjustment M4-M6 0.15
 # port. repair_design crashed when it ran in the tree stage after the netlist edits there, so it runs here on the
 # freshly loaded database.
 source $::env(LEVEL_DIR)/setup.tcl
+source $::env(LEVEL_DIR)/clock.tcl
 unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer $::clock_layer
 estimate_parasitics -placement

@@ -10,7 +10,11 @@ source $::env(LEVEL_DIR)/balance.tcl
 
 # chains along the finished tree
 source $::env(FLOW_LIB)/scan.tcl
-scan_restitch clk $::scan_chains
+set chains {}
+for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+  lappend chains $chain
+}
+scan_restitch clk $chains
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

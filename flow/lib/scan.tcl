@@ -267,12 +267,12 @@ proc output_tail {port} {
 # repair put a buffer on over half of them (run lane-14). Along the tree, a link stays on one leaf or crosses to
 # a neighbouring one. The ports' own buffers and each chain's last flop stay where they are, since moving a port
 # to another net upsets the hierarchical netlist, and repair buffers left without a load are removed.
-proc scan_restitch {clock_port chain_count} {
+proc scan_restitch {clock_ports chains} {
   set block [ord::get_db_block]
   set heads {}
   set tails {}
   set kept {}
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach chain $chains {
     lassign [input_head scan_in\[$chain\]] net buffers
     lappend heads $net
     lappend kept {*}$buffers
@@ -312,25 +312,28 @@ proc scan_restitch {clock_port chain_count} {
     }
   }
 
-  set box [[$block findBTerm scan_in\[0\]] getBBox]
+  set box [[$block findBTerm scan_in\[[lindex $chains 0]\]] getBBox]
   set position [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   set order {}
-  foreach inst [tree_scan_order [port_net $clock_port] position] {
-    if {[lsearch -exact $tails $inst] < 0} {
-      lappend order $inst
+  foreach clock_port $clock_ports {
+    foreach inst [tree_scan_order [port_net $clock_port] position] {
+      if {[lsearch -exact $tails $inst] < 0} {
+        lappend order $inst
+      }
     }
   }
   set count [llength $order]
+  set chain_count [llength $chains]
   if {$count + $chain_count != [llength [scan_flops]]} {
-    error "scan: [expr {$count + $chain_count}] of [llength [scan_flops]] scan flops found on the tree of $clock_port"
+    error "scan: [expr {$count + $chain_count}] of [llength [scan_flops]] scan flops found on the trees of $clock_ports"
   }
 
   set lengths {}
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $count / $chain_count}]
-    set last [expr {($chain + 1) * $count / $chain_count - 1}]
-    set previous [lindex $heads $chain]
-    foreach inst [concat [lrange $order $first $last] [list [lindex $tails $chain]]] {
+  for {set part 0} {$part < $chain_count} {incr part} {
+    set first [expr {$part * $count / $chain_count}]
+    set last [expr {($part + 1) * $count / $chain_count - 1}]
+    set previous [lindex $heads $part]
+    foreach inst [concat [lrange $order $first $last] [list [lindex $tails $part]]] {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
       if {$previous eq "NULL"} {
@@ -340,5 +343,5 @@ proc scan_restitch {clock_port chain_count} {
     }
     lappend lengths [expr {$last - $first + 2}]
   }
-  puts "scan: [llength [scan_flops]] flops restitched along the tree of $clock_port in chains of $lengths, $removed buffers removed"
+  puts "scan: [llength [scan_flops]] flops restitched along the trees of $clock_ports in chains $chains of $lengths, $removed buffers removed"
 }

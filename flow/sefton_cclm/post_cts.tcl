@@ -328,12 +328,18 @@ dict for {lane input} $lane_inputs {
   puts [format "clock: %s pin %.1f ps slow, %.1f ps fast, its registers' mean %.1f ps slow, %.1f ps fast" $lane \
     $slow $fast [expr {$slow + [lindex $insertion 0]}] [expr {$fast + [lindex $insertion 1]}]]
 }
+
+# chains 4 and 5 along the finished trees, whose long end links the global-route stage buffers
+source $::env(FLOW_LIB)/scan.tcl
+scan_restitch {clk aclk} $::scan_chains
+estimate_parasitics -placement
+
 report_worst_slack -max
 report_worst_slack -min
 
 # Setup repair gets 300 iterations: the worst endpoints are clock gate enables and long paths across the memory,
-# on which it stood still for over 1,800 iterations. Hold repair can reach its buffer limit (RSZ-0060) on the
-# 13,000 scan inputs, and the flow then goes on with the buffers that it placed.
+# on which it stood still for over 1,800 iterations. Hold repair could reach its buffer limit (RSZ-0060) on the
+# 13,000 scan inputs before the restitch, and the flow then goes on with the buffers that it placed.
 if {[catch {repair_timing_helper -max_iterations 300} message]} {
   puts "clock: repair stopped, $message"
 }
