@@ -14,8 +14,8 @@ foreach inst [$block getInsts] {
   } else {
     set kind cell
   }
-  set group [lindex [split [$inst getName] /] 0]
-  if {$group eq [$inst getName]} {
+  # the unit is the name up to the first hierarchy separator, and a clock buffer's escaped one is none
+  if {![regexp {^((?:[^\\/]|\\.)+)/} [$inst getName] -> group]} {
     set group top
   }
   puts $out "$kind $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
