@@ -51,8 +51,13 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered]} {
   set edits [unroute_changed_nets $pins_before]
   global_route -end_incremental
 
+  # a route capped at some iteration is repaired under the same cap
+  set route_args {}
+  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+  }
   detailed_route -output_drc $::env(ECO_OUTPUT)_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}$route_args
   filler_placement $::env(FILL_CELLS)
   global_connect
   estimate_parasitics -global_routing
