@@ -63,12 +63,17 @@ TIMING_ODB ?= $(PRODUCTS)/placed.odb
 timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/report_timing.tcl TIMING_ODB=$(CURDIR)/$(TIMING_ODB)
 
-# layout picture of a database, cells coloured by the unit that holds them
+# layout picture of a database, cells coloured by the unit that holds them, and the router's open violations
+# from IMAGE_DRC as black squares
 IMAGE_ODB ?= $(PRODUCTS)/placed.odb
 IMAGE_PNG ?= $(PRODUCTS)/placed.png
 image:
 	IMAGE_ODB=$(CURDIR)/$(IMAGE_ODB) IMAGE_BOXES=$(CURDIR)/$(IMAGE_PNG:.png=.tsv) \
 	  openroad -no_splash -exit flow/lib/dump_placement.tcl
+	if [ -n "$(IMAGE_DRC)" ]; then \
+	  awk '/bbox/ {gsub(/[(),]/, " "); printf "marker drc %d %d %d %d\n", $$3 * 1000, $$4 * 1000, $$6 * 1000, $$7 * 1000}' \
+	    $(IMAGE_DRC) >> $(IMAGE_PNG:.png=.tsv); \
+	fi
 	klayout -zz -r scripts/layout_image.py -rd boxes=$(IMAGE_PNG:.png=.tsv) -rd png=$(IMAGE_PNG)
 
 # top level through global placement on the lane's abstract, its floorplan check and picture

@@ -22,11 +22,14 @@ with open(boxes) as source:
             key = "die"
         elif kind == "macro":
             key = "macro"
+        elif kind == "marker":
+            key = "marker"
+            x1, y1, x2, y2 = x1 - 600, y1 - 600, x2 + 600, y2 + 600
         else:
             key = group
         if key not in layers:
             layers[key] = layout.layer(len(layers) + 1, 0, key)
-            if key not in ("die", "macro"):
+            if key not in ("die", "macro", "marker"):
                 groups.append(key)
         top.shapes(layers[key]).insert(pya.Box(x1, y1, x2, y2))
 
@@ -46,6 +49,8 @@ for key, layer in layers.items():
         colour, fill = "#000000", False
     elif key == "macro":
         colour, fill = "#404040", True
+    elif key == "marker":
+        colour, fill = "#000000", False
     else:
         colour, fill = colours[groups.index(key) % len(colours)], True
     properties.frame_color = int(colour[1:], 16)
