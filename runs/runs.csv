@@ -32,3 +32,4 @@ lane-13,cclm_lane,8769304,detailed route (stopped at 80% of the first iteration)
 flat-01,both,bc0f3c0,flat timing on extracted parasitics (top-15 with four copies of lane-12),-313.3,-62475.3,-117.3,,,,
 top-15,sefton_cclm,0ae491e,detailed route (five iterations) fill and GDS,,,,0,6,8536,85.9
 lane-14,cclm_lane,f8e0176,clock tree (balanced),-16.8,-3224.5,-39.8,,,16874,55.4
+lane-15,cclm_lane,cb95c62,detailed route (two iterations) fill GDS and sign-off,-88.4,-985.7,-7.0,0,4939,16219,54.2

@@ -6,7 +6,7 @@ Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 V
 
 The picture is the routed top (run top-15), 317.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine, the above-line memory in the spine, and the router's six open violations as white crosses.
 
-**Status: not signed off.** The RTL is frozen at ced6ddb and the lane's outline is fixed at 135.54 x 248.67 um. Both levels have a routed database, a GDS and a full `signoff run` (the top's DRC deck did not finish), and flat timing has run over both levels on extracted parasitics, all before any ECO round. The top's route is nearly clean (6 router violations after five iterations, top-15). The lane's route is not: its detailed router was capped after its first iteration (27,180 violations, lane-12), because a full route takes longer than a working session and cannot be resumed, and a placement with padding did not reduce the router's work (lane-13). The lane's figures below come from the routed lane of lane-12, and the top's from top-15 on that lane's views and GDS.
+**Status: not signed off.** The RTL is frozen at ced6ddb and the lane's outline is fixed at 135.54 x 248.67 um. Both levels have a routed database, a GDS and a full `signoff run` (the top's DRC deck did not finish), all before any ECO round. The top's route is nearly clean (6 router violations after five iterations, top-15). The lane's route is not: lane-15 routed it through two iterations of the detailed router at 14 threads (29,276 violations after the first, 4,939 after the second, 1 h 48 min), capped there so that it could be finished and signed off within the session, since a route cannot be resumed. The lane's figures below come from lane-15 (its scan chains stitched along the clock tree, the new grid, the balancing step and the port budgets), and the top's from top-15, which was built on the views of the earlier lane of lane-12.
 
 ## Targets and measured results
 
@@ -17,22 +17,22 @@ Figures come from the commits and runs named in each row. Runs are recorded in `
 | throughput | at most 640 cycles per Cb/Cr pair per lane | 599.8 (lane testbench), 602.7 (top testbench, slowest lane with all four lanes busy) | workload runs at b4aad14 (lane) and 0240d56 (top, runs/bench-02) |
 | recon-to-fit loop | at most 13 cycles | 12 (RTL assertions, and 10 register stages plus 2 shared-datapath cycles counted on the placed netlist) | lane RTL, `scripts/check_latency.py` on lane-05 |
 | spine latency, each way | at most 5 cycles | 4 for lanes 0 and 2, 5 for lanes 1 and 3 (RTL assertions and the netlist count) | top RTL, `scripts/check_latency.py` on top-03 |
-| setup at SS, lane | WNS 0 at sign-off; within 45 ps after placement | -26.0 ps after detailed placement, -9.9 ps after the tree and its repair, -37.1 ps after global routing without repair, -47.3 ps at sign-off on the routed lane before any ECO round (83 endpoints) | lane-09, lane-10, lane-12 at 31de063 |
+| setup at SS, lane | WNS 0 at sign-off; within 45 ps after placement | -26.0 ps after detailed placement (lane-09); -14.1 ps after the tree and its repair, -55.3 ps on the global route without repair, -88.4 ps at sign-off on the routed lane before any ECO round (73 endpoints, into transpose B's write data) | lane-09 at 31de063, lane-15 |
 | setup at SS, top | as above | -191.2 ps after detailed placement (above-line write from lane 3's queue), -114.4 ps after its tree on the lane's own views, -175.1 ps on the global route without repair, -313.3 ps at sign-off on the routed top before any ECO round (989 endpoints, into the above-line write register from lane 3's queue) | top-07, top-11, top-15 |
-| hold at FF | 0 | lane -50.3 ps at sign-off on the routed lane before any ECO round (1,226 endpoints, mostly scan inputs); top -114.4 ps at sign-off on the routed top before any ECO round (3,281 endpoints, scan inputs between the collectors and the south station) | lane-12, top-15 |
-| lane size | about 26,000 cells planned; at most 78,000 synthesized cells (1.5 times the specification's 52,000) | 107,220 cells in the frozen RTL; three attempts missed (transform rework from 131,375; adder mapping, lane-09; one horizontal engine for both directions, 99,929 cells, kept as a patch) | lane-09 at 31de063, runs/lane-size, runs/lane-size-3 |
+| hold at FF | 0 | lane -4.7 ps at sign-off on the routed lane before any ECO round (23 endpoints, transpose B's write data; -7.0 ps at SS on 2 scan inputs), against -50.3 ps on 1,226 endpoints in lane-12 before the chains followed the tree; top -114.4 ps at sign-off on the routed top before any ECO round (3,281 endpoints, scan inputs between the collectors and the south station) | lane-15, top-15 |
+| lane size | about 26,000 cells planned; at most 78,000 synthesized cells (1.5 times the specification's 52,000) | 107,220 cells in the frozen RTL, 108,054 with the synthesis of 24c02b6, and 100,280 counted by sign-off on the routed lane (buffers and ties aside, lane-15); three attempts missed (transform rework from 131,375; adder mapping, lane-09; one horizontal engine for both directions, 99,929 cells, kept as a patch) | lane-09 at 31de063, runs/lane-size, runs/lane-size-3 |
 | top size, own cells | about 12,000 planned; at most 36,000 synthesized | 33,876 cells | top synthesis at fdb44a3 |
-| SLVT share per level | at most 32% | lane 16.5% on the routed lane; top 24.2% after detailed placement on an earlier netlist | lane-12, top-03 (`scripts/check_slvt.py`) |
-| lane utilization | 54% on the routed lane | 55.3% on the routed lane (52 to 56% accepted), before the ECO's hold buffers | lane-12 (`scripts/check_utilization.py`) |
+| SLVT share per level | at most 32% | lane 17.8% on the routed lane; top 19.0% on the routed top | lane-15, top-15 (`scripts/check_slvt.py`) |
+| lane utilization | 54% on the routed lane | 54.2% on the routed lane (52 to 56% accepted), before any ECO round | lane-15 (`scripts/check_utilization.py`) |
 | channels between lanes | at most 12 um | 10.002 um | top-07 |
 | top outline | near 1.7:1 | 317.1 x 539.5 um, 1.70 | top-07 |
 | pin order | as doc/pinlist.csv | 542 pins in order on the south edge | top-07 (floorplan check) |
-| global routing | no overflow | lane 0, top 0 | lane-11, top-11 |
-| scan shift through every chain | passes | passes at both levels, the lane on its routed netlist (four chains of 4,040 and 4,041 flops); chains 0 to 3 of the top end at a register in the south band (16,161 and 16,165 cycles) | `make scan-sim` on the routed lane of lane-12 and a placed top at ced6ddb |
-| four-state simulation after reset | no control output unknown | passes at both levels | `make four-state` on the routed lane of lane-12 and a placed top at ced6ddb |
-| flat timing over both levels | every lane port on its budget in all four placements | on extracted parasitics of both routed levels before any ECO round: setup -313.3 ps at SS inside the top, hold -117.3 ps; every path across a lane edge meets setup at SS, 3,378 port figures miss the trial budgets of 35% (the north lanes' inputs need up to 565 ps outside), and budgets per port group are derived but not yet written | flat-01 |
-| static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 1.38% on VDD and 1.32% on VSS at sign-off, worst at the west memory column, and 0.67% and 0.66% with the grid of a70d665 rebuilt on a copy of that lane; top 2.06% on VDD at sign-off (VSS within 2.0%) | lane-12, ir-01, top-15 |
-| detailed routing, DRC, LVS, antennas | clean | lane routed through the router's first iteration alone (27,180 violations, 59 min, 34.4 GB), sign-off's DRC deck 216 markers in 13 rules, its routing check 15,913, LVS 1,060 shorts; top routed in five iterations (6 router violations, 71.6 min at 10 threads, 23.2 GB), sign-off's routing check 3 markers, LVS 1 short (VDD, VSS and one signal net), DRC deck not finished (it cut the die into 357 windows and had judged 12 after 33 minutes at 3 jobs when the session ended); the kit has no antenna rules | lane-12, top-15 |
+| global routing | no overflow | lane 0, top 0 | lane-15, top-11 |
+| scan shift through every chain | passes | passes at both levels, the lane on its routed netlist (four chains of 4,037 and 4,038 flops, stitched along the clock tree); chains 0 to 3 of the top end at a register in the south band (16,161 and 16,165 cycles) | `make scan-sim` on the routed lane of lane-15 and a placed top at ced6ddb |
+| four-state simulation after reset | no control output unknown | passes at both levels | `make four-state` on the routed lane of lane-15 and a placed top at ced6ddb |
+| flat timing over both levels | every lane port on its budget in all four placements | on extracted parasitics of both routed levels before any ECO round: setup -313.3 ps at SS inside the top, hold -117.3 ps; every path across a lane edge meets setup at SS, 3,378 port figures miss the trial budgets of 35% (the north lanes' inputs need up to 565 ps outside). Budgets per port group derived from it are written (a874810, doc/integration.rst), and against them the same figures leave 2,579 misses, none in setup: output hold on the south copies, for the top's hold repair, and the scan ports. Flat timing has not run on lane-15 | flat-01 |
+| static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 0.60% on VDD and 0.74% on VSS at sign-off with the grid of a70d665; top 2.06% on VDD at sign-off (VSS 1.54%); summed 2.66% on VDD and 2.28% on VSS (`scripts/check_ir_sum.py`) | lane-15, top-15 |
+| detailed routing, DRC, LVS, antennas | clean | lane routed through two router iterations at 14 threads (29,276 violations after the first, 4,939 after the second, 1 h 48 min, 42.4 GB), sign-off's DRC deck 35 markers in 3 rules on the 73 of 364 windows it judged, its routing check 4,327 markers, LVS 109 shorts; top routed in five iterations (6 router violations, 71.6 min at 10 threads, 23.2 GB), sign-off's routing check 3 markers, LVS 1 short (VDD, VSS and one signal net), DRC deck not finished (it cut the die into 357 windows and had judged 12 after 33 minutes at 3 jobs when the session ended); the kit has no antenna rules | lane-15, top-15 |
 
 ## What is closed and what is open
 
@@ -47,18 +47,20 @@ Closed at this commit:
 - Flat timing over both levels on extracted parasitics, each lane copy with its own SPEF, at SS and FF in both modes (flat-01), before any ECO round.
 - The gate-level runs: the collision check moved from the memory models into the register-file wrappers, armed after the first reset like the other RTL assertions (cbc3184, an assertion-only RTL change made for the failing runs), and the lane's 20 runs and the top's synthesized netlist now pass from every start (gatesim-01).
 - The rtl check's 1,572 register differences on the lane were names that synthesis moved, not a mismatch (rtl-01): lockstep simulation found no output difference, the flow now maps register arrays before Yosys widens them (24c02b6), and the check passes 7 of 7 on a floorplanned netlist of that flow.
-- A balancing step for the lane's clock tree (flow/cclm_lane/balance.tcl, 5dbd8c2), measured on the lane-13 placement before repair: register arrivals within 33.9 ps at SS (112.3 before), port registers within 14.0 ps of the mean (57.3 before), setup -73.3 ps (-166.0 before). It has not yet run in a full pass.
+- A balancing step for the lane's clock tree (flow/cclm_lane/balance.tcl, 5dbd8c2): register arrivals within 33 ps at SS (112.3 before, clock-01), and in the routed lane of lane-15 the clocks check passes its port register skew, which failed at 65.3 ps in lane-12.
+- Scan chains stitched again along the finished clock tree (flow/lib/scan.tcl, 485bf7d), so that a shift path stays on one leaf or crosses to a neighbouring one: the lane's tree stage inserts 4,464 hold buffers instead of 11,898, and the routed lane misses hold by 7.0 ps at most (lane-15). The top's tree stage calls it too for chains 4 and 5 (cb95c62), where it removed 7,241 of 8,760 hold buffers on top-15's database; the top has not been built with it.
+- The lane's port budgets, one per port group, derived from flat timing (flat-01) and written into sdc/cclm_lane_func.sdc, signoff/cclm_lane.toml and doc/integration.rst (a874810). The routed lane of lane-15 was repaired against them from its tree stage on.
 - The project's own checks: SLVT share, lane utilization, channels, pin order, register-stage latencies and the IR sum (`make checks`, each shown failing on a doctored input by `make checks-doctored`), the scan shift and four-state simulations (`make scan-sim`, `make four-state`, shown failing by `make scan-doctored`), flat timing over both levels (`make flat-timing`), and `make signoff`, which chains the rebuild, sign-off and all of these.
 
 Open:
-- The lane's detailed route does not converge within a working session. Its first iteration takes about an hour at 8 threads and 34 GB and leaves 27,180 violations, the next two iterations take longer still, and a second call of the router starts again from the global route, so a route cannot be carried from one session to the next (lane-12, lane-13). One site of padding at placement spread the cells over the whole core but removed only 5% of the violations and cost 64 ps of setup, so it was taken out again (lane-13). The lane's LVS (1,060 shorts), DRC deck (216 markers in 13 rules) and routing check therefore fail, and its ECO round has not run. What is in view for the next pass: fewer cells for the router (the tree's 6,000 to 11,000 hold buffers, mostly scan inputs whose clock paths part high in the tree, which the balancing step alone did not reduce; scan chains ordered by clock gate are the next fix; lane-14 takes the lane with every change of this session through its tree at -16.8 ps setup but with 11,898 hold buffers, and its tree stage must be run again, since it was made before the clock buffers named their nets apart), and the router alone at 14 threads at the start of a session (the top's router grew only from 21 to 23 GB between 6 and 10 threads, top-15).
-- Lane sign-off misses on the routed lane of lane-12 (signoff/pending): setup -47.3 ps and hold -50.3 ps at FF before any ECO round, port register skew 65.3 ps against 45.5 ps (the balancing step measured 14.0 ps, not yet in a pass), 104 scan enable pins over the slew limit and the scan outputs without a buffer (both now handled by the ECO script, which has not run), IR drop 1.38% against the lane's 1.0% share at the west memory column (the new grid reads 0.67% rebuilt on a copy of the lane, ir-01, and comes with the next pass), and the rtl check, whose fix needs the next synthesis.
+- The lane's detailed route is not finished. At 14 threads its first iteration takes 41 minutes and leaves 29,276 violations, and its second takes 66 minutes and leaves 4,939 (lane-15), so a full route looks possible in one session if it starts first, but a second call of the router starts again from the global route, and the route of lane-15 was capped after two iterations to be signed off within the session. Half of its open violations lie at the M4 pin edges of transpose B (north edge) and the neighbour memory (south edge), where logic is packed up to the 2 um halo. The lane's LVS (109 shorts), DRC deck and routing check therefore fail, and its ECO round has not run.
+- Lane sign-off misses on the routed lane of lane-15 before any ECO round (signoff/pending): setup -88.4 ps at SS (73 endpoints, into transpose B's write data), hold -7.0 ps at SS and -4.7 ps at FF (2 and 23 endpoints), 148 scan enable pins over the slew limit at SS, two scan inputs and three scan outputs with no buffer at the port, clock slew at TT on 9 clock pins of the transform's first corner turn (75.2 ps against 60 ps), and the size limit. The ECO script handles the slew, the outputs and the timing but has not run; it buffers no input.
 - Top sign-off misses on the routed top of top-15 before any ECO round (signoff/pending): setup -313.3 ps at SS (989 endpoints, the above-line write register fed from lane 3's queue across the memory), hold -117.3 ps at SS and -114.4 ps at FF (scan inputs between the collectors and the south station), 523 pins over the slew limit on the collectors' spine wires and scan_out[4] without a buffer (the top's ECO script now handles both, not yet run), port register skew 48.3 ps against 45.5 ps (2 of 665), one short from the router's open violations that joins VDD, VSS and one signal net, a VDD drop of 2.06% against the top's 2.0% share, the lane abstract's obstructions on the threshold-voltage layers, which sign-off reads differently from the lane's layout, the equivalence and rtl checks on the lanes' scan inputs behind the lockup latches and, for rtl, on registers that the top's synthesis renamed before 24c02b6. The top's ECO round, whose detailed route would take about as long as the route itself, has not run.
-- The lane's port budgets are still the trial 35% of the period. Flat timing derives a budget for each port group (flat-01: the north lanes' inputs need up to 565 ps outside, and luma_in leaves 67 ps of room), but they are not yet written into the lane's constraints and signoff/cclm_lane.toml, which needs a new lane pass and new views.
-- The IR sum is over the 3% limit on VDD: 3.44% (lane 1.38% and top 2.06%), and VSS sums to 2.86% (`scripts/check_ir_sum.py` on the two recorded sign-off runs). The lane's new grid would bring VDD to about 2.7% once the lane is rebuilt with it.
+- The lane's port budgets are written, but the scan ports keep the trial 318 ps in `func`, which flat-01 shows them missing (up to 785 ps outside at scan_in), and flat timing has not yet run on the lane of lane-15 or on views built with the budgets. The top of top-15 was built on lane-12's views, so the top has not yet been rebuilt on the lane's new views (build/cclm_lane/abstract, written one corner a run from lane-15).
+- The top's VDD drop alone (2.06% against its 2.0% share) is over; the IR sum is within 3% with the lane of lane-15 (see the table).
 - The top's clock scripts now share their procedures with the lane's balancing step in flow/lib/clock_tree.tcl (5dbd8c2). They were compared procedure by procedure, but the top's tree has not been built with them.
-- CI takes 20.6 to 31.8 minutes on a clean clone (1,234 s at a70d665, 1,898 s at f8e0176), depending on what shares the machine, against the 20 minutes aimed at. The lane's synthesis and placement lie on its critical path.
-- The lane is 37% over its cell limit (107,220 against 78,000, and 108,061 with the synthesis of 24c02b6; signoff/pending), and the limit stands as missed after three attempts: the transform's rework (runs/lane-size), the adder mapping (lane-09) and one horizontal engine shared by the forward and inverse passes (runs/lane-size-3). The best of them, 99,929 cells with placement at -9.3 ps, is still 28% over and is kept as a patch that the frozen RTL does not carry. The transform's three engines, quantizers and corner turns alone hold about 60,000 cells at four samples per cycle.
+- CI takes 20.6 to 31.8 minutes on a clean clone (1,234 s at a70d665, 1,898 s at f8e0176, 1,577 s at 711a05d), depending on what shares the machine, against the 20 minutes aimed at. The lane's synthesis and placement lie on its critical path.
+- The lane is over its cell limit (107,220 against 78,000, 108,054 with the synthesis of 24c02b6, and 100,280 as sign-off counts them on the routed lane of lane-15; signoff/pending), and the limit stands as missed after three attempts: the transform's rework (runs/lane-size), the adder mapping (lane-09) and one horizontal engine shared by the forward and inverse passes (runs/lane-size-3). The best of them, 99,929 cells with placement at -9.3 ps, is still 28% over and is kept as a patch that the frozen RTL does not carry. The transform's three engines, quantizers and corner turns alone hold about 60,000 cells at four samples per cycle.
 - Mutant survivors (runs/mutants-01): lane 2 and top 4. Four of them change no output, by the arguments in the run record: the inverted sign carry of the inverse vertical engine cancels over a vector's four phases, the scorer's residual start stuck at 1 fills the first-flag queue with the flag of the block last scored, which is the right one whenever a block's first coefficient beat leaves, the register-file read flag stuck at 1 loads data that no reader takes, and the dispatcher's `slot_last_bx` loaded in reset is rewritten before it is read. The recon collector's inverted block flag moves only the cycle in which an input beat is taken, which no data check sees. The downsampler's line flag stuck at 1 is caught by the lane testbench, but the top case that reaches it in lane 1 would take about 96,000 more cycles.
 - The lane and top testbenches took 28.2 to 29.1 s together, one run after another at a load of 11.2 to 11.9 (6.6 to 6.8 s and 21.5 to 22.4 s), where the same programs took 47.6 to 57.6 s on the machine of runs/mutants-01, so whether they stay under the 40 s aimed at depends on the machine's state. A top cycle costs 0.08 to 0.14 ms, set by the RTL, and no run could be shortened without losing a check (runs/bench-02).
 - Tests still partial: no testbench run at `SCORE_WIDTH` 8 (R13 rests on run lane-width).
@@ -70,7 +72,7 @@ The project needs these installed tools: the machine's `signoff` command (the pr
 
 ## Use
 
-The test command is `make ci`. It runs the model's tests, the transform's unit bench, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its gate (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check, and `signoff run --early` on the placed lane and on the top's synthesized netlist. On a clean clone with an empty home folder it took 1,234 s at a70d665 (9 steps passed), just over the 20 minutes aimed at, with the top's sign-off and DRC runs beside it, and 1,898 s at f8e0176 and 1,907 s at b22eacf on a busier machine. The lane's synthesis, global placement and gate take most of it (1,088 s at a70d665).
+The test command is `make ci`. It runs the model's tests, the transform's unit bench, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its gate (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check, and `signoff run --early` on the placed lane and on the top's synthesized netlist. On a clean clone with an empty home folder it took 1,234 s at a70d665 (9 steps passed), just over the 20 minutes aimed at, with the top's sign-off and DRC runs beside it, and 1,577 s at 711a05d (9 steps passed) beside the lane's sign-off run. The lane's synthesis, global placement and gate take most of it (1,088 s at a70d665).
 
 Other targets: `make synth|floorplan|gplace|place|cts|groute|route|final|eco|lane-abstract` for the lane, `make top-place|top-final|top-eco|top-check|top-timing|top-signoff` for the top, `make checks`, `make scan-sim|four-state LEVEL=...`, `make flat-timing`, `make signoff` (hours, outside CI), `make cases` (regenerates tests/cases/) and `make pinlist`.
 
