@@ -29,16 +29,16 @@ puts "eco: before, setup [format %.1f $setup_before] ps, hold [format %.1f $hold
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
-# the scan stitch moves each scan output onto its chain's last flop, past the port buffer
-set unbuffered [unbuffered_outputs]
-puts "eco: unbuffered outputs $unbuffered"
+# the scan stitch leaves scan ports on their chains' end flops, past the port buffers
+set unbuffered [unbuffered_ports]
+puts "eco: unbuffered ports $unbuffered"
 
 set edits 0
 if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered]} {
   remove_fillers
   set pins_before [net_pins]
   global_route -start_incremental
-  buffer_outputs $unbuffered [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
+  buffer_ports $unbuffered [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
 
   # scan_en was held at 0 during placement repair, so some of its branches are still slow
   repair_design_helper
@@ -70,8 +70,8 @@ set hold_after [slack min]
 set report [open $::env(ECO_OUTPUT).rpt w]
 puts $report "setup before [format %.1f $setup_before] ps, after [format %.1f $setup_after] ps"
 puts $report "hold before [format %.1f $hold_before] ps, after [format %.1f $hold_after] ps"
-set unbuffered_after [llength [unbuffered_outputs]]
-puts $report "unbuffered outputs before [llength $unbuffered], after $unbuffered_after"
+set unbuffered_after [llength [unbuffered_ports]]
+puts $report "unbuffered ports before [llength $unbuffered], after $unbuffered_after"
 puts $report "edits $edits"
 puts $report [expr {$setup_after >= 0 && $hold_after >= 0 && !$unbuffered_after ? "eco: PASS" : "eco: FAIL"}]
 close $report

@@ -29,31 +29,62 @@ proc unroute_changed_nets {pins_before} {
   return $edits
 }
 
-# output ports driven straight from a cell other than a buffer
-proc unbuffered_outputs {} {
+# ports that meet a cell other than a buffer: an output's driver or an input's load
+proc unbuffered_ports {} {
   set names {}
   foreach term [[ord::get_db_block] getBTerms] {
     set net [$term getNet]
-    if {[$term getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    if {[$term getIoType] ni {INPUT OUTPUT} || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set side [expr {[$term getIoType] eq "OUTPUT" ? "isOutputSignal" : "isInputSignal"}]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm $side] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         lappend names [$term getName]
+        break
       }
     }
   }
   return $names
 }
 
-# a buffer beside each such port, between it and its driver
-proc buffer_outputs {names master} {
+# The timer's name of a database net: a port's bus bit matches as it is, other names with their brackets escaped.
+proc sta_net {net} {
+  set name [$net getName]
+  foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
+    set found [get_nets -quiet $pattern]
+    if {[llength $found] == 1 && [sta::sta_to_db_net $found] eq $net} {
+      return $found
+    }
+  }
+  error "eco: no timing net for $name"
+}
+
+# a buffer beside each such port, between it and the cells on its net
+proc buffer_ports {names master} {
   foreach name $names {
     set box [[[ord::get_db_block] findBTerm $name] getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    set net [sta_net [[[ord::get_db_block] findBTerm $name] getNet]]
     set label [string map {[ _ ] {}} $name]
-    insert_buffer -buffer_cell $master -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
-      -location [list $x $y] -buffer_name ${label}_buffer -net_name ${label}_driver
+    insert_buffer -buffer_cell $master -net $net -location [list $x $y] -buffer_name ${label}_buffer \
+      -net_name ${label}_driver
+
+    # The buffer takes every load of the net, so an output's other loads go back ahead of it.
+    set term [[ord::get_db_block] findBTerm $name]
+    if {[$term getIoType] ne "OUTPUT"} continue
+    set port_net [$term getNet]
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    set input [[$buffer findITerm A] getNet]
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
   }
-  puts "eco: [llength $names] output ports buffered"
+  puts "eco: [llength $names] ports buffered"
 }

@@ -36,16 +36,16 @@ report_checks -path_delay min -group_path_count 10 -format end
 # endpoints.
 set block [ord::get_db_block]
 set count_before [llength [$block getInsts]]
-# the scan stitch moves scan_out[4] and [5] onto their chains' last flops, past the port buffers
-set unbuffered [unbuffered_outputs]
-puts "eco: unbuffered outputs $unbuffered"
+# the scan stitch leaves scan ports on their chains' end flops, past the port buffers
+set unbuffered [unbuffered_ports]
+puts "eco: unbuffered ports $unbuffered"
 
 set edits 0
 if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered]} {
   remove_fillers
   set pins_before [net_pins]
   global_route -start_incremental
-  buffer_outputs $unbuffered [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
+  buffer_ports $unbuffered [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
 
   # the collectors' long wires across the spine break the slew limit (top-15)
   repair_design_helper
