@@ -193,7 +193,8 @@ Not done, and next
 
 No ECO round ran. Its detailed route on a route with 4,939 open violations was estimated at most of an hour, and
 the session's time went to sign-off. The ECO script would repair the setup, the hold and the scan enable's slew and
-buffer the scan outputs, but it buffers no input, so scan_in[0] and scan_in[1] need a step of their own. The top
+buffer the scan ports. Its port buffering now takes inputs too, and a trial on this database without the route
+buffered all five ports (d4ad518). The top
 was not rebuilt on the new lane views.
 
 The route itself is the next pass's work. Its second iteration removed five in six violations, so the router should

@@ -54,7 +54,7 @@ Closed at this commit:
 
 Open:
 - The lane's detailed route is not finished. At 14 threads its first iteration takes 41 minutes and leaves 29,276 violations, and its second takes 66 minutes and leaves 4,939 (lane-15), so a full route looks possible in one session if it starts first, but a second call of the router starts again from the global route, and the route of lane-15 was capped after two iterations to be signed off within the session. Half of its open violations lie at the M4 pin edges of transpose B (north edge) and the neighbour memory (south edge), where logic is packed up to the 2 um halo. The lane's LVS (109 shorts), DRC deck and routing check therefore fail, and its ECO round has not run.
-- Lane sign-off misses on the routed lane of lane-15 before any ECO round (signoff/pending): setup -88.4 ps at SS (73 endpoints, into transpose B's write data), hold -7.0 ps at SS and -4.7 ps at FF (2 and 23 endpoints), 148 scan enable pins over the slew limit at SS, two scan inputs and three scan outputs with no buffer at the port, clock slew at TT on 9 clock pins of the transform's first corner turn (75.2 ps against 60 ps), and the size limit. The ECO script handles the slew, the outputs and the timing but has not run; it buffers no input.
+- Lane sign-off misses on the routed lane of lane-15 before any ECO round (signoff/pending): setup -88.4 ps at SS (73 endpoints, into transpose B's write data), hold -7.0 ps at SS and -4.7 ps at FF (2 and 23 endpoints), 148 scan enable pins over the slew limit at SS, two scan inputs and three scan outputs with no buffer at the port, clock slew at TT on 9 clock pins of the transform's first corner turn (75.2 ps against 60 ps), and the size limit. The ECO script handles the slew, the ports and the timing but has not run as a whole; its port buffering was run once on the routed lane without the route (d4ad518).
 - Top sign-off misses on the routed top of top-15 before any ECO round (signoff/pending): setup -313.3 ps at SS (989 endpoints, the above-line write register fed from lane 3's queue across the memory), hold -117.3 ps at SS and -114.4 ps at FF (scan inputs between the collectors and the south station), 523 pins over the slew limit on the collectors' spine wires and scan_out[4] without a buffer (the top's ECO script now handles both, not yet run), port register skew 48.3 ps against 45.5 ps (2 of 665), one short from the router's open violations that joins VDD, VSS and one signal net, a VDD drop of 2.06% against the top's 2.0% share, the lane abstract's obstructions on the threshold-voltage layers, which sign-off reads differently from the lane's layout, the equivalence and rtl checks on the lanes' scan inputs behind the lockup latches and, for rtl, on registers that the top's synthesis renamed before 24c02b6. The top's ECO round, whose detailed route would take about as long as the route itself, has not run.
 - The lane's port budgets are written, but the scan ports keep the trial 318 ps in `func`, which flat-01 shows them missing (up to 785 ps outside at scan_in), and flat timing has not yet run on the lane of lane-15 or on views built with the budgets. The top of top-15 was built on lane-12's views, so the top has not yet been rebuilt on the lane's new views (build/cclm_lane/abstract, written one corner a run from lane-15).
 - The top's VDD drop alone (2.06% against its 2.0% share) is over; the IR sum is within 3% with the lane of lane-15 (see the table).
