@@ -1,7 +1,7 @@
 Sefton-CCLM design review
 =========================
 
-The plan of the design was reviewed against the project's requirements before design work, by working concrete cases through it. Rows R1 to R13 are the faults of the first review and S1 to S6 the cases of a second review. Rows F1 to F5 were found while the specification was written, F6 to F8 once the RTL and the testbenches existed, and F9 to F12 in the first runs of the flow. Each row gives the failing case, its severity, the fix and its state, and the committed test or run that checks it, or says that none does yet.
+The plan of the design was reviewed against the project's requirements before design work, by working concrete cases through it. Rows R1 to R13 are the faults of the first review and S1 to S6 the cases of a second review. Rows F1 to F5 were found while the specification was written, F6 to F8 once the RTL and the testbenches existed, F9 to F12 in the first runs of the flow, and F13 in the timing of the placed and routed top. Each row gives the failing case, its severity, the fix and its state, and the committed test or run that checks it, or says that none does yet.
 
 Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` and ``top`` is ``tb/sefton_cclm_tb.sv``, a run is its ``+test`` value and a case is a folder under ``tests/cases``. Model tests are functions in ``tests/test_model.py``. Every output beat of a testbench run is compared in order with the beat that the reference model gives for its case.
 
@@ -169,3 +169,8 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - serious
      - Fixed. A variable-base part-select write in ``cclm_downsample`` was read differently by the two tools, and the write now goes to fixed slices.
      - the testbench run of the sign-off mutant check on the RTL as Yosys reads it
+   * - F13
+     - The top misses setup at SS by 191.2 ps after detailed placement (run top-07) and by 313.3 ps at sign-off on the routed top, over 989 endpoints (run top-15). The worst path runs from the request queue of ``u_lane3`` at the north end of the spine to the memory's write enable register, with more paths into its other input registers, because the arbiter took the empty flags of all four queues, popped the granted queue and passed its head through the SECDED encoder to the memory's input registers in one cycle. The queues are placed beside their lanes at both ends of the memory, so the path crossed the memory on its way to the arbiter or back.
+     - serious
+     - Fixed in the RTL. Each lane has a stage register that takes its queue's head, with the SECDED code, when the stage is empty or granted, and the lane's credit returns then. The arbiter chooses a cycle ahead from the stages' next state and registers a one-hot grant, so only registers feed the multiplexer into the memory's input registers. A read is answered one cycle later, credits return as before, and a lane alone is still served in every cycle. On the routed lane's views, detailed placement of the top gives setup WNS -17.4 ps and TNS -107.7 ps at SS over 12 endpoints, against -368.8 ps and -5,446.2 ps over 48 with the RTL before the change, and no endpoint of the above-line unit misses (worst slack 33.7 ps, into the grant register). The remaining misses are the dispatcher's PICTURES and BLOCKS counters and the reconstruction output registers. The unit grows from 1,593 to 1,951 cells, most of them the SECDED encoder of each stage.
+     - every ``top`` run, with the above-line traffic of all four lanes in test=workload (pair figure 602.7, as before), the planted faults of test=long_stalls and resets in mid-traffic in test=core_reset, and an assertion in the RTL that a grant always names a full stage. Timing: detailed placement of the top as above, ideal clocks on placement parasitics. The routed top's sign-off timing has not been run with the change.

@@ -149,7 +149,7 @@ Not signed off
 
 None of the following is signed off yet:
 
-* The RTL is frozen at ced6ddb and the lane's outline is fixed at 135.54 x 248.67 um, with ``SCORE_WIDTH`` at 4. The lane synthesizes to about 107,000 cells against 26,000 planned, and the top's own logic to about 34,000 against 12,000.
+* The RTL is frozen at ced6ddb, with one change since (stage registers in front of the above-line arbiter), and the lane's outline is fixed at 135.54 x 248.67 um, with ``SCORE_WIDTH`` at 4. The lane synthesizes to about 107,000 cells against 26,000 planned, and the top's own logic to about 34,000 against 12,000.
 * The routed lane was built against 318 ps on every port, so the lane port budgets take effect at the lane's next pass, and flat timing has not yet run against them. In ``func`` the scan ports miss their 318 ps in run flat-01 (up to 785 ps outside at ``scan_in`` and 777 ps at ``scan_out``).
 * Neither level has had an ECO round. Flat timing over both levels has run once, on extracted parasitics, and the top misses setup and hold on its own paths there.
 * The IR drop has not been measured. Its budget rests on 3 mW for each lane memory and 8 mW for the above-line memory.

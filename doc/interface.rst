@@ -246,7 +246,7 @@ Every lane port except ``rst_n`` is registered inside the lane, and every driver
    * - ``above_req_credit``
      - in
      - 1
-     - one pulse for each request performed
+     - one pulse for each request taken from the lane's queue
    * - ``above_rsp_valid``, ``above_rsp_data``, ``above_rsp_poison``
      - in
      - 1, 32, 1
@@ -327,7 +327,7 @@ Lane link
 
 The spine sends each beat to a lane as a one-cycle ``valid`` and holds a credit for it. After a core reset the dispatcher holds ``LUMA_CREDITS`` = 8 and ``CHROMA_CREDITS`` = 8 for each lane, the depth of the lane's input buffers, and the lane pulses ``luma_in_credit`` or ``chroma_in_credit`` once for each entry it frees. Outbound, the lane holds ``OUT_CREDITS`` = 8 for each output stream and sends a beat only while it holds a credit. The collector pulses the stream's credit once for each entry its queue for that lane frees. For above-line requests the lane holds ``ABOVE_CREDITS`` = 4.
 
-A lane sends a block's result beat only after every above-line write of that block has been performed. It waits for all four above-line credits to return before every result beat, also for a block that writes nothing.
+A lane sends a block's result beat only after every above-line write of that block has left its queue in the top, which then performs the write within four cycles. It waits for all four above-line credits to return before every result beat, also for a block that writes nothing.
 
 Block descriptor
 ~~~~~~~~~~~~~~~~
@@ -395,7 +395,7 @@ The above-line memory holds one entry for each chroma column of the picture, at 
    * - ``[31:30]``
      - row tag of the writer
 
-A request is a one-cycle ``above_req_valid`` for which the lane spends one credit. A write (``above_req_write`` = 1) carries the entry in ``above_req_data``. A read (``above_req_write`` = 0) carries the reader's own row tag in ``above_req_data[31:30]`` and zeros elsewhere. The top pulses ``above_req_credit`` when it takes the request from its queue and performs it on the memory. Reads are answered in request order by a one-cycle ``above_rsp_valid`` with the corrected entry in ``above_rsp_data``. The top compares the row tags, and ``above_rsp_poison`` is set when the entry had an uncorrectable error or its row tag was not (reader's row tag - 1) mod 4. The lane does not compare the tags itself and acts on ``above_rsp_poison`` only. Writes get no response.
+A request is a one-cycle ``above_req_valid`` for which the lane spends one credit. A write (``above_req_write`` = 1) carries the entry in ``above_req_data``. A read (``above_req_write`` = 0) carries the reader's own row tag in ``above_req_data[31:30]`` and zeros elsewhere. The top keeps each lane's requests in a queue of ``ABOVE_CREDITS`` entries and one stage register. It pulses ``above_req_credit`` when a request moves from the queue into the stage, and performs the request on the memory at most four cycles later. Reads are answered in request order by a one-cycle ``above_rsp_valid`` with the corrected entry in ``above_rsp_data``. When no request of another lane is performed first, the credit pulse comes 2 cycles after the request's ``above_req_valid`` and a read's response 6 cycles after it, also for requests on consecutive cycles. Each request of another lane that is performed first delays the response by a cycle, and the credit as well while the lane's stage holds an earlier request. The top compares the row tags, and ``above_rsp_poison`` is set when the entry had an uncorrectable error or its row tag was not (reader's row tag - 1) mod 4. The lane does not compare the tags itself and acts on ``above_rsp_poison`` only. Writes get no response.
 
 A block with ``write_line`` writes its 16 entries in increasing address order once its chroma row 15 is reconstructed. A block with ``top_from_line`` reads, before its fit and in increasing address order, each entry that at least one of the three models can pick, once. With the selection rule of the specification these are positions 4, 12, 20 and 28 when ``availTR`` and ``availL`` are set, and 2, 4, 6, 10, 12 and 14 when ``availL`` is set without ``availTR``. Without ``availL`` they are 2, 4, 6, 10, 12, 14, 20 and 28 when ``availTR`` is set, and 2, 6, 10 and 14 otherwise.
 
@@ -411,7 +411,7 @@ Resets
      - effect of this reset alone
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - ``luma_in_ready`` and ``chroma_in_ready`` are low, and the output valids are low. The dispatcher, picture queue, stations, collector, arbiter, lanes, counters and status are cleared, and blocks in flight are dropped. An output block that was cut short is not completed. The settings registers keep their values and the above-line memory keeps its contents. AXI accesses to core-side registers are held off.
+     - ``luma_in_ready`` and ``chroma_in_ready`` are low, and the output valids are low. The dispatcher, picture queue, stations, collector, above-line queues and arbiter, lanes, counters and status are cleared, and blocks in flight and above-line requests not yet performed are dropped. An output block that was cut short is not completed. The settings registers keep their values and the above-line memory keeps its contents. AXI accesses to core-side registers are held off.
    * - ``axi_rst_n``
      - 8 ``aclk`` cycles
      - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low. WIDTH, HEIGHT and QP return to 0 and an access that was accepted but not answered is dropped, so the AXI master must share this reset. The core keeps running the pictures already started on their captured settings, and the picture queue, counters and status are kept.
@@ -565,11 +565,11 @@ Where requests meet
    * - case
      - outcome
    * - requests from several lanes to the above-line memory in one cycle
-     - one request is performed per cycle, in rotating priority starting after the lane served last. Each lane's requests are performed in its own order.
+     - one request is performed per cycle, in rotating priority over the lanes' stage registers, starting after the lane served last. A request waits in its stage for at most three cycles. Each lane's requests are performed in its own order.
    * - a read and a write of one entry in the same cycle
      - cannot occur, the memory has one port
    * - a read of an entry and the write by the row above that it depends on
-     - the write is performed first, because a lane sends a block's result only after its writes and the dispatcher holds a ``top_from_line`` block until the results of the steps it reads from have left (specification, above-line ordering)
+     - the write is performed first, because a lane sends a block's result only after its writes have left their queue, the top performs them within four cycles, and the dispatcher holds a ``top_from_line`` block until the results of the steps it reads from have left (specification, above-line ordering)
    * - a read of an entry and its next overwrite by another lane
      - the read is performed first, by the dispatch order. A violation of either rule shows as an order error with a poisoned sample, never as silently wrong data.
    * - one lane's read and write of one entry

@@ -3,7 +3,7 @@ Sefton-CCLM specification
 
 Sefton-CCLM is the chroma search of a 4K60 VVC intra encoder. For every 16x16 chroma block it fits the CCLM, CCLM-left and CCLM-top models of ITU-T H.266 from reconstructed luma and the reconstructed neighbours, scores each model by Hadamard SATD against the original Cb and Cr, and runs the winner through a 16-point DCT-II, scalar quantization, the inverse transform and reconstruction. It returns quantized coefficients, reconstructed chroma and one result word per block. The process is ASAP7 and the core clock is 1.1 GHz.
 
-The RTL of both levels and its testbenches exist, and the lane's latencies given here are measured on them. The RTL is frozen at commit ced6ddb, whose changes (the top's scan end registers and one reset register per lane) were the last that the first full pass called for. From then on an RTL change needs a reason from a report, a review or a failing test. The lane's outline is fixed at 135.54 x 248.67 um. The lane synthesizes to about four times its planned size, which stays open. What is seen at the ports and registers, and the rules on the sources, are specified in the interface specification.
+The RTL of both levels and its testbenches exist, and the lane's latencies given here are measured on them. The RTL is frozen at commit ced6ddb, whose changes (the top's scan end registers and one reset register per lane) were the last that the first full pass called for. From then on an RTL change needs a reason from a report, a review or a failing test. The one change since is a stage register for each lane in front of the above-line arbiter, for the setup miss of the placed and routed top (design review, row F13). The lane's outline is fixed at 135.54 x 248.67 um. The lane synthesizes to about four times its planned size, which stays open. What is seen at the ports and registers, and the rules on the sources, are specified in the interface specification.
 
 Levels
 ------
@@ -24,7 +24,7 @@ The design has two levels. The top level contains four copies of one hardened la
      - ``sefton_cclm``
      - 1
      - 12,000 own
-     - about 33,900 own
+     - about 34,200 own
      - one ``fakeram7_2048x39`` (above-line memory)
    * - partition
      - ``cclm_lane``
@@ -35,7 +35,7 @@ The design has two levels. The top level contains four copies of one hardened la
 
 The design was planned at about 116,000 cells and has 29 macros. The lane is instantiated four times without parameter overrides, and one abstract serves all four placements.
 
-The transform takes about 69,600 of the lane's cells, after a rework that took it from 94,700 (run lane-size). Four passes at four samples per cycle need about 230 adders in every cycle and about 6,900 flops of state, plus the corner turns, which a lane of 26,000 cells cannot hold. The lane is 37% over the limit of 78,000 cells. In the top, the collector's eight-entry queues for each lane and output stream take about 7,840 flops of the 33,900 cells. Both overruns are open (design review, row F6).
+The transform takes about 69,600 of the lane's cells, after a rework that took it from 94,700 (run lane-size). Four passes at four samples per cycle need about 230 adders in every cycle and about 6,900 flops of state, plus the corner turns, which a lane of 26,000 cells cannot hold. The lane is 37% over the limit of 78,000 cells. In the top, the collector's eight-entry queues for each lane and output stream take about 7,840 flops of the 34,200 cells. Both overruns are open (design review, row F6).
 
 The sizing parameter is ``SCORE_WIDTH`` in the package ``cclm_pkg``, the number of samples scored per cycle. It is 4, at which a pair takes 597 cycles on average. At 2 the scorer reads half a memory word per cycle and a pair takes about 1,112 cycles. At 8 it scores Cb and Cr side by side at four samples each and shares the luma read, since one 64-bit word holds at most six 10-bit samples of one component. A pair then takes about 476 cycles. The plan was to choose the width whose cell count comes nearest 26,000 per lane, but the transform alone exceeds that budget, so the rule cannot decide the width until the budget is settled.
 
@@ -57,7 +57,7 @@ Top-level units
    * - ``cclm_collect``
      - one for each output stream, which keeps a queue of ``OUT_CREDITS`` entries for each lane and sends the lane outputs on in dispatch order
    * - ``cclm_above_line``
-     - above-line memory with its SECDED code, request queues and four-lane arbiter
+     - above-line memory with its SECDED code, a request queue and a stage register for each lane, and the four-lane arbiter
    * - ``cclm_axi_regs``
      - AXI4-Lite registers, the only logic on ``aclk``
    * - ``cclm_latency_check``
@@ -167,7 +167,7 @@ There are two resets, each active low and each in its own domain.
      - clears
    * - ``rst_n``
      - ``clk``
-     - dispatcher, picture queue, stations, collector, above-line arbiter and queues, counters and status, the lanes, and the stream ports. Blocks in flight are dropped.
+     - dispatcher, picture queue, stations, collector, above-line queues, stage registers and arbiter, counters and status, the lanes, and the stream ports. Blocks in flight and above-line requests not yet performed are dropped.
    * - ``axi_rst_n``
      - ``aclk``
      - the AXI4-Lite registers and their handshake state. Pictures already started run on their captured settings.
@@ -290,10 +290,12 @@ Above-line ordering
 
 A block in the top block row of its CTU reads its top template from the above-line memory, which the row above wrote. The two-step lag separates the two in dispatch order but not in time, because a lane whose outputs are held back can fall behind the lane below it. Two rules keep every read behind the writes that it depends on:
 
-* A lane sends a block's result beat only after every above-line write of that block has been performed. The lane waits for all four ``above_req_credit`` credits to return, for every block, whether or not it writes the line.
+* A lane sends a block's result beat only after every above-line write of that block has left its queue in the top. The lane waits for all four ``above_req_credit`` credits to return, for every block, whether or not it writes the line.
 * The dispatcher sends the first beat of a block with ``top_from_line`` in step ``s`` only after the result beats of every block dispatched in steps up to ``s - 2`` have left the collector. For z-index 5, whose above-right block lies in the next CTU, the condition extends to step ``s - 1``.
 
-The row above writes CTU ``c`` in step ``start + c`` of its own row, which is at most ``s - 2``, and CTU ``c + 1`` at most in ``s - 1``. In steady state those results left thousands of cycles earlier, so the rule costs nothing, and it costs only pipeline drain in pictures one CTU wide. A lane overwrites the entries of a CTU only after it has read them itself, and the first row of the next picture writes them only two steps after the last row of the previous picture read them. That read is complete before the writer's block is dispatched, because the reader's lane must score its block before it can take the blocks that precede the writer's in dispatch order.
+The row above writes CTU ``c`` in step ``start + c`` of its own row, which is at most ``s - 2``, and CTU ``c + 1`` at most in ``s - 1``. In steady state those results left thousands of cycles earlier, so the rule costs nothing, and it costs only pipeline drain in pictures one CTU wide.
+
+A credit returns when the write moves from the lane's queue into its stage register, not when the write is performed. The arbiter serves a waiting stage within four cycles, so the write is in the memory's input registers at most five cycles after the cycle in which it left the queue. A read that depends on it comes later. The credit reaches the lane one cycle after it leaves the queue, the result beat follows it, passes the outbound spine and the collector and is counted by the dispatcher, and only then can the reading block's first beat pass the inbound spine and the reading lane send a read through its own queue and stage. Even through lane 0 or 2 with no wait anywhere, that read reaches the memory's input registers at least eight cycles after the write. A lane overwrites the entries of a CTU only after it has read them itself, and the first row of the next picture writes them only two steps after the last row of the previous picture read them. That read is complete before the writer's block is dispatched, because the reader's lane must score its block before it can take the blocks that precede the writer's in dispatch order.
 
 The row tag in each entry checks these rules. A lane sends its own row tag in ``above_req_data[31:30]`` of each read. The top compares it with the tag of the stored entry, returns a mismatch as poison and counts it in ORDER_ERRORS. The lane's logic does not check the tag and acts on the poison flag only, although an assertion in the lane checks the tag of every clean response in simulation.
 
@@ -342,6 +344,10 @@ The plan had the two lanes of a pair share one outbound bus below a merge statio
 Counting the first register's own cycle, the latency is four cycles for lanes 0 and 2 and five for lanes 1 and 3, in each direction. Both meet the limit of five cycles in the project's requirements. Equalizing the lanes would cost about 690 flops and is not done. Assertions in the top RTL (``cclm_latency_check``) hold every inbound and outbound path to the limit in simulation.
 
 A credit loop takes eight cycles for lanes 1 and 3: three registers from the dispatcher to the lane port register, two cycles in the lane to free the entry and register the credit, and three registers back. Lanes 0 and 2 pass one station fewer in each direction and close the loop in six. The dispatcher holds eight credits for each lane's luma and chroma input buffers (``LUMA_CREDITS``, ``CHROMA_CREDITS``), and the collector keeps an eight-entry queue for each lane and output stream (``OUT_CREDITS``), so one beat per cycle is sustained on every link. A lane without output credit holds its output and stalls its transform, so backpressure at a south-edge output reaches every lane without loss. Above-line requests use four credits (``ABOVE_CREDITS``) because the memory port is shared by four lanes.
+
+Above-line requests do not pass the stations. Each lane's requests wait in a queue of ``ABOVE_CREDITS`` entries beside the lane's station and then in a stage register of the lane's own, which also holds the request's SECDED code. The queues of lanes 0 and 2 are placed south of the memory and those of lanes 1 and 3 north of it, and the memory's input pins are at its north end. The arbiter sees all four queues, so a path from a queue through the arbiter to the memory's input registers crossed the memory, on its way to the arbiter or back, within one cycle (design review, row F13). A queue moves its head into the stage when the stage is empty or is granted in that cycle, and the lane's credit is returned then. A queue therefore never holds more entries than its lane has credits, and the stage adds one entry beyond them. The arbiter chooses a cycle ahead, in rotating priority starting after the lane served last, among the stages that will hold a request, and registers its one-hot grant. Only the stage registers and the grant register feed the multiplexer into the memory's input registers. One request is performed per cycle, and a lane alone is served in every cycle.
+
+The stage leaves the credit's latency as it was and adds one cycle to a read's response, as the interface specification gives at the lane's port. A lane starts the template fill of a block, with its above-line reads, once the scoring of the block before has started, and that block's decision or reconstruction comes several hundred cycles later. The extra cycle therefore changes neither the pair time nor the reconstruction-to-fit loop, which does not involve the above-line memory. The top testbench's pair figures are the same with and without the stage.
 
 CCLM arithmetic
 ---------------
@@ -641,7 +647,7 @@ Each lane has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). At the top, cha
 
 The end registers keep the lane chains within the output budget. ``u_lane3`` stands in the north-east, so the wire from it to the band is a full-cycle path into the register, and only the short hop from the register to ``scan_out[k]`` is held to the 360 ps budget. The end registers are not swapped to scan flops, so they never join chains 4 and 5. After global placement the flow moves each one with its inverter beside its pin and removes the buffers that placement had put on the port net.
 
-``make scan-sim`` traces every chain on the netlist, with the inversions that ``SDFH`` and ``DFFHQN`` cells bring (both have only ``QN``), counts each end register as one more shift cycle, and shifts a random pattern through it in scan shift mode. A lane's chains hold 4,040 or 4,041 flops each. The top's chains 0 to 3 hold four of them and the end register (16,161 and 16,165 shift cycles), and chains 4 and 5 hold 6,537 flops each.
+``make scan-sim`` traces every chain on the netlist, with the inversions that ``SDFH`` and ``DFFHQN`` cells bring (both have only ``QN``), counts each end register as one more shift cycle, and shifts a random pattern through it in scan shift mode. A lane's chains hold 4,040 or 4,041 flops each. The top's chains 0 to 3 hold four of them and the end register (16,161 and 16,165 shift cycles), and chains 4 and 5 hold 6,643 flops each.
 
 Budgets
 -------

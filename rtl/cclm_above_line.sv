@@ -52,10 +52,14 @@ module cclm_above_line
     return check;
   endfunction
 
+  // A data bit enters the overall parity once and again for each check bit that covers it, so the
+  // parity is taken over the bits whose position has even weight and need not wait for the check bits.
   function automatic logic [LINE_CODE_W-1:0] encode(logic [LINE_DATA_W-1:0] data);
-    logic [CHECK_W-1:0] check;
-    check = check_bits(data);
-    return {^{data, check}, check, data};
+    logic [LINE_DATA_W-1:0] even;
+    for (int i = 0; i < LINE_DATA_W; i++) begin
+      even[i] = !(^data_position(i));
+    end
+    return {^(data & even), check_bits(data), data};
   endfunction
 
   // per-lane request queues
@@ -82,36 +86,96 @@ module cclm_above_line
     );
   end
 
+  // stage registers
+  // The queues stand beside their lanes' stations, at both ends of the memory, so only these registers
+  // and the grant feed the memory inputs. A queue moves its head into the stage when the stage is empty
+  // or granted, and the code is formed on the way.
+  localparam int STAGE_W = 1 + LINE_ADDR_W + LINE_CODE_W;
+
+  logic [LANES-1:0] stage_valid;
+  logic [LANES-1:0] stage_next;
+  logic [STAGE_W-1:0] stage_request [LANES];
+  logic [LANES-1:0] grant;
+
+  // The next state is written without the pop, so that only a queue's empty flag travels from the queue
+  // to the arbiter. A grant always names a full stage.
+  assign queue_pop = ~queue_empty & (~stage_valid | grant);
+  assign stage_next = ~queue_empty | (stage_valid & ~grant);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= stage_next;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_stage
+    logic stage_clk;
+    logic [STAGE_W-1:0] request;
+
+    cclm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (queue_pop[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      request <= {queue_head[lane][REQUEST_W-1:LINE_DATA_W], encode(queue_head[lane][LINE_DATA_W-1:0])};
+    end
+
+    assign stage_request[lane] = request;
+  end
+
   // round-robin arbiter, one access per cycle
+  // The grant is chosen a cycle ahead from the stages' next state and held in a register, so that no
+  // arbitration lies between the stages and the memory inputs.
   logic [1:0] last_grant;
-  logic [1:0] grant;
-  logic grant_valid;
+  logic [1:0] next_lane;
+  logic next_valid;
 
   always_comb begin
-    grant = last_grant;
-    grant_valid = 1'b0;
+    next_lane = last_grant;
+    next_valid = 1'b0;
     for (int offset = 1; offset <= LANES; offset++) begin
-      if (!grant_valid && !queue_empty[2'(last_grant + 2'(offset))]) begin
-        grant = 2'(last_grant + 2'(offset));
-        grant_valid = 1'b1;
+      if (!next_valid && stage_next[2'(last_grant + 2'(offset))]) begin
+        next_lane = 2'(last_grant + 2'(offset));
+        next_valid = 1'b1;
       end
     end
   end
 
-  always_comb begin
-    queue_pop = '0;
-    queue_pop[grant] = grant_valid;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant <= '0;
+      last_grant <= '0;
+    end else begin
+      grant <= '0;
+      grant[next_lane] <= next_valid;
+      if (next_valid) begin
+        last_grant <= next_lane;
+      end
+    end
   end
 
-  logic [REQUEST_W-1:0] granted;
+  logic [STAGE_W-1:0] granted;
+  logic grant_valid;
   logic granted_write;
   logic [LINE_ADDR_W-1:0] granted_addr;
-  logic [LINE_DATA_W-1:0] granted_data;
+  logic [LINE_CODE_W-1:0] granted_code;
 
-  assign granted = queue_head[grant];
-  assign granted_write = granted[REQUEST_W-1];
-  assign granted_addr = granted[LINE_DATA_W +: LINE_ADDR_W];
-  assign granted_data = granted[LINE_DATA_W-1:0];
+  always_comb begin
+    granted = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      granted = granted | ({STAGE_W{grant[lane]}} & stage_request[lane]);
+    end
+  end
+
+  assign grant_valid = |grant;
+  assign granted_write = granted[STAGE_W-1];
+  assign granted_addr = granted[LINE_CODE_W +: LINE_ADDR_W];
+  assign granted_code = granted[LINE_CODE_W-1:0];
 
   // memory inputs
   logic mem_enable;
@@ -122,23 +186,19 @@ module cclm_above_line
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_grant <= '0;
       req_credit <= '0;
       mem_enable <= 1'b0;
       mem_write <= 1'b0;
     end else begin
-      if (grant_valid) begin
-        last_grant <= grant;
-      end
       req_credit <= queue_pop;
       mem_enable <= grant_valid;
-      mem_write <= grant_valid && granted_write;
+      mem_write <= granted_write;
     end
   end
 
   always_ff @(posedge clk) begin
     mem_addr <= granted_addr;
-    mem_write_data <= encode(granted_data);
+    mem_write_data <= granted_code;
   end
 
   cclm_ram2048x39 u_ram (
@@ -179,8 +239,8 @@ module cclm_above_line
 
   // macro read data is registered before decoding
   always_ff @(posedge clk) begin
-    access_lane <= grant;
-    access_tag <= granted_data[31:30];
+    access_lane <= last_grant;
+    access_tag <= granted_code[31:30];
     access_addr <= granted_addr;
     macro_lane <= access_lane;
     macro_tag <= access_tag;
@@ -278,10 +338,11 @@ module cclm_above_line
     end
   end
 
-  // credits bound every queue
+  // credits bound every queue, and a grant names a full stage
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       assert ((req_valid & queue_full & ~queue_pop) == '0) else $error("above-line request without credit");
+      assert ((grant & ~stage_valid) == '0) else $error("grant of an empty stage");
     end
   end
 
