@@ -33,3 +33,5 @@ flat-01,both,bc0f3c0,flat timing on extracted parasitics (top-15 with four copie
 top-15,sefton_cclm,0ae491e,detailed route (five iterations) fill and GDS,,,,0,6,8536,85.9
 lane-14,cclm_lane,f8e0176,clock tree (balanced),-16.8,-3224.5,-39.8,,,16874,55.4
 lane-15,cclm_lane,cb95c62,detailed route (two iterations) fill GDS and sign-off,-88.4,-985.7,-7.0,0,4939,16219,54.2
+top-16,sefton_cclm,4be46f7,detailed placement (lane-12 views),-17.4,-107.7,-11.0,,,,85
+flat-02,both,2dda558,flat timing on extracted parasitics (top-15 with four copies of lane-15),-313.3,-75764.8,-117.3,,,,

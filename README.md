@@ -18,7 +18,7 @@ Figures come from the commits and runs named in each row. Runs are recorded in `
 | recon-to-fit loop | at most 13 cycles | 12 (RTL assertions, and 10 register stages plus 2 shared-datapath cycles counted on the placed netlist) | lane RTL, `scripts/check_latency.py` on lane-05 |
 | spine latency, each way | at most 5 cycles | 4 for lanes 0 and 2, 5 for lanes 1 and 3 (RTL assertions and the netlist count) | top RTL, `scripts/check_latency.py` on top-03 |
 | setup at SS, lane | WNS 0 at sign-off; within 45 ps after placement | -26.0 ps after detailed placement (lane-09); -14.1 ps after the tree and its repair, -55.3 ps on the global route without repair, -88.4 ps at sign-off on the routed lane before any ECO round (73 endpoints, into transpose B's write data) | lane-09 at 31de063, lane-15 |
-| setup at SS, top | as above | -191.2 ps after detailed placement (above-line write from lane 3's queue), -114.4 ps after its tree on the lane's own views, -175.1 ps on the global route without repair, -313.3 ps at sign-off on the routed top before any ECO round (989 endpoints, into the above-line write register from lane 3's queue) | top-07, top-11, top-15 |
+| setup at SS, top | as above | -191.2 ps after detailed placement (above-line write from lane 3's queue), -114.4 ps after its tree on the lane's own views, -175.1 ps on the global route without repair, -313.3 ps at sign-off on the routed top before any ECO round (989 endpoints, into the above-line write register from lane 3's queue); with the arbiter behind registers (4be46f7), -17.4 ps after detailed placement (the dispatcher's counters), against -368.8 ps for the RTL before it with the same scripts and views | top-07, top-11, top-15, top-16 |
 | hold at FF | 0 | lane -4.7 ps at sign-off on the routed lane before any ECO round (23 endpoints, transpose B's write data; -7.0 ps at SS on 2 scan inputs), against -50.3 ps on 1,226 endpoints in lane-12 before the chains followed the tree; top -114.4 ps at sign-off on the routed top before any ECO round (3,281 endpoints, scan inputs between the collectors and the south station) | lane-15, top-15 |
 | lane size | about 26,000 cells planned; at most 78,000 synthesized cells (1.5 times the specification's 52,000) | 107,220 cells in the frozen RTL, 108,054 with the synthesis of 24c02b6, and 100,280 counted by sign-off on the routed lane (buffers and ties aside, lane-15); three attempts missed (transform rework from 131,375; adder mapping, lane-09; one horizontal engine for both directions, 99,929 cells, kept as a patch) | lane-09 at 31de063, runs/lane-size, runs/lane-size-3 |
 | top size, own cells | about 12,000 planned; at most 36,000 synthesized | 33,876 cells | top synthesis at fdb44a3 |
@@ -30,7 +30,7 @@ Figures come from the commits and runs named in each row. Runs are recorded in `
 | global routing | no overflow | lane 0, top 0 | lane-15, top-11 |
 | scan shift through every chain | passes | passes at both levels, the lane on its routed netlist (four chains of 4,037 and 4,038 flops, stitched along the clock tree); chains 0 to 3 of the top end at a register in the south band (16,161 and 16,165 cycles) | `make scan-sim` on the routed lane of lane-15 and a placed top at ced6ddb |
 | four-state simulation after reset | no control output unknown | passes at both levels | `make four-state` on the routed lane of lane-15 and a placed top at ced6ddb |
-| flat timing over both levels | every lane port on its budget in all four placements | on extracted parasitics of both routed levels before any ECO round: setup -313.3 ps at SS inside the top, hold -117.3 ps; every path across a lane edge meets setup at SS, 3,378 port figures miss the trial budgets of 35% (the north lanes' inputs need up to 565 ps outside). Budgets per port group derived from it are written (a874810, doc/integration.rst), and against them the same figures leave 2,579 misses, none in setup: output hold on the south copies, for the top's hold repair, and the scan ports. Flat timing has not run on lane-15 | flat-01 |
+| flat timing over both levels | every lane port on its budget in all four placements | on extracted parasitics of both routed levels before any ECO round: setup -313.3 ps at SS inside the top, hold -117.3 ps; every path across a lane edge meets setup at SS, 3,378 port figures miss the trial budgets of 35% (the north lanes' inputs need up to 565 ps outside). Budgets per port group derived from it are written (a874810, doc/integration.rst). With the lane of lane-15 in the same top, 1,405 port figures miss them, none of them a functional setup: input and output hold at the lane edges (up to 66 ps at SS), because the top was balanced to lane-12's insertion delay, 76 ps shorter than lane-15's, and the scan ports | flat-01, flat-02 |
 | static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 0.60% on VDD and 0.74% on VSS at sign-off with the grid of a70d665; top 2.06% on VDD at sign-off (VSS 1.54%); summed 2.66% on VDD and 2.28% on VSS (`scripts/check_ir_sum.py`) | lane-15, top-15 |
 | detailed routing, DRC, LVS, antennas | clean | lane routed through two router iterations at 14 threads (29,276 violations after the first, 4,939 after the second, 1 h 48 min, 42.4 GB), sign-off's DRC deck 35 markers in 3 rules on the 73 of 364 windows it judged, its routing check 4,327 markers, LVS 109 shorts; top routed in five iterations (6 router violations, 71.6 min at 10 threads, 23.2 GB), sign-off's routing check 3 markers, LVS 1 short (VDD, VSS and one signal net), DRC deck not finished (it cut the die into 357 windows and had judged 12 after 33 minutes at 3 jobs when the session ended); the kit has no antenna rules | lane-15, top-15 |
 
@@ -56,7 +56,7 @@ Open:
 - The lane's detailed route is not finished. At 14 threads its first iteration takes 41 minutes and leaves 29,276 violations, and its second takes 66 minutes and leaves 4,939 (lane-15), so a full route looks possible in one session if it starts first, but a second call of the router starts again from the global route, and the route of lane-15 was capped after two iterations to be signed off within the session. Half of its open violations lie at the M4 pin edges of transpose B (north edge) and the neighbour memory (south edge), where logic is packed up to the 2 um halo. The lane's LVS (109 shorts), DRC deck and routing check therefore fail, and its ECO round has not run.
 - Lane sign-off misses on the routed lane of lane-15 before any ECO round (signoff/pending): setup -88.4 ps at SS (73 endpoints, into transpose B's write data), hold -7.0 ps at SS and -4.7 ps at FF (2 and 23 endpoints), 148 scan enable pins over the slew limit at SS, two scan inputs and three scan outputs with no buffer at the port, clock slew at TT on 9 clock pins of the transform's first corner turn (75.2 ps against 60 ps), and the size limit. The ECO script handles the slew, the ports and the timing but has not run as a whole; its port buffering was run once on the routed lane without the route (d4ad518).
 - Top sign-off misses on the routed top of top-15 before any ECO round (signoff/pending): setup -313.3 ps at SS (989 endpoints, the above-line write register fed from lane 3's queue across the memory), hold -117.3 ps at SS and -114.4 ps at FF (scan inputs between the collectors and the south station), 523 pins over the slew limit on the collectors' spine wires and scan_out[4] without a buffer (the top's ECO script now handles both, not yet run), port register skew 48.3 ps against 45.5 ps (2 of 665), one short from the router's open violations that joins VDD, VSS and one signal net, a VDD drop of 2.06% against the top's 2.0% share, the lane abstract's obstructions on the threshold-voltage layers, which sign-off reads differently from the lane's layout, the equivalence and rtl checks on the lanes' scan inputs behind the lockup latches and, for rtl, on registers that the top's synthesis renamed before 24c02b6. The top's ECO round, whose detailed route would take about as long as the route itself, has not run.
-- The lane's port budgets are written, but the scan ports keep the trial 318 ps in `func`, which flat-01 shows them missing (up to 785 ps outside at scan_in), and flat timing has not yet run on the lane of lane-15 or on views built with the budgets. The top of top-15 was built on lane-12's views, so the top has not yet been rebuilt on the lane's new views (build/cclm_lane/abstract, written one corner a run from lane-15).
+- The top has not been rebuilt since top-15: not on the lane's new views (build/cclm_lane/abstract, written one corner a run from lane-15), whose insertion delay is 76 ps longer, which flat-02 shows as hold misses at the lane edges, not with the chains restitched, and not with the arbiter of 4be46f7, which was taken through placement only (top-16). The scan ports keep the trial 318 ps in `func` and miss it in flat timing (flat-02), and miss their 4 ns in `scan_shift` by up to 1.39 ns; they need budgets of their own.
 - The top's VDD drop alone (2.06% against its 2.0% share) is over; the IR sum is within 3% with the lane of lane-15 (see the table).
 - The top's clock scripts now share their procedures with the lane's balancing step in flow/lib/clock_tree.tcl (5dbd8c2). They were compared procedure by procedure, but the top's tree has not been built with them.
 - CI takes 20.6 to 31.8 minutes on a clean clone (1,234 s at a70d665, 1,898 s at f8e0176, 1,577 s at 711a05d), depending on what shares the machine, against the 20 minutes aimed at. The lane's synthesis and placement lie on its critical path.
