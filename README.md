@@ -6,7 +6,7 @@ Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 V
 
 The picture is the routed top (run top-15), 317.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine, the above-line memory in the spine, and the router's six open violations as white crosses.
 
-**Status: not signed off.** The RTL is frozen at ced6ddb and the lane's outline is fixed at 135.54 x 248.67 um. Both levels have a routed database, a GDS and a full `signoff run` (the top's DRC deck did not finish), all before any ECO round. The top's route is nearly clean (6 router violations after five iterations, top-15). The lane's route is not: lane-15 routed it through two iterations of the detailed router at 14 threads (29,276 violations after the first, 4,939 after the second, 1 h 48 min), capped there so that it could be finished and signed off within the session, since a route cannot be resumed. The lane's figures below come from lane-15 (its scan chains stitched along the clock tree, the new grid, the balancing step and the port budgets), and the top's from top-15, which was built on the views of the earlier lane of lane-12.
+**Status: not signed off.** The RTL is frozen at ced6ddb, with two changes since for a report or a failing run (cbc3184, an assertion, and 4be46f7, the above-line arbiter), and the lane's outline is fixed at 135.54 x 248.67 um. Both levels have a routed database, a GDS and a full `signoff run` (the top's DRC deck did not finish), all before any ECO round. The top's route is nearly clean (6 router violations after five iterations, top-15). The lane's route is not: lane-15 routed it through two iterations of the detailed router at 14 threads (29,276 violations after the first, 4,939 after the second, 1 h 48 min), capped there so that it could be finished and signed off within the session, since a route cannot be resumed. The lane's figures below come from lane-15 (its scan chains stitched along the clock tree, the new grid, the balancing step and the port budgets), and the top's from top-15, which was built on the views of the earlier lane of lane-12.
 
 ## Targets and measured results
 
