@@ -21,7 +21,7 @@ Figures come from the commits and runs named in each row. Runs are recorded in `
 | setup at SS, top | as above | -191.2 ps after detailed placement (above-line write from lane 3's queue), -114.4 ps after its tree on the lane's own views, -175.1 ps on the global route without repair, -313.3 ps at sign-off on the routed top before any ECO round (989 endpoints, into the above-line write register from lane 3's queue); with the arbiter behind registers (4be46f7), -17.4 ps after detailed placement (the dispatcher's counters), against -368.8 ps for the RTL before it with the same scripts and views | top-07, top-11, top-15, top-16 |
 | hold at FF | 0 | lane -4.7 ps at sign-off on the routed lane before any ECO round (23 endpoints, transpose B's write data; -7.0 ps at SS on 2 scan inputs), against -50.3 ps on 1,226 endpoints in lane-12 before the chains followed the tree; top -114.4 ps at sign-off on the routed top before any ECO round (3,281 endpoints, scan inputs between the collectors and the south station) | lane-15, top-15 |
 | lane size | about 26,000 cells planned; at most 78,000 synthesized cells (1.5 times the specification's 52,000) | 107,220 cells in the frozen RTL, 108,054 with the synthesis of 24c02b6, and 100,280 counted by sign-off on the routed lane (buffers and ties aside, lane-15); three attempts missed (transform rework from 131,375; adder mapping, lane-09; one horizontal engine for both directions, 99,929 cells, kept as a patch) | lane-09 at 31de063, runs/lane-size, runs/lane-size-3 |
-| top size, own cells | about 12,000 planned; at most 36,000 synthesized | 33,876 cells | top synthesis at fdb44a3 |
+| top size, own cells | about 12,000 planned; at most 36,000 synthesized | 33,876 cells; 34,201 with the arbiter of 4be46f7 | top synthesis at fdb44a3, top-16 |
 | SLVT share per level | at most 32% | lane 17.8% on the routed lane; top 19.0% on the routed top | lane-15, top-15 (`scripts/check_slvt.py`) |
 | lane utilization | 54% on the routed lane | 54.2% on the routed lane (52 to 56% accepted), before any ECO round | lane-15 (`scripts/check_utilization.py`) |
 | channels between lanes | at most 12 um | 10.002 um | top-07 |
