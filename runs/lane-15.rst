@@ -1,5 +1,5 @@
 lane-15: scan chains stitched along the clock tree, and the lane routed again
-=========================================================================
+=============================================================================
 
 The lane of lane-14 (synthesis of 24c02b6, the grid of a70d665, the balancing step of 5dbd8c2, sources of f8e0176)
 was taken through its tree stage again from lane-14's placement, with the scan chains stitched a second time once
