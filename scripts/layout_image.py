@@ -45,12 +45,10 @@ for key, layer in layers.items():
     properties.source = f"{len([k for k in layers if layers[k] <= layer])}/0@{index + 1}"
     properties.source_layer_index = layer
     properties.source_cellview = index
-    if key == "die":
+    if key in ("die", "marker"):
         colour, fill = "#000000", False
     elif key == "macro":
         colour, fill = "#404040", True
-    elif key == "marker":
-        colour, fill = "#000000", False
     else:
         colour, fill = colours[groups.index(key) % len(colours)], True
     properties.frame_color = int(colour[1:], 16)

@@ -53,9 +53,7 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered]} {
 
   # a route capped at some iteration is repaired under the same cap
   set route_args {}
-  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-    set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-  }
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   detailed_route -output_drc $::env(ECO_OUTPUT)_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}$route_args
   filler_placement $::env(FILL_CELLS)

@@ -61,16 +61,16 @@ proc sta_net {net} {
 # a buffer beside each such port, between it and the cells on its net
 proc buffer_ports {names master} {
   foreach name $names {
-    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    set term [[ord::get_db_block] findBTerm $name]
+    set box [$term getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set net [sta_net [[[ord::get_db_block] findBTerm $name] getNet]]
+    set net [sta_net [$term getNet]]
     set label [string map {[ _ ] {}} $name]
     insert_buffer -buffer_cell $master -net $net -location [list $x $y] -buffer_name ${label}_buffer \
       -net_name ${label}_driver
 
     # The buffer takes every load of the net, so an output's other loads go back ahead of it.
-    set term [[ord::get_db_block] findBTerm $name]
     if {[$term getIoType] ne "OUTPUT"} continue
     set port_net [$term getNet]
     foreach iterm [$port_net getITerms] {
