@@ -1,7 +1,7 @@
 Sefton-CCLM design review
 =========================
 
-The plan of the design was reviewed against the project's requirements before design work, by working concrete cases through it. Rows R1 to R13 are the faults of the first review and S1 to S6 the cases of a second review. Rows F1 to F5 were found while the specification was written, F6 to F8 once the RTL and the testbenches existed, F9 to F12 in the first runs of the flow, and F13 in the timing of the placed and routed top. Each row gives the failing case, its severity, the fix and its state, and the committed test or run that checks it, or says that none does yet.
+The plan of the design was reviewed against the project's requirements before design work, by working concrete cases through it. Rows R1 to R13 are the faults of the first review and S1 to S6 the cases of a second review. Rows F1 to F5 were found while the specification was written, F6 to F8 once the RTL and the testbenches existed, F9 to F12 in the first runs of the flow, F13 in the timing of the placed and routed top, and F14 in the detailed route of the lane. Each row gives the failing case, its severity, the fix and its state, and the committed test or run that checks it, or says that none does yet.
 
 Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` and ``top`` is ``tb/sefton_cclm_tb.sv``, a run is its ``+test`` value and a case is a folder under ``tests/cases``. Model tests are functions in ``tests/test_model.py``. Every output beat of a testbench run is compared in order with the beat that the reference model gives for its case.
 
@@ -72,7 +72,7 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
    * - R12
      - With both transposes on the north edge, 12 um of rows remain at the spine edge, under the 14 um tap rule.
      - minor
-     - Fixed. Transpose A stands upright beside the memory column and transpose B lies alone on the north edge, leaving 31.6 um of rows on the planned outline.
+     - Fixed. Transpose A stands upright beside the memory column and transpose B lies alone on the north edge, leaving 31.6 um of rows on the planned outline. Since F14 transpose B stands upright on the north edge, and on the lane's outline at RTL freeze 61.1 um of rows lie between its halo and the spine edge.
      - lane floorplan check (macro orientations and edges, rows of at least 14 um), which passed on the trial placement of run lane-02, and the tap rule of the early sign-off run, which has not passed on a placed lane yet
    * - R13
      - At ``SCORE_WIDTH`` = 8 one 64-bit word gives at most six samples of a component, so eight per cycle cannot be read.
@@ -174,3 +174,8 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - serious
      - Fixed in the RTL. Each lane has a stage register that takes its queue's head, with the SECDED code, when the stage is empty or granted, and the lane's credit returns then. The arbiter chooses a cycle ahead from the stages' next state and registers a one-hot grant, so only registers feed the multiplexer into the memory's input registers. A read is answered one cycle later, credits return as before, and a lane alone is still served in every cycle. On the routed lane's views, detailed placement of the top gives setup WNS -17.4 ps and TNS -107.7 ps at SS over 12 endpoints, against -368.8 ps and -5,446.2 ps over 48 with the RTL before the change, and no endpoint of the above-line unit misses (worst slack 33.7 ps, into the grant register). The remaining misses are the dispatcher's PICTURES and BLOCKS counters and the reconstruction output registers. The unit grows from 1,593 to 1,951 cells, most of them the SECDED encoder of each stage.
      - every ``top`` run, with the above-line traffic of all four lanes in test=workload (pair figure 602.7, as before), the planted faults of test=long_stalls and resets in mid-traffic in test=core_reset, and an assertion in the RTL that a grant always names a full stage. Timing: detailed placement of the top as above, ideal clocks on placement parasitics. The routed top's sign-off timing has not been run with the change.
+   * - F14
+     - The lane's detailed route leaves about 1,000 violations along each of two memory edges after its second iteration (run lane-15, 4,939 in all). Transpose B lay on the north edge turned by 90 degrees and the neighbour memory on the south edge turned by 270 degrees, so the M4 pins of each lay in one row along a horizontal edge, while M4 runs horizontally. One M4 track at most can pass through such a row, and the router reported that none passes through the centre of any of the 208 signal pins of exactly those two memories (DRT-0419).
+     - serious
+     - Fixed in the floorplan. Both memories stand upright with their pins facing east, like the other five: transpose B on the north edge at mid-width, the neighbour memory on the south edge east of the memory column with 16 um of rows between them, so that the Cb memory's lower pins face rows. The separate power grid of turned memories and the extra M6 pair over the neighbour memory are removed.
+     - floorplan check of the lane (orientations), run lane-16

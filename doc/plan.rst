@@ -607,8 +607,9 @@ which gives ``w`` = 135.54 um (2,510 sites) and ``h`` = 248.67 um (921 rows). Th
 
 Placement inside the west lane (the east lanes are its mirror):
 
-* The luma and chroma memories stand in a column in the south-west corner with their pins facing the logic, and the neighbour memory lies on the south edge beside them.
-* Transpose A stands on the west edge at the middle of the rows north of the column, and transpose B lies on the north edge at mid-width, both with their pins toward the logic.
+* The luma and chroma memories stand in a column in the south-west corner with their pins facing the logic. The neighbour memory stands on the south edge east of the column, with 16 um of rows between them, so that the Cb memory's lower pins face rows and not the neighbour memory.
+* Transpose A stands on the west edge at the middle of the rows north of the column, and transpose B stands on the north edge at mid-width. Both have their pins toward the logic.
+* Every memory is upright (``MY``, pins facing east). The memories' pins are on M4, which runs horizontally, so an upright memory has an M4 track of its own through each pin. Turned on its side, a memory's pins lie in one row along a horizontal edge, where one M4 track at most can pass through them, and the router must reach each pin across its preferred direction.
 * No row shorter than 14 um remains beside a macro, and every macro keeps a 2 um halo.
 * Logic fills the space toward the spine edge in data-flow order: port registers in the middle of the east edge, downsampler, fit and neighbour store next to the inbound ports and the neighbour memory, scorer next to the luma and chroma memories, and the transform in the northern rows between the transpose buffers.
 
@@ -632,7 +633,7 @@ Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
 Power
 -----
 
-There is one supply pair, ``VDD`` and ``VSS``, at 0.7 V typical and 0.63 V at the slow corner. A lane has M1 and M2 rails, M5 and M6 straps and M5 and M6 grids over its macros (whose power pins are on M4), with its power pins on M6. The top adds M7 straps and an M8 and M9 mesh, which lands on the lane pins through M7.
+There is one supply pair, ``VDD`` and ``VSS``, at 0.7 V typical and 0.63 V at the slow corner. A lane has M1 and M2 rails, M5 and M6 straps, and denser M5 straps over its macros (whose power pins are on M4), with its power pins on M6. The top adds M7 straps and an M8 and M9 mesh, which lands on the lane pins through M7.
 
 Each rail has its own bump grid of 40 um pitch, with ``VSS`` offset from ``VDD`` by half a pitch each way (``VDD`` at x = 20 + 40i, y = 20 + 40j um, 40 bumps, and ``VSS`` at x = 40 + 40i, y = 40 + 40j um, 32 bumps). Each bump is fed as its pad footprint on M9, not as a point. Macro power alone is 92 mW (3 mW for each of the 28 lane memories and 8 mW for the above-line memory) on 0.061 mm2, about 1.5 W/mm2, so the drop is mostly in the top. At 0.7 V this is 131 mA, about 4 mA per ``VSS`` bump before logic power is added.
 

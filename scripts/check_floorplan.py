@@ -28,8 +28,8 @@ TARGETS = {
             "luma_pong": ("MY", "west"),
             "cr": ("MY", "west"),
             "transpose_a": ("MY", "west"),
-            "transpose_b": ("R90", "north"),
-            "neighbour": ("R270", "south"),
+            "transpose_b": ("MY", "north"),
+            "neighbour": ("MY", "south"),
         },
         "port_edge": "east",
         "port_layers": {"M4"},
@@ -131,6 +131,9 @@ def main():
     macros = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().isBlock()}
     claimed = set()
     halo = target["halo_um"] * unit
+
+    # placing a memory moves it by less than an M4 pitch to put its pins on tracks, so that gap still touches
+    pitch = block.getDataBase().getTech().findLayer("M4").getPitch()
     for role, (orientation, edge) in target["memories"].items():
         master, pattern = roles[role]
         regex = re.compile(re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".") + "$")
@@ -142,8 +145,8 @@ def main():
         claimed.add(inst.getName())
         box = box_of(inst.getBBox())
         touches = {
-            "west": box[0] - core[0] <= 1, "east": core[2] - box[2] <= 1,
-            "south": box[1] - core[1] <= 1, "north": core[3] - box[3] <= 1,
+            "west": box[0] - core[0] < pitch, "east": core[2] - box[2] < pitch,
+            "south": box[1] - core[1] < pitch, "north": core[3] - box[3] < pitch,
         }
         placed_right = inst.getOrient() == orientation and (edge is None or touches[edge])
         check(f"memory {role}", placed_right, f"{inst.getOrient()} at ({box[0] / unit:.2f}, {box[1] / unit:.2f})",

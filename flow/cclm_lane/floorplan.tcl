@@ -15,19 +15,26 @@ foreach role {cb luma_ping luma_pong cr} {
 set column_top [expr {$y - $::macro_halo}]
 set beside_column [expr {[macro_right [role_macro cb]] + $::macro_halo}]
 
-# neighbour memory on the south edge beside the column, pins facing north
-place_role_macro [role_macro neighbour] $beside_column $core_bottom R270
+# The neighbour memory stands on the south edge east of the column, pins facing east. Upright, each of its M4
+# pins has an M4 track of its own. Turned on its side, as in run lane-15, its pins lay in one row along a
+# horizontal edge, and the router left about a thousand violations there. The rows between it and the column are kept 2 um over the
+# minimum, so that the Cb memory's lower pins have a field of their own.
+set inst [role_macro neighbour]
+place_role_macro $inst [expr {$beside_column + $::min_row_width + 2.0 + $::macro_halo}] $core_bottom MY
 
 # The transform takes the rows north of the column. Transpose A stands on the west edge at their middle and
-# transpose B lies on the north edge at mid-width, so the forward pass runs between them from the scorer and
-# the inverse pass from transpose B toward the outbound ports.
+# transpose B stands on the north edge at mid-width, pins facing east, so the forward pass runs between them
+# from the scorer and the inverse pass from transpose B toward the outbound ports.
 set inst [role_macro transpose_a]
 set height [macro_height $inst MY]
 place_role_macro $inst $core_left [expr {($column_top + $core_top - $height) / 2}] MY
 
+# one M4 pitch below the top, since placing moves the pins up onto the next track
 set inst [role_macro transpose_b]
-set width [macro_height $inst R0]
-place_role_macro $inst [expr {($core_left + $core_right - $width) / 2}] [expr {$core_top - [macro_height $inst R90]}] R90
+set width [um [[$inst getMaster] getWidth]]
+set pitch [um [[[ord::get_db_tech] findLayer M4] getPitch]]
+place_role_macro $inst [expr {($core_left + $core_right - $width) / 2}] \
+  [expr {$core_top - [macro_height $inst MY] - $pitch}] MY
 
 # keep-out rings, so that global placement leaves the halos empty too
 foreach inst [block_macros] {

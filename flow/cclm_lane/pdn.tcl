@@ -10,15 +10,6 @@ add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# One more M6 pair is centred on the neighbour memory. Its rails run north to south, so only M6 reaches them,
-# and the regular pitch passes 2.1 um from its middle: 0.83% of drop in run lane-12, 0.23% with the pair.
-source $::env(LEVEL_DIR)/setup.tcl
-set neighbour_box [[role_macro neighbour] getBBox]
-set neighbour_middle [expr {([um [$neighbour_box yMin]] + [um [$neighbour_box yMax]]) / 2}]
-set core_bottom [lindex [core_box] 1]
-add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -number_of_straps 1 \
-  -offset [expr {$neighbour_middle - $core_bottom - (0.288 + 0.096) / 2}]
-
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
@@ -31,8 +22,3 @@ define_pdn_grid -name memory_upright -voltage_domains CORE -macro -orient {R0 R1
 add_pdn_stripe -grid memory_upright -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_connect -grid memory_upright -layers {M4 M5}
 add_pdn_connect -grid memory_upright -layers {M5 M6}
-
-# turned memories: their M4 rails run with the M5 straps, so they are reached from the M6 straps
-define_pdn_grid -name memory_turned -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} \
-  -halo {2.0 2.0 2.0 2.0} -default
-add_pdn_connect -grid memory_turned -layers {M4 M6}
