@@ -278,10 +278,21 @@ proc scan_restitch {clock_ports chains} {
     lappend kept {*}$buffers
     lassign [output_tail scan_out\[$chain\]] sink buffers
     lappend kept {*}$buffers
-    set tail NULL
-    foreach iterm [[$sink getNet] getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set tail [$iterm getInst]
+    # Placement repair can buffer the last flop's output for its functional loads and the port together, so
+    # the walk goes on through buffers with other loads, which are not the port's own and stay.
+    set net [$sink getNet]
+    while 1 {
+      set tail NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set tail [$iterm getInst]
+        }
+      }
+      if {$tail eq "NULL" || ![regexp {^(BUF|HB)} [[$tail getMaster] getName]]} break
+      foreach iterm [$tail getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          set net [$iterm getNet]
+        }
       }
     }
     if {$tail eq "NULL" || ![string match SDFH* [[$tail getMaster] getName]]} {
