@@ -33,12 +33,22 @@ report_checks -path_delay min -group_path_count 5 -format end
 set unbuffered [unbuffered_ports]
 puts "eco: unbuffered ports $unbuffered"
 
+# The leaf of transpose A's two clock pins passed the clock slew limit at TT in lane-15 (75.2 ps), so every
+# memory's leaf driver takes the largest buffer.
+set clock_cell BUFx24_ASAP7_75t_L
+set clock_drivers [memory_clock_drivers $clock_cell]
+puts "eco: [llength $clock_drivers] memory clock drivers to $clock_cell"
+
 set edits 0
-if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered]} {
+if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $clock_drivers]} {
   remove_fillers
   set pins_before [net_pins]
   global_route -start_incremental
   buffer_ports $unbuffered [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
+  set master [[ord::get_db] findMaster $clock_cell]
+  foreach driver $clock_drivers {
+    $driver swapMaster $master
+  }
 
   # scan_en was held at 0 during placement repair, so some of its branches are still slow
   repair_design_helper
@@ -70,6 +80,8 @@ puts $report "setup before [format %.1f $setup_before] ps, after [format %.1f $s
 puts $report "hold before [format %.1f $hold_before] ps, after [format %.1f $hold_after] ps"
 set unbuffered_after [llength [unbuffered_ports]]
 puts $report "unbuffered ports before [llength $unbuffered], after $unbuffered_after"
+set clock_drivers_after [llength [memory_clock_drivers $clock_cell]]
+puts $report "memory clock drivers before [llength $clock_drivers], after $clock_drivers_after"
 puts $report "edits $edits"
-puts $report [expr {$setup_after >= 0 && $hold_after >= 0 && !$unbuffered_after ? "eco: PASS" : "eco: FAIL"}]
+puts $report [expr {$setup_after >= 0 && $hold_after >= 0 && !$unbuffered_after && !$clock_drivers_after ? "eco: PASS" : "eco: FAIL"}]
 close $report

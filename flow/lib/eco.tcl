@@ -88,3 +88,25 @@ proc buffer_ports {names master} {
   }
   puts "eco: [llength $names] ports buffered"
 }
+
+# Buffers that drive a memory clock pin and are not yet of the given cell. A memory clock pin takes 25 fF, so a
+# leaf with both pins of a memory and its own registers can pass the clock slew limit.
+proc memory_clock_drivers {cell} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+      foreach pin [$net getITerms] {
+        set driver [$pin getInst]
+        set master [[$driver getMaster] getName]
+        if {[$pin getIoType] eq "OUTPUT" && [string match BUF* $master] && $master ne $cell
+            && [lsearch -exact $drivers $driver] < 0} {
+          lappend drivers $driver
+        }
+      }
+    }
+  }
+  return $drivers
+}
