@@ -749,9 +749,27 @@ module cclm_dispatch
 
   // counters, cleared before the event of the same cycle is counted
   logic [1:0] framing_events;
+  logic       result_counted;
+  logic       picture_counted;
+  logic       clear_counted;
 
   assign framing_events = 2'(luma_discard || (luma_forward && luma_misframed))
                         + 2'(chroma_discard || (chroma_forward && chroma_misframed));
+
+  // The sent flags are the result port's own handshake, so they and the clear are registered before the 32-bit
+  // counters, which follow a cycle later. The path from result_out_ready through the carry missed by 92 ps at SS
+  // once the top's clock tree was built (run top-17).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_counted <= 1'b0;
+      picture_counted <= 1'b0;
+      clear_counted <= 1'b0;
+    end else begin
+      result_counted <= result_sent;
+      picture_counted <= picture_sent;
+      clear_counted <= clear;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -759,8 +777,8 @@ module cclm_dispatch
       pictures <= '0;
       framing_errors <= '0;
     end else begin
-      blocks <= (clear ? 32'd0 : blocks) + 32'(result_sent);
-      pictures <= (clear ? 32'd0 : pictures) + 32'(picture_sent);
+      blocks <= (clear_counted ? 32'd0 : blocks) + 32'(result_counted);
+      pictures <= (clear_counted ? 32'd0 : pictures) + 32'(picture_counted);
       framing_errors <= (clear ? 32'd0 : framing_errors) + 32'(framing_events);
     end
   end
