@@ -1,7 +1,7 @@
 Sefton-CCLM design review
 =========================
 
-The plan of the design was reviewed against the project's requirements before design work, by working concrete cases through it. Rows R1 to R13 are the faults of the first review and S1 to S6 the cases of a second review. Rows F1 to F5 were found while the specification was written, F6 to F8 once the RTL and the testbenches existed, F9 to F12 in the first runs of the flow, F13 in the timing of the placed and routed top, and F14 in the detailed route of the lane. Each row gives the failing case, its severity, the fix and its state, and the committed test or run that checks it, or says that none does yet.
+The plan of the design was reviewed against the project's requirements before design work, by working concrete cases through it. Rows R1 to R13 are the faults of the first review and S1 to S6 the cases of a second review. Rows F1 to F5 were found while the specification was written, F6 to F8 once the RTL and the testbenches existed, F9 to F12 in the first runs of the flow, F13 and F15 in the timing of the placed and routed top, and F14 in the detailed route of the lane. Each row gives the failing case, its severity, the fix and its state, and the committed test or run that checks it, or says that none does yet.
 
 Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` and ``top`` is ``tb/sefton_cclm_tb.sv``, a run is its ``+test`` value and a case is a folder under ``tests/cases``. Model tests are functions in ``tests/test_model.py``. Every output beat of a testbench run is compared in order with the beat that the reference model gives for its case.
 
@@ -179,3 +179,8 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - serious
      - Fixed in the floorplan. Both memories stand upright with their pins facing east, like the other five: transpose B on the north edge at mid-width, the neighbour memory on the south edge east of the memory column with 16 um of rows between them, so that the Cb memory's lower pins face rows. The separate power grid of turned memories and the extra M6 pair over the neighbour memory are removed.
      - floorplan check of the lane (orientations), run lane-16
+   * - F15
+     - Once the top's clock tree is built (run top-17), the path from the ``result_out_ready`` port to the dispatcher's BLOCKS and PICTURES counters misses setup at SS by 92 ps. The sent flags are the result port's own handshake, the port's 360 ps budget counts from the clock's late mean arrival, and the 32-bit increment behind them is 16 gates deep.
+     - minor
+     - Fixed in the RTL (6e1ab4e). The two sent flags and the clear are registered before the counters, which therefore follow the port one cycle later, with the same clear-then-count order in the same cycle. Nothing else reads the registered flags.
+     - every ``top`` run, which reads BLOCKS during traffic against the result beats taken before and after the read, and BLOCKS and PICTURES at the end of each run (pair figure 602.7, as before). Timing: the tree stage of the rebuilt top, run top-18.
