@@ -35,3 +35,4 @@ lane-14,cclm_lane,f8e0176,clock tree (balanced),-16.8,-3224.5,-39.8,,,16874,55.4
 lane-15,cclm_lane,cb95c62,detailed route (two iterations) fill GDS and sign-off,-88.4,-985.7,-7.0,0,4939,16219,54.2
 top-16,sefton_cclm,4be46f7,detailed placement (lane-12 views),-17.4,-107.7,-11.0,,,,85
 flat-02,both,2dda558,flat timing on extracted parasitics (top-15 with four copies of lane-15),-313.3,-75764.8,-117.3,,,,
+top-17,sefton_cclm,71046dc,clock tree (lane-15 views; stopped in global route),-92.0,-1156.8,-31.8,,,,
