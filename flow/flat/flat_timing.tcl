@@ -207,6 +207,27 @@ proc port_path {port pin check} {
   error "flat timing: the path through [get_full_name $port] misses its driver [get_full_name $pin]"
 }
 
+# A lane output whose worst path ends at a latch is held to the latch's closing edge, so its figure gains the
+# borrow that the latch still allows. The latch takes the data while it is open and passes the time it borrows to
+# the next lane's input, whose arrival counts it. Without this, a latch that borrows has slack 0, and the output's
+# outside part reads as the whole rest of the period.
+proc latch_room {port check} {
+  if {$check ne "max" || [get_property $port direction] ne "output"} {
+    return 0.0
+  }
+  set end [lindex [find_timing_paths -path_delay max -through $port -group_path_count 1] 0]
+  if {$end eq "" || ![$end is_latch_check]} {
+    return 0.0
+  }
+  sta::redirect_string_begin
+  sta::report_path_end $end
+  set text [sta::redirect_string_end]
+  if {![regexp {max time borrow\s+(-?[0-9.]+)} $text -> most] || ![regexp {actual time borrow\s+(-?[0-9.]+)} $text -> actual]} {
+    error "flat timing: the latch at the end of [get_full_name $port] reports no borrowing figures"
+  }
+  return [expr {$most - $actual}]
+}
+
 # port figures of every copy at the lane's edge
 sta::find_requireds
 set stream [open $reports/ports.part w]
@@ -218,8 +239,13 @@ foreach lane $lanes {
     lassign [inside_pins $port $lane] edge loads
     foreach check {max min} {
       set worst {}
+      set room [latch_room $port $check]
       foreach pin $edge {
         set figures [expr {[llength $loads] ? [port_path $port $pin $check] : [vertex_path $pin $check]}]
+        if {[llength $figures] && $room != 0} {
+          lassign $figures arrival required slack
+          set figures [list $arrival [format %.1f [expr {$required + $room}]] [format %.1f [expr {$slack + $room}]]]
+        }
         if {[llength $figures] && (![llength $worst] || [lindex $figures 2] < [lindex $worst 2])} {
           set worst [list {*}$figures [get_full_name $pin]]
         }
