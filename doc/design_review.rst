@@ -152,8 +152,8 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
    * - F11
      - Chains 0 to 3 end at ``u_lane3`` in the north-east, so ``scan_out[0]`` to ``[3]`` cross the whole top to the south edge, and at the 360 ps output budget of functional mode they miss by up to 80 ps after placement. The lockup latches also put the next lane's ``scan_in`` 640 to 685 ps outside it, against the lane's trial budget of 318 ps.
      - minor
-     - Fixed for the scan outputs (ced6ddb). Each of chains 0 to 3 ends at a plain register without reset in the south band, which the flow does not swap and moves beside its ``scan_out`` pin after global placement, so the wire from ``u_lane3`` is a full-cycle path into the register. On the detailed placement those four paths have 112.8 to 217.4 ps of setup slack at SS and the registers' paths to the pins 433.3 ps, with ideal clocks on the placed lane's views. The next lane's ``scan_in`` behind each lockup latch is still open, until the scan ports get budgets of their own at RTL freeze.
-     - scan item of the top floorplan check (each chain ends at its register in the band, within 20 um of its pin), which fails on a placed top without end registers. ``make scan-sim`` on the top placed at ced6ddb (16,161 and 16,165 shift cycles on chains 0 to 3). Run flat-00 for the scan inputs.
+     - Fixed for the scan outputs (ced6ddb). Each of chains 0 to 3 ends at a plain register without reset in the south band, which the flow does not swap and moves beside its ``scan_out`` pin after global placement, so the wire from ``u_lane3`` is a full-cycle path into the register. On the detailed placement those four paths have 112.8 to 217.4 ps of setup slack at SS and the registers' paths to the pins 433.3 ps, with ideal clocks on the placed lane's views. The scan ports have budgets of their own in both modes, and flat timing holds a lane's ``scan_out`` to the closing edge of the latch behind it, so that the next lane's ``scan_in`` carries the time that the latch borrows (integration notes, scan port budgets). Against run flat-02, three kinds of scan path still miss in functional mode. The links into ``u_lane2``, whose latches are clocked 144 ps after its registers, and the paths from ``u_lane3`` to the end registers are for the top to change, and ``scan_in[0]`` and ``[1]``, which have no port buffer yet, for the lane's ECO.
+     - scan item of the top floorplan check (each chain ends at its register in the band, within 20 um of its pin), which fails on a placed top without end registers. ``make scan-sim`` on the top placed at ced6ddb (16,161 and 16,165 shift cycles on chains 0 to 3). Flat timing of the scan ports against their budgets (run flat-02 for the figures).
    * - F12
      - Synthesis merges the spine's four lane reset registers into one, which then drives all four lanes, and the north lanes' ``rst_n`` misses its budget by about 50 ps in flat timing.
      - minor

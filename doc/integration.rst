@@ -43,7 +43,7 @@ A lane port path runs from a register in the spine over the wire to a register i
 
 The budgets come from run flat-01, which timed the routed top with its four routed lanes on extracted parasitics and split every lane port path at the lane's edge. For each group, the outside and inside parts of the worst copy at the slow corner leave room of 884 ps less both. The budget is the outside part plus half of that room, rounded down to 5 ps, so that both levels keep the same margin. The north copies' inputs need the most outside, up to 565 ps, and ``luma_in`` leaves the least room (67 ps), so its inside is held to 289 ps against the 253 ps measured.
 
-A group holds the ports of one interface in one direction, so that a stream's credit is a group of its own. Every port has a hold budget of 0. In ``func`` the inputs reach the lane at least 2.7 ps after the mean clock arrival in every copy. The south copies' outputs reach the top's registers up to 116 ps early, which the top's hold repair makes up on its side, because padding inside the lane would delay every output of all four copies. The scan ports carry data only in ``scan_shift``, where every port is budgeted at 4 ns. Run flat-01 gave them no budget in ``func``, where they keep 318 ps (35% of the period).
+A group holds the ports of one interface in one direction, so that a stream's credit is a group of its own. Every functional port has a hold budget of 0. In ``func`` the inputs reach the lane at least 2.7 ps after the mean clock arrival in every copy. The south copies' outputs reach the top's registers up to 116 ps early, which the top's hold repair makes up on its side, because padding inside the lane would delay every output of all four copies. In ``scan_shift`` the functional ports are budgeted at 4 ns of the 10 ns period. The scan ports have budgets of their own in both modes, derived in the next section.
 
 .. list-table::
    :header-rows: 1
@@ -109,14 +109,53 @@ A group holds the ports of one interface in one direction, so that a stream's cr
      - in
      - 550
      - 334
+
+Scan port budgets
+~~~~~~~~~~~~~~~~~
+
+Chain ``k`` (``k`` = 0 to 3) enters ``u_lane0`` from the top's ``scan_in[k]`` pin, passes from each lane to the next through a lockup latch and leaves ``u_lane3`` for its end register ``scan_end[k]`` in the south band. The latch (``DLLx1``) stands beside the receiving lane's ``scan_in`` pin and is open while ``clk`` is low. It opens on the falling edge, half a period after the rising edge that the budgets count from, and closes on the next rising edge. The timer checks a scan flop's ``SI`` in ``func`` as well, although the scan ports carry no data there, so they have budgets in both modes.
+
+Flat timing holds a ``scan_out`` that ends at a latch to the latch's closing edge. While the latch is open it passes the data on, and the time that it borrows reaches the next lane's ``scan_in`` with the data. A ``scan_in`` behind a latch therefore changes at the later of two times, the opening edge plus the latch's delay from clock to output, or the sending lane's data passing through the open latch.
+
+The rule is that of the functional ports, the worst copy's outside part at SS plus half of the room that it leaves, rounded down to 5 ps. The outside parts come from the netlists and parasitics of run flat-02, and the inside parts from the routed lane of lane-15 on its own, which is what the lane's budgets bind. In the ``scan_shift`` sessions of flat-02 the timer stopped the clock at every clock gate, because it cannot resolve the gate's arc condition on the scan enable, and most scan ports had no timed path. Their figures were taken again with that condition removed from the gates' Liberty.
+
+* ``scan_in`` in ``scan_shift``. The worst copy is ``u_lane2`` at 5,392.5 ps, made of the opening edge at 5,000 ps, the latch's clock 143.9 ps after the lane's mean arrival, 195.2 ps from the latch's clock to its output and 53.4 ps of wire inside the lane. The inside part is at most 247.9 ps (``scan_in[3]`` through its hold buffers), which leaves 4,334.6 ps of room, and the budget is 7,555 ps.
+* ``scan_out`` in ``scan_shift``. The worst copy is ``u_lane3`` at 839.3 ps, a full-cycle path over 696 ps of wire into ``scan_end[3]``, whose clock arrives 191 ps before ``u_lane3``'s registers. Held to a latch's closing edge, a ``scan_out`` takes at most 512.7 ps (``u_lane1`` to the latch in front of ``u_lane2``). The inside part is at most 146.2 ps, which leaves 8,989.5 ps, and the budget is 5,330 ps.
+* ``scan_in`` in ``func``. The latch opens at 454.5 ps. Through a port with an input buffer the receiving lane's ``scan_in`` changes 597 to 603 ps after the mean arrival in ``u_lane1`` and ``u_lane3``, whose latches are clocked with their registers, and 612 ps in ``u_lane0``, which is fed from the top's pin through the spine. With 247.9 ps inside, 24 ps of room is left, and the budget is 620 ps.
+* ``scan_out`` in ``func``. The sending lane's data reaches the latch after it opens, so it passes the open latch, and the link between two lanes is one path from register to register that the next lane's ``scan_in`` figure carries whole. Held to the closing edge, a ``scan_out`` takes at most 512.7 ps. With 146.2 ps inside, 225.1 ps of room is left, and the budget is 625 ps.
+* Hold. ``scan_in`` holds at 35 ps in both modes. ``u_lane0``'s ``scan_in`` arrives from the top's pins at least 72.6 ps after the mean arrival at FF, and the other copies' ``scan_in`` change only when a latch opens, half a period after the edge. The lane on its own misses hold on ``scan_in[1]`` by 7.0 ps at SS with a budget of 0, so 35 ps leaves about 30 ps to each level. ``scan_out`` holds at 0, because the latches and end registers take the sending lane's data at least 87 ps after their edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - ports
+     - mode
+     - setup outside (ps)
+     - inside (ps)
+     - hold outside (ps)
    * - ``scan_en``, ``scan_in``
-     - in
-     - 318
-     - 566
+     - ``func``
+     - 620
+     - 264
+     - 35
    * - ``scan_out``
-     - out
-     - 318
-     - 566
+     - ``func``
+     - 625
+     - 259
+     - 0
+   * - ``scan_en``, ``scan_in``
+     - ``scan_shift``
+     - 7,555
+     - 2,420
+     - 35
+   * - ``scan_out``
+     - ``scan_shift``
+     - 5,330
+     - 4,645
+     - 0
+
+In ``func`` the rule leaves out three kinds of figure, whose paths are longer than the period today, so that no split can meet them. The top or the lane's ECO must change them. ``u_lane2``'s latches are clocked 143.9 ps after its registers, against 59 to 65 ps in the other copies, so its ``scan_in`` changes up to 684 ps after the edge through a buffered port. ``scan_in[0]`` and ``[1]`` have no buffer at the port yet, so the latch drives the lane's own wire, slowly, and they change 758 to 847 ps after the edge. ``u_lane3``'s ``scan_out`` into ``scan_end`` takes 742 to 839 ps, of which the wire takes 696 ps, so it stays above its budget even with the end register clocked with ``u_lane3``'s registers.
 
 Clocks, resets and test
 -----------------------
@@ -150,7 +189,7 @@ Not signed off
 None of the following is signed off yet:
 
 * The RTL is frozen at ced6ddb, with one change since (stage registers in front of the above-line arbiter), and the lane's outline is fixed at 135.54 x 248.67 um, with ``SCORE_WIDTH`` at 4. The lane synthesizes to about 107,000 cells against 26,000 planned, and the top's own logic to about 34,000 against 12,000.
-* The routed lane was built against 318 ps on every port, so the lane port budgets take effect at the lane's next pass, and flat timing has not yet run against them. In ``func`` the scan ports miss their 318 ps in run flat-01 (up to 785 ps outside at ``scan_in`` and 777 ps at ``scan_out``).
+* The routed lane was built against 318 ps on every port, so the lane port budgets take effect at the lane's next pass, and flat timing has not yet run against them. The scan port budgets rest on the figures of run flat-02, and its top was built before them.
 * Neither level has had an ECO round. Flat timing over both levels has run once, on extracted parasitics, and the top misses setup and hold on its own paths there.
 * The IR drop has not been measured. Its budget rests on 3 mW for each lane memory and 8 mW for the above-line memory.
 * The memories have a typical view only, so every timing figure that rests on them is an estimate.

@@ -73,10 +73,13 @@ set inputs [get_ports {above_rsp_valid above_rsp_data* above_rsp_poison}]
 set_input_delay {*}$outside -max 550 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
-# The scan ports shift only in scan_shift, and flat timing gave them no budget of their own, so they keep 318 ps
-# (35% of the period) here.
+# scan
+# The timer checks a scan flop's SI in func as well. A chain enters every lane but the first through a lockup
+# latch that opens on the falling edge, so scan_in changes at least half a period after the edge that these
+# budgets count from, and scan_in holds at 35 ps rather than 0, which the first lane's inputs from the top's
+# pins also meet.
 set inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -max 318 $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 318 [get_ports scan_out*]
+set_input_delay {*}$outside -max 620 $inputs
+set_input_delay {*}$outside -min 35 $inputs
+set_output_delay {*}$outside -max 625 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -15,7 +15,20 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 4000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+
+# functional ports
+set inputs [get_ports -filter "direction == input && name != clk && name !~ scan_*"]
+set_input_delay {*}$outside -max 4000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set outputs [get_ports -filter "direction == output && name !~ scan_*"]
+set_output_delay {*}$outside -max 4000 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# scan
+# The lockup latch in front of every lane but the first opens on the falling edge, 5 ns after the edge that these
+# budgets count from, and scan_out is held to the latch's closing edge.
+set inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 7555 $inputs
+set_input_delay {*}$outside -min 35 $inputs
+set_output_delay {*}$outside -max 5330 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

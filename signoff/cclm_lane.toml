@@ -10,12 +10,12 @@ sdc = ["sdc/cclm_lane_func.sdc"]
 name = "scan_shift"
 sdc = ["sdc/cclm_lane_scan_shift.sdc"]
 
-# The func entries name every port between them, with no "*". Sign-off binds the first entry that matches, and a
-# "*" of one mode is not the catch-all that later entries tighten, so it would bind every port ahead of them. The
-# flat timing verdict takes the least of all budgets that match a port.
+# The entries of each mode name every port between them, with no "*". Sign-off binds the first entry that
+# matches, and a "*" of one mode is not the catch-all that later entries tighten, so it would bind every port
+# ahead of them. The flat timing verdict takes the least of all budgets that match a port.
 [[timing.port]]
 name = ["clk"]
-modes = ["func"]
+modes = ["func", "scan_shift"]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
@@ -78,20 +78,39 @@ modes = ["func"]
 input_ns = [0.0, 0.550]
 driver = "BUFx2_ASAP7_75t_L"
 
-# scan ports shift only in scan_shift, and flat timing gave them no budget of their own
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_en", "scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.318]
-output_ns = [0.0, 0.318]
+input_ns = [0.035, 0.620]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.625]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# shift at 100 MHz: the plan's 4 ns for the functional ports, and the scan ports' own budgets
+[[timing.port]]
+name = ["rst_n", "luma_in_*", "chroma_in_*", "coeff_out_*", "recon_out_*", "result_out_*", "above_req_*",
+        "above_rsp_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["*"]
+name = ["scan_en", "scan_in*"]
 modes = ["scan_shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.035, 7.555]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["scan_shift"]
+output_ns = [0.0, 5.330]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
