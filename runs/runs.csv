@@ -36,3 +36,4 @@ lane-15,cclm_lane,cb95c62,detailed route (two iterations) fill GDS and sign-off,
 top-16,sefton_cclm,4be46f7,detailed placement (lane-12 views),-17.4,-107.7,-11.0,,,,85
 flat-02,both,2dda558,flat timing on extracted parasitics (top-15 with four copies of lane-15),-313.3,-75764.8,-117.3,,,,
 top-17,sefton_cclm,71046dc,clock tree (lane-15 views; stopped in global route),-92.0,-1156.8,-31.8,,,,
+top-18,sefton_cclm,6e1ab4e,global route (lane-15 views; hold repair stopped, no database),-4.6,-4.6,-33.8,0,,,
