@@ -6,7 +6,7 @@ Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 V
 
 The picture is the routed top (run top-15), 317.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine, the above-line memory in the spine, and the router's six open violations as white crosses.
 
-**Status: not signed off.** The RTL is frozen at ced6ddb, with two changes since for a report or a failing run (cbc3184, an assertion, and 4be46f7, the above-line arbiter), and the lane's outline is fixed at 135.54 x 248.67 um. Both levels have a routed database, a GDS and a full `signoff run` (the top's DRC deck did not finish), all before any ECO round. The top's route is nearly clean (6 router violations after five iterations, top-15). The lane's route is not: lane-15 routed it through two iterations of the detailed router at 14 threads (29,276 violations after the first, 4,939 after the second, 1 h 48 min), capped there so that it could be finished and signed off within the session, since a route cannot be resumed. The lane's figures below come from lane-15 (its scan chains stitched along the clock tree, the new grid, the balancing step and the port budgets), and the top's from top-15, which was built on the views of the earlier lane of lane-12.
+**Status: not signed off.** The RTL is frozen at ced6ddb, with three changes since for a report or a failing run (cbc3184, an assertion, 4be46f7, the above-line arbiter, and 6e1ab4e, the registered flags of the dispatcher's counters), and the lane's outline is fixed at 135.54 x 248.67 um. Both levels have a routed database, a GDS and a full `signoff run` (the top's DRC deck did not finish), all before any ECO round. The top's route is nearly clean (6 router violations after five iterations, top-15). The lane's route is not: lane-15 routed it through two iterations of the detailed router at 14 threads (29,276 violations after the first, 4,939 after the second, 1 h 48 min), capped there so that it could be finished and signed off within the session, since a route cannot be resumed. The lane's figures below come from lane-15 (its scan chains stitched along the clock tree, the new grid, the balancing step and the port budgets), and the top's from top-15, which was built on the views of the earlier lane of lane-12, except where top-18 is named. The lane's floorplan now stands every memory upright (review row F14, 71046dc), and lane-16 is its first build, through global routing and into the detailed router. The top was rebuilt on lane-15's views through global routing (top-17, top-18): setup -4.6 ps after the global-route repair, hold not yet closed, not routed.
 
 ## Targets and measured results
 
@@ -18,8 +18,8 @@ Figures come from the commits and runs named in each row. Runs are recorded in `
 | recon-to-fit loop | at most 13 cycles | 12 (RTL assertions, and 10 register stages plus 2 shared-datapath cycles counted on the placed netlist) | lane RTL, `scripts/check_latency.py` on lane-05 |
 | spine latency, each way | at most 5 cycles | 4 for lanes 0 and 2, 5 for lanes 1 and 3 (RTL assertions and the netlist count) | top RTL, `scripts/check_latency.py` on top-03 |
 | setup at SS, lane | WNS 0 at sign-off; within 45 ps after placement | -26.0 ps after detailed placement (lane-09); -14.1 ps after the tree and its repair, -55.3 ps on the global route without repair, -88.4 ps at sign-off on the routed lane before any ECO round (73 endpoints, into transpose B's write data) | lane-09 at 31de063, lane-15 |
-| setup at SS, top | as above | -191.2 ps after detailed placement (above-line write from lane 3's queue), -114.4 ps after its tree on the lane's own views, -175.1 ps on the global route without repair, -313.3 ps at sign-off on the routed top before any ECO round (989 endpoints, into the above-line write register from lane 3's queue); with the arbiter behind registers (4be46f7), -17.4 ps after detailed placement (the dispatcher's counters), against -368.8 ps for the RTL before it with the same scripts and views | top-07, top-11, top-15, top-16 |
-| hold at FF | 0 | lane -4.7 ps at sign-off on the routed lane before any ECO round (23 endpoints, transpose B's write data; -7.0 ps at SS on 2 scan inputs), against -50.3 ps on 1,226 endpoints in lane-12 before the chains followed the tree; top -114.4 ps at sign-off on the routed top before any ECO round (3,281 endpoints, scan inputs between the collectors and the south station) | lane-15, top-15 |
+| setup at SS, top | as above | -191.2 ps after detailed placement (above-line write from lane 3's queue), -114.4 ps after its tree on the lane's own views, -175.1 ps on the global route without repair, -313.3 ps at sign-off on the routed top before any ECO round (989 endpoints, into the above-line write register from lane 3's queue); with the arbiter behind registers (4be46f7), -17.4 ps after detailed placement (the dispatcher's counters), against -368.8 ps for the RTL before it with the same scripts and views; rebuilt with the counters' flags registered (6e1ab4e) on lane-15's views, -105.3 ps after the tree stage and -4.6 ps after the global-route repair (1 endpoint, the reconstructed chroma output register) | top-07, top-11, top-15, top-16, top-18 |
+| hold at FF | 0 | lane -4.7 ps at sign-off on the routed lane before any ECO round (23 endpoints, transpose B's write data; -7.0 ps at SS on 2 scan inputs), against -50.3 ps on 1,226 endpoints in lane-12 before the chains followed the tree; top -114.4 ps at sign-off on the routed top before any ECO round (3,281 endpoints, scan inputs between the collectors and the south station); rebuilt, -32.8 ps after the tree stage's repair (lane outputs into the south station), where the global-route stage's repair was stopped for not converging | lane-15, top-15, top-18 |
 | lane size | about 26,000 cells planned; at most 78,000 synthesized cells (1.5 times the specification's 52,000) | 107,220 cells in the frozen RTL, 108,054 with the synthesis of 24c02b6, and 100,280 counted by sign-off on the routed lane (buffers and ties aside, lane-15); three attempts missed (transform rework from 131,375; adder mapping, lane-09; one horizontal engine for both directions, 99,929 cells, kept as a patch) | lane-09 at 31de063, runs/lane-size, runs/lane-size-3 |
 | top size, own cells | about 12,000 planned; at most 36,000 synthesized | 33,876 cells; 34,201 with the arbiter of 4be46f7 | top synthesis at fdb44a3, top-16 |
 | SLVT share per level | at most 32% | lane 17.8% on the routed lane; top 19.0% on the routed top | lane-15, top-15 (`scripts/check_slvt.py`) |
@@ -27,10 +27,10 @@ Figures come from the commits and runs named in each row. Runs are recorded in `
 | channels between lanes | at most 12 um | 10.002 um | top-07 |
 | top outline | near 1.7:1 | 317.1 x 539.5 um, 1.70 | top-07 |
 | pin order | as doc/pinlist.csv | 542 pins in order on the south edge | top-07 (floorplan check) |
-| global routing | no overflow | lane 0, top 0 | lane-15, top-11 |
+| global routing | no overflow | lane 0 (lane-15, and lane-16 with the upright memories), top 0 (top-11, and top-18 rebuilt) | lane-15, lane-16, top-11, top-18 |
 | scan shift through every chain | passes | passes at both levels, the lane on its routed netlist (four chains of 4,037 and 4,038 flops, stitched along the clock tree); chains 0 to 3 of the top end at a register in the south band (16,161 and 16,165 cycles) | `make scan-sim` on the routed lane of lane-15 and a placed top at ced6ddb |
 | four-state simulation after reset | no control output unknown | passes at both levels | `make four-state` on the routed lane of lane-15 and a placed top at ced6ddb |
-| flat timing over both levels | every lane port on its budget in all four placements | on extracted parasitics of both routed levels before any ECO round: setup -313.3 ps at SS inside the top, hold -117.3 ps; every path across a lane edge meets setup at SS, 3,378 port figures miss the trial budgets of 35% (the north lanes' inputs need up to 565 ps outside). Budgets per port group derived from it are written (a874810, doc/integration.rst). With the lane of lane-15 in the same top, 1,405 port figures miss them, none of them a functional setup: input and output hold at the lane edges (up to 66 ps at SS), because the top was balanced to lane-12's insertion delay, 76 ps shorter than lane-15's, and the scan ports | flat-01, flat-02 |
+| flat timing over both levels | every lane port on its budget in all four placements | on extracted parasitics of both routed levels before any ECO round: setup -313.3 ps at SS inside the top, hold -117.3 ps; every path across a lane edge meets setup at SS, 3,378 port figures miss the trial budgets of 35% (the north lanes' inputs need up to 565 ps outside). Budgets per port group derived from it are written (a874810, doc/integration.rst). With the lane of lane-15 in the same top, 1,405 port figures miss them, none of them a functional setup: input and output hold at the lane edges (up to 66 ps at SS), because the top was balanced to lane-12's insertion delay, 76 ps shorter than lane-15's, and the scan ports, which now have budgets of their own (1329e7a). In `scan_shift` the flat sessions time only the flops outside clock gates (see Open) | flat-01, flat-02 |
 | static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 0.60% on VDD and 0.74% on VSS at sign-off with the grid of a70d665; top 2.06% on VDD at sign-off (VSS 1.54%); summed 2.66% on VDD and 2.28% on VSS (`scripts/check_ir_sum.py`) | lane-15, top-15 |
 | detailed routing, DRC, LVS, antennas | clean | lane routed through two router iterations at 14 threads (29,276 violations after the first, 4,939 after the second, 1 h 48 min, 42.4 GB), sign-off's DRC deck 35 markers in 3 rules on the 73 of 364 windows it judged, its routing check 4,327 markers, LVS 109 shorts; top routed in five iterations (6 router violations, 71.6 min at 10 threads, 23.2 GB), sign-off's routing check 3 markers, LVS 1 short (VDD, VSS and one signal net), DRC deck not finished (it cut the die into 357 windows and had judged 12 after 33 minutes at 3 jobs when the session ended); the kit has no antenna rules | lane-15, top-15 |
 
@@ -48,18 +48,20 @@ Closed at this commit:
 - The gate-level runs: the collision check moved from the memory models into the register-file wrappers, armed after the first reset like the other RTL assertions (cbc3184, an assertion-only RTL change made for the failing runs), and the lane's 20 runs and the top's synthesized netlist now pass from every start (gatesim-01).
 - The rtl check's 1,572 register differences on the lane were names that synthesis moved, not a mismatch (rtl-01): lockstep simulation found no output difference, the flow now maps register arrays before Yosys widens them (24c02b6), and the check passes 7 of 7 on a floorplanned netlist of that flow.
 - A balancing step for the lane's clock tree (flow/cclm_lane/balance.tcl, 5dbd8c2): register arrivals within 33 ps at SS (112.3 before, clock-01), and in the routed lane of lane-15 the clocks check passes its port register skew, which failed at 65.3 ps in lane-12.
-- Scan chains stitched again along the finished clock tree (flow/lib/scan.tcl, 485bf7d), so that a shift path stays on one leaf or crosses to a neighbouring one: the lane's tree stage inserts 4,464 hold buffers instead of 11,898, and the routed lane misses hold by 7.0 ps at most (lane-15). The top's tree stage calls it too for chains 4 and 5 (cb95c62), where it removed 7,241 of 8,760 hold buffers on top-15's database; the top has not been built with it.
+- Scan chains stitched again along the finished clock tree (flow/lib/scan.tcl, 485bf7d), so that a shift path stays on one leaf or crosses to a neighbouring one: the lane's tree stage inserts 4,464 hold buffers instead of 11,898, and the routed lane misses hold by 7.0 ps at most (lane-15). The top's tree stage calls it too for chains 4 and 5 (cb95c62), where it removed 7,241 of 8,760 hold buffers on top-15's database, and restitched 13,289 flops in top-18.
 - The above-line arbiter moved behind registers (4be46f7, review row F13, an RTL change after freeze for the top's sign-off timing report): the top places at -17.4 ps at SS (top-16), within the 45 ps that placement is held to, against -368.8 ps for the RTL before it; the top testbench, coverage and mutants pass as before. A read of the above-line memory is answered in 6 cycles instead of 5.
-- The lane's port budgets, one per port group, derived from flat timing (flat-01) and written into sdc/cclm_lane_func.sdc, signoff/cclm_lane.toml and doc/integration.rst (a874810). The routed lane of lane-15 was repaired against them from its tree stage on.
+- The lane's port budgets, one per port group, derived from flat timing (flat-01) and written into sdc/cclm_lane_func.sdc, signoff/cclm_lane.toml and doc/integration.rst (a874810). The routed lane of lane-15 was repaired against them from its tree stage on. The scan ports have budgets of their own in both modes (1329e7a), derived from the lockup latches' timing and flat-02, which the routed lane of lane-15 meets on every scan port (worst setup 16.1 ps, worst hold 27.1 ps); flat timing now holds a lane output into a latch to the latch's closing edge (7323563).
+- The lane's floorplan stands every memory upright with its pins facing east (review row F14, 71046dc): in lane-15 the two memories turned on their side had their M4 pins in one row along a horizontal edge, no track through any of their 208 signal pins (DRT-0419), and about 2,000 of the router's 4,939 open violations along those edges. The floorplan check takes the new orientations and fails lane-15's placement on both.
+- The top's tree stage on lane-15's views (top-17, top-18): the restitch finds a chain's last flop through buffers that it shares with functional loads (a317ffa), the `aclk` chain's first round aims 40 ps short so that the second, which can only add delay, lands `aclk` 2.6 ps after `clk` at SS and 7.7 ps at FF (65.4 and 63.5 ps in top-17), and the dispatcher's counters count from registered flags (6e1ab4e, review row F15).
 - The project's own checks: SLVT share, lane utilization, channels, pin order, register-stage latencies and the IR sum (`make checks`, each shown failing on a doctored input by `make checks-doctored`), the scan shift and four-state simulations (`make scan-sim`, `make four-state`, shown failing by `make scan-doctored`), flat timing over both levels (`make flat-timing`), and `make signoff`, which chains the rebuild, sign-off and all of these.
 
 Open:
 - The lane's detailed route is not finished. At 14 threads its first iteration takes 41 minutes and leaves 29,276 violations, and its second takes 66 minutes and leaves 4,939 (lane-15), so a full route looks possible in one session if it starts first, but a second call of the router starts again from the global route, and the route of lane-15 was capped after two iterations to be signed off within the session. Half of its open violations lie at the M4 pin edges of transpose B (north edge) and the neighbour memory (south edge), where logic is packed up to the 2 um halo. The lane's LVS (109 shorts), DRC deck and routing check therefore fail, and its ECO round has not run.
 - Lane sign-off misses on the routed lane of lane-15 before any ECO round (signoff/pending): setup -88.4 ps at SS (73 endpoints, into transpose B's write data), hold -7.0 ps at SS and -4.7 ps at FF (2 and 23 endpoints), 148 scan enable pins over the slew limit at SS, two scan inputs and three scan outputs with no buffer at the port, clock slew at TT on 9 clock pins of the transform's first corner turn (75.2 ps against 60 ps), and the size limit. The ECO script handles the slew, the ports and the timing but has not run as a whole; its port buffering was run once on the routed lane without the route (d4ad518).
 - Top sign-off misses on the routed top of top-15 before any ECO round (signoff/pending): setup -313.3 ps at SS (989 endpoints, the above-line write register fed from lane 3's queue across the memory), hold -117.3 ps at SS and -114.4 ps at FF (scan inputs between the collectors and the south station), 523 pins over the slew limit on the collectors' spine wires and scan_out[4] without a buffer (the top's ECO script now handles both, not yet run), port register skew 48.3 ps against 45.5 ps (2 of 665), one short from the router's open violations that joins VDD, VSS and one signal net, a VDD drop of 2.06% against the top's 2.0% share, the lane abstract's obstructions on the threshold-voltage layers, which sign-off reads differently from the lane's layout, the equivalence and rtl checks on the lanes' scan inputs behind the lockup latches and, for rtl, on registers that the top's synthesis renamed before 24c02b6. The top's ECO round, whose detailed route would take about as long as the route itself, has not run.
-- The top has not been rebuilt since top-15: not on the lane's new views (build/cclm_lane/abstract, written one corner a run from lane-15), whose insertion delay is 76 ps longer, which flat-02 shows as hold misses at the lane edges, not with the chains restitched, and not with the arbiter of 4be46f7, which was taken through placement only (top-16). The scan ports keep the trial 318 ps in `func` and miss it in flat timing (flat-02), and miss their 4 ns in `scan_shift` by up to 1.39 ns; they need budgets of their own.
+- The top's routed database, GDS and sign-off are still those of top-15 (old arbiter, lane-12's views). The rebuild on lane-15's views reached global routing (top-18) but wrote no database: its global-route hold repair placed about 2.4 buffers an iteration on 2,132 endpoints and was stopped. The remaining hold misses lie on the lane outputs into the south station, where the 5% derating on about 550 ps of unshared clock path takes about 50 ps at FF. The top's detailed route cannot share the machine with the lane's router (23 GB and 40 GB of its 47).
+- Flat timing in `scan_shift` reads the kit's own timing library, whose clock gate arc is conditioned on the scan enable, so every flop behind a clock gate is unclocked there (17,961 endpoints a lane) and flat-02's `scan_shift` figures cover the ungated flops only. Against the new scan budgets the `func` scan links of `u_lane2` (its lockup latches clocked 143.9 ps after its registers), the unbuffered `scan_in[0]` and `[1]` of every copy, and `u_lane3` to its end register (696 ps of wire) still miss in flat-02's figures.
 - The top's VDD drop alone (2.06% against its 2.0% share) is over; the IR sum is within 3% with the lane of lane-15 (see the table).
-- The top's clock scripts now share their procedures with the lane's balancing step in flow/lib/clock_tree.tcl (5dbd8c2). They were compared procedure by procedure, but the top's tree has not been built with them.
 - CI takes 20.6 to 31.8 minutes on a clean clone (1,234 s at a70d665, 1,898 s at f8e0176, 1,577 s at 711a05d, 1,312 s at 4be46f7), depending on what shares the machine, against the 20 minutes aimed at. The lane's synthesis and placement lie on its critical path.
 - The lane is over its cell limit (107,220 against 78,000, 108,054 with the synthesis of 24c02b6, and 100,280 as sign-off counts them on the routed lane of lane-15; signoff/pending), and the limit stands as missed after three attempts: the transform's rework (runs/lane-size), the adder mapping (lane-09) and one horizontal engine shared by the forward and inverse passes (runs/lane-size-3). The best of them, 99,929 cells with placement at -9.3 ps, is still 28% over and is kept as a patch that the frozen RTL does not carry. The transform's three engines, quantizers and corner turns alone hold about 60,000 cells at four samples per cycle.
 - Mutant survivors (runs/mutants-01): lane 2 and top 4. Four of them change no output, by the arguments in the run record: the inverted sign carry of the inverse vertical engine cancels over a vector's four phases, the scorer's residual start stuck at 1 fills the first-flag queue with the flag of the block last scored, which is the right one whenever a block's first coefficient beat leaves, the register-file read flag stuck at 1 loads data that no reader takes, and the dispatcher's `slot_last_bx` loaded in reset is rewritten before it is read. The recon collector's inverted block flag moves only the cycle in which an input beat is taken, which no data check sees. The downsampler's line flag stuck at 1 is caught by the lane testbench, but the top case that reaches it in lane 1 would take about 96,000 more cycles.
