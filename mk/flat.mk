@@ -56,12 +56,22 @@ $(FLAT)/parasitics.txt: $(FLAT)/lane/netlist.v $(FLAT)/top/netlist.v
 	if [ "$$(cut -f1 $(FLAT)/lane/kind.txt)$$(cut -f1 $(FLAT)/top/kind.txt)" = routedrouted ]; then \
 	  echo propagated > $(FLAT)/clocks.txt; else echo ideal > $(FLAT)/clocks.txt; fi
 
+# the kit's sequential libraries without the clock gates' condition on their clock arc (see flat_timing.tcl)
+FLAT_SEQ_LIBS = $(foreach vt,L R SL,$(foreach process,SS FF,$(FLAT)/lib/asap7sc7p5t_SEQ_$(vt)VT_$(process)_nldm_220123.lib))
+$(FLAT_SEQ_LIBS): $(FLAT)/lib/%: $(FLAT_KIT)/lib/NLDM/%
+	mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.tmp
+	test $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $<) -gt 0
+	! grep -q 'when : "(ENA) + (!ENA \* SE)";' $@.tmp
+	mv $@.tmp $@
+
 # sta reads its script while it runs, so each session runs a copy of its own
-$(FLAT_SESSIONS): $(FLAT)/%/ports.tsv: $(FLAT)/parasitics.txt flow/flat/flat_timing.tcl $(wildcard sdc/sefton_cclm_*.sdc) sdc/cclm_derates.sdc
+$(FLAT_SESSIONS): $(FLAT)/%/ports.tsv: $(FLAT)/parasitics.txt flow/flat/flat_timing.tcl $(wildcard sdc/sefton_cclm_*.sdc) sdc/cclm_derates.sdc \
+  $(FLAT_SEQ_LIBS)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp flow/flat/flat_timing.tcl $(@D)/flat_timing.tcl
-	PLATFORM_DIR=$(FLAT_KIT) FLAT_CORNER=$(firstword $(subst /, ,$*)) FLAT_MODE=$(lastword $(subst /, ,$*)) \
+	PLATFORM_DIR=$(FLAT_KIT) FLAT_SEQ_DIR=$(FLAT)/lib FLAT_CORNER=$(firstword $(subst /, ,$*)) FLAT_MODE=$(lastword $(subst /, ,$*)) \
 	  FLAT_REPORTS=$(@D) FLAT_CLOCKS=$$(cat $(FLAT)/clocks.txt) FLAT_PARASITICS_NOTE="$$(cat $(FLAT)/parasitics.txt)" \
 	  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_LANE0_SPEF=$(FLAT_LANE0_SPEF) FLAT_LANE1_SPEF=$(FLAT_LANE1_SPEF) \

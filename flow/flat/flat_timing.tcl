@@ -21,14 +21,18 @@ proc note {file text} {
   close $stream
 }
 
-# liberty of one corner
+# Liberty of one corner. The kit's clock gates pass the clock only while ENA or SE is high, a condition that the
+# timer does not resolve under case analysis, so in scan_shift every flop behind a gate was unclocked (78,141
+# endpoints in flat-02). The sequential cells come from a copy of their libraries without that condition.
 set platform $::env(PLATFORM_DIR)
 set process [dict get {slow SS fast FF} $corner]
 foreach vt {L R SL} {
   foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz
-    SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz} {
+    SIMPLE_%_nldm_211120.lib.gz} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list % ${vt}VT_$process] $group]
   }
+  set ::env(FLAT_SEQ_LIB) $::env(FLAT_SEQ_DIR)/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+  read_liberty [input_file FLAT_SEQ_LIB]
 }
 
 # the memories have a typical view only, read at both corners
@@ -104,6 +108,14 @@ report_worst_slack -min -digits 1 >> $summary
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $summary
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $summary
 check_setup -verbose > $reports/check_setup.rpt
+
+# an endpoint without a clock or a constraint is never a pass
+set stream [open $reports/check_setup.rpt]
+set setup_text [read $stream]
+close $stream
+if {[regexp -line {^Warning: (.*)$} $setup_text -> problem]} {
+  error "flat timing: $problem (check_setup.rpt)"
+}
 
 set stream [open $reports/slack.tsv w]
 puts $stream "corner\tmode\tclocks\tsetup_wns_ps\tsetup_tns_ps\thold_wns_ps\thold_tns_ps"
