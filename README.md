@@ -30,7 +30,7 @@ Figures come from the commits and runs named in each row. Runs are recorded in `
 | global routing | no overflow | lane 0 (lane-15, and lane-16 with the upright memories), top 0 (top-11, and top-18 rebuilt) | lane-15, lane-16, top-11, top-18 |
 | scan shift through every chain | passes | passes at both levels, the lane on its routed netlist (four chains of 4,037 and 4,038 flops, stitched along the clock tree); chains 0 to 3 of the top end at a register in the south band (16,161 and 16,165 cycles) | `make scan-sim` on the routed lane of lane-15 and a placed top at ced6ddb |
 | four-state simulation after reset | no control output unknown | passes at both levels | `make four-state` on the routed lane of lane-15 and a placed top at ced6ddb |
-| flat timing over both levels | every lane port on its budget in all four placements | on extracted parasitics of both routed levels before any ECO round: setup -313.3 ps at SS inside the top, hold -117.3 ps; every path across a lane edge meets setup at SS, 3,378 port figures miss the trial budgets of 35% (the north lanes' inputs need up to 565 ps outside). Budgets per port group derived from it are written (a874810, doc/integration.rst). With the lane of lane-15 in the same top, 1,405 port figures miss them, none of them a functional setup: input and output hold at the lane edges (up to 66 ps at SS), because the top was balanced to lane-12's insertion delay, 76 ps shorter than lane-15's, and the scan ports, which now have budgets of their own (1329e7a). In `scan_shift` the flat sessions time only the flops outside clock gates (see Open) | flat-01, flat-02 |
+| flat timing over both levels | every lane port on its budget in all four placements | on extracted parasitics of both routed levels before any ECO round: setup -313.3 ps at SS inside the top, hold -117.3 ps; every path across a lane edge meets setup at SS, 3,378 port figures miss the trial budgets of 35% (the north lanes' inputs need up to 565 ps outside). Budgets per port group derived from it are written (a874810, doc/integration.rst). With the lane of lane-15 in the same top, 1,405 port figures miss them, none of them a functional setup: input and output hold at the lane edges (up to 66 ps at SS), because the top was balanced to lane-12's insertion delay, 76 ps shorter than lane-15's, and the scan ports, which now have budgets of their own (1329e7a). flat-02's `scan_shift` sessions timed only the flops outside clock gates (see Open) | flat-01, flat-02 |
 | static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 0.60% on VDD and 0.74% on VSS at sign-off with the grid of a70d665; top 2.06% on VDD at sign-off (VSS 1.54%); summed 2.66% on VDD and 2.28% on VSS (`scripts/check_ir_sum.py`) | lane-15, top-15 |
 | detailed routing, DRC, LVS, antennas | clean | lane routed through two router iterations at 14 threads (29,276 violations after the first, 4,939 after the second, 1 h 48 min, 42.4 GB), sign-off's DRC deck 35 markers in 3 rules on the 73 of 364 windows it judged, its routing check 4,327 markers, LVS 109 shorts; top routed in five iterations (6 router violations, 71.6 min at 10 threads, 23.2 GB), sign-off's routing check 3 markers, LVS 1 short (VDD, VSS and one signal net), DRC deck not finished (it cut the die into 357 windows and had judged 12 after 33 minutes at 3 jobs when the session ended); the kit has no antenna rules | lane-15, top-15 |
 
@@ -60,7 +60,7 @@ Open:
 - Lane sign-off misses on the routed lane of lane-15 before any ECO round (signoff/pending): setup -88.4 ps at SS (73 endpoints, into transpose B's write data), hold -7.0 ps at SS and -4.7 ps at FF (2 and 23 endpoints), 148 scan enable pins over the slew limit at SS, two scan inputs and three scan outputs with no buffer at the port, clock slew at TT on 9 clock pins of the transform's first corner turn (75.2 ps against 60 ps), and the size limit. The ECO script handles the slew, the ports and the timing, and gives every buffer that drives a memory clock pin the largest size, against the clock slew (d46a77f: seven drivers on lane-15's database), but has not run as a whole; its port buffering was run once on the routed lane without the route (d4ad518).
 - Top sign-off misses on the routed top of top-15 before any ECO round (signoff/pending): setup -313.3 ps at SS (989 endpoints, the above-line write register fed from lane 3's queue across the memory), hold -117.3 ps at SS and -114.4 ps at FF (scan inputs between the collectors and the south station), 523 pins over the slew limit on the collectors' spine wires and scan_out[4] without a buffer (the top's ECO script now handles both, not yet run), port register skew 48.3 ps against 45.5 ps (2 of 665), one short from the router's open violations that joins VDD, VSS and one signal net, a VDD drop of 2.06% against the top's 2.0% share, the lane abstract's obstructions on the threshold-voltage layers, which sign-off reads differently from the lane's layout, the equivalence and rtl checks on the lanes' scan inputs behind the lockup latches and, for rtl, on registers that the top's synthesis renamed before 24c02b6. The top's ECO round, whose detailed route would take about as long as the route itself, has not run.
 - The top's routed database, GDS and sign-off are still those of top-15 (old arbiter, lane-12's views). The rebuild on lane-15's views reached global routing (top-18) but wrote no database: its global-route hold repair placed about 2.4 buffers an iteration on 2,132 endpoints and was stopped. The remaining hold misses lie on the lane outputs into the south station, where the 5% derating on about 550 ps of unshared clock path takes about 50 ps at FF. The top's detailed route cannot share the machine with the lane's router (23 GB and 40 GB of its 47).
-- Flat timing in `scan_shift` reads the kit's own timing library, whose clock gate arc is conditioned on the scan enable, so every flop behind a clock gate is unclocked there (17,961 endpoints a lane) and flat-02's `scan_shift` figures cover the ungated flops only. Against the new scan budgets the `func` scan links of `u_lane2` (its lockup latches clocked 143.9 ps after its registers), the unbuffered `scan_in[0]` and `[1]` of every copy, and `u_lane3` to its end register (696 ps of wire) still miss in flat-02's figures.
+- Flat timing in `scan_shift` read the kit's own timing library, whose clock gate arc is conditioned on the scan enable, so every flop behind a clock gate was unclocked there (78,141 unconstrained endpoints) and flat-02's `scan_shift` figures cover the ungated flops only. The sessions now read a copy of the sequential libraries without that condition and stop on any check_setup warning (c7ba1eb); a slow `scan_shift` session on flat-02's netlists then has no unconstrained endpoint, but flat timing has not been run again as a whole. Against the new scan budgets the `func` scan links of `u_lane2` (its lockup latches clocked 143.9 ps after its registers), the unbuffered `scan_in[0]` and `[1]` of every copy, and `u_lane3` to its end register (696 ps of wire) still miss in flat-02's figures.
 - The top's VDD drop alone (2.06% against its 2.0% share) is over; the IR sum is within 3% with the lane of lane-15 (see the table).
 - CI takes 20.6 to 31.8 minutes on a clean clone (1,234 s at a70d665, 1,898 s at f8e0176, 1,577 s at 711a05d, 1,312 s at 4be46f7, 1,796 s at 1329e7a), depending on what shares the machine, against the 20 minutes aimed at. The lane's synthesis and placement lie on its critical path.
 - The lane is over its cell limit (107,220 against 78,000, 108,054 with the synthesis of 24c02b6, and 100,280 as sign-off counts them on the routed lane of lane-15; signoff/pending), and the limit stands as missed after three attempts: the transform's rework (runs/lane-size), the adder mapping (lane-09) and one horizontal engine shared by the forward and inverse passes (runs/lane-size-3). The best of them, 99,929 cells with placement at -9.3 ps, is still 28% over and is kept as a patch that the frozen RTL does not carry. The transform's three engines, quantizers and corner turns alone hold about 60,000 cells at four samples per cycle.
