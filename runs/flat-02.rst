@@ -45,3 +45,24 @@ chains pass each other through lockup latches and the spine. They need budgets o
 
 Against flat-01, the same verdict with the trial budget of 35% gave 3,378 misses, most of them setup on the north
 lanes' inputs, which the written budgets cover.
+
+Again at SS in scan_shift, with the clock gates timed
+-----------------------------------------------------
+
+The kit's clock gates pass the clock only while ``ENA`` or ``SE`` is high, a condition that sta does not resolve
+under case analysis, so in the sessions above every flop behind a clock gate was unclocked in ``scan_shift``::
+
+   Warning: There are 78141 unconstrained endpoints.
+
+and the verdict did not fail on it. The sessions now read a copy of the sequential libraries without that condition
+and stop on any warning of ``check_setup`` (c7ba1eb). The slow ``scan_shift`` session was run again on the same
+netlists and parasitics, with the scan budgets of 1329e7a, and found no unconstrained endpoint. Every scan port of
+every copy meets its budget there::
+
+   scan_in (in)          u_lane2          5392.5  7555.0  2162.5        5084.8    35.0  5049.8
+   scan_out (out)        u_lane3           839.3  5330.0  4490.7         552.3     0.0   552.3
+   FLAT TIMING FAIL: hold at slow in scan_shift: WNS -117.3 ps
+   FLAT TIMING FAIL: 140 port figures miss their budget
+
+The 140 misses are the functional ports' hold at the lane edges, as before, and the hold WNS is top-15's own. The
+other three sessions were not run again.
