@@ -37,3 +37,4 @@ top-16,sefton_cclm,4be46f7,detailed placement (lane-12 views),-17.4,-107.7,-11.0
 flat-02,both,2dda558,flat timing on extracted parasitics (top-15 with four copies of lane-15),-313.3,-75764.8,-117.3,,,,
 top-17,sefton_cclm,71046dc,clock tree (lane-15 views; stopped in global route),-92.0,-1156.8,-31.8,,,,
 top-18,sefton_cclm,6e1ab4e,global route (lane-15 views; hold repair stopped, no database),-4.6,-4.6,-33.8,0,,,
+lane-16,cclm_lane,71046dc,detailed route (five iterations at 12 threads: 18 violations; run not finished),-96.4,,-33.5,0,18,,

@@ -56,7 +56,7 @@ Closed at this commit:
 - The project's own checks: SLVT share, lane utilization, channels, pin order, register-stage latencies and the IR sum (`make checks`, each shown failing on a doctored input by `make checks-doctored`), the scan shift and four-state simulations (`make scan-sim`, `make four-state`, shown failing by `make scan-doctored`), flat timing over both levels (`make flat-timing`), and `make signoff`, which chains the rebuild, sign-off and all of these.
 
 Open:
-- The lane's detailed route is not finished. With every memory upright (lane-16) the router gave no DRT-0419 warning, and at 12 threads on a shared machine it left 27,005 violations after its first iteration (52 min) and 3,026 after its second (95 min), against 29,276 and 4,939 in lane-15. A route cannot be resumed, and a run still going when a session stops is lost, so the route needs most of a session of its own from its start. Until it is done the lane's sign-off figures are lane-15's: LVS 109 shorts, the DRC deck and the routing check fail, and no ECO round has run.
+- The lane's detailed route is not finished. With every memory upright (lane-16) the router gave no DRT-0419 warning, and at 12 threads on a shared machine it left 27,005 violations after its first iteration (52 min), 3,026 after its second (95 min), 1,661 after its third, 39 after its fourth and 18 after its fifth and sixth (about 4 h 40 min in all), against 29,276 and 4,939 after the two iterations of lane-15. It was in its first stubborn-tile pass when the session ended. A route cannot be resumed, and a run still going when a session stops is lost, so the route needs most of a session of its own from its start. Until it is done the lane's sign-off figures are lane-15's: LVS 109 shorts, the DRC deck and the routing check fail, and no ECO round has run.
 - Lane sign-off misses on the routed lane of lane-15 before any ECO round (signoff/pending): setup -88.4 ps at SS (73 endpoints, into transpose B's write data), hold -7.0 ps at SS and -4.7 ps at FF (2 and 23 endpoints), 148 scan enable pins over the slew limit at SS, two scan inputs and three scan outputs with no buffer at the port, clock slew at TT on 9 clock pins of the transform's first corner turn (75.2 ps against 60 ps), and the size limit. The ECO script handles the slew, the ports and the timing, and gives every buffer that drives a memory clock pin the largest size, against the clock slew (d46a77f: seven drivers on lane-15's database), but has not run as a whole; its port buffering was run once on the routed lane without the route (d4ad518).
 - Top sign-off misses on the routed top of top-15 before any ECO round (signoff/pending): setup -313.3 ps at SS (989 endpoints, the above-line write register fed from lane 3's queue across the memory), hold -117.3 ps at SS and -114.4 ps at FF (scan inputs between the collectors and the south station), 523 pins over the slew limit on the collectors' spine wires and scan_out[4] without a buffer (the top's ECO script now handles both, not yet run), port register skew 48.3 ps against 45.5 ps (2 of 665), one short from the router's open violations that joins VDD, VSS and one signal net, a VDD drop of 2.06% against the top's 2.0% share, the lane abstract's obstructions on the threshold-voltage layers, which sign-off reads differently from the lane's layout, the equivalence and rtl checks on the lanes' scan inputs behind the lockup latches and, for rtl, on registers that the top's synthesis renamed before 24c02b6. The top's ECO round, whose detailed route would take about as long as the route itself, has not run.
 - The top's routed database, GDS and sign-off are still those of top-15 (old arbiter, lane-12's views). The rebuild on lane-15's views reached global routing (top-18) but wrote no database: its global-route hold repair placed about 2.4 buffers an iteration on 2,132 endpoints and was stopped. The remaining hold misses lie on the lane outputs into the south station, where the 5% derating on about 550 ps of unshared clock path takes about 50 ps at FF. The top's detailed route cannot share the machine with the lane's router (23 GB and 40 GB of its 47).
