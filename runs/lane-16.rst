@@ -71,6 +71,6 @@ The router ran uncapped. No DRT-0419 warning was given for any pin.
 From the third iteration on, the router reroutes only around its open violations, and those were few enough that
 an iteration took minutes. The peak memory was 40.2 GB at 12 threads.
 
-At the end of the session the router was in its sixth iteration, the first of its stubborn-tile passes, with 18
+At the end of the session the router was in iteration 6, the first of its stubborn-tile passes, with 18
 open violations. Final, the ECO round, the views and sign-off have not run on lane-16, so the lane's recorded
 sign-off is still lane-15's.
