@@ -266,7 +266,10 @@ clock_tree_timing
 # aclk has its own pin and a tree of 88 registers, far shallower than that of clk, although the two are timed as
 # one synchronous pair, so a chain at the aclk pin brings its mean arrival to that of clk at both corners.
 # Much of the delay of clk is wire, so the chain mixes stacked stages with hops of 140 um across the band (78 ps
-# slow and 56 ps fast each), in the numbers that meet both corners. A second round corrects what the first left.
+# slow and 56 ps fast each), in the numbers that meet both corners. A second round corrects what the first left,
+# but it can only add delay, so the first aims 40 ps short. Aimed at the whole gap, the first round's chain of 5
+# hops and 18 stages left aclk 65.4 ps after clk at the slow corner and 63.5 ps at the fast one (run top-17).
+set aim_short_ps 40.0
 set hop_length [dbu 140.0]
 set aclk_hop_ps {77.5 55.6}
 set net [[$block findBTerm aclk] getNet]
@@ -277,7 +280,8 @@ set direction [expr {$x > [[$block getDieArea] dx] / 2 ? -1 : 1}]
 set count 0
 for {set round 0} {$round < 2} {incr round} {
   set gap [lmap corner {slow fast} {expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival aclk $corner]}}]
-  lassign [chain_mix $gap $aclk_hop_ps] hops stages
+  set aim [lmap value $gap {expr {$round ? $value : $value - $aim_short_ps}}]
+  lassign [chain_mix $aim $aclk_hop_ps] hops stages
   puts [format "clock: %d aclk %.1f ps slow, %.1f ps fast before clk, %d hops and %d stacked stages" \
     $round {*}$gap $hops $stages]
   if {!$hops && !$stages} break
