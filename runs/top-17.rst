@@ -33,7 +33,7 @@ round corrects what is left, but it can only add delay. On these views the first
 so every register on ``aclk`` was clocked 65 ps after those on ``clk``, and the functional paths from the core into
 the AXI read data missed hold by up to 72 ps at FF (``u_dispatch/blocks[24]`` to ``u_axi_regs/axi_rdata[31]``).
 Rounding alone accounts for 45 ps and 30 ps of it, the rest is the estimate. The first round now aims 40 ps short
-and leaves the rest to the second (post_cts.tcl). The same placement, tree stage again::
+and leaves the rest to the second (b666a47). The same placement, tree stage again::
 
    clock: 0 aclk 775.0 ps slow, 499.6 ps fast before clk, 3 hops and 21 stacked stages
    clock: 1 aclk 23.2 ps slow, 8.0 ps fast before clk, 0 hops and 1 stacked stages
