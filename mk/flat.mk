@@ -58,11 +58,12 @@ $(FLAT)/parasitics.txt: $(FLAT)/lane/netlist.v $(FLAT)/top/netlist.v
 
 # the kit's sequential libraries without the clock gates' condition on their clock arc (see flat_timing.tcl)
 FLAT_SEQ_LIBS = $(foreach vt,L R SL,$(foreach process,SS FF,$(FLAT)/lib/asap7sc7p5t_SEQ_$(vt)VT_$(process)_nldm_220123.lib))
+FLAT_GATE_CONDITION = when : "(ENA) + (!ENA \* SE)";
 $(FLAT_SEQ_LIBS): $(FLAT)/lib/%: $(FLAT_KIT)/lib/NLDM/%
 	mkdir -p $(@D)
-	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.tmp
-	test $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $<) -gt 0
-	! grep -q 'when : "(ENA) + (!ENA \* SE)";' $@.tmp
+	sed '/$(FLAT_GATE_CONDITION)/d' $< > $@.tmp
+	test $$(grep -c '$(FLAT_GATE_CONDITION)' $<) -gt 0
+	! grep -q '$(FLAT_GATE_CONDITION)' $@.tmp
 	mv $@.tmp $@
 
 # sta reads its script while it runs, so each session runs a copy of its own
