@@ -71,6 +71,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
+# repair after global routing is bounded in its own hook
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # final: the routed lane's layout joins the top's GDS, and until the lane is routed its cell stays empty
 LANE_GDS = $(wildcard $(PROJECT_DIR)/build/cclm_lane/final.gds)

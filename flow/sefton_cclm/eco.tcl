@@ -50,7 +50,7 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered]} {
   # the collectors' long wires across the spine break the slew limit (top-15)
   repair_design_helper
   repair_timing_helper -setup -max_iterations 300
-  repair_timing_helper -hold -max_passes 1
+  repair_hold -max_passes 1
   detailed_placement
 
   set edits [unroute_changed_nets $pins_before]

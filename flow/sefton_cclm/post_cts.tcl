@@ -344,8 +344,11 @@ report_worst_slack -min
 # Setup repair gets 300 iterations: the worst endpoints are clock gate enables and long paths across the memory,
 # on which it stood still for over 1,800 iterations. Hold repair could reach its buffer limit (RSZ-0060) on the
 # 13,000 scan inputs before the restitch, and the flow then goes on with the buffers that it placed.
-if {[catch {repair_timing_helper -max_iterations 300} message]} {
+if {[catch {repair_timing_helper -setup -max_iterations 300} message]} {
   puts "clock: repair stopped, $message"
+}
+if {[catch {repair_hold} message]} {
+  puts "clock: hold repair stopped, $message"
 }
 detailed_placement
 global_connect
