@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
+source $::env(FLOW_LIB)/util.tcl
 source $::env(FLOW_LIB)/eco.tcl
 
 proc read_parasitics {} {
@@ -53,9 +54,10 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $
   # scan_en was held at 0 during placement repair, so some of its branches are still slow
   repair_design_helper
 
-  # Hold repair after global routing went on past 2,000 endpoints without gain (run lane-10), so it gets one pass.
+  # Hold repair after global routing went on past 2,000 endpoints without gain with BUFx2 alone (run lane-10), so
+  # it gets the delay cells and one pass.
   repair_timing_helper -setup
-  repair_timing_helper -hold -max_passes 1
+  repair_hold -max_passes 1
   detailed_placement
 
   set edits [unroute_changed_nets $pins_before]

@@ -17,14 +17,3 @@ set ::scan_chains {4 5}
 set ::scan_excluded {*u_core_reset_sync* *u_axi_reset_sync* scan_end*}
 set ::lockup_master DLLx1_ASAP7_75t_R
 
-# Hold repair at the lane edges. A lane's output register is clocked through about 550 ps of tree that the top's
-# register does not share, and the 5% derating on it leaves about 30 ps to add at FF on some 2,000 paths. The
-# platform bars the delay cells to ease congestion, which leaves BUFx2 at 13 ps a cell. On top-18's tree database a
-# second hold pass with BUFx2 stopped at -9.3 ps after 1,023 buffers (RSZ-0064), and with the delay cells it met
-# the margin at every endpoint with 660, so they are freed for hold repair alone.
-proc repair_hold {args} {
-  set cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
-  unset_dont_use $cells
-  repair_timing_helper -hold {*}$args
-  set_dont_use $cells
-}
