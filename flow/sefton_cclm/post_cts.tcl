@@ -145,6 +145,32 @@ foreach inst [block_macros] {
 detailed_placement
 global_connect
 
+# The top's taps leave the lanes' trunk for a copy of it, which the trunk's first buffer feeds through one chain
+# that every top register shares. A path between two top groups then parts below that chain, and the 5% derating
+# counts only what the two do not share. With one trunk, the port registers and the register that the port budgets
+# count from parted at the first buffer, 540 and 640 ps from their registers at FF, and input ports missed hold by
+# 80 ps there with too little setup left for delay cells (top-19).
+set top_nets {}
+set input [[[$block findInst clock_trunk_0] findITerm Y] getNet]
+for {set stage 0} {[$block findInst clock_trunk_$stage] ne "NULL"} {incr stage} {
+  set original [$block findInst clock_trunk_$stage]
+  set input [add_clock_buffer clock_top_trunk_$stage $input {*}[$original getLocation]]
+  [$block findInst clock_top_trunk_$stage] swapMaster [$original getMaster]
+  dict set top_nets [[[$original findITerm Y] getNet] getName] $input
+}
+foreach inst [$block getInsts] {
+  if {![string match clock_tap_* [$inst getName]]} continue
+  set iterm [$inst findITerm A]
+  set name [[$iterm getNet] getName]
+  if {[dict exists $top_nets $name]} {
+    $iterm disconnect
+    $iterm connect [dict get $top_nets $name]
+  }
+}
+puts "clock: top trunk of [dict size $top_nets] buffers beside the lanes' trunk"
+detailed_placement
+global_connect
+
 # Every group of registers is brought to the latest one's arrival: the registers under each branch buffer, of a
 # region's tap or of a clock gate, and each lane's registers, which follow its pin by the lane's insertion delay.
 # Branches, not taps or gates, are the groups, because a clock gate of a north lane's queue has registers on
@@ -171,9 +197,13 @@ for {set round 0} {$round < 2} {incr round} {
   # The latest group at the slow corner is the target at both. A group that the first round brought past the
   # target sets it for the second, because the chains' wire to and from the hops is not known before.
   lassign [latest_group $groups] latest target
+  # The first round aims 40 ps short, because the second can only add delay and the hops' wire is not known
+  # before. Aimed at the whole gap, the band's chains passed the target by 52 ps (top-19) and 86 ps (top-20), and
+  # the second round then brought every other group to them.
+  set short [expr {$round ? 0.0 : 40.0}]
   set gaps {}
   dict for {group entry} $groups {
-    dict set gaps $group [lmap time [lindex $entry 1] goal $target {expr {$goal - $time}}]
+    dict set gaps $group [lmap time [lindex $entry 1] goal $target {expr {$goal - $time - $short}}]
   }
 
   # The delay that every group of a tap shares stands ahead of the tap, in hops and stacked stages that meet
@@ -192,6 +222,20 @@ for {set round 0} {$round < 2} {incr round} {
     }
   }
   set tap_hop_ps {56.8 38.9}
+
+  # the delay that every top group still needs stands ahead of the top trunk, in the first round
+  if {$round == 0} {
+    set members [concat {*}[dict values $taps]]
+    set least [lindex [lsort -real -index 1 [lmap group $members {list $group [lindex [dict get $gaps $group] 0]}]] 0 0]
+    lassign [chain_mix [dict get $gaps $least] $tap_hop_ps] hops stages
+    set input [[$block findInst clock_top_trunk_0] findITerm A]
+    incr added [delay_clock_mix $input clock_align_top $hops $stages [dbu 100.0] x]
+    set delay [lmap hop $tap_hop_ps stage [list $::delay_stage_ps $::fast_stage_ps] {expr {$hops * $hop + $stages * $stage}}]
+    foreach group $members {
+      dict set gaps $group [lmap gap [dict get $gaps $group] part $delay {expr {$gap - $part}}]
+    }
+    puts [format "clock: 0 top trunk, %d hops and %2d stages ahead of it for %s" $hops $stages $least]
+  }
   dict for {name members} $taps {
     set least [lindex [lsort -real -index 1 [lmap group $members {list $group [lindex [dict get $gaps $group] 0]}]] 0 0]
     lassign [chain_mix [dict get $gaps $least] $tap_hop_ps] hops stages
