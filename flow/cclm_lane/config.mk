@@ -45,10 +45,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # routing: less of M2 and M3 for global routing, so that long nets go up (run lane-11)
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 
-# The router ends after its fourth iteration. With the upright memories it left 27,005, 3,026, 1,661 and 39
-# violations after iterations 0 to 3 and 18 after the fifth and sixth (run lane-16), about 4 h 20 min in all,
-# and its first stubborn-tile iteration then went at about 50 minutes, so an uncapped route could not end within
-# a session. What is left goes to the ECO round, which routes again under the same cap.
+# The router stops after iteration 4, because the first stubborn-tile iteration after it ran at about 50 minutes
+# with 18 violations left (lane-16), and an uncapped route could not end within a session. The ECO round routes
+# again under the same cap.
 export DETAILED_ROUTE_END_ITERATION = 4
 
 # the kit has no antenna rules, so the repair after detailed routing would only route again

@@ -1,6 +1,9 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
+
+# a session of its own starts with every cell allowed, so the flow's list is set as in its stages
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_LIB)/util.tcl
 source $::env(FLOW_LIB)/eco.tcl
 

@@ -208,14 +208,15 @@ proc place_edge_ports {edge layer_name groups spacing} {
   }
 }
 
-# Hold repair with the delay cells, which the platform bars to ease congestion. BUFx2 alone adds 13 ps a cell at
-# FF. At the top's lane edges, where a lane's output register is clocked through about 550 ps of tree that the
-# top's register does not share and the 5% derating takes about 30 ps at FF, a hold pass on top-18's tree database
-# stopped at -9.3 ps after 1,023 BUFx2 (RSZ-0064), and met the margin at every endpoint with 660 cells once the
-# delay cells were free.
+# Hold repair with the delay cells, which the platform bars to ease congestion. On top-18's tree database a hold
+# pass with BUFx2 alone (13 ps a cell at FF) stopped at -9.3 ps after 1,023 cells, and met the margin everywhere
+# with 660 once the delay cells were free.
 proc repair_hold {args} {
   set cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
   unset_dont_use $cells
-  repair_timing_helper -hold {*}$args
-  set_dont_use $cells
+  try {
+    repair_timing_helper -hold {*}$args
+  } finally {
+    set_dont_use $cells
+  }
 }

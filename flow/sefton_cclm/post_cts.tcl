@@ -145,11 +145,9 @@ foreach inst [block_macros] {
 detailed_placement
 global_connect
 
-# The top's taps leave the lanes' trunk for a copy of it, which the trunk's first buffer feeds through one chain
-# that every top register shares. A path between two top groups then parts below that chain, and the 5% derating
-# counts only what the two do not share. With one trunk, the port registers and the register that the port budgets
-# count from parted at the first buffer, 540 and 640 ps from their registers at FF, and input ports missed hold by
-# 80 ps there with too little setup left for delay cells (top-19).
+# The top's taps leave the lanes' trunk for a copy of it, fed from the trunk's first buffer through one chain that
+# every top group shares, so that a path between two top groups parts below that chain and is derated only on what
+# the two do not share. With one trunk they parted at its first buffer (top-19, 5,556 hold endpoints, 2,483 after).
 set top_nets {}
 set input [[[$block findInst clock_trunk_0] findITerm Y] getNet]
 for {set stage 0} {[$block findInst clock_trunk_$stage] ne "NULL"} {incr stage} {
@@ -158,16 +156,19 @@ for {set stage 0} {[$block findInst clock_trunk_$stage] ne "NULL"} {incr stage} 
   [$block findInst clock_top_trunk_$stage] swapMaster [$original getMaster]
   dict set top_nets [[[$original findITerm Y] getNet] getName] $input
 }
+set moved 0
 foreach inst [$block getInsts] {
   if {![string match clock_tap_* [$inst getName]]} continue
   set iterm [$inst findITerm A]
   set name [[$iterm getNet] getName]
-  if {[dict exists $top_nets $name]} {
-    $iterm disconnect
-    $iterm connect [dict get $top_nets $name]
+  if {![dict exists $top_nets $name]} {
+    error "clock: tap [$inst getName] hangs on $name, not on a trunk buffer"
   }
+  $iterm disconnect
+  $iterm connect [dict get $top_nets $name]
+  incr moved
 }
-puts "clock: top trunk of [dict size $top_nets] buffers beside the lanes' trunk"
+puts "clock: $moved taps on a top trunk of [dict size $top_nets] buffers beside the lanes' trunk"
 detailed_placement
 global_connect
 
@@ -197,9 +198,8 @@ for {set round 0} {$round < 2} {incr round} {
   # The latest group at the slow corner is the target at both. A group that the first round brought past the
   # target sets it for the second, because the chains' wire to and from the hops is not known before.
   lassign [latest_group $groups] latest target
-  # The first round aims 40 ps short, because the second can only add delay and the hops' wire is not known
-  # before. Aimed at the whole gap, the band's chains passed the target by 52 ps (top-19) and 86 ps (top-20), and
-  # the second round then brought every other group to them.
+  # The first round aims 40 ps short, since the second can only add delay. Aimed at the whole gap, the band's
+  # chains passed the target by 52 and 86 ps (top-19, top-20), and every other group followed them.
   set short [expr {$round ? 0.0 : 40.0}]
   set gaps {}
   dict for {group entry} $groups {

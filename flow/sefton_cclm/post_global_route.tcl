@@ -1,9 +1,9 @@
 source $::env(LEVEL_DIR)/setup.tcl
 source $::env(LEVEL_DIR)/keepout.tcl
 
-# Repair on global-route parasitics, each step bounded. The flow's own repair here placed about 2.4 hold buffers
-# an iteration on 2,132 endpoints at the lane edges and had not ended after 50 minutes (top-18), so setup gets
-# 300 iterations, hold one pass with the delay cells, and what is left goes to the ECO stage.
+# Repair on global-route parasitics, each step bounded, in place of the flow's, whose hold repair placed about 2.4
+# buffers an iteration on 2,132 endpoints (top-18). What is left goes to the ECO stage. The flow writes the stage's
+# report and route.guide before this hook, and the database after it.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -global_routing

@@ -16,4 +16,3 @@ set ::macro_roles {
 set ::scan_chains {4 5}
 set ::scan_excluded {*u_core_reset_sync* *u_axi_reset_sync* scan_end*}
 set ::lockup_master DLLx1_ASAP7_75t_R
-
