@@ -112,6 +112,31 @@ delay cells where every bus of the spine passes the memory. Those cells follow f
 insertion delay, which no tree can share, so the spine needs room for them (a wider spine), or the lanes' outputs
 need a hold budget of their own that keeps the delay inside the lane.
 
+.. list-table:: Cell area in the spine (x 135.5 to 181.5 um) by 20 um of height, tree databases
+   :header-rows: 1
+
+   * - y (um)
+     - top-18
+     - top-21 (delay cells)
+   * - 120 to 140
+     - 67.6%
+     - 68.5% (90)
+   * - 140 to 160
+     - 69.9%
+     - 70.8% (131)
+   * - 160 to 180
+     - 65.6%
+     - 80.7% (440)
+   * - 180 to 200
+     - 68.6%
+     - 80.4% (115)
+   * - 400 to 460 (north station)
+     - 35.8 to 55.8%
+     - 44.3 to 60.0% (852)
+
+The rows beside the memory (y 200 to 367 um) are too short to hold cells, so the two bands below and above it take
+the stations and the buses' turns.
+
 Not done
 --------
 
