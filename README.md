@@ -19,7 +19,7 @@ Figures come from the commits and runs named in each row. Runs are recorded in `
 | spine latency, each way | at most 5 cycles | 4 for lanes 0 and 2, 5 for lanes 1 and 3 (RTL assertions and the netlist count) | top RTL, `scripts/check_latency.py` on top-03 |
 | setup at SS, lane | WNS 0 at sign-off; within 45 ps after placement | -26.0 ps after detailed placement (lane-09); -14.1 ps after the tree and its repair, -55.3 ps on the global route without repair, -88.4 ps at sign-off on the routed lane before any ECO round (73 endpoints, into transpose B's write data) | lane-09 at 31de063, lane-15 |
 | setup at SS, top | as above | -191.2 ps after detailed placement (above-line write from lane 3's queue), -114.4 ps after its tree on the lane's own views, -175.1 ps on the global route without repair, -313.3 ps at sign-off on the routed top before any ECO round (989 endpoints, into the above-line write register from lane 3's queue); with the arbiter behind registers (4be46f7), -17.4 ps after detailed placement (the dispatcher's counters), against -368.8 ps for the RTL before it with the same scripts and views; rebuilt with the counters' flags registered (6e1ab4e) on lane-15's views, -105.3 ps after the tree stage and -4.6 ps after the global-route repair (1 endpoint, the reconstructed chroma output register) | top-07, top-11, top-15, top-16, top-18 |
-| hold at FF | 0 | lane -4.7 ps at sign-off on the routed lane before any ECO round (23 endpoints, transpose B's write data; -7.0 ps at SS on 2 scan inputs), against -50.3 ps on 1,226 endpoints in lane-12 before the chains followed the tree; top -114.4 ps at sign-off on the routed top before any ECO round (3,281 endpoints, scan inputs between the collectors and the south station); rebuilt, -32.8 ps after the tree stage's repair (lane outputs into the south station), where the global-route stage's repair was stopped for not converging | lane-15, top-15, top-18 |
+| hold at FF | 0 | lane -4.7 ps at sign-off on the routed lane before any ECO round (23 endpoints, transpose B's write data; -7.0 ps at SS on 2 scan inputs), against -50.3 ps on 1,226 endpoints in lane-12 before the chains followed the tree; top -114.4 ps at sign-off on the routed top before any ECO round (3,281 endpoints, scan inputs between the collectors and the south station); rebuilt, -32.8 ps after the tree stage's repair (lane outputs into the south station), where the global-route stage's repair was stopped for not converging; with delay cells for hold and the top trunk, on the views of lane-16's global route, -19.7 ps after the tree stage (input ports' skid registers, whose window the derating on a 900 ps tree narrows to about 60 ps at FF) | lane-15, top-15, top-18, top-21 |
 | lane size | about 26,000 cells planned; at most 78,000 synthesized cells (1.5 times the specification's 52,000) | 107,220 cells in the frozen RTL, 108,054 with the synthesis of 24c02b6, and 100,280 counted by sign-off on the routed lane (buffers and ties aside, lane-15); three attempts missed (transform rework from 131,375; adder mapping, lane-09; one horizontal engine for both directions, 99,929 cells, kept as a patch) | lane-09 at 31de063, runs/lane-size, runs/lane-size-3 |
 | top size, own cells | about 12,000 planned; at most 36,000 synthesized | 33,876 cells; 34,201 with the arbiter of 4be46f7 | top synthesis at fdb44a3, top-16 |
 | SLVT share per level | at most 32% | lane 17.8% on the routed lane; top 19.0% on the routed top | lane-15, top-15 (`scripts/check_slvt.py`) |
@@ -27,7 +27,7 @@ Figures come from the commits and runs named in each row. Runs are recorded in `
 | channels between lanes | at most 12 um | 10.002 um | top-07 |
 | top outline | near 1.7:1 | 317.1 x 539.5 um, 1.70 | top-07 |
 | pin order | as doc/pinlist.csv | 542 pins in order on the south edge | top-07 (floorplan check) |
-| global routing | no overflow | lane 0 (lane-15, and lane-16 with the upright memories), top 0 (top-11, and top-18 rebuilt) | lane-15, lane-16, top-11, top-18 |
+| global routing | no overflow | lane 0 (lane-15, and lane-16 with the upright memories), top 0 (top-11, and top-18 rebuilt); top-21, with 686 delay cells in the spine below the memory, overflowed there (9,938 after 20 extra iterations, stopped) | lane-15, lane-16, top-11, top-18, top-21 |
 | scan shift through every chain | passes | passes at both levels, the lane on its routed netlist (four chains of 4,037 and 4,038 flops, stitched along the clock tree); chains 0 to 3 of the top end at a register in the south band (16,161 and 16,165 cycles) | `make scan-sim` on the routed lane of lane-15 and a placed top at ced6ddb |
 | four-state simulation after reset | no control output unknown | passes at both levels | `make four-state` on the routed lane of lane-15 and a placed top at ced6ddb |
 | flat timing over both levels | every lane port on its budget in all four placements | on extracted parasitics of both routed levels before any ECO round: setup -313.3 ps at SS inside the top, hold -117.3 ps; every path across a lane edge meets setup at SS, 3,378 port figures miss the trial budgets of 35% (the north lanes' inputs need up to 565 ps outside). Budgets per port group derived from it are written (a874810, doc/integration.rst). With the lane of lane-15 in the same top, 1,405 port figures miss them, none of them a functional setup: input and output hold at the lane edges (up to 66 ps at SS), because the top was balanced to lane-12's insertion delay, 76 ps shorter than lane-15's, and the scan ports, which now have budgets of their own (1329e7a). flat-02's `scan_shift` sessions timed only the flops outside clock gates (see Open) | flat-01, flat-02 |
@@ -53,13 +53,15 @@ Closed at this commit:
 - The lane's port budgets, one per port group, derived from flat timing (flat-01) and written into sdc/cclm_lane_func.sdc, signoff/cclm_lane.toml and doc/integration.rst (a874810). The routed lane of lane-15 was repaired against them from its tree stage on. The scan ports have budgets of their own in both modes (1329e7a), derived from the lockup latches' timing and flat-02, which the routed lane of lane-15 meets on every scan port (worst setup 16.1 ps, worst hold 27.1 ps); flat timing now holds a lane output into a latch to the latch's closing edge (7323563).
 - The lane's floorplan stands every memory upright with its pins facing east (review row F14, 71046dc): in lane-15 the two memories turned on their side had their M4 pins in one row along a horizontal edge, no track through any of their 208 signal pins (DRT-0419), and about 2,000 of the router's 4,939 open violations along those edges. The floorplan check takes the new orientations and fails lane-15's placement on both.
 - The top's tree stage on lane-15's views (top-17, top-18): the restitch finds a chain's last flop through buffers that it shares with functional loads (a317ffa), the `aclk` chain's first round aims 40 ps short (b666a47) so that the second, which can only add delay, lands `aclk` 2.6 ps after `clk` at SS and 7.7 ps at FF (65.4 and 63.5 ps in top-17), and the dispatcher's counters count from registered flags (6e1ab4e, review row F15).
+- Hold repair at both levels uses the kit's delay cells, which the platform bars, for its own call alone (b826e28, d3f13c1, 1fd6b25): on top-18's tree database a pass with BUFx2 alone stopped at -9.3 ps after 1,023 cells, and one with the delay cells met the margin with 660. The ECO sessions now bar the flow's cells as its stages do; before 1fd6b25 they barred none. The top's repair after global routing is a hook of its own with bounded steps, which has not yet run to its end (runs/top-19).
+- The top's taps hang on a trunk of their own behind one chain that every top group shares (412cc18), so paths between top groups part below it: the tree stage's hold endpoints fell from 5,556 to 2,483 and its setup TNS from -5.13 to -1.48 ns (top-19, top-20, on the views of lane-16's global route). The first balancing round aims 40 ps short (top-21).
 - The project's own checks: SLVT share, lane utilization, channels, pin order, register-stage latencies and the IR sum (`make checks`, each shown failing on a doctored input by `make checks-doctored`), the scan shift and four-state simulations (`make scan-sim`, `make four-state`, shown failing by `make scan-doctored`), flat timing over both levels (`make flat-timing`), and `make signoff`, which chains the rebuild, sign-off and all of these.
 
 Open:
 - The lane's detailed route is not finished. With every memory upright (lane-16) the router gave no DRT-0419 warning, and at 12 threads on a shared machine it left 27,005 violations after its first iteration (52 min), 3,026 after its second (95 min), 1,661 after its third, 39 after its fourth and 18 after its fifth and sixth (about 4 h 40 min in all), against 29,276 and 4,939 after the two iterations of lane-15. It was in its first stubborn-tile pass when the session ended. A route cannot be resumed, and a run still going when a session stops is lost, so the route needs most of a session of its own from its start. Until it is done the lane's sign-off figures are lane-15's: LVS 109 shorts, the DRC deck and the routing check fail, and no ECO round has run.
 - Lane sign-off misses on the routed lane of lane-15 before any ECO round (signoff/pending): setup -88.4 ps at SS (73 endpoints, into transpose B's write data), hold -7.0 ps at SS and -4.7 ps at FF (2 and 23 endpoints), 148 scan enable pins over the slew limit at SS, two scan inputs and three scan outputs with no buffer at the port, clock slew at TT on 9 clock pins of the transform's first corner turn (75.2 ps against 60 ps), and the size limit. The ECO script handles the slew, the ports and the timing, and gives every buffer that drives a memory clock pin the largest size, against the clock slew (d46a77f: seven drivers on lane-15's database), but has not run as a whole; its port buffering was run once on the routed lane without the route (d4ad518).
 - Top sign-off misses on the routed top of top-15 before any ECO round (signoff/pending): setup -313.3 ps at SS (989 endpoints, the above-line write register fed from lane 3's queue across the memory), hold -117.3 ps at SS and -114.4 ps at FF (scan inputs between the collectors and the south station), 523 pins over the slew limit on the collectors' spine wires and scan_out[4] without a buffer (the top's ECO script now handles both, not yet run), port register skew 48.3 ps against 45.5 ps (2 of 665), one short from the router's open violations that joins VDD, VSS and one signal net, a VDD drop of 2.06% against the top's 2.0% share, the lane abstract's obstructions on the threshold-voltage layers, which sign-off reads differently from the lane's layout, the equivalence and rtl checks on the lanes' scan inputs behind the lockup latches and, for rtl, on registers that the top's synthesis renamed before 24c02b6. The top's ECO round, whose detailed route would take about as long as the route itself, has not run.
-- The top's routed database, GDS and sign-off are still those of top-15 (old arbiter, lane-12's views). The rebuild on lane-15's views reached global routing (top-18) but wrote no database: its global-route hold repair placed about 2.4 buffers an iteration on 2,132 endpoints and was stopped. The remaining hold misses lie on the lane outputs into the south station, where the 5% derating on about 550 ps of unshared clock path takes about 50 ps at FF. The top's detailed route cannot share the machine with the lane's router (23 GB and 40 GB of its 47).
+- The top's routed database, GDS and sign-off are still those of top-15 (old arbiter, lane-12's views). The rebuilds on lane-15's views (top-18) and on the views of lane-16's global route (top-19 to top-21) wrote no global-route database. top-18's repair after global routing crawled and was stopped. top-21's global route overflowed in the spine just below the above-line memory, where the hold repair had placed 686 delay cells and the rows hold 80% cells, against 66 to 69% in top-18. The lane edges need 30 to 50 ps of hold delay at FF on some 2,000 paths, because the 5% derating falls on the lanes' insertion delay on one side and the top's tree on the other, so either the spine needs room for those cells or the lanes' outputs need a hold budget that keeps the delay inside the lane. The port paths are timed from a reference register whose clock path earns no common-path credit, so on a 900 ps tree the derating takes about 60 ps at FF and 95 ps at SS from every port's window, and the input ports' skid registers (hold) and the paths into the reconstructed chroma output register (setup) missed at the tree stage (runs/top-19). The top's detailed route cannot share the machine with the lane's router (23 GB and 43 GB of its 47).
 - Flat timing in `scan_shift` read the kit's own timing library, whose clock gate arc is conditioned on the scan enable, so every flop behind a clock gate was unclocked there (78,141 unconstrained endpoints) and flat-02's `scan_shift` figures cover the ungated flops only. The sessions now read a copy of the sequential libraries without that condition and stop on any check_setup warning (c7ba1eb); a slow `scan_shift` session on flat-02's netlists then has no unconstrained endpoint, but flat timing has not been run again as a whole. Against the new scan budgets the `func` scan links of `u_lane2` (its lockup latches clocked 143.9 ps after its registers), the unbuffered `scan_in[0]` and `[1]` of every copy, and `u_lane3` to its end register (696 ps of wire) still miss in flat-02's figures.
 - The top's VDD drop alone (2.06% against its 2.0% share) is over; the IR sum is within 3% with the lane of lane-15 (see the table).
 - CI takes 20.6 to 31.8 minutes on a clean clone (1,234 s at a70d665, 1,898 s at f8e0176, 1,577 s at 711a05d, 1,312 s at 4be46f7, 1,796 s at 1329e7a), depending on what shares the machine, against the 20 minutes aimed at. The lane's synthesis and placement lie on its critical path.
