@@ -72,5 +72,93 @@ From the third iteration on, the router reroutes only around its open violations
 an iteration took minutes. The peak memory was 40.2 GB at 12 threads.
 
 At the end of the session the router was in iteration 6, the first of its stubborn-tile passes, with 18
-open violations. Final, the ECO round, the views and sign-off have not run on lane-16, so the lane's recorded
-sign-off is still lane-15's.
+open violations, and had reached 30% of it in 15 minutes. A run still going at a session's end is lost.
+
+Second route, capped after iteration 4
+--------------------------------------
+
+The next session started the router again from the same global route, alone on the machine at 14 threads. It
+repeated the first iteration exactly (27,005 violations in 56 minutes). An uncapped route would have gone on into
+the stubborn-tile iterations at about 50 minutes each, past the end of the session, so it was stopped about
+20 minutes into its second iteration and started once more with ``DETAILED_ROUTE_END_ITERATION = 4`` (375c1ea),
+which runs iterations 0 to 4::
+
+   [INFO DRT-0199]   Number of violations = 27005.
+   [INFO DRT-0199]   Number of violations = 3026.
+   [INFO DRT-0199]   Number of violations = 1661.
+   [INFO DRT-0199]   Number of violations = 39.
+   [INFO DRT-0199]   Number of violations = 18.
+   Total wire length = 604161 um.
+   Elapsed time: 3:54:19[h:]min:sec. ... Peak memory: 44387536KB.
+
+.. list-table:: Router iterations of the capped route (14 threads, alone)
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - time
+   * - 0
+     - 27,005
+     - 56 min
+   * - 1
+     - 3,026
+     - 81 min
+   * - 2
+     - 1,661
+     - 48 min
+   * - 3
+     - 39
+     - 29 min
+   * - 4
+     - 18
+     - 10 min
+
+Every count equals the first route's, at 12 threads on a shared machine, and the iterations took 10 to 30% less
+time. The 18 left are small and local: 5 metal spacings and 2 shorts on M3 against the VDD or VSS rail (in the
+corner turns and the vertical engine of the transform), 4 end-of-line keep-outs and one end-of-line spacing on M2
+between two nets of the downsampler, and 6 rechecks on one net at (89.0, 226.5) um. The route has 604,161 um of
+wire, against 619,091 um in lane-15.
+
+.. image:: lane-16-route.png
+   :width: 40%
+
+The picture is the routed lane with its cells by unit (``make image`` with ``IMAGE_DRC`` set to the router's
+report). Each black square is one of the open violations: a few in the transform's rows near transpose B and
+along the column, one in the downsampler.
+
+Final stage and views
+---------------------
+
+The fill, the final report with its extraction (9 minutes) and the GDS merge followed. The database, GDS, SPEF and
+netlist went to ``build/cclm_lane``, and the views were written from them one corner a run (``make
+lane-abstract``). The own checks on the routed lane::
+
+   PASS  utilization  54.1% (target 54%, 52 to 56% accepted)
+   PASS  slvt  17.9% of 112674 cells (at most 32%)
+
+The view sessions time the lane on its extracted parasitics against the constraints without the driving cell,
+and report, before any ECO round:
+
+.. list-table:: Worst slack on the routed lane (view sessions, extracted parasitics)
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+   * - SS
+     - -74.1 ps
+     - -8.2 ps
+   * - TT
+     - +77.2 ps
+     - +3.2 ps
+   * - FF
+     - +115.3 ps
+     - -10.1 ps
+
+lane-15 stood at -88.4 ps setup and -4.7 ps hold at FF at sign-off. The slow view gives the lane's clock tree path
+as 395.7 to 509.7 ps, against 427.2 to 557.9 ps in the views written from the global route and 385.5 to 459.5 ps in
+lane-15's, so the top balanced to the global route's views (top-19 to top-21) stands about 40 ps late against this
+lane.
+
+Not done: the ECO round, the views from its database, the scan and four-state simulations on this netlist, and the
+full sign-off.

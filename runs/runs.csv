@@ -37,7 +37,7 @@ top-16,sefton_cclm,4be46f7,detailed placement (lane-12 views),-17.4,-107.7,-11.0
 flat-02,both,2dda558,flat timing on extracted parasitics (top-15 with four copies of lane-15),-313.3,-75764.8,-117.3,,,,
 top-17,sefton_cclm,71046dc,clock tree (lane-15 views; stopped in global route),-92.0,-1156.8,-31.8,,,,
 top-18,sefton_cclm,6e1ab4e,global route (lane-15 views; hold repair stopped and no database),-4.6,-4.6,-33.8,0,,,
-lane-16,cclm_lane,71046dc,detailed route (five iterations at 12 threads: 18 violations; run not finished),-96.4,,-33.5,0,18,,
+lane-16,cclm_lane,375c1ea,final (routed; capped after iteration 4 at 14 threads; the first attempt uncapped at 12 threads was lost at the session end; view sessions on extracted parasitics),-74.1,,-10.1,0,18,,54.1
 top-19,sefton_cclm,b826e28,clock tree (lane-16 global-route views; stopped in global route),-93.9,-5132.3,-25.5,,,,
 top-20,sefton_cclm,412cc18,clock tree (lane-16 global-route views; top trunk with the first round at the full gap; stopped in global route),-68.6,-1477.1,-16.0,,,,
 top-21,sefton_cclm,412cc18,clock tree (lane-16 global-route views; top trunk; global route stopped with overflow 9938 in its 20th extra iteration),-72.1,-1538.7,-19.7,9938,,,
