@@ -57,6 +57,20 @@ proc delay_clock_mix {iterm name hops stages length axis} {
   return [expr {$hops + $stages}]
 }
 
+# A chain ahead of a clock input that several groups share, for the least gap among them, taken off the gaps of
+# all of them. Returns its buffers, hops and stacked stages, and that group.
+proc shared_chain {gaps_name input name members axis hop_ps} {
+  upvar 1 $gaps_name gaps
+  set least [lindex [lsort -real -index 1 [lmap group $members {list $group [lindex [dict get $gaps $group] 0]}]] 0 0]
+  lassign [chain_mix [dict get $gaps $least] $hop_ps] hops stages
+  set added [delay_clock_mix $input $name $hops $stages [dbu 100.0] $axis]
+  set delay [lmap hop $hop_ps stage [list $::delay_stage_ps $::fast_stage_ps] {expr {$hops * $hop + $stages * $stage}}]
+  foreach group $members {
+    dict set gaps $group [lmap gap [dict get $gaps $group] part $delay {expr {$gap - $part}}]
+  }
+  return [list $added $hops $stages $least]
+}
+
 proc gate_means {tap} {
   set means {}
   foreach load [clock_loads [get_pins $tap/Y]] {
@@ -225,27 +239,16 @@ for {set round 0} {$round < 2} {incr round} {
 
   # the delay that every top group still needs stands ahead of the top trunk, in the first round
   if {$round == 0} {
-    set members [concat {*}[dict values $taps]]
-    set least [lindex [lsort -real -index 1 [lmap group $members {list $group [lindex [dict get $gaps $group] 0]}]] 0 0]
-    lassign [chain_mix [dict get $gaps $least] $tap_hop_ps] hops stages
     set input [[$block findInst clock_top_trunk_0] findITerm A]
-    incr added [delay_clock_mix $input clock_align_top $hops $stages [dbu 100.0] x]
-    set delay [lmap hop $tap_hop_ps stage [list $::delay_stage_ps $::fast_stage_ps] {expr {$hops * $hop + $stages * $stage}}]
-    foreach group $members {
-      dict set gaps $group [lmap gap [dict get $gaps $group] part $delay {expr {$gap - $part}}]
-    }
+    lassign [shared_chain gaps $input clock_align_top [concat {*}[dict values $taps]] x $tap_hop_ps] count hops stages least
+    incr added $count
     puts [format "clock: 0 top trunk, %d hops and %2d stages ahead of it for %s" $hops $stages $least]
   }
   dict for {name members} $taps {
-    set least [lindex [lsort -real -index 1 [lmap group $members {list $group [lindex [dict get $gaps $group] 0]}]] 0 0]
-    lassign [chain_mix [dict get $gaps $least] $tap_hop_ps] hops stages
     set axis [expr {[string match *band* $name] ? "x" : "y"}]
     set input [[$block findInst $name] findITerm A]
-    incr added [delay_clock_mix $input clock_align_${name}_$round $hops $stages [dbu 100.0] $axis]
-    set delay [lmap hop $tap_hop_ps stage [list $::delay_stage_ps $::fast_stage_ps] {expr {$hops * $hop + $stages * $stage}}]
-    foreach group $members {
-      dict set gaps $group [lmap gap [dict get $gaps $group] part $delay {expr {$gap - $part}}]
-    }
+    lassign [shared_chain gaps $input clock_align_${name}_$round $members $axis $tap_hop_ps] count hops stages
+    incr added $count
     if {$hops + $stages} {
       puts [format "clock: %d %-26s %d hops and %2d stages ahead of the tap" $round $name $hops $stages]
     }
