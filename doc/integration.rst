@@ -1,7 +1,7 @@
 Sefton-CCLM integration notes
 =============================
 
-``sefton_cclm`` is a hard block that abuts the luma pipeline on its south edge. All of its signal pins are on that edge, and its power comes from bumps over the block. It contains four instances of the hardened partition ``cclm_lane``. The block was planned at 190 x 322 um. Its outline follows the lane's, and the lane synthesizes to about four times its planned size, so the block is laid out at 317.1 x 539.3 um, which follows from the lane's freeze outline of 135.54 x 248.67 um.
+``sefton_cclm`` is a hard block that abuts the luma pipeline on its south edge. All of its signal pins are on that edge, and its power comes from bumps over the block. It contains four instances of the hardened partition ``cclm_lane``. The block was planned at 190 x 322 um. Its outline follows the lane's, and the lane synthesizes to about four times its planned size, so the block is laid out at 329.1 x 539.5 um, which follows from the lane's freeze outline of 135.54 x 248.67 um and a spine of 58 um.
 
 Pins
 ----

@@ -576,7 +576,7 @@ The top is a rectangle near 1.7:1 with a vertical spine. The lanes stand two on 
      - y (um)
      - contents
    * - south band
-     - 0 to 317.1
+     - 0 to 329.1
      - 0 to 30
      - pins, ``cclm_io_regs``, dispatcher, collector, AXI registers
    * - west lanes
@@ -584,15 +584,15 @@ The top is a rectangle near 1.7:1 with a vertical spine. The lanes stand two on 
      - 30 to 278.7, 288.7 to 537.3
      - ``u_lane0`` (south), ``u_lane1`` (north), ``R0``
    * - spine
-     - 135.5 to 181.5
+     - 135.5 to 193.6
      - 30 to 539.5
      - stations, above-line memory and arbiter
    * - east lanes
-     - 181.5 to 317.1
+     - 193.6 to 329.1
      - 30 to 278.7, 288.7 to 537.3
      - ``u_lane2`` (south), ``u_lane3`` (north), ``MY``
 
-The coordinates follow from the lane's outline of 135.54 x 248.67 um, which is fixed at RTL freeze.
+The coordinates follow from the lane's outline of 135.54 x 248.67 um, which is fixed at RTL freeze, and a spine of 58 um, whose strips beside the above-line memory are wide enough for rows (review row F16). The outline is 329.1 x 539.5 um, a ratio of 1.64.
 
 Lane
 ~~~~
@@ -616,9 +616,9 @@ Placement inside the west lane (the east lanes are its mirror):
 Top
 ~~~
 
-The top's width is two lanes and the spine, 135.54 + 46 + 135.54 = 317.1 um. Its height is the south band, two lanes and the channel between them, with a 2 um margin at the north edge, 30 + 248.67 + 10 + 248.67 + 2 = 539.3 um. Both are rounded up to whole sites and rows (317.088 x 539.460 um). The ratio is 1.70. The channel of 10 um between the two lanes of a side is within the limit of 12 um.
+The top's width is two lanes and the spine, 135.54 + 58 + 135.54 = 329.1 um. Its height is the south band, two lanes and the channel between them, with a 2 um margin at the north edge, 30 + 248.67 + 10 + 248.67 + 2 = 539.3 um. Both are rounded up to whole sites and rows (329.130 x 539.460 um). The ratio is 1.64. The channel of 10 um between the two lanes of a side is within the limit of 12 um.
 
-The 2048x39 memory (20.33 x 166.6 um) stands in the middle of the spine, centred on the channel between the lane pairs (y 200.4 to 367.0 um), with its pins facing east. With its 2 um halo it leaves strips of 10.8 um on either side, which carry a placement blockage because they are shorter than 14 um. The stations stand in the spine south and north of the memory. About 750 signals cross the memory between them (the inbound broadcast buses, the two outbound buses of the north pair and their credits, the north pair's above-line requests and responses, scan and reset). The memory blocks M1 to M3 only, so they cross on M5 and M7. Across the 46 um spine these give 958 and 718 vertical tracks, so the crossing takes about 750 of the 1,676 tracks. The figures as built are in the top-level floorplan reference.
+The 2048x39 memory (20.33 x 166.6 um) stands in the middle of the spine, centred on the channel between the lane pairs (y 200.4 to 367.0 um), with its pins facing east. Between its 2 um halo and the lanes' 2 um halos it leaves rows of 14.8 um on either side, which take cells because they are no shorter than 14 um. The spine is 58 um wide for this reason. The lane edges need about 30 to 50 ps of hold delay at the fast corner on some 2,000 paths, because the 5% derating falls on the lanes' insertion delay and on the top's tree beyond their common part, and on a 46 um spine, whose strips were 8.8 um and held no cells, those delay cells filled the rows just below the memory until global routing overflowed there (review row F16). The stations stand in the spine south and north of the memory, and the strips take their overflow. About 750 signals cross the memory between them (the inbound broadcast buses, the two outbound buses of the north pair and their credits, the north pair's above-line requests and responses, scan and reset). The memory blocks M1 to M3 only, so they cross on M5 and M7. Across the 58 um spine these give 1,208 and 906 vertical tracks, so the crossing takes about 750 of the 2,114 tracks. The figures as built are in the top-level floorplan reference.
 
 Pins
 ~~~~

@@ -16,19 +16,21 @@ The outline is computed by ``flow/sefton_cclm/outline.py`` from the ``SIZE`` of 
      - rule
      - 135.54 x 248.67 um lane
    * - width
-     - 2 x lane + spine (46 um)
-     - 317.088 um
+     - 2 x lane + spine (58 um)
+     - 329.130 um
    * - height
      - band (30 um) + 2 x lane + channel (10 um) + margin (2 um)
      - 539.460 um
    * - ratio
      - height / width
-     - 1.701
+     - 1.639
    * - core
      - die less one row at the south and north edges
      - y 0.270 to 539.190 um
 
-The lane is tall, with its ports on its 248.67 um east edge, so that two lanes a side keep the top near 1.7:1. With a lane of width w and height h, the top is 2w + 46 wide and 2h + 42 tall, and a ratio of 1.7 needs h = 1.7w + 18.1. The lane's own area then fixes w (see the lane's configuration). The earlier trial lane of 280 x 140 um gave a top of 606 x 322 um, a ratio of 0.531.
+The lane is tall, with its ports on its 248.67 um east edge, so that two lanes a side keep the top near 1.7:1. With a lane of width w and height h, the top is 2w + 58 wide and 2h + 42 tall, and a ratio of 1.7 would need h = 1.7w + 28.3. The lane's outline was fixed at RTL freeze for a spine of 46 um (ratio 1.701), and the wider spine of review row F16 brings the ratio to 1.639. The earlier trial lane of 280 x 140 um gave a top of 606 x 322 um, a ratio of 0.531.
+
+The spine is 58 um wide so that the strips beside the above-line memory hold rows. The memory is 20.33 um wide, and each strip between its 2 um halo and a lane's 2 um halo is (58 - 20.33) / 2 - 4 = 14.8 um, above the 14 um that the tap rule needs. At 46 um the strips were 8.8 um and held no cells.
 
 The core keeps one row clear of the south and north edges, because pdngen drops the vias of a rail that lies on the die edge, which leaves that rail and its row's cells off the grid.
 
@@ -53,20 +55,20 @@ Macros
      - west edge, one channel above ``u_lane0``
    * - ``u_lane2``
      - MY
-     - (181.548, 30.000)
+     - (193.590, 30.000)
      - east edge, on the band
    * - ``u_lane3``
      - MY
-     - (181.548, 288.672)
+     - (193.590, 288.672)
      - east edge, one channel above ``u_lane2``
    * - above-line memory
      - MY
-     - (148.379, 200.400)
+     - (154.400, 200.400)
      - centred in the spine and on the channel, pins facing east
 
 Every macro is moved up by less than one M4 pitch (0.048 um) so that its pin centres lie on the top's M4 tracks. The mirrored lanes keep their pins on the same M4 tracks as the west lanes, because MY changes x only. The channel between the two lanes of a side is 10.002 um, against the limit of 12 um.
 
-Rows are cut 2 um around every macro. The strips between the memory's halo and the lanes (10.839 um wide, from 2 um below to 2 um above the memory) are too narrow for the tap rule and carry placement blockages, so the spine's cells stand in the stations south (y 30 to 198.4 um) and north (y 369.0 to 537.3 um) of the memory. The channels between the lanes of a side carry placement blockages too. A cell there reaches the spine only through the channel's own 10 um, and its wires to the band cross a lane, where only M7 is free. Across the channels' height the memory and its strips fill the spine, so the floorplan removes every row there. Their taps and end caps would otherwise stand on the blockages, and the detailed placer's check rejects them.
+Rows are cut 2 um around every macro. The strips between the memory's halo and the lanes' halos (14.796 um of rows, from 2 um below to 2 um above the memory) hold cells, so the spine's cells stand beside the memory as well as in the stations south (y 30 to 198.4 um) and north (y 369.0 to 537.3 um) of it. The channels between the lanes of a side carry placement blockages. A cell there reaches the spine only through the channel's own 10 um, and its wires to the band cross a lane, where only M7 is free. Across the channels' height the floorplan cuts every row back to the spine, because their taps and end caps would otherwise stand on the blockages, and the detailed placer's check rejects them.
 
 The memory's control and address pins lie at its north end (y 341 to 365 um), its write data in the middle and its read data at the south end (y 201 to 268 um), all on its east edge.
 
@@ -85,12 +87,12 @@ Pins
      - to x (um)
    * - streams
      - 419
-     - 105.036
-     - 212.028
+     - 111.084
+     - 218.076
    * - control
      - 123
-     - 212.316
-     - 235.740
+     - 218.316
+     - 241.740
 
 Power grid
 ----------
@@ -137,7 +139,7 @@ One supply pair runs from the bumps to every rail. Straps are given as width and
      - 40
      - four straps at 4.8 um under each bump column, spanning the 16 um pad
 
-The bumps give each rail its own 40 um grid, ``VDD`` at x = 20 + 40i, y = 20 + 40j and ``VSS`` at x = 40 + 40i, y = 40 + 40j. On the outline of the 135.54 x 248.67 um lane that is 104 ``VDD`` bumps (8 columns of 13) and 91 ``VSS`` bumps (7 columns of 13), with 3,120 feed points in all. M9 carries each rail only under its own bump columns, so every bump's 16 um pad lies over four straps of its own net and none of the other. M8 and M9 have a maximum width of 2 um, and pdngen drops a strap closer than about 2.4 um to another of the same layer, so the pad is covered by four straps of 1.6 um at 4.8 um.
+The bumps give each rail its own 40 um grid, ``VDD`` at x = 20 + 40i, y = 20 + 40j and ``VSS`` at x = 40 + 40i, y = 40 + 40j. On the outline of the 135.54 x 248.67 um lane that is 104 ``VDD`` bumps and 104 ``VSS`` bumps (8 columns of 13 each), with 3,328 feed points in all. M9 carries each rail only under its own bump columns, so every bump's 16 um pad lies over four straps of its own net and none of the other. M8 and M9 have a maximum width of 2 um, and pdngen drops a strap closer than about 2.4 um to another of the same layer, so the pad is covered by four straps of 1.6 um at 4.8 um.
 
 ``scripts/gen_power_sources.py`` reads the M9 straps of the floorplan database and writes the ``[power]`` table of ``signoff/sefton_cclm.toml``: for each bump, four feed points on every strap under its pad, which is how sign-off is given the pad's footprint. It also states the above-line memory's 8 mW. Run it (``make top-power-sources``) whenever the outline or the grid changes.
 
@@ -151,10 +153,11 @@ Global placement runs on the rows that remain in the band and the spine, at a ta
 Routing
 -------
 
-Signals route on M2 to M7 with the flow's layer adjustment of 0.25 and no routing blockage. The strips beside
-the memory hold no cells, so the spine's buses pass them and cross the memory on M5 and M7 without meeting cell
-pins. After the tree and its repair, global routing has no overflow, with M3 at 34%, M5 at 31% and M7 at 15% of
-their tracks and 672.6 mm of wire.
+Signals route on M2 to M7 with the flow's layer adjustment of 0.25 and no routing blockage. The spine's buses
+cross the memory on M5 and M7. On the spine of 46 um, with the strips beside the memory empty, global routing
+after the tree and its repair had no overflow in run top-18 (M3 at 34%, M5 at 31% and M7 at 15% of their tracks,
+672.6 mm of wire). In run top-21 the hold cells at the lane edges filled the rows just below the memory to 80%,
+and global routing overflowed there, which the wider spine of review row F16 answers.
 
 Scan chains
 -----------

@@ -38,7 +38,10 @@ endif
 # floorplan: outline from the lane, macros and pins in floorplan.tcl, grid in pdn.tcl
 export TOP_BAND = 30
 export TOP_CHANNEL = 10
-export TOP_SPINE = 46
+# The spine leaves rows of 14.8 um between the halos of the lanes and of the above-line memory, so the strips
+# beside the memory take cells. At 46 um they held none, and the hold cells at the lane edges crowded the rows
+# just below the memory until global routing overflowed there (top-21).
+export TOP_SPINE = 58
 export TOP_MARGIN = 2
 export PINLIST = $(PROJECT_DIR)/doc/pinlist.csv
 ifneq ($(LANE_VIEWS),)

@@ -25,13 +25,6 @@ set memory_width [um [[$memory getMaster] getWidth]]
 set memory_height [macro_height $memory MY]
 place_role_macro $memory [expr {($die_width - $memory_width) / 2}] [expr {$channel_middle - $memory_height / 2}] MY
 
-# the strips beside the memory are narrower than the tap rule allows, so they hold no rows
-set memory_box [$memory getBBox]
-set strip_low [expr {[um [$memory_box yMin]] - $::macro_halo}]
-set strip_high [expr {[macro_top $memory] + $::macro_halo}]
-place_blockage [macro_right [role_macro lane0]] $strip_low [um [$memory_box xMin]] $strip_high
-place_blockage [macro_right $memory] $strip_low [um [[[role_macro lane2] getBBox] xMin]] $strip_high
-
 # The channels between the lanes of a side reach the spine only through their own 10 um, and only M7 crosses
 # the lanes, so cells placed there overflowed global routing over the lanes. They hold no cells.
 set west_right [macro_right [role_macro lane0]]
@@ -39,13 +32,21 @@ set east_left [um [[[role_macro lane2] getBBox] xMin]]
 place_blockage 0 $south_top $west_right $north_bottom
 place_blockage $east_left $south_top $die_width $north_bottom
 
-# Across the channels' height the memory and its strips fill the spine, so no row there can take a cell. The
-# rows are removed, because their taps and end caps would stand on the blockages and fail the placement check.
-foreach row [[ord::get_db_block] getRows] {
+# Across the channels' height only the spine takes cells, so those rows are cut back to the spine. Their taps and
+# end caps would otherwise stand on the channels' blockages and fail the placement check.
+set block [ord::get_db_block]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set spine_left [dbu $west_right]
+set spine_sites [expr {([dbu $east_left] - $spine_left) / $site_width}]
+foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[um [$box yMin]] >= $south_top && [um [$box yMax]] <= $north_bottom} {
-    odb::dbRow_destroy $row
-  }
+  if {[um [$box yMin]] < $south_top || [um [$box yMax]] > $north_bottom} continue
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $spine_left $y $orient HORIZONTAL $spine_sites $site_width
 }
 
 foreach role {lane0 lane1 lane2 lane3 above_line} {

@@ -30,7 +30,7 @@ set net [add_clock_buffer clock_trunk_0 $root $x $y]
 set stage 1
 
 # Trunk up the middle of the spine, a buffer every 60 um, and each tap fed from the trunk at its own height.
-# The memory and its strips hold no rows, so the trunk crosses them in one hop from the last row below to the
+# The memory covers the middle of the spine, so the trunk crosses it in one hop from the last row below to the
 # first row above, driven by a BUFx24. The clock gates of a region get a tap of their own, so that their gated
 # branches can be delayed apart from the region's registers after the tree.
 set memory [[role_macro above_line] getBBox]
