@@ -185,7 +185,7 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - Fixed in the RTL (6e1ab4e). The two sent flags and the clear are registered before the counters, which therefore follow the port one cycle later, with the same clear-then-count order in the same cycle. Nothing else reads the registered flags.
      - every ``top`` run, which reads BLOCKS during traffic against the result beats taken before and after the read, and BLOCKS and PICTURES at the end of each run (pair figure 602.7, as before). Timing: the tree stage of the rebuilt top, run top-18.
    * - F16
-     - The top's global route overflows in the spine just below the above-line memory (run top-21: overflow 11,065 after 5 extra iterations and 9,938 after 20, 94% of it vertical, at y 160 to 200 um). The lane edges need 30 to 50 ps of hold delay at FF on about 2,000 paths, because the 5% derating falls on the lanes' insertion delay and on the top's tree beyond their common part. The tree stage's hold repair met them with delay cells, 686 of them in the window x 120 to 200 um, y 140 to 210 um, whose rows then held 80% cells against 66 to 69% in run top-18. On a 46 um spine the strips beside the memory were 8.8 um between the halos and held no rows, so those cells and every bus of the spine met in the rows below the memory.
+     - The top's global route overflows in the spine just below the above-line memory (run top-21: overflow 11,065 after 5 extra iterations and 9,938 after 20, 94% of it vertical, at y 160 to 200 um). The lane edges need 30 to 50 ps of hold delay at FF on about 2,000 paths, because the 5% derating falls on the lanes' insertion delay and on the top's tree beyond their common part. The tree stage's hold repair met them with delay cells, 686 of them in the window x 120 to 200 um, y 140 to 210 um, whose rows then held 80% cells against 65.6 to 69.9% in run top-18. On a 46 um spine the strips beside the memory were 8.8 um between the halos and held no rows, so those cells and every bus of the spine met in the rows below the memory.
      - serious
-     - Fixed in the floorplan. The spine is 58 um wide, so the strips between the memory's halo and the lanes' halos hold rows of 14.8 um, above the tap rule's 14 um, about 5,000 um2 of rows in all. The top grows from 317.1 to 329.1 um wide and its ratio falls from 1.70 to 1.64. The channels between the lanes stay at 10.0 um, the stream pins stay centred under the spine, and the M9 grid gains a column of ``VSS`` bumps (104 of each rail). A hold budget on the lanes' outputs, which would keep the delay inside the lane, was not taken, because it would change the lane's budgets and views after the lane was routed.
-     - floorplan check of the top (outline ratio, rows and cells within the halos), run top-23 (global route of the top on the routed lane's views)
+     - Fixed in the floorplan, to be confirmed by the global route of run top-23. The spine is 58 um wide, so the strips between the memory's halo and the lanes' halos hold rows of 14.8 um, above the tap rule's 14 um, about 4,600 um2 of rows in all. No row is kept across the channels' height, so the boundary between the south and north stations' clock regions stays off the rows, and the tree's leaves are cut at any gap of over 20 um on either axis, so that no leaf serves both strips. The top grows from 317.1 to 329.1 um wide and its ratio falls from 1.70 to 1.64. The channels between the lanes stay at 10.0 um, the stream pins stay centred under the spine, and the M9 grid gains a column of ``VSS`` bumps (104 of each rail). A hold budget on the lanes' outputs, which would keep the delay inside the lane, was not taken, because it would change the lane's budgets and views after the lane was routed.
+     - floorplan check of the top (its strip rows item fails the 46 um floorplan of run top-21), run top-23 (global route of the top on the routed lane's views)

@@ -41,7 +41,7 @@ Lane port budgets
 
 A lane port path runs from a register in the spine over the wire to a register in the lane, or back. Its budget is the part outside the lane, counted from the mean clock arrival at the lane's registers. The lane's own constraints hold the inside part to the rest of the period less the setup uncertainty, 909 - 25 = 884 ps. Every port is on ``clk``, and one set of budgets serves all four copies.
 
-The budgets come from run flat-01, which timed the routed top with its four routed lanes on extracted parasitics and split every lane port path at the lane's edge. For each group, the outside and inside parts of the worst copy at the slow corner leave room of 884 ps less both. The budget is the outside part plus half of that room, rounded down to 5 ps, so that both levels keep the same margin. The north copies' inputs need the most outside, up to 565 ps, and ``luma_in`` leaves the least room (67 ps), so its inside is held to 289 ps against the 253 ps measured.
+The budgets come from run flat-01, which timed the routed top with its four routed lanes on extracted parasitics and split every lane port path at the lane's edge. That top had the 46 um spine. On the 58 um spine every lane port is 6 um further from the spine's middle, which adds about 2 to 8 ps at SS to a port path. The outside parts below leave at least 31 ps to the budget, except for ``scan_in`` in ``func`` at ``u_lane0``, which had 8 ps left and must be timed again. For each group, the outside and inside parts of the worst copy at the slow corner leave room of 884 ps less both. The budget is the outside part plus half of that room, rounded down to 5 ps, so that both levels keep the same margin. The north copies' inputs need the most outside, up to 565 ps, and ``luma_in`` leaves the least room (67 ps), so its inside is held to 289 ps against the 253 ps measured.
 
 A group holds the ports of one interface in one direction, so that a stream's credit is a group of its own. Every functional port has a hold budget of 0. In ``func`` the inputs reach the lane at least 2.7 ps after the mean clock arrival in every copy. The south copies' outputs reach the top's registers up to 116 ps early, which the top's hold repair makes up on its side, because padding inside the lane would delay every output of all four copies. In ``scan_shift`` the functional ports are budgeted at 4 ns of the 10 ns period. The scan ports have budgets of their own in both modes, derived in the next section.
 

@@ -599,7 +599,7 @@ Lane
 
 The plan's lane was 72 x 140 um, for 26,000 cells at an average of 0.143 um2 each and seven macros of 1,732 um2 in all (5 x 234.1 + 2 x 280.9) at 54% utilization. Utilization is measured on the routed lane (standard cells with scan, clock tree, repair buffers and taps, plus macros, over the core, without fill or decap).
 
-The lane RTL synthesizes to about four times that size. A lane of width ``w`` and height ``h`` gives a top of ``2w + 46`` by ``2h + 42`` um, so a ratio of 1.7 needs ``h = 1.7 w + 18.1``. The outline is sized for 54% routed utilization from growth measured on earlier passes. Scan swapping, taps and placement repair made the placed cells 1.080 times the synthesized ones (run lane-08), and the tree, repair and global routing added another 7.4% (runs lane-05 and lane-06), taken as 8.5% to allow for detailed routing and the ECO. For 13,883 um2 of synthesized cells and 1,732 um2 of macros the core then needs
+The lane RTL synthesizes to about four times that size. At RTL freeze the spine was 46 um wide. A lane of width ``w`` and height ``h`` then gives a top of ``2w + 46`` by ``2h + 42`` um, so a ratio of 1.7 needs ``h = 1.7 w + 18.1``, and the outline below follows from it. The spine is now 58 um (review row F16), which brings the top to 1.64. The outline is sized for 54% routed utilization from growth measured on earlier passes. Scan swapping, taps and placement repair made the placed cells 1.080 times the synthesized ones (run lane-08), and the tree, repair and global routing added another 7.4% (runs lane-05 and lane-06), taken as 8.5% to allow for detailed routing and the ECO. For 13,883 um2 of synthesized cells and 1,732 um2 of macros the core then needs
 
 ``(13,883 x 1.080 x 1.085 + 1,732) / 0.54 = 33,334 um2 = (w - 0.864) x (h - 1.08)``
 
@@ -618,7 +618,7 @@ Top
 
 The top's width is two lanes and the spine, 135.54 + 58 + 135.54 = 329.1 um. Its height is the south band, two lanes and the channel between them, with a 2 um margin at the north edge, 30 + 248.67 + 10 + 248.67 + 2 = 539.3 um. Both are rounded up to whole sites and rows (329.130 x 539.460 um). The ratio is 1.64. The channel of 10 um between the two lanes of a side is within the limit of 12 um.
 
-The 2048x39 memory (20.33 x 166.6 um) stands in the middle of the spine, centred on the channel between the lane pairs (y 200.4 to 367.0 um), with its pins facing east. Between its 2 um halo and the lanes' 2 um halos it leaves rows of 14.8 um on either side, which take cells because they are no shorter than 14 um. The spine is 58 um wide for this reason. The lane edges need about 30 to 50 ps of hold delay at the fast corner on some 2,000 paths, because the 5% derating falls on the lanes' insertion delay and on the top's tree beyond their common part, and on a 46 um spine, whose strips were 8.8 um and held no cells, those delay cells filled the rows just below the memory until global routing overflowed there (review row F16). The stations stand in the spine south and north of the memory, and the strips take their overflow. About 750 signals cross the memory between them (the inbound broadcast buses, the two outbound buses of the north pair and their credits, the north pair's above-line requests and responses, scan and reset). The memory blocks M1 to M3 only, so they cross on M5 and M7. Across the 58 um spine these give 1,208 and 906 vertical tracks, so the crossing takes about 750 of the 2,114 tracks. The figures as built are in the top-level floorplan reference.
+The 2048x39 memory (20.33 x 166.6 um) stands in the middle of the spine, centred on the channel between the lane pairs (y 200.4 to 367.0 um), with its pins facing east. Between its 2 um halo and the lanes' 2 um halos it leaves rows of 14.8 um on either side, which take cells because they are no shorter than 14 um. No row is kept across the channels' height. The spine is 58 um wide for this reason. The lane edges need about 30 to 50 ps of hold delay at the fast corner on some 2,000 paths, because the 5% derating falls on the lanes' insertion delay and on the top's tree beyond their common part, and on a 46 um spine, whose strips were 8.8 um and held no cells, those delay cells filled the rows just below the memory until global routing overflowed there (review row F16). The stations stand in the spine south and north of the memory, and the strips take their overflow. About 750 signals cross the memory between them (the inbound broadcast buses, the two outbound buses of the north pair and their credits, the north pair's above-line requests and responses, scan and reset). The memory blocks M1 to M3 only, so they cross on M5 and M7. Across the 58 um spine these give 1,208 and 906 vertical tracks, so the crossing takes about 750 of the 2,114 tracks. The figures as built are in the top-level floorplan reference.
 
 Pins
 ~~~~
@@ -635,7 +635,7 @@ Power
 
 There is one supply pair, ``VDD`` and ``VSS``, at 0.7 V typical and 0.63 V at the slow corner. A lane has M1 and M2 rails, M5 and M6 straps, and denser M5 straps over its macros (whose power pins are on M4), with its power pins on M6. The top adds M7 straps and an M8 and M9 mesh, which lands on the lane pins through M7.
 
-Each rail has its own bump grid of 40 um pitch, with ``VSS`` offset from ``VDD`` by half a pitch each way (``VDD`` at x = 20 + 40i, y = 20 + 40j um, 40 bumps, and ``VSS`` at x = 40 + 40i, y = 40 + 40j um, 32 bumps). Each bump is fed as its pad footprint on M9, not as a point. Macro power alone is 92 mW (3 mW for each of the 28 lane memories and 8 mW for the above-line memory) on 0.061 mm2, about 1.5 W/mm2, so the drop is mostly in the top. At 0.7 V this is 131 mA, about 4 mA per ``VSS`` bump before logic power is added.
+Each rail has its own bump grid of 40 um pitch, with ``VSS`` offset from ``VDD`` by half a pitch each way (``VDD`` at x = 20 + 40i, y = 20 + 40j um and ``VSS`` at x = 40 + 40i, y = 40 + 40j um, 40 and 32 bumps on the planned outline and 104 of each on the outline as built). Each bump is fed as its pad footprint on M9, not as a point. Macro power alone is 92 mW (3 mW for each of the 28 lane memories and 8 mW for the above-line memory) on the planned 0.061 mm2, about 1.5 W/mm2, so the drop is mostly in the top. At 0.7 V this is 131 mA, about 4 mA per ``VSS`` bump of the plan and 1.3 mA per bump on the 0.178 mm2 as built, before logic power is added.
 
 The static IR drop limit of 3% per rail is shared out between the levels, because their drops add. A lane may drop 1.0%, measured from its power pins, and the top 2.0%, measured from the bumps to the lane pins and the top's own cells. ``scripts/check_ir_sum.py`` adds the lane's worst drop to the top's worst drop for each rail, which is the worst case of the addition at any lane's pins.
 

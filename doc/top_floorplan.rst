@@ -30,7 +30,7 @@ The outline is computed by ``flow/sefton_cclm/outline.py`` from the ``SIZE`` of 
 
 The lane is tall, with its ports on its 248.67 um east edge, so that two lanes a side keep the top near 1.7:1. With a lane of width w and height h, the top is 2w + 58 wide and 2h + 42 tall, and a ratio of 1.7 would need h = 1.7w + 28.3. The lane's outline was fixed at RTL freeze for a spine of 46 um (ratio 1.701), and the wider spine of review row F16 brings the ratio to 1.639. The earlier trial lane of 280 x 140 um gave a top of 606 x 322 um, a ratio of 0.531.
 
-The spine is 58 um wide so that the strips beside the above-line memory hold rows. The memory is 20.33 um wide, and each strip between its 2 um halo and a lane's 2 um halo is (58 - 20.33) / 2 - 4 = 14.8 um, above the 14 um that the tap rule needs. At 46 um the strips were 8.8 um and held no cells.
+The spine is 58 um wide so that the strips beside the above-line memory hold rows. The memory is 20.33 um wide, and each strip between its 2 um halo and a lane's 2 um halo is (58 - 20.33) / 2 - 4 = 14.84 um, 14.796 um of rows once cut to whole sites, above the 14 um that the tap rule needs. At 46 um the strips were 8.8 um and held no cells.
 
 The core keeps one row clear of the south and north edges, because pdngen drops the vias of a rail that lies on the die edge, which leaves that rail and its row's cells off the grid.
 
@@ -68,7 +68,7 @@ Macros
 
 Every macro is moved up by less than one M4 pitch (0.048 um) so that its pin centres lie on the top's M4 tracks. The mirrored lanes keep their pins on the same M4 tracks as the west lanes, because MY changes x only. The channel between the two lanes of a side is 10.002 um, against the limit of 12 um.
 
-Rows are cut 2 um around every macro. The strips between the memory's halo and the lanes' halos (14.796 um of rows, from 2 um below to 2 um above the memory) hold cells, so the spine's cells stand beside the memory as well as in the stations south (y 30 to 198.4 um) and north (y 369.0 to 537.3 um) of it. The channels between the lanes of a side carry placement blockages. A cell there reaches the spine only through the channel's own 10 um, and its wires to the band cross a lane, where only M7 is free. Across the channels' height the floorplan cuts every row back to the spine, because their taps and end caps would otherwise stand on the blockages, and the detailed placer's check rejects them.
+Rows are cut 2 um around every macro. The strips between the memory's halo and the lanes' halos (14.796 um of rows beside the memory, except across the channels' height) hold cells, so the spine's cells stand beside the memory as well as in the stations south (y 30 to 198.4 um) and north (y 369.0 to 537.3 um) of it. The channels between the lanes of a side carry placement blockages. A cell there reaches the spine only through the channel's own 10 um, and its wires to the band cross a lane, where only M7 is free. Across the channels' height the floorplan removes every row. Outside the spine their taps and end caps would stand on the blockages, and the detailed placer's check rejects them. In the spine the gap keeps the boundary between the south and north stations' clock regions, at the middle of the channel, off the rows, so that no two neighbouring flops hang on the taps of different stations.
 
 The memory's control and address pins lie at its north end (y 341 to 365 um), its write data in the middle and its read data at the south end (y 201 to 268 um), all on its east edge.
 
@@ -207,12 +207,12 @@ their own, apart from the registers of their region.
 
 Each tap stands at the centre of its sinks and is a BUFx24. The trunk starts with a BUFx12 at the ``clk`` pin,
 because the port is budgeted with a BUFx2 driver, and climbs the middle of the spine with a BUFx12 every 60 um,
-feeding each tap from the trunk at its height. The memory and its strips hold no rows, so the trunk crosses them
+feeding each tap from the trunk at its height. The memory covers the middle of the spine, so the trunk crosses it
 in one hop of 172 um from a BUFx24 on the last row below.
 
 Below each tap, and below each clock gate, the flow builds the tree itself. The sinks are cut in halves across
 their longer side until a group holds at most 16, each group gets a leaf buffer (BUFx12) at its centre, and the
-leaves are grouped in the same way under BUFx24 branches. A group is cut at its widest gap instead of its middle
+leaves are grouped in the same way under BUFx24 branches. A group is cut at its widest gap on either axis instead of its middle
 where that gap is over 20 um, so that no buffer serves registers on both sides of the memory, as the queues of
 the north lanes have. Every clock gate is an ICGx4 and drives a branch of its own, so that a gated register sees
 the same stages as an ungated one (branch and leaf), with the gate tap's leaf and the gate ahead of them. The

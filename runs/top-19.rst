@@ -106,8 +106,9 @@ Pin access took 36 minutes, and global routing then ran its overflow iterations 
 It was stopped in iteration 20 of 30, for memory beside the lane's router (which held 45 GB), so the new hook after
 global routing never ran. top-18 had routed the same floorplan without overflow. In the last report all of the
 overflow lies in the spine at y 160 to 200 um, x 120 to 200 um, just below the above-line memory, and 94% of it is
-vertical. In that window (x 120 to 200 um, y 140 to 210 um) the tree database of top-21 holds 5,521 um2 of cells
-with 686 ``HB4xp67``, against 5,265 um2 and none in top-18: the hold repair that now meets the lane edges puts its
+vertical. In that window (x 120 to 200 um, y 140 to 210 um) the tree database of top-21 holds 2,134 um2 of cells
+with 686 ``HB4xp67``, against 1,878 um2 and none in top-18 (the count also took in the above-line memory, whose
+3,387 um2 are left out here): the hold repair that now meets the lane edges puts its
 delay cells where every bus of the spine passes the memory. Those cells follow from the 5% derating on the lanes'
 insertion delay, which no tree can share, so the spine needs room for them (a wider spine), or the lanes' outputs
 need a hold budget of their own that keeps the delay inside the lane.

@@ -19,6 +19,7 @@ root = pathlib.Path(__file__).resolve().parent.parent
 RATIO = (1.6, 1.8)
 MAX_CHANNEL_UM = 12.0
 HALO_UM = 2.0
+MIN_ROW_UM = 14.0
 LANES = {"u_lane0": ("R0", "west", "south"), "u_lane1": ("R0", "west", "north"),
          "u_lane2": ("MY", "east", "south"), "u_lane3": ("MY", "east", "north")}
 MEMORY = ("fakeram7_2048x39", "MY")
@@ -195,6 +196,23 @@ def main():
               f"{memories[0].getOrient()}, {'in' if in_spine else 'outside'} the spine, {offset:.2f} um off the channel")
     else:
         check("memory", False, "", f"{len(memories)} {MEMORY[0]} instances and {len(lanes)} lanes")
+
+    # strips beside the memory: rows of the tap rule's width over its height, less the channel's
+    if len(memories) == 1 and len(lanes) == 4:
+        box = box_of(memories[0].getBBox())
+        gap = (lanes["u_lane1"][1] - lanes["u_lane0"][3]) + 2 * HALO_UM * unit
+        row_height = block.getRows()[0].getSite().getHeight() if block.getRows() else unit
+        needed = (box[3] - box[1]) - gap - 2 * row_height
+        covered = {}
+        for side, (low, high) in (("west", (lanes["u_lane0"][2], box[0])), ("east", (box[2], lanes["u_lane2"][0]))):
+            spans = [box_of(row.getBBox()) for row in block.getRows()]
+            spans = [r for r in spans if low <= r[0] and r[2] <= high and box[1] <= r[1] and r[3] <= box[3]
+                     and r[2] - r[0] >= MIN_ROW_UM * unit]
+            covered[side] = sum(r[3] - r[1] for r in spans)
+        check("strip rows", all(c >= needed for c in covered.values()),
+              ", ".join(f"{side} {c / unit:.1f} um" for side, c in covered.items()),
+              ", ".join(f"{side} {c / unit:.1f} um" for side, c in covered.items())
+              + f" of rows at least {MIN_ROW_UM} um wide beside the memory, {needed / unit:.1f} um needed")
 
     # keep-outs: no row and no placed cell within a macro's halo
     halo = HALO_UM * unit - 1

@@ -23,7 +23,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFO
 #   13,883 x 1.080 x 1.085 + 1,732 = 18,000 um2 at 54%, so 33,334 um2 = (w - 0.864) x (h - 1.08)
 # The top is two lanes and the 46 um spine wide, and the 30 um south band, two lanes, the 10 um channel and a 2 um
 # margin tall. A top of 1.7:1 then needs 42 + 2h = 1.7 x (2w + 46), so h = 1.7 w + 18.1. Both together give
-# w = 135.54 um (2,510 sites) and h = 248.67 um (921 rows), and a top of 317.1 x 539.3 um. The netlist in use
+# w = 135.54 um (2,510 sites) and h = 248.67 um (921 rows), and a top of 317.1 x 539.3 um (329.1 um wide since
+# the spine became 58 um, at 1.64). The netlist in use
 # keeps the map, because without it placement missed by 113 ps. It synthesizes to 14,152 um2 and placed at 50.9%,
 # which puts the routed lane near 54.8%.
 export DIE_AREA = 0 0 135.54 248.67

@@ -32,21 +32,14 @@ set east_left [um [[[role_macro lane2] getBBox] xMin]]
 place_blockage 0 $south_top $west_right $north_bottom
 place_blockage $east_left $south_top $die_width $north_bottom
 
-# Across the channels' height only the spine takes cells, so those rows are cut back to the spine. Their taps and
-# end caps would otherwise stand on the channels' blockages and fail the placement check.
-set block [ord::get_db_block]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set spine_left [dbu $west_right]
-set spine_sites [expr {([dbu $east_left] - $spine_left) / $site_width}]
-foreach row [$block getRows] {
+# Across the channels' height no row is kept. Outside the spine their taps and end caps would stand on the
+# channels' blockages and fail the placement check. In the spine the gap keeps the boundary between the south and
+# north stations' clock regions off the rows, so that no two neighbouring flops hang on different stations' taps.
+foreach row [[ord::get_db_block] getRows] {
   set box [$row getBBox]
-  if {[um [$box yMin]] < $south_top || [um [$box yMax]] > $north_bottom} continue
-  set name [$row getName]
-  set site [$row getSite]
-  set orient [$row getOrient]
-  set y [$box yMin]
-  odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site $spine_left $y $orient HORIZONTAL $spine_sites $site_width
+  if {[um [$box yMin]] >= $south_top && [um [$box yMax]] <= $north_bottom} {
+    odb::dbRow_destroy $row
+  }
 }
 
 foreach role {lane0 lane1 lane2 lane3 above_line} {

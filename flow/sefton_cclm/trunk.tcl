@@ -81,31 +81,36 @@ puts "clock: $gates clock gates to ICGx4"
 # (240 ps) below a tap, and over 400 ps below a clock gate. A clock gate drives one BUFx24 branch of its own,
 # as a register tap does, so that its gated branch is made of the same stages as the registers' tree and
 # stays aligned with it at the fast corner as well.
-# A group is cut at its widest gap instead of its middle where the gap is over 20 um, so that no leaf serves
-# registers on both sides of the memory, as the queues of the north lanes have.
+# A group is cut at its widest gap on either axis instead of its middle where the gap is over 20 um, so that no
+# leaf serves registers on both sides of the memory, in its strips or the queues of the north lanes.
 proc bisect {items size} {
   if {[llength $items] <= 1} {
     return [list $items]
   }
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $items]
-  set cut [expr {[llength $sorted] / 2}]
+
   set widest 0
-  for {set index 1} {$index < [llength $sorted]} {incr index} {
-    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set widest_index $index
+  foreach axis {1 2} {
+    set sorted [lsort -integer -index $axis $items]
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+        set split $sorted
+      }
     }
   }
-  if {$widest > [dbu 20.0]} {
-    set cut $widest_index
-  } elseif {[llength $items] <= $size} {
-    return [list $items]
+  if {$widest <= [dbu 20.0]} {
+    if {[llength $items] <= $size} {
+      return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set split [lsort -integer -index $axis $items]
+    set cut [expr {[llength $split] / 2}]
   }
-  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $size] [bisect [lrange $sorted $cut end] $size]]
+  return [concat [bisect [lrange $split 0 [expr {$cut - 1}]] $size] [bisect [lrange $split $cut end] $size]]
 }
 
 proc build_local_tree {net name {levels 0}} {
