@@ -4,6 +4,13 @@ read_db $::env(ECO_ODB)
 
 # a session of its own starts with every cell allowed, so the flow's list is set as in its stages
 set_dont_use $::env(DONT_USE_CELLS)
+
+# wire RC as the flow's stages set it, for the nets that the repair changes
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 source $::env(FLOW_LIB)/util.tcl
 source $::env(FLOW_LIB)/eco.tcl
 
@@ -69,8 +76,7 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $
   # a route capped at some iteration is repaired under the same cap
   set route_args {}
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  detailed_route -output_drc $::env(ECO_OUTPUT)_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}$route_args
+  detailed_route -output_drc $::env(ECO_OUTPUT)_drc.rpt -verbose 1 {*}$route_args
   filler_placement $::env(FILL_CELLS)
   global_connect
   estimate_parasitics -global_routing

@@ -4,6 +4,13 @@ read_db $::env(ECO_IN)
 
 # a session of its own starts with every cell allowed, so the flow's list is set as in its stages
 set_dont_use $::env(DONT_USE_CELLS)
+
+# wire RC as the flow's stages set it, for the nets that the repair changes
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 source $::env(LEVEL_DIR)/setup.tcl
 source $::env(LEVEL_DIR)/keepout.tcl
 source $::env(FLOW_LIB)/eco.tcl
@@ -58,8 +65,7 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered]} {
 
   set edits [unroute_changed_nets $pins_before]
   global_route -end_incremental
-  detailed_route -output_drc $::env(ECO_OUT).drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  detailed_route -output_drc $::env(ECO_OUT).drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
   estimate_parasitics -global_routing
