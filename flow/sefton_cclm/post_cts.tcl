@@ -321,9 +321,7 @@ set hop_length [dbu 140.0]
 set aclk_hop_ps {77.5 55.6}
 set net [[$block findBTerm aclk] getNet]
 set pin [lindex [[lindex [[$block findBTerm aclk] getBPins] 0] getBoxes] 0]
-set x [$pin xMin]
 set y [expr {[$pin yMin] + [dbu 1.0]}]
-set direction [expr {$x > [[$block getDieArea] dx] / 2 ? -1 : 1}]
 set count 0
 for {set round 0} {$round < 2} {incr round} {
   set gap [lmap corner {slow fast} {expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival aclk $corner]}}]
@@ -338,10 +336,15 @@ for {set round 0} {$round < 2} {incr round} {
       lappend sinks $iterm
     }
   }
+  # The chain's last buffer drives the tree back at the pin, so after an odd number of hops that wire is a hop
+  # too: the last hop of an odd count goes half the way. A whole one left aclk 63 ps after clk at SS (top-24).
+  set x [$pin xMin]
+  set direction [expr {$x > [[$block getDieArea] dx] / 2 ? -1 : 1}]
   for {set stage 0} {$stage < $hops + $stages} {incr stage} {
     set net [add_clock_buffer aclk_delay_$count $net $x $y]
     if {$stage < $hops} {
-      set x [expr {$x + $direction * $hop_length}]
+      set step [expr {$stage == $hops - 1 && $hops % 2 ? $hop_length / 2 : $hop_length}]
+      set x [expr {$x + $direction * $step}]
       set direction [expr {-$direction}]
     }
     incr count
