@@ -50,6 +50,13 @@ set clock_cell BUFx24_ASAP7_75t_L
 set clock_drivers [memory_clock_drivers $clock_cell]
 puts "eco: [llength $clock_drivers] memory clock drivers to $clock_cell"
 
+# Sign-off holds clock pins to 60 ps of slew at TT, which lane-16 passed on 8 register pins (81.8 ps). This session
+# times SS and FF only, and SS slew is the larger, so every leaf over 60 ps at SS takes the largest buffer too.
+set clock_slew_ps 60.0
+set slow_leaves [slow_clock_drivers $clock_cell $clock_slew_ps]
+puts "eco: [llength $slow_leaves] clock drivers over $clock_slew_ps ps to $clock_cell"
+set clock_drivers [lsort -unique [concat $clock_drivers $slow_leaves]]
+
 set edits 0
 if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $clock_drivers]} {
   remove_fillers
@@ -91,8 +98,9 @@ puts $report "setup before [format %.1f $setup_before] ps, after [format %.1f $s
 puts $report "hold before [format %.1f $hold_before] ps, after [format %.1f $hold_after] ps"
 set unbuffered_after [llength [unbuffered_ports]]
 puts $report "unbuffered ports before [llength $unbuffered], after $unbuffered_after"
-set clock_drivers_after [llength [memory_clock_drivers $clock_cell]]
-puts $report "memory clock drivers before [llength $clock_drivers], after $clock_drivers_after"
+set clock_drivers_after [llength [lsort -unique [concat [memory_clock_drivers $clock_cell] \
+  [slow_clock_drivers $clock_cell $clock_slew_ps]]]]
+puts $report "clock drivers to upsize before [llength $clock_drivers], after $clock_drivers_after"
 puts $report "edits $edits"
 puts $report [expr {$setup_after >= 0 && $hold_after >= 0 && !$unbuffered_after && !$clock_drivers_after ? "eco: PASS" : "eco: FAIL"}]
 close $report

@@ -110,3 +110,21 @@ proc memory_clock_drivers {cell} {
   }
   return $drivers
 }
+
+# Buffers that drive a register clock pin whose slew passes the limit, and are not yet of the given cell
+proc slow_clock_drivers {cell limit_ps} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $limit_ps} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[$iterm getIoType] eq "OUTPUT" && [string match BUF* $master] && $master ne $cell
+          && [lsearch -exact $drivers $driver] < 0} {
+        lappend drivers $driver
+      }
+    }
+  }
+  return $drivers
+}
