@@ -206,5 +206,34 @@ items, as on lane-15.
 The scan ports still meet logic with no buffer (scan_in[0] and [1], scan_out[0] to [3]). The short and the
 routing markers are the router's own open violations after the capped iteration 4.
 
+ECO round, not finished
+-----------------------
+
+The ECO script had never run through on a routed lane. Its first two attempts here stopped on faults of the script
+(fixed in 0f2887e)::
+
+   [ERROR RSZ-0089] Could not find a resistance value for any corner. Cannot evaluate max wire length for buffer.
+   [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The session read the database without the flow's wire RC, and called the router with options that it no longer
+takes. With both fixed, the third attempt (10 threads) repaired the lane and reached the detailed route::
+
+   eco: before, setup -74.1 ps, hold -10.1 ps
+   eco: unbuffered ports {scan_in[0]} {scan_in[1]} {scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]}
+   eco: 8 memory clock drivers to BUFx24_ASAP7_75t_L
+   [INFO RSZ-0051] Resized 47 instances: 10 up, 0 up match, 0 down, 37 VT
+       final |  ...  |    0.088 |    -4227.0 |        0.0 |      0 | u_transform/u_vertical/even_sum\[17\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 534 hold buffers.
+   eco: 3140 nets to route again
+
+The slacks of the repair are estimates: the nets that it changes have no extracted parasitics and are timed
+without wire (``EST-0027``), while the others keep the SPEF. The router took 5 minutes for the first 10% of its
+first iteration, at 19 GB, slower than the route of the whole lane (2 minutes at 14 threads, 12 GB), and was
+stopped to give the machine to the top's detailed route. A fourth attempt, with every clock leaf over 60 ps of
+slew at SS upsized as well (881ab2b, 6 leaves beside the 8 memory leaves), repaired the same way (535 hold
+buffers, 3,185 nets to route again) at 4 threads and was stopped in the router's pin access, because its
+first iteration alone would have run past the end of the session. The ECO round of the lane must start a
+session, alone on the machine.
+
 Not done on this database: the ECO round, the views from its database, and the scan and four-state simulations
 on this netlist.

@@ -41,3 +41,7 @@ lane-16,cclm_lane,375c1ea,final (routed; capped after iteration 4 at 14 threads;
 top-19,sefton_cclm,b826e28,clock tree (lane-16 global-route views; stopped in global route),-93.9,-5132.3,-25.5,,,,
 top-20,sefton_cclm,412cc18,clock tree (lane-16 global-route views; top trunk with the first round at the full gap; stopped in global route),-68.6,-1477.1,-16.0,,,,
 top-21,sefton_cclm,412cc18,clock tree (lane-16 global-route views; top trunk; global route stopped with overflow 9938 in its 20th extra iteration),-72.1,-1538.7,-19.7,9938,,,
+top-23,sefton_cclm,78c7c7c,sign-off run without its DRC deck (lane-16 routed views; spine 58 um; routed clean in 7 iterations at 10 threads; no ECO round),-52.2,-774.5,-17.2,0,0,,
+top-24,sefton_cclm,7db92a0,global route (lane-16 routed views; spine 58 um without rows across the channels; aclk 62.9 ps after clk; not routed),-38.1,,-5.9,0,,,
+top-25,sefton_cclm,2de2242,global route (top-24's placement; aclk chain with its odd hop halved; not routed),-38.0,,-1.1,0,,,
+lane-16-eco,cclm_lane,881ab2b,ECO repair only (router stopped in its first iteration and in its pin access; no database),,,,,,,

@@ -16,16 +16,16 @@ sefton_cclm,bench_pair_cycles,602.7
 sefton_cclm,bench_pair_cycles_lane0,600.8
 sefton_cclm,bench_pair_cycles_lane1,601.5
 sefton_cclm,bench_pair_cycles_lane2,602.7
-sefton_cclm,cell_area_um2,8420.26
-sefton_cclm,core_area_um2,170885
-sefton_cclm,die_area_um2,171056
+sefton_cclm,cell_area_um2,7816.09
+sefton_cclm,core_area_um2,177375
+sefton_cclm,die_area_um2,177552
 sefton_cclm,excepted_endpoints,4
 sefton_cclm,exceptions,7
-sefton_cclm,hold_slack_ns,-0.117307
+sefton_cclm,hold_slack_ns,-0.017233
 sefton_cclm,max_delays_ns,2.727
 sefton_cclm,period_ns,0.909
-sefton_cclm,power_mw,418.345
-sefton_cclm,setup_slack_ns,-0.313256
-sefton_cclm,synth_cells,33871
-sefton_cclm,timed_endpoints,55104
-sefton_cclm,wire_length_um,576089
+sefton_cclm,power_mw,424.799
+sefton_cclm,setup_slack_ns,-0.052163
+sefton_cclm,synth_cells,34212
+sefton_cclm,timed_endpoints,55972
+sefton_cclm,wire_length_um,538547

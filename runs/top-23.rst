@@ -1,0 +1,208 @@
+top-23 to top-25: the 58 um spine, on the routed lane's views
+=============================================================
+
+top-21's global route overflowed in the spine just below the above-line memory, where the tree stage's hold
+repair had filled the rows with delay cells (runs/top-19). The spine is now 58 um wide (78c7c7c, review row F16), so
+the strips beside the memory hold rows of 14.796 um between the halos. These runs rebuild the top on it from the
+synthesis of top-21 (the RTL of 6e1ab4e), on the views of the routed lane of lane-16 (clock tree path 395.7 to
+509.7 ps at SS), each on a machine shared with the lane's own runs.
+
+* top-23: the floorplan of 78c7c7c, which cut the rows across the channels' height back to the spine.
+* top-24: the floorplan of 7db92a0, after the review of the change. No row is kept across the channels' height, so
+  that the boundary between the two stations' clock regions stays off the rows, and the tree's leaves are cut at a
+  gap of over 20 um on either axis. The floorplan check's new strip rows item passes it (156.6 um of rows a side)
+  and fails top-21's floorplan (none).
+* top-25: top-24's placement, with the tree stage of 2de2242.
+
+Tree stage
+----------
+
+::
+
+   top-23  clock: mean arrival clk 828.7 ps, aclk 834.4 ps, clk registers 371.7 to 850.7 ps, 90% within 814.4 to 841.7 ps
+   top-24  clock: 1 aclk 112.7 ps slow, 74.9 ps fast before clk, 1 hops and 2 stacked stages
+           clock: mean arrival clk 835.9 ps, aclk 898.8 ps, ...
+   top-25  clock: 1 aclk 112.7 ps slow, 74.9 ps fast before clk, 1 hops and 2 stacked stages
+           clock: mean arrival clk 835.9 ps, aclk 830.1 ps, ...
+
+The tree is about 60 ps shorter than on the global-route views of top-21, as the routed lane's views predicted.
+In top-24 the second balancing round of ``aclk`` overshot by 63 ps. Its chain ends where its last hop ends, and the
+wire from there back to the tree at the pin is one more hop than the chain was sized for whenever the count is
+odd (top-17's five hops overshot by 65 ps in the same way). Since 2de2242 the last hop of an odd count goes half
+the way, and the same round in top-25 lands ``aclk`` 5.8 ps before ``clk`` at SS and 6.1 ps at FF.
+
+.. list-table:: Tree stage (placement parasitics)
+   :header-rows: 1
+
+   * -
+     - top-21 (46 um)
+     - top-23
+     - top-24
+     - top-25
+   * - mean arrival of clk, SS / FF
+     - 895.3 / 570.0 ps
+     - 828.7 / 525.5 ps
+     - 835.9 / 529.2 ps
+     - 835.9 / 529.2 ps
+   * - aclk after clk, SS
+     - -1.3 ps
+     - 5.7 ps
+     - 62.9 ps
+     - -5.8 ps
+   * - setup after repair (endpoints)
+     - -72.1 ps (60)
+     - -21.6 ps (2)
+     - -24.5 ps (4)
+     - -24.5 ps (3)
+   * - hold endpoints before repair, WNS after
+     - 2,410, -19.7 ps
+     - 3,517, -1.5 ps
+     - 3,618, +5.0 ps
+     - 3,631, +5.0 ps
+   * - delay cells in the database
+     - 2,612
+     - 2,054
+     - 2,530
+     - 2,411
+
+The delay cells are counted in each tree database. The repair's own summary line gives only its last pass
+(``Inserted 26 hold buffers`` in top-23). Measured across the full width of the spine (58 um, memory included),
+the rows at y 160 to 200 um hold 62 to 64% cells in top-23's tree database. In top-21 the same rows held 80% of
+the 46 um spine's rows, and the rows beside the memory held none, against 15 to 35% now.
+
+Global route
+------------
+
+Pin access took 8 minutes (36 in top-21). Every run routed without overflow after one extra iteration::
+
+   top-23  Total  5967005  928221  15.56%  0 / 0 / 0     [INFO GRT-0018] Total wirelength: 621526 um
+   top-24  Total  5968496  930868  15.60%  0 / 0 / 0     [INFO GRT-0018] Total wirelength: 623386 um
+   top-25  Total  5968496  930646  15.59%  0 / 0 / 0     [INFO GRT-0018] Total wirelength: 623216 um
+
+The hook after global routing ran to its end for the first time, in 8.3 minutes on top-23.
+
+.. list-table:: Global route, before and after the hook's repair (global-route parasitics)
+   :header-rows: 1
+
+   * -
+     - top-23
+     - top-24
+     - top-25
+   * - setup before / after
+     - -40.4 / -40.5 ps
+     - -45.4 / -38.1 ps
+     - -44.8 / -38.0 ps
+   * - hold before / after
+     - -21.9 / +0.9 ps
+     - -10.0 / -5.9 ps
+     - -10.8 / -1.1 ps
+   * - delay cells added
+     - 823
+     - 634
+     - not counted
+
+The setup misses that remain are the lanes' ``scan_in`` in ``func`` and the chroma input's skid registers. Timed
+again on top-23's database (placement parasitics), the worst is a lockup latch::
+
+   Startpoint: scan_lockup_chain2_lane2 (negative level-sensitive latch clocked by clk)
+                         454.5  454.5   clock clk (fall edge)
+        1    1.3   12.3   28.1  551.7 v clock_align_top_1/Y (BUFx12_ASAP7_75t_L)
+        ...
+       16    9.5   18.9   39.5 1547.9 v clock_leaf_south_registers_92/Y (BUFx12_ASAP7_75t_L)
+        1    1.9   22.6   49.3 1597.9 v scan_lockup_chain2_lane2/Q (DLLx1_ASAP7_75t_SL)
+                               -68.4   slack (VIOLATED)
+
+A lockup latch opens on the falling edge of ``clk``. The top's chains of stacked BUFx12 take 28 ps a stage on a
+falling edge at SS against 21 ps on a rising one, and the latch hangs below about 30 of them, so it opens 264 ps
+later than its registers' rising edge plus half a period (a clock network delay of 1,094 ps on the falling edge,
+against the registers' mean of 829 ps on the rising one). The lane's ``scan_in`` then changes too late in ``func``.
+The latches need a clock that reaches them through fewer stacked stages, which no run here has tried.
+
+Detailed route
+--------------
+
+top-23 was routed, at 10 threads, beside the lane's sign-off run. Its route was done before top-24 and top-25 had
+reached their global route, so it carries the floorplan of 78c7c7c and the tree stage before 2de2242. ::
+
+   [INFO DRT-0199]   Number of violations = 14954.
+   [INFO DRT-0199]   Number of violations = 1774.
+   [INFO DRT-0199]   Number of violations = 1004.
+   [INFO DRT-0199]   Number of violations = 34.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 538547 um.
+   Elapsed time: 57:50.82[h:]min:sec. ... Peak memory: 25209524KB.
+
+The route is clean after seven iterations in 58 minutes (top-15: 6 violations after five, 72 minutes).
+
+Final stage and sign-off
+------------------------
+
+The fill, the flow's final report and the GDS merge with the routed lane of lane-16 took 8 minutes. The database,
+GDS and SPEF went to ``build/sefton_cclm`` (top-15's were set aside), and the sign-off ran at 6 jobs without its
+DRC deck, as ``make top-signoff`` runs it, and recorded its figures::
+
+   SIGNOFF FAIL sefton_cclm (not signed off): 18 passed; failed: macros, routing, lvs, clocks;
+     open: equiv, rtl, ir, slack, electrical, levels
+
+The four failures are pending rows with nothing left to fail: the routing check, LVS, the clocks check (port
+register skew) and the macro check now pass, and their rows are removed.
+
+.. list-table:: Sign-off of the routed top, top-15 against top-23
+   :header-rows: 1
+
+   * - check
+     - top-15 (46 um spine, old arbiter, lane-12's views)
+     - top-23 (58 um spine, lane-16's routed views)
+   * - setup at SS
+     - -313.3 ps, 989 endpoints
+     - -52.2 ps, 63 endpoints (coefficient collector's read pointer into the coefficient output register)
+   * - hold at FF
+     - -114.4 ps, 3,281 endpoints
+     - -8.0 ps in func (108 endpoints, south station into the coefficient collector's queue), -17.2 ps in
+       scan_shift (``axi_arvalid`` into ``axi_arready``)
+   * - slew over 320 ps
+     - 523 pins at SS
+     - 60 at SS, 49 at TT, 79 at FF
+   * - port register skew
+     - 48.3 ps against 45.5 ps
+     - passes
+   * - routing check, LVS
+     - 3 markers, 1 short
+     - pass
+   * - VDD drop (top's share 2.0%)
+     - 2.06%
+     - 4.57%
+   * - wire length
+     - 576,089 um
+     - 538,547 um
+
+The drop on VDD is local: 147 of 160,046 nodes are over 2%, all on the first row at the ``clk`` and ``aclk`` pins
+(x 217 to 221 um, y 0.54 um), where the clock trunk's first buffer, the ten stacked stages ahead of the top
+trunk and the stacked stages of the ``aclk`` chain stand together::
+
+   aclk_delay_2       VDD  M1  218.9160  0.5400  0.667983
+   clock_align_top_0  VDD  M1  218.8080  0.5400  0.667983
+   clock_align_top_3  VDD  M1  217.9440  0.5400  0.668067
+   clock_trunk_0      VDD  M1  219.6720  0.5400  0.668365
+
+These are buffers that switch on every clock edge, packed into one row at the die's edge. The chains need to
+stand higher in the band, nearer the bumps' straps. The IR sum is then 5.21% on VDD (lane 0.63%), over the 3%.
+The equivalence and rtl checks differ only at the lanes' 12 scan inputs behind the lockup latches, and the rtl
+check leaves 168 registers undecided (the above-line memory's error counters among them).
+
+Own checks on the routed top: the floorplan check passes all 20 items (12 lockup latches, chains 4 and 5 of 6,644
+and 6,645 flops), SLVT is 21.3% of 39,919 cells, the channels are 10.002 um and the 542 pins are in the pin
+list's order; the register-stage counts give 4 and 5 cycles each way.
+
+.. image:: top-23-route.png
+   :width: 40%
+
+The picture is the flow's own routing view of the final stage, reduced, with the lanes drawn as their abstracts.
+
+Not done
+--------
+
+No ECO round ran at the top, the DRC deck was not run, and the scan and four-state simulations were not run on
+this netlist. top-24 and top-25, which carry the committed floorplan and tree stage, were not routed.
