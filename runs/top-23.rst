@@ -178,9 +178,11 @@ register skew) and the macro check now pass, and their rows are removed.
      - 576,089 um
      - 538,547 um
 
-The drop on VDD is local: 147 of 160,046 nodes are over 2%, all on the first row at the ``clk`` and ``aclk`` pins
-(x 217 to 221 um, y 0.54 um), where the clock trunk's first buffer, the ten stacked stages ahead of the top
-trunk and the stacked stages of the ``aclk`` chain stand together::
+The drop on VDD is mostly local: 145 of the 147 nodes over 2% (of 160,046) lie on the first row near the ``clk``
+and ``aclk`` pins (x 198 to 234 um, y 0.54 um), and the worst at x 217 to 221 um, where the clock trunk's first
+buffer, the ten stacked stages ahead of the top trunk and the stacked stages of the ``aclk`` chain stand together.
+The other two are the lane pins of ``u_lane1`` and ``u_lane0`` at (67.8, 411.6) and (67.8, 152.9) um, at 2.12% and
+2.08%, where top-15 read 2.06%::
 
    aclk_delay_2       VDD  M1  218.9160  0.5400  0.667983
    clock_align_top_0  VDD  M1  218.8080  0.5400  0.667983
