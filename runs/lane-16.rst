@@ -232,8 +232,17 @@ first iteration, at 19 GB, slower than the route of the whole lane (2 minutes at
 stopped to give the machine to the top's detailed route. A fourth attempt, with every clock leaf over 60 ps of
 slew at SS upsized as well (881ab2b, 6 leaves beside the 8 memory leaves), repaired the same way (535 hold
 buffers, 3,185 nets to route again) at 4 threads and was stopped in the router's pin access, because its
-first iteration alone would have run past the end of the session. The ECO round of the lane must start a
-session, alone on the machine.
+first iteration alone would have run past the end of the session. A fifth, at 8 threads once the top's route was
+done, reached 20% of the router's first iteration::
+
+   Completing 10% with 0 violations.    elapsed time = 00:07:06, memory = 18610.27 (MB).
+   Completing 20% with 0 violations.    elapsed time = 00:13:54, memory = 31214.93 (MB).
+
+That is about 3.5 times slower than the route of the whole lane and 1.5 times its memory (21.6 GB at 20% at 14
+threads), so its peak would have passed the machine's 47 GB. It was stopped before it could take the other runs
+down with it. Whether the router kept the wires of the unchanged nets, or routed every net again over them,
+is not known. The ECO round of the lane must start a session, alone on the machine, with that question answered
+first on a smaller case.
 
 Not done on this database: the ECO round, the views from its database, and the scan and four-state simulations
 on this netlist.

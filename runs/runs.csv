@@ -44,4 +44,4 @@ top-21,sefton_cclm,412cc18,clock tree (lane-16 global-route views; top trunk; gl
 top-23,sefton_cclm,78c7c7c,sign-off run without its DRC deck (lane-16 routed views; spine 58 um; routed clean in 7 iterations at 10 threads; no ECO round),-52.2,-774.5,-17.2,0,0,,
 top-24,sefton_cclm,7db92a0,global route (lane-16 routed views; spine 58 um without rows across the channels; aclk 62.9 ps after clk; not routed),-38.1,,-5.9,0,,,
 top-25,sefton_cclm,2de2242,global route (top-24's placement; aclk chain with its odd hop halved; not routed),-38.0,,-1.1,0,,,
-lane-16-eco,cclm_lane,881ab2b,ECO repair only (router stopped in its first iteration and in its pin access; no database),,,,,,,
+lane-16-eco,cclm_lane,881ab2b,ECO repair only (router stopped three times in its first iteration or pin access; 31.2 GB at 20% of the first iteration at 8 threads; no database),,,,,,,

@@ -60,7 +60,7 @@ Closed at this commit:
 - The project's own checks: SLVT share, lane utilization, channels, pin order, register-stage latencies and the IR sum (`make checks`, each shown failing on a doctored input by `make checks-doctored`), the scan shift and four-state simulations (`make scan-sim`, `make four-state`, shown failing by `make scan-doctored`), flat timing over both levels (`make flat-timing`), and `make signoff`, which chains the rebuild, sign-off and all of these.
 
 Open:
-- The lane's ECO round has not run through (runs/lane-16). Its first two attempts stopped on faults of the script, fixed in 0f2887e (no wire RC in the session, router options it no longer takes). The third repaired the lane (setup +0.1 ps and hold +10.5 ps on the repair's own estimate, 534 hold buffers, 6 scan ports buffered, 8 memory clock leaves upsized, 3,140 nets to route again) and was stopped in the router, which ran slower than the whole lane's route (5 minutes for 10% of its first iteration at 10 threads, 19 GB), to give the machine to the top's route. The round's repair times the nets that it changes without wire (`EST-0027`). It must run alone at the start of a session.
+- The lane's ECO round has not run through (runs/lane-16). Its first two attempts stopped on faults of the script, fixed in 0f2887e (no wire RC in the session, router options it no longer takes). The third repaired the lane (setup +0.1 ps and hold +10.5 ps on the repair's own estimate, 534 hold buffers, 6 scan ports buffered, 8 memory clock leaves upsized, 3,140 nets to route again) and was stopped in the router, which ran slower than the whole lane's route (5 minutes for 10% of its first iteration at 10 threads, 19 GB), to give the machine to the top's route. Run again at 8 threads after that route, the router reached 20% of its first iteration in 14 minutes at 31.2 GB, about 3.5 times slower than the whole lane's route and 1.5 times its memory, and was stopped before its peak passed the machine's 47 GB. Whether it kept the unchanged nets' wires is not known. The round's repair times the nets that it changes without wire (`EST-0027`). It must run alone at the start of a session.
 - Lane sign-off misses on lane-16 before any ECO round (signoff/pending): setup -74.1 ps at SS (101 endpoints, transpose B's write data), hold -10.1 ps at FF (6 endpoints), 27 pins over the slew limit at SS, scan_in[0] and [1] and scan_out[0] to [3] with no port buffer, 8 register clock pins over 60 ps of slew at TT (81.8 ps, u_downsample), the router's 18 open violations (13 routing markers, 1 LVS short joining VDD and two nets) and the size limit. The ECO script now upsizes every clock leaf over 60 ps at SS as well (881ab2b).
 - Top sign-off misses on top-23 before any ECO round (signoff/pending): setup -52.2 ps at SS (63 endpoints), hold -8.0 ps at FF in func and -17.2 ps in scan_shift, 60 pins over the slew limit at SS and scan_out[4] without a port buffer, the lanes' 12 scan inputs behind the lockup latches in the equivalence and rtl checks (where rtl also leaves 168 registers undecided, the above-line memory's error counters among them), the lane's own verdict (levels), and the VDD drop. The top's ECO round has not run, and its DRC deck was not run.
 - The top's VDD drop is 4.57% against its 2.0% share, on the first row at the `clk` and `aclk` pins, where the clock trunk's first buffer, the ten stacked stages ahead of the top trunk and the `aclk` chain's stacked stages stand together (runs/top-23), so the IR sum misses too (5.21% on VDD). The lane pins of `u_lane1` and `u_lane0` read 2.12% and 2.08%. The chains need to stand apart and off the edge row; no run has tried it.
