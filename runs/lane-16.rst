@@ -244,5 +244,5 @@ down with it. Whether the router kept the wires of the unchanged nets, or routed
 is not known. The ECO round of the lane must start a session, alone on the machine, with that question answered
 first on a smaller case.
 
-Not done on this database: the ECO round, the views from its database, and the scan and four-state simulations
-on this netlist.
+The scan shift simulation (four chains of 4,037 and 4,038 flops) and the four-state simulation after reset pass
+on this routed netlist. Not done on this database: the ECO round and the views from its database.

@@ -206,5 +206,9 @@ The picture is the flow's own routing view of the final stage, reduced, with the
 Not done
 --------
 
-No ECO round ran at the top, the DRC deck was not run, and the scan and four-state simulations were not run on
-this netlist. top-24 and top-25, which carry the committed floorplan and tree stage, were not routed.
+The scan shift simulation passes on the routed netlists of top-23 and lane-16 (chains 0 to 3 of 16,149 and
+16,153 cycles through the four lanes and their lockup latches, chains 4 and 5 of 6,644 and 6,645 flops), and so
+does the four-state simulation after reset.
+
+No ECO round ran at the top and the DRC deck was not run. top-24 and top-25, which carry the committed floorplan
+and tree stage, were not routed.

@@ -28,8 +28,8 @@ Figures come from the commits and runs named in each row. Runs are recorded in `
 | top outline | near 1.7:1 | 329.1 x 539.5 um, 1.64, with the spine widened from 46 to 58 um after RTL freeze (review row F16); 317.1 x 539.5 um, 1.70, before | top-23, top-07 |
 | pin order | as doc/pinlist.csv | 542 pins in order on the south edge of the routed top | top-23 (`make checks`) |
 | global routing | no overflow | lane 0 (lane-15, lane-16); top 0 on the 58 um spine after one extra iteration (top-23 to top-25), where top-21 on the 46 um spine overflowed below the above-line memory (9,938 after 20 extra iterations, stopped) | lane-16, top-21, top-23 |
-| scan shift through every chain | passes | passes at both levels, the lane on its routed netlist (four chains of 4,037 and 4,038 flops, stitched along the clock tree); chains 0 to 3 of the top end at a register in the south band (16,161 and 16,165 cycles) | `make scan-sim` on the routed lane of lane-15 and a placed top at ced6ddb |
-| four-state simulation after reset | no control output unknown | passes at both levels | `make four-state` on the routed lane of lane-15 and a placed top at ced6ddb |
+| scan shift through every chain | passes | passes at both levels on the routed netlists: the lane's four chains of 4,037 and 4,038 flops, and the top's chains 0 to 3 through the four lanes and three lockup latches each to their end registers (16,149 and 16,153 cycles) and its own chains 4 and 5 (6,644 and 6,645 flops) | `make scan-sim` on lane-16 and top-23 |
+| four-state simulation after reset | no control output unknown | passes at both levels on the routed netlists | `make four-state` on lane-16 and top-23 |
 | flat timing over both levels | every lane port on its budget in all four placements | on extracted parasitics of both routed levels before any ECO round: setup -313.3 ps at SS inside the top, hold -117.3 ps; every path across a lane edge meets setup at SS, 3,378 port figures miss the trial budgets of 35% (the north lanes' inputs need up to 565 ps outside). Budgets per port group derived from it are written (a874810, doc/integration.rst). With the lane of lane-15 in the same top, 1,405 port figures miss them, none of them a functional setup: input and output hold at the lane edges (up to 66 ps at SS), because the top was balanced to lane-12's insertion delay, 76 ps shorter than lane-15's, and the scan ports, which now have budgets of their own (1329e7a). flat-02's `scan_shift` sessions timed only the flops outside clock gates (see Open) | flat-01, flat-02 |
 | static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 0.63% on VDD and 0.72% on VSS at sign-off; top 4.57% on VDD at sign-off (1.41% on VSS), 145 of the 147 nodes over 2% on the first row at the clock pins and the others at the pins of `u_lane1` and `u_lane0` (2.12% and 2.08%); summed 5.21% on VDD, over the 3%, and 2.12% on VSS (`scripts/check_ir_sum.py`) | lane-16, top-23 |
 | detailed routing, DRC, LVS, antennas | clean | lane routed through five router iterations, capped after iteration 4 with 18 open violations (3 h 54 min at 14 threads, 44.4 GB); at its sign-off the routing check has 13 markers and LVS 1 short from them, and the DRC deck finds no marker on the 73 of 364 windows it judges (lane-15: 4,327 markers, 109 shorts, 35 deck markers); top routed clean in seven iterations (58 min at 10 threads, 25.2 GB), and its routing check and LVS pass at sign-off; the top's DRC deck was not run; the kit has no antenna rules | lane-16, top-23 |
