@@ -1,7 +1,7 @@
 Sefton-CCLM design review
 =========================
 
-The plan of the design was reviewed against the project's requirements before design work, by working concrete cases through it. Rows R1 to R13 are the faults of the first review and S1 to S6 the cases of a second review. Rows F1 to F5 were found while the specification was written, F6 to F8 once the RTL and the testbenches existed, F9 to F12 in the first runs of the flow, F13 and F15 in the timing of the placed and routed top, F14 in the detailed route of the lane, and F16 in the global route of the top. Each row gives the failing case, its severity, the fix and its state, and the committed test or run that checks it, or says that none does yet.
+The plan of the design was reviewed against the project's requirements before design work, by working concrete cases through it. Rows R1 to R13 are the faults of the first review and S1 to S6 the cases of a second review. Rows F1 to F5 were found while the specification was written, F6 to F8 once the RTL and the testbenches existed, F9 to F12 in the first runs of the flow, F13 and F15 in the timing of the placed and routed top, F14 in the detailed route of the lane, F16 in the global route of the top, and F17 in the timing and IR drop of the routed top. Each row gives the failing case, its severity, the fix and its state, and the committed test or run that checks it, or says that none does yet.
 
 Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` and ``top`` is ``tb/sefton_cclm_tb.sv``, a run is its ``+test`` value and a case is a folder under ``tests/cases``. Model tests are functions in ``tests/test_model.py``. Every output beat of a testbench run is compared in order with the beat that the reference model gives for its case.
 
@@ -189,3 +189,8 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - serious
      - Fixed in the floorplan, to be confirmed by the global route of run top-23. The spine is 58 um wide, so the strips between the memory's halo and the lanes' halos hold rows of 14.8 um, above the tap rule's 14 um, about 4,600 um2 of rows in all. No row is kept across the channels' height, so the boundary between the south and north stations' clock regions stays off the rows, and the tree's leaves are cut at any gap of over 20 um on either axis, so that no leaf serves both strips. The top grows from 317.1 to 329.1 um wide and its ratio falls from 1.70 to 1.64. The channels between the lanes stay at 10.0 um, the stream pins stay centred under the spine, and the M9 grid gains a column of ``VSS`` bumps (104 of each rail). A hold budget on the lanes' outputs, which would keep the delay inside the lane, was not taken, because it would change the lane's budgets and views after the lane was routed.
      - floorplan check of the top (its strip rows item fails the 46 um floorplan of run top-21), run top-23 (global route of the top on the routed lane's views)
+   * - F17
+     - The lockup latches open on the falling edge of ``clk``. The top's chains of stacked BUFx12 take 28 ps a stage on a falling edge at SS against 21 ps on a rising one, and a latch below about 30 of them on a register leaf opens 264 ps after its registers' edge plus half a period (run top-23: a falling-edge network delay of 1,094 ps against the registers' mean of 829 ps on the rising edge). The receiving lane's ``scan_in`` then misses setup in ``func``, by 68.4 ps at ``u_lane2`` on placement parasitics. The same chains, stacked at one point at the ``clk`` and ``aclk`` pins, put about 35 buffers that switch on every edge into the first rows, where VDD drops 4.57% against the top's 2.0% share.
+     - serious
+     - Fixed in the tree stage, not yet routed. Each latch is hung after the tree on the clock net within 80 um whose falling edge at SS arrives nearest the registers' mean rising arrival (within 0.5 ps on top-25's placement), and its closing edge comes earlier by the same asymmetry, which the latch's input path meets. Each stacked stage of a chain stands two rows above the one before instead of at one point.
+     - tree stage and global route of run top-26 (setup met at the tree stage, the latches' inputs the worst at 0 ps); the IR drop must be judged on a routed top, which no run has yet

@@ -36,7 +36,10 @@ proc chain_mix {gap hop} {
 }
 
 # A chain ahead of one clock input: hops back and forth along one axis across the input's location, then
-# stacked stages where the last hop ends, for the legalizer to spread.
+# stacked stages where the last hop ends, each two rows above the one before. Stacked at one point, the chains at
+# the clock pins put about 35 buffers that switch on every edge into a few sites of the first rows, and VDD
+# dropped 4.57% there (top-23).
+set ::stack_step [dbu 0.54]
 proc delay_clock_mix {iterm name hops stages length axis} {
   if {$hops + $stages <= 0} {
     return 0
@@ -49,7 +52,8 @@ proc delay_clock_mix {iterm name hops stages length axis} {
       set offset [expr {$hops ? $side * $length / 2 : 0}]
       set side [expr {-$side}]
     }
-    set at [expr {$axis eq "x" ? [list [expr {$x + $offset}] $y] : [list $x [expr {$y + $offset}]]}]
+    set rise [expr {$stage > $hops ? ($stage - $hops) * $::stack_step : 0}]
+    set at [expr {$axis eq "x" ? [list [expr {$x + $offset}] [expr {$y + $rise}]] : [list $x [expr {$y + $offset + $rise}]]}]
     set net [add_clock_buffer ${name}_$stage $net {*}[lmap value $at {expr {round($value)}}]]
   }
   $iterm disconnect
@@ -341,7 +345,8 @@ for {set round 0} {$round < 2} {incr round} {
   set x [$pin xMin]
   set direction [expr {$x > [[$block getDieArea] dx] / 2 ? -1 : 1}]
   for {set stage 0} {$stage < $hops + $stages} {incr stage} {
-    set net [add_clock_buffer aclk_delay_$count $net $x $y]
+    set rise [expr {$stage > $hops ? ($stage - $hops) * $::stack_step : 0}]
+    set net [add_clock_buffer aclk_delay_$count $net $x [expr {$y + $rise}]]
     if {$stage < $hops} {
       set step [expr {$stage == $hops - 1 && $hops % 2 ? $hop_length / 2 : $hop_length}]
       set x [expr {$x + $direction * $step}]
@@ -357,6 +362,51 @@ for {set round 0} {$round < 2} {incr round} {
   global_connect
   clock_tree_timing
 }
+
+# A lockup latch opens on the falling edge, and a stacked BUFx12 takes 28 ps on a falling edge at SS against 21
+# on a rising one, so below a register leaf the latches opened 264 ps after their registers' edge plus half a
+# period (top-23). Each latch hangs on the clock net within 80 um whose falling edge at SS comes nearest the
+# registers' mean rising arrival.
+proc clock_fall_arrival {pin} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] fall 1]
+  if {![dict exists $found clk slow]} {
+    return ""
+  }
+  return [expr {1e12 * [dict get $found clk slow]}]
+}
+set target [mean_clock_arrival clk slow]
+set reach [dbu 80.0]
+set drivers {}
+foreach inst [$block getInsts] {
+  if {![string match clock_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  set time [clock_fall_arrival [get_pins [$inst getName]/Y]]
+  if {$time ne ""} {
+    lappend drivers [list [$output getNet] {*}[centre $output] $time]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  lassign [centre $clock_pin] x y
+  set best ""
+  foreach driver $drivers {
+    lassign $driver net driver_x driver_y time
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
+    if {$best eq "" || abs($time - $target) < abs($best_time - $target)} {
+      set best $net
+      set best_time $time
+    }
+  }
+  if {$best eq ""} {
+    error "clock: no clock net within 80 um of [$inst getName]"
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  puts [format "clock: %s on %s, falling edge %.1f ps at SS against %.1f ps" [$inst getName] [$best getName] \
+    $best_time $target]
+}
+clock_tree_timing
 
 # spread of the registers' arrivals
 set times {}
