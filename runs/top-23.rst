@@ -203,6 +203,42 @@ list's order; the register-stage counts give 4 and 5 cycles each way.
 
 The picture is the flow's own routing view of the final stage, reduced, with the lanes drawn as their abstracts.
 
+top-26: the latches' clock and the spread chains
+------------------------------------------------
+
+top-26 takes top-25's placement through the tree stage of f312343 (review row F17). After
+the tree, each lockup latch is hung on the clock net within 80 um whose falling edge at SS arrives nearest the
+registers' mean rising arrival, and each stacked stage of a chain stands two rows above the one before::
+
+   clock: scan_lockup_chain0_lane1 on clock_align_north_registers_1_7_0_1_net, falling edge 831.4 ps at SS against 831.6 ps
+   clock: scan_lockup_chain0_lane2 on clock_gate_align_91_0_1_net, falling edge 831.5 ps at SS against 831.6 ps
+
+The 37 cells of the chains at the clock pins now stand from y 0.27 to 12.42 um, 4 of them on the first two rows,
+against 0.27 to 2.70 um and 10 in top-23.
+
+.. list-table:: top-25 against top-26
+   :header-rows: 1
+
+   * -
+     - top-25
+     - top-26
+   * - setup after the tree stage's repair
+     - -24.5 ps (``u_lane2/scan_in[2]``)
+     - 0.0 ps (the latches' inputs)
+   * - hold after the tree stage's repair
+     - +5.0 ps
+     - -20.5 ps (the chroma input's skid registers)
+   * - global route overflow, wire
+     - 0, 623,216 um
+     - 0, 621,584 um
+   * - setup, hold after the global-route hook
+     - -38.0, -1.1 ps
+     - -0.03 ps (``u_lane0/scan_in[2]``), -8.1 ps (the chroma input's skid registers)
+
+The lanes' ``scan_in`` paths now meet setup. What is left are the chroma input's skid registers, whose hold the
+repair cannot meet without breaking their setup, within the port window that the reference register leaves
+(see above). Whether the spread chains remove the VDD hot spot can only be judged on a routed top.
+
 Not done
 --------
 
