@@ -190,7 +190,7 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
      - Fixed in the floorplan, to be confirmed by the global route of run top-23. The spine is 58 um wide, so the strips between the memory's halo and the lanes' halos hold rows of 14.8 um, above the tap rule's 14 um, about 4,600 um2 of rows in all. No row is kept across the channels' height, so the boundary between the south and north stations' clock regions stays off the rows, and the tree's leaves are cut at any gap of over 20 um on either axis, so that no leaf serves both strips. The top grows from 317.1 to 329.1 um wide and its ratio falls from 1.70 to 1.64. The channels between the lanes stay at 10.0 um, the stream pins stay centred under the spine, and the M9 grid gains a column of ``VSS`` bumps (104 of each rail). A hold budget on the lanes' outputs, which would keep the delay inside the lane, was not taken, because it would change the lane's budgets and views after the lane was routed.
      - floorplan check of the top (its strip rows item fails the 46 um floorplan of run top-21), run top-23 (global route of the top on the routed lane's views)
    * - F17
-     - The lockup latches open on the falling edge of ``clk``. The top's chains of stacked BUFx12 take 28 ps a stage on a falling edge at SS against 21 ps on a rising one, and a latch below about 30 of them on a register leaf opens 264 ps after its registers' edge plus half a period (run top-23: a falling-edge network delay of 1,094 ps against the registers' mean of 829 ps on the rising edge). The receiving lane's ``scan_in`` then misses setup in ``func``, by 68.4 ps at ``u_lane2`` on placement parasitics. The same chains, stacked at one point at the ``clk`` and ``aclk`` pins, put about 35 buffers that switch on every edge into the first rows, where VDD drops 4.57% against the top's 2.0% share.
+     - The lockup latches open on the falling edge of ``clk``. A stacked BUFx12 of the top's chains takes about 27 ps on a falling edge at SS against 22.5 ps on a rising one, and the latches hang below 21 to 26 of them, so in run top-23 the falling edge reached them 92 to 117 ps after the registers' mean rising arrival. The receiving lane's ``scan_in`` then misses setup in ``func``, by 68.4 ps at ``u_lane2`` on placement parasitics. The same chains, stacked at one point at the ``clk`` and ``aclk`` pins, put about 35 buffers that switch on every edge into the first rows, where VDD drops 4.57% against the top's 2.0% share.
      - serious
-     - Fixed in the tree stage, not yet routed. Each latch is hung after the tree on the clock net within 80 um whose falling edge at SS arrives nearest the registers' mean rising arrival (within 0.5 ps on top-25's placement), and its closing edge comes earlier by the same asymmetry, which the latch's input path meets. Each stacked stage of a chain stands two rows above the one before instead of at one point.
-     - tree stage and global route of run top-26 (setup met at the tree stage, the latches' inputs the worst at 0 ps); the IR drop must be judged on a routed top, which no run has yet
+     - Fixed in the tree stage, not yet signed off. Each latch is hung after the tree on an ungated clock net within 80 um whose falling edge at SS, with the wire to the latch, arrives nearest the registers' mean rising arrival, two latches a net at most. Its closing edge comes 75 to 89 ps earlier, which the latch's input path meets. The stacked stages of the chains at the clock pins stand two rows apart. In run top-26, which chose at the drivers and put eight latches on one net, the latches opened 3 to 15 ps after the mean at SS and moved that net's registers by up to 10.6 ps, and hold at the chroma input's skid registers got worse (-8.1 ps after global routing, -1.1 ps in top-25), for a cause not traced.
+     - tree stage and global route of run top-26 (setup -0.03 ps after the global-route repair, -38.0 ps in top-25, the worst now a ``scan_in`` fed from the top's pin) and the tree stage of run top-27; the IR drop must be judged on a routed top, which no run has yet

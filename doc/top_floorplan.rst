@@ -164,7 +164,7 @@ Scan chains
 
 The top's own flops are stitched after global placement into chains 4 and 5, the southern half and the northern half. Each chain climbs the west half of its flops row by row and comes back down the east half, so that both of its ends lie near the scan pins on the south edge. The reset synchronizer flops are not scanned.
 
-Chains 0 to 3 run through the lanes as the RTL connects them, ``u_lane0`` to ``u_lane3`` in turn. Each lane has its own clock tree, so a lockup latch stands between consecutive lanes on every one of these chains. The latch is a ``DLLx1_ASAP7_75t_R``, open while ``clk`` is low, placed after global placement beside the receiving lane's ``scan_in`` pin. It holds the bit for half a period, which covers the lanes' insertion delay on the hold side. After the tree is built, each latch is hung on the clock net within 80 um whose falling edge arrives at SS nearest the registers' mean rising arrival, so that it opens half a period after its registers' edge. A stacked BUFx12 takes 28 ps on a falling edge at SS against 21 ps on a rising one, so a latch below a register leaf opened 264 ps later than that (run top-23, review row F17). The twelve latches are named ``scan_lockup_chainC_laneL`` after the chain and the receiving lane.
+Chains 0 to 3 run through the lanes as the RTL connects them, ``u_lane0`` to ``u_lane3`` in turn. Each lane has its own clock tree, so a lockup latch stands between consecutive lanes on every one of these chains. The latch is a ``DLLx1_ASAP7_75t_R``, open while ``clk`` is low, placed after global placement beside the receiving lane's ``scan_in`` pin. It holds the bit for half a period, which covers the lanes' insertion delay on the hold side. After the tree is built, each latch is hung on an ungated clock net within 80 um whose falling edge at SS, with the wire to the latch, arrives nearest the registers' mean rising arrival, two latches a net at most, so that it opens half a period after its registers' edge. A stacked BUFx12 takes about 27 ps on a falling edge at SS against 22.5 ps on a rising one, so a latch below a register leaf opened 92 to 117 ps later than that (run top-23, review row F17). The twelve latches are named ``scan_lockup_chainC_laneL`` after the chain and the receiving lane.
 
 Clock tree
 ----------

@@ -112,11 +112,11 @@ again on top-23's database (placement parasitics), the worst is a lockup latch::
         1    1.9   22.6   49.3 1597.9 v scan_lockup_chain2_lane2/Q (DLLx1_ASAP7_75t_SL)
                                -68.4   slack (VIOLATED)
 
-A lockup latch opens on the falling edge of ``clk``. The top's chains of stacked BUFx12 take 28 ps a stage on a
-falling edge at SS against 21 ps on a rising one, and the latch hangs below about 30 of them, so it opens 264 ps
-later than its registers' rising edge plus half a period (a clock network delay of 1,094 ps on the falling edge,
-against the registers' mean of 829 ps on the rising one). The lane's ``scan_in`` then changes too late in ``func``.
-The latches need a clock that reaches them through fewer stacked stages, which no run here has tried.
+A lockup latch opens on the falling edge of ``clk``. The report derates its falling clock path late and the
+capture path early, so its 28 ps against 21 ps a stage overstates the difference. By the midpoint of early and late
+arrival, which the tree stage balances, a stacked BUFx12 takes about 27 ps on a falling edge at SS against 22.5 ps
+on a rising one, and the latches, below 21 to 26 of them, see the falling edge 92 to 117 ps after the registers'
+mean rising arrival in top-23's tree database. The lane's ``scan_in`` then changes too late in ``func``.
 
 Detailed route
 --------------
@@ -207,8 +207,9 @@ top-26: the latches' clock and the spread chains
 ------------------------------------------------
 
 top-26 takes top-25's placement through the tree stage of f312343 (review row F17). After
-the tree, each lockup latch is hung on the clock net within 80 um whose falling edge at SS arrives nearest the
-registers' mean rising arrival, and each stacked stage of a chain stands two rows above the one before::
+the tree, each lockup latch is hung on the clock net within 80 um whose falling edge at SS, read at the net's
+driver, arrives nearest the registers' mean rising arrival, and each stacked stage of the chains that
+``delay_clock_mix`` builds and of the ``aclk`` chain stands two rows above the one before::
 
    clock: scan_lockup_chain0_lane1 on clock_align_north_registers_1_7_0_1_net, falling edge 831.4 ps at SS against 831.6 ps
    clock: scan_lockup_chain0_lane2 on clock_gate_align_91_0_1_net, falling edge 831.5 ps at SS against 831.6 ps
@@ -224,7 +225,7 @@ against 0.27 to 2.70 um and 10 in top-23.
      - top-26
    * - setup after the tree stage's repair
      - -24.5 ps (``u_lane2/scan_in[2]``)
-     - 0.0 ps (the latches' inputs)
+     - 0.0 ps (the latches' inputs, where a borrowing latch reads 0)
    * - hold after the tree stage's repair
      - +5.0 ps
      - -20.5 ps (the chroma input's skid registers)
@@ -235,9 +236,25 @@ against 0.27 to 2.70 um and 10 in top-23.
      - -38.0, -1.1 ps
      - -0.03 ps (``u_lane0/scan_in[2]``), -8.1 ps (the chroma input's skid registers)
 
-The lanes' ``scan_in`` paths now meet setup. What is left are the chroma input's skid registers, whose hold the
-repair cannot meet without breaking their setup, within the port window that the reference register leaves
-(see above). Whether the spread chains remove the VDD hot spot can only be judged on a routed top.
+A review of the change timed top-26's databases again. At the latch pins the falling edge is 3 to 15 ps after
+the mean at SS, not within 0.5 ps as at the drivers, because the choice left out the wire to the latch, and eight
+latches on one net moved that net's own registers by up to 10.6 ps. The latch-to-``scan_in`` paths meet setup by
+19.3 ps at least after global routing, and the latches' inputs meet hold by 117 ps at least at FF. The worst
+setup left, ``u_lane0/scan_in[2]`` at -0.03 ps, comes from the top's pin, not from a latch. Hold at the chroma
+input's skid registers is worse than in top-25 (the port window of runs/top-19), for a cause not traced. Whether the
+spread chains remove the VDD hot spot can only be judged on a routed top.
+
+After that review, the choice counts the wire to the latch at 0.23 ps a micron, takes ungated nets only, gives a
+net two latches at most and stops when the best is more than 30 ps off, and a chain's stacked stages stand in a
+column above and below its point, so that a tall chain reaches half as far toward a macro. top-27 takes top-25's
+placement through that tree stage::
+
+   clock: scan_lockup_chain1_lane3 on clock_align_north_registers_1_7_0_1_net, falling edge about 834.6 ps at SS against 834.8 ps
+   clock: scan_lockup_chain0_lane3 on clock_align_north_registers_1_3_0_0_net, falling edge about 826.5 ps at SS against 834.8 ps
+
+The twelve estimates lie between 826.5 and 843.3 ps against a mean of 834.8 ps, two latches a net. Setup after the
+tree stage's repair is met (the latches' inputs at 0), and hold is -20.6 ps at the chroma input's skid registers,
+as in top-26. top-27 was not taken further.
 
 Not done
 --------

@@ -36,10 +36,16 @@ proc chain_mix {gap hop} {
 }
 
 # A chain ahead of one clock input: hops back and forth along one axis across the input's location, then
-# stacked stages where the last hop ends, each two rows above the one before. Stacked at one point, the chains at
-# the clock pins put about 35 buffers that switch on every edge into a few sites of the first rows, and VDD
-# dropped 4.57% there (top-23).
+# stacked stages where the last hop ends, two rows apart in a column above and below that point. Stacked at one
+# point, the chains at the clock pins put about 35 buffers that switch on every edge into a few sites of the first
+# rows, and VDD dropped 4.57% there (top-23).
 set ::stack_step [dbu 0.54]
+proc stack_offset {index} {
+  if {$index <= 0} {
+    return 0
+  }
+  return [expr {($index % 2 ? 1 : -1) * (($index + 1) / 2) * $::stack_step}]
+}
 proc delay_clock_mix {iterm name hops stages length axis} {
   if {$hops + $stages <= 0} {
     return 0
@@ -52,7 +58,7 @@ proc delay_clock_mix {iterm name hops stages length axis} {
       set offset [expr {$hops ? $side * $length / 2 : 0}]
       set side [expr {-$side}]
     }
-    set rise [expr {$stage > $hops ? ($stage - $hops) * $::stack_step : 0}]
+    set rise [stack_offset [expr {$stage - $hops}]]
     set at [expr {$axis eq "x" ? [list [expr {$x + $offset}] [expr {$y + $rise}]] : [list $x [expr {$y + $offset + $rise}]]}]
     set net [add_clock_buffer ${name}_$stage $net {*}[lmap value $at {expr {round($value)}}]]
   }
@@ -345,7 +351,7 @@ for {set round 0} {$round < 2} {incr round} {
   set x [$pin xMin]
   set direction [expr {$x > [[$block getDieArea] dx] / 2 ? -1 : 1}]
   for {set stage 0} {$stage < $hops + $stages} {incr stage} {
-    set rise [expr {$stage > $hops ? ($stage - $hops) * $::stack_step : 0}]
+    set rise [expr {abs([stack_offset [expr {$stage - $hops}]])}]
     set net [add_clock_buffer aclk_delay_$count $net $x [expr {$y + $rise}]]
     if {$stage < $hops} {
       set step [expr {$stage == $hops - 1 && $hops % 2 ? $hop_length / 2 : $hop_length}]
@@ -363,10 +369,11 @@ for {set round 0} {$round < 2} {incr round} {
   clock_tree_timing
 }
 
-# A lockup latch opens on the falling edge, and a stacked BUFx12 takes 28 ps on a falling edge at SS against 21
-# on a rising one, so below a register leaf the latches opened 264 ps after their registers' edge plus half a
-# period (top-23). Each latch hangs on the clock net within 80 um whose falling edge at SS comes nearest the
-# registers' mean rising arrival.
+# A lockup latch opens on the falling edge, and a stacked BUFx12 takes about 4 ps more on a falling edge than on
+# a rising one at SS, so below a register leaf the latches opened 92 to 117 ps after their registers' edge plus
+# half a period (top-23). Each latch hangs on an ungated clock net within 80 um whose falling edge at SS, with the
+# wire to the latch at 0.23 ps a micron, comes nearest the registers' mean rising arrival. A net takes two latches
+# at most, because eight on one net moved its own registers by 10.6 ps (top-26).
 proc clock_fall_arrival {pin} {
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] fall 1]
   if {![dict exists $found clk slow]} {
@@ -376,15 +383,18 @@ proc clock_fall_arrival {pin} {
 }
 set target [mean_clock_arrival clk slow]
 set reach [dbu 80.0]
+set wire_ps_per_dbu [expr {0.23 / [dbu 1.0]}]
 set drivers {}
 foreach inst [$block getInsts] {
   if {![string match clock_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  if {![ungated $inst clk]} continue
   set output [$inst findITerm Y]
   set time [clock_fall_arrival [get_pins [$inst getName]/Y]]
   if {$time ne ""} {
     lappend drivers [list [$output getNet] {*}[centre $output] $time]
   }
 }
+set taken [dict create]
 foreach inst [$block getInsts] {
   if {![string match scan_lockup_* [$inst getName]]} continue
   set clock_pin [$inst findITerm CLK]
@@ -392,18 +402,22 @@ foreach inst [$block getInsts] {
   set best ""
   foreach driver $drivers {
     lassign $driver net driver_x driver_y time
-    if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
-    if {$best eq "" || abs($time - $target) < abs($best_time - $target)} {
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance > $reach || ([dict exists $taken $net] && [dict get $taken $net] >= 2)} continue
+    set error [expr {abs($time + $distance * $wire_ps_per_dbu - $target)}]
+    if {$best eq "" || $error < $best_error} {
       set best $net
-      set best_time $time
+      set best_error $error
+      set best_time [expr {$time + $distance * $wire_ps_per_dbu}]
     }
   }
-  if {$best eq ""} {
-    error "clock: no clock net within 80 um of [$inst getName]"
+  if {$best eq "" || $best_error > 30.0} {
+    error "clock: no ungated clock net within 80 um and 30 ps for [$inst getName]"
   }
+  dict incr taken $best
   $clock_pin disconnect
   $clock_pin connect $best
-  puts [format "clock: %s on %s, falling edge %.1f ps at SS against %.1f ps" [$inst getName] [$best getName] \
+  puts [format "clock: %s on %s, falling edge about %.1f ps at SS against %.1f ps" [$inst getName] [$best getName] \
     $best_time $target]
 }
 clock_tree_timing
