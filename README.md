@@ -30,7 +30,7 @@ Figures come from the commits and runs named in each row. Runs are recorded in `
 | global routing | no overflow | lane 0 (lane-15, lane-16); top 0 on the 58 um spine after one extra iteration (top-23 to top-25), where top-21 on the 46 um spine overflowed below the above-line memory (9,938 after 20 extra iterations, stopped) | lane-16, top-21, top-23 |
 | scan shift through every chain | passes | passes at both levels on the routed netlists: the lane's four chains of 4,037 and 4,038 flops, and the top's chains 0 to 3 through the four lanes and three lockup latches each to their end registers (16,149 and 16,153 cycles) and its own chains 4 and 5 (6,644 and 6,645 flops) | `make scan-sim` on lane-16 and top-23 |
 | four-state simulation after reset | no control output unknown | passes at both levels on the routed netlists | `make four-state` on lane-16 and top-23 |
-| flat timing over both levels | every lane port on its budget in all four placements | on extracted parasitics of both routed levels before any ECO round: setup -313.3 ps at SS inside the top, hold -117.3 ps; every path across a lane edge meets setup at SS, 3,378 port figures miss the trial budgets of 35% (the north lanes' inputs need up to 565 ps outside). Budgets per port group derived from it are written (a874810, doc/integration.rst). With the lane of lane-15 in the same top, 1,405 port figures miss them, none of them a functional setup: input and output hold at the lane edges (up to 66 ps at SS), because the top was balanced to lane-12's insertion delay, 76 ps shorter than lane-15's, and the scan ports, which now have budgets of their own (1329e7a). flat-02's `scan_shift` sessions timed only the flops outside clock gates (see Open) | flat-01, flat-02 |
+| flat timing over both levels | every lane port on its budget in all four placements | on extracted parasitics of lane-16 and top-23 before any ECO round, propagated clocks: every functional path across a lane edge meets setup at SS except the lanes' `scan_in` from the late lockup latches; 475 port figures miss their budgets, `scan_in` in func (up to 186 ps over at SS) and the hold of the lanes' outputs outside the lane (up to -35.6 ps at FF); inside the lane setup -74.1 ps at SS and hold -10.1 ps. The earlier runs flat-01 and flat-02 (top-15 with lane-12 and lane-15) derived the budgets per port group (a874810, doc/integration.rst) | flat-03 |
 | static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 0.63% on VDD and 0.72% on VSS at sign-off; top 4.57% on VDD at sign-off (1.41% on VSS), 145 of the 147 nodes over 2% on the first row at the clock pins and the others at the pins of `u_lane1` and `u_lane0` (2.12% and 2.08%); summed 5.21% on VDD, over the 3%, and 2.12% on VSS (`scripts/check_ir_sum.py`) | lane-16, top-23 |
 | detailed routing, DRC, LVS, antennas | clean | lane routed through five router iterations, capped after iteration 4 with 18 open violations (3 h 54 min at 14 threads, 44.4 GB); at its sign-off the routing check has 13 markers and LVS 1 short from them, and the DRC deck finds no marker on the 73 of 364 windows it judges (lane-15: 4,327 markers, 109 shorts, 35 deck markers); top routed clean in seven iterations (58 min at 10 threads, 25.2 GB), and its routing check and LVS pass at sign-off; the top's DRC deck was not run; the kit has no antenna rules | lane-16, top-23 |
 
@@ -63,11 +63,11 @@ Open:
 - The lane's ECO round has not run through (runs/lane-16). Its first two attempts stopped on faults of the script, fixed in 0f2887e (no wire RC in the session, router options it no longer takes). The third repaired the lane (setup +0.1 ps and hold +10.5 ps on the repair's own estimate, 534 hold buffers, 6 scan ports buffered, 8 memory clock leaves upsized, 3,140 nets to route again) and was stopped in the router, which ran slower than the whole lane's route (5 minutes for 10% of its first iteration at 10 threads, 19 GB), to give the machine to the top's route. Run again at 8 threads after that route, the router reached 20% of its first iteration in 14 minutes at 31.2 GB, about 3.5 times slower than the whole lane's route and 1.5 times its memory, and was stopped before its peak passed the machine's 47 GB. Whether it kept the unchanged nets' wires is not known. The round's repair times the nets that it changes without wire (`EST-0027`). It must run alone at the start of a session.
 - Lane sign-off misses on lane-16 before any ECO round (signoff/pending): setup -74.1 ps at SS (101 endpoints, transpose B's write data), hold -10.1 ps at FF (6 endpoints), 27 pins over the slew limit at SS, scan_in[0] and [1] and scan_out[0] to [3] with no port buffer, 8 register clock pins over 60 ps of slew at TT (81.8 ps, u_downsample), the router's 18 open violations (13 routing markers, 1 LVS short joining VDD and two nets) and the size limit. The ECO script now upsizes every clock leaf over 60 ps at SS as well (881ab2b).
 - Top sign-off misses on top-23 before any ECO round (signoff/pending): setup -52.2 ps at SS (63 endpoints), hold -8.0 ps at FF in func and -17.2 ps in scan_shift, 60 pins over the slew limit at SS and scan_out[4] without a port buffer, the lanes' 12 scan inputs behind the lockup latches in the equivalence and rtl checks (where rtl also leaves 168 registers undecided, the above-line memory's error counters among them), the lane's own verdict (levels), and the VDD drop. The top's ECO round has not run, and its DRC deck was not run.
-- The top's VDD drop is 4.57% against its 2.0% share, on the first row at the `clk` and `aclk` pins, where the clock trunk's first buffer, the ten stacked stages ahead of the top trunk and the `aclk` chain's stacked stages stand together (runs/top-23), so the IR sum misses too (5.21% on VDD). The lane pins of `u_lane1` and `u_lane0` read 2.12% and 2.08%. The chains need to stand apart and off the edge row; no run has tried it.
-- The lockup latches open on the falling edge of `clk`, and the top's stacked BUFx12 chains take 28 ps a stage on a falling edge at SS against 21 ps on a rising one, so below about 30 of them a latch opens 264 ps later than its registers' edge plus half a period (runs/top-23). The lanes' `scan_in` then misses setup in func by up to 75 ps on placement parasitics and 40 ps after the global-route repair. The latches need a clock with fewer stacked stages; no run has tried it.
+- The top's VDD drop is 4.57% against its 2.0% share, on the first row at the `clk` and `aclk` pins, where the clock trunk's first buffer, the ten stacked stages ahead of the top trunk and the `aclk` chain's stacked stages stood together (runs/top-23), so the IR sum misses too (5.21% on VDD). The lane pins of `u_lane1` and `u_lane0` read 2.12% and 2.08%. Since f312343 the stacked stages stand two rows apart (in top-26 the 37 chain cells at the pins span 0.27 to 12.42 um of height, 4 of them on the first two rows, against 10 in top-23), but no routed top with the change has been signed off, so whether the drop falls is not known.
+- The lockup latches open on the falling edge of `clk`, and a stacked BUFx12 of the top's chains takes about 27 ps on a falling edge at SS against 22.5 ps on a rising one, so in top-23 they opened 92 to 117 ps after their registers' edge plus half a period and the lanes' `scan_in` missed setup in func. Since f312343 and f03b441 (review row F17) each latch hangs on an ungated clock net whose falling edge, with the wire to the latch, arrives nearest the registers' mean rising arrival: setup after the global-route repair went from -38.0 ps (top-25) to -0.03 ps (top-26, the worst now a `scan_in` fed from the top's pin), but hold at the chroma input's skid registers got worse (-8.1 against -1.1 ps after the hook, -20.6 ps after the tree stage of top-27), for a cause not traced. Neither change has been signed off.
 - Port paths at the top are timed from a reference register whose clock path earns no common-path credit, so the derating takes about 60 ps at FF and 95 ps at SS from every port's window on a tree of about 830 ps. The chroma input's skid registers are at the edge of it (hold -1.1 ps after the global-route repair of top-25, setup misses at placement).
 - top-23 was routed on the floorplan of 78c7c7c and the tree stage before 2de2242. top-24 and top-25, which carry the committed floorplan and tree stage, were taken through global routing only (no overflow, setup -38.1 and -38.0 ps, hold -5.9 and -1.1 ps after the hook's repair).
-- Flat timing over both levels has not been run on lane-16 and top-23; the last full run is flat-02, on top-15 and lane-15 (signoff/pending).
+- Flat timing over both levels (flat-03, lane-16 in top-23) fails on 475 port figures: the lanes' `scan_in` in func behind the lockup latches, which the tree stage of f312343 and f03b441 answers but no routed top with it has been timed flat, and the hold of the lanes' outputs outside the lane, up to -35.6 ps at FF on `above_req`, `coeff_out`, `recon_out` and `result_out`, where the lane's budget leaves the outside part nothing (signoff/pending).
 - CI takes 20.6 to 31.8 minutes on a clean clone (1,234 s at a70d665, 1,898 s at f8e0176, 1,577 s at 711a05d, 1,312 s at 4be46f7, 1,796 s at 1329e7a, 1,244 s at 19da4cc, 1,529 s at d2944dc), depending on what shares the machine, against the 20 minutes aimed at. The lane's synthesis and placement lie on its critical path.
 - The lane is over its cell limit (107,220 against 78,000, 108,054 with the synthesis of 24c02b6, and 100,280 as sign-off counts them on the routed lane of lane-15; signoff/pending), and the limit stands as missed after three attempts: the transform's rework (runs/lane-size), the adder mapping (lane-09) and one horizontal engine shared by the forward and inverse passes (runs/lane-size-3). The best of them, 99,929 cells with placement at -9.3 ps, is still 28% over and is kept as a patch that the frozen RTL does not carry. The transform's three engines, quantizers and corner turns alone hold about 60,000 cells at four samples per cycle.
 - Mutant survivors (runs/mutants-01): lane 2 and top 4. Four of them change no output, by the arguments in the run record: the inverted sign carry of the inverse vertical engine cancels over a vector's four phases, the scorer's residual start stuck at 1 fills the first-flag queue with the flag of the block last scored, which is the right one whenever a block's first coefficient beat leaves, the register-file read flag stuck at 1 loads data that no reader takes, and the dispatcher's `slot_last_bx` loaded in reset is rewritten before it is read. The recon collector's inverted block flag moves only the cycle in which an input beat is taken, which no data check sees. The downsampler's line flag stuck at 1 is caught by the lane testbench, but the top case that reaches it in lane 1 would take about 96,000 more cycles.
