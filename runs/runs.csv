@@ -45,5 +45,5 @@ top-23,sefton_cclm,78c7c7c,sign-off run without its DRC deck (lane-16 routed vie
 top-24,sefton_cclm,7db92a0,global route (lane-16 routed views; spine 58 um without rows across the channels; aclk 62.9 ps after clk; not routed),-38.1,,-5.9,0,,,
 top-25,sefton_cclm,2de2242,global route (top-24's placement; aclk chain with its odd hop halved; not routed),-38.0,,-1.1,0,,,
 lane-16-eco,cclm_lane,881ab2b,ECO repair only (router stopped three times in its first iteration or pin access; 31.2 GB at 20% of the first iteration at 8 threads; no database),,,,,,,
-top-26,sefton_cclm,f312343,global route (top-25's placement; lockup latches on their falling edge; chains spread; routed after this record),-0.03,,-8.1,0,,,
+top-26,sefton_cclm,f312343,routed clean and part of its sign-off (top-25's placement; lockup latches on their falling edge; chains spread; ir slack clocks electrical lvs routing only),-56.3,-1178.0,-20.0,0,0,,
 top-27,sefton_cclm,f03b441,clock tree (top-25's placement; the latch choice after review; not taken further),0.0,,-20.6,,,,

@@ -256,6 +256,51 @@ The twelve estimates lie between 826.5 and 843.3 ps against a mean of 834.8 ps, 
 tree stage's repair is met (the latches' inputs at 0), and hold is -20.6 ps at the chroma input's skid registers,
 as in top-26. top-27 was not taken further.
 
+top-26 routed, and part of its sign-off
+---------------------------------------
+
+top-26 was routed at 10 threads in the session's last hours and routed clean::
+
+   [INFO DRT-0199]   Number of violations = 14948.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 538475 um.
+   Elapsed time: 1:02:36[h:]min:sec. ... Peak memory: 24764236KB.
+
+Its fill, final report and GDS merge followed, and its database replaced top-23's in ``build/sefton_cclm`` (top-23's
+kept apart). Part of the sign-off ran on it, without ``--record``, so the recorded figures stay top-23's:
+
+.. list-table:: Part of the sign-off, top-23 against top-26
+   :header-rows: 1
+
+   * - check
+     - top-23
+     - top-26
+   * - setup at SS
+     - -52.2 ps, 63 endpoints
+     - -56.3 ps, 79 endpoints (the reconstruction collector's read pointer into its queue's read select)
+   * - hold
+     - -8.0 ps at FF in func
+     - -20.0 ps at FF (136 endpoints, ``chroma_in_valid`` into the skid registers), -15.3 ps at SS (``scan_in[4]``)
+   * - slew over 320 ps at SS
+     - 60 pins
+     - 107 pins (447.4 ps in the north station)
+   * - clocks, routing
+     - pass
+     - pass
+   * - LVS
+     - passes
+     - passes
+   * - VDD drop
+     - 4.57%
+     - 4.11%, 28.8 mV at ``clock_top_trunk_0`` (218.1, 0.54 um)
+
+The lanes' ``scan_in`` paths no longer appear among the misses. The chroma input's skid registers now lead the
+hold misses, inside the port window of runs/top-19. Spreading the chains took the drop from 4.57% to 4.11% only:
+the worst node is now the top trunk's first buffer, and the trunk's root buffer also stands on the first row at
+the ``clk`` pin, where both drive the whole tree. They must stand higher in the band too. The checks of the
+sign-off not listed here were not run on top-26.
+
 Not done
 --------
 
@@ -263,5 +308,6 @@ The scan shift simulation passes on the routed netlists of top-23 and lane-16 (c
 16,153 cycles through the four lanes and their lockup latches, chains 4 and 5 of 6,644 and 6,645 flops), and so
 does the four-state simulation after reset.
 
-No ECO round ran at the top and the DRC deck was not run. top-24 and top-25, which carry the committed floorplan
-and tree stage, were not routed.
+No ECO round ran at the top. The DRC deck was started on top-23 at 5 jobs and stopped after 34 minutes, when it
+had cut the die into 368 windows and started the first five, because it could not end in the session. top-24,
+top-25 and top-27 were not routed.

@@ -6,7 +6,7 @@ Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 V
 
 The picture is the routed top (run top-23), 329.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine and the above-line memory in the spine. The router left no violation.
 
-**Status: not signed off.** The RTL is frozen at ced6ddb, with three changes since for a report or a failing run (cbc3184, an assertion, 4be46f7, the above-line arbiter, and 6e1ab4e, the registered flags of the dispatcher's counters), and the lane's outline is fixed at 135.54 x 248.67 um. Both levels are routed, merged to GDS and signed off in full once, before any ECO round: the lane as lane-16 (every memory upright, the route capped after the router's iteration 4 with 18 open violations) and the top as top-23 (a spine of 58 um, review row F16, built on lane-16's routed views and routed clean). Neither sign-off passes: the lane is open on its size, its router's open violations (13 routing markers, 1 LVS short), setup -74.1 ps at SS, hold -10.1 ps at FF, slew and clock slew, and the top on setup -52.2 ps at SS, hold -8.0 ps at FF in func and -17.2 ps in scan_shift, slew, a VDD drop of 4.57% on the first row at its clock pins, the lockup latches' scan inputs in the equivalence and rtl checks, and the lane's own verdict (signoff/pending). The top's DRC deck was not run. The top was routed with the floorplan of 78c7c7c, and the floorplan and tree stage committed since (7db92a0, 2de2242) were taken through global routing only (top-24, top-25). The figures below are those of lane-16 and top-23 unless another run is named.
+**Status: not signed off.** The RTL is frozen at ced6ddb, with three changes since for a report or a failing run (cbc3184, an assertion, 4be46f7, the above-line arbiter, and 6e1ab4e, the registered flags of the dispatcher's counters), and the lane's outline is fixed at 135.54 x 248.67 um. Both levels are routed, merged to GDS and signed off in full once, before any ECO round: the lane as lane-16 (every memory upright, the route capped after the router's iteration 4 with 18 open violations) and the top as top-23 (a spine of 58 um, review row F16, built on lane-16's routed views and routed clean). Neither sign-off passes: the lane is open on its size, its router's open violations (13 routing markers, 1 LVS short), setup -74.1 ps at SS, hold -10.1 ps at FF, slew and clock slew, and the top on setup -52.2 ps at SS, hold -8.0 ps at FF in func and -17.2 ps in scan_shift, slew, a VDD drop of 4.57% on the first row at its clock pins, the lockup latches' scan inputs in the equivalence and rtl checks, and the lane's own verdict (signoff/pending). The top's DRC deck was not run. The top was routed with the floorplan of 78c7c7c. The floorplan and tree stage committed since (7db92a0, 2de2242, and the lockup latches' clock and spread chains of f312343, review row F17) routed clean as top-26, whose partial sign-off (ir, slack, clocks, electrical, LVS, routing) reads setup -56.3 ps, hold -20.0 ps at FF on the chroma input's skid registers, and VDD 4.11% at the top trunk's first buffer on the first row; `build/sefton_cclm` holds top-26's database since. The figures below are those of lane-16 and top-23 unless another run is named.
 
 ## Targets and measured results
 
@@ -63,10 +63,10 @@ Open:
 - The lane's ECO round has not run through (runs/lane-16). Its first two attempts stopped on faults of the script, fixed in 0f2887e (no wire RC in the session, router options it no longer takes). The third repaired the lane (setup +0.1 ps and hold +10.5 ps on the repair's own estimate, 534 hold buffers, 6 scan ports buffered, 8 memory clock leaves upsized, 3,140 nets to route again) and was stopped in the router, which ran slower than the whole lane's route (5 minutes for 10% of its first iteration at 10 threads, 19 GB), to give the machine to the top's route. Run again at 8 threads after that route, the router reached 20% of its first iteration in 14 minutes at 31.2 GB, about 3.5 times slower than the whole lane's route and 1.5 times its memory, and was stopped before its peak passed the machine's 47 GB. Whether it kept the unchanged nets' wires is not known. The round's repair times the nets that it changes without wire (`EST-0027`). It must run alone at the start of a session.
 - Lane sign-off misses on lane-16 before any ECO round (signoff/pending): setup -74.1 ps at SS (101 endpoints, transpose B's write data), hold -10.1 ps at FF (6 endpoints), 27 pins over the slew limit at SS, scan_in[0] and [1] and scan_out[0] to [3] with no port buffer, 8 register clock pins over 60 ps of slew at TT (81.8 ps, u_downsample), the router's 18 open violations (13 routing markers, 1 LVS short joining VDD and two nets) and the size limit. The ECO script now upsizes every clock leaf over 60 ps at SS as well (881ab2b).
 - Top sign-off misses on top-23 before any ECO round (signoff/pending): setup -52.2 ps at SS (63 endpoints), hold -8.0 ps at FF in func and -17.2 ps in scan_shift, 60 pins over the slew limit at SS and scan_out[4] without a port buffer, the lanes' 12 scan inputs behind the lockup latches in the equivalence and rtl checks (where rtl also leaves 168 registers undecided, the above-line memory's error counters among them), the lane's own verdict (levels), and the VDD drop. The top's ECO round has not run, and its DRC deck was not run.
-- The top's VDD drop is 4.57% against its 2.0% share, on the first row at the `clk` and `aclk` pins, where the clock trunk's first buffer, the ten stacked stages ahead of the top trunk and the `aclk` chain's stacked stages stood together (runs/top-23), so the IR sum misses too (5.21% on VDD). The lane pins of `u_lane1` and `u_lane0` read 2.12% and 2.08%. Since f312343 the stacked stages stand two rows apart (in top-26 the 37 chain cells at the pins span 0.27 to 12.42 um of height, 4 of them on the first two rows, against 10 in top-23), but no routed top with the change has been signed off, so whether the drop falls is not known.
+- The top's VDD drop is 4.57% against its 2.0% share on the first row at the `clk` and `aclk` pins (top-23), so the IR sum misses too (5.21% on VDD). Spreading the chains' stacked stages (f312343) took it to 4.11% in top-26, where the worst node is the top trunk's first buffer: it and the trunk's root buffer still stand on the first row at the `clk` pin and drive the whole tree. They must stand higher in the band; no run has tried it. The lane pins of `u_lane1` and `u_lane0` read 2.12% and 2.08% in top-23.
 - The lockup latches open on the falling edge of `clk`, and a stacked BUFx12 of the top's chains takes about 27 ps on a falling edge at SS against 22.5 ps on a rising one, so in top-23 they opened 92 to 117 ps after their registers' edge plus half a period and the lanes' `scan_in` missed setup in func. Since f312343 and f03b441 (review row F17) each latch hangs on an ungated clock net whose falling edge, with the wire to the latch, arrives nearest the registers' mean rising arrival: setup after the global-route repair went from -38.0 ps (top-25) to -0.03 ps (top-26, the worst now a `scan_in` fed from the top's pin), but hold at the chroma input's skid registers got worse (-8.1 against -1.1 ps after the hook, -20.6 ps after the tree stage of top-27), for a cause not traced. Neither change has been signed off.
 - Port paths at the top are timed from a reference register whose clock path earns no common-path credit, so the derating takes about 60 ps at FF and 95 ps at SS from every port's window on a tree of about 830 ps. The chroma input's skid registers are at the edge of it (hold -1.1 ps after the global-route repair of top-25, setup misses at placement).
-- top-23 was routed on the floorplan of 78c7c7c and the tree stage before 2de2242. top-24 and top-25, which carry the committed floorplan and tree stage, were taken through global routing only (no overflow, setup -38.1 and -38.0 ps, hold -5.9 and -1.1 ps after the hook's repair).
+- top-23 was routed on the floorplan of 78c7c7c and the tree stage before 2de2242. top-26, with the committed floorplan and the tree stage of f312343, is routed clean but only part of its sign-off ran (runs/top-23); the latch choice after review (f03b441) was taken through the tree stage only (top-27). The top's DRC deck has never finished: on top-23 it cut the die into 368 windows in 34 minutes and was stopped after starting the first five.
 - Flat timing over both levels (flat-03, lane-16 in top-23) fails on 475 port figures: the lanes' `scan_in` in func behind the lockup latches, which the tree stage of f312343 and f03b441 answers but no routed top with it has been timed flat, and the hold of the lanes' outputs outside the lane, up to -35.6 ps at FF on `above_req`, `coeff_out`, `recon_out` and `result_out`, where the lane's budget leaves the outside part nothing (signoff/pending).
 - CI takes 20.6 to 31.8 minutes on a clean clone (1,234 s at a70d665, 1,898 s at f8e0176, 1,577 s at 711a05d, 1,312 s at 4be46f7, 1,796 s at 1329e7a, 1,244 s at 19da4cc, 1,529 s at d2944dc), depending on what shares the machine, against the 20 minutes aimed at. The lane's synthesis and placement lie on its critical path.
 - The lane is over its cell limit (107,220 against 78,000, 108,054 with the synthesis of 24c02b6, and 100,280 as sign-off counts them on the routed lane of lane-15; signoff/pending), and the limit stands as missed after three attempts: the transform's rework (runs/lane-size), the adder mapping (lane-09) and one horizontal engine shared by the forward and inverse passes (runs/lane-size-3). The best of them, 99,929 cells with placement at -9.3 ps, is still 28% over and is kept as a patch that the frozen RTL does not carry. The transform's three engines, quantizers and corner turns alone hold about 60,000 cells at four samples per cycle.
