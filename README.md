@@ -6,7 +6,7 @@ Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 V
 
 The picture is the routed top (run top-23), 329.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine and the above-line memory in the spine. The router left no violation.
 
-**Status: not signed off.** The RTL is frozen at ced6ddb, with three changes since for a report or a failing run (cbc3184, an assertion, 4be46f7, the above-line arbiter, and 6e1ab4e, the registered flags of the dispatcher's counters), and the lane's outline is fixed at 135.54 x 248.67 um. Both levels are routed, merged to GDS and signed off in full once, before any ECO round: the lane as lane-16 (every memory upright, the route capped after the router's iteration 4 with 18 open violations) and the top as top-23 (a spine of 58 um, review row F16, built on lane-16's routed views and routed clean). Neither sign-off passes: the lane is open on its size, its router's open violations (13 routing markers, 1 LVS short), setup -74.1 ps at SS, hold -10.1 ps at FF, slew and clock slew, and the top on setup -52.2 ps at SS, hold -8.0 ps at FF in func and -17.2 ps in scan_shift, slew, a VDD drop of 4.57% on the first row at its clock pins, the lockup latches' scan inputs in the equivalence and rtl checks, and the lane's own verdict (signoff/pending). The top's DRC deck was not run. The top was routed with the floorplan of 78c7c7c. The floorplan and tree stage committed since (7db92a0, 2de2242, and the lockup latches' clock and spread chains of f312343, review row F17) routed clean as top-26, whose partial sign-off (ir, slack, clocks, electrical, LVS, routing) reads setup -56.3 ps, hold -20.0 ps at FF on the chroma input's skid registers, and VDD 4.11% at the top trunk's first buffer on the first row; `build/sefton_cclm` holds top-26's database since. The figures below are those of lane-16 and top-23 unless another run is named.
+**Status: not signed off.** The RTL is frozen at ced6ddb, with three changes since for a report or a failing run (cbc3184, an assertion, 4be46f7, the above-line arbiter, and 6e1ab4e, the registered flags of the dispatcher's counters), and the lane's outline is fixed at 135.54 x 248.67 um. Both levels are routed, merged to GDS and signed off once, before any ECO round (the top without its DRC deck): the lane as lane-16 (every memory upright, the route capped after the router's iteration 4 with 18 open violations) and the top as top-23 (a spine of 58 um, review row F16, built on lane-16's routed views and routed clean). Neither sign-off passes: the lane is open on its size, its router's open violations (13 routing markers, 1 LVS short), setup -74.1 ps at SS, hold -10.1 ps at FF, slew and clock slew, and the top on setup -52.2 ps at SS, hold -8.0 ps at FF in func and -17.2 ps in scan_shift, slew, a VDD drop of 4.57% on the first row at its clock pins, the lockup latches' scan inputs in the equivalence and rtl checks, and the lane's own verdict (signoff/pending). The top's DRC deck has never finished (stopped on top-23 after cutting the die into 368 windows). The top was routed with the floorplan of 78c7c7c. The floorplan and tree stage committed since (7db92a0, 2de2242, and the lockup latches' clock and spread chains of f312343, review row F17) routed clean as top-26, whose partial sign-off (ir, slack, clocks, electrical, LVS, routing) reads setup -56.3 ps, hold -20.0 ps at FF on the chroma input's skid registers, and VDD 4.11% at the top trunk's first buffer on the first row; `build/sefton_cclm` holds top-26's database since. The figures below are those of lane-16 and top-23 unless another run is named.
 
 ## Targets and measured results
 
