@@ -164,9 +164,9 @@ proc clock_loads {pin} {
   return $loads
 }
 
-# arrival at the slow and the fast corner, in ps
-proc clock_arrival {pin} {
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+# arrival of a clock edge at the slow and the fast corner, in ps
+proc clock_arrival {pin {edge rise}} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] $edge 1]
   if {![dict exists $found clk slow] || ![dict exists $found clk fast]} {
     return ""
   }

@@ -89,6 +89,19 @@ proc buffer_ports {names master} {
   puts "eco: [llength $names] ports buffered"
 }
 
+# adds the buffer that drives a net to a list, unless it is of the given cell or listed already
+proc add_buffer_driver {list_name net cell} {
+  upvar $list_name drivers
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[$iterm getIoType] eq "OUTPUT" && [string match BUF* $master] && $master ne $cell
+        && [lsearch -exact $drivers $driver] < 0} {
+      lappend drivers $driver
+    }
+  }
+}
+
 # Buffers that drive a memory clock pin and are not yet of the given cell. A memory clock pin takes 25 fF, so a
 # leaf with both pins of a memory and its own registers can pass the clock slew limit.
 proc memory_clock_drivers {cell} {
@@ -98,14 +111,7 @@ proc memory_clock_drivers {cell} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
-      foreach pin [$net getITerms] {
-        set driver [$pin getInst]
-        set master [[$driver getMaster] getName]
-        if {[$pin getIoType] eq "OUTPUT" && [string match BUF* $master] && $master ne $cell
-            && [lsearch -exact $drivers $driver] < 0} {
-          lappend drivers $driver
-        }
-      }
+      add_buffer_driver drivers $net $cell
     }
   }
   return $drivers
@@ -116,15 +122,7 @@ proc slow_clock_drivers {cell limit_ps} {
   set drivers {}
   foreach pin [get_pins -hierarchical */CLK] {
     if {[get_property $pin slew_max] <= $limit_ps} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    foreach iterm [$net getITerms] {
-      set driver [$iterm getInst]
-      set master [[$driver getMaster] getName]
-      if {[$iterm getIoType] eq "OUTPUT" && [string match BUF* $master] && $master ne $cell
-          && [lsearch -exact $drivers $driver] < 0} {
-        lappend drivers $driver
-      }
-    }
+    add_buffer_driver drivers [[sta::sta_to_db_pin $pin] getNet] $cell
   }
   return $drivers
 }

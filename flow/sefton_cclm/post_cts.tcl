@@ -374,13 +374,6 @@ for {set round 0} {$round < 2} {incr round} {
 # half a period (top-23). Each latch hangs on an ungated clock net within 80 um whose falling edge at SS, with the
 # wire to the latch at 0.23 ps a micron, comes nearest the registers' mean rising arrival. A net takes two latches
 # at most, because eight on one net moved its own registers by 10.6 ps (top-26).
-proc clock_fall_arrival {pin} {
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] fall 1]
-  if {![dict exists $found clk slow]} {
-    return ""
-  }
-  return [expr {1e12 * [dict get $found clk slow]}]
-}
 set target [mean_clock_arrival clk slow]
 set reach [dbu 80.0]
 set wire_ps_per_dbu [expr {0.23 / [dbu 1.0]}]
@@ -389,7 +382,7 @@ foreach inst [$block getInsts] {
   if {![string match clock_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
   if {![ungated $inst clk]} continue
   set output [$inst findITerm Y]
-  set time [clock_fall_arrival [get_pins [$inst getName]/Y]]
+  set time [lindex [clock_arrival [get_pins [$inst getName]/Y] fall] 0]
   if {$time ne ""} {
     lappend drivers [list [$output getNet] {*}[centre $output] $time]
   }
