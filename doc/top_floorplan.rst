@@ -25,14 +25,14 @@ The outline is computed by ``flow/sefton_cclm/outline.py`` from the ``SIZE`` of 
      - height / width
      - 1.639
    * - core
-     - die less one row at the south and north edges
-     - y 0.270 to 539.190 um
+     - die less three rows at the south edge and one at the north edge
+     - y 0.810 to 539.190 um
 
 The lane is tall, with its ports on its 248.67 um east edge, so that two lanes a side keep the top near 1.7:1. With a lane of width w and height h, the top is 2w + 58 wide and 2h + 42 tall, and a ratio of 1.7 would need h = 1.7w + 28.3. The lane's outline was fixed at RTL freeze for a spine of 46 um (ratio 1.701), and the wider spine of review row F16 brings the ratio to 1.639. The earlier trial lane of 280 x 140 um gave a top of 606 x 322 um, a ratio of 0.531.
 
 The spine is 58 um wide so that the strips beside the above-line memory hold rows. The memory is 20.33 um wide, and each strip between its 2 um halo and a lane's 2 um halo is (58 - 20.33) / 2 - 4 = 14.84 um, 14.796 um of rows once cut to whole sites, above the 14 um that the tap rule needs. At 46 um the strips were 8.8 um and held no cells.
 
-The core keeps one row clear of the south and north edges, because pdngen drops the vias of a rail that lies on the die edge, which leaves that rail and its row's cells off the grid.
+The core keeps one row clear of the north edge, because pdngen drops the vias of a rail that lies on the die edge, which leaves that rail and its row's cells off the grid. At the south edge it keeps three rows clear: pdngen stops each M5 strap short of the M5 pins on that edge, and in the control pins' stretch the VDD straps began at y 1.023 um, so the VDD rail at 0.54 um had no via from x 189 to 238 um and the cells on it drew their current along the rail from its ends. The trunk's first buffers stood there, at the ``clk`` pin, and the rail dropped 4.11% (top-26, sign-off's ir check). From y 0.81 um the core's first two rails, VSS at 0.81 um and VDD at 1.08 um, have a via at every strap.
 
 Macros
 ------
