@@ -23,7 +23,8 @@ ECO_RESULTS = $(WORK)/results/asap7/$(LEVEL)/eco
 eco:
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(LEVEL)/eco.tcl ECO_ODB=$(CURDIR)/$(PRODUCTS)/final.odb \
-	  ECO_SPEF=$(CURDIR)/$(PRODUCTS)/final.spef ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill
+	  ECO_SPEF=$(CURDIR)/$(PRODUCTS)/final.spef ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill \
+	  ECO_DRC=$(WORK)/reports/asap7/$(LEVEL)/base/5_route_drc.rpt
 	cat $(ECO_RESULTS)/6_1_fill.rpt
 	if ! grep -qx 'edits 0' $(ECO_RESULTS)/6_1_fill.rpt; then \
 	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \

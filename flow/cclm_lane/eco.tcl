@@ -57,10 +57,21 @@ set slow_leaves [slow_clock_drivers $clock_cell $clock_slew_ps]
 puts "eco: [llength $slow_leaves] clock drivers over $clock_slew_ps ps to $clock_cell"
 set clock_drivers [lsort -unique [concat $clock_drivers $slow_leaves]]
 
+# the nets of the router's open violations, which the round routes again as well
+set violation_nets [violation_nets $::env(ECO_DRC)]
+puts "eco: [llength $violation_nets] nets in the router's open violations"
+
+# Hold repair at the flow's margin of 15 ps buffered 658 endpoints in lane-16, 450 of them already over 10 ps, and
+# every buffer is a net to route again. Flat timing found hold inside the lane 4 to 6 ps worse in the top than
+# alone, so the round keeps 8 ps.
+set ::env(HOLD_SLACK_MARGIN) 8
+
 set edits 0
-if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $clock_drivers]} {
+if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $clock_drivers]
+    || [llength $violation_nets]} {
   remove_fillers
   set pins_before [net_pins]
+  set footprints_before [instance_footprints]
   global_route -start_incremental
   buffer_ports $unbuffered [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
   set master [[ord::get_db] findMaster $clock_cell]
@@ -75,15 +86,20 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $
   # it gets the delay cells and one pass.
   repair_timing_helper -setup
   repair_hold -max_passes 1
+  set locked [lock_unchanged $footprints_before]
   detailed_placement
+  unlock_instances $locked
 
-  set edits [unroute_changed_nets $pins_before]
+  set edits [unroute_changed_nets $pins_before $violation_nets]
   global_route -end_incremental
 
-  # a route capped at some iteration is repaired under the same cap
+  # Every other net keeps its wires and stands as fixed metal for the route. A route capped at some iteration is
+  # repaired under the same cap.
+  set held [hold_routed_nets]
   set route_args {}
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   detailed_route -output_drc $::env(ECO_OUTPUT)_drc.rpt -verbose 1 {*}$route_args
+  release_held_nets $held
   filler_placement $::env(FILL_CELLS)
   global_connect
   estimate_parasitics -global_routing

@@ -1,4 +1,11 @@
-# pins of every signal net, with the place and master of each instance on it
+# A master's layout without its threshold flavour: the kit's L, R and SL cells differ only in their implant
+# layer, so a swap between them leaves every pin shape where it was.
+proc footprint {master} {
+  regsub {_(L|R|SL)$} [$master getName] {} name
+  return $name
+}
+
+# pins of every signal net, with the place and footprint of each instance on it
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -6,27 +13,85 @@ proc net_pins {} {
     set members {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend members "[$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
+      lappend members "[$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [footprint [$inst getMaster]]"
     }
     dict set pins [$net getName] [lsort $members]
   }
   return $pins
 }
 
-# The router keeps the wires of a net whose pins did not change, so those of every other net go. A resized or
-# moved cell changes its nets' pins too, so the count of these nets is also the count of edits.
-proc unroute_changed_nets {pins_before} {
+# the footprint of every placed instance, by name
+proc instance_footprints {} {
+  set footprints [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set footprints [$inst getName] [footprint [$inst getMaster]]
+  }
+  return $footprints
+}
+
+# Instances that kept their footprint are locked while the detailed placer legalizes, so that only new and
+# resized cells move and their neighbours' wires stay. Returns the locked ones, for unlock_instances.
+proc lock_unchanged {footprints_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $footprints_before $name]
+        || [dict get $footprints_before $name] ne [footprint [$inst getMaster]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  return $locked
+}
+
+proc unlock_instances {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets named by the router's report of open violations. The report writes each name as the database holds it,
+# escapes included.
+proc violation_nets {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set names {}
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni {VDD VSS} && $name ni $names} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# The router keeps the wires of a net whose pins did not change, so those of every other net go, and those of the
+# nets given, such as the nets of the router's open violations. A resized or moved cell changes its nets' pins
+# too. Returns the count of nets to route again, the round's edits.
+proc unroute_changed_nets {pins_before {also {}}} {
+  set block [ord::get_db_block]
   set edits 0
   dict for {name members} [net_pins] {
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $members} continue
-    set wire [[[ord::get_db_block] findNet $name] getWire]
+    set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
     incr edits
   }
-  puts "eco: $edits nets to route again"
-  return $edits
+  set extra 0
+  foreach name $also {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr extra
+    }
+  }
+  puts "eco: $edits changed nets and $extra more to route again"
+  return [expr {$edits + $extra}]
 }
 
 # ports that meet a cell other than a buffer: an output's driver or an input's load
@@ -125,4 +190,76 @@ proc slow_clock_drivers {cell limit_ps} {
     add_buffer_driver drivers [[sta::sta_to_db_pin $pin] getNet] $cell
   }
   return $drivers
+}
+
+# The detailed router routes every net again once the database holds routed wires, whatever changed: on the routed
+# lane its first iteration ran 3.5 times slower than the whole lane's route, with 1.5 times its memory, for 3,140
+# changed nets and for 16 alike. So every routed signal net is held for the route: its shapes are copied into
+# special wires, which the router reads as fixed metal of that net, and the net is made special, without its global
+# route. The router deletes a special net's own wire, so each wire is first copied to a net of the same name in a
+# block kept for the purpose. The router also stopped on the access points that the database kept from the first
+# route (a crash in dbITerm::setAccessPoint), so they go; it finds them again. Returns the held nets.
+proc hold_routed_nets {} {
+  set block [ord::get_db_block]
+  set stash [odb::dbBlock_create $block eco_held]
+  set held {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set shapes 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    [odb::dbWire_create [odb::dbNet_create $stash [$net getName]]] append $wire
+    set special [odb::dbSWire_create $net ROUTED]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $special $via $x $y NONE
+        } else {
+          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+      }
+    }
+    # the router takes a special net's guides for a net of its own and stops (DRT-0218)
+    $net clearGuides
+    $net setSpecial
+    lappend held $net
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  puts "eco: [llength $held] routed nets held as special wires, $shapes shapes"
+  return $held
+}
+
+# gives the held nets back their own wires, from the block that kept them, and removes that block
+proc release_held_nets {held} {
+  set block [ord::get_db_block]
+  set stash [$block findChild eco_held]
+  foreach net $held {
+    $net destroySWires
+    $net clearSpecial
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    [odb::dbWire_create $net] append [[$stash findNet [$net getName]] getWire]
+  }
+  odb::dbBlock_destroy $stash
+  puts "eco: [llength $held] held nets have their wires back"
 }

@@ -41,9 +41,9 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_befo
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 
-# Repair on the routed top, then route again only the nets whose pins changed. Setup repair stood still on the
-# long paths across the memory (top-08), so it gets 300 iterations, and hold repair gets one pass over its
-# endpoints.
+# Repair on the routed top, then route again only the nets whose pins changed, with the cells that kept their
+# footprint locked while the new ones are legalized. Setup repair stood still on the long paths across the memory
+# (top-08), so it gets 300 iterations, and hold repair gets one pass over its endpoints.
 set block [ord::get_db_block]
 set count_before [llength [$block getInsts]]
 # the scan stitch leaves scan ports on their chains' end flops, past the port buffers
@@ -54,6 +54,7 @@ set edits 0
 if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered]} {
   remove_fillers
   set pins_before [net_pins]
+  set footprints_before [instance_footprints]
   global_route -start_incremental
   buffer_ports $unbuffered [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
 
@@ -61,11 +62,16 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered]} {
   repair_design_helper
   repair_timing_helper -setup -max_iterations 300
   repair_hold -max_passes 1
+  set locked [lock_unchanged $footprints_before]
   detailed_placement
+  unlock_instances $locked
 
+  # every other net keeps its wires and stands as fixed metal for the route
   set edits [unroute_changed_nets $pins_before]
   global_route -end_incremental
+  set held [hold_routed_nets]
   detailed_route -output_drc $::env(ECO_OUT).drc.rpt -verbose 1
+  release_held_nets $held
   filler_placement $::env(FILL_CELLS)
   global_connect
   estimate_parasitics -global_routing
