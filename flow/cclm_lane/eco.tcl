@@ -102,10 +102,12 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $
   release_held_nets $held
   filler_placement $::env(FILL_CELLS)
   global_connect
-  estimate_parasitics -global_routing
 }
 write_db $::env(ECO_OUTPUT).odb
 write_sdc $::env(ECO_OUTPUT).sdc
+if {$edits} {
+  extract_routed $::env(ECO_OUTPUT).spef
+}
 
 set setup_after [slack max]
 set hold_after [slack min]

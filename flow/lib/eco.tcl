@@ -263,3 +263,15 @@ proc release_held_nets {held} {
   odb::dbBlock_destroy $stash
   puts "eco: [llength $held] held nets have their wires back"
 }
+
+# Parasitics of the round's result extracted from its wires, as the flow's final report takes them, for the slack
+# after the round. The held nets have no global route left to estimate from: estimated from it, the lane's first
+# round with held nets read hold -60.8 ps after it.
+proc extract_routed {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}

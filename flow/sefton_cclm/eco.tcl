@@ -74,9 +74,11 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered]} {
   release_held_nets $held
   filler_placement $::env(FILL_CELLS)
   global_connect
-  estimate_parasitics -global_routing
 }
 write_db $::env(ECO_OUT)
+if {$edits} {
+  extract_routed [file rootname $::env(ECO_OUT)].spef
+}
 
 set report [open $::env(ECO_OUT).rpt w]
 puts $report [format "setup before %.1f ps, after %.1f ps" $setup_before [slack max]]
