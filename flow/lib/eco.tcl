@@ -64,9 +64,9 @@ proc violation_nets {report} {
   return $names
 }
 
-# The router keeps the wires of a net whose pins did not change, so those of every other net go, and those of the
-# nets given, such as the nets of the router's open violations. A resized or moved cell changes its nets' pins
-# too. Returns the count of nets to route again, the round's edits.
+# A net whose pins did not change keeps its wires through the round's route (hold_routed_nets), so those of every
+# other net go, and those of the nets given, such as the nets of the router's open violations. A resized or moved
+# cell changes its nets' pins too. Returns the count of nets to route again, the round's edits.
 proc unroute_changed_nets {pins_before {also {}}} {
   set block [ord::get_db_block]
   set edits 0
@@ -197,8 +197,9 @@ proc slow_clock_drivers {cell limit_ps} {
 # changed nets and for 16 alike. So every routed signal net is held for the route: its shapes are copied into
 # special wires, which the router reads as fixed metal of that net, and the net is made special, without its global
 # route. The router deletes a special net's own wire, so each wire is first copied to a net of the same name in a
-# block kept for the purpose. The router also stopped on the access points that the database kept from the first
-# route (a crash in dbITerm::setAccessPoint), so they go; it finds them again. Returns the held nets.
+# block kept for the purpose. With the access points that the database kept from the first route, the router
+# crashed while writing its own back (in dbITerm::setAccessPoint); without them it did not, so they go, and it
+# finds them again. Returns the held nets.
 proc hold_routed_nets {} {
   set block [ord::get_db_block]
   set stash [odb::dbBlock_create $block eco_held]
