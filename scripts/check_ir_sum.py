@@ -12,6 +12,9 @@ import checking
 LIMIT_PCT = 3.0
 RAILS = ("VDD", "VSS")
 DROP = re.compile(r"^\s*([-+0-9.eE]+) % \(at most ")
+# The top's drop counts the lanes' current only where its power check took each lane's power from the lane's own
+# run; without that run it counts none, and the top read 0.56% on VDD where the lanes' 4 x 99.4 mW belong.
+LANE_POWER = re.compile(r"each cclm_lane counts with the ([0-9.]+) mW of its own run")
 
 root = pathlib.Path(__file__).resolve().parent.parent
 
@@ -38,6 +41,12 @@ def drops(path, level):
     missing = [rail for rail in RAILS if rail not in figures]
     if missing:
         return None, f"{path} gives no drop for {missing} (ir check {check.get('status')})"
+    if level == "sefton_cclm":
+        notes = report.get("checks", {}).get("power", {}).get("notes", [])
+        lanes = [match.group(1) for match in map(LANE_POWER.search, notes) if match]
+        if not lanes:
+            return None, f"{path}: its power check did not count the lanes' own power, so its drop leaves them out"
+        return figures, f"{path}, verdict {report.get('verdict')}, each lane at {lanes[0]} mW"
     return figures, f"{path}, verdict {report.get('verdict')}"
 
 
@@ -52,7 +61,8 @@ def doctor(lane_path, top_path):
         else:
             report = {"name": level, "verdict": "DOCTORED", "not_run": [], "checks": {"ir": {"status": "pass", "items": [
                 {"name": f"drop/{rail}", "status": "pass", "text": f"{share * 0.9:.5g} % (at most {share:g})"}
-                for rail in RAILS]}}}
+                for rail in RAILS]}, "power": {"status": "pass", "notes": [
+                "each cclm_lane counts with the 99.39 mW of its own run"]}}}
         if level == "sefton_cclm":
             for item in report["checks"]["ir"]["items"]:
                 match = DROP.match(item["text"]) if item["name"] == "drop/VDD" else None
