@@ -1,7 +1,7 @@
 Sefton-CCLM design review
 =========================
 
-The plan of the design was reviewed against the project's requirements before design work, by working concrete cases through it. Rows R1 to R13 are the faults of the first review and S1 to S6 the cases of a second review. Rows F1 to F5 were found while the specification was written, F6 to F8 once the RTL and the testbenches existed, F9 to F12 in the first runs of the flow, F13 and F15 in the timing of the placed and routed top, F14 in the detailed route of the lane, F16 in the global route of the top, and F17 in the timing and IR drop of the routed top. Each row gives the failing case, its severity, the fix and its state, and the committed test or run that checks it, or says that none does yet.
+The plan of the design was reviewed against the project's requirements before design work, by working concrete cases through it. Rows R1 to R13 are the faults of the first review and S1 to S6 the cases of a second review. Rows F1 to F5 were found while the specification was written, F6 to F8 once the RTL and the testbenches existed, F9 to F12 in the first runs of the flow, F13 and F15 in the timing of the placed and routed top, F14 in the detailed route of the lane, F16 in the global route of the top, F17 in the timing and IR drop of the routed top, and F18 in the IR drop of the routed top. Each row gives the failing case, its severity, the fix and its state, and the committed test or run that checks it, or says that none does yet.
 
 Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` and ``top`` is ``tb/sefton_cclm_tb.sv``, a run is its ``+test`` value and a case is a folder under ``tests/cases``. Model tests are functions in ``tests/test_model.py``. Every output beat of a testbench run is compared in order with the beat that the reference model gives for its case.
 
@@ -192,5 +192,10 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
    * - F17
      - The lockup latches open on the falling edge of ``clk``. A stacked BUFx12 of the top's chains takes about 27 ps on a falling edge at SS against 22.5 ps on a rising one, and the latches hang below 21 to 26 of them, so in run top-23 the falling edge reached them 92 to 117 ps after the registers' mean rising arrival. The receiving lane's ``scan_in`` then misses setup in ``func``, by 68.4 ps at ``u_lane2`` on placement parasitics. The same chains, stacked at one point at the ``clk`` and ``aclk`` pins, put about 35 buffers that switch on every edge into the first rows, where VDD drops 4.57% against the top's 2.0% share.
      - serious
-     - Fixed in the tree stage, not yet signed off. Each latch is hung after the tree on an ungated clock net within 80 um whose falling edge at SS, with the wire to the latch, arrives nearest the registers' mean rising arrival, two latches a net at most. Its closing edge comes 75 to 89 ps earlier, which the latch's input path meets. The stacked stages of the chains at the clock pins stand two rows apart. In run top-26, which chose at the drivers and put eight latches on one net, the latches opened 3 to 15 ps after the mean at SS and moved that net's registers by up to 10.6 ps, and hold at the chroma input's skid registers got worse (-8.1 ps after global routing, -1.1 ps in top-25), for a cause not traced.
-     - tree stage and global route of run top-26 (setup -0.03 ps after the global-route repair, -38.0 ps in top-25, the worst now a ``scan_in`` fed from the top's pin) and the tree stage of run top-27; the IR drop must be judged on a routed top, which no run has yet
+     - Fixed in the tree stage and signed off in run top-28, where the lanes' ``scan_in`` meet setup in ``func``. Each latch is hung after the tree on an ungated clock net within 80 um whose falling edge at SS, with the wire to the latch, arrives nearest the registers' mean rising arrival, two latches a net at most. Its closing edge comes 75 to 89 ps earlier, which the latch's input path meets. The stacked stages of the chains at the clock pins stand two rows apart. In run top-26, which chose at the drivers and put eight latches on one net, the latches opened 3 to 15 ps after the mean at SS and moved that net's registers by up to 10.6 ps, and hold at the chroma input's skid registers got worse (-8.1 ps after global routing, -1.1 ps in top-25), for a cause not traced.
+     - tree stage and global route of run top-26 (setup -0.03 ps after the global-route repair, -38.0 ps in top-25, the worst now a ``scan_in`` fed from the top's pin), the tree stage of run top-27, and the sign-off of run top-28 (latches within 3 ps of the mean at SS, no ``scan_in`` among the setup misses). Spreading the chains took the drop to 4.11% in top-26 only; its cause was the grid (F18)
+   * - F18
+     - The core kept one row clear of the south edge. pdngen stops each M5 strap short of the M5 pins on that edge, and in the control pins' stretch the VDD straps began at y 1.023 um, so the first VDD rail (0.54 um) had no via from x 189 to 238 um and was fed from its ends 59 um apart. The trunk's first buffers and the chains at the ``clk`` and ``aclk`` pins stand there, and that rail dropped 4.57% (top-23) and 4.11% (top-26) on VDD against the top's 2.0% share.
+     - serious
+     - Fixed in the floorplan (010115d): the core keeps three rows clear of the south edge, so its first rails, VSS at 0.81 um and VDD at 1.08 um, have a via at every strap. doc/top_floorplan.rst gives the reason.
+     - run top-28: both first rails have an M2 to M5 via at every strap from x 184 to 249 um on its floorplan, and its cells at the clock pins drop 0.55% at sign-off (with the lanes' power counted); the top's worst node is now at ``u_lane1``'s pins, 2.13%

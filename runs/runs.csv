@@ -47,3 +47,5 @@ top-25,sefton_cclm,2de2242,global route (top-24's placement; aclk chain with its
 lane-16-eco,cclm_lane,881ab2b,ECO repair only (router stopped three times in its first iteration or pin access; 31.2 GB at 20% of the first iteration at 8 threads; no database),,,,,,,
 top-26,sefton_cclm,f312343,routed clean and part of its sign-off (top-25's placement; lockup latches on their falling edge; chains spread; ir slack clocks electrical lvs routing only),-56.3,-1178.0,-20.0,0,0,,
 top-27,sefton_cclm,f03b441,clock tree (top-25's placement; the latch choice after review; not taken further),0.0,,-20.6,,,,
+lane-17,cclm_lane,d803876,first ECO round on lane-16 (routed nets held; 198 nets routed again) and full sign-off,-21.2,-93.1,-4.7,,93,,54.2
+top-28,sefton_cclm,010115d,routed clean and signed off without the DRC deck (core three rows clear of the south edge; lane-16 views for the route and lane-17 views at sign-off; ECO round stopped before its route),-25.5,-608.4,-12.6,0,0,,
