@@ -62,8 +62,8 @@ set violation_nets [violation_nets $::env(ECO_DRC)]
 puts "eco: [llength $violation_nets] nets in the router's open violations"
 
 # Hold repair at the flow's margin of 15 ps buffered 658 endpoints in lane-16, 450 of them already over 10 ps, and
-# every buffer is a net to route again. Flat timing found hold inside the lane 4 to 6 ps worse in the top than
-# alone, so the round keeps 8 ps.
+# every buffer is a net to route again. Hold inside a block can read 4 to 6 ps worse in flat timing than alone
+# ('signoff help closing'; flat-03 read the lane's own -10.1 ps), so the round keeps 8 ps.
 set ::env(HOLD_SLACK_MARGIN) 8
 
 set edits 0
