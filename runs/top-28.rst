@@ -91,25 +91,33 @@ The picture is the routed top, with the lanes drawn as their abstracts.
 Sign-off
 --------
 
-``signoff run`` without the DRC deck ran at 6 jobs (34 minutes) on top-28's database, with lane-17's views and
-GDS, and recorded its figures in runs/signoff.csv::
+``signoff run`` without the DRC deck ran twice on top-28's database, with lane-17's views and GDS, each with
+``--record``.
 
-   SIGNOFF FAIL sefton_cclm (not signed off): 21 passed; failed: ir, clocks; open: equiv, rtl, slack, electrical, levels; not applicable: antenna, record; not run: frozen, drc, rebuilt, faults
+The first run (6 jobs, 34 minutes) began while lane-17's own run was still going, found no run that had judged
+the lane's GDS (levels: "no run of its own has judged this GDS"), and so took the lanes' power from their views,
+which state none: power 27.8 mW against 424.8 mW in top-23, and a VDD drop of 0.56%, which is not the top's::
 
-Its power and IR checks counted no lane current: the run began while lane-17's own run was still going, found
-no run that had judged the lane's GDS (levels: "no run of its own has judged this GDS"), and so took the lanes'
-power from their views, which state none (power 27.8 mW against 424.8 mW in top-23). Its IR drop, 0.56% on VDD,
-is therefore not the top's. The ir failure is the pending row, which that figure left with nothing to fail. Run
-again on its own once lane-17's run had finished (``--only power,ir,levels``), the power check counted each lane
-at 99.45 mW (425.5 mW in all) and the drop is::
+   SIGNOFF FAIL sefton_cclm (not signed off): 21 passed; failed: ir, clocks; open: equiv, rtl, slack, electrical, levels; ...
 
+Its ir failure is the pending row, which that figure left with nothing to fail. The own IR sum had added the
+0.56% up as a pass; it now fails on that report, because its power counted no lane (0e9778e).
+
+The second run (8 jobs, beside lane-17's sign-off run again for its record) counted each lane at 99.45 mW (425.5
+mW in all) and its figures are those in runs/signoff.csv::
+
+   SIGNOFF FAIL sefton_cclm (not signed off): 20 passed; failed: routing; open: equiv, rtl, ir, slack, clocks, electrical, levels; ...
    drop/VDD  2.1279 % (at most 2), 14.9 mV at u_lane1 (67.77, 411.609)
    drop/VSS  1.4264 % (at most 2), 9.99 mV at u_lane3 (261.36, 411.225)
 
+Its routing check did not run to its end: the kernel killed one of its tiles' sessions for memory (12 GB, while
+the lane's run shared the machine), and a check that crashes fails. The first run's routing check had passed on
+the same database, and run again on its own once the machine was free (``--only routing``) it passed once more
+(6 of 6 items, wire length 539,450 um). Every other check gave the first run's figures.
+
 The worst cells at the clock pins now drop 3.9 mV (0.55%, ``aclk_delay_25`` and ``clock_trunk_0`` on the row at
 1.08 um), where top-26 read 28.8 mV. The lanes' pins read 2.13%, 2.09%, 1.98% and 1.94% (u_lane1, 0, 3 and 2),
-as in top-23. The own IR sum adds 2.75% on VDD and 2.14% on VSS, within 3%; on the recorded run's report it now
-fails, because that power counted no lane (0e9778e).
+about as in top-23. The own IR sum adds 2.75% on VDD and 2.14% on VSS, within 3%.
 
 .. list-table:: Sign-off of the routed top
    :header-rows: 1
@@ -131,7 +139,7 @@ fails, because that power counted no lane (0e9778e).
      - 82.0 ps on 89 of 602 port registers (``u_collect_coeff/g_lane_queue[2].u_queue/read_select[0]`` at 898.8 ps, mean 816.8 ps)
    * - VDD drop
      - 4.57% on the first row at the clock pins
-     - 2.13% at ``u_lane1``'s pins (run apart)
+     - 2.13% at ``u_lane1``'s pins (second run)
    * - routing, LVS
      - pass
      - pass

@@ -31,8 +31,8 @@ Figures come from the commits and runs named in each row. Runs are recorded in `
 | scan shift through every chain | passes | passes at both levels on the routed netlists: the lane's four chains of 4,037 and 4,038 flops, and the top's chains 0 to 3 through the four lanes and three lockup latches each to their end registers and its own chains 4 and 5 (6,644 and 6,645 flops) | `make scan-sim` on lane-17 and top-28 (lane-16 and top-23 before) |
 | four-state simulation after reset | no control output unknown | passes at both levels on the routed netlists | `make four-state` on lane-17 and top-28 (lane-16 and top-23 before) |
 | flat timing over both levels | every lane port on its budget in all four placements | on extracted parasitics of lane-16 and top-23 before any ECO round, propagated clocks: every functional path across a lane edge meets setup at SS except the lanes' `scan_in` from the late lockup latches; 475 port figures miss their budgets, `scan_in` in func (up to 186 ps over at SS) and the hold of the lanes' outputs outside the lane (up to -35.6 ps at FF); inside the lane setup -74.1 ps at SS and hold -10.1 ps. The earlier runs flat-01 and flat-02 (top-15 with lane-12 and lane-15) derived the budgets per port group (a874810, doc/integration.rst) | flat-03 |
-| static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 0.63% on VDD and 0.72% on VSS at sign-off; top 2.13% on VDD at `u_lane1`'s pins (1.43% on VSS), where top-23 read 4.57% on the first row at the clock pins, now 0.55% since the core keeps three rows clear of the south edge; summed 2.75% on VDD and 2.14% on VSS, within the 3% (`scripts/check_ir_sum.py`; 5.21% on VDD with top-23) | lane-17, top-28 (ir run apart, since the recorded run counted no lane current) |
-| detailed routing, DRC, LVS, antennas | clean | lane routed through five router iterations, capped after iteration 4 with 18 open violations (3 h 54 min at 14 threads, 44.4 GB); at its sign-off the routing check had 13 markers and LVS 1 short from them, and the DRC deck found no marker on the 73 of 364 windows it judges (lane-16). The ECO round's route (31 minutes, 26.4 GB) left 7 open violations, but sign-off finds 93 routing markers, 77 of them corner spacings between its new wires and the held ones, 1 LVS short, and 18 deck markers in M2.S.6, M3.S.6 and M4.S.2 (lane-17); top routed clean in seven iterations (66 min at 10 threads, 25.0 GB), and its routing check and LVS pass at sign-off; the top's DRC deck was not run; the kit has no antenna rules | lane-16, lane-17, top-28 |
+| static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 0.63% on VDD and 0.72% on VSS at sign-off; top 2.13% on VDD at `u_lane1`'s pins (1.43% on VSS), where top-23 read 4.57% on the first row at the clock pins, now 0.55% since the core keeps three rows clear of the south edge; summed 2.75% on VDD and 2.14% on VSS, within the 3% (`scripts/check_ir_sum.py`; 5.21% on VDD with top-23) | lane-17, top-28 (its second sign-off run; the first counted no lane current) |
+| detailed routing, DRC, LVS, antennas | clean | lane routed through five router iterations, capped after iteration 4 with 18 open violations (3 h 54 min at 14 threads, 44.4 GB); at its sign-off the routing check had 13 markers and LVS 1 short from them, and the DRC deck found no marker on the 73 of 364 windows it judges (lane-16). The ECO round's route (31 minutes, 26.4 GB) left 7 open violations, but sign-off finds 93 routing markers, 77 of them corner spacings between its new wires and the held ones, 1 LVS short, and 18 deck markers in M2.S.6, M3.S.6 and M4.S.2 (lane-17); top routed clean in seven iterations (66 min at 10 threads, 25.0 GB), and its routing check and LVS pass at sign-off (the second recorded run's routing check was killed for memory and passed when run again on its own); the top's DRC deck was not run; the kit has no antenna rules | lane-16, lane-17, top-28 |
 
 ## What is closed and what is open
 
@@ -64,7 +64,7 @@ Closed at this commit:
 Open:
 - The ECO round's held route breaks the corner spacing rule: the router does not hold its new wires to it against the special wires that stand for the held nets, so lane-17's sign-off finds 93 routing markers (77 corner spacings on M2 to M4, where the router's own check saw 7 violations), 1 LVS short and 18 deck markers in M2.S.6, M3.S.6 and M4.S.2, against 13 markers and a clean deck before the round (runs/lane-17). The nets at those markers must be routed again with their neighbours routable, or the neighbours within reach of a changed net left unheld; no run has tried either. The top's round was stopped before its route for this reason.
 - Lane sign-off misses on lane-17, after its first ECO round (signoff/pending): setup -21.2 ps at SS (22 endpoints, the inverse vertical engine and transpose B's write data), hold -4.7 ps at FF (9 endpoints, into `u_cr_memory`'s read address), 8 pins over the slew limit at SS, 9 register clock pins over 60 ps of slew at TT (80.5 ps; the round upsized the leaves over 60 ps at SS in its own session, and sign-off names others), the routing, LVS and DRC faults above, and the size limit. The round's repair estimated setup +0.1 ps and hold +8.1 ps with the nets it changed timed without wire; a second round has not run.
-- Top sign-off misses on top-28 before any ECO round (signoff/pending): setup -25.5 ps at SS (72 endpoints: 54 of the above-line memory's error registers, 7 of the chroma input's skid registers, the dispatcher's waiting queue and the collectors' read pointers), hold -12.6 ps at FF in both modes (157 endpoints: 155 from the south station into the result, reconstruction and coefficient collectors' queues, and the chroma input's skid registers, the worst), 14 pins over the slew limit at SS and `scan_out[4]` without a port buffer, port register skew 82.0 ps at SS against 45.5 ps on 89 of 602 port registers (top-23 passed at 28.3 ps; cause not traced), a VDD drop of 2.13% at `u_lane1`'s pins against the top's 2.0% share, the lanes' 12 scan inputs behind the lockup latches in the equivalence and rtl checks (where rtl also leaves 169 registers undecided, the above-line memory's error counters among them), and the lane's own verdict (levels). The recorded run started before lane-17's own run had finished, so its power and IR counted no lane current (0.56%); ir was run again on its own. The top's DRC deck was not run.
+- Top sign-off misses on top-28 before any ECO round (signoff/pending): setup -25.5 ps at SS (72 endpoints: 54 of the above-line memory's error registers, 7 of the chroma input's skid registers, the dispatcher's waiting queue and the collectors' read pointers), hold -12.6 ps at FF in both modes (157 endpoints: 155 from the south station into the result, reconstruction and coefficient collectors' queues, and the chroma input's skid registers, the worst), 14 pins over the slew limit at SS and `scan_out[4]` without a port buffer, port register skew 82.0 ps at SS against 45.5 ps on 89 of 602 port registers (top-23 passed at 28.3 ps; cause not traced), a VDD drop of 2.13% at `u_lane1`'s pins against the top's 2.0% share, the lanes' 12 scan inputs behind the lockup latches in the equivalence and rtl checks (where rtl also leaves 169 registers undecided, the above-line memory's error counters among them), and the lane's own verdict (levels). The first sign-off run started before lane-17's own run had finished, so its power and IR counted no lane current (0.56%); the second counted each lane's 99.45 mW, and its routing check was killed for memory while the lane's run shared the machine (the first run's had passed on the same database). The top's DRC deck was not run.
 - The top's grid feeds each lane through its M6 pins, and `u_lane1` and `u_lane0` read 2.13% and 2.09% on VDD with 99.45 mW a lane (top-28), over the top's 2.0% share though within the 3% summed with the lane's own 0.63%. No change to the grid over the lanes has been tried.
 - The lockup latches open on the falling edge of `clk`; since f312343 and f03b441 (review row F17) each hangs on an ungated clock net whose falling edge arrives nearest its registers' mean rising arrival plus half a period (within 3 ps at SS in top-28), and the lanes' `scan_in` meet setup at sign-off on top-28. Hold at the chroma input's skid registers got worse with that change in top-26 (-20.0 ps) for a cause not traced; it is -12.6 ps in top-28.
 - Port paths at the top are timed from a reference register whose clock path earns no common-path credit, so the derating takes about 60 ps at FF and 95 ps at SS from every port's window on a tree of about 830 ps. The chroma input's skid registers have no window left: on top-26's database a session with sign-off's extraction gives them +11.2 ps of setup at SS and -5.5 ps of hold at FF, so hold buffers there would cost setup one for one and more (runs/top-28), and the repairs after global routing and in the top's ECO found no room (RSZ-0064). At top-28's sign-off 7 of them miss setup at SS and one misses hold at FF by 12.6 ps.
