@@ -70,7 +70,7 @@ Open:
 - Port paths at the top are timed from a reference register whose clock path earns no common-path credit, so the derating takes about 60 ps at FF and 95 ps at SS from every port's window on a tree of about 830 ps. The chroma input's skid registers have no window left: on top-26's database a session with sign-off's extraction gives them +11.2 ps of setup at SS and -5.5 ps of hold at FF, so hold buffers there would cost setup one for one and more (runs/top-28), and the repairs after global routing and in the top's ECO found no room (RSZ-0064). At top-28's sign-off 7 of them miss setup at SS and one misses hold at FF by 12.6 ps.
 - top-28 was routed on lane-16's views and signed off on lane-17's (their clock tree paths differ by under 2 ps). Its synthesis is top-21's, whose RTL and synthesis flow have not changed since. top-23 and top-26 are kept in their run records (runs/top-23).
 - Flat timing over both levels (flat-03, lane-16 in top-23) fails on 475 port figures: the lanes' `scan_in` in func behind the lockup latches, which the tree stage of f312343 and f03b441 answers (top-28's sign-off meets them), and the hold of the lanes' outputs outside the lane, up to -35.6 ps at FF on `above_req`, `coeff_out`, `recon_out` and `result_out`, where the lane's budget leaves the outside part nothing (signoff/pending). It has not run on top-28 with lane-17.
-- CI takes 20.6 to 31.8 minutes on a clean clone (1,234 s at a70d665, 1,898 s at f8e0176, 1,577 s at 711a05d, 1,312 s at 4be46f7, 1,796 s at 1329e7a, 1,244 s at 19da4cc, 1,529 s at d2944dc, 1,421 s at d803876), depending on what shares the machine, against the 20 minutes aimed at. The lane's synthesis and placement lie on its critical path.
+- CI takes 20.6 to 31.8 minutes on a clean clone (1,234 s at a70d665, 1,898 s at f8e0176, 1,577 s at 711a05d, 1,312 s at 4be46f7, 1,796 s at 1329e7a, 1,244 s at 19da4cc, 1,529 s at d2944dc, 1,421 s at d803876, 1,334 s at 5483b31), depending on what shares the machine, against the 20 minutes aimed at. The lane's synthesis and placement lie on its critical path.
 - The lane is over its cell limit (107,220 against 78,000, 108,054 with the synthesis of 24c02b6, and 100,280 as sign-off counts them on the routed lane of lane-15; signoff/pending), and the limit stands as missed after three attempts: the transform's rework (runs/lane-size), the adder mapping (lane-09) and one horizontal engine shared by the forward and inverse passes (runs/lane-size-3). The best of them, 99,929 cells with placement at -9.3 ps, is still 28% over and is kept as a patch that the frozen RTL does not carry. The transform's three engines, quantizers and corner turns alone hold about 60,000 cells at four samples per cycle.
 - Mutant survivors (runs/mutants-01): lane 2 and top 4. Four of them change no output, by the arguments in the run record: the inverted sign carry of the inverse vertical engine cancels over a vector's four phases, the scorer's residual start stuck at 1 fills the first-flag queue with the flag of the block last scored, which is the right one whenever a block's first coefficient beat leaves, the register-file read flag stuck at 1 loads data that no reader takes, and the dispatcher's `slot_last_bx` loaded in reset is rewritten before it is read. The recon collector's inverted block flag moves only the cycle in which an input beat is taken, which no data check sees. The downsampler's line flag stuck at 1 is caught by the lane testbench, but the top case that reaches it in lane 1 would take about 96,000 more cycles.
 - The lane and top testbenches took 28.2 to 29.1 s together, one run after another at a load of 11.2 to 11.9 (6.6 to 6.8 s and 21.5 to 22.4 s), where the same programs took 47.6 to 57.6 s on the machine of runs/mutants-01, so whether they stay under the 40 s aimed at depends on the machine's state. A top cycle costs 0.08 to 0.14 ms, set by the RTL, and no run could be shortened without losing a check (runs/bench-02).
@@ -83,7 +83,7 @@ The project needs these installed tools: the machine's `signoff` command (the pr
 
 ## Use
 
-The test command is `make ci`. It runs the model's tests, the transform's unit bench, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its gate (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check, and `signoff run --early` on the placed lane and on the top's synthesized netlist. On a clean clone with an empty home folder it took 1,234 s at a70d665 (9 steps passed), just over the 20 minutes aimed at, with the top's sign-off and DRC runs beside it, 1,577 s at 711a05d beside the lane's sign-off run, 1,312 s at 4be46f7 (9 steps passed), 1,796 s at 1329e7a (9 steps passed) beside the lane's router at 12 threads, 1,244 s at 19da4cc (9 steps passed) beside the lane's final report and view sessions, 1,529 s at d2944dc (9 steps passed) beside the top's sign-off run and flat timing, and 1,421 s at d803876 (9 steps passed) beside the lane's ECO round and the top's detailed route. The lane's synthesis, global placement and gate take most of it (1,088 s at a70d665).
+The test command is `make ci`. It runs the model's tests, the transform's unit bench, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its gate (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check, and `signoff run --early` on the placed lane and on the top's synthesized netlist. On a clean clone with an empty home folder it took 1,234 s at a70d665 (9 steps passed), just over the 20 minutes aimed at, with the top's sign-off and DRC runs beside it, 1,577 s at 711a05d beside the lane's sign-off run, 1,312 s at 4be46f7 (9 steps passed), 1,796 s at 1329e7a (9 steps passed) beside the lane's router at 12 threads, 1,244 s at 19da4cc (9 steps passed) beside the lane's final report and view sessions, 1,529 s at d2944dc (9 steps passed) beside the top's sign-off run and flat timing, 1,421 s at d803876 (9 steps passed) beside the lane's ECO round and the top's detailed route, and 1,334 s at 5483b31 (9 steps passed) on an otherwise idle machine. The lane's synthesis, global placement and gate take most of it (1,088 s at a70d665).
 
 Other targets: `make synth|floorplan|gplace|place|cts|groute|route|final|eco|lane-abstract` for the lane, `make top-place|top-final|top-eco|top-check|top-timing|top-signoff` for the top, `make checks`, `make scan-sim|four-state LEVEL=...`, `make flat-timing`, `make signoff` (hours, outside CI), `make cases` (regenerates tests/cases/) and `make pinlist`.
 
