@@ -86,20 +86,16 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $
   # it gets the delay cells and one pass.
   repair_timing_helper -setup
   repair_hold -max_passes 1
-  set locked [lock_unchanged $footprints_before]
-  detailed_placement
-  unlock_instances $locked
+  legalize_new_cells $footprints_before
 
   set edits [unroute_changed_nets $pins_before $violation_nets]
   global_route -end_incremental
 
   # Every other net keeps its wires and stands as fixed metal for the route. A route capped at some iteration is
   # repaired under the same cap.
-  set held [hold_routed_nets]
   set route_args {}
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  detailed_route -output_drc $::env(ECO_OUTPUT)_drc.rpt -verbose 1 {*}$route_args
-  release_held_nets $held
+  route_unrouted_nets -output_drc $::env(ECO_OUTPUT)_drc.rpt -verbose 1 {*}$route_args
   filler_placement $::env(FILL_CELLS)
   global_connect
 }

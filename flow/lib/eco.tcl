@@ -29,9 +29,9 @@ proc instance_footprints {} {
   return $footprints
 }
 
-# Instances that kept their footprint are locked while the detailed placer legalizes, so that only new and
-# resized cells move and their neighbours' wires stay. Returns the locked ones, for unlock_instances.
-proc lock_unchanged {footprints_before} {
+# Legalizes the round's new and resized cells alone: instances that kept their footprint are locked while the
+# detailed placer runs, so that their neighbours' wires stay, and placed again after it.
+proc legalize_new_cells {footprints_before} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -40,12 +40,12 @@ proc lock_unchanged {footprints_before} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
-  return $locked
-}
-
-proc unlock_instances {locked} {
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  try {
+    detailed_placement
+  } finally {
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
 
@@ -246,6 +246,16 @@ proc hold_routed_nets {} {
   }
   puts "eco: [llength $held] routed nets held as special wires, $shapes shapes"
   return $held
+}
+
+# the detailed route of the nets without wires, every other net held, with the router's arguments given
+proc route_unrouted_nets {args} {
+  set held [hold_routed_nets]
+  try {
+    detailed_route {*}$args
+  } finally {
+    release_held_nets $held
+  }
 }
 
 # gives the held nets back their own wires, from the block that kept them, and removes that block

@@ -62,16 +62,12 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered]} {
   repair_design_helper
   repair_timing_helper -setup -max_iterations 300
   repair_hold -max_passes 1
-  set locked [lock_unchanged $footprints_before]
-  detailed_placement
-  unlock_instances $locked
+  legalize_new_cells $footprints_before
 
   # every other net keeps its wires and stands as fixed metal for the route
   set edits [unroute_changed_nets $pins_before]
   global_route -end_incremental
-  set held [hold_routed_nets]
-  detailed_route -output_drc $::env(ECO_OUT).drc.rpt -verbose 1
-  release_held_nets $held
+  route_unrouted_nets -output_drc $::env(ECO_OUT).drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
 }
