@@ -16,23 +16,25 @@ groute: cts
 	$(ORFS) $(RESULTS)/5_1_grt.odb
 	cp $(RESULTS)/5_1_grt.odb $(PRODUCTS)/groute.odb
 
-# Last setup and hold repair on the routed lane, against the flow's own extraction. A round with edits is written
-# as the fill stage of the variant eco, whose last step gives it its reports, netlist, SPEF and GDS, which then
-# replace the routed lane's. A round without edits leaves the routed lane as it is.
+# Last setup and hold repair on the routed lane, against the flow's own extraction, in three sessions: repair,
+# route and check. A round with edits is written as the fill stage of the variant eco, whose last step gives it
+# its reports, netlist, SPEF and GDS, which then replace the routed lane's. A round without edits leaves the routed
+# lane as it is.
 ECO_RESULTS = $(WORK)/results/asap7/$(LEVEL)/eco
 eco:
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(LEVEL)/eco.tcl ECO_ODB=$(CURDIR)/$(PRODUCTS)/final.odb \
-	  ECO_SPEF=$(CURDIR)/$(PRODUCTS)/final.spef ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill \
-	  ECO_DRC=$(WORK)/reports/asap7/$(LEVEL)/base/5_route_drc.rpt
-	cat $(ECO_RESULTS)/6_1_fill.rpt
+	  ECO_SPEF=$(CURDIR)/$(PRODUCTS)/final.spef ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill
 	if ! grep -qx 'edits 0' $(ECO_RESULTS)/6_1_fill.rpt; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_check.tcl ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill && \
 	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 	  cp $(ECO_RESULTS)/6_final.odb $(PRODUCTS)/final.odb && \
 	  cp $(ECO_RESULTS)/6_final.gds $(PRODUCTS)/final.gds && \
 	  cp $(ECO_RESULTS)/6_final.spef $(PRODUCTS)/final.spef; \
 	fi
+	cat $(ECO_RESULTS)/6_1_fill.rpt
 	grep -qx 'eco: PASS' $(ECO_RESULTS)/6_1_fill.rpt
 
 # Lane views for the top, one corner a session, because with several corners loaded every view gets the slow

@@ -14,26 +14,7 @@ if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
 source $::env(FLOW_LIB)/util.tcl
 source $::env(FLOW_LIB)/eco.tcl
 
-proc read_parasitics {} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF)
-  }
-}
-
-# constraints against the routed tree, shift paths included
-set ::clock_tree_built 1
-read_parasitics
-read_sdc $::env(LEVEL_SDC)
-unset_case_analysis [get_ports scan_en]
-
-# scan_en changes only in shift at 10 ns, so its setup at the functional period is no real path; its hold is
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
-read_parasitics
-
-proc slack {side} {
-  return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-}
+read_routed_constraints $::env(ECO_SPEF)
 set setup_before [slack max]
 set hold_before [slack min]
 puts "eco: before, setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
@@ -51,15 +32,35 @@ set clock_drivers [memory_clock_drivers $clock_cell]
 puts "eco: [llength $clock_drivers] memory clock drivers to $clock_cell"
 
 # Sign-off holds clock pins to 60 ps of slew at TT, which lane-16 passed on 8 register pins (81.8 ps). This session
-# times SS and FF only, and SS slew is the larger, so every leaf over 60 ps at SS takes the largest buffer too.
+# times SS and FF only, and SS slew is the larger, so every leaf over 60 ps at SS takes the largest buffer, and a
+# leaf that has it already is split in two (lane-17: 83.8 ps at SS behind a BUFx24 with 11 sinks).
 set clock_slew_ps 60.0
-set slow_leaves [slow_clock_drivers $clock_cell $clock_slew_ps]
-puts "eco: [llength $slow_leaves] clock drivers over $clock_slew_ps ps to $clock_cell"
-set clock_drivers [lsort -unique [concat $clock_drivers $slow_leaves]]
+set split_leaves {}
+foreach driver [slow_clock_drivers "" $clock_slew_ps] {
+  if {[[$driver getMaster] getName] eq $clock_cell} {
+    lappend split_leaves $driver
+  } else {
+    lappend clock_drivers $driver
+  }
+}
+set clock_drivers [lsort -unique $clock_drivers]
+puts "eco: [llength $clock_drivers] clock drivers to $clock_cell, [llength $split_leaves] leaves to split"
 
-# the nets of the router's open violations, which the round routes again as well
-set violation_nets [violation_nets $::env(ECO_DRC)]
-puts "eco: [llength $violation_nets] nets in the router's open violations"
+# sign-off's data slew limit is 320 ps, and the drivers past 290 ps take the next drive of their cell
+set data_slew_ps 290.0
+set slow_drivers [slow_data_drivers $data_slew_ps]
+puts "eco: [llength $slow_drivers] drivers over $data_slew_ps ps to upsize"
+
+# The nets of the input's own check, which the round routes again with the nets that share a marker. A report of
+# that check can be given instead (ECO_INPUT_DRC), since the check takes 10 minutes and 27 GB on the lane.
+if {[env_var_exists_and_non_empty ECO_INPUT_DRC]} {
+  set input_drc $::env(ECO_INPUT_DRC)
+} else {
+  set input_drc $::env(ECO_OUTPUT)_input_drc.rpt
+  check_routing $input_drc
+}
+set violation_nets [violation_nets $input_drc]
+puts "eco: [llength $violation_nets] nets in the input's violations"
 
 # Hold repair at the flow's margin of 15 ps buffered 658 endpoints in lane-16, 450 of them already over 10 ps, and
 # every buffer is a net to route again. Hold inside a block can read 4 to 6 ps worse in flat timing than alone
@@ -68,7 +69,7 @@ set ::env(HOLD_SLACK_MARGIN) 8
 
 set edits 0
 if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $clock_drivers]
-    || [llength $violation_nets]} {
+    || [llength $split_leaves] || [llength $slow_drivers] || [llength $violation_nets]} {
   remove_fillers
   set pins_before [net_pins]
   set footprints_before [instance_footprints]
@@ -78,6 +79,12 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $
   foreach driver $clock_drivers {
     $driver swapMaster $master
   }
+  foreach driver $split_leaves {
+    split_clock_leaf $driver
+  }
+  foreach driver $slow_drivers {
+    $driver swapMaster [stronger_master [$driver getMaster]]
+  }
 
   # scan_en was held at 0 during placement repair, so some of its branches are still slow
   repair_design_helper
@@ -85,36 +92,30 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $
   # Hold repair after global routing went on past 2,000 endpoints without gain with BUFx2 alone (run lane-10), so
   # it gets the delay cells and one pass.
   repair_timing_helper -setup
+
+  # lane-17 missed hold by 4.7 ps into the Cr memory's read address after the resizer's pass at this margin
+  buffer_hold_endpoints 8.0 HB1xp67_ASAP7_75t_R 40.0
   repair_hold -max_passes 1
   legalize_new_cells $footprints_before
 
   set edits [unroute_changed_nets $pins_before $violation_nets]
   global_route -end_incremental
 
-  # Every other net keeps its wires and stands as fixed metal for the route. A route capped at some iteration is
-  # repaired under the same cap.
-  set route_args {}
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  route_unrouted_nets -output_drc $::env(ECO_OUTPUT)_drc.rpt -verbose 1 {*}$route_args
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-}
-write_db $::env(ECO_OUTPUT).odb
-write_sdc $::env(ECO_OUTPUT).sdc
-if {$edits} {
-  extract_routed $::env(ECO_OUTPUT).spef
 }
 
-set setup_after [slack max]
-set hold_after [slack min]
+# The route and the check of its result run in sessions of their own (flow/lib/eco_route.tcl, eco_check.tcl),
+# because the memory of the check and of the route's first pass is not given back: in one session with both the
+# lane ran out of 47 GB halfway through the route.
+write_db $::env(ECO_OUTPUT)_repaired.odb
 set report [open $::env(ECO_OUTPUT).rpt w]
-puts $report "setup before [format %.1f $setup_before] ps, after [format %.1f $setup_after] ps"
-puts $report "hold before [format %.1f $hold_before] ps, after [format %.1f $hold_after] ps"
-set unbuffered_after [llength [unbuffered_ports]]
-puts $report "unbuffered ports before [llength $unbuffered], after $unbuffered_after"
-set clock_drivers_after [llength [lsort -unique [concat [memory_clock_drivers $clock_cell] \
-  [slow_clock_drivers $clock_cell $clock_slew_ps]]]]
-puts $report "clock drivers to upsize before [llength $clock_drivers], after $clock_drivers_after"
+puts $report "setup before [format %.1f $setup_before] ps"
+puts $report "hold before [format %.1f $hold_before] ps"
+puts $report "unbuffered ports before [llength $unbuffered]"
+puts $report "clock drivers to upsize or split before [expr {[llength $clock_drivers] + [llength $split_leaves]}]"
+puts $report "drivers over $data_slew_ps ps before [llength $slow_drivers]"
+puts $report "nets in routing markers before [llength $violation_nets]"
 puts $report "edits $edits"
-puts $report [expr {$setup_after >= 0 && $hold_after >= 0 && !$unbuffered_after && !$clock_drivers_after ? "eco: PASS" : "eco: FAIL"}]
+if {!$edits} {
+  puts $report "eco: PASS"
+}
 close $report

@@ -1,3 +1,24 @@
+# The routed block's constraints against its extracted wires, shift paths included. scan_en changes only in shift
+# at 10 ns, so its setup at the functional period is no real path, and its hold is timed. The parasitics are read
+# again after the constraints, because the loads that the SDC sets are timed wrongly until they are.
+proc read_routed_constraints {spef} {
+  set ::clock_tree_built 1
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(LEVEL_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc slack {side} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+}
+
 # A master's layout without its threshold flavour: the kit's L, R and SL cells differ only in their implant
 # layer, so a swap between them leaves every pin shape where it was.
 proc footprint {master} {
@@ -64,7 +85,7 @@ proc violation_nets {report} {
   return $names
 }
 
-# A net whose pins did not change keeps its wires through the round's route (hold_routed_nets), so those of every
+# A net whose pins did not change keeps its wires through the round's route (route_unrouted_nets), so those of every
 # other net go, and those of the nets given, such as the nets of the router's open violations. A resized or moved
 # cell changes its nets' pins too. Returns the count of nets to route again, the round's edits.
 proc unroute_changed_nets {pins_before {also {}}} {
@@ -82,7 +103,8 @@ proc unroute_changed_nets {pins_before {also {}}} {
   foreach name $also {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      error "eco: no net $name"
+      puts "eco: net $name is gone"
+      continue
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -94,7 +116,8 @@ proc unroute_changed_nets {pins_before {also {}}} {
   return [expr {$edits + $extra}]
 }
 
-# ports that meet a cell other than a buffer: an output's driver or an input's load
+# Ports that meet a cell other than a buffer: an output's driver or an input's load. Hold repair puts delay cells
+# (HB) on the top's inputs, which count as buffers.
 proc unbuffered_ports {} {
   set names {}
   foreach term [[ord::get_db_block] getBTerms] {
@@ -102,7 +125,8 @@ proc unbuffered_ports {} {
     if {[$term getIoType] ni {INPUT OUTPUT} || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     set side [expr {[$term getIoType] eq "OUTPUT" ? "isOutputSignal" : "isInputSignal"}]
     foreach iterm [$net getITerms] {
-      if {[$iterm $side] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm $side] && ![string match BUF* $master] && ![string match HB* $master]} {
         lappend names [$term getName]
         break
       }
@@ -192,49 +216,141 @@ proc slow_clock_drivers {cell limit_ps} {
   return $drivers
 }
 
-# The detailed router routes every net again once the database holds routed wires, whatever changed: on the routed
-# lane its first iteration ran 3.5 times slower than the whole lane's route, with 1.5 times its memory, for 3,140
-# changed nets and for 16 alike. So every routed signal net is held for the route: its shapes are copied into
-# special wires, which the router reads as fixed metal of that net, and the net is made special, without its global
-# route. The router deletes a special net's own wire, so each wire is first copied to a net of the same name in a
-# block kept for the purpose. With the access points that the database kept from the first route, the router
-# crashed while writing its own back (in dbITerm::setAccessPoint); without them it did not, so they go, and it
-# finds them again. Returns the held nets.
-proc hold_routed_nets {} {
+# The next drive of a cell's own family and threshold flavour (SDFHx1 to SDFHx2), or the cell itself at the
+# family's largest drive. The barred fractional drives (x1p5, xp33) never match.
+proc stronger_master {master} {
+  if {![regexp {^(.*x)(\d+)(f?_ASAP7_75t_\w+)$} [$master getName] -> stem drive tail]} {
+    return $master
+  }
+  for {set next [expr {$drive + 1}]} {$next <= 24} {incr next} {
+    set found [[ord::get_db] findMaster $stem$next$tail]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return $master
+}
+
+# Drivers of data pins whose slew passes the limit on the extracted wires. The flow's repair estimates the routed
+# nets that the round holds from their placement, so it missed eight scan inputs at 0.28 to 0.41 ns in lane-17.
+proc slow_data_drivers {limit_ps} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
+    if {[get_property $pin slew_max] <= $limit_ps} continue
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [lsearch -exact $drivers [$iterm getInst]] < 0} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+  }
+  return $drivers
+}
+
+# A delay cell ahead of every endpoint that misses hold by the margin, on that pin alone, where the endpoint's
+# setup slack exceeds the given need. The resizer's hold pass buffers a driver for all of its loads, and at the top
+# it stopped after one buffer with 619 endpoints under its margin (top-28).
+proc buffer_hold_endpoints {margin_ps cell setup_need_ps} {
+  # a setup query drops the paths found, so their endpoints are taken first
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 5000 -endpoint_path_count 1] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  set pins {}
+  set skipped 0
+  foreach pin $endpoints {
+    if {[get_property $pin slack_max] < $setup_need_ps} {
+      incr skipped
+    } else {
+      lappend pins $pin
+    }
+  }
+
+  set buffered 0
+  set lib_cells [get_lib_cells */$cell]
+  unset_dont_use $lib_cells
+  try {
+    foreach pin $pins {
+      # without names of its own the command crashed on a single load pin
+      incr buffered
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_$buffered \
+        -net_name eco_hold_${buffered}_net
+    }
+  } finally {
+    set_dont_use $lib_cells
+  }
+  puts "eco: $buffered hold endpoints buffered with $cell, $skipped left for their setup slack, worst hold now\
+    [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+}
+
+# Splits a clock leaf whose driver is already the largest buffer: a second buffer of the same cell, fed from the
+# driver's own input, takes the half of the sinks farthest from it, so the sinks keep one buffer stage.
+proc split_clock_leaf {driver} {
   set block [ord::get_db_block]
-  set stash [odb::dbBlock_create $block eco_held]
-  set held {}
+  set input [[$driver findITerm A] getNet]
+  set leaf [[$driver findITerm Y] getNet]
+  lassign [$driver getLocation] x0 y0
+  set sinks {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm getInst] eq $driver} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm $x $y]
+  }
+  set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+  set name [$driver getName]_split
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set xs 0
+  set ys 0
+  foreach sink $far {
+    lassign $sink -> iterm x y
+    $iterm disconnect
+    $iterm connect $net
+    incr xs $x
+    incr ys $y
+  }
+  $buffer setLocation [expr {$xs / [llength $far]}] [expr {$ys / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+# A net's wires as a list of shapes, to tell whether a route kept them
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
   set itr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
-  set shapes 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    [odb::dbWire_create [odb::dbNet_create $stash [$net getName]]] append $wire
-    set special [odb::dbSWire_create $net ROUTED]
-    $itr begin $wire
-    while {[$itr getNextPath $path]} {
-      while {[$itr getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          lassign [$shape getViaXY] x y
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $special $via $x $y NONE
-        } else {
-          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-        incr shapes
-      }
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      lappend shapes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
     }
-    # the router takes a special net's guides for a net of its own and stops (DRT-0218)
-    $net clearGuides
-    $net setSpecial
-    lappend held $net
+  }
+  return $shapes
+}
+
+# The detailed route of the nets without wires. The router's own iterations route every net of a routed block again
+# whatever changed (on the routed lane, 3.5 times slower than the lane's first iteration for 16 changed nets), and
+# holding the other nets as special wires hid the corner spacing to them from its checks (lane-17: 77 markers). So
+# the route runs a step at a time: one pass in the incremental ripup mode, which routes the nets without wires
+# among the others' wires as they stand, then passes in the DRC mode, which route again only the nets at a marker,
+# with rising costs. Access points that the database kept made the router crash while writing its own back, so
+# they go first. Every fiftieth routed net is compared before and after, and the count that moved is printed.
+proc route_unrouted_nets {args} {
+  set block [ord::get_db_block]
+  set sample [dict create]
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [incr index] % 50} continue
+    dict set sample [$net getName] [wire_shapes $net]
   }
   foreach point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $point
@@ -244,45 +360,58 @@ proc hold_routed_nets {} {
       $iterm clearPrefAccessPoints
     }
   }
-  puts "eco: [llength $held] routed nets held as special wires, $shapes shapes"
-  return $held
-}
 
-# the detailed route of the nets without wires, every other net held, with the router's arguments given
-proc route_unrouted_nets {args} {
-  set held [hold_routed_nets]
-  try {
-    detailed_route {*}$args
-  } finally {
-    release_held_nets $held
+  # arguments: worker size, offset, maze iterations, DRC, marker and fixed shape costs, marker decay, ripup mode
+  # (0 DRC, 3 incremental) and whether to follow the global route
+  detailed_route -single_step_dr {*}$args
+  drt::step_dr 7 0 3 8 32 8 0.95 3 1
+  puts "eco: incremental pass, [drt::detailed_route_num_drvs] violations"
+  foreach {offset cost} {-2 8 -5 16 0 32 -3 64} {
+    if {[drt::detailed_route_num_drvs] == 0} break
+    drt::step_dr 7 $offset 8 $cost [expr {4 * $cost}] $cost 0.95 0 0
+    puts "eco: repair pass at offset $offset, [drt::detailed_route_num_drvs] violations"
   }
-}
+  drt::step_end
 
-# gives the held nets back their own wires, from the block that kept them, and removes that block
-proc release_held_nets {held} {
-  set block [ord::get_db_block]
-  set stash [$block findChild eco_held]
-  foreach net $held {
-    $net destroySWires
-    $net clearSpecial
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  set moved 0
+  dict for {name shapes} $sample {
+    if {[wire_shapes [$block findNet $name]] ne $shapes} {
+      incr moved
     }
-    [odb::dbWire_create $net] append [[$stash findNet [$net getName]] getWire]
   }
-  odb::dbBlock_destroy $stash
-  puts "eco: [llength $held] held nets have their wires back"
+  puts "eco: $moved of [dict size $sample] sampled routed nets changed their wires"
 }
 
-# Parasitics of the round's result extracted from its wires, as the flow's final report takes them, for the slack
-# after the round. The held nets have no global route left to estimate from: estimated from it, the lane's first
-# round with held nets read hold -60.8 ps after it.
+# The router's own checker over the whole block, in vertical strips that overlap by a micron, since over the
+# whole lane at once it took 44.5 GB. The strips' reports are joined into one in the router's format, and their
+# markers removed from the database again.
+proc check_routing {report {strips 8}} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set width [expr {([$die dx] + $strips - 1) / $strips}]
+  set overlap [$block micronsToDbu 1.0]
+  set count 0
+  set joined [open $report w]
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set x0 [expr {max([$die xMin], [$die xMin] + $strip * $width - $overlap)}]
+    set x1 [expr {min([$die xMax], [$die xMin] + ($strip + 1) * $width + $overlap)}]
+    drt::check_drc -box [list $x0 [$die yMin] $x1 [$die yMax]] -output_file $report.$strip -marker_name eco
+    set category [$block findMarkerCategory eco]
+    incr count [$category getMarkerCount]
+    odb::dbMarkerCategory_destroy $category
+    set part [open $report.$strip]
+    puts -nonewline $joined [read $part]
+    close $part
+    file delete $report.$strip
+  }
+  close $joined
+  puts "eco: $count markers in $report"
+  return $count
+}
+
+# Parasitics of the round's result extracted from its wires, as the flow's final report takes them
 proc extract_routed {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
 }

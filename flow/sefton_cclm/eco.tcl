@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_IN)
+read_db $::env(ECO_ODB)
 
 # a session of its own starts with every cell allowed, so the flow's list is set as in its stages
 set_dont_use $::env(DONT_USE_CELLS)
@@ -15,25 +15,7 @@ source $::env(LEVEL_DIR)/setup.tcl
 source $::env(LEVEL_DIR)/keepout.tcl
 source $::env(FLOW_LIB)/eco.tcl
 
-proc read_parasitics {} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF)
-  }
-}
-
-proc slack {side} {
-  return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-}
-
-# The parasitics are read again after the constraints, because the loads that the SDC sets are timed wrongly until
-# they are. The shift paths are repaired too, so scan_en is left free, with its setup cut as after the tree.
-set ::clock_tree_built 1
-read_parasitics
-read_sdc $::env(LEVEL_SDC)
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
-read_parasitics
+read_routed_constraints $::env(ECO_SPEF)
 
 set setup_before [slack max]
 set hold_before [slack min]
@@ -50,34 +32,45 @@ set count_before [llength [$block getInsts]]
 set unbuffered [unbuffered_ports]
 puts "eco: unbuffered ports $unbuffered"
 
+# sign-off's data slew limit is 320 ps, and the drivers past 290 ps take the next drive of their cell
+set data_slew_ps 290.0
+set slow_drivers [slow_data_drivers $data_slew_ps]
+puts "eco: [llength $slow_drivers] drivers over $data_slew_ps ps to upsize"
+
 set edits 0
-if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered]} {
+if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $slow_drivers]} {
   remove_fillers
   set pins_before [net_pins]
   set footprints_before [instance_footprints]
   global_route -start_incremental
   buffer_ports $unbuffered [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
+  foreach driver $slow_drivers {
+    $driver swapMaster [stronger_master [$driver getMaster]]
+  }
 
   # the collectors' long wires across the spine break the slew limit (top-15)
   repair_design_helper
   repair_timing_helper -setup -max_iterations 300
+
+  # the collectors' queues take their data 80 ps behind the south station's clock, through gated branches
+  buffer_hold_endpoints 4.0 HB1xp67_ASAP7_75t_R 40.0
   repair_hold -max_passes 1
   legalize_new_cells $footprints_before
 
-  # every other net keeps its wires and stands as fixed metal for the route
   set edits [unroute_changed_nets $pins_before]
   global_route -end_incremental
-  route_unrouted_nets -output_drc $::env(ECO_OUT).drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-}
-write_db $::env(ECO_OUT)
-if {$edits} {
-  extract_routed [file rootname $::env(ECO_OUT)].spef
 }
 
-set report [open $::env(ECO_OUT).rpt w]
-puts $report [format "setup before %.1f ps, after %.1f ps" $setup_before [slack max]]
-puts $report [format "hold before %.1f ps, after %.1f ps" $hold_before [slack min]]
-puts $report "cells added [expr {[llength [$block getInsts]] - $count_before}], nets routed again $edits"
+# route and check in sessions of their own, as on the lane
+write_db $::env(ECO_OUTPUT)_repaired.odb
+set report [open $::env(ECO_OUTPUT).rpt w]
+puts $report "setup before [format %.1f $setup_before] ps"
+puts $report "hold before [format %.1f $hold_before] ps"
+puts $report "unbuffered ports before [llength $unbuffered]"
+puts $report "drivers over $data_slew_ps ps before [llength $slow_drivers]"
+puts $report "cells added [expr {[llength [$block getInsts]] - $count_before}]"
+puts $report "edits $edits"
+if {!$edits} {
+  puts $report "eco: PASS"
+}
 close $report
