@@ -27,7 +27,6 @@ report_checks -path_delay min -group_path_count 10 -format end
 # footprint locked while the new ones are legalized. Setup repair stood still on the long paths across the memory
 # (top-08), so it gets 300 iterations, and hold repair gets one pass over its endpoints.
 set block [ord::get_db_block]
-set count_before [llength [$block getInsts]]
 # the scan stitch leaves scan ports on their chains' end flops, past the port buffers
 set unbuffered [unbuffered_ports]
 puts "eco: unbuffered ports $unbuffered"
@@ -40,6 +39,7 @@ puts "eco: [llength $slow_drivers] drivers over $data_slew_ps ps to upsize"
 set edits 0
 if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $slow_drivers]} {
   remove_fillers
+  set count_before [llength [$block getInsts]]
   set pins_before [net_pins]
   set footprints_before [instance_footprints]
   global_route -start_incremental
@@ -68,7 +68,9 @@ puts $report "setup before [format %.1f $setup_before] ps"
 puts $report "hold before [format %.1f $hold_before] ps"
 puts $report "unbuffered ports before [llength $unbuffered]"
 puts $report "drivers over $data_slew_ps ps before [llength $slow_drivers]"
-puts $report "cells added [expr {[llength [$block getInsts]] - $count_before}]"
+if {$edits} {
+  puts $report "cells added [expr {[llength [$block getInsts]] - $count_before}]"
+}
 puts $report "edits $edits"
 if {!$edits} {
   puts $report "eco: PASS"
