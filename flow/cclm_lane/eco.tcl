@@ -104,8 +104,8 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $
 }
 
 # The route and the check of its result run in sessions of their own (flow/lib/eco_route.tcl, eco_check.tcl),
-# because the memory of the check and of the route's first pass is not given back: in one session with both the
-# lane ran out of 47 GB halfway through the route.
+# because the memory of the check and of the route's first pass is not given back: in one session with both, the
+# lane held 44 of the machine's 47 GB halfway through the route.
 write_db $::env(ECO_OUTPUT)_repaired.odb
 set report [open $::env(ECO_OUTPUT).rpt w]
 puts $report "setup before [format %.1f $setup_before] ps"

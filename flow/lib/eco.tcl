@@ -338,12 +338,13 @@ proc wire_shapes {net} {
 }
 
 # The detailed route of the nets without wires. The router's own iterations route every net of a routed block again
-# whatever changed (on the routed lane, 3.5 times slower than the lane's first iteration for 16 changed nets), and
-# holding the other nets as special wires hid the corner spacing to them from its checks (lane-17: 77 markers). So
-# the route runs a step at a time: one pass in the incremental ripup mode, which routes the nets without wires
-# among the others' wires as they stand, then passes in the DRC mode, which route again only the nets at a marker,
-# with rising costs. Access points that the database kept made the router crash while writing its own back, so
-# they go first. Every fiftieth routed net is compared before and after, and the count that moved is printed.
+# whatever changed (on the routed lane, for 16 changed nets as slowly as for 3,140), and holding the other nets as
+# special wires hid the corner spacing to them from its checks (lane-17: 77 markers). So the route runs a step at
+# a time: one pass in the incremental ripup mode, which routes the nets without wires among the others' regular
+# wires, then passes in the DRC mode, which route again only the nets at a marker, with rising costs. On the lane
+# the incremental pass still visited the whole block (70 minutes for 733 nets, lane-18). Access points that the
+# database kept made the router crash while writing its own back, so they go first. Every fiftieth routed net is
+# compared before and after, and the count that moved is printed.
 proc route_unrouted_nets {args} {
   set block [ord::get_db_block]
   set sample [dict create]
@@ -383,8 +384,8 @@ proc route_unrouted_nets {args} {
 }
 
 # The router's own checker over the whole block, in vertical strips that overlap by a micron, since over the
-# whole lane at once it took 44.5 GB. The strips' reports are joined into one in the router's format, and their
-# markers removed from the database again.
+# whole lane at once it reached 44.5 GB and the kernel stopped it. The strips' reports are joined into one in the
+# router's format, and their markers removed from the database again.
 proc check_routing {report {strips 8}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
