@@ -96,8 +96,8 @@ The route session routed the 733 nets alone at 11 threads, after a first attempt
 The incremental pass took 70 minutes and 39.7 GB, as long as one of the router's own first iterations over the
 whole lane, and left 2,699 violations, 1,604 of them spacings on M1 and M2. Its wire length was 590,464 um
 against lane-17's 603,891 um. The first DRC pass then ran at 6.5 minutes a tenth, since the markers are spread
-over the whole lane; the session was stopped at the session's end without a database, so no check, extraction
-or sign-off of lane-18 exists.
+over the whole lane. It was stopped at 20% of that pass, with no time left in the session for the passes after
+it, and wrote no database, so no check, extraction or sign-off of lane-18 exists.
 
 What this leaves
 ----------------
