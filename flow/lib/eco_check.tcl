@@ -6,7 +6,6 @@ source $::env(FLOW_LIB)/eco.tcl
 set markers [check_routing $::env(ECO_OUTPUT)_check.rpt]
 extract_routed $::env(ECO_OUTPUT).spef
 read_routed_constraints $::env(ECO_OUTPUT).spef
-write_sdc $::env(ECO_OUTPUT).sdc
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 
