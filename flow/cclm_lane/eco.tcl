@@ -31,12 +31,11 @@ set clock_cell BUFx24_ASAP7_75t_L
 set clock_drivers [memory_clock_drivers $clock_cell]
 puts "eco: [llength $clock_drivers] memory clock drivers to $clock_cell"
 
-# Sign-off holds clock pins to 60 ps of slew at TT, which lane-16 passed on 8 register pins (81.8 ps). This session
-# times SS and FF only, and SS slew is the larger, so every leaf over 60 ps at SS takes the largest buffer, and a
-# leaf that has it already is split in two (lane-17: 83.8 ps at SS behind a BUFx24 with 11 sinks).
-set clock_slew_ps 60.0
+# Lane-16 passed sign-off's clock slew limit on 8 register pins (81.8 ps at TT), so every leaf over the limit at
+# SS takes the largest buffer, and a leaf that has it already is split in two (lane-17: 83.8 ps at SS behind a
+# BUFx24 with 11 sinks).
 set split_leaves {}
-foreach driver [slow_clock_drivers "" $clock_slew_ps] {
+foreach driver [slow_clock_drivers "" $eco_clock_slew_ps] {
   if {[[$driver getMaster] getName] eq $clock_cell} {
     lappend split_leaves $driver
   } else {
@@ -46,10 +45,8 @@ foreach driver [slow_clock_drivers "" $clock_slew_ps] {
 set clock_drivers [lsort -unique $clock_drivers]
 puts "eco: [llength $clock_drivers] clock drivers to $clock_cell, [llength $split_leaves] leaves to split"
 
-# sign-off's data slew limit is 320 ps, and the drivers past 290 ps take the next drive of their cell
-set data_slew_ps 290.0
-set slow_drivers [slow_data_drivers $data_slew_ps]
-puts "eco: [llength $slow_drivers] drivers over $data_slew_ps ps to upsize"
+set slow_drivers [slow_data_drivers $eco_data_slew_ps]
+puts "eco: [llength $slow_drivers] drivers over $eco_data_slew_ps ps to upsize"
 
 # The nets of the input's own check, which the round routes again with the nets that share a marker. A report of
 # that check can be given instead (ECO_INPUT_DRC), since the check takes 10 minutes and 27 GB on the lane.
@@ -100,22 +97,13 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $
 
   set edits [unroute_changed_nets $pins_before $violation_nets]
   global_route -end_incremental
-
 }
 
 # The route and the check of its result run in sessions of their own (flow/lib/eco_route.tcl, eco_check.tcl),
 # because the memory of the check and of the route's first pass is not given back: in one session with both, the
 # lane held 44 of the machine's 47 GB halfway through the route.
-write_db $::env(ECO_OUTPUT)_repaired.odb
-set report [open $::env(ECO_OUTPUT).rpt w]
-puts $report "setup before [format %.1f $setup_before] ps"
-puts $report "hold before [format %.1f $hold_before] ps"
-puts $report "unbuffered ports before [llength $unbuffered]"
-puts $report "clock drivers to upsize or split before [expr {[llength $clock_drivers] + [llength $split_leaves]}]"
-puts $report "drivers over $data_slew_ps ps before [llength $slow_drivers]"
-puts $report "nets in routing markers before [llength $violation_nets]"
-puts $report "edits $edits"
-if {!$edits} {
-  puts $report "eco: PASS"
-}
-close $report
+write_repair [list "setup before [format %.1f $setup_before] ps" "hold before [format %.1f $hold_before] ps" \
+  "unbuffered ports before [llength $unbuffered]" \
+  "clock drivers to upsize or split before [expr {[llength $clock_drivers] + [llength $split_leaves]}]" \
+  "drivers over $eco_data_slew_ps ps before [llength $slow_drivers]" \
+  "nets in routing markers before [llength $violation_nets]"] $edits

@@ -19,6 +19,27 @@ proc slack {side} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 }
 
+# Slew limits of the repair and of the check after the route. Sign-off holds clock pins to 60 ps at TT, and a
+# session that times SS and FF only holds them to 60 ps at SS, the larger. Its data limit is 320 ps, and the
+# drivers past 290 ps take the next drive of their cell.
+set eco_clock_slew_ps 60.0
+set eco_data_slew_ps 290.0
+
+# The repaired database for the route session, and the report of the figures before the round, one line each. A
+# round without edits passes as it stands.
+proc write_repair {lines edits} {
+  write_db $::env(ECO_OUTPUT)_repaired.odb
+  set report [open $::env(ECO_OUTPUT).rpt w]
+  foreach line $lines {
+    puts $report $line
+  }
+  puts $report "edits $edits"
+  if {!$edits} {
+    puts $report "eco: PASS"
+  }
+  close $report
+}
+
 # A master's layout without its threshold flavour: the kit's L, R and SL cells differ only in their implant
 # layer, so a swap between them leaves every pin shape where it was.
 proc footprint {master} {

@@ -13,14 +13,14 @@ report_checks -path_delay min -group_path_count 10 -format end
 set setup [slack max]
 set hold [slack min]
 set unbuffered [llength [unbuffered_ports]]
-set clock_drivers [llength [slow_clock_drivers "" 60.0]]
-set slow_drivers [llength [slow_data_drivers 290.0]]
+set clock_drivers [llength [slow_clock_drivers "" $eco_clock_slew_ps]]
+set slow_drivers [llength [slow_data_drivers $eco_data_slew_ps]]
 set report [open $::env(ECO_OUTPUT).rpt a]
 puts $report "setup after [format %.1f $setup] ps"
 puts $report "hold after [format %.1f $hold] ps"
 puts $report "unbuffered ports after $unbuffered"
-puts $report "clock drivers over 60.0 ps after $clock_drivers"
-puts $report "drivers over 290.0 ps after $slow_drivers"
+puts $report "clock drivers over $eco_clock_slew_ps ps after $clock_drivers"
+puts $report "drivers over $eco_data_slew_ps ps after $slow_drivers"
 puts $report "routing markers after $markers"
 puts $report [expr {$setup >= 0 && $hold >= 0 && !$unbuffered && !$clock_drivers && !$slow_drivers && !$markers
   ? "eco: PASS" : "eco: FAIL"}]

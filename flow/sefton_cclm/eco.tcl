@@ -31,10 +31,8 @@ set block [ord::get_db_block]
 set unbuffered [unbuffered_ports]
 puts "eco: unbuffered ports $unbuffered"
 
-# sign-off's data slew limit is 320 ps, and the drivers past 290 ps take the next drive of their cell
-set data_slew_ps 290.0
-set slow_drivers [slow_data_drivers $data_slew_ps]
-puts "eco: [llength $slow_drivers] drivers over $data_slew_ps ps to upsize"
+set slow_drivers [slow_data_drivers $eco_data_slew_ps]
+puts "eco: [llength $slow_drivers] drivers over $eco_data_slew_ps ps to upsize"
 
 set edits 0
 if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $slow_drivers]} {
@@ -62,17 +60,9 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $
 }
 
 # route and check in sessions of their own, as on the lane
-write_db $::env(ECO_OUTPUT)_repaired.odb
-set report [open $::env(ECO_OUTPUT).rpt w]
-puts $report "setup before [format %.1f $setup_before] ps"
-puts $report "hold before [format %.1f $hold_before] ps"
-puts $report "unbuffered ports before [llength $unbuffered]"
-puts $report "drivers over $data_slew_ps ps before [llength $slow_drivers]"
+set lines [list "setup before [format %.1f $setup_before] ps" "hold before [format %.1f $hold_before] ps" \
+  "unbuffered ports before [llength $unbuffered]" "drivers over $eco_data_slew_ps ps before [llength $slow_drivers]"]
 if {$edits} {
-  puts $report "cells added [expr {[llength [$block getInsts]] - $count_before}]"
+  lappend lines "cells added [expr {[llength [$block getInsts]] - $count_before}]"
 }
-puts $report "edits $edits"
-if {!$edits} {
-  puts $report "eco: PASS"
-}
-close $report
+write_repair $lines $edits
