@@ -16,18 +16,32 @@ groute: cts
 	$(ORFS) $(RESULTS)/5_1_grt.odb
 	cp $(RESULTS)/5_1_grt.odb $(PRODUCTS)/groute.odb
 
-# Last setup and hold repair on the routed lane, against the flow's own extraction, in three sessions: repair,
-# route and check. A round with edits is written as the fill stage of the variant eco, whose last step gives it
-# its reports, netlist, SPEF and GDS, which then replace the routed lane's. A round without edits leaves the routed
-# lane as it is.
+# The route and check sessions of an ECO round (flow/lib), on the repaired database $(2), with the flow's make $(1).
+# While the check finds markers between two nets, both nets of each are routed again, up to ECO_PASSES routes.
+ECO_PASSES ?= 3
+define eco_route
+pass=1; \
+while :; do \
+  $(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl ECO_OUTPUT=$(2) || exit 1; \
+  $(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_check.tcl ECO_OUTPUT=$(2) || exit 1; \
+  grep '^routing markers after' $(2).rpt | tail -n 1 | grep -qx 'routing markers after 0' && break; \
+  [ $$pass -ge $(ECO_PASSES) ] && break; \
+  $(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl ECO_OUTPUT=$(2) || exit 1; \
+  pass=$$((pass + 1)); \
+done
+endef
+
+# Last setup and hold repair on the routed lane, against the flow's own extraction, in sessions of their own:
+# repair, then route and check as above. A round with edits is written as the fill stage of the variant eco, whose
+# last step gives it its reports, netlist, SPEF and GDS, which then replace the routed lane's. A round without edits
+# leaves the routed lane as it is.
 ECO_RESULTS = $(WORK)/results/asap7/$(LEVEL)/eco
 eco:
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(LEVEL)/eco.tcl ECO_ODB=$(CURDIR)/$(PRODUCTS)/final.odb \
 	  ECO_SPEF=$(CURDIR)/$(PRODUCTS)/final.spef ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill
 	if ! grep -qx 'edits 0' $(ECO_RESULTS)/6_1_fill.rpt; then \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_check.tcl ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill && \
+	  ( $(call eco_route,$(ORFS),$(ECO_RESULTS)/6_1_fill) ) && \
 	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 	  cp $(ECO_RESULTS)/6_final.odb $(PRODUCTS)/final.odb && \
@@ -35,7 +49,7 @@ eco:
 	  cp $(ECO_RESULTS)/6_final.spef $(PRODUCTS)/final.spef; \
 	fi
 	cat $(ECO_RESULTS)/6_1_fill.rpt
-	grep -qx 'eco: PASS' $(ECO_RESULTS)/6_1_fill.rpt
+	tail -n 1 $(ECO_RESULTS)/6_1_fill.rpt | grep -qx 'eco: PASS'
 
 # Lane views for the top, one corner a session, because with several corners loaded every view gets the slow
 # clock-to-output. The slow view is also the default cclm_lane.lib.

@@ -91,16 +91,32 @@ proc legalize_new_cells {footprints_before} {
   }
 }
 
-# Nets named by the router's report of open violations. The report writes each name as the database holds it,
-# escapes included.
-proc violation_nets {report} {
+# The markers of a report of the router's checker that name two nets, each once, with their nets. A marker that
+# names one net only is not counted by sign-off's routing check (lane-17: 1,510 markers in the checker's report, 93
+# at sign-off), and strips that overlap report a marker twice. The report writes each name as the database holds
+# it, escapes included.
+proc two_net_markers {report} {
   set handle [open $report]
   set text [read $handle]
   close $handle
+  set markers [dict create]
+  foreach marker [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+    set sources [lsort -unique [lmap {-> name} [regexp -all -inline {net:(\S+)} $marker] {set name}]]
+    if {[llength $sources] >= 2} {
+      dict set markers [string trim [string map {"\n" " " "\t" " "} $marker]] $sources
+    }
+  }
+  return $markers
+}
+
+# the signal nets of those markers, to route again
+proc violation_nets {report} {
   set names {}
-  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
-    if {$name ni {VDD VSS} && $name ni $names} {
-      lappend names $name
+  foreach sources [dict values [two_net_markers $report]] {
+    foreach name $sources {
+      if {$name ni {VDD VSS} && $name ni $names} {
+        lappend names $name
+      }
     }
   }
   return $names
@@ -338,41 +354,78 @@ proc split_clock_leaf {driver} {
   return $buffer
 }
 
-# A net's wires as a list of shapes, to tell whether a route kept them
-proc wire_shapes {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
+# The detailed route of the nets without wires, with every routed net held. The router's own iterations route
+# every net of a routed block again whatever changed (on the routed lane, for 16 changed nets as slowly as for
+# 3,140), and its incremental ripup mode visits the whole block and crossed the others' wires (lane-18: 70 minutes
+# and 2,699 violations for 733 nets). A held net is made special and its wire kept in a side block. Its shapes
+# within a micron of a guide of the nets to route are given to the router as obstructions, the rest as special
+# wires: against special wires the router does not keep the corner spacing (lane-17: 54 of 77 sign-off markers
+# between new and held wires, and the same 54 when its 27 nets were routed again so), and against obstructions it
+# kept it at all but 8 of them. Access points that the database kept made the router crash while writing its own
+# back, so they go first.
+proc route_unrouted_nets {args} {
+  set block [ord::get_db_block]
+  set bin [$block micronsToDbu 1.0]
+  array set near {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set i [expr {[$box xMin] / $bin - 1}]} {$i <= [$box xMax] / $bin + 1} {incr i} {
+        for {set j [expr {[$box yMin] / $bin - 1}]} {$j <= [$box yMax] / $bin + 1} {incr j} {
+          set near($i,$j) 1
+        }
+      }
+    }
   }
-  set shapes {}
+
+  set stash [odb::dbBlock_create $block eco_held]
+  set held {}
+  set obstructions {}
+  set specials 0
   set itr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
-  $itr begin $wire
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      lappend shapes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-    }
-  }
-  return $shapes
-}
-
-# The detailed route of the nets without wires. The router's own iterations route every net of a routed block again
-# whatever changed (on the routed lane, for 16 changed nets as slowly as for 3,140), and holding the other nets as
-# special wires hid the corner spacing to them from its checks (lane-17: 77 markers). So the route runs a step at
-# a time: one pass in the incremental ripup mode, which routes the nets without wires among the others' regular
-# wires, then passes in the DRC mode, which route again only the nets at a marker, with rising costs. On the lane
-# the incremental pass still visited the whole block (70 minutes for 733 nets, lane-18). Access points that the
-# database kept made the router crash while writing its own back, so they go first. Every fiftieth routed net is
-# compared before and after, and the count that moved is printed.
-proc route_unrouted_nets {args} {
-  set block [ord::get_db_block]
-  set sample [dict create]
-  set index 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [incr index] % 50} continue
-    dict set sample [$net getName] [wire_shapes $net]
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    [odb::dbWire_create [odb::dbNet_create $stash [$net getName]]] append $wire
+    set special [odb::dbSWire_create $net ROUTED]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set key "[expr {([$shape xMin] + [$shape xMax]) / 2 / $bin}],[expr {([$shape yMin] + [$shape yMax]) / 2 / $bin}]"
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          if {[info exists near($key)]} {
+            foreach box [$via getBoxes] {
+              lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] [expr {$x + [$box xMin]}] \
+                [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+          } else {
+            odb::dbSBox_create $special $via $x $y NONE
+            incr specials
+          }
+        } elseif {[info exists near($key)]} {
+          lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+            [$shape xMax] [$shape yMax]]
+        } else {
+          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          incr specials
+        }
+      }
+    }
+    odb::dbWire_destroy $wire
+    # the router takes a special net's guides for a net of its own and stops (DRT-0218)
+    $net clearGuides
+    $net setSpecial
+    lappend held $net
   }
   foreach point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $point
@@ -382,31 +435,32 @@ proc route_unrouted_nets {args} {
       $iterm clearPrefAccessPoints
     }
   }
+  puts "eco: [llength $held] routed nets held, $specials shapes as special wires and [llength $obstructions] as obstructions"
 
-  # arguments: worker size, offset, maze iterations, DRC, marker and fixed shape costs, marker decay, ripup mode
-  # (0 DRC, 3 incremental) and whether to follow the global route
-  detailed_route -single_step_dr {*}$args
-  drt::step_dr 7 0 3 8 32 8 0.95 3 1
-  puts "eco: incremental pass, [drt::detailed_route_num_drvs] violations"
-  foreach {offset cost} {-2 8 -5 16 0 32 -3 64} {
-    if {[drt::detailed_route_num_drvs] == 0} break
-    drt::step_dr 7 $offset 8 $cost [expr {4 * $cost}] $cost 0.95 0 0
-    puts "eco: repair pass at offset $offset, [drt::detailed_route_num_drvs] violations"
-  }
-  drt::step_end
-
-  set moved 0
-  dict for {name shapes} $sample {
-    if {[wire_shapes [$block findNet $name]] ne $shapes} {
-      incr moved
+  try {
+    detailed_route {*}$args
+  } finally {
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
     }
+    foreach net $held {
+      $net destroySWires
+      $net clearSpecial
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      [odb::dbWire_create $net] append [[$stash findNet [$net getName]] getWire]
+    }
+    odb::dbBlock_destroy $stash
+    puts "eco: [llength $held] held nets have their wires back"
   }
-  puts "eco: $moved of [dict size $sample] sampled routed nets changed their wires"
 }
 
 # The router's own checker over the whole block, in vertical strips that overlap by a micron, since over the
 # whole lane at once it reached 44.5 GB and the kernel stopped it. The strips' reports are joined into one in the
-# router's format, and their markers removed from the database again.
+# router's format, and their markers removed from the database again. Returns the count that sign-off's routing
+# check would take, the markers between two nets.
 proc check_routing {report {strips 8}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -427,8 +481,9 @@ proc check_routing {report {strips 8}} {
     file delete $report.$strip
   }
   close $joined
-  puts "eco: $count markers in $report"
-  return $count
+  set between [dict size [two_net_markers $report]]
+  puts "eco: $count markers in $report, $between of them between two nets"
+  return $between
 }
 
 # Parasitics of the round's result extracted from its wires, as the flow's final report takes them
