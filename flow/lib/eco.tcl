@@ -310,8 +310,8 @@ proc buffer_hold_endpoints {margin_ps cell setup_need_ps} {
     foreach pin $pins {
       # without names of its own the command crashed on a single load pin
       incr buffered
-      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_$buffered \
-        -net_name eco_hold_${buffered}_net
+      set name [unique_name eco_hold_$buffered]
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net
     }
   } finally {
     set_dont_use $lib_cells
@@ -322,6 +322,18 @@ proc buffer_hold_endpoints {margin_ps cell setup_need_ps} {
 
 # Splits a clock leaf whose driver is already the largest buffer: a second buffer of the same cell, fed from the
 # driver's own input, takes the half of the sinks farthest from it, so the sinks keep one buffer stage.
+# A name for a new cell and its output net, NAME_net, that neither the cells nor the nets of the block have yet,
+# since a later round's edits meet the names of an earlier one's
+proc unique_name {stem} {
+  set block [ord::get_db_block]
+  set name $stem
+  set index 1
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    set name ${stem}_[incr index]
+  }
+  return $name
+}
+
 proc split_clock_leaf {driver} {
   set block [ord::get_db_block]
   set input [[$driver findITerm A] getNet]
@@ -334,7 +346,7 @@ proc split_clock_leaf {driver} {
     lappend sinks [list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm $x $y]
   }
   set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
-  set name [$driver getName]_split
+  set name [unique_name [$driver getName]_split]
   set buffer [odb::dbInst_create $block [$driver getMaster] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
