@@ -51,3 +51,4 @@ lane-17,cclm_lane,d803876,first ECO round on lane-16 (routed nets held; 198 nets
 top-28,sefton_cclm,010115d,routed clean and signed off without the DRC deck (core three rows clear of the south edge; lane-16 views for the route and lane-17 views at sign-off; ECO round stopped before its route),-25.5,-608.4,-12.6,0,0,,
 lane-18,cclm_lane,5a68295,second ECO round on lane-17 (repair session done; incremental route pass left 2699 violations; stopped in its first DRC pass without a database),,,,,2699,,
 top-29,sefton_cclm,5a68295,ECO round on top-28 (repair session done; incremental route pass left 6888 violations; stopped for memory without a database),,,,,6888,,
+lane-19,cclm_lane,7f7c995,ECO round on lane-17 (held nets near the routed ones as obstructions; 459 nets routed; first route pass and check; second pass stopped for a second round),-9.0,,-20.2,,13,,
