@@ -52,3 +52,5 @@ top-28,sefton_cclm,010115d,routed clean and signed off without the DRC deck (cor
 lane-18,cclm_lane,5a68295,second ECO round on lane-17 (repair session done; incremental route pass left 2699 violations; stopped in its first DRC pass without a database),,,,,2699,,
 top-29,sefton_cclm,5a68295,ECO round on top-28 (repair session done; incremental route pass left 6888 violations; stopped for memory without a database),,,,,6888,,
 lane-19,cclm_lane,7f7c995,ECO round on lane-17 (held nets near the routed ones as obstructions; 459 nets routed; first route pass and check; second pass stopped for a second round),-9.0,,-20.2,,13,,
+lane-20,cclm_lane,b3d2eb8,second ECO round on lane-19 (repair session done: 3 leaves split and 40 hold cells; held route ended by the machine shutdown without a database),,,,,,,
+flat-04,both,7f7c995,flat timing (top-28 with four copies of lane-17; parasitics written; timing sessions killed for memory),,,,,,,

@@ -153,3 +153,10 @@ behind a clock gate, arrives 82 ps after the port registers' mean. Its cause has
 and rtl checks stand as in top-23 (the lanes' 12 scan inputs behind the latches, and 169 registers undecided).
 ``make checks`` passes its SLVT share (21.7% of 40,044 cells), channels (10.002 um), pin order and latencies, and
 the scan shift simulation passes through all six chains and the four-state simulation on this netlist.
+
+DRC deck
+--------
+
+The deck was run apart from the rest of the sign-off (``signoff run --only drc -j 4``). Its first start was
+killed for memory beside the lane's ECO route. The second had judged about 272 of its 368 windows when the
+machine was shut down, and gave no verdict, so the top's DRC deck has still never finished.
