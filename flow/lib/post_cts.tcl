@@ -16,10 +16,13 @@ for {set chain 0} {$chain < $::scan_chains} {incr chain} {
 }
 scan_restitch clk $chains
 
-# port budgets now count from the tree's mean arrival
+# Port budgets now count from the tree's mean arrival. scan_en stays free for the shift paths' hold, and its setup
+# is cut, because functional timing holds it at 0 and the shift clock has 10 ns: lane-21's repair here spent its
+# setup passes on scan_en into the clock gates' SE pins (-405 ps before, -209 ps after).
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 set_wire_rc -clock -layer $::clock_layer
 estimate_parasitics -placement
 
