@@ -65,6 +65,8 @@ puts "eco: [llength $violation_nets] nets in the input's violations"
 set ::env(HOLD_SLACK_MARGIN) 8
 
 set edits 0
+set setup_estimate $setup_before
+set hold_estimate $hold_before
 if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $clock_drivers]
     || [llength $split_leaves] || [llength $slow_drivers] || [llength $violation_nets]} {
   remove_fillers
@@ -82,6 +84,7 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $
   foreach driver $slow_drivers {
     $driver swapMaster [stronger_master [$driver getMaster]]
   }
+  estimate_changed_nets $pins_before
 
   # scan_en was held at 0 during placement repair, so some of its branches are still slow
   repair_design_helper
@@ -94,6 +97,7 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $
   buffer_hold_endpoints 8.0 HB1xp67_ASAP7_75t_R 40.0
   repair_hold -max_passes 1
   legalize_new_cells $footprints_before
+  lassign [estimate_repair $pins_before $footprints_before 8.0] setup_estimate hold_estimate
 
   set edits [unroute_changed_nets $pins_before $violation_nets]
   global_route -end_incremental
@@ -106,4 +110,6 @@ write_repair [list "setup before [format %.1f $setup_before] ps" "hold before [f
   "unbuffered ports before [llength $unbuffered]" \
   "clock drivers to upsize or split before [expr {[llength $clock_drivers] + [llength $split_leaves]}]" \
   "drivers over $eco_data_slew_ps ps before [llength $slow_drivers]" \
-  "nets in routing markers before [llength $violation_nets]"] $edits
+  "nets in routing markers before [llength $violation_nets]" \
+  "setup estimate after repair [format %.1f $setup_estimate] ps" "hold estimate after repair [format %.1f $hold_estimate] ps"] \
+  $edits

@@ -153,6 +153,186 @@ proc unroute_changed_nets {pins_before {also {}}} {
   return [expr {$edits + $extra}]
 }
 
+# Wire estimates for the nets whose pins the round changed, at every corner, since their extracted wire no longer
+# fits them and the timer would take them as pins alone: lane-19's repair timed a split leaf's far sinks without
+# the wire to the new buffer, and they missed hold by 20.2 ps after the route. Each net is a single-trunk tree over
+# its cells' centres, given to the timer as the pi model of its first three admittance moments at the driver and
+# the Elmore delay to each load. A port's net is left as it is.
+proc estimate_changed_nets {pins_before} {
+  set block [ord::get_db_block]
+  set nets {}
+  dict for {name members} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $members} continue
+    set net [$block findNet $name]
+    if {[llength [$net getBTerms]] == 0} {
+      lappend nets $net
+    }
+  }
+  set estimated 0
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    sta::set_cmd_scene $scene
+    foreach net $nets {
+      if {[$net getSigType] eq "CLOCK"} {
+        set rc [list [est::wire_clk_resistance $scene] [est::wire_clk_capacitance $scene]]
+      } else {
+        set rc [list [est::wire_signal_resistance $scene] [est::wire_signal_capacitance $scene]]
+      }
+      incr estimated [estimate_net $net $scene {*}$rc]
+    }
+  }
+  sta::set_cmd_scene [sta::find_scene [lindex $::env(CORNERS) 0]]
+  puts "eco: [llength $nets] changed nets, $estimated estimates of a net at a corner"
+}
+
+# After the repair: the changed nets estimated, and where hold still misses on that estimate, one more pass of
+# delay cells ahead of the endpoints, legalized and estimated in turn. Returns the estimate's setup and hold.
+proc estimate_repair {pins_before footprints_before margin_ps} {
+  estimate_changed_nets $pins_before
+  if {[slack min] < 0} {
+    buffer_hold_endpoints $margin_ps HB1xp67_ASAP7_75t_R 40.0
+    repair_hold -max_passes 1
+    legalize_new_cells $footprints_before
+    estimate_changed_nets $pins_before
+  }
+  set setup [slack max]
+  set hold [slack min]
+  puts "eco: estimate after the repair, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+  return [list $setup $hold]
+}
+
+# One net at one corner, with the wire's resistance and capacitance per metre, in SI units. Returns 1 if the net
+# has a driver and a load.
+proc estimate_net {net scene resistance capacitance} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set timing_net [sta_net $net]
+  set driver ""
+  set loads {}
+  foreach pin [get_pins -of_objects $timing_net] {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set point [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron * 1e-6}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron * 1e-6}]]
+    if {[get_property $pin direction] eq "output"} {
+      set driver $point
+    } else {
+      lappend loads $point
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    return 0
+  }
+
+  # the trunk runs along the axis that gives the shorter tree, through the median of the other coordinate
+  set points [concat [list $driver] $loads]
+  set best ""
+  foreach along {1 2} {
+    set across [expr {3 - $along}]
+    set crossing [lsort -real [lmap point $points {lindex $point $across}]]
+    set middle [lindex $crossing [expr {[llength $crossing] / 2}]]
+    set span [lsort -real [lmap point $points {lindex $point $along}]]
+    set length [expr {[lindex $span end] - [lindex $span 0]}]
+    foreach point $points {
+      set length [expr {$length + abs([lindex $point $across] - $middle)}]
+    }
+    if {$best eq "" || $length < [lindex $best 0]} {
+      set best [list $length $along $across $middle]
+    }
+  }
+  lassign $best length along across middle
+
+  # Nodes in order from the driver: its branch to the trunk, the trunk out to each side, one branch to each load.
+  # Each node keeps its parent and the length of wire from it.
+  set parents [list -1 0]
+  set lengths [list 0.0 [expr {abs([lindex $driver $across] - $middle)}]]
+  set ends {}
+  set start [lindex $driver $along]
+  foreach side {-1 1} {
+    set previous 1
+    set position $start
+    set order [lsort -real -index $along [lmap load $loads {
+      if {($side < 0) == ([lindex $load $along] < $start)} {set load} else continue
+    }]]
+    if {$side < 0} {
+      set order [lreverse $order]
+    }
+    foreach load $order {
+      lappend parents $previous
+      lappend lengths [expr {abs([lindex $load $along] - $position)}]
+      set previous [expr {[llength $parents] - 1}]
+      set position [lindex $load $along]
+      lappend parents $previous
+      lappend lengths [expr {abs([lindex $load $across] - $middle)}]
+      lappend ends [list [lindex $load 0] [expr {[llength $parents] - 1}]]
+    }
+  }
+
+  # node capacitances, half of each wire at either end, with and without the load pins
+  set count [llength $parents]
+  set wire_caps [lrepeat $count 0.0]
+  for {set node 1} {$node < $count} {incr node} {
+    set half [expr {$capacitance * [lindex $lengths $node] / 2.0}]
+    lset wire_caps $node [expr {[lindex $wire_caps $node] + $half}]
+    set parent [lindex $parents $node]
+    lset wire_caps $parent [expr {[lindex $wire_caps $parent] + $half}]
+  }
+  set load_cap [expr {[sta::Net_pin_capacitance $timing_net $scene max] / [llength $loads]}]
+  set caps $wire_caps
+  foreach end $ends {
+    set node [lindex $end 1]
+    lset caps $node [expr {[lindex $caps $node] + $load_cap}]
+  }
+
+  # A pi model of this kind holds the load pins, as the timer's reduction of an extracted net does. Under 0.1 fF
+  # of wire the timer takes the net as lumped and adds the pins itself.
+  lassign [tree_moments $parents $lengths $resistance $caps] first second third
+  set wire [tcl::mathop::+ {*}$wire_caps]
+  if {$wire < 1e-16 || $third <= 0.0} {
+    set pi [list [expr {$wire + 1e-21}] 1e-6 1e-21]
+  } else {
+    set far [expr {$second * $second / $third}]
+    set pi [list [expr {max($first - $far, 1e-21)}] [expr {-$third * $third / ($second * $second * $second)}] $far]
+  }
+  lassign $pi near series far
+  sta::set_pi_model [lindex $driver 0] [sta::capacitance_sta_ui $near] [sta::resistance_sta_ui $series] \
+    [sta::capacitance_sta_ui $far]
+  set elmore [lindex [tree_moments $parents $lengths $resistance $caps] 3]
+  foreach end $ends {
+    lassign $end pin node
+    sta::set_elmore [lindex $driver 0] $pin [sta::time_sta_ui [expr {[lindex $elmore $node] + 1e-18}]]
+  }
+  return 1
+}
+
+# The first three admittance moments of an RC tree at its root (node 0), and each node's Elmore delay, for nodes
+# listed after their parents
+proc tree_moments {parents lengths resistance caps} {
+  set count [llength $parents]
+  set down $caps
+  for {set node [expr {$count - 1}]} {$node > 0} {incr node -1} {
+    set parent [lindex $parents $node]
+    lset down $parent [expr {[lindex $down $parent] + [lindex $down $node]}]
+  }
+  set delay [lrepeat $count 0.0]
+  for {set node 1} {$node < $count} {incr node} {
+    lset delay $node [expr {[lindex $delay [lindex $parents $node]]
+      + $resistance * [lindex $lengths $node] * [lindex $down $node]}]
+  }
+  set weighted [lmap cap $caps time $delay {expr {$cap * $time}}]
+  for {set node [expr {$count - 1}]} {$node > 0} {incr node -1} {
+    set parent [lindex $parents $node]
+    lset weighted $parent [expr {[lindex $weighted $parent] + [lindex $weighted $node]}]
+  }
+  set second_delay [lrepeat $count 0.0]
+  for {set node 1} {$node < $count} {incr node} {
+    lset second_delay $node [expr {[lindex $second_delay [lindex $parents $node]]
+      + $resistance * [lindex $lengths $node] * [lindex $weighted $node]}]
+  }
+  set first [tcl::mathop::+ {*}$caps]
+  set second [expr {-[tcl::mathop::+ {*}[lmap cap $caps time $delay {expr {$cap * $time}}]]}]
+  set third [tcl::mathop::+ {*}[lmap cap $caps time $second_delay {expr {$cap * $time}}]]
+  return [list $first $second $third $delay]
+}
+
 # Ports that meet a cell other than a buffer: an output's driver or an input's load. Hold repair puts delay cells
 # (HB) on the top's inputs, which count as buffers.
 proc unbuffered_ports {} {
@@ -320,8 +500,6 @@ proc buffer_hold_endpoints {margin_ps cell setup_need_ps} {
     [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }
 
-# Splits a clock leaf whose driver is already the largest buffer: a second buffer of the same cell, fed from the
-# driver's own input, takes the half of the sinks farthest from it, so the sinks keep one buffer stage.
 # A name for a new cell and its output net, NAME_net, that neither the cells nor the nets of the block have yet,
 # since a later round's edits meet the names of an earlier one's
 proc unique_name {stem} {
@@ -334,6 +512,8 @@ proc unique_name {stem} {
   return $name
 }
 
+# Splits a clock leaf whose driver is already the largest buffer: a second buffer of the same cell, fed from the
+# driver's own input, takes the half of the sinks farthest from it, so the sinks keep one buffer stage.
 proc split_clock_leaf {driver} {
   set block [ord::get_db_block]
   set input [[$driver findITerm A] getNet]

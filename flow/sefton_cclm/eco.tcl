@@ -45,6 +45,7 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $
   foreach driver $slow_drivers {
     $driver swapMaster [stronger_master [$driver getMaster]]
   }
+  estimate_changed_nets $pins_before
 
   # the collectors' long wires across the spine break the slew limit (top-15)
   repair_design_helper
@@ -54,6 +55,7 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $
   buffer_hold_endpoints 4.0 HB1xp67_ASAP7_75t_R 40.0
   repair_hold -max_passes 1
   legalize_new_cells $footprints_before
+  lassign [estimate_repair $pins_before $footprints_before 4.0] setup_estimate hold_estimate
 
   set edits [unroute_changed_nets $pins_before]
   global_route -end_incremental
@@ -63,6 +65,7 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $
 set lines [list "setup before [format %.1f $setup_before] ps" "hold before [format %.1f $hold_before] ps" \
   "unbuffered ports before [llength $unbuffered]" "drivers over $eco_data_slew_ps ps before [llength $slow_drivers]"]
 if {$edits} {
-  lappend lines "cells added [expr {[llength [$block getInsts]] - $count_before}]"
+  lappend lines "cells added [expr {[llength [$block getInsts]] - $count_before}]" \
+    "setup estimate after repair [format %.1f $setup_estimate] ps" "hold estimate after repair [format %.1f $hold_estimate] ps"
 }
 write_repair $lines $edits
