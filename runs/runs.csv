@@ -54,3 +54,4 @@ top-29,sefton_cclm,5a68295,ECO round on top-28 (repair session done; incremental
 lane-19,cclm_lane,7f7c995,ECO round on lane-17 (held nets near the routed ones as obstructions; 459 nets routed; first route pass and check; second pass stopped for a second round),-9.0,,-20.2,,13,,
 lane-20,cclm_lane,b3d2eb8,second ECO round on lane-19 (repair session done: 3 leaves split and 40 hold cells; held route ended by the machine shutdown without a database),,,,,,,
 flat-04,both,7f7c995,flat timing (top-28 with four copies of lane-17; parasitics written; timing sessions killed for memory),,,,,,,
+lane-21,cclm_lane,89ac9d2,rebuilt lane (synthesis to global route; tree-stage repair spent on scan_en setup; detailed route stopped in its first iteration),-178.6,-34016.4,-5.6,0,14337,,

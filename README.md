@@ -6,7 +6,7 @@ Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 V
 
 The picture is the routed top (run top-28), 329.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine and the above-line memory in the spine. The router left no violation.
 
-**Status: not signed off.** The RTL is frozen at ced6ddb, with three changes since for a report or a failing run (cbc3184, an assertion, 4be46f7, the above-line arbiter, and 6e1ab4e, the registered flags of the dispatcher's counters), and the lane's outline is fixed at 135.54 x 248.67 um. Both levels are routed, merged to GDS and signed off in full (the top without its DRC deck). The lane has had its first ECO round (lane-17, on lane-16's route): the round now routes only the nets that it changes, holding every other wire as it is (d803876), and took setup at SS from -74.1 to -21.2 ps, hold at FF from -10.1 to -4.7 ps and the slew misses from 27 to 8 pins, and buffered every port; but its new wires break the corner spacing rule against the held ones, so the routing check went from 13 to 93 markers and the DRC deck fails on three spacing rules. The round now holds the wires near the nets that it routes as obstructions, so that the router keeps the corner spacing to them, and routes the nets of each marker between two nets again (7f7c995). On lane-17 its first route pass (lane-19) routed 459 nets in 52 minutes and left 13 such markers, where lane-17 has 170 by the same count, at setup -9.0 ps and hold -20.2 ps at the sinks of a clock leaf that it split (the round's own figures; no sign-off has run on it). A second round on it (lane-20) was lost in its route when the machine was shut down, and the build area went with the machine, so no database of lane-16 to lane-20 or of top-28 is left. The lane is being rebuilt from the committed files (lane-21). The top is top-28: the committed floorplan, in which the core keeps three rows clear of the south edge (010115d), and the committed tree stage, routed clean on lane-16's views and signed off on lane-17's. Its routing check and LVS pass, the VDD drop at the clock pins is gone (4.57% in top-23, 0.55% now), and it is open on setup -25.5 ps at SS, hold -12.6 ps at FF on the chroma input's skid registers, 14 slew pins and `scan_out[4]`'s port buffer, port register skew (82.0 ps at SS, which top-23 passed), a VDD drop of 2.13% at `u_lane1`'s pins against its 2.0% share, the lockup latches' scan inputs in the equivalence and rtl checks, and the lane's own verdict (signoff/pending). The top's ECO round (top-29) repaired but was stopped in its route (6,888 violations after the incremental pass), and has not run with the new route. The top's DRC deck has never finished (on top-28 it had judged about 272 of 368 windows at the shutdown). The figures below are those of lane-17 and top-28 unless another run is named.
+**Status: not signed off.** The RTL is frozen at ced6ddb, with three changes since for a report or a failing run (cbc3184, an assertion, 4be46f7, the above-line arbiter, and 6e1ab4e, the registered flags of the dispatcher's counters), and the lane's outline is fixed at 135.54 x 248.67 um. Both levels are routed, merged to GDS and signed off in full (the top without its DRC deck). The lane has had its first ECO round (lane-17, on lane-16's route): the round now routes only the nets that it changes, holding every other wire as it is (d803876), and took setup at SS from -74.1 to -21.2 ps, hold at FF from -10.1 to -4.7 ps and the slew misses from 27 to 8 pins, and buffered every port; but its new wires break the corner spacing rule against the held ones, so the routing check went from 13 to 93 markers and the DRC deck fails on three spacing rules. The round now holds the wires near the nets that it routes as obstructions, so that the router keeps the corner spacing to them, and routes the nets of each marker between two nets again (7f7c995). On lane-17 its first route pass (lane-19) routed 459 nets in 52 minutes and left 13 such markers, where lane-17 has 170 by the same count, at setup -9.0 ps and hold -20.2 ps at the sinks of a clock leaf that it split (the round's own figures; no sign-off has run on it). A second round on it (lane-20) was lost in its route when the machine was shut down, and the build area went with the machine, so no database of lane-16 to lane-20 or of top-28 is left. The lane was rebuilt from the committed files: the first attempt (lane-21) showed that the lane's tree stage spent its repair on the setup of `scan_en`, which functional timing holds at 0, and ended at -145.6 ps, and with that setup cut (2c16b4b) the same placement leaves the tree stage at -25.5 ps and the global route at -94.5 ps setup and -26.5 ps hold, as lane-16 did (lane-22, in its detailed route at this commit). The top is top-28: the committed floorplan, in which the core keeps three rows clear of the south edge (010115d), and the committed tree stage, routed clean on lane-16's views and signed off on lane-17's. Its routing check and LVS pass, the VDD drop at the clock pins is gone (4.57% in top-23, 0.55% now), and it is open on setup -25.5 ps at SS, hold -12.6 ps at FF on the chroma input's skid registers, 14 slew pins and `scan_out[4]`'s port buffer, port register skew (82.0 ps at SS, which top-23 passed), a VDD drop of 2.13% at `u_lane1`'s pins against its 2.0% share, the lockup latches' scan inputs in the equivalence and rtl checks, and the lane's own verdict (signoff/pending). The top's ECO round (top-29) repaired but was stopped in its route (6,888 violations after the incremental pass), and has not run with the new route. The top's DRC deck has never finished (on top-28 it had judged about 272 of 368 windows at the shutdown). The figures below are those of lane-17 and top-28 unless another run is named.
 
 ## Targets and measured results
 
@@ -62,7 +62,7 @@ Closed at this commit:
 - The project's own checks: SLVT share, lane utilization, channels, pin order, register-stage latencies and the IR sum (`make checks`, each shown failing on a doctored input by `make checks-doctored`), the scan shift and four-state simulations (`make scan-sim`, `make four-state`, shown failing by `make scan-doctored`), flat timing over both levels (`make flat-timing`), and `make signoff`, which chains the rebuild, sign-off and all of these.
 
 Open:
-- The ECO round's route has not yet been signed off. Since 7f7c995 every routed net is held again for the route, its shapes within 1 um of the nets to route as obstructions and the rest as special wires, because the router keeps no corner spacing against special wires: on lane-17's database the 27 nets of 54 corner spacings, routed again with every other net as special wires, gave the same markers, and with their partners as obstructions 8 of the 54. The round routes the nets of the check's markers between two nets again, up to `ECO_PASSES` routes. Its first pass on lane-17 (lane-19) took 52 minutes and 37.9 GB at 11 threads for 459 nets and left 2 router violations and 13 markers between two nets in its own check, against 170 on lane-17 by the same count (93 at lane-17's sign-off). The router's checker in the route's own session found 1 marker where a session of its own found 13, so the check stays a session of its own. lane-17's round (held nets as special wires alone, d803876) and lane-18's incremental mode (2,699 violations after 70 minutes, 5a68295) are kept in their run records. The top's round (top-29) has not run with the new route.
+- The ECO round's route has not yet been signed off. Since 7f7c995 every routed net is held again for the route, its shapes within 1 um of the nets to route as obstructions and the rest as special wires, because the router keeps no corner spacing against special wires: on lane-17's database the 27 nets of 54 corner spacings, routed again with every other net as special wires, gave the same markers, and with their partners as obstructions 8 of the 54. The round routes the nets of the check's markers between two nets again, up to `ECO_PASSES` routes. Its first pass on lane-17 (lane-19) took 52 minutes and 37.9 GB at 11 threads for 459 nets and left 2 router violations and 13 markers between two nets in its own check, against 170 on lane-17 by the same count (93 at lane-17's sign-off). The router's checker in the route's own session found 1 marker where a session of its own found 13, so the check stays a session of its own. lane-17's round (held nets as special wires alone, d803876) and lane-18's incremental mode (2,699 violations after 70 minutes, 5a68295) are kept in their run records. The top's round (top-29) has not run with the new route. Since 70316a2 the repair also gives every net whose pins it changed a wire estimate (a single-trunk tree reduced to a pi model and Elmore delays at each corner), where such nets had been timed on their old extraction without the new pins or without wire; on the placed lane it reads load slews within 0.98 to 1.22 of the flow's own Steiner estimate on 543 nets, but no round has run with it yet.
 - Lane sign-off misses on lane-17, after its first ECO round (signoff/pending): setup -21.2 ps at SS (22 endpoints, the inverse vertical engine and transpose B's write data), hold -4.7 ps at FF (9 endpoints, into `u_cr_memory`'s read address), 8 pins over the slew limit at SS, 9 register clock pins over 60 ps of slew at TT (80.5 ps; the round upsized the leaves over 60 ps at SS in its own session, and sign-off names others), the routing, LVS and DRC faults above, and the size limit. The round's repair estimated setup +0.1 ps and hold +8.1 ps with the nets it changed timed without wire. lane-19's round split the slow clock leaves that were BUFx24 already, but its repair times the new buffer's input net without wire, so the sinks behind it missed hold by 20.2 ps after the route. A second round that repaired them (3 leaves split again, 40 hold cells, -8.7 ps on its estimate) was lost in its route (lane-20).
 - Top sign-off misses on top-28 before any ECO round (signoff/pending): setup -25.5 ps at SS (72 endpoints: 54 of the above-line memory's error registers, 7 of the chroma input's skid registers, the dispatcher's waiting queue and the collectors' read pointers), hold -12.6 ps at FF in both modes (157 endpoints: 155 from the south station into the result, reconstruction and coefficient collectors' queues, and the chroma input's skid registers, the worst), 14 pins over the slew limit at SS and `scan_out[4]` without a port buffer, port register skew 82.0 ps at SS against 45.5 ps on 89 of 602 port registers (top-23 passed at 28.3 ps; cause not traced), a VDD drop of 2.13% at `u_lane1`'s pins against the top's 2.0% share, the lanes' 12 scan inputs behind the lockup latches in the equivalence and rtl checks (where rtl also leaves 169 registers undecided, the above-line memory's error counters among them), and the lane's own verdict (levels). The first sign-off run started before lane-17's own run had finished, so its power and IR counted no lane current (0.56%); the second counted each lane's 99.45 mW, and its routing check was killed for memory while the lane's run shared the machine (the first run's had passed on the same database). The top's DRC deck was not run. The top's ECO repair (top-29) buffered the 7 ports, upsized 203 drivers over 290 ps and put delay cells ahead of 471 hold endpoints, leaving the 7 skid registers, which have no setup slack for one; its route has not finished.
 - The top's grid feeds each lane through its M6 pins, and `u_lane1` and `u_lane0` read 2.13% and 2.09% on VDD with 99.45 mW a lane (top-28), over the top's 2.0% share though within the 3% summed with the lane's own 0.63%. No change to the grid over the lanes has been tried.
@@ -70,7 +70,8 @@ Open:
 - Port paths at the top are timed from a reference register whose clock path earns no common-path credit, so the derating takes about 60 ps at FF and 95 ps at SS from every port's window on a tree of about 830 ps. The chroma input's skid registers have no window left: on top-26's database a session with sign-off's extraction gives them +11.2 ps of setup at SS and -5.5 ps of hold at FF, so hold buffers there would cost setup one for one and more (runs/top-28), and the repairs after global routing and in the top's ECO found no room (RSZ-0064). At top-28's sign-off 7 of them miss setup at SS and one misses hold at FF by 12.6 ps.
 - top-28 was routed on lane-16's views and signed off on lane-17's (their clock tree paths differ by under 2 ps). Its synthesis is top-21's, whose RTL and synthesis flow have not changed since. top-23 and top-26 are kept in their run records (runs/top-23).
 - Flat timing over both levels (flat-03, lane-16 in top-23) fails on 475 port figures: the lanes' `scan_in` in func behind the lockup latches, which the tree stage of f312343 and f03b441 answers (top-28's sign-off meets them), and the hold of the lanes' outputs outside the lane, up to -35.6 ps at FF on `above_req`, `coeff_out`, `recon_out` and `result_out`, where the lane's budget leaves the outside part nothing (signoff/pending). Its run on top-28 with lane-17 (flat-04) wrote the parasitics, and its timing sessions were killed for memory beside the lane's ECO route.
-- CI takes 20.6 to 31.8 minutes on a clean clone (1,234 s at a70d665, 1,898 s at f8e0176, 1,577 s at 711a05d, 1,312 s at 4be46f7, 1,796 s at 1329e7a, 1,244 s at 19da4cc, 1,529 s at d2944dc, 1,421 s at d803876, 1,334 s at 5483b31, 1,702 s at 20aedd0), depending on what shares the machine, against the 20 minutes aimed at. The lane's synthesis and placement lie on its critical path.
+- Global placement is timing-driven with `scan_en` free and its setup uncut (worst slack -640 ps in both timing-driven iterations of lane-21), so the net weights favour the scan enable tree; the tree stage cuts it since 2c16b4b, the placement stage not yet, since lane-22 keeps lane-21's placement (runs/lane-21).
+- CI takes 20.6 to 31.8 minutes on a clean clone (1,234 s at a70d665, 1,898 s at f8e0176, 1,577 s at 711a05d, 1,312 s at 4be46f7, 1,796 s at 1329e7a, 1,244 s at 19da4cc, 1,529 s at d2944dc, 1,421 s at d803876, 1,334 s at 5483b31, 1,702 s at 20aedd0, 1,435 s at 82f0662), depending on what shares the machine, against the 20 minutes aimed at. The lane's synthesis and placement lie on its critical path.
 - The lane is over its cell limit (107,220 against 78,000, 108,054 with the synthesis of 24c02b6, and 100,280 as sign-off counts them on the routed lane of lane-15; signoff/pending), and the limit stands as missed after three attempts: the transform's rework (runs/lane-size), the adder mapping (lane-09) and one horizontal engine shared by the forward and inverse passes (runs/lane-size-3). The best of them, 99,929 cells with placement at -9.3 ps, is still 28% over and is kept as a patch that the frozen RTL does not carry. The transform's three engines, quantizers and corner turns alone hold about 60,000 cells at four samples per cycle.
 - Mutant survivors (runs/mutants-01): lane 2 and top 4. Four of them change no output, by the arguments in the run record: the inverted sign carry of the inverse vertical engine cancels over a vector's four phases, the scorer's residual start stuck at 1 fills the first-flag queue with the flag of the block last scored, which is the right one whenever a block's first coefficient beat leaves, the register-file read flag stuck at 1 loads data that no reader takes, and the dispatcher's `slot_last_bx` loaded in reset is rewritten before it is read. The recon collector's inverted block flag moves only the cycle in which an input beat is taken, which no data check sees. The downsampler's line flag stuck at 1 is caught by the lane testbench, but the top case that reaches it in lane 1 would take about 96,000 more cycles.
 - The lane and top testbenches took 28.2 to 29.1 s together, one run after another at a load of 11.2 to 11.9 (6.6 to 6.8 s and 21.5 to 22.4 s), where the same programs took 47.6 to 57.6 s on the machine of runs/mutants-01, so whether they stay under the 40 s aimed at depends on the machine's state. A top cycle costs 0.08 to 0.14 ms, set by the RTL, and no run could be shortened without losing a check (runs/bench-02).
@@ -83,7 +84,7 @@ The project needs these installed tools: the machine's `signoff` command (the pr
 
 ## Use
 
-The test command is `make ci`. It runs the model's tests, the transform's unit bench, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its gate (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check, and `signoff run --early` on the placed lane and on the top's synthesized netlist. On a clean clone with an empty home folder it took 1,234 s at a70d665 (9 steps passed), just over the 20 minutes aimed at, with the top's sign-off and DRC runs beside it, 1,577 s at 711a05d beside the lane's sign-off run, 1,312 s at 4be46f7 (9 steps passed), 1,796 s at 1329e7a (9 steps passed) beside the lane's router at 12 threads, 1,244 s at 19da4cc (9 steps passed) beside the lane's final report and view sessions, 1,529 s at d2944dc (9 steps passed) beside the top's sign-off run and flat timing, 1,421 s at d803876 (9 steps passed) beside the lane's ECO round and the top's detailed route, 1,334 s at 5483b31 (9 steps passed) on an otherwise idle machine, and 1,702 s at 20aedd0 (9 steps passed) beside the lane's ECO route at 11 threads. The lane's synthesis, global placement and gate take most of it (1,088 s at a70d665).
+The test command is `make ci`. It runs the model's tests, the transform's unit bench, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its gate (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check, and `signoff run --early` on the placed lane and on the top's synthesized netlist. On a clean clone with an empty home folder it took 1,234 s at a70d665 (9 steps passed), just over the 20 minutes aimed at, with the top's sign-off and DRC runs beside it, 1,577 s at 711a05d beside the lane's sign-off run, 1,312 s at 4be46f7 (9 steps passed), 1,796 s at 1329e7a (9 steps passed) beside the lane's router at 12 threads, 1,244 s at 19da4cc (9 steps passed) beside the lane's final report and view sessions, 1,529 s at d2944dc (9 steps passed) beside the top's sign-off run and flat timing, 1,421 s at d803876 (9 steps passed) beside the lane's ECO round and the top's detailed route, 1,334 s at 5483b31 (9 steps passed) on an otherwise idle machine, 1,702 s at 20aedd0 (9 steps passed) beside the lane's ECO route at 11 threads, and 1,435 s at 82f0662 (9 steps passed) beside the lane's synthesis and placement at 8 threads. The lane's synthesis, global placement and gate take most of it (1,088 s at a70d665).
 
 Other targets: `make synth|floorplan|gplace|place|cts|groute|route|final|eco|lane-abstract` for the lane, `make top-place|top-final|top-eco|top-check|top-timing|top-signoff` for the top, `make checks`, `make scan-sim|four-state LEVEL=...`, `make flat-timing`, `make signoff` (hours, outside CI), `make cases` (regenerates tests/cases/) and `make pinlist`.
 
