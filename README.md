@@ -6,7 +6,7 @@ Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 V
 
 The picture is the routed top (run top-28), 329.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine and the above-line memory in the spine. The router left no violation.
 
-**Status: not signed off.** The RTL is frozen at ced6ddb, with three changes since for a report or a failing run (cbc3184, an assertion, 4be46f7, the above-line arbiter, and 6e1ab4e, the registered flags of the dispatcher's counters), and the lane's outline is fixed at 135.54 x 248.67 um. Both levels are routed, merged to GDS and signed off in full (the top without its DRC deck). The lane has had its first ECO round (lane-17, on lane-16's route): the round now routes only the nets that it changes, holding every other wire as it is (d803876), and took setup at SS from -74.1 to -21.2 ps, hold at FF from -10.1 to -4.7 ps and the slew misses from 27 to 8 pins, and buffered every port; but its new wires break the corner spacing rule against the held ones, so the routing check went from 13 to 93 markers and the DRC deck fails on three spacing rules. The round now holds the wires near the nets that it routes as obstructions, so that the router keeps the corner spacing to them, and routes the nets of each marker between two nets again (7f7c995). On lane-17 its first route pass (lane-19) routed 459 nets in 52 minutes and left 13 such markers, where lane-17 has 170 by the same count, at setup -9.0 ps and hold -20.2 ps at the sinks of a clock leaf that it split (the round's own figures; no sign-off has run on it). A second round on it (lane-20) was lost in its route when the machine was shut down, and the build area went with the machine, so no database of lane-16 to lane-20 or of top-28 is left. The lane was rebuilt from the committed files: the first attempt (lane-21) showed that the lane's tree stage spent its repair on the setup of `scan_en`, which functional timing holds at 0, and ended at -145.6 ps, and with that setup cut (2c16b4b) the same placement leaves the tree stage at -25.5 ps and the global route at -94.5 ps setup and -26.5 ps hold, as lane-16 did (lane-22, in its detailed route at this commit). The top is top-28: the committed floorplan, in which the core keeps three rows clear of the south edge (010115d), and the committed tree stage, routed clean on lane-16's views and signed off on lane-17's. Its routing check and LVS pass, the VDD drop at the clock pins is gone (4.57% in top-23, 0.55% now), and it is open on setup -25.5 ps at SS, hold -12.6 ps at FF on the chroma input's skid registers, 14 slew pins and `scan_out[4]`'s port buffer, port register skew (82.0 ps at SS, which top-23 passed), a VDD drop of 2.13% at `u_lane1`'s pins against its 2.0% share, the lockup latches' scan inputs in the equivalence and rtl checks, and the lane's own verdict (signoff/pending). The top's ECO round (top-29) repaired but was stopped in its route (6,888 violations after the incremental pass), and has not run with the new route. The top's DRC deck has never finished (on top-28 it had judged about 272 of 368 windows at the shutdown). The figures below are those of lane-17 and top-28 unless another run is named.
+**Status: not signed off.** The RTL is frozen at ced6ddb, with three changes since for a report or a failing run (cbc3184, an assertion, 4be46f7, the above-line arbiter, and 6e1ab4e, the registered flags of the dispatcher's counters), and the lane's outline is fixed at 135.54 x 248.67 um. Both levels are routed, merged to GDS and signed off in full (the top without its DRC deck). The lane has had its first ECO round (lane-17, on lane-16's route): the round now routes only the nets that it changes, holding every other wire as it is (d803876), and took setup at SS from -74.1 to -21.2 ps, hold at FF from -10.1 to -4.7 ps and the slew misses from 27 to 8 pins, and buffered every port; but its new wires break the corner spacing rule against the held ones, so the routing check went from 13 to 93 markers and the DRC deck fails on three spacing rules. The round now holds the wires near the nets that it routes as obstructions, so that the router keeps the corner spacing to them, and routes the nets of each marker between two nets again (7f7c995). On lane-17 its first route pass (lane-19) routed 459 nets in 52 minutes and left 13 such markers, where lane-17 has 170 by the same count, at setup -9.0 ps and hold -20.2 ps at the sinks of a clock leaf that it split (the round's own figures; no sign-off has run on it). A second round on it (lane-20) was lost in its route when the machine was shut down, and the build area went with the machine, so no database of lane-16 to lane-20 or of top-28 is left. The lane was rebuilt from the committed files: the first attempt (lane-21) showed that the lane's tree stage spent its repair on the setup of `scan_en`, which functional timing holds at 0, and ended at -145.6 ps, and with that setup cut (2c16b4b) the same placement leaves the tree stage at -25.5 ps and the global route at -94.5 ps setup and -26.5 ps hold, as lane-16 did (lane-22), whose detailed route reached its fourth iteration (494 violations at 90%, against lane-16's 39 after it) and was stopped unfinished, so the rebuilt lane has no routed database yet. The top is top-28: the committed floorplan, in which the core keeps three rows clear of the south edge (010115d), and the committed tree stage, routed clean on lane-16's views and signed off on lane-17's. Its routing check and LVS pass, the VDD drop at the clock pins is gone (4.57% in top-23, 0.55% now), and it is open on setup -25.5 ps at SS, hold -12.6 ps at FF on the chroma input's skid registers, 14 slew pins and `scan_out[4]`'s port buffer, port register skew (82.0 ps at SS, which top-23 passed), a VDD drop of 2.13% at `u_lane1`'s pins against its 2.0% share, the lockup latches' scan inputs in the equivalence and rtl checks, and the lane's own verdict (signoff/pending). The top's ECO round (top-29) repaired but was stopped in its route (6,888 violations after the incremental pass), and has not run with the new route. The top's DRC deck has never finished (on top-28 it had judged about 272 of 368 windows at the shutdown). The figures below are those of lane-17 and top-28 unless another run is named.
 
 ## Targets and measured results
 
