@@ -1,5 +1,5 @@
-lane-22: lane-21's placement through the tree stage of 2c16b4b, routed
-======================================================================
+lane-22: lane-21's placement through the tree stage of 2c16b4b, detailed route unfinished
+=========================================================================================
 
 lane-21's placement (89ac9d2) with the tree stage of 2c16b4b, which cuts the setup of ``scan_en`` for its repair,
 run in a work area of its own at 2 threads and copied over lane-21's tree stage, then global and detailed route at
@@ -36,6 +36,12 @@ Tree stage and global route
 Every clock buffer stays at LVT. On the global route the worst setup paths end at transpose A's write data
 (``u_transform/u_transpose_a/u_macro/wdata_in[60]``) and the worst hold paths inside the first corner turn
 (``u_transform/u_turn_a``), the same places as in lane-16. The detailed route was started on this.
+
+.. image:: lane-22-groute.png
+   :width: 40%
+
+The picture is the globally routed lane, cells coloured by unit (``make image`` on ``build/cclm_lane/groute.odb``):
+the transform fills the north two thirds between transpose B at the top and the memory column on the west edge.
 
 Detailed route
 --------------

@@ -59,6 +59,7 @@ Closed at this commit:
 - The `aclk` chain sizes its last hop for the wire back to the tree (2de2242): a second round with one whole hop had left `aclk` 62.9 ps after `clk` at SS (top-24), and lands it 5.8 ps before with the change (top-25).
 - The top's first rows at the `clk` pin are on the grid (010115d, doc/top_floorplan.rst): pdngen stopped the VDD straps on M5 short of the control pins on the south edge, so the first VDD rail had no via over 54 um and the trunk's first buffers drew their current along it (4.57% in top-23, 4.11% in top-26). The core keeps three rows clear of the south edge, and top-28's cells there drop 0.55%; the top's worst VDD node is now at `u_lane1`'s pins (2.13%), and the IR sum passes (2.75% on VDD, 2.14% on VSS).
 - ECO rounds are three sessions, repair, route and check (5a68295), because the memory of the router's checker and of its first pass is not given back within a session. The repair also upsizes drivers over 290 ps of slew, splits clock leaves that are at the largest buffer already, and puts a delay cell ahead of each hold endpoint with setup slack to spare. The check session runs the router's checker in eight strips and extracts the result; the strips ran on lane-17 (nine minutes, 27 GB), and lane-19's round reached its check session. The IR sum check fails where the top's power left the lanes out (0e9778e).
+- The lane's tree stage cuts the setup of `scan_en` for its repair (2c16b4b), as the ECO sessions and the top's tree stage do: without it the repair of lane-21 chased every scan flop's SE pin and left -145.6 ps, and on the same placement it leaves -25.5 ps (lane-22). The top's ECO target stops after a repair without edits and fails unless its round passes, as the lane's does.
 - The project's own checks: SLVT share, lane utilization, channels, pin order, register-stage latencies and the IR sum (`make checks`, each shown failing on a doctored input by `make checks-doctored`), the scan shift and four-state simulations (`make scan-sim`, `make four-state`, shown failing by `make scan-doctored`), flat timing over both levels (`make flat-timing`), and `make signoff`, which chains the rebuild, sign-off and all of these.
 
 Open:
