@@ -51,6 +51,9 @@ of ``scan_en`` as the ECO sessions and the top's tree stage do (2c16b4b). On thi
 355 violating endpoints instead of 16,759, went from -110.1 to -17.4 ps, inserted 4,119 hold buffers, and left
 every clock buffer at LVT. That tree stage is the input of lane-22.
 
+Its placement is pictured in lane-22's record, which keeps it: ``make image`` on this run's global route gives the
+same picture, since the tree stages differ only in buffers and the cells' colours are their units.
+
 Not changed
 -----------
 
