@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] .. lib util.tcl]
 set platform $::env(PLATFORM_DIR)
 foreach vt {L R SL} {
   foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz
@@ -24,13 +25,8 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
-# A net named like an instance makes its SPEF nodes (NAME:1) read as that instance's pins, so such a net is
-# renamed here (the top's scan lockup latches drive nets of their own name).
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-  }
-}
+# a database built before the flow named the nets of its clock buffers and lockup latches apart (top-15) has such nets
+rename_instance_named_nets $block
 write_verilog $::env(FLAT_NETLIST)
 
 # a database with signal wires is routed, and so has its clock tree

@@ -220,3 +220,16 @@ proc repair_hold {args} {
     set_dont_use $cells
   }
 }
+
+# A net named like an instance makes the written netlist unreadable, and its SPEF nodes (NAME:18) read as that
+# instance's pins. Such a net gets the suffix _net, and its wires and connections stay as they are.
+proc rename_instance_named_nets {block} {
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    $net rename ${name}_net
+    incr renamed
+  }
+  return $renamed
+}

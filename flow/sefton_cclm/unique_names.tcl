@@ -1,16 +1,10 @@
-# A net named like an instance makes the written netlist unreadable, and a SPEF node such as name:18 is taken for a
-# pin. The flow's own clock buffers and lockup latches name their nets apart, so this finds nothing on a database
-# built since; one built before (top-15) gets the same suffix here. Wires and connections stay as they are.
+# The flow's own clock buffers and lockup latches name their nets apart, so this finds nothing on a database built
+# since; one built before (top-15) gets its nets renamed here.
+source [file join [file dirname [info script]] .. lib util.tcl]
 read_db $::env(NAMES_ODB)
 set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} continue
-  $net rename ${name}_net
-  incr renamed
-}
-puts "names: $renamed nets renamed"
+puts "names: [rename_instance_named_nets $block] nets renamed"
+
 set left 0
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
