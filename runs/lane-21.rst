@@ -57,6 +57,10 @@ same picture, since the tree stages differ only in buffers and the cells' colour
 Not changed
 -----------
 
-Global placement is timing-driven, and it too sees ``scan_en`` free (its worst slack read -640 ps in both
-timing-driven iterations), so its net weights favour the scan enable tree. lane-22 keeps this placement, so the
-placement stage was left as it is and the cut there is still to be made and tried.
+Global placement is timing-driven and sees ``scan_en`` free too, with its setup uncut. Its worst slack read
+-640 ps in both timing-driven iterations. The placed lane, timed afterwards with the placement stage's own
+constraints and placement estimates, has its ten worst setup endpoints all at scan flops' SE pins fed from
+``scan_en`` (-281 ps at SS, ``u_transform/u_dequant/product[2][13]`` the worst), so the placer's net weights
+favour the scan enable tree. Global placement prints only its figure, so whether its -640 ps was the same path was
+not shown. lane-22 keeps this placement; the cut in the placement stage came later (d6bed5d). CI's placement is
+not timing-driven and does not show it, so it awaits the next full placement.
