@@ -186,3 +186,13 @@ cells and hold buffers at SS. The estimate did what it was written for: the chan
 repair are no longer those of a netlist without it. The round itself is not yet fit to route: its delay cells
 trade setup for hold one for one and more on the transpose memories' write data, and the setup figure that gates
 them is taken before the cell and its wire exist. Both are for the next round, which has not run.
+
+The window on transpose A's write data is set by its clock. The memory's clock pin hangs on the nearest ungated
+leaf buffer after the tree is built (``attach_macro_clocks``), here ``clkbuf_leaf_96_clk_regs``, whose input net
+from ``clkbuf_5_5_0_clk_regs`` is long: 71.6 ps of wire at SS and 67.9 ps at FF, with a slew of about 200 ps at
+the leaf's input at both corners. Wire delay is the same at both corners and cell delay is not, so against the
+launching registers of ``u_turn_a``, which sit behind a clock gate and three more cell stages, the memory's clock
+arrives 50 ps early at SS (450.0 against 500.8 ps) and 89 ps late at FF (342.8 against 254.2 ps). Setup at SS and
+hold at FF both lose that skew, on top of the memory's 50 ps hold time, so delay cells alone cannot open the
+window. The cause lies in the tree stage, in the leaf that feeds the memory and the wire ahead of it, and no
+change has been made or tried for it yet.

@@ -49,7 +49,7 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 
 ## What is open
 
-- The lane's sign-off on lane-22: setup -76.7 ps at SS, hold -19.2 ps at FF, 28 pins over the slew limit at SS and 5 scan ports without a buffer, register clock slew 97.7 ps at TT on 11 pins, the router's two shorts (routing, LVS), and the size limit (signoff/pending). The repair session of an ECO round ran on it with the wire estimate of 70316a2 and reads setup -49.6 ps and hold -13.6 ps on that estimate, where the resizer's own view without wire on its changed nets read +0.045 ps. Its delay cells on the transpose memories' write data cost more setup than the 40 ps that gates them, a figure taken before the cell and its wire exist (runs/lane-22). The round's route has not run.
+- The lane's sign-off on lane-22: setup -76.7 ps at SS, hold -19.2 ps at FF, 28 pins over the slew limit at SS and 5 scan ports without a buffer, register clock slew 97.7 ps at TT on 11 pins, the router's two shorts (routing, LVS), and the size limit (signoff/pending). The repair session of an ECO round ran on it with the wire estimate of 70316a2 and reads setup -49.6 ps and hold -13.6 ps on that estimate, where the resizer's own view without wire on its changed nets read +0.045 ps. Its delay cells on the transpose memories' write data cost more setup than the 40 ps that gates them, a figure taken before the cell and its wire exist. That write data has little window at all: transpose A's clock comes from a leaf behind 68 to 72 ps of wire, which does not scale with the corner, so it arrives 50 ps before its launching registers at SS and 89 ps after them at FF (runs/lane-22). No change to the tree for it has been made yet, and the round's route has not run.
 - The lane's ECO round on lane-22: its route and check sessions have not run. The round of 7f7c995, which holds the wires near the nets it routes as obstructions, left 13 markers between two nets on lane-17 in its first route (lane-19) and has not been signed off. Each round extracts its result and the flow's final report extracts it again, about 5 minutes twice on the lane.
 - The top: rebuilt on lane-22's views, its ECO round (top-29 was stopped in its route), its sign-off and its DRC deck, which has never finished (about 272 of 368 windows judged on top-28). On top-28 it misses setup (-25.5 ps), hold (-12.6 ps), 14 slew pins and `scan_out[4]`'s port buffer, port register skew (82.0 ps at SS against 45.5 ps, cause not traced), the VDD drop at the lanes' pins (2.13% against the top's 2.0% share; no grid change over the lanes tried), and the lanes' scan inputs behind the lockup latches in the equivalence and rtl checks.
 - Port paths at the top are timed from a reference register whose clock path earns no common-path credit, so derating takes about 60 ps at FF and 95 ps at SS from every port's window on a tree of about 830 ps. The chroma input's skid registers have no window left, and hold cells there would cost setup one for one (runs/top-28). top-28 was routed on lane-16's views and signed off on lane-17's, whose clock tree paths differ by under 2 ps.
