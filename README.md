@@ -6,7 +6,7 @@ Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 V
 
 The picture is the routed top of run top-28, 329.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine and the above-line memory in the spine.
 
-**Status: not signed off.** The RTL is frozen at ced6ddb, with three later changes made for a report or a failing run (cbc3184, 4be46f7 and 6e1ab4e). The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. Both levels have been routed to GDS and through full sign-off runs, the top last as top-28 (without its DRC deck) and the lane as lane-17 (after its first ECO round), and both failed: signoff/pending lists every miss with its figure. The machine was replaced after those runs and their databases were lost, so the lane was rebuilt from the committed files as lane-22. lane-22 is routed, with two router violations left after 3 h 10 min at 14 threads, and has had a full sign-off before any ECO round. Its DRC deck found no marker, and the check failed only on a pending row that still expected markers, which is now removed. It is open on setup (-76.7 ps), hold (-19.2 ps), slew, clock slew, the router's two shorts (routing and LVS) and size. The top has not yet been rebuilt on the new lane. The README's figures stand as of commit 5f86bc8, each with the run that made it.
+**Status: not signed off.** The RTL is frozen at ced6ddb, with three later changes made for a report or a failing run (cbc3184, 4be46f7 and 6e1ab4e). The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. Both levels have been routed to GDS and through full sign-off runs, the top last as top-28 (without its DRC deck) and the lane as lane-17 (after its first ECO round), and both failed: signoff/pending lists every miss with its figure. The machine was replaced after those runs and their databases were lost, so the lane was rebuilt from the committed files as lane-22. lane-22 is routed, with two router violations left after 3 h 10 min at 14 threads, and has had a full sign-off before any ECO round. Its DRC deck found no marker, and the check failed only on a pending row that still expected markers, which is now removed. It is open on setup (-76.7 ps), hold (-19.2 ps), slew, clock slew, the router's two shorts (routing and LVS) and size. The top has been placed again on lane-22's views (top-30: +21.1 ps setup at SS on ideal clocks, floorplan check 20 of 20), and its tree, route and sign-off on them have not run. The README's figures stand as of commit 5f86bc8, each with the run that made it.
 
 ## Targets and measured results
 
@@ -58,7 +58,7 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 - Mutant survivors (runs/mutants-01): lane 2 and top 4. Four change no output by the arguments in the record; the recon collector's inverted block flag moves only the cycle in which an input beat is taken, which no data check sees; the downsampler's line flag stuck at 1 is caught by the lane testbench, but its top case would take about 96,000 more cycles.
 - No testbench run at `SCORE_WIDTH` 8 in the suite (review row R13 rests on run lane-width).
 - Near copies still to merge: the two register-file wrappers and their memory models, the quantizer's and dequantizer's carry-save rows, the benches' random, verdict and file-reading routines, and the block that arms the RTL assertions after the first long reset. They were left at RTL freeze, because a change would move the mutant draw and the lane's netlist.
-- CI took 1,387 s on a clean clone at 5f86bc8 (9 steps passed), beside the lane's sign-off run, against the 20 minutes aimed at; the lane's synthesis and placement lie on its critical path. The benches take 28 to 29 s together on an idle machine, against the 40 s aimed at, and more under load (runs/bench-02).
+- CI took 1,387 s on a clean clone at 5f86bc8 beside the lane's sign-off run and 1,281 s at a484003 beside the top's placement (9 steps passed each time), against the 20 minutes aimed at; the lane's synthesis and placement lie on its critical path. The benches take 28 to 29 s together on an idle machine, against the 40 s aimed at, and more under load (runs/bench-02).
 
 ## Tools
 
