@@ -57,4 +57,4 @@ flat-04,both,7f7c995,flat timing (top-28 with four copies of lane-17; parasitics
 lane-21,cclm_lane,89ac9d2,rebuilt lane (synthesis to global route; tree-stage repair spent on scan_en setup; detailed route stopped in its first iteration),-178.6,-34016.4,-5.6,0,14337,,
 lane-22,cclm_lane,08919bd,final and full sign-off (lane-21 placement with the tree stage of 2c16b4b; second detailed route 3 h 10 min at 14 threads; the first was stopped in its fourth iteration),-76.7,-2141.0,-19.2,0,2,16276.9,54.4
 lane-22-eco,cclm_lane,5f86bc8,ECO repair session on lane-22 only (wire estimate of the changed nets; no route; setup -49.6 ps and hold -13.6 ps on that estimate),-49.6,,-13.6,,,,
-top-30,sefton_cclm,a484003,placement on lane-22 views (synthesis to detailed placement at 6 threads in 17 minutes; ideal clocks; floorplan check 20 of 20),21.1,0.0,-112.8,,,,
+top-30,sefton_cclm,a484003,global route on lane-22 views (synthesis to global route at 6 to 10 threads; placement +21.1 ps on ideal clocks; tree stage: clk mean arrival 862.4 ps and aclk 876.1 ps at SS and hold -4.0 ps at the chroma skid registers; global route 621173 um with no overflow and its repair hook to its end in 29 minutes),-1.3,,-14.7,0,,,

@@ -6,7 +6,7 @@ Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 V
 
 The picture is the routed top of run top-28, 329.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine and the above-line memory in the spine.
 
-**Status: not signed off.** The RTL is frozen at ced6ddb, with three later changes made for a report or a failing run (cbc3184, 4be46f7 and 6e1ab4e). The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. Both levels have been routed to GDS and through full sign-off runs, the top last as top-28 (without its DRC deck) and the lane as lane-17 (after its first ECO round), and both failed: signoff/pending lists every miss with its figure. The machine was replaced after those runs and their databases were lost, so the lane was rebuilt from the committed files as lane-22. lane-22 is routed, with two router violations left after 3 h 10 min at 14 threads, and has had a full sign-off before any ECO round. Its DRC deck found no marker, and the check failed only on a pending row that still expected markers, which is now removed. It is open on setup (-76.7 ps), hold (-19.2 ps), slew, clock slew, the router's two shorts (routing and LVS) and size. The top has been placed again on lane-22's views (top-30: +21.1 ps setup at SS on ideal clocks, floorplan check 20 of 20), and its tree, route and sign-off on them have not run. The README's figures stand as of commit 5f86bc8, each with the run that made it.
+**Status: not signed off.** The RTL is frozen at ced6ddb, with three later changes made for a report or a failing run (cbc3184, 4be46f7 and 6e1ab4e). The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. Both levels have been routed to GDS and through full sign-off runs, the top last as top-28 (without its DRC deck) and the lane as lane-17 (after its first ECO round), and both failed: signoff/pending lists every miss with its figure. The machine was replaced after those runs and their databases were lost, so the lane was rebuilt from the committed files as lane-22. lane-22 is routed, with two router violations left after 3 h 10 min at 14 threads, and has had a full sign-off before any ECO round. Its DRC deck found no marker, and the check failed only on a pending row that still expected markers, which is now removed. It is open on setup (-76.7 ps), hold (-19.2 ps), slew, clock slew, the router's two shorts (routing and LVS) and size. The top has been taken again through global routing on lane-22's views (top-30: floorplan check 20 of 20, no overflow, setup -1.3 ps and hold -14.7 ps at the chroma input's skid registers after the global-route repair), and its detailed route and sign-off on them have not run. The README's figures stand as of commit 5f86bc8, each with the run that made it.
 
 ## Targets and measured results
 
