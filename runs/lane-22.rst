@@ -182,17 +182,19 @@ round's own delay cell: ``eco_hold_6118213`` (HB1xp67) drives the memory pin and
 77.1 ps at SS. The delay cells went in where setup slack was over 40 ps before them, a figure that the estimate
 shows to be too small for a delay cell that drives a memory pin. The same write data still misses hold at FF by
 up to 13.6 ps (``wdata_in[22]`` of transpose A), where the worst of these paths already carries about 400 ps of delay
-cells and hold buffers at SS. The estimate did what it was written for: the changed nets now have wire, and the round's figures after the
-repair are no longer those of a netlist without it. The round itself is not yet fit to route: its delay cells
+cells and hold buffers at SS. The estimate did what it was written for: the changed nets now have wire, and the
+round's figures after the repair are no longer those of a netlist without it. The round itself is not yet fit to route: its delay cells
 trade setup for hold one for one and more on the transpose memories' write data, and the setup figure that gates
 them is taken before the cell and its wire exist. Both are for the next round, which has not run.
 
 The window on transpose A's write data is set by its clock. The memory's clock pin hangs on the nearest ungated
 leaf buffer after the tree is built (``attach_macro_clocks``), here ``clkbuf_leaf_96_clk_regs``, whose input net
 from ``clkbuf_5_5_0_clk_regs`` is long: 71.6 ps of wire at SS and 67.9 ps at FF, with a slew of about 200 ps at
-the leaf's input at both corners. Wire delay is the same at both corners and cell delay is not, so against the
-launching registers of ``u_turn_a``, which sit behind a clock gate and three more cell stages, the memory's clock
-arrives 50 ps early at SS (450.0 against 500.8 ps) and 89 ps late at FF (342.8 against 254.2 ps). Setup at SS and
-hold at FF both lose that skew, on top of the memory's 50 ps hold time, so delay cells alone cannot open the
-window. The cause lies in the tree stage, in the leaf that feeds the memory and the wire ahead of it, and no
+the leaf's input at both corners. Wire delay is the same at both corners and cell delay is not. The worst setup
+path at SS starts at ``u_transform/written_a[1]`` on an ungated leaf, whose clock arrives at 500.8 ps, and the
+memory's at 450.0 ps, 50.8 ps earlier. The worst hold path at FF starts at a register of ``u_turn_a`` behind a
+clock gate and the two buffers after it, whose clock arrives at 254.2 ps, and the memory's at 342.8 ps, 88.6 ps
+later. The two paths start at different registers, so the two skews are not one figure seen at two corners, but
+each loses to the same memory clock, setup at SS and hold at FF, on top of the memory's 50 ps hold time, and delay
+cells alone cannot open both. The cause lies in the tree stage, in the leaf that feeds the memory and the wire ahead of it, and no
 change has been made or tried for it yet.
