@@ -416,7 +416,7 @@ Resets
      - 8 ``aclk`` cycles
      - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low. WIDTH, HEIGHT and QP return to 0 and an access that was accepted but not answered is dropped, so the AXI master must share this reset. The core keeps running the pictures already started on their captured settings, and the picture queue, counters and status are kept.
 
-The lengths are derived in the specification's section on resets. A shorter pulse is outside this specification. Either reset may be asserted at any time, and the two may overlap in any order. Neither reset produces a START or CLEAR, whatever the number of commands written before it.
+The lengths are derived in the specification's section on resets. A shorter pulse is outside this specification. Either reset may be asserted at any time, and the two may overlap in any order. Neither reset produces a START or CLEAR, whatever the number of commands written before it. A START or CLEAR whose write is accepted at one of the first four ``clk`` edges after ``rst_n`` falls, before the AXI readies have seen the core reset, gets its response but is lost with the picture queue.
 
 After the core reset ends, ``luma_in_ready`` and ``chroma_in_ready`` rise within three cycles. Each input then discards beats until one that carries ``first``, and the first picture after the reset needs a new START. The core's output streams resume with the first blocks of that picture. After ``axi_rst_n`` rises, the AXI ready outputs rise on the third ``aclk`` edge, so a read offered at once is accepted on the fourth. A transfer offered from the first cycle after either reset ends is accepted in turn, and a START or CLEAR so accepted is taken once.
 
@@ -427,7 +427,7 @@ WIDTH, HEIGHT and QP are AXI registers. A write of CONTROL with bit 0 set (START
 
 A START is refused when the queue already holds two entries, or when WIDTH is not in 1 to 120 or HEIGHT is not in 1 to 128. A refused START is ignored and sets the start overflow bit in STATUS.
 
-A picture's first beat is held at the input until its START has been taken. Software must therefore write START for a picture before or while its sources send it.
+Until a picture's START has been taken, its first beats are held in the south-edge input registers, which take at most two beats of each input and then hold ready low. Nothing is dispatched before the START. Software must therefore write START for a picture before or while its sources send it.
 
 Registers
 ---------
@@ -452,7 +452,7 @@ The registers are 32 bits wide at byte addresses, on ``aclk``. Address bits ``[1
      - CONTROL
      - WO
      - 0
-     - bit 0 START, bit 1 CLEAR. A write with a bit set gives the command, and reads return 0.
+     - bit 0 START, bit 1 CLEAR. A write with a bit set gives the command, and reads return 0. CLEAR clears start overflow, ECC_FIRST and every counter from 0x020 to 0x038.
    * - 0x008
      - STATUS
      - RO
@@ -477,12 +477,12 @@ The registers are 32 bits wide at byte addresses, on ``aclk``. Address bits ``[1
      - BLOCKS
      - RO
      - 0
-     - result beats sent
+     - result beats sent, each counted one ``clk`` cycle after its transfer on ``result_out``
    * - 0x024
      - PICTURES
      - RO
      - 0
-     - pictures completed (the last result beat of a picture sent)
+     - pictures completed, each counted one ``clk`` cycle after the transfer of its last result beat on ``result_out``
    * - 0x028
      - ECC_CORRECTED
      - RO
@@ -509,9 +509,9 @@ The registers are 32 bits wide at byte addresses, on ``aclk``. Address bits ``[1
      - 0
      - above-line reads whose row tag did not match
 
-CONTROL, STATUS and the registers from 0x020 up are core-side registers, and the counters count in the core modulo 2^32. A read returns a counter's value at the ``aclk`` edge that accepts the read. STATUS bit 4 is set while the core is in reset, but STATUS is held off then, so a completed read returns 0 there.
+CONTROL, STATUS and the registers from 0x020 up are core-side registers, and the counters count in the core modulo 2^32. A read returns a counter's value at the ``aclk`` edge that accepts the read. STATUS bit 4 is set while the core is in reset, but STATUS is held off then, so a completed read returns 0 there. A STATUS read accepted after the write response of a START or CLEAR shows the command's effect.
 
-The readies ``axi_awready``, ``axi_wready`` and ``axi_arready`` are registered and stand high while their channel is idle. The write address and the write data may arrive in either order, each taken with its own ready, and the write is performed once both are held. No new write address or data is accepted until the write response has been taken with ``axi_bready``. A read is accepted with ``axi_arready``, and no new read is accepted while read data waits for ``axi_rready``. During a core reset a ready rises only after the offered address has been seen to name a register that is not core-side. Writes and reads are handled independently. The responses are:
+The readies ``axi_awready``, ``axi_wready`` and ``axi_arready`` are registered and stand high while their channel is idle. After a transfer they rise again at the ``aclk`` edge that takes its response. The write address and the write data may arrive in either order, each taken with its own ready, and the write is performed once both are held. No new write address or data is accepted until the write response has been taken with ``axi_bready``. A read is accepted with ``axi_arready``, and no new read is accepted while read data waits for ``axi_rready``. During a core reset a ready rises only after the offered address has been seen to name a register that is not core-side. Writes and reads are handled independently. The responses are:
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +536,7 @@ Error handling
 Input framing
 ~~~~~~~~~~~~~
 
-The block length is fixed at 128 luma or 64 chroma beats, and each input counts its beats. A ``last`` on any other beat, a missing ``last`` on the final beat, and a ``first`` on a beat that does not start a picture are each counted once per beat in FRAMING_ERRORS, and the beat is used at its counted position. After a core reset, and where the order expects the first block of a picture and no block of the previous picture remains, each luma or chroma beat without ``first`` is discarded and counted. A chroma block that the luma choice placed at the start of a picture but that lacks ``first`` is counted and used.
+The block length is fixed at 128 luma or 64 chroma beats, and each input counts its beats. A ``last`` on any other beat, a missing ``last`` on the final beat, and a ``first`` on a beat that does not start a picture are counted in FRAMING_ERRORS, and the beat is used at its counted position. A beat is counted once, however many faults it has, at the ``clk`` edge at which it leaves the south-edge input register. While its input waits, that can be long after the beat's transfer. After a core reset, and where the order expects the first block of a picture and no block of the previous picture remains, each luma or chroma beat without ``first`` is discarded and counted. A chroma block that the luma choice placed at the start of a picture but that lacks ``first`` is counted and used.
 
 Above-line memory
 ~~~~~~~~~~~~~~~~~
@@ -591,7 +591,7 @@ Where requests meet
    * - CLEAR in the same ``clk`` cycle as a counted event
      - the counter is cleared and then counts the event, so it reads 1. An uncorrectable error in that cycle is recorded in ECC_FIRST.
    * - a picture's first luma beat before its START
-     - held (no ready) until START is taken
+     - held in the south-edge input registers, which take at most two beats of each input before START is taken
    * - block 0 of the next picture against the next block of the current one
      - decided by ``first`` on the luma beat (picture join)
    * - the three output streams

@@ -37,7 +37,7 @@ The design was planned at about 116,000 cells and has 29 macros. The lane is ins
 
 The transform takes about 69,600 of the lane's cells, after a rework that took it from 94,700 (run lane-size). Four passes at four samples per cycle need about 230 adders in every cycle and about 6,900 flops of state, plus the corner turns, which a lane of 26,000 cells cannot hold. The lane is 37% over the limit of 78,000 cells. In the top, the collector's eight-entry queues for each lane and output stream take about 7,840 flops of the 34,200 cells. Both overruns are open (design review, row F6).
 
-The sizing parameter is ``SCORE_WIDTH`` in the package ``cclm_pkg``, the number of samples scored per cycle. It is 4, at which a pair takes 597 cycles on average. At 2 the scorer reads half a memory word per cycle and a pair takes about 1,112 cycles. At 8 it scores Cb and Cr side by side at four samples each and shares the luma read, since one 64-bit word holds at most six 10-bit samples of one component. A pair then takes about 476 cycles. The plan was to choose the width whose cell count comes nearest 26,000 per lane, but the transform alone exceeds that budget, so the rule cannot decide the width until the budget is settled.
+The sizing parameter is ``SCORE_WIDTH`` in the package ``cclm_pkg``, the number of samples scored per cycle. It is 4, at which a pair takes 597 cycles on average. At 2 the scorer reads half a memory word per cycle and a pair takes about 1,112 cycles. At 8 it scores Cb and Cr side by side at four samples each and shares the luma read, since one 64-bit word holds at most six 10-bit samples of one component. A pair then takes about 476 cycles in a lane alone. At the top the four lanes share the luma input, which carries one beat a cycle and 128 beats a block, so with every lane busy a pair takes at least 512 cycles there. The plan was to choose the width whose cell count comes nearest 26,000 per lane, but the transform alone exceeds that budget, so the rule cannot decide the width until the budget is settled.
 
 Top-level units
 ~~~~~~~~~~~~~~~
