@@ -13,26 +13,35 @@ The pin list ``doc/pinlist.csv`` gives every pin with its position, group, direc
 Hand-off views
 --------------
 
-The Makefile builds the following views for both levels from a clean checkout. They are written under ``build/`` and are not kept in the repository.
+The Makefile builds the following views for both levels from a clean checkout. Each level's views are written under ``build/sefton_cclm`` or ``build/cclm_lane`` and are not kept in the repository, except the constraints.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 12 44 44
 
    * - view
-     - contents
+     - ``sefton_cclm``
+     - ``cclm_lane``
    * - GDS
-     - routed layout of the top with the lane layouts merged, and of the lane alone
+     - ``final.gds``, with the lane layouts merged
+     - ``final.gds``
    * - LEF
-     - abstract of the top for the parent, and the lane abstract used inside the top
+     - ``abstract/sefton_cclm.lef``, for the parent
+     - ``abstract/cclm_lane.lef``, used inside the top
    * - Liberty
-     - timing model of each level at the sign-off corners, from its routed database
+     - ``abstract/sefton_cclm_slow.lib``, ``_typical.lib`` and ``_fast.lib``
+     - ``abstract/cclm_lane_slow.lib``, ``_typical.lib`` and ``_fast.lib``
    * - netlist
-     - Verilog netlist of each level after scan insertion and routing
+     - ``final.v``, after scan insertion and routing
+     - ``6_final.v`` of the flow's results, after scan insertion and routing
    * - SPEF
-     - extracted parasitics of each level
+     - ``final.spef``
+     - ``final.spef``
    * - SDC
-     - constraints of each level for ``func`` and ``scan_shift``
+     - ``sdc/sefton_cclm_func.sdc`` and ``sdc/sefton_cclm_scan_shift.sdc``
+     - ``sdc/cclm_lane_func.sdc`` and ``sdc/cclm_lane_scan_shift.sdc``
+
+The GDS, netlist and SPEF come from the routed database (``make top-final``, ``make final``). An ECO round that makes edits (``make top-eco``, ``make eco``) replaces the database and all three with its own. The lane's netlist stays among the flow's results, those of the variant ``eco`` after such a round. The LEF and Liberty are written from the final database and its SPEF (``make top-abstract``, ``make lane-abstract``), one corner a session at SS, TT and FF, because with several corners loaded every view gets the slow clock-to-output. They are written from the ``func`` constraints without the inputs' driving cell, which the model would count into every arc. The view at SS is also copied to ``sefton_cclm.lib`` and ``cclm_lane.lib``. ``make signoff`` runs each level's abstract target after its ECO round.
 
 The lane abstract is one view used in both orientations. ``u_lane0`` and ``u_lane1`` are placed ``R0`` and ``u_lane2`` and ``u_lane3`` ``MY``, with their ports on the spine edge in both cases. The lane's port budgets are one set for all four placements, and flat timing over both levels on extracted parasitics proves that every port meets them in each placement.
 
@@ -160,7 +169,9 @@ In ``func`` the rule leaves out three kinds of figure, whose paths are longer th
 Clocks, resets and test
 -----------------------
 
-``aclk`` must be ``clk`` divided by two with rising edges aligned at the pins, because paths between the two clocks are timed as synchronous paths. In ``scan_shift`` both clocks run at 10 ns.
+``aclk`` must be ``clk`` divided by two, and each of its rising edges must reach the ``aclk`` pin within 20 ps of the matching edge of ``clk`` at the ``clk`` pin, early or late, at every corner. In ``scan_shift`` both clocks run at 10 ns, with the same bound. Paths between the two clocks are timed as synchronous paths, so any skew between the pins comes off both their setup and their hold margin. They are the core's copies of the START and CLEAR toggles and its reads of the settings (``aclk`` to ``clk``), the AXI readies, which follow the core's ready, and the reads of core-side registers (``clk`` to ``aclk``), and the links of chains 4 and 5 between the top's ``clk`` and ``aclk`` registers, which are timed in both modes. In ``scan_shift`` the AXI inputs are timed against ``clk``, so their paths into ``aclk`` registers cross as well. Both modes' constraints add the 20 ps to the uncertainty of every path between the two clocks (45 ps for setup and 28 ps for hold), so that sign-off proves the bound. The skew that the top's own clock tree leaves between the two clocks is timed with propagated clocks and comes on top of it.
+
+The bound is what the functional crossings absorb without hold cells. The copies of the toggles run from register to register, and after placement they had 31.5 ps of hold slack at FF with the clocks' own 8 ps, which leaves 11.5 ps with the skew. The scan links between the two clocks have less, and the flow's hold repair pads those that the skew takes below zero. The setup slack of the crossings, at least 185.9 ps at SS after placement, leaves ample room for the skew.
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous inputs, each sampled by a two-flop synchronizer. The core reset must be held for at least 16 ``clk`` cycles and the AXI reset for at least 8 ``aclk`` cycles. The AXI master must share ``axi_rst_n``.
 
@@ -193,5 +204,6 @@ None of the following is signed off yet:
 * The lane has had one ECO round (run lane-17), whose route broke the corner spacing rule where its new wires meet the wires it held; the top has had none. Flat timing has not run on lane-17 in top-28.
 * The IR drop is measured at sign-off: 0.63% on VDD inside the lane, and 2.13% at the lanes' pins in the top with each lane at its own 99.45 mW (run top-28). The memories' share rests on 3 mW for each lane memory and 8 mW for the above-line memory.
 * The memories have a typical view only, so every timing figure that rests on them is an estimate.
+* The top's LEF and Liberty have been written only from a placed top, whose clocks have no tree yet, and not from a routed one.
 
 The throughput is measured at 599.8 cycles per pair on average by the sustained workload run of the lane testbench and 602.7 for the slowest lane by that of the top, with all four lanes busy, against the target of 640.

@@ -44,6 +44,7 @@ signoff:
 
 	$(call step,top-final,$(MAKE) top-final NUM_CORES=$(SIGNOFF_JOBS))
 	$(call step,top-eco,$(MAKE) top-eco NUM_CORES=$(SIGNOFF_JOBS))
+	$(call step,top-abstract,$(MAKE) top-abstract NUM_CORES=$(SIGNOFF_JOBS))
 	$(call signoff_level,sefton_cclm)
 
 	$(call step,slvt,$(MAKE) check-slvt $(FINAL_DATABASES))

@@ -4,6 +4,16 @@ create_generated_clock -name aclk -source [get_ports clk] -divide_by 1 [get_port
 set_clock_uncertainty -setup 25 [get_clocks {clk aclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk aclk}]
 
+# The parent may deliver aclk up to 20 ps before or after clk at the pins. That skew comes off the setup and the
+# hold margin of every path between the two clocks, so those paths carry it on top of the clocks' own uncertainty.
+# It is not written as early and late source latency on aclk, because on ideal clocks that also takes twice the
+# skew from every path within aclk.
+set pin_skew 20
+foreach {from to} {clk aclk aclk clk} {
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {25 + $pin_skew}]
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {8 + $pin_skew}]
+}
+
 # shift mode: scan enabled, both resets released
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports rst_n]

@@ -19,9 +19,11 @@ proc parasitics {} {
   }
 }
 
-# The model would count the SDC's driving cell into every arc, and the top counts its own drivers again, so the
-# constraints are read without it. The SPEF is read again after them, because a load set later is timed wrongly.
+# The model would count the SDC's driving cell into every arc, and the level above counts its own drivers again,
+# so each level's constraints are read without it. The SPEF is read again after them, because a load set later is
+# timed wrongly.
 set ::lane_views 1
+set ::top_views 1
 set ::clock_tree_built 1
 parasitics
 read_sdc $::env(LEVEL_SDC)

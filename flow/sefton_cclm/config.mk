@@ -30,9 +30,12 @@ export ADDITIONAL_LEFS += $(LANE_LEF)
 export ADDITIONAL_LIBS += $(LANE_VIEWS)/cclm_lane.lib
 export VERILOG_FILES := $(filter-out %/cclm_lane.sv,$(VERILOG_FILES))
 
-# the routed lane's views come one corner a file, and the fast corner must not time the lane by its slow view
+# the routed lane's views come one corner a file, and neither the fast nor the typical corner may time the lane by
+# its slow view
 LANE_FAST_LIB = $(firstword $(wildcard $(LANE_VIEWS)/cclm_lane_fast.lib) $(LANE_VIEWS)/cclm_lane.lib)
+LANE_TYPICAL_LIB = $(firstword $(wildcard $(LANE_VIEWS)/cclm_lane_typical.lib) $(LANE_VIEWS)/cclm_lane.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(filter-out %/cclm_lane.lib,$(ADDITIONAL_LIBS)) $(LANE_FAST_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(filter-out %/cclm_lane.lib,$(ADDITIONAL_LIBS)) $(LANE_TYPICAL_LIB)
 endif
 
 # floorplan: outline from the lane, macros and pins in floorplan.tcl, grid in pdn.tcl
