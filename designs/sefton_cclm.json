@@ -15,13 +15,15 @@
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
   "bench": {"top": "sefton_cclm_tb", "files": ["tb/sefton_cclm_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
             "plusargs": [
-              "+test=workload +case=top_workload",
+              "+test=framing +case=top_reset",
+              "+test=axi_reset +case=top_reset +seed=5",
+              "+test=both_resets +case=top_reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+              "+test=core_reset +case=top_reset +seed=4",
+              "+test=held_luma +case=top_hold",
+              "+test=held_luma +case=top_join",
               "+test=long_stalls +case=top_narrow +seed=3 +line_flip_addr=20 +line_flip_mask=40000800 +line_flip2_addr=28 +line_flip2_mask=20 +ecc_corrected=6 +ecc_uncorrected=6",
               "+test=pictures +case=top_pictures +seed=2",
-              "+test=framing +case=top_reset",
-              "+test=core_reset +case=top_reset +seed=4",
-              "+test=axi_reset +case=top_reset +seed=5",
-              "+test=both_resets +case=top_reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6"
+              "+test=workload +case=top_workload"
             ]},
   "spec": "doc/plan.rst",
   "model": "model/cclm_model.py",

@@ -127,8 +127,8 @@ Tests are named by testbench, run and case. ``lane`` is ``tb/cclm_lane_tb.sv`` a
    * - F4
      - Whether a next picture exists is not known where its first row would join, so the last picture would wait for ever, or the order would depend on when START arrives.
      - serious
-     - Fixed. ``first`` on the next luma block decides at the join, and a picture without it is deferred until the previous one ends.
-     - ``top`` test=workload (the second picture joins the first) and test=pictures (the second joins, the third is deferred behind a block of the second) on their cases, outputs against the model. A copy of the dispatcher whose tentative row always joins fails test=pictures at block 94 (run bench-02). Model tests ``test_deferred_picture_follows_the_whole_previous_one`` and ``test_top_cases_reach_the_picture_rules``.
+     - Fixed. ``first`` on the first beat of the next block decides at the join, taken from whichever input shows that beat first, and a picture without it is deferred until the previous one ends.
+     - ``top`` test=workload (the second picture joins the first) and test=pictures (the second joins, the third is deferred behind a block of the second, with chroma holding that block until its luma is taken, so that luma decides) on their cases, outputs against the model. test=held_luma on top_hold (one picture) and top_join (a joined picture whose row 1 starts right after the first picture's last block), where luma holds the block at each join place until its chroma is taken. A copy of the dispatcher whose tentative row always joins fails test=pictures at block 94 (run bench-02). Model tests ``test_deferred_picture_follows_the_whole_previous_one`` and ``test_top_cases_reach_the_picture_rules``.
    * - F5
      - The plan counts the spine as four cycles, but its path has five registers (input register, dispatcher, two stations, lane port register).
      - minor

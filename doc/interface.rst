@@ -26,7 +26,7 @@ Every port is on the south edge. The budget is the external input or output dela
      - in
      - 1
      - 
-     - ``clk`` / 2, edges aligned
+     - ``clk`` / 2, rising edges within 20 ps of ``clk``'s at the pins
    * - ``rst_n``
      - in
      - 1
@@ -320,7 +320,7 @@ Input beats carry no position, so the core relies on its sources as follows.
 Picture join
 ~~~~~~~~~~~~
 
-Where the dispatch order places block 0 of picture ``q + 1`` while blocks of ``q`` remain, the first luma beat of the next block decides. With ``first`` high, picture ``q + 1`` joins the schedule there. With ``first`` low, the block is the next block of ``q`` and ``q + 1`` is deferred until after the last block of ``q``. The chroma stream follows the choice made on luma.
+Where the dispatch order places block 0 of picture ``q + 1`` while blocks of ``q`` remain, the first beat of the next block decides, taken from whichever input shows it first. An input shows it once all its beats of earlier blocks have left and the beat waits in its south-edge input register. With ``first`` high, picture ``q + 1`` joins the schedule there. With ``first`` low, the block is the next block of ``q`` and ``q + 1`` is deferred until after the last block of ``q``. When both inputs show the beat in the same cycle, the luma beat decides. The other input follows the choice, and a ``first`` on it that differs from the choice is a framing error.
 
 Lane link
 ---------
@@ -536,7 +536,7 @@ Error handling
 Input framing
 ~~~~~~~~~~~~~
 
-The block length is fixed at 128 luma or 64 chroma beats, and each input counts its beats. A ``last`` on any other beat, a missing ``last`` on the final beat, and a ``first`` on a beat that does not start a picture are counted in FRAMING_ERRORS, and the beat is used at its counted position. A beat is counted once, however many faults it has, at the ``clk`` edge at which it leaves the south-edge input register. While its input waits, that can be long after the beat's transfer. After a core reset, and where the order expects the first block of a picture and no block of the previous picture remains, each luma or chroma beat without ``first`` is discarded and counted. A chroma block that the luma choice placed at the start of a picture but that lacks ``first`` is counted and used.
+The block length is fixed at 128 luma or 64 chroma beats, and each input counts its beats. A ``last`` on any other beat, a missing ``last`` on the final beat, and a ``first`` on a beat that does not start a picture are counted in FRAMING_ERRORS, and the beat is used at its counted position. A beat is counted once, however many faults it has, at the ``clk`` edge at which it leaves the south-edge input register. While its input waits, that can be long after the beat's transfer. After a core reset, and where the order expects the first block of a picture and no block of the previous picture remains, each luma or chroma beat without ``first`` is discarded and counted. At a picture join the input that did not decide follows the choice. Its first beat of that block is counted if its ``first`` differs from the choice, and is used where the choice places it, as the first beat of the joining picture or as a beat of the running picture.
 
 Above-line memory
 ~~~~~~~~~~~~~~~~~
@@ -593,6 +593,6 @@ Where requests meet
    * - a picture's first luma beat before its START
      - held in the south-edge input registers, which take at most two beats of each input before START is taken
    * - block 0 of the next picture against the next block of the current one
-     - decided by ``first`` on the luma beat (picture join)
+     - decided by ``first`` on the next block's first beat, from whichever input shows it first (picture join)
    * - the three output streams
      - independent. Each carries the blocks in dispatch order and may run ahead of the others within the collector's queues.

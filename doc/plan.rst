@@ -133,7 +133,7 @@ Clocks and modes
      - core clock of the top and the lanes
    * - ``aclk``
      - 1818 ps
-     - AXI4-Lite clock, ``clk`` divided by two, rising edges aligned at the ports
+     - AXI4-Lite clock, ``clk`` divided by two, rising edges within 20 ps of ``clk``'s at the ports
 
 ``aclk`` is written in the constraints as a clock generated from ``clk`` by division by two, at the port ``aclk``. Paths between the two domains are ordinary synchronous paths and carry no synchronizer. AXI ports are timed against ``aclk``. A one-cycle ``clk`` strobe would be seen by ``aclk`` logic twice or not at all, so commands cross to the core as toggles that the core compares with its own copy, and events are counted in the core and read by AXI as stable totals.
 
@@ -273,7 +273,7 @@ The order below is exact. The dispatcher, the sources and the reference model al
 
 ``last_step(q)`` is the last step in which picture ``q`` has a block. Steps in which nothing is emitted are skipped, so only the relative order matters. The term on ``last_step(q - 2)`` keeps at most two pictures in the schedule at any step, which the two-entry picture queue requires. Without it a wide picture followed by two short, narrow ones would put three pictures in the schedule (for example 1024x512, 384x256 and 128x128, where the third starts in step 12 and the first ends in step 13), and the third picture's START could never be accepted.
 
-The dispatcher knows the next picture only once its settings have been taken by START and its first beat has arrived. Where the order places block 0 of picture ``q + 1`` while blocks of ``q`` remain, the dispatcher looks at the next luma block. If its first beat carries ``first``, picture ``q + 1`` joins the schedule there, and the dispatcher holds that beat until the picture's START has been taken. If it does not, ``q + 1`` is deferred. The rest of ``q`` is then sent without it, and ``q + 1`` starts in the step after the last step of ``q``. Where no blocks of ``q`` remain, the next beat must carry ``first`` in any case.
+The dispatcher knows the next picture only once its settings have been taken by START and its first beat has arrived. Where the order places block 0 of picture ``q + 1`` while blocks of ``q`` remain, the dispatcher looks at the first beat of the next block, on whichever input shows it first, or on luma when both do in the same cycle. If that beat carries ``first``, picture ``q + 1`` joins the schedule there, and the dispatcher holds that beat until the picture's START has been taken. If it does not, ``q + 1`` is deferred. The rest of ``q`` is then sent without it, and ``q + 1`` starts in the step after the last step of ``q``. Where no blocks of ``q`` remain, the next beat must carry ``first`` in any case.
 
 The order interleaves the active rows block by block within a step, so every lane with work receives one block in each round of ``k``.
 

@@ -34,6 +34,14 @@ WORKLOAD = (Picture(832, 416, 32), Picture(448, 160, 22), Picture(32, 32, 42))
 PICTURES = (Picture(288, 160, 27), Picture(320, 160, 37), Picture(32, 32, 22))
 PICTURES_DEFERRED = {2}
 
+# top_hold: one picture, whose order reaches the place of a possible next picture's first block in step 4, right
+# after block 0 of CTU 2 in row 1, while block 1 of that CTU remains. No picture of fewer blocks has such a place.
+HOLD = (Picture(320, 160, 30),)
+
+# top_join: the second picture joins the first in step 4 at the same place, and its row 1 starts in step 6, after
+# step 5, which holds nothing but the first picture's last block. No pair of fewer blocks has both.
+JOIN = (Picture(416, 160, 26), Picture(32, 160, 36))
+
 # lane_pictures: lane 0 on CTU row 0 of two pictures. The first ends on a CTU one block wide, so its last block
 # writes the above line from line slot 0 while the second picture's first block, also in slot 0, is downsampled.
 LANE_PICTURES = (Picture(160, 256, 30), Picture(64, 64, 34))
@@ -265,6 +273,12 @@ def main():
     streams, _ = write_top_case(out, "top_reset", [reset_picture],
                                 [make_content(np.random.default_rng(205), reset_picture.width, reset_picture.height)])
     summary.append(("top_reset", winner_counts(streams)))
+
+    for name, pictures, seed in (("top_hold", HOLD, 221), ("top_join", JOIN, 222)):
+        streams, _ = write_top_case(out, name, pictures,
+                                    [make_content(np.random.default_rng(seed + 5 * n), p.width, p.height)
+                                     for n, p in enumerate(pictures)])
+        summary.append((name, winner_counts(streams)))
 
     write_poison_readme(out / "lane_poison", poison_notes)
     write_ecc_readme(out / "top_narrow", ecc_notes, ecc_counts)

@@ -204,9 +204,14 @@ module cclm_dispatch
   logic [5:0] order_outstanding [3];
   logic [5:0] results_pending;
 
-  // luma side state used by the join decision
+  // input state used by the join decision
   logic luma_between_blocks;
   logic luma_desc_empty;
+  logic luma_shows_next;
+  logic chroma_between_blocks;
+  logic chroma_desc_empty;
+  logic chroma_shows_next;
+  logic next_first;
 
   // row creation
   logic create;
@@ -243,7 +248,7 @@ module cclm_dispatch
     end
 
     // Row 0 of a picture that would join the running one is entered as a
-    // tentative row, and the next luma block decides at its first block.
+    // tentative row, and the first beat of the next block decides.
     create_tentative = 1'b0;
     create = confirm;
     if (state == CREATE && next_wait == 5'd0) begin
@@ -381,18 +386,25 @@ module cclm_dispatch
         end
       end
     end
-    schedule_end = block_last && !others_remain;
 
-    // a tentative row joins on a luma block with first, and is deferred otherwise
+    // rows of the newest picture still to be created count as blocks to come
+    schedule_end = block_last && !others_remain && next_new_picture;
+
+    // A tentative row joins on a beat with first and is deferred otherwise. Whichever input shows the
+    // next block's first beat decides, so that neither source can hold the other up, and luma decides
+    // when both show it in the same cycle.
     tentative_here = state == SCAN && slot_found && slot_tentative[lane_sel];
+    luma_shows_next = luma_desc_empty && luma_between_blocks && luma_valid;
+    chroma_shows_next = chroma_desc_empty && chroma_between_blocks && chroma_valid;
+    next_first = luma_shows_next ? luma_first : chroma_first;
     confirm = 1'b0;
     defer = 1'b0;
     if (tentative_here) begin
       if (!others_remain) begin
         confirm = !waiting_empty;
-      end else if (luma_desc_empty && luma_between_blocks && luma_valid) begin
-        confirm = luma_first && !waiting_empty;
-        defer = !luma_first;
+      end else if (luma_shows_next || chroma_shows_next) begin
+        confirm = next_first && !waiting_empty;
+        defer = !next_first;
       end
     end
 
@@ -411,7 +423,6 @@ module cclm_dispatch
   logic luma_desc_full;
   logic luma_desc_pop;
   logic [CHROMA_DESC_W-1:0] chroma_desc;
-  logic chroma_desc_empty;
   logic chroma_desc_full;
   logic chroma_desc_pop;
 
@@ -701,6 +712,7 @@ module cclm_dispatch
   assign chroma_lane = chroma_desc[3:2];
   assign chroma_block_first = chroma_desc[1];
   assign chroma_schedule_end = chroma_desc[0];
+  assign chroma_between_blocks = chroma_beat == 6'd0 && !chroma_fresh;
   assign chroma_expect_first = chroma_beat == 6'd0 && chroma_block_first;
   assign chroma_expect_last = chroma_beat == 6'(CHROMA_BEATS - 1);
   assign chroma_misframed = chroma_first != chroma_expect_first || chroma_last != chroma_expect_last;

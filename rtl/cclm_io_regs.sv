@@ -58,9 +58,10 @@ module cclm_io_regs #(
     logic out_clk;
     logic skid_clk;
 
+    // the gate opens during reset too, so that the flags clear with out_valid while a beat waits
     cclm_clock_gate u_out_gate (
       .clk       (clk),
-      .enable    (out_free),
+      .enable    (out_free || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (out_clk)
     );

@@ -235,12 +235,29 @@ module sefton_cclm_tb;
   int result_cycle [BLOCK_MAX];
   bit lanes_known;
 
-  // no picture is deferred in the cases that use this
+  // places in the order where a picture's first block comes while blocks of the previous picture remain, and the
+  // block that the sources send there
+  int join_place [PICTURE_MAX + 1];
+  int picture_last [PICTURE_MAX + 1];
+  int held_block [PICTURE_MAX];
+  int held_total;
+
+  // the order is planned with one more picture of a single block, which marks where a next picture could join
+  function automatic int plan_width(int picture);
+    return picture < picture_total ? int'(picture_width(picture)) : 1;
+  endfunction
+
+  function automatic int plan_height(int picture);
+    return picture < picture_total ? int'(picture_height(picture)) : 1;
+  endfunction
+
+  // A case with a deferred picture leaves lanes_known clear, because the order differs from that picture's join place
+  // on, but the join places up to it stand.
   task automatic plan_lanes();
     int row_start [256];
     int row_picture [256];
     int row_index [256];
-    int picture_end [PICTURE_MAX];
+    int picture_end [PICTURE_MAX + 1];
     int rows;
     int lane_end [4];
     int previous;
@@ -255,10 +272,12 @@ module sefton_cclm_tb;
     last_step = 0;
     count = 0;
     lane_end = '{0, 0, 0, 0};
-    for (int p = 0; p < picture_total; p++) begin
-      columns = (int'(picture_width(p)) * 32 + 127) / 128;
+    for (int p = 0; p <= picture_total; p++) begin
+      columns = (plan_width(p) * 32 + 127) / 128;
       picture_end[p] = 0;
-      for (int r = 0; r < (int'(picture_height(p)) * 32 + 127) / 128; r++) begin
+      join_place[p] = -1;
+      picture_last[p] = -1;
+      for (int r = 0; r < (plan_height(p) * 32 + 127) / 128; r++) begin
         row_start[rows] = previous < 0 ? 0 : previous + 2;
         if (lane_end[r % 4] > row_start[rows])
           row_start[rows] = lane_end[r % 4];
@@ -280,28 +299,37 @@ module sefton_cclm_tb;
     for (int s = 0; s < last_step; s++) begin
       for (int k = 0; k < 16; k++) begin
         for (int g = 0; g < rows; g++) begin
-          columns = (int'(picture_width(row_picture[g])) * 32 + 127) / 128;
+          columns = (plan_width(row_picture[g]) * 32 + 127) / 128;
           if (s >= row_start[g] && s < row_start[g] + columns) begin
             column = s - row_start[g];
             bx = (k & 1) | ((k >> 2) & 1) << 1;
             by = ((k >> 1) & 1) | ((k >> 3) & 1) << 1;
-            if (128 * column + 32 * bx < int'(picture_width(row_picture[g])) * 32
-                && 128 * row_index[g] + 32 * by < int'(picture_height(row_picture[g])) * 32) begin
-              if (count < BLOCK_MAX) begin
-                result_lane[count] = row_index[g] % 4;
-                result_picture[count] = row_picture[g];
-                result_whole_ctu[count] = 128 * (column + 1) <= int'(picture_width(row_picture[g])) * 32
-                                          && 128 * (row_index[g] + 1) <= int'(picture_height(row_picture[g])) * 32;
+            if (128 * column + 32 * bx < plan_width(row_picture[g]) * 32
+                && 128 * row_index[g] + 32 * by < plan_height(row_picture[g]) * 32) begin
+              if (row_index[g] == 0 && column == 0 && k == 0)
+                join_place[row_picture[g]] = count;
+              if (row_picture[g] < picture_total) begin
+                picture_last[row_picture[g]] = count;
+                if (count < BLOCK_MAX) begin
+                  result_lane[count] = row_index[g] % 4;
+                  result_picture[count] = row_picture[g];
+                  result_whole_ctu[count] = 128 * (column + 1) <= int'(picture_width(row_picture[g])) * 32
+                                            && 128 * (row_index[g] + 1) <= int'(picture_height(row_picture[g])) * 32;
+                end
+                if (count < block_total && int'(result_words[count][31:28]) != k)
+                  count = BLOCK_MAX + 1;
+                count++;
               end
-              if (count < block_total && int'(result_words[count][31:28]) != k)
-                count = BLOCK_MAX + 1;
-              count++;
             end
           end
         end
       end
     end
     lanes_known = count == block_total;
+    held_total = 0;
+    for (int p = 1; p <= picture_total; p++)
+      if (picture_last[p - 1] >= join_place[p] && join_place[p] < block_total)
+        held_block[held_total++] = join_place[p];
   endtask
 
   // run settings
@@ -328,6 +356,27 @@ module sefton_cclm_tb;
   int flip_chroma [8];
   logic [1:0] flip_chroma_flags [8];
   int flip_total;
+  bit luma_hold;
+  bit chroma_hold;
+
+  // a legal source may make one stream wait for the other stream's beats of the same block
+  function automatic bit luma_held();
+    if (!luma_hold || luma_sent % 128 != 0)
+      return 1'b0;
+    for (int i = 0; i < held_total; i++)
+      if (luma_sent == 128 * held_block[i] && chroma_sent < 64 * (held_block[i] + 1))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit chroma_held();
+    if (!chroma_hold || chroma_sent % 64 != 0)
+      return 1'b0;
+    for (int i = 0; i < held_total; i++)
+      if (chroma_sent == 64 * held_block[i] && luma_sent < 128 * (held_block[i] + 1))
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   task automatic offer_luma();
     logic [1:0] flags;
@@ -340,7 +389,8 @@ module sefton_cclm_tb;
       luma_in_first = 1'b0;
       luma_in_last = 1'b0;
       luma_in_data = 80'(junk());
-    end else if (sources_on && luma_junk_sent >= luma_junk && luma_sent < luma_total && chance(luma_offer_percent)) begin
+    end else if (sources_on && luma_junk_sent >= luma_junk && luma_sent < luma_total && !luma_held()
+                 && chance(luma_offer_percent)) begin
       luma_holding = 1'b1;
       luma_junk_beat = 1'b0;
       flags = luma_beats[luma_sent][81:80];
@@ -368,7 +418,8 @@ module sefton_cclm_tb;
       chroma_in_first = 1'b0;
       chroma_in_last = 1'b0;
       chroma_in_data = 80'(junk());
-    end else if (sources_on && chroma_junk_sent >= chroma_junk && chroma_sent < chroma_total && chance(chroma_offer_percent)) begin
+    end else if (sources_on && chroma_junk_sent >= chroma_junk && chroma_sent < chroma_total && !chroma_held()
+                 && chance(chroma_offer_percent)) begin
       chroma_holding = 1'b1;
       chroma_junk_beat = 1'b0;
       flags = chroma_beats[chroma_sent][81:80];
@@ -410,7 +461,12 @@ module sefton_cclm_tb;
     endcase
   endfunction
 
+  // a sink can hold one chosen beat of its stream
+  int hold_beat [3];
+
   function automatic bit sink_ready(int stream);
+    if (received[stream] == hold_beat[stream])
+      return 1'b0;
     case (output_mode)
       1: begin
         if (cycle % 256 == 0) begin
@@ -634,12 +690,19 @@ module sefton_cclm_tb;
   endtask
 
   task automatic cycle_work();
+    string stuck;
     cycle++;
     if (cycle > cycle_limit)
       fail($sformatf("watchdog: no verdict after %0d cycles", cycle_limit));
-    if (cycle - last_progress > 30000)
-      fail($sformatf("watchdog: no beat in or out for 30000 cycles (luma %0d/%0d, chroma %0d/%0d, coeff %0d, recon %0d, result %0d)",
-                     luma_sent, luma_total, chroma_sent, chroma_total, received[COEFF], received[RECON], received[RESULT]));
+    if (cycle - last_progress > 30000) begin
+      stuck = $sformatf("luma %0d/%0d, chroma %0d/%0d, coeff %0d, recon %0d, result %0d", luma_sent, luma_total, chroma_sent,
+                        chroma_total, received[COEFF], received[RECON], received[RESULT]);
+      if (luma_held())
+        stuck = {stuck, $sformatf(", luma holds block %0d until its chroma is taken", luma_sent / 128)};
+      if (chroma_held())
+        stuck = {stuck, $sformatf(", chroma holds block %0d until its luma is taken", chroma_sent / 64)};
+      fail($sformatf("watchdog: no beat in or out for 30000 cycles (%s)", stuck));
+    end
     core_reset_age = rst_n ? 0 : core_reset_age + 1;
     core_release_age = rst_n ? core_release_age + 1 : 0;
     if (aclk) begin
@@ -653,13 +716,20 @@ module sefton_cclm_tb;
         fail($sformatf("stream handshake active %0d cycles into the core reset or %0d cycles after it", core_reset_age,
                        core_release_age));
     end
-    // framing flags stay low without their valid, judged once a core reset has acted
+    // Output flags stay low without their valid in every cycle, also in the first cycles of a core reset. They are
+    // judged from the first reset on, because nothing defines them before it.
     if (!rst_n && core_reset_age >= 4)
       flags_judged = 1'b1;
-    if (flags_judged && (!rst_n && core_reset_age >= 4 || rst_n)
-        && (!coeff_out_valid && (coeff_out_first || coeff_out_last) || !recon_out_valid && (recon_out_first || recon_out_last)
-            || !result_out_valid && result_out_first))
-      fail($sformatf("output first or last flag high without its valid (core reset %0d cycles)", core_reset_age));
+    if (flags_judged) begin
+      if (!coeff_out_valid && (coeff_out_first || coeff_out_last))
+        fail($sformatf("coeff_out_first %0d, coeff_out_last %0d without coeff_out_valid (rst_n %0d, %0d cycles low)",
+                       coeff_out_first, coeff_out_last, rst_n, core_reset_age));
+      if (!recon_out_valid && (recon_out_first || recon_out_last))
+        fail($sformatf("recon_out_first %0d, recon_out_last %0d without recon_out_valid (rst_n %0d, %0d cycles low)",
+                       recon_out_first, recon_out_last, rst_n, core_reset_age));
+      if (!result_out_valid && result_out_first)
+        fail($sformatf("result_out_first without result_out_valid (rst_n %0d, %0d cycles low)", rst_n, core_reset_age));
+    end
 
     // AXI on its own edges
     if (aclk)
@@ -993,11 +1063,44 @@ module sefton_cclm_tb;
     check_idle();
   endtask
 
+  // Pictures whose order passes a place where a next picture could join. The luma source holds the block that the
+  // order places there until the chroma beats of that block have been taken.
+  task automatic test_joins();
+    plan_lanes();
+    if (!lanes_known)
+      fail("the dispatch order computed by the bench does not match the case");
+    if (held_total == 0)
+      fail("the case has no place where a picture could join, so luma holds no block");
+    for (int i = 0; i < held_total; i++)
+      $display("join place at block %0d, whose luma waits for its chroma", held_block[i]);
+    start_picture(0);
+    if (picture_total > 1)
+      start_picture(1);
+    sources_on = 1'b1;
+    while (luma_sent < luma_total || chroma_sent < chroma_total) begin
+      wait_cycles(pictures_started < picture_total ? 200 : 1);
+      start_when_free();
+    end
+    wait_cycles(10);
+    expect_register(FRAMING_ERRORS, 0, "framing errors once every input beat was taken");
+    run_to_end();
+    check_counters(block_total, picture_total, 0);
+    check_idle();
+  endtask
+
   // back-to-back pictures, commands back to back and the picture queue
   task automatic test_pictures();
     logic [31:0] data;
     logic [1:0] response;
     int number;
+
+    // Chroma holds the block at the third picture's join place until its luma beats have been taken, so that the
+    // luma stream decides the deferral. Otherwise chroma reaches the place first and decides it.
+    plan_lanes();
+    if (held_total == 0)
+      fail("the case has no place where a picture could join, so chroma holds no block");
+    for (int i = 0; i < held_total; i++)
+      $display("join place at block %0d, whose chroma waits for its luma", held_block[i]);
 
     // STARTs refused for their settings
     write_register(WIDTH, 0);
@@ -1169,9 +1272,24 @@ module sefton_cclm_tb;
     logic [1:0] response;
     int kinds [6] = '{0, 1, 2, 3, 4, 0};
     int counts [6] = '{300, 70, 30, 64, 2, 1};
+    int held_streams [5] = '{COEFF, RECON, RESULT, COEFF, RECON};
+    int held_beats [5] = '{0, 0, 0, 63, 63};
 
     start_picture(0);
     sources_on = 1'b1;
+
+    // resets while one output holds a beat with first or last, so that its valid falls with the flag high
+    for (int r = 0; r < 5; r++) begin
+      hold_beat[held_streams[r]] = held_beats[r];
+      while (!(held_streams[r] == COEFF ? coeff_out_valid && (held_beats[r] == 0 ? coeff_out_first : coeff_out_last)
+               : held_streams[r] == RECON ? recon_out_valid && (held_beats[r] == 0 ? recon_out_first : recon_out_last)
+               : result_out_valid && result_out_first))
+        step();
+      wait_cycles(2);
+      core_reset_pulse(r % 2 == 1, 1'b1);
+      hold_beat[held_streams[r]] = -1;
+    end
+
     for (int r = 0; r < 6; r++) begin
       while ((kinds[r] == 0 ? luma_sent : kinds[r] == 1 ? chroma_sent : received[kinds[r] - 2]) < counts[r])
         step();
@@ -1343,6 +1461,9 @@ module sefton_cclm_tb;
     sources_on = 1'b0;
     luma_junk = 0;
     chroma_junk = 0;
+    luma_hold = 1'b0;
+    chroma_hold = 1'b0;
+    held_total = 0;
     for (int i = 0; i < 8; i++) begin
       flip_luma[i] = -1;
       flip_luma_flags[i] = 2'b00;
@@ -1350,6 +1471,7 @@ module sefton_cclm_tb;
       flip_chroma_flags[i] = 2'b00;
     end
     for (int s = 0; s < 3; s++) begin
+      hold_beat[s] = -1;
       pop_percent[s] = 100;
       stall_left[s] = 0;
       stalled[s] = 1'b0;
@@ -1392,6 +1514,7 @@ module sefton_cclm_tb;
     rready_percent = 100;
     case (test)
       "workload", "framing", "core_reset", "both_resets": ;
+      "held_luma": luma_hold = 1'b1;
       "stalls": begin
         luma_offer_percent = 75;
         chroma_offer_percent = 60;
@@ -1404,6 +1527,7 @@ module sefton_cclm_tb;
         chroma_offer_percent = 60;
         bready_percent = 50;
         rready_percent = 50;
+        chroma_hold = 1'b1;
       end
       "long_stalls": output_mode = 2;
       "axi_reset": begin
@@ -1432,6 +1556,7 @@ module sefton_cclm_tb;
         "framing": test_framing();
         "core_reset": test_core_reset();
         "axi_reset": test_axi_reset();
+        "held_luma": test_joins();
         default: test_streams();
       endcase
     end
