@@ -103,4 +103,28 @@ Detailed route
 --------------
 
 The route ran at 14 threads, with CI, a mutant run of the top and three timing sessions beside it in its first
-iteration. Its iteration 0 left 27,562 violations after 57 minutes (lane-22: 27,297 in 42 minutes alone).
+iteration. It followed lane-22's counts closely, at up to 43.6 GB:
+
+.. list-table:: Router violations after each iteration
+   :header-rows: 1
+
+   * - iteration
+     - lane-22, second route (alone)
+     - lane-23
+   * - 0
+     - 27,297 (42 min)
+     - 27,562 (58 min, with CI beside it)
+   * - 1
+     - 3,106 (62 min)
+     - 2,859 (82 min)
+   * - 2
+     - 1,857 (41 min)
+     - 1,951 (62 min)
+   * - 3
+     - 58 (26 min)
+     - running at the landing
+
+The route was still in its iteration 3 when the session had to land, and a stop ends every run, so it has no
+routed database. The global route and everything before it rebuild from the committed files as above. The route
+needs about four hours alone on the machine at 14 threads, which is more than is left in a session after the
+placement, tree and global route, so the next attempt should start it early in a session from a kept global route.

@@ -6,7 +6,7 @@ Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 V
 
 The picture is the routed top of run top-28, 329.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine and the above-line memory in the spine.
 
-**Status: not signed off.** The RTL was frozen at ced6ddb. Four later changes were made for a report or a failing run (cbc3184, 4be46f7, 6e1ab4e and 0545a8d). The last mends the dispatcher's join decision and the rows of a joined picture, and clears the output flags with their valid in a core reset, and it changes only the top, which has not been laid out with it. The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. Both levels have been routed to GDS and through full sign-off runs, the top last as top-28 (without its DRC deck) and the lane as lane-17 (after its first ECO round) and lane-22 (before any), and all failed: signoff/pending lists every miss with its figure. Databases are not kept from one machine to the next, and lane-22's and top-30's were lost that way, so the lane was built again from the committed files as lane-23 (runs/lane-23) through global routing, with no overflow and setup -60.0 ps and hold -22.0 ps on the global route's estimate. Its detailed route had not ended at this commit. The README's figures stand as of commit 0545a8d, each with the run that made it.
+**Status: not signed off.** The RTL was frozen at ced6ddb. Four later changes were made for a report or a failing run (cbc3184, 4be46f7, 6e1ab4e and 0545a8d). The last mends the dispatcher's join decision and the rows of a joined picture, and clears the output flags with their valid in a core reset, and it changes only the top, which has not been laid out with it. The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. Both levels have been routed to GDS and through full sign-off runs, the top last as top-28 (without its DRC deck) and the lane as lane-17 (after its first ECO round) and lane-22 (before any), and all failed: signoff/pending lists every miss with its figure. Databases are not kept from one machine to the next, and lane-22's and top-30's were lost that way, so the lane was built again from the committed files as lane-23 (runs/lane-23) through global routing, with no overflow and setup -60.0 ps and hold -22.0 ps on the global route's estimate. Its detailed route reached iteration 3 (1,951 violations after iteration 2, close to lane-22's counts) and was ended by the session's stop, so no routed lane exists now. The README's figures stand as of commit 0545a8d, each with the run that made it.
 
 ## Targets and measured results
 
