@@ -359,23 +359,23 @@ module sefton_cclm_tb;
   bit luma_hold;
   bit chroma_hold;
 
-  // a legal source may make one stream wait for the other stream's beats of the same block
-  function automatic bit luma_held();
-    if (!luma_hold || luma_sent % 128 != 0)
+  // A legal source may make one stream wait for the other stream's beats of the same block. A held stream stops at
+  // the first beat of a held block until the other stream has sent the whole block.
+  function automatic bit stream_held(bit hold, int sent, int beats, int other_sent, int other_beats);
+    if (!hold || sent % beats != 0)
       return 1'b0;
     for (int i = 0; i < held_total; i++)
-      if (luma_sent == 128 * held_block[i] && chroma_sent < 64 * (held_block[i] + 1))
+      if (sent == beats * held_block[i] && other_sent < other_beats * (held_block[i] + 1))
         return 1'b1;
     return 1'b0;
   endfunction
 
+  function automatic bit luma_held();
+    return stream_held(luma_hold, luma_sent, 128, chroma_sent, 64);
+  endfunction
+
   function automatic bit chroma_held();
-    if (!chroma_hold || chroma_sent % 64 != 0)
-      return 1'b0;
-    for (int i = 0; i < held_total; i++)
-      if (chroma_sent == 64 * held_block[i] && luma_sent < 128 * (held_block[i] + 1))
-        return 1'b1;
-    return 1'b0;
+    return stream_held(chroma_hold, chroma_sent, 64, luma_sent, 128);
   endfunction
 
   task automatic offer_luma();
