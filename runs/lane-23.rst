@@ -102,29 +102,54 @@ and clock arrivals), so the line was dropped and the detailed route started from
 Detailed route
 --------------
 
-The route ran at 14 threads, with CI, a mutant run of the top and three timing sessions beside it in its first
-iteration. It followed lane-22's counts closely, at up to 43.6 GB:
+The first detailed route ran at 14 threads, with CI, a mutant run of the top and three timing sessions beside it in
+its first iteration, and was still in iteration 3 when that session had to land, which ended it. The second started
+from the same global route (its database kept in the build area) at 14 threads, with only one-thread top sessions
+beside it. It gave the first's counts in every iteration that the first finished, as a fixed thread count should,
+and ended without a violation::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 43:24:40, elapsed time = 04:16:07, memory = 38635.23 (MB), peak = 43863.82 (MB)
+   [INFO ANT-0002] Found 0 net violations.
 
 .. list-table:: Router violations after each iteration
    :header-rows: 1
 
    * - iteration
      - lane-22, second route (alone)
-     - lane-23
+     - lane-23, first route
+     - lane-23, second route
    * - 0
      - 27,297 (42 min)
      - 27,562 (58 min, with CI beside it)
+     - 27,562 (56 min)
    * - 1
      - 3,106 (62 min)
      - 2,859 (82 min)
+     - 2,859 (85 min)
    * - 2
      - 1,857 (41 min)
      - 1,951 (62 min)
+     - 1,951 (63 min)
    * - 3
      - 58 (26 min)
-     - running at the landing
+     - ended by the landing
+     - 77 (37 min)
+   * - 4
+     - 2 (18 min)
+     -
+     - 0 (16 min)
 
-The route was still in its iteration 3 when the session had to land, and a stop ends every run, so it has no
-routed database. The global route and everything before it rebuild from the committed files as above. The route
-needs about four hours alone on the machine at 14 threads, which is more than is left in a session after the
-placement, tree and global route, so the next attempt should start it early in a session from a kept global route.
+The wire is 600,754 um with 1,106,612 vias (M2 104,091 um, M3 245,512, M4 132,264, M5 113,285, M6 5,600). Each
+iteration took as long as in the first route or longer, and over a third longer than lane-22's second route, which
+ran alone; the cause was not traced. The route of lane-22 left two shorts inside the inverse engines, which became
+its two routing markers and LVS shorts; this route left none. The picture is the routed lane, cells coloured by unit (``make image`` on the route stage's
+database):
+
+.. image:: lane-23-route.png
+   :width: 40%
+
+Not done on the routed lane in this session: the final stage was started at its end, and the views (``make
+lane-abstract``), the memory clocks on its extraction, the ECO round and the sign-off have not run, so the lane's
+pending rows still give lane-22's figures.

@@ -6,7 +6,7 @@ Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 V
 
 The picture is the routed top of run top-28, 329.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine and the above-line memory in the spine.
 
-**Status: not signed off.** The RTL was frozen at ced6ddb. Four later changes were made for a report or a failing run (cbc3184, 4be46f7, 6e1ab4e and 0545a8d). The last mends the dispatcher's join decision and the rows of a joined picture, and clears the output flags with their valid in a core reset, and it changes only the top, which has not been laid out with it. The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. Both levels have been routed to GDS and through full sign-off runs, the top last as top-28 (without its DRC deck) and the lane as lane-17 (after its first ECO round) and lane-22 (before any), and all failed: signoff/pending lists every miss with its figure. Databases are not kept from one machine to the next, and lane-22's and top-30's were lost that way, so the lane was built again from the committed files as lane-23 (runs/lane-23) through global routing, with no overflow and setup -60.0 ps and hold -22.0 ps on the global route's estimate. Its detailed route reached iteration 3 (1,951 violations after iteration 2, close to lane-22's counts) and was ended by the session's stop, so no routed lane exists now. The README's figures stand as of commit 0545a8d, each with the run that made it.
+**Status: not signed off.** The RTL was frozen at ced6ddb. Four later changes were made for a report or a failing run (cbc3184, 4be46f7, 6e1ab4e and 0545a8d). The last mends the dispatcher's join decision and the rows of a joined picture, and clears the output flags with their valid in a core reset, and it changes only the top, which has not been laid out with it. The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. Both levels have been routed to GDS and through full sign-off runs, the top last as top-28 (without its DRC deck) and the lane as lane-17 (after its first ECO round) and lane-22 (before any), and all failed: signoff/pending lists every miss with its figure. Databases are not kept from one machine to the next, and lane-22's and top-30's were lost that way, so the lane was built again from the committed files as lane-23 (runs/lane-23). Its second detailed route, from the kept global route at 14 threads, ended without a router violation after 4 h 16 min (600,754 um), where lane-22's left two shorts. The routed lane's final stage, views, ECO round and sign-off have not run yet, so the lane's rows below and in signoff/pending still give lane-22's sign-off. The top was synthesized and placed on the RTL of 0545a8d, on views written from lane-23's global route (runs/top-31); its tree stage, route and sign-off on the routed lane's views have not run. The README's figures stand as of commit c9a2004, each with the run that made it.
 
 ## Targets and measured results
 
@@ -28,7 +28,7 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 | top outline | near 1.7:1 | 329.1 x 539.5 um, 1.64, with the spine widened to 58 um after RTL freeze (review row F16) | top-23 |
 | pin order | as doc/pinlist.csv | 542 pins in order on the south edge of the routed top | top-28 (`make checks`) |
 | global routing | no overflow | lane 0; top 0 after one extra iteration, and 0 on lane-22's views (621,173 um) | lane-22, top-28, top-30 |
-| detailed routing, DRC, LVS | clean | lane 2 router violations, which make its 2 routing markers and 2 LVS shorts, and no DRC deck marker on the 73 of 364 windows that the deck judges (lane-22); lane-17 93 routing markers, 1 LVS short and 18 deck markers after its ECO round; top-28 routing and LVS pass, its DRC deck never finished | lane-17, lane-22, top-28 |
+| detailed routing, DRC, LVS | clean | lane-23 0 router violations after its detailed route (not yet signed off); lane-22 2 router violations, which make its 2 routing markers and 2 LVS shorts, and no DRC deck marker on the 73 of 364 windows that the deck judges (lane-22); lane-17 93 routing markers, 1 LVS short and 18 deck markers after its ECO round; top-28 routing and LVS pass, its DRC deck never finished | lane-17, lane-22, lane-23, top-28 |
 | scan shift through every chain | passes | passes at both levels on the routed netlists (the lane's four chains of 4,037 and 4,038 flops; the top's chains 0 to 3 through the four lanes and chains 4 and 5 of 6,644 and 6,645 flops) | `make scan-sim` on lane-22 and top-28 |
 | four-state simulation after reset | no control output unknown | passes at both levels on the routed netlists | `make four-state` on lane-22 and top-28 |
 | flat timing over both levels | every lane port on its budget in all four placements | 475 port figures miss: the lanes' `scan_in` in func behind the lockup latches (up to 186 ps over at SS, which top-28's tree stage answers) and the hold of the lanes' outputs outside the lane (up to -35.6 ps at FF) | flat-03 (lane-16 in top-23) |
@@ -51,7 +51,7 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 
 - The lane's sign-off on lane-22: setup -76.7 ps at SS, hold -19.2 ps at FF, 28 pins over the slew limit at SS and 5 scan ports without a buffer, register clock slew 97.7 ps at TT on 11 pins, the router's two shorts (routing, LVS), and the size limit (signoff/pending). The repair session of an ECO round ran on it with the wire estimate of 70316a2 and reads setup -49.6 ps and hold -13.6 ps on that estimate, where the resizer's own view without wire on its changed nets read +0.045 ps. Its delay cells on the transpose memories' write data cost more setup than the 40 ps that gates them, a figure taken before the cell and its wire exist. That write data has little window at all: transpose A's clock comes from a leaf behind 68 to 72 ps of wire, which does not scale with the corner, and arrives 50.8 ps before the launching register of the worst setup path at SS and 88.6 ps after that of the worst hold path at FF (runs/lane-22). In lane-23 the flow's own estimates, at the tree stage and at global route, put every memory clock within the registers' spread, transpose A's behind a balancing chain 15 um from its pin, so the window shows only after the route. Keeping the clock nets on M4 to M6 in global routing was tried and changed nothing (runs/lane-23). The round's route has not run.
 - The lane's ECO round on lane-22: its route and check sessions have not run. The round of 7f7c995, which holds the wires near the nets it routes as obstructions, left 13 markers between two nets on lane-17 in its first route (lane-19) and has not been signed off. Each round extracts its result and the flow's final report extracts it again, about 5 minutes twice on the lane.
-- The top on the RTL of 0545a8d and lane-23's views: synthesis, placement, tree, route, ECO round and sign-off, at both levels again as the RTL change asks, and its DRC deck, which has never finished (about 272 of 368 windows judged on top-28). top-30 had reached global routing on lane-22's views before the databases were lost. The top's LEF and Liberty (`make top-abstract`) have been written only from a placed top, and the clk-to-aclk pin skew of 20 ps that both modes now time (integration notes, Clocks, resets and test) has not been through sign-off on a routed top. On top-28 it misses setup (-25.5 ps), hold (-12.6 ps), 14 slew pins and `scan_out[4]`'s port buffer, port register skew (82.0 ps at SS against 45.5 ps, cause not traced), the VDD drop at the lanes' pins (2.13% against the top's 2.0% share; no grid change over the lanes tried), and the lanes' scan inputs behind the lockup latches in the equivalence and rtl checks.
+- The top on the RTL of 0545a8d: synthesized (34,246 cells) and placed on views from lane-23's global route, with the floorplan check passing 20 of 20 items and setup -41.5 ps on ideal clocks at the framing error counter behind the mended join decision (runs/top-31). A tree stage on the same views repaired setup to -3.1 ps and left hold at -30.2 ps on the chroma input's skid registers, whose branch arrives about 20 ps after the mean that the port budgets count from. Its tree stage on the routed lane's views, route, ECO round and sign-off are still to run, at both levels again as the RTL change asks, and its DRC deck has never finished (about 272 of 368 windows judged on top-28). The top's LEF and Liberty (`make top-abstract`) have been written only from a placed top, and the clk-to-aclk pin skew of 20 ps that both modes now time (integration notes, Clocks, resets and test) has not been through sign-off on a routed top. On top-28 it misses setup (-25.5 ps), hold (-12.6 ps), 14 slew pins and `scan_out[4]`'s port buffer, port register skew (82.0 ps at SS against 45.5 ps, cause not traced), the VDD drop at the lanes' pins (2.13% against the top's 2.0% share; no grid change over the lanes tried), and the lanes' scan inputs behind the lockup latches in the equivalence and rtl checks.
 - Port paths at the top are timed from a reference register whose clock path earns no common-path credit, so derating takes about 60 ps at FF and 95 ps at SS from every port's window on a tree of about 830 ps. The chroma input's skid registers have no window left, and hold cells there would cost setup one for one (runs/top-28). top-28 was routed on lane-16's views and signed off on lane-17's, whose clock tree paths differ by under 2 ps.
 - Flat timing on the current pair; flat-03 is the last that finished (475 port figures miss, see the table).
 - The lane's size, 108,061 synthesized cells against 78,000, stands missed after three attempts. The best, 99,929 cells, is kept as a patch that the frozen RTL does not carry (runs/lane-size-3).
