@@ -150,6 +150,36 @@ database):
 .. image:: lane-23-route.png
    :width: 40%
 
-Not done on the routed lane in this session: the final stage was started at its end, and the views (``make
-lane-abstract``), the memory clocks on its extraction, the ECO round and the sign-off have not run, so the lane's
+Final stage and timing
+----------------------
+
+The final stage (``make final``, 9 minutes) wrote the GDS, netlist and SPEF. ``make timing`` on the final database
+with its SPEF read for each corner::
+
+   worst slack max -36.6
+   tns max -940.2
+   worst slack min -13.7
+   tns min -66.5
+
+.. list-table:: Routed lane before any ECO round (``make timing``, SS setup, FF hold)
+   :header-rows: 1
+
+   * -
+     - lane-22
+     - lane-23
+   * - setup
+     - -76.7 ps (sign-off), into transpose A's write data
+     - -36.6 ps (TNS -940.2 ps), into transpose B's write data ``wdata_in[29]`` and the vertical engine's accumulators
+   * - hold
+     - -19.2 ps (sign-off)
+     - -13.7 ps (TNS -66.5 ps), at ``u_transform/u_vertical/late[27]``
+
+Transpose A's write data, lane-22's worst path, is not among the worst setup endpoints. The lane-22 figures come
+from sign-off and the lane-23 figures from the flow's own timing on the same kind of extraction, so they are close
+but not the same measure. ``make lane-abstract`` then wrote the lane's views from the final database, one corner a
+session and each session's own timing reads setup and hold at its corner: -36.6 ps and -28.6 ps at SS, +77.2 ps and -8.7 ps at
+TT, +115.9 ps and -13.7 ps at FF. The hold miss at SS, larger than at FF, is not shown by ``make timing``, which
+reports hold at FF only, and its endpoints were not read.
+
+Not run on the routed lane: the memory clocks on its extraction, the ECO round and the sign-off, so the lane's
 pending rows still give lane-22's figures.

@@ -58,5 +58,5 @@ lane-21,cclm_lane,89ac9d2,rebuilt lane (synthesis to global route; tree-stage re
 lane-22,cclm_lane,08919bd,final and full sign-off (lane-21 placement with the tree stage of 2c16b4b; second detailed route 3 h 10 min at 14 threads; the first was stopped in its fourth iteration),-76.7,-2141.0,-19.2,0,2,16276.9,54.4
 lane-22-eco,cclm_lane,5f86bc8,ECO repair session on lane-22 only (wire estimate of the changed nets; no route; setup -49.6 ps and hold -13.6 ps on that estimate),-49.6,,-13.6,,,,
 top-30,sefton_cclm,a484003,global route on lane-22 views (synthesis to global route at 6 to 10 threads; placement +21.1 ps on ideal clocks; tree stage: clk mean arrival 862.4 ps and aclk 876.1 ps at SS and hold -4.0 ps at the chroma skid registers; global route 621173 um with no overflow and its repair hook to its end in 29 minutes),-1.3,,-14.7,0,,,
-lane-23,cclm_lane,609bbc7,detailed route (rebuilt from the committed files; placement -8.5 ps on ideal clocks; tree stage -14.0 ps and hold +14.7 ps; memory clocks within the registers' spread on the flow's estimates; set_routing_layers -clock M4-M6 changed nothing; first detailed route ended in iteration 3 by a session's stop; second from the same global route at 14 threads in 4 h 16 min: 27562 2859 1951 77 and 0 violations and 600754 um; timing figures are the global route's and the routed lane is not yet timed or signed off),-60.0,-5849.2,-22.0,0,0,,
+lane-23,cclm_lane,609bbc7,detailed route (rebuilt from the committed files; placement -8.5 ps on ideal clocks; tree stage -14.0 ps and hold +14.7 ps; memory clocks within the registers' spread on the flow's estimates; set_routing_layers -clock M4-M6 changed nothing; first detailed route ended in iteration 3 by a session's stop; second from the same global route at 14 threads in 4 h 16 min: 27562 2859 1951 77 and 0 violations and 600754 um; final stage; make timing on the routed extraction; not yet signed off),-36.6,-940.2,-13.7,0,0,,
 top-31,sefton_cclm,c9a2004,placement on lane-23 global-route views (RTL of 0545a8d; synthesis 34246 cells; floorplan check 20 of 20; ideal clocks -41.5 ps at the framing error counter; a tree stage on the same views repaired setup to -3.1 ps and left hold -30.2 ps at the chroma skid registers),-41.5,,,,,,

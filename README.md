@@ -6,7 +6,7 @@ Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 V
 
 The picture is the routed top of run top-28, 329.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine and the above-line memory in the spine.
 
-**Status: not signed off.** The RTL was frozen at ced6ddb. Four later changes were made for a report or a failing run (cbc3184, 4be46f7, 6e1ab4e and 0545a8d). The last mends the dispatcher's join decision and the rows of a joined picture, and clears the output flags with their valid in a core reset, and it changes only the top, which has not been laid out with it. The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. Both levels have been routed to GDS and through full sign-off runs, the top last as top-28 (without its DRC deck) and the lane as lane-17 (after its first ECO round) and lane-22 (before any), and all failed: signoff/pending lists every miss with its figure. Databases are not kept from one machine to the next, and lane-22's and top-30's were lost that way, so the lane was built again from the committed files as lane-23 (runs/lane-23). Its second detailed route, from the kept global route at 14 threads, ended without a router violation after 4 h 16 min (600,754 um), where lane-22's left two shorts. The routed lane's final stage, views, ECO round and sign-off have not run yet, so the lane's rows below and in signoff/pending still give lane-22's sign-off. The top was synthesized and placed on the RTL of 0545a8d, on views written from lane-23's global route (runs/top-31); its tree stage, route and sign-off on the routed lane's views have not run. The README's figures stand as of commit c9a2004, each with the run that made it.
+**Status: not signed off.** The RTL was frozen at ced6ddb. Four later changes were made for a report or a failing run (cbc3184, 4be46f7, 6e1ab4e and 0545a8d). The last mends the dispatcher's join decision and the rows of a joined picture, and clears the output flags with their valid in a core reset, and it changes only the top, which has not been laid out with it. The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. Both levels have been routed to GDS and through full sign-off runs, the top last as top-28 (without its DRC deck) and the lane as lane-17 (after its first ECO round) and lane-22 (before any), and all failed: signoff/pending lists every miss with its figure. Databases are not kept from one machine to the next, and lane-22's and top-30's were lost that way, so the lane was built again from the committed files as lane-23 (runs/lane-23). Its second detailed route, from the kept global route at 14 threads, ended without a router violation after 4 h 16 min (600,754 um), where lane-22's left two shorts, and the flow's timing on its extraction reads setup -36.6 ps, hold -13.7 ps at FF and -28.6 ps at SS before any ECO round. Its views are written; its ECO round and sign-off have not run yet, so the lane's rows below and in signoff/pending still give lane-22's sign-off. The top was synthesized and placed on the RTL of 0545a8d, on views written from lane-23's global route (runs/top-31); its tree stage, route and sign-off on the routed lane's views have not run. The README's figures stand as of commit c9a2004, each with the run that made it.
 
 ## Targets and measured results
 
@@ -17,9 +17,9 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 | throughput | at most 640 cycles per Cb/Cr pair per lane | 599.8 (lane testbench), 602.7 (top testbench, slowest lane with all four lanes busy) | workload runs at b4aad14 and 0240d56 (bench-02) |
 | recon-to-fit loop | at most 13 cycles | 12 (RTL assertions; 10 register stages and 2 shared-datapath cycles counted on the netlist) | `scripts/check_latency.py` on lane-05 |
 | spine latency, each way | at most 5 cycles | 4 for lanes 0 and 2, 5 for lanes 1 and 3 (RTL assertions and the netlist count) | `scripts/check_latency.py` on top-03 |
-| setup at SS, lane | 0 at sign-off | -76.7 ps on the routed lane before any ECO round (lane-22, 129 endpoints, into transpose A's write data); -21.2 ps after the first ECO round (lane-17, 22 endpoints) and -74.1 ps before it (lane-16) | lane-16, lane-17, lane-22 |
+| setup at SS, lane | 0 at sign-off | -36.6 ps on the routed lane-23 by the flow's own timing, not yet signed off; -76.7 ps on the routed lane before any ECO round (lane-22, 129 endpoints, into transpose A's write data); -21.2 ps after the first ECO round (lane-17, 22 endpoints) and -74.1 ps before it (lane-16) | lane-16, lane-17, lane-22, lane-23 |
 | setup at SS, top | 0 at sign-off | -25.5 ps (72 endpoints, the above-line memory's error counters) before any ECO round | top-28 |
-| hold at FF | 0 | lane -19.2 ps before any ECO round (lane-22, 80 endpoints); -4.7 ps after the first ECO round (lane-17); top -12.6 ps in both modes (157 endpoints, the chroma input's skid registers and the south station into the collectors' queues) | lane-17, lane-22, top-28 |
+| hold at FF | 0 | lane -13.7 ps on the routed lane-23 by the flow's own timing, not yet signed off; -19.2 ps before any ECO round (lane-22, 80 endpoints); -4.7 ps after the first ECO round (lane-17); top -12.6 ps in both modes (157 endpoints, the chroma input's skid registers and the south station into the collectors' queues) | lane-17, lane-22, lane-23, top-28 |
 | lane size | at most 78,000 synthesized cells (1.5 times the specification's 52,000) | 108,061 synthesized (lane-21), 100,280 as sign-off counts them on the routed lane, buffers and ties aside (lane-22); three attempts to reduce it missed (runs/lane-size, lane-09, runs/lane-size-3) | lane-21, lane-22 |
 | top size, own cells | at most 36,000 synthesized | 34,201 | top-16 |
 | SLVT share per level | at most 32% | lane 17.7% of 113,592 cells; top 21.7% of 40,044 cells | lane-22, top-28 (`scripts/check_slvt.py`) |
@@ -58,7 +58,7 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 - Mutant survivors (runs/mutants-01): lane 2 and top 4. Four change no output by the arguments in the record; the recon collector's inverted block flag moves only the cycle in which an input beat is taken, which no data check sees; the downsampler's line flag stuck at 1 is caught by the lane testbench, but its top case would take about 96,000 more cycles.
 - No testbench run at `SCORE_WIDTH` 8 in the suite (review row R13 rests on run lane-width).
 - Near copies still to merge: the two register-file wrappers and their memory models, the quantizer's and dequantizer's carry-save rows, the benches' random, verdict and file-reading routines, and the block that arms the RTL assertions after the first long reset. They were left at RTL freeze, because a change would move the mutant draw and the lane's netlist.
-- CI took 1,619 s on a clean clone at 0545a8d beside the lane's detailed route at 14 threads, and 1,281 s at a484003 beside the top's placement (9 steps passed each time), against the 20 minutes aimed at; the lane's synthesis and placement lie on its critical path (1,433 s at 0545a8d). The lane's bench runs take about 28 s together on an idle machine (runs/bench-02). The top's nine runs simulate 319,629 cycles and took 50 s together beside a lane route at 0545a8d, against the 40 s aimed at; they have not been timed on an idle machine.
+- CI took 1,256 s on a clean clone at c9a2004 beside the lane's final stage (its lane placement step 1,078 s), 1,619 s at 0545a8d beside the lane's detailed route at 14 threads, and 1,281 s at a484003 beside the top's placement (9 steps passed each time), against the 20 minutes aimed at; the lane's synthesis and placement lie on its critical path (1,433 s at 0545a8d). The lane's bench runs take about 28 s together on an idle machine (runs/bench-02). The top's nine runs simulate 319,629 cycles and took 50 s together beside a lane route at 0545a8d, against the 40 s aimed at; they have not been timed on an idle machine.
 
 ## Tools
 
