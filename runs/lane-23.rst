@@ -144,8 +144,8 @@ and ended without a violation::
 The wire is 600,754 um with 1,106,612 vias (M2 104,091 um, M3 245,512, M4 132,264, M5 113,285, M6 5,600). Each
 iteration took as long as in the first route or longer, and over a third longer than lane-22's second route, which
 ran alone; the cause was not traced. The route of lane-22 left two shorts inside the inverse engines, which became
-its two routing markers and LVS shorts; this route left none. The picture is the routed lane, cells coloured by unit (``make image`` on the route stage's
-database):
+its two routing markers and LVS shorts; this route left none. The picture is the routed lane, cells coloured by
+unit (``make image`` on the route stage's database):
 
 .. image:: lane-23-route.png
    :width: 40%
@@ -175,10 +175,10 @@ with its SPEF read for each corner::
      - -13.7 ps (TNS -66.5 ps), at ``u_transform/u_vertical/late[27]``
 
 Transpose A's write data, lane-22's worst path, is not among the worst setup endpoints. The lane-22 figures come
-from sign-off and the lane-23 figures from the flow's own timing on the same kind of extraction, so they are close
-but not the same measure. ``make lane-abstract`` then wrote the lane's views from the final database, one corner a
-session and each session's own timing reads setup and hold at its corner: -36.6 ps and -28.6 ps at SS, +77.2 ps and -8.7 ps at
-TT, +115.9 ps and -13.7 ps at FF. The hold miss at SS, larger than at FF, is not shown by ``make timing``, which
+from sign-off and the lane-23 figures from the flow's own timing, so the two are not the same measure. ``make
+lane-abstract`` then wrote the lane's views from the final database, one corner a session, and each session's own
+timing reads setup and hold at its corner: -36.6 ps and -28.6 ps at SS, +77.2 ps and -8.7 ps at TT, +115.9 ps and
+-13.7 ps at FF. The hold miss at SS, larger than at FF, is not shown by ``make timing``, which
 reports hold at FF only, and its endpoints were not read.
 
 Not run on the routed lane: the memory clocks on its extraction, the ECO round and the sign-off, so the lane's

@@ -20,9 +20,9 @@ floorplan check passes 20 of 20 items on the placed top, the scan chains among t
 
 The worst setup path runs from the chroma descriptor queue's read pointer through the dispatcher's join decision
 into the framing error counter (``u_dispatch/framing_errors[16]``, 896.8 ps of logic against 855.3 ps required).
-top-30 read +21.1 ps here with the RTL before 0545a8d, so the mended join decision costs about 60 ps on this path
-before the tree stage repairs it. The hold figure is the lanes' output arcs of the global-route views against ideal
-top clocks, which the tree stage balances.
+top-30 read +21.1 ps at this stage with the RTL before 0545a8d and lane-22's views. The mended join decision is the
+likely cause of the difference; the old RTL was not placed on these views to show it. The hold figure is the lanes'
+output arcs of the global-route views against ideal top clocks, which the tree stage balances.
 
 Tree stage on the global-route views
 ------------------------------------
@@ -46,4 +46,10 @@ top-28 recorded, with the branch's late arrival on top of it.
 
 Not run: the tree stage on the routed lane's views (the flow's ``do-cts`` on this placement, so that the new views
 do not start synthesis again), global and detailed route, the ECO round, ``make top-abstract`` on a routed top and
-the sign-off. The placement has no picture of its own, since the floorplan and macro placement are top-30's.
+the sign-off.
+
+.. image:: top-31-place.png
+   :width: 40%
+
+The picture is the placed top (``make top-image`` on ``build/sefton_cclm/placed.odb``), the lanes drawn as the
+global-route views' abstracts with their power pins, and the top's own cells in the spine and the south band.
