@@ -199,7 +199,7 @@ Not signed off
 
 None of the following is signed off yet:
 
-* The RTL is frozen at ced6ddb, with three changes since (an assertion, stage registers in front of the above-line arbiter, and registered flags for the dispatcher's counters), and the lane's outline is fixed at 135.54 x 248.67 um, with ``SCORE_WIDTH`` at 4. The lane synthesizes to about 107,000 cells against 26,000 planned, and the top's own logic to about 34,000 against 12,000.
+* The RTL is frozen at ced6ddb, with the four changes since that the specification lists, and the lane's outline is fixed at 135.54 x 248.67 um, with ``SCORE_WIDTH`` at 4. The lane synthesizes to about 107,000 cells against 26,000 planned, and the top's own logic to about 34,000 against 12,000.
 * The routed lanes since lane-15 are built against the lane port budgets, and flat timing has run against them on lane-16 in top-23 (run flat-03), where the lanes' outputs miss hold outside the lane. The scan port budgets rest on the figures of run flat-02, and its top was built before them.
 * The lane has had one ECO round (run lane-17), whose route broke the corner spacing rule where its new wires meet the wires it held; the top has had none. Flat timing has not run on lane-17 in top-28.
 * The IR drop is measured at sign-off: 0.63% on VDD inside the lane, and 2.13% at the lanes' pins in the top with each lane at its own 99.45 mW (run top-28). The memories' share rests on 3 mW for each lane memory and 8 mW for the above-line memory.

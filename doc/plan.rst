@@ -3,7 +3,14 @@ Sefton-CCLM specification
 
 Sefton-CCLM is the chroma search of a 4K60 VVC intra encoder. For every 16x16 chroma block it fits the CCLM, CCLM-left and CCLM-top models of ITU-T H.266 from reconstructed luma and the reconstructed neighbours, scores each model by Hadamard SATD against the original Cb and Cr, and runs the winner through a 16-point DCT-II, scalar quantization, the inverse transform and reconstruction. It returns quantized coefficients, reconstructed chroma and one result word per block. The process is ASAP7 and the core clock is 1.1 GHz.
 
-The RTL of both levels and its testbenches exist, and the lane's latencies given here are measured on them. The RTL is frozen at commit ced6ddb, whose changes (the top's scan end registers and one reset register per lane) were the last that the first full pass called for. From then on an RTL change needs a reason from a report, a review or a failing test. Two changes have been made since: the memory collision assertion moved into the register-file wrappers, for failing gate-level runs, and a stage register for each lane in front of the above-line arbiter, for the setup miss of the placed and routed top (design review, row F13). The lane's outline is fixed at 135.54 x 248.67 um. The lane synthesizes to about four times its planned size, which stays open. What is seen at the ports and registers, and the rules on the sources, are specified in the interface specification.
+The RTL of both levels and its testbenches exist, and the lane's latencies given here are measured on them. The RTL is frozen at commit ced6ddb, whose changes (the top's scan end registers and one reset register per lane) were the last that the first full pass called for. From then on an RTL change needs a reason from a report, a review or a failing test. Four changes have been made since:
+
+* cbc3184: the memory collision assertion is in the register-file wrappers, for failing gate-level runs.
+* 4be46f7: a stage register for each lane in front of the above-line arbiter, for the setup miss of the placed and routed top (design review, row F13).
+* 6e1ab4e: the result port's handshake and the clear are registered before the dispatcher's BLOCKS and PICTURES counters, for their setup miss after the top's tree stage (design review, row F15).
+* 0545a8d: the dispatcher decides a picture join from whichever input shows the next block first, keeps the later rows of a joined picture, and the output streams' ``first`` and ``last`` fall with ``valid`` in a core reset, each for a failing run of the top testbench.
+
+The lane's outline is fixed at 135.54 x 248.67 um. The lane synthesizes to about four times its planned size, which stays open. What is seen at the ports and registers, and the rules on the sources, are specified in the interface specification.
 
 Levels
 ------

@@ -6,7 +6,7 @@ Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 V
 
 The picture is the routed top of run top-28, 329.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine and the above-line memory in the spine.
 
-**Status: not signed off.** The RTL was frozen at ced6ddb. Four later changes were made for a report or a failing run (cbc3184, 4be46f7, 6e1ab4e and 0545a8d). The last mends the dispatcher's join decision and the rows of a joined picture, and clears the output flags with their valid in a core reset, and it changes only the top, which has not been laid out with it. The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. Both levels have been routed to GDS and through full sign-off runs, the top last as top-28 (without its DRC deck) and the lane as lane-17 (after its first ECO round) and lane-22 (before any), and all failed: signoff/pending lists every miss with its figure. Databases are not kept from one machine to the next, and lane-22's and top-30's were lost that way, so the lane was built again from the committed files as lane-23 (runs/lane-23). Its second detailed route, from the kept global route at 14 threads, ended without a router violation after 4 h 16 min (600,754 um), where lane-22's left two shorts, and the flow's timing on its extraction reads setup -36.6 ps, hold -13.7 ps at FF and -28.6 ps at SS before any ECO round. Its views are written; its ECO round and sign-off have not run yet, so the lane's rows below and in signoff/pending still give lane-22's sign-off. The top was synthesized and placed on the RTL of 0545a8d, on views written from lane-23's global route (runs/top-31); its tree stage, route and sign-off on the routed lane's views have not run. The README's figures stand as of commit c9a2004, each with the run that made it.
+**Status: not signed off.** The RTL was frozen at ced6ddb, with four changes since that the specification lists in its opening section. The last, 0545a8d, changes only the top, which has been placed but not routed with it. The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. Both levels have been routed to GDS and through full sign-off runs, the top last as top-28 (without its DRC deck) and the lane as lane-17 (after its first ECO round) and lane-22 (before any), and all failed: signoff/pending lists every miss with its figure. Databases are not kept from one machine to the next, and lane-22's and top-30's were lost that way, so the lane was built again from the committed files as lane-23 (runs/lane-23). Its second detailed route, from the kept global route at 14 threads, ended without a router violation after 4 h 16 min (600,754 um), where lane-22's left two shorts, and the flow's timing on its extraction reads setup -36.6 ps, hold -13.7 ps at FF and -28.6 ps at SS before any ECO round. Its views are written; its ECO round and sign-off have not run yet, so the lane's rows below and in signoff/pending still give lane-22's sign-off. The top was synthesized and placed on the RTL of 0545a8d, on views written from lane-23's global route (runs/top-31); its tree stage, route and sign-off on the routed lane's views have not run. The README's figures stand as of commit c9a2004, each with the run that made it.
 
 ## Targets and measured results
 
