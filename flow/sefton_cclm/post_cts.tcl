@@ -32,7 +32,26 @@ proc chain_mix {gap hop} {
     set stages 0
     set hops [expr {($slow * $hop_slow + $fast * $hop_fast) / ($hop_slow ** 2 + $hop_fast ** 2)}]
   }
-  return [list [expr {min(30, max(0, round($hops)))}] [expr {min(60, max(0, round($stages)))}]]
+
+  # For the whole hops on either side of the solution, the stages that then fit both corners best, and of those
+  # pairs the one with the least error. Each rounded on its own, 0.44 hops and 2.19 stages gave 0 and 2 and left
+  # aclk 39 ps before clk (top-32).
+  set best {}
+  foreach whole_hops [list [expr {floor($hops)}] [expr {ceil($hops)}]] {
+    set rest_slow [expr {$slow - $whole_hops * $hop_slow}]
+    set rest_fast [expr {$fast - $whole_hops * $hop_fast}]
+    set fit [expr {($rest_slow * $stacked_slow + $rest_fast * $stacked_fast) / ($stacked_slow ** 2 + $stacked_fast ** 2)}]
+    foreach whole_stages [list [expr {floor($fit)}] [expr {ceil($fit)}]] {
+      set pair [list [expr {min(30, max(0, int($whole_hops)))}] [expr {min(60, max(0, int($whole_stages)))}]]
+      lassign $pair h n
+      set error [expr {($h * $hop_slow + $n * $stacked_slow - $slow) ** 2 + ($h * $hop_fast + $n * $stacked_fast - $fast) ** 2}]
+      if {![llength $best] || $error < $best_error} {
+        set best $pair
+        set best_error $error
+      }
+    }
+  }
+  return $best
 }
 
 # A chain ahead of one clock input: hops back and forth along one axis across the input's location, then
@@ -72,7 +91,20 @@ proc delay_clock_mix {iterm name hops stages length axis} {
 proc shared_chain {gaps_name input name members axis hop_ps} {
   upvar 1 $gaps_name gaps
   set least [lindex [lsort -real -index 1 [lmap group $members {list $group [lindex [dict get $gaps $group] 0]}]] 0 0]
-  lassign [chain_mix [dict get $gaps $least] $hop_ps] hops stages
+  set gap [dict get $gaps $least]
+  lassign [chain_mix $gap $hop_ps] hops stages
+
+  # A member can take more stages of its own but never fewer, so the chain passes the least gap by half a stage at
+  # most at the slow corner. A whole hop past it left the south input groups 16 ps after their goal (top-32).
+  set limit [expr {[lindex $gap 0] + $::delay_stage_ps / 2}]
+  while {$hops + $stages > 0 && $hops * [lindex $hop_ps 0] + $stages * $::delay_stage_ps > $limit} {
+    if {$stages > 0} {
+      incr stages -1
+    } else {
+      incr hops -1
+      set stages [expr {max(0, int(([lindex $gap 0] - $hops * [lindex $hop_ps 0]) / $::delay_stage_ps))}]
+    }
+  }
   set added [delay_clock_mix $input $name $hops $stages [dbu 100.0] $axis]
   set delay [lmap hop $hop_ps stage [list $::delay_stage_ps $::fast_stage_ps] {expr {$hops * $hop + $stages * $stage}}]
   foreach group $members {
@@ -196,6 +228,22 @@ puts "clock: $moved taps on a top trunk of [dict size $top_nets] buffers beside 
 detailed_placement
 global_connect
 
+# the clock branch above a register, through buffers and clock gates
+proc branch_above {register} {
+  set iterm [$register findITerm CLK]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {[string match clock_branch_* [$driver getName]]} {
+      return [string range [$driver getName] 13 end]
+    }
+    set iterm [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  }
+  return ""
+}
+
 # Every group of registers is brought to the latest one's arrival: the registers under each branch buffer, of a
 # region's tap or of a clock gate, and each lane's registers, which follow its pin by the lane's insertion delay.
 # Branches, not taps or gates, are the groups, because a clock gate of a north lane's queue has registers on
@@ -205,6 +253,59 @@ set ::clock_tree_built 1
 clock_tree_timing
 set insertion [list [lane_insertion slow] [lane_insertion fast]]
 puts [format "clock: lane insertion delay %.1f ps slow, %.1f ps fast" {*}$insertion]
+
+# Registers that take a data input's beat have no hold margin but the data path from the pin, because the input's
+# earliest change counts from the tree's mean arrival and their own clock is derated late. Their groups therefore
+# aim half a stage before the mean that the chains are expected to give, not at the latest group, and take no
+# stage of their own past that aim. Aimed at the latest, the chroma input's skid registers
+# came 20 ps after the mean, and the hold cells that repair put on the pins took the setup of the stream's output
+# registers to -3.1 ps (top-31).
+set data_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk|aclk|rst_n|axi_rst_n|scan_en|scan_in)} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set input_groups {}
+foreach end [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set group [branch_above [sta::sta_to_db_inst [[$end pin] instance]]]
+  if {$group ne "" && $group ni $input_groups} {
+    lappend input_groups $group
+  }
+}
+set register_groups {}
+foreach pin [sta::all_registers -clock_pins] {
+  set group [branch_above [sta::sta_to_db_inst [$pin instance]]]
+  lappend register_groups $pin $group
+}
+puts "clock: [llength $input_groups] groups take data inputs: [lsort $input_groups]"
+
+# The clk registers' mean arrival once every group has reached its goal, with the input groups half a stage before it.
+proc expected_mean {groups goals_name register_groups input_groups} {
+  upvar 1 $goals_name goals
+  set mean {0 0}
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set slow {}
+    set fast {}
+    foreach {pin group} $register_groups {
+      set time [clock_arrival $pin]
+      if {$time eq ""} continue
+      if {$group ne "" && [dict exists $goals $group]} {
+        set time [lmap value $time goal [dict get $goals $group] current [lindex [dict get $groups $group] 1] {
+          expr {$value + max(0.0, $goal - $current)}}]
+      }
+      lappend slow [lindex $time 0]
+      lappend fast [lindex $time 1]
+    }
+    set mean [list [mean_of $slow] [mean_of $fast]]
+    foreach group $input_groups {
+      if {[dict exists $goals $group]} {
+        dict set goals $group [list [expr {[lindex $mean 0] - $::delay_stage_ps / 2}] [expr {[lindex $mean 1] - $::fast_stage_ps / 2}]]
+      }
+    }
+  }
+  return $mean
+}
 for {set round 0} {$round < 2} {incr round} {
   set groups {}
   foreach branch [get_cells -quiet clock_branch_*] {
@@ -223,11 +324,20 @@ for {set round 0} {$round < 2} {incr round} {
   # target sets it for the second, because the chains' wire to and from the hops is not known before.
   lassign [latest_group $groups] latest target
   # The first round aims 40 ps short, since the second can only add delay. Aimed at the whole gap, the band's
-  # chains passed the target by 52 and 86 ps (top-19, top-20), and every other group followed them.
+  # chains passed the target by 52 and 86 ps (top-19, top-20), and every other group followed them. Input groups
+  # aim 80 ps short, because one that ends late stays late: the band's passed its aim by 40 ps (top-32).
   set short [expr {$round ? 0.0 : 40.0}]
+  set goals {}
+  dict for {group entry} $groups {
+    dict set goals $group $target
+  }
+  set mean [expected_mean $groups goals $register_groups $input_groups]
+  puts [format "clock: round %d, input groups aim half a stage before the expected mean %.1f ps slow and %.1f ps fast" \
+    $round {*}$mean]
   set gaps {}
   dict for {group entry} $groups {
-    dict set gaps $group [lmap time [lindex $entry 1] goal $target {expr {$goal - $time - $short}}]
+    set group_short [expr {$group in $input_groups ? 2 * $short : $short}]
+    dict set gaps $group [lmap time [lindex $entry 1] goal [dict get $goals $group] {expr {$goal - $time - $group_short}}]
   }
 
   # The delay that every group of a tap shares stands ahead of the tap, in hops and stacked stages that meet
@@ -275,10 +385,15 @@ for {set round 0} {$round < 2} {incr round} {
     incr gate_count
   }
 
+  # an input group takes the whole stages below its gap, never one past it
   set errors {}
   dict for {group entry} $groups {
     set gap [dict get $gaps $group]
     set stages [gap_stages $gap]
+    if {$group in $input_groups} {
+      set stages [expr {max(0, int(([lindex $gap 0] * $::delay_stage_ps + [lindex $gap 1] * $::fast_stage_ps) /
+        ($::delay_stage_ps ** 2 + $::fast_stage_ps ** 2)))}]
+    }
     incr added [delay_clock_input [lindex $entry 0] clock_align_${group}_$round $stages]
     lappend errors [expr {$stages * $::delay_stage_ps - [lindex $gap 0]}] [expr {$stages * $::fast_stage_ps - [lindex $gap 1]}]
     if {![string match gate* $group] || $stages > 4} {
@@ -323,9 +438,10 @@ clock_tree_timing
 # aclk has its own pin and a tree of 88 registers, far shallower than that of clk, although the two are timed as
 # one synchronous pair, so a chain at the aclk pin brings its mean arrival to that of clk at both corners.
 # Much of the delay of clk is wire, so the chain mixes stacked stages with hops of 140 um across the band (78 ps
-# slow and 56 ps fast each), in the numbers that meet both corners. A second round corrects what the first left,
-# but it can only add delay, so the first aims 40 ps short. Aimed at the whole gap, the first round's chain of 5
-# hops and 18 stages left aclk 65.4 ps after clk at the slow corner and 63.5 ps at the fast one (run top-17).
+# slow and 56 ps fast each), in the numbers that meet both corners. Two more rounds correct what the one before
+# left, but they can only add delay, so the first aims 40 ps short. Aimed at the whole gap, the first round's chain
+# of 5 hops and 18 stages left aclk 65.4 ps after clk at the slow corner and 63.5 ps at the fast one (run top-17),
+# and with a second round alone a single hop of the second left aclk 59 ps before clk (top-32).
 set aim_short_ps 40.0
 set hop_length [dbu 140.0]
 set aclk_hop_ps {77.5 55.6}
@@ -333,7 +449,7 @@ set net [[$block findBTerm aclk] getNet]
 set pin [lindex [[lindex [[$block findBTerm aclk] getBPins] 0] getBoxes] 0]
 set y [expr {[$pin yMin] + [dbu 1.0]}]
 set count 0
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
   set gap [lmap corner {slow fast} {expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival aclk $corner]}}]
   set aim [lmap value $gap {expr {$round ? $value : $value - $aim_short_ps}}]
   lassign [chain_mix $aim $aclk_hop_ps] hops stages
