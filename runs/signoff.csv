@@ -1,17 +1,17 @@
 name,figure,value
 cclm_lane,bench_pair_cycles,599.8
-cclm_lane,cell_area_um2,16276.9
+cclm_lane,cell_area_um2,16135.9
 cclm_lane,core_area_um2,33344.4
 cclm_lane,die_area_um2,33704.7
 cclm_lane,excepted_endpoints,0
 cclm_lane,exceptions,3
-cclm_lane,hold_slack_ns,-0.019193
+cclm_lane,hold_slack_ns,-0.013714
 cclm_lane,period_ns,0.909
-cclm_lane,power_mw,99.012
-cclm_lane,setup_slack_ns,-0.076731
+cclm_lane,power_mw,98.9999
+cclm_lane,setup_slack_ns,-0.036644
 cclm_lane,synth_cells,108054
 cclm_lane,timed_endpoints,66762
-cclm_lane,wire_length_um,608372
+cclm_lane,wire_length_um,600754
 sefton_cclm,bench_pair_cycles,602.7
 sefton_cclm,bench_pair_cycles_lane0,600.8
 sefton_cclm,bench_pair_cycles_lane1,601.5

@@ -6,7 +6,7 @@ Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 V
 
 The picture is the routed top of run top-28, 329.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine and the above-line memory in the spine.
 
-**Status: not signed off.** The RTL was frozen at ced6ddb, with four changes since that the specification lists in its opening section. The last, 0545a8d, changes only the top, which has been placed but not routed with it. The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. Both levels have been routed to GDS and through full sign-off runs, the top last as top-28 (without its DRC deck) and the lane as lane-17 (after its first ECO round) and lane-22 (before any), and all failed: signoff/pending lists every miss with its figure. Databases are not kept from one machine to the next, and lane-22's and top-30's were lost that way, so the lane was built again from the committed files as lane-23 (runs/lane-23). Its second detailed route, from the kept global route at 14 threads, ended without a router violation after 4 h 16 min (600,754 um), where lane-22's left two shorts, and the flow's timing on its extraction reads setup -36.6 ps, hold -13.7 ps at FF and -28.6 ps at SS before any ECO round. Its views are written; its ECO round and sign-off have not run yet, so the lane's rows below and in signoff/pending still give lane-22's sign-off. The top was synthesized and placed on the RTL of 0545a8d, on views written from lane-23's global route (runs/top-31); its tree stage, route and sign-off on the routed lane's views have not run. The README's figures stand as of commit c9a2004, each with the run that made it.
+**Status: not signed off.** The RTL was frozen at ced6ddb, with four changes since that the specification lists in its opening section. The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. The lane was last built from the committed files as lane-24 (the figures of lane-23 again, its detailed route ending without a violation) and signed off without an ECO round, because the round's route session grew past the machine's 47 GB and was killed: SIGNOFF FAIL on the IR drop (1.26% against the lane's 1.0% share), with size, slack, clocks and electrical open in signoff/pending (runs/lane-24). The top on the RTL of 0545a8d was routed clean on lane-24's views with the tree stage of a478aa6 (runs/top-32); its ECO round was cut off when the machine was replaced, and its views and sign-off have not run on that layout, so the top's rows below still give top-28's sign-off. Databases are not kept from one machine to the next. The README's figures stand as of the commit that adds runs/top-32, each with the run that made it.
 
 ## Targets and measured results
 
@@ -17,22 +17,22 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 | throughput | at most 640 cycles per Cb/Cr pair per lane | 599.8 (lane testbench), 602.7 (top testbench, slowest lane with all four lanes busy) | workload runs at b4aad14 and 0240d56 (bench-02) |
 | recon-to-fit loop | at most 13 cycles | 12 (RTL assertions; 10 register stages and 2 shared-datapath cycles counted on the netlist) | `scripts/check_latency.py` on lane-05 |
 | spine latency, each way | at most 5 cycles | 4 for lanes 0 and 2, 5 for lanes 1 and 3 (RTL assertions and the netlist count) | `scripts/check_latency.py` on top-03 |
-| setup at SS, lane | 0 at sign-off | -36.6 ps on the routed lane-23 by the flow's own timing, not yet signed off; -76.7 ps on the routed lane before any ECO round (lane-22, 129 endpoints, into transpose A's write data); -21.2 ps after the first ECO round (lane-17, 22 endpoints) and -74.1 ps before it (lane-16) | lane-16, lane-17, lane-22, lane-23 |
+| setup at SS, lane | 0 at sign-off | -36.6 ps (108 endpoints, into transpose B's write data) on the routed lane without an ECO round (lane-24); -76.7 ps before any ECO round on lane-22; -21.2 ps after the first ECO round (lane-17) | lane-17, lane-22, lane-24 |
 | setup at SS, top | 0 at sign-off | -25.5 ps (72 endpoints, the above-line memory's error counters) before any ECO round | top-28 |
-| hold at FF | 0 | lane -13.7 ps on the routed lane-23 by the flow's own timing, not yet signed off; -19.2 ps before any ECO round (lane-22, 80 endpoints); -4.7 ps after the first ECO round (lane-17); top -12.6 ps in both modes (157 endpoints, the chroma input's skid registers and the south station into the collectors' queues) | lane-17, lane-22, lane-23, top-28 |
-| lane size | at most 78,000 synthesized cells (1.5 times the specification's 52,000) | 108,061 synthesized (lane-21), 100,280 as sign-off counts them on the routed lane, buffers and ties aside (lane-22); three attempts to reduce it missed (runs/lane-size, lane-09, runs/lane-size-3) | lane-21, lane-22 |
+| hold at FF | 0 | lane -13.7 ps in both modes (15 endpoints) without an ECO round (lane-24); -4.7 ps after the first ECO round (lane-17); top -12.6 ps in both modes (157 endpoints, the chroma input's skid registers and the south station into the collectors' queues) | lane-17, lane-24, top-28 |
+| lane size | at most 78,000 synthesized cells (1.5 times the specification's 52,000) | 108,061 synthesized (lane-21), 100,280 as sign-off counts them on the routed lane, buffers and ties aside (lane-22, lane-24); three attempts to reduce it missed (runs/lane-size, lane-09, runs/lane-size-3) | lane-21, lane-24 |
 | top size, own cells | at most 36,000 synthesized | 34,201 | top-16 |
 | SLVT share per level | at most 32% | lane 17.7% of 113,592 cells; top 21.7% of 40,044 cells | lane-22, top-28 (`scripts/check_slvt.py`) |
-| lane utilization | 54% on the routed lane | 54.4% on the routed lane (52 to 56% accepted); 54.2% after lane-17's ECO round | lane-22, lane-17 (`scripts/check_utilization.py`) |
+| lane utilization | 54% on the routed lane | 54.0% on the routed lane (52 to 56% accepted); 54.2% after lane-17's ECO round | lane-24, lane-17 (`scripts/check_utilization.py`) |
 | channels between lanes | at most 12 um | 10.002 um | top-28 (`make checks`) |
 | top outline | near 1.7:1 | 329.1 x 539.5 um, 1.64, with the spine widened to 58 um after RTL freeze (review row F16) | top-23 |
 | pin order | as doc/pinlist.csv | 542 pins in order on the south edge of the routed top | top-28 (`make checks`) |
-| global routing | no overflow | lane 0; top 0 after one extra iteration, and 0 on lane-22's views (621,173 um) | lane-22, top-28, top-30 |
-| detailed routing, DRC, LVS | clean | lane-23 0 router violations after its detailed route (not yet signed off); lane-22 2 router violations, which make its 2 routing markers and 2 LVS shorts, and no DRC deck marker on the 73 of 364 windows that the deck judges (lane-22); lane-17 93 routing markers, 1 LVS short and 18 deck markers after its ECO round; top-28 routing and LVS pass, its DRC deck never finished | lane-17, lane-22, lane-23, top-28 |
-| scan shift through every chain | passes | passes at both levels on the routed netlists (the lane's four chains of 4,037 and 4,038 flops; the top's chains 0 to 3 through the four lanes and chains 4 and 5 of 6,644 and 6,645 flops) | `make scan-sim` on lane-22 and top-28 |
-| four-state simulation after reset | no control output unknown | passes at both levels on the routed netlists | `make four-state` on lane-22 and top-28 |
+| global routing | no overflow | lane 0; top 0 after one extra iteration, 0 on lane-22's views (621,173 um) and on lane-24's routed views (615,671 um) | lane-22, top-28, top-30, top-32 |
+| detailed routing, DRC, LVS | clean | lane routing and LVS pass, and no DRC deck marker on the 73 of 364 windows that the deck judges (lane-24); top-28 routing and LVS pass, its DRC deck never finished; top-32 routed with no router violation, not signed off | lane-24, top-28, top-32 |
+| scan shift through every chain | passes | passes at both levels on the routed netlists (the lane's four chains of 4,037 and 4,038 flops; the top's chains 0 to 3 through the four lanes and chains 4 and 5 of 6,644 and 6,645 flops) | `make scan-sim` on lane-24 and top-28 |
+| four-state simulation after reset | no control output unknown | passes at both levels on the routed netlists | `make four-state` on lane-24 and top-28 |
 | flat timing over both levels | every lane port on its budget in all four placements | 475 port figures miss: the lanes' `scan_in` in func behind the lockup latches (up to 186 ps over at SS, which top-28's tree stage answers) and the hold of the lanes' outputs outside the lane (up to -35.6 ps at FF) | flat-03 (lane-16 in top-23) |
-| static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 0.63% VDD, 0.72% VSS; top 2.13% VDD at `u_lane1`'s pins, 1.43% VSS; summed 2.75% and 2.14% | lane-17, top-28 (`scripts/check_ir_sum.py`) |
+| static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 1.26% VDD, 1.08% VSS at a clock leaf, over its share (lane-24; 0.63% VDD on lane-17, cause of the difference not traced); top 2.13% VDD at `u_lane1`'s pins, 1.43% VSS (top-28); summed 3.39% VDD over the 3%, 2.51% VSS | lane-24, top-28 (`scripts/check_ir_sum.py` not run on this pair) |
 
 ## What is closed
 
@@ -44,21 +44,21 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 - Both levels routed to GDS and through full sign-off runs (lane-16, lane-17, top-23, top-28), with the lane's views written one corner a session (`make lane-abstract`, and `make top-abstract` for the top's, which `make signoff` runs after the top's ECO round), and flat timing over both levels on extracted parasitics (flat-01 to flat-03).
 - The project's own checks: SLVT share, lane utilization, channels, pin order, register-stage latencies and the IR sum (`make checks`, each shown failing on a doctored input by `make checks-doctored`), the scan shift and four-state simulations (`make scan-sim`, `make four-state`, shown failing by `make scan-doctored`), flat timing (`make flat-timing`), and `make signoff`, which chains the rebuild, sign-off and all of these.
 - Gate-level runs of both benches pass from every start (gatesim-01). The rtl check's register differences on the lane were names that synthesis moved (rtl-01). The lane's port budgets come from flat timing (flat-01, a874810), and the scan ports' from the lockup latches' timing (1329e7a).
-- Design changes since the first pass, each with its run record: the lane's memories upright with pins east (F14, lane-15), its tree balancing (clock-01) and the scan restitch along the finished tree (485bf7d, lane-15), the above-line arbiter behind registers (F13, top-16), the 58 um spine (F16, top-23), the lockup latches on the ungated clock net (F17, top-28), the top's rows clear of the south edge (010115d, top-28), hold repair with the kit's delay cells (b826e28), the cut of `scan_en`'s setup in the tree stage (2c16b4b, lane-22) and in placement (d6bed5d, lane-23), and the dispatcher's join decision from whichever input shows the next block first, the rows of a joined picture and the output flags in a core reset (0545a8d, each with a run of the top testbench that fails without it).
+- Design changes since the first pass, each with its run record: the lane's memories upright with pins east (F14, lane-15), its tree balancing (clock-01) and the scan restitch along the finished tree (485bf7d, lane-15), the above-line arbiter behind registers (F13, top-16), the 58 um spine (F16, top-23), the lockup latches on the ungated clock net (F17, top-28), the top's rows clear of the south edge (010115d, top-28), hold repair with the kit's delay cells (b826e28), the cut of `scan_en`'s setup in the tree stage (2c16b4b, lane-22) and in placement (d6bed5d, lane-23), and the dispatcher's join decision from whichever input shows the next block first, the rows of a joined picture and the output flags in a core reset (0545a8d, each with a run of the top testbench that fails without it), and the top's tree stage aiming the groups of input registers half a stage before the expected mean arrival (a478aa6, top-32).
 - The ECO round: repair, route and check as sessions of their own (5a68295), with every routed net held and the wires near the nets to route given as obstructions (7f7c995), and a wire estimate for every net whose pins the round changes (70316a2).
 
 ## What is open
 
-- The lane's sign-off on lane-22: setup -76.7 ps at SS, hold -19.2 ps at FF, 28 pins over the slew limit at SS and 5 scan ports without a buffer, register clock slew 97.7 ps at TT on 11 pins, the router's two shorts (routing, LVS), and the size limit (signoff/pending). The repair session of an ECO round ran on it with the wire estimate of 70316a2 and reads setup -49.6 ps and hold -13.6 ps on that estimate, where the resizer's own view without wire on its changed nets read +0.045 ps. Its delay cells on the transpose memories' write data cost more setup than the 40 ps that gates them, a figure taken before the cell and its wire exist. That write data has little window at all: transpose A's clock comes from a leaf behind 68 to 72 ps of wire, which does not scale with the corner, and arrives 50.8 ps before the launching register of the worst setup path at SS and 88.6 ps after that of the worst hold path at FF (runs/lane-22). In lane-23 the flow's own estimates, at the tree stage and at global route, put every memory clock within the registers' spread, transpose A's behind a balancing chain 15 um from its pin, so the window shows only after the route. Keeping the clock nets on M4 to M6 in global routing was tried and changed nothing (runs/lane-23). The round's route has not run.
-- The lane's ECO round on lane-22: its route and check sessions have not run. The round of 7f7c995, which holds the wires near the nets it routes as obstructions, left 13 markers between two nets on lane-17 in its first route (lane-19) and has not been signed off. Each round extracts its result and the flow's final report extracts it again, about 5 minutes twice on the lane.
-- The top on the RTL of 0545a8d: synthesized (34,246 cells) and placed on views from lane-23's global route, with the floorplan check passing 20 of 20 items and setup -41.5 ps on ideal clocks at the framing error counter behind the mended join decision (runs/top-31). A tree stage on the same views repaired setup to -3.1 ps and left hold at -30.2 ps on the chroma input's skid registers, whose branch arrives about 20 ps after the mean that the port budgets count from. Its tree stage on the routed lane's views, route, ECO round and sign-off are still to run, at both levels again as the RTL change asks, and its DRC deck has never finished (about 272 of 368 windows judged on top-28). The top's LEF and Liberty (`make top-abstract`) have been written only from a placed top, and the clk-to-aclk pin skew of 20 ps that both modes now time (integration notes, Clocks, resets and test) has not been through sign-off on a routed top. On top-28 it misses setup (-25.5 ps), hold (-12.6 ps), 14 slew pins and `scan_out[4]`'s port buffer, port register skew (82.0 ps at SS against 45.5 ps, cause not traced), the VDD drop at the lanes' pins (2.13% against the top's 2.0% share; no grid change over the lanes tried), and the lanes' scan inputs behind the lockup latches in the equivalence and rtl checks.
+- The lane's sign-off on lane-24 (SIGNOFF FAIL): setup -36.6 ps at SS (108 endpoints, transpose B's write data and the vertical engine's accumulators), hold -13.7 ps at FF (15 endpoints), 65 pins over the slew limit at SS and 7 scan ports without a buffer, register clock slew 89.7 ps at TT on 30 pins, the IR drop (1.26% VDD against 1.0%, at a clock leaf; cause not traced) and the size limit (signoff/pending). The memory clocks on its extraction lie within 9 ps before and 18 ps after the registers' mean, so lane-22's window on transpose A's write data is not in this layout (runs/lane-24).
+- The lane's ECO round: its repair session ran on lane-24 (setup +0.1 ps and hold +4.2 ps in its own view, an estimate of -93.8 ps and +8.0 ps on the changed nets), but its route session, which holds every routed net as special wires and the wires near the nets to route as obstructions, grew past 49 GB and was killed at 14 and at 8 threads. The round cannot run on this machine as written, and no lighter route has been tried.
+- The top on the RTL of 0545a8d: routed clean on lane-24's views with the tree stage of a478aa6, which aims the input registers' groups half a stage before the expected mean and puts aclk within 10 ps of clk (runs/top-32). Its ECO round was cut off by the machine's replacement, and its views (`make top-abstract`), sign-off and DRC deck have not run on this layout; the deck has never finished at the top (about 272 of 368 windows judged on top-28). The clk-to-aclk pin skew of 20 ps that both modes time (integration notes, Clocks, resets and test) has not been through sign-off on a routed top. On top-28 the top misses setup (-25.5 ps), hold (-12.6 ps), 14 slew pins and `scan_out[4]`'s port buffer, port register skew (82.0 ps at SS against 45.5 ps, cause not traced), the VDD drop at the lanes' pins (2.13% against the top's 2.0% share; no grid change over the lanes tried), and the lanes' scan inputs behind the lockup latches in the equivalence and rtl checks.
 - Port paths at the top are timed from a reference register whose clock path earns no common-path credit, so derating takes about 60 ps at FF and 95 ps at SS from every port's window on a tree of about 830 ps. The chroma input's skid registers have no window left, and hold cells there would cost setup one for one (runs/top-28). top-28 was routed on lane-16's views and signed off on lane-17's, whose clock tree paths differ by under 2 ps.
 - Flat timing on the current pair; flat-03 is the last that finished (475 port figures miss, see the table).
 - The lane's size, 108,061 synthesized cells against 78,000, stands missed after three attempts. The best, 99,929 cells, is kept as a patch that the frozen RTL does not carry (runs/lane-size-3).
 - Mutant survivors (runs/mutants-01): lane 2 and top 4. Four change no output by the arguments in the record; the recon collector's inverted block flag moves only the cycle in which an input beat is taken, which no data check sees; the downsampler's line flag stuck at 1 is caught by the lane testbench, but its top case would take about 96,000 more cycles.
 - No testbench run at `SCORE_WIDTH` 8 in the suite (review row R13 rests on run lane-width).
 - Near copies still to merge: the two register-file wrappers and their memory models, the quantizer's and dequantizer's carry-save rows, the benches' random, verdict and file-reading routines, and the block that arms the RTL assertions after the first long reset. They were left at RTL freeze, because a change would move the mutant draw and the lane's netlist.
-- CI took 1,256 s on a clean clone at c9a2004 beside the lane's final stage (its lane placement step 1,078 s), 1,619 s at 0545a8d beside the lane's detailed route at 14 threads, and 1,281 s at a484003 beside the top's placement (9 steps passed each time), against the 20 minutes aimed at; the lane's synthesis and placement lie on its critical path (1,433 s at 0545a8d). The lane's bench runs take about 28 s together on an idle machine (runs/bench-02). The top's nine runs simulate 319,629 cycles and took 50 s together beside a lane route at 0545a8d, against the 40 s aimed at; they have not been timed on an idle machine.
+- CI took 786 s on a clean clone at 1ba00de beside the lane's placement, 1,256 s at c9a2004 beside the lane's final stage (its lane placement step 1,078 s), 1,619 s at 0545a8d beside the lane's detailed route at 14 threads, and 1,281 s at a484003 beside the top's placement (9 steps passed each time), against the 20 minutes aimed at; the lane's synthesis and placement lie on its critical path (1,433 s at 0545a8d). The lane's bench runs take about 28 s together on an idle machine (runs/bench-02). The top's nine runs simulate 319,629 cycles and took 50 s together beside a lane route at 0545a8d, against the 40 s aimed at; they have not been timed on an idle machine.
 
 ## Tools
 
