@@ -553,8 +553,11 @@ proc split_clock_leaf {driver} {
 # within a micron of a guide of the nets to route are given to the router as obstructions, the rest as special
 # wires: against special wires the router does not keep the corner spacing (lane-17: 54 of 77 sign-off markers
 # between new and held wires, and the same 54 when its 27 nets were routed again so), and against obstructions it
-# kept it at all but 8 of them. Access points that the database kept made the router crash while writing its own
-# back, so they go first.
+# kept it at all but 8 of them. Only shapes on a guide's own layer count as near, and a via when one of its metal
+# layers does, since spacing holds within a layer. Obstructions weigh on the router's memory: lane-19's session
+# held 1,238,092 of them on every layer and peaked at 37.9 GB, and lane-24's 2,333,102 took it past 49 GB, where
+# the kernel stopped it. Access points that the database kept made the router crash while writing its own back, so
+# they go first.
 proc route_unrouted_nets {args} {
   set block [ord::get_db_block]
   set bin [$block micronsToDbu 1.0]
@@ -563,9 +566,10 @@ proc route_unrouted_nets {args} {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
     foreach guide [$net getGuides] {
       set box [$guide getBox]
+      set layer [[$guide getLayer] getName]
       for {set i [expr {[$box xMin] / $bin - 1}]} {$i <= [$box xMax] / $bin + 1} {incr i} {
         for {set j [expr {[$box yMin] / $bin - 1}]} {$j <= [$box yMax] / $bin + 1} {incr j} {
-          set near($i,$j) 1
+          set near($layer,$i,$j) 1
         }
       }
     }
@@ -595,7 +599,13 @@ proc route_unrouted_nets {args} {
           if {$via eq "NULL"} {
             set via [$shape getVia]
           }
-          if {[info exists near($key)]} {
+          set via_near 0
+          foreach box [$via getBoxes] {
+            if {[info exists near([[$box getTechLayer] getName],$key)]} {
+              set via_near 1
+            }
+          }
+          if {$via_near} {
             foreach box [$via getBoxes] {
               lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] [expr {$x + [$box xMin]}] \
                 [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
@@ -604,7 +614,7 @@ proc route_unrouted_nets {args} {
             odb::dbSBox_create $special $via $x $y NONE
             incr specials
           }
-        } elseif {[info exists near($key)]} {
+        } elseif {[info exists near([[$shape getTechLayer] getName],$key)]} {
           lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] [$shape xMin] [$shape yMin] \
             [$shape xMax] [$shape yMax]]
         } else {
