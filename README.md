@@ -6,7 +6,7 @@ Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 V
 
 The picture is the routed top of run top-28, 329.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine and the above-line memory in the spine.
 
-**Status: not signed off.** The RTL was frozen at ced6ddb, with four changes since that the specification lists in its opening section. The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. The lane was last built from the committed files as lane-24 (the figures of lane-23 again, its detailed route ending without a violation) and signed off without an ECO round, because the round's route session grew past the machine's 47 GB and was killed: SIGNOFF FAIL on the IR drop (1.26% against the lane's 1.0% share), with size, slack, clocks and electrical open in signoff/pending (runs/lane-24). The top on the RTL of 0545a8d was routed clean on lane-24's views with the tree stage of a478aa6 (runs/top-32); its ECO round was cut off when the machine was replaced, and its views and sign-off have not run on that layout, so the top's rows below still give top-28's sign-off. Databases are not kept from one machine to the next. The README's figures stand as of the commit that adds runs/top-32, each with the run that made it.
+**Status: not signed off.** The RTL was frozen at ced6ddb, with four changes since that the specification lists in its opening section. The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. The lane was last built from the committed files as lane-24 (the figures of lane-23 again, its detailed route ending without a violation) and signed off without an ECO round, because the round's route session grew past the machine's 47 GB and was killed: SIGNOFF FAIL on the IR drop (1.26% against the lane's 1.0% share), with size, slack, clocks and electrical open in signoff/pending (runs/lane-24). The top on the RTL of 0545a8d was routed clean on lane-24's views with the tree stage of a478aa6 (runs/top-32); its ECO round was cut off when the machine was replaced, and its views and sign-off have not run on that layout, so the top's rows below still give top-28's sign-off. Databases are not kept from one machine to the next: on the next machine the lane was built again as lane-25, at lane-23's speed, with every figure of lane-24 through its detailed route (3 h 51 min), after which no time remained for its views, the top or sign-off (runs/lane-25). The ECO round's route session now gives the router obstructions only on the layer of a guide they lie by (2615369), to fit the machine; it has run only on the flow's sample design, not on the lane. The README's figures stand as of the commit that adds runs/lane-25, each with the run that made it.
 
 ## Targets and measured results
 
@@ -45,12 +45,12 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 - The project's own checks: SLVT share, lane utilization, channels, pin order, register-stage latencies and the IR sum (`make checks`, each shown failing on a doctored input by `make checks-doctored`), the scan shift and four-state simulations (`make scan-sim`, `make four-state`, shown failing by `make scan-doctored`), flat timing (`make flat-timing`), and `make signoff`, which chains the rebuild, sign-off and all of these.
 - Gate-level runs of both benches pass from every start (gatesim-01). The rtl check's register differences on the lane were names that synthesis moved (rtl-01). The lane's port budgets come from flat timing (flat-01, a874810), and the scan ports' from the lockup latches' timing (1329e7a).
 - Design changes since the first pass, each with its run record: the lane's memories upright with pins east (F14, lane-15), its tree balancing (clock-01) and the scan restitch along the finished tree (485bf7d, lane-15), the above-line arbiter behind registers (F13, top-16), the 58 um spine (F16, top-23), the lockup latches on the ungated clock net (F17, top-28), the top's rows clear of the south edge (010115d, top-28), hold repair with the kit's delay cells (b826e28), the cut of `scan_en`'s setup in the tree stage (2c16b4b, lane-22) and in placement (d6bed5d, lane-23), and the dispatcher's join decision from whichever input shows the next block first, the rows of a joined picture and the output flags in a core reset (0545a8d, each with a run of the top testbench that fails without it), and the top's tree stage aiming the groups of input registers half a stage before the expected mean arrival (a478aa6, top-32).
-- The ECO round: repair, route and check as sessions of their own (5a68295), with every routed net held and the wires near the nets to route given as obstructions (7f7c995), and a wire estimate for every net whose pins the round changes (70316a2).
+- The ECO round: repair, route and check as sessions of their own (5a68295), with every routed net held and the wires near the nets to route given as obstructions (7f7c995), on the guides' own layers only since 2615369, and a wire estimate for every net whose pins the round changes (70316a2).
 
 ## What is open
 
 - The lane's sign-off on lane-24 (SIGNOFF FAIL): setup -36.6 ps at SS (108 endpoints, transpose B's write data and the vertical engine's accumulators), hold -13.7 ps at FF (15 endpoints), 65 pins over the slew limit at SS and 7 scan ports without a buffer, register clock slew 89.7 ps at TT on 30 pins, the IR drop (1.26% VDD against 1.0%, at a clock leaf; cause not traced) and the size limit (signoff/pending). The memory clocks on its extraction lie within 9 ps before and 18 ps after the registers' mean, so lane-22's window on transpose A's write data is not in this layout (runs/lane-24).
-- The lane's ECO round: its repair session ran on lane-24 (setup +0.1 ps and hold +4.2 ps in its own view, an estimate of -93.8 ps and +8.0 ps on the changed nets), but its route session, which holds every routed net as special wires and the wires near the nets to route as obstructions, grew past 49 GB and was killed at 14 and at 8 threads. The round cannot run on this machine as written, and no lighter route has been tried.
+- The lane's ECO round: its repair session ran on lane-24 (setup +0.1 ps and hold +4.2 ps in its own view, an estimate of -93.8 ps and +8.0 ps on the changed nets), but its route session, which holds every routed net as special wires and the wires near the nets to route as obstructions, grew past 49 GB and was killed at 14 and at 8 threads. The round could not run on that machine as then written. The route session now takes only the held shapes on a guide's own layer as obstructions (2615369); that lighter route has not run on the lane.
 - The top on the RTL of 0545a8d: routed clean on lane-24's views with the tree stage of a478aa6, which aims the input registers' groups half a stage before the expected mean and puts aclk within 10 ps of clk (runs/top-32). Its ECO round was cut off by the machine's replacement, and its views (`make top-abstract`), sign-off and DRC deck have not run on this layout; the deck has never finished at the top (about 272 of 368 windows judged on top-28). The clk-to-aclk pin skew of 20 ps that both modes time (integration notes, Clocks, resets and test) has not been through sign-off on a routed top. On top-28 the top misses setup (-25.5 ps), hold (-12.6 ps), 14 slew pins and `scan_out[4]`'s port buffer, port register skew (82.0 ps at SS against 45.5 ps, cause not traced), the VDD drop at the lanes' pins (2.13% against the top's 2.0% share; no grid change over the lanes tried), and the lanes' scan inputs behind the lockup latches in the equivalence and rtl checks.
 - Port paths at the top are timed from a reference register whose clock path earns no common-path credit, so derating takes about 60 ps at FF and 95 ps at SS from every port's window on a tree of about 830 ps. The chroma input's skid registers have no window left, and hold cells there would cost setup one for one (runs/top-28). top-28 was routed on lane-16's views and signed off on lane-17's, whose clock tree paths differ by under 2 ps.
 - Flat timing on the current pair; flat-03 is the last that finished (475 port figures miss, see the table).
