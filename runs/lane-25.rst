@@ -33,9 +33,10 @@ after it.
    [INFO DRT-0267] cpu time = 39:51:36, elapsed time = 03:51:07, memory = 37845.34 (MB), peak = 42567.53 (MB)
 
 This machine is of lane-23's speed (4 h 16 min for the same route). The route ended about five hours into the
-session, and ``make final`` was still extracting when the session's results had to be committed, so the lane's
-views, its ECO round, the top and sign-off at both levels did not run here. The layout is lane-24's, whose sign-off
-stands in signoff/pending.
+session; ``make final`` then took 8 minutes and ``make lane-abstract`` 10, whose three sessions print lane-23's
+worst slacks (setup -36.6 ps and hold -28.6 ps at SS on the views' port paths, hold -13.7 ps at FF). The ECO round,
+the top and sign-off at both levels did not fit in what remained of the session. The layout is lane-24's, whose
+sign-off stands in signoff/pending.
 
 ECO route: obstructions by layer
 --------------------------------

@@ -6,7 +6,7 @@ Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 V
 
 The picture is the routed top of run top-28, 329.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine and the above-line memory in the spine.
 
-**Status: not signed off.** The RTL was frozen at ced6ddb, with four changes since that the specification lists in its opening section. The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. The lane was last built from the committed files as lane-24 (the figures of lane-23 again, its detailed route ending without a violation) and signed off without an ECO round, because the round's route session grew past the machine's 47 GB and was killed: SIGNOFF FAIL on the IR drop (1.26% against the lane's 1.0% share), with size, slack, clocks and electrical open in signoff/pending (runs/lane-24). The top on the RTL of 0545a8d was routed clean on lane-24's views with the tree stage of a478aa6 (runs/top-32); its ECO round was cut off when the machine was replaced, and its views and sign-off have not run on that layout, so the top's rows below still give top-28's sign-off. Databases are not kept from one machine to the next: on the next machine the lane was built again as lane-25, at lane-23's speed, with every figure of lane-24 through its detailed route (3 h 51 min), after which no time remained for its views, the top or sign-off (runs/lane-25). The ECO round's route session now gives the router obstructions only on the layer of a guide they lie by (2615369), to fit the machine; it has run only on the flow's sample design, not on the lane. The README's figures stand as of the commit that adds runs/lane-25, each with the run that made it.
+**Status: not signed off.** The RTL was frozen at ced6ddb, with four changes since that the specification lists in its opening section. The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. The lane was last built from the committed files as lane-24 (the figures of lane-23 again, its detailed route ending without a violation) and signed off without an ECO round, because the round's route session grew past the machine's 47 GB and was killed: SIGNOFF FAIL on the IR drop (1.26% against the lane's 1.0% share), with size, slack, clocks and electrical open in signoff/pending (runs/lane-24). The top on the RTL of 0545a8d was routed clean on lane-24's views with the tree stage of a478aa6 (runs/top-32); its ECO round was cut off when the machine was replaced, and its views and sign-off have not run on that layout, so the top's rows below still give top-28's sign-off. Databases are not kept from one machine to the next: on the next machine the lane was built again as lane-25, at lane-23's speed, with every figure of lane-24 through its detailed route (3 h 51 min), its final stage and its views, after which no time remained for its ECO round, the top or sign-off (runs/lane-25). The ECO round's route session now gives the router obstructions only on the layer of a guide they lie by (2615369), to fit the machine; it has run only on the flow's sample design, not on the lane. The README's figures stand as of the commit that adds runs/lane-25, each with the run that made it.
 
 ## Targets and measured results
 
