@@ -562,6 +562,7 @@ proc route_unrouted_nets {args} {
   set block [ord::get_db_block]
   set bin [$block micronsToDbu 1.0]
   array set near {}
+  array set via_layers {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
     foreach guide [$net getGuides] {
@@ -599,10 +600,14 @@ proc route_unrouted_nets {args} {
           if {$via eq "NULL"} {
             set via [$shape getVia]
           }
+          if {![info exists via_layers($via)]} {
+            set via_layers($via) [lsort -unique [lmap box [$via getBoxes] {[$box getTechLayer] getName}]]
+          }
           set via_near 0
-          foreach box [$via getBoxes] {
-            if {[info exists near([[$box getTechLayer] getName],$key)]} {
+          foreach layer $via_layers($via) {
+            if {[info exists near($layer,$key)]} {
               set via_near 1
+              break
             }
           }
           if {$via_near} {
