@@ -36,7 +36,22 @@ This machine is of lane-23's speed (4 h 16 min for the same route). The route en
 session; ``make final`` then took 8 minutes and ``make lane-abstract`` 10, whose three sessions print lane-23's
 worst slacks (setup -36.6 ps and hold -28.6 ps at SS on the views' port paths, hold -13.7 ps at FF). The ECO round,
 the top and sign-off at both levels did not fit in what remained of the session. The layout is lane-24's, whose
-sign-off stands in signoff/pending.
+sign-off stands in signoff/pending. The views' sessions, slow, typical and fast in turn::
+
+   worst slack max -36.6
+   worst slack min -28.6
+   worst slack max 77.2
+   worst slack min -8.7
+   worst slack max 115.9
+   worst slack min -13.7
+
+.. image:: lane-25-route.png
+   :width: 50%
+
+The routed lane (``make image`` on the final database): the transform (pink) fills the north, the scorer (dark red)
+and recon (brown) lie east of the luma and chroma memories on the west edge, the downsampler, neighbour store and
+fit (green, lime, teal) along the south, and the port registers (lilac) at the east edge. The router left no
+violation, so no marker is drawn.
 
 ECO route: obstructions by layer
 --------------------------------
