@@ -2,11 +2,11 @@
 
 Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 VVC intra encoder, implemented in ASAP7 for a 1.1 GHz core clock (909 ps at SS, 0.63 V, 100 C). For every 16x16 chroma block it fits the CCLM, CCLM-left and CCLM-top models for Cb and Cr, scores them by Hadamard SATD, and runs the winner through a 16-point DCT-II, quantization, the inverse transform and reconstruction. The top level `sefton_cclm` holds four hardened lanes `cclm_lane`, a 2048x39 above-line memory with SECDED, the wavefront dispatcher, the spine and an AXI4-Lite register block on a half-rate clock.
 
-<img src="runs/top-28-route.png" alt="routed top" width="240">
+<img src="runs/top-33-route.png" alt="routed top" width="240">
 
-The picture is the routed top of run top-28, 329.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine and the above-line memory in the spine.
+The picture is the top's ECO database of run top-33, 329.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine and the above-line memory in the spine.
 
-**Status: not signed off.** The RTL was frozen at ced6ddb, with four changes since that the specification lists in its opening section. The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. The lane was last built from the committed files as lane-24 (the figures of lane-23 again, its detailed route ending without a violation) and signed off without an ECO round, because the round's route session grew past the machine's 47 GB and was killed: SIGNOFF FAIL on the IR drop (1.26% against the lane's 1.0% share), with size, slack, clocks and electrical open in signoff/pending (runs/lane-24). The top on the RTL of 0545a8d was routed clean on lane-24's views with the tree stage of a478aa6 (runs/top-32); its ECO round was cut off when the machine was replaced, and its views and sign-off have not run on that layout, so the top's rows below still give top-28's sign-off. Databases are not kept from one machine to the next: on the next machine the lane was built again as lane-25, at lane-23's speed, with every figure of lane-24 through its detailed route (3 h 51 min), its final stage and its views, after which no time remained for its ECO round, the top or sign-off (runs/lane-25). The ECO round's route session now gives the router obstructions only on the layer of a guide they lie by (2615369), to fit the machine; it has run only on the flow's sample design, not on the lane. The README's figures stand as of the commit that adds runs/lane-25, each with the run that made it.
+**Status: not signed off.** The RTL was frozen at ced6ddb, with four changes since that the specification lists in its opening section. The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. The lane was last built from the committed files as lane-25 (every figure of lane-23 and lane-24, its detailed route ending without a violation) and signed off without an ECO round: SIGNOFF OPEN, 23 checks pass, open on size, slack, clocks, electrical and the IR drop (1.26% against the lane's 1.0% share), whose cause is now traced to a rail end fed by one strap beside the neighbour store's halo with clock cells at its free end (runs/lane-25). The top on the RTL of 0545a8d was built again on lane-25's routed views as top-33, with every figure of top-32 through its clean detailed route, and its ECO round ran to its end for the first time on this layout (route peak 43.2 GB) but left 116 open nets and one short, which its own check does not count; the top's sign-off on that database is SIGNOFF FAIL on routing, lvs and parasitics, with setup -53.1 ps and hold -18.9 ps (runs/top-33). Neither level is signed off. The README's figures stand as of the commit that adds runs/top-33, each with the run that made it.
 
 ## Targets and measured results
 
@@ -49,7 +49,10 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 
 ## What is open
 
-- The lane's sign-off on lane-24 (SIGNOFF FAIL): setup -36.6 ps at SS (108 endpoints, transpose B's write data and the vertical engine's accumulators), hold -13.7 ps at FF (15 endpoints), 65 pins over the slew limit at SS and 7 scan ports without a buffer, register clock slew 89.7 ps at TT on 30 pins, the IR drop (1.26% VDD against 1.0%, at a clock leaf; cause not traced) and the size limit (signoff/pending). The memory clocks on its extraction lie within 9 ps before and 18 ps after the registers' mean, so lane-22's window on transpose A's write data is not in this layout (runs/lane-24).
+- The top's ECO round (top-33) leaves 116 open nets and a short between ``scan_lockup_chain3_lane3`` and ``u_south_station/_0147_``, found by sign-off's routing, lvs and parasitics checks; the round's check counts only the router's markers between two nets, so it passed over them. Its second route also moved the clock of the recon collector's queue of lane 3 about 55 ps earlier (setup -7.0 ps after the first route, -53.1 ps after the second). Neither cause has been traced. The routed top before the round had no router violation but has not been signed off.
+- The lane's IR drop: the grid feeds each row end beside a memory's halo or the lane's edge from one M5 strap up to 4.9 um away; a strap or ring at such ends needs a new floorplan and a lane layout, not yet tried (runs/lane-25).
+- The lane's ECO round has still not run: its repair session alone needs more than 16 GB, and the top's route session, with obstructions on the guides' layers only, still peaked at 43.2 GB, so the lane's, which passed 49 GB before, is not expected to fit the machine's 47 GB.
+- The lane's sign-off on lane-25 (SIGNOFF OPEN; the same figures as lane-24's): setup -36.6 ps at SS (108 endpoints, transpose B's write data and the vertical engine's accumulators), hold -13.7 ps at FF (15 endpoints), 65 pins over the slew limit at SS and 7 scan ports without a buffer, register clock slew 89.7 ps at TT on 30 pins, the IR drop (1.26% VDD against 1.0%, at a clock leaf on a rail end fed from one side) and the size limit (signoff/pending, runs/lane-25). The memory clocks on lane-24's extraction lie within 9 ps before and 18 ps after the registers' mean, so lane-22's window on transpose A's write data is not in this layout (runs/lane-24).
 - The lane's ECO round: its repair session ran on lane-24 (setup +0.1 ps and hold +4.2 ps in its own view, an estimate of -93.8 ps and +8.0 ps on the changed nets), but its route session, which holds every routed net as special wires and the wires near the nets to route as obstructions, grew past 49 GB and was killed at 14 and at 8 threads. The round could not run on that machine as then written. The route session now takes only the held shapes on a guide's own layer as obstructions (2615369); that lighter route has not run on the lane.
 - The top on the RTL of 0545a8d: routed clean on lane-24's views with the tree stage of a478aa6, which aims the input registers' groups half a stage before the expected mean and puts aclk within 10 ps of clk (runs/top-32). Its ECO round was cut off by the machine's replacement, and its views (`make top-abstract`), sign-off and DRC deck have not run on this layout; the deck has never finished at the top (about 272 of 368 windows judged on top-28). The clk-to-aclk pin skew of 20 ps that both modes time (integration notes, Clocks, resets and test) has not been through sign-off on a routed top. On top-28 the top misses setup (-25.5 ps), hold (-12.6 ps), 14 slew pins and `scan_out[4]`'s port buffer, port register skew (82.0 ps at SS against 45.5 ps, cause not traced), the VDD drop at the lanes' pins (2.13% against the top's 2.0% share; no grid change over the lanes tried), and the lanes' scan inputs behind the lockup latches in the equivalence and rtl checks.
 - Port paths at the top are timed from a reference register whose clock path earns no common-path credit, so derating takes about 60 ps at FF and 95 ps at SS from every port's window on a tree of about 830 ps. The chroma input's skid registers have no window left, and hold cells there would cost setup one for one (runs/top-28). top-28 was routed on lane-16's views and signed off on lane-17's, whose clock tree paths differ by under 2 ps.
