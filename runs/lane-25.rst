@@ -87,7 +87,8 @@ layout::
    fail drop/VDD: 1.2569 % (at most 1), 8.8 mV at clkbuf_leaf_339_clk_regs (40.392, 27.27)
    fail drop/VSS: 1.0756 % (at most 1), 7.53 mV at clkbuf_leaf_339_clk_regs (40.392, 27.54)
 
-The verdict is OPEN rather than lane-24's FAIL because signoff/pending now lists the ir row; the figures are the same.
+The verdict is OPEN where lane-24's was FAIL because signoff/pending now lists the ir row and no longer the routing
+and lvs rows that nothing failed under; the figures are the same.
 The routing and lvs checks pass, and the deck ran on 73 of the die's 364 windows without a violation.
 
 Where the lane's IR drop comes from

@@ -28,11 +28,11 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 | top outline | near 1.7:1 | 329.1 x 539.5 um, 1.64, with the spine widened to 58 um after RTL freeze (review row F16) | top-23 |
 | pin order | as doc/pinlist.csv | 542 pins in order on the south edge of the routed top | top-28 (`make checks`) |
 | global routing | no overflow | lane 0; top 0 after one extra iteration, 0 on lane-22's views (621,173 um) and on lane-24's routed views (615,671 um) | lane-22, top-28, top-30, top-32 |
-| detailed routing, DRC, LVS | clean | lane routing and LVS pass, and no DRC deck marker on the 73 of 364 windows that the deck judges (lane-24); top-28 routing and LVS pass, its DRC deck never finished; top-32 routed with no router violation, not signed off | lane-24, top-28, top-32 |
+| detailed routing, DRC, LVS | clean | lane routing and LVS pass, and no DRC deck marker on the 73 of 364 windows that the deck judges (lane-24, lane-25); top-33's ECO database fails routing and LVS on 116 open nets and one short that its ECO round left, where its route before the round had no router violation (not signed off); top-28 routing and LVS passed; the top's DRC deck has never finished | lane-25, top-28, top-33 |
 | scan shift through every chain | passes | passes at both levels on the routed netlists (the lane's four chains of 4,037 and 4,038 flops; the top's chains 0 to 3 through the four lanes and chains 4 and 5 of 6,644 and 6,645 flops) | `make scan-sim` on lane-24 and top-28 |
 | four-state simulation after reset | no control output unknown | passes at both levels on the routed netlists | `make four-state` on lane-24 and top-28 |
 | flat timing over both levels | every lane port on its budget in all four placements | 475 port figures miss: the lanes' `scan_in` in func behind the lockup latches (up to 186 ps over at SS, which top-28's tree stage answers) and the hold of the lanes' outputs outside the lane (up to -35.6 ps at FF) | flat-03 (lane-16 in top-23) |
-| static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 1.26% VDD, 1.08% VSS at a clock leaf, over its share (lane-24; 0.63% VDD on lane-17, cause of the difference not traced); top 2.13% VDD at `u_lane1`'s pins, 1.43% VSS (top-28); summed 3.39% VDD over the 3%, 2.51% VSS | lane-24, top-28 (`scripts/check_ir_sum.py` not run on this pair) |
+| static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 1.26% VDD, 1.08% VSS at a clock leaf on a rail end fed from one strap, over its share (lane-24, lane-25; 0.63% VDD on lane-17, with no clock cell at such an end); top 2.12% VDD at `u_lane1`'s pins (top-33), 2.13% VDD and 1.43% VSS (top-28); summed 3.39% VDD over the 3%, 2.51% VSS on lane-24 with top-28 | lane-25, top-28, top-33 (`scripts/check_ir_sum.py` not run on lane-25 with top-33) |
 
 ## What is closed
 
@@ -51,10 +51,9 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 
 - The top's ECO round (top-33) leaves 116 open nets and a short between ``scan_lockup_chain3_lane3`` and ``u_south_station/_0147_``, found by sign-off's routing, lvs and parasitics checks; the round's check counts only the router's markers between two nets, so it passed over them. Its second route also moved the clock of the recon collector's queue of lane 3 about 55 ps earlier (setup -7.0 ps after the first route, -53.1 ps after the second). Neither cause has been traced. The routed top before the round had no router violation but has not been signed off.
 - The lane's IR drop: the grid feeds each row end beside a memory's halo or the lane's edge from one M5 strap up to 4.9 um away; a strap or ring at such ends needs a new floorplan and a lane layout, not yet tried (runs/lane-25).
-- The lane's ECO round has still not run: its repair session alone needs more than 16 GB, and the top's route session, with obstructions on the guides' layers only, still peaked at 43.2 GB, so the lane's, which passed 49 GB before, is not expected to fit the machine's 47 GB.
 - The lane's sign-off on lane-25 (SIGNOFF OPEN; the same figures as lane-24's): setup -36.6 ps at SS (108 endpoints, transpose B's write data and the vertical engine's accumulators), hold -13.7 ps at FF (15 endpoints), 65 pins over the slew limit at SS and 7 scan ports without a buffer, register clock slew 89.7 ps at TT on 30 pins, the IR drop (1.26% VDD against 1.0%, at a clock leaf on a rail end fed from one side) and the size limit (signoff/pending, runs/lane-25). The memory clocks on lane-24's extraction lie within 9 ps before and 18 ps after the registers' mean, so lane-22's window on transpose A's write data is not in this layout (runs/lane-24).
-- The lane's ECO round: its repair session ran on lane-24 (setup +0.1 ps and hold +4.2 ps in its own view, an estimate of -93.8 ps and +8.0 ps on the changed nets), but its route session, which holds every routed net as special wires and the wires near the nets to route as obstructions, grew past 49 GB and was killed at 14 and at 8 threads. The round could not run on that machine as then written. The route session now takes only the held shapes on a guide's own layer as obstructions (2615369); that lighter route has not run on the lane.
-- The top on the RTL of 0545a8d: routed clean on lane-24's views with the tree stage of a478aa6, which aims the input registers' groups half a stage before the expected mean and puts aclk within 10 ps of clk (runs/top-32). Its ECO round was cut off by the machine's replacement, and its views (`make top-abstract`), sign-off and DRC deck have not run on this layout; the deck has never finished at the top (about 272 of 368 windows judged on top-28). The clk-to-aclk pin skew of 20 ps that both modes time (integration notes, Clocks, resets and test) has not been through sign-off on a routed top. On top-28 the top misses setup (-25.5 ps), hold (-12.6 ps), 14 slew pins and `scan_out[4]`'s port buffer, port register skew (82.0 ps at SS against 45.5 ps, cause not traced), the VDD drop at the lanes' pins (2.13% against the top's 2.0% share; no grid change over the lanes tried), and the lanes' scan inputs behind the lockup latches in the equivalence and rtl checks.
+- The lane's ECO round has not run on the current lane. Its repair session ran on lane-24 (setup +0.1 ps and hold +4.2 ps in its own view, an estimate of -93.8 ps and +8.0 ps on the changed nets), but its route session, which holds every routed net as special wires and the wires near the nets to route as obstructions, grew past 49 GB and was killed at 14 and at 8 threads. The route session now takes only the held shapes on a guide's own layer as obstructions (2615369); on the top that route still peaked at 43.2 GB (top-33), against about 44.6 GB before (top-32), so the lane's is not expected to fit the machine's 47 GB. A try of the lane's repair session capped at 16 GB beside the top was stopped by the cap (runs/lane-25).
+- The top on the RTL of 0545a8d, built again on lane-25's routed views with the tree stage of a478aa6 (top-33, the figures of top-32 through its detailed route): besides the ECO round's opens and short above, its sign-off on the ECO database misses setup (-53.1 ps at SS), hold (-18.9 ps at FF), register clock slew at TT on 4 pins at the lockup latches, the VDD drop at the lanes' pins (2.12% against the top's 2.0% share; no grid change over the lanes tried) and the lanes' scan inputs behind the lockup latches in the equivalence and rtl checks; port register skew and electrical now pass. `make top-abstract` wrote its views from that database. The constraints that this sign-off timed carry the 20 ps clk-to-aclk pin skew (integration notes, Clocks, resets and test). The DRC deck has not run on this layout and has never finished at the top (about 272 of 368 windows judged on top-28).
 - Port paths at the top are timed from a reference register whose clock path earns no common-path credit, so derating takes about 60 ps at FF and 95 ps at SS from every port's window on a tree of about 830 ps. The chroma input's skid registers have no window left, and hold cells there would cost setup one for one (runs/top-28). top-28 was routed on lane-16's views and signed off on lane-17's, whose clock tree paths differ by under 2 ps.
 - Flat timing on the current pair; flat-03 is the last that finished (475 port figures miss, see the table).
 - The lane's size, 108,061 synthesized cells against 78,000, stands missed after three attempts. The best, 99,929 cells, is kept as a patch that the frozen RTL does not carry (runs/lane-size-3).
