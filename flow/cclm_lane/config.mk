@@ -54,9 +54,11 @@ export DETAILED_ROUTE_END_ITERATION = 4
 # the kit has no antenna rules, so the repair after detailed routing would only route again
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# hold repair after global routing did not converge over 3,000 endpoints behind the tree's gated
-# branches (run lane-10), so setup and hold are repaired once, by the ECO stage on the routed lane
+# The flow's repair after global routing is skipped, because its hold repair did not converge over 3,000 endpoints
+# behind the tree's gated branches (run lane-10). The hook repairs slew, clock drivers, port buffers and setup on
+# global-route parasitics, with one hold pass, and the ECO stage repairs what is left on the routed lane.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
 
 # reports: the worst paths come from make timing
 export SKIP_REPORT_METRICS = 1
