@@ -17,14 +17,16 @@ groute: cts
 	cp $(RESULTS)/5_1_grt.odb $(PRODUCTS)/groute.odb
 
 # The route and check sessions of an ECO round (flow/lib), on the repaired database $(2), with the flow's make $(1).
-# While the check finds markers between two nets, both nets of each are routed again, up to ECO_PASSES routes.
+# While the check finds markers or open nets, the signal nets of each marker are routed again with the nets left
+# without wires, up to ECO_PASSES routes.
 ECO_PASSES ?= 3
 define eco_route
 pass=1; \
 while :; do \
   $(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl ECO_OUTPUT=$(2) || exit 1; \
   $(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_check.tcl ECO_OUTPUT=$(2) || exit 1; \
-  grep '^routing markers after' $(2).rpt | tail -n 1 | grep -qx 'routing markers after 0' && break; \
+  grep '^routing markers after' $(2).rpt | tail -n 1 | grep -qx 'routing markers after 0' && \
+    grep '^open nets after' $(2).rpt | tail -n 1 | grep -qx 'open nets after 0' && break; \
   [ $$pass -ge $(ECO_PASSES) ] && break; \
   $(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl ECO_OUTPUT=$(2) || exit 1; \
   pass=$$((pass + 1)); \
@@ -33,20 +35,23 @@ endef
 
 # Last setup and hold repair on the routed lane, against the flow's own extraction, in sessions of their own:
 # repair, then route and check as above. A round with edits is written as the fill stage of the variant eco, whose
-# last step gives it its reports, netlist, SPEF and GDS, which then replace the routed lane's. A round without edits
-# leaves the routed lane as it is.
+# last step gives it its reports, netlist, SPEF and GDS. They replace the routed lane's only where the last check
+# keeps the round (flow/lib/eco_check.tcl: no marker, no open net, and setup, hold, clock slew and port buffers no
+# worse than before). A round without edits, or one that the check does not keep, leaves the routed lane as it is.
 ECO_RESULTS = $(WORK)/results/asap7/$(LEVEL)/eco
 eco:
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(LEVEL)/eco.tcl ECO_ODB=$(CURDIR)/$(PRODUCTS)/final.odb \
 	  ECO_SPEF=$(CURDIR)/$(PRODUCTS)/final.spef ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill
 	if ! grep -qx 'edits 0' $(ECO_RESULTS)/6_1_fill.rpt; then \
-	  ( $(call eco_route,$(ORFS),$(ECO_RESULTS)/6_1_fill) ) && \
-	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
-	  cp $(ECO_RESULTS)/6_final.odb $(PRODUCTS)/final.odb && \
-	  cp $(ECO_RESULTS)/6_final.gds $(PRODUCTS)/final.gds && \
-	  cp $(ECO_RESULTS)/6_final.spef $(PRODUCTS)/final.spef; \
+	  ( $(call eco_route,$(ORFS),$(ECO_RESULTS)/6_1_fill) ) || exit 1; \
+	  if grep '^keep:' $(ECO_RESULTS)/6_1_fill.rpt | tail -n 1 | grep -qx 'keep: yes'; then \
+	    cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	    $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+	    cp $(ECO_RESULTS)/6_final.odb $(PRODUCTS)/final.odb && \
+	    cp $(ECO_RESULTS)/6_final.gds $(PRODUCTS)/final.gds && \
+	    cp $(ECO_RESULTS)/6_final.spef $(PRODUCTS)/final.spef || exit 1; \
+	  fi; \
 	fi
 	cat $(ECO_RESULTS)/6_1_fill.rpt
 	tail -n 1 $(ECO_RESULTS)/6_1_fill.rpt | grep -qx 'eco: PASS'

@@ -14,22 +14,25 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 
 # The ECO round repairs what the routed top still misses, on the flow's own extraction of it, in sessions of their
 # own as on the lane, and writes its database as the fill stage of the variant eco. The flow's last step then gives
-# that variant its reports, netlist, SPEF and GDS, which replace the routed top's. A round without edits leaves the
-# routed top as it is.
+# that variant its reports, netlist, SPEF and GDS, which replace the routed top's only where the last check keeps
+# the round, as on the lane. A round without edits, or one that the check does not keep, leaves the routed top as
+# it is.
 top-eco:
 	mkdir -p $(TOP_RESULTS)/eco
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sefton_cclm/eco.tcl ECO_ODB=$(TOP_RESULTS)/base/6_final.odb \
 	  ECO_SPEF=$(TOP_RESULTS)/base/6_final.spef ECO_OUTPUT=$(TOP_RESULTS)/eco/6_1_fill
 	if ! grep -qx 'edits 0' $(TOP_RESULTS)/eco/6_1_fill.rpt; then \
-	  ( $(call eco_route,$(TOP_ORFS),$(TOP_RESULTS)/eco/6_1_fill) ) && \
-	  cp $(TOP_RESULTS)/base/6_final.sdc $(TOP_RESULTS)/eco/6_1_fill.sdc && \
-	  cp $(TOP_RESULTS)/base/6_final.sdc $(TOP_RESULTS)/eco/6_final.sdc && \
-	  $(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
-	  cp $(TOP_RESULTS)/eco/6_final.odb build/sefton_cclm/final.odb && \
-	  NAMES_ODB=$(CURDIR)/build/sefton_cclm/final.odb openroad -no_splash -exit flow/sefton_cclm/unique_names.tcl && \
-	  cp $(TOP_RESULTS)/eco/6_final.gds build/sefton_cclm/final.gds && \
-	  cp $(TOP_RESULTS)/eco/6_final.spef build/sefton_cclm/final.spef && \
-	  cp $(TOP_RESULTS)/eco/6_final.v build/sefton_cclm/final.v; \
+	  ( $(call eco_route,$(TOP_ORFS),$(TOP_RESULTS)/eco/6_1_fill) ) || exit 1; \
+	  if grep '^keep:' $(TOP_RESULTS)/eco/6_1_fill.rpt | tail -n 1 | grep -qx 'keep: yes'; then \
+	    cp $(TOP_RESULTS)/base/6_final.sdc $(TOP_RESULTS)/eco/6_1_fill.sdc && \
+	    cp $(TOP_RESULTS)/base/6_final.sdc $(TOP_RESULTS)/eco/6_final.sdc && \
+	    $(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+	    cp $(TOP_RESULTS)/eco/6_final.odb build/sefton_cclm/final.odb && \
+	    NAMES_ODB=$(CURDIR)/build/sefton_cclm/final.odb openroad -no_splash -exit flow/sefton_cclm/unique_names.tcl && \
+	    cp $(TOP_RESULTS)/eco/6_final.gds build/sefton_cclm/final.gds && \
+	    cp $(TOP_RESULTS)/eco/6_final.spef build/sefton_cclm/final.spef && \
+	    cp $(TOP_RESULTS)/eco/6_final.v build/sefton_cclm/final.v || exit 1; \
+	  fi; \
 	fi
 	cat $(TOP_RESULTS)/eco/6_1_fill.rpt
 	tail -n 1 $(TOP_RESULTS)/eco/6_1_fill.rpt | grep -qx 'eco: PASS'

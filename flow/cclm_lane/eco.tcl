@@ -17,6 +17,7 @@ source $::env(FLOW_LIB)/eco.tcl
 read_routed_constraints $::env(ECO_SPEF)
 set setup_before [slack max]
 set hold_before [slack min]
+set clock_slew_before [worst_clock_slew]
 puts "eco: before, setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
@@ -107,7 +108,7 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $
 # because the memory of the check and of the route's first pass is not given back: in one session with both, the
 # lane held 44 of the machine's 47 GB halfway through the route.
 write_repair [list "setup before [format %.1f $setup_before] ps" "hold before [format %.1f $hold_before] ps" \
-  "unbuffered ports before [llength $unbuffered]" \
+  "clock slew before [format %.1f $clock_slew_before] ps" "unbuffered ports before [llength $unbuffered]" \
   "clock drivers to upsize or split before [expr {[llength $clock_drivers] + [llength $split_leaves]}]" \
   "drivers over $eco_data_slew_ps ps before [llength $slow_drivers]" \
   "nets in routing markers before [llength $violation_nets]" \

@@ -91,30 +91,39 @@ proc legalize_new_cells {footprints_before} {
   }
 }
 
-# The markers of a report of the router's checker that name two nets, each once, with their nets. A marker that
-# names one net only is not counted by sign-off's routing check (lane-17: 1,510 markers in the checker's report, 93
-# at sign-off), and strips that overlap report a marker twice. The report writes each name as the database holds
-# it, escapes included.
-proc two_net_markers {report} {
+# The markers of a report of the router's checker that sign-off's routing check counts, with their signal nets:
+# those that name two nets, and shorts between a net and a cell, each marker once. A marker that names one net only
+# is not counted by sign-off (lane-17: 1,510 markers in the checker's report, 93 at sign-off), but top-33's
+# sign-off failed on a short on M2 between a net and a lockup latch that the round's check had not counted. Strips
+# that overlap report a marker twice. The report writes each name as the database holds it, escapes included.
+proc routing_markers {report} {
   set handle [open $report]
   set text [read $handle]
   close $handle
   set markers [dict create]
   foreach marker [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
     set sources [lsort -unique [lmap {-> name} [regexp -all -inline {net:(\S+)} $marker] {set name}]]
-    if {[llength $sources] >= 2} {
+    set short_to_cell [expr {[string match "Short*" [string trim $marker]] && [regexp {inst:\S+} $marker]}]
+    if {[llength $sources] >= 2 || ([llength $sources] == 1 && $short_to_cell)} {
       dict set markers [string trim [string map {"\n" " " "\t" " "} $marker]] $sources
     }
   }
   return $markers
 }
 
-# the signal nets of those markers, to route again
+# The signal nets of those markers, to route again. Where a marker names a clock net beside another, the other
+# goes alone, since a clock net routed again moves the clock's arrival at every sink of its leaf.
 proc violation_nets {report} {
+  set block [ord::get_db_block]
   set names {}
-  foreach sources [dict values [two_net_markers $report]] {
-    foreach name $sources {
-      if {$name ni {VDD VSS} && $name ni $names} {
+  foreach sources [dict values [routing_markers $report]] {
+    set sources [lmap name $sources {expr {$name in {VDD VSS} ? [continue] : $name}}]
+    set signals [lmap name $sources {
+      set net [$block findNet $name]
+      expr {$net ne "NULL" && [$net getSigType] eq "CLOCK" ? [continue] : $name}
+    }]
+    foreach name [expr {[llength $signals] ? $signals : $sources}] {
+      if {$name ni $names} {
         lappend names $name
       }
     }
@@ -557,14 +566,20 @@ proc split_clock_leaf {driver} {
 # layers does, since spacing holds within a layer. Obstructions weigh on the router's memory: lane-19's session
 # held 1,238,092 of them on every layer and peaked at 37.9 GB, and lane-24's 2,333,102 took it past 49 GB, where
 # the kernel stopped it. Access points that the database kept made the router crash while writing its own back, so
-# they go first.
+# they go first. A held net gets its guides back with its wire, since the router routes no net without guides:
+# top-33's round cleared them, and the 116 nets whose wires its next pass removed stayed unrouted, open at
+# sign-off. A net to route without guides is named, and the round's check counts it open.
 proc route_unrouted_nets {args} {
   set block [ord::get_db_block]
   set bin [$block micronsToDbu 1.0]
   array set near {}
   array set via_layers {}
+  set unguided {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unguided [$net getName]
+    }
     foreach guide [$net getGuides] {
       set box [$guide getBox]
       set layer [[$guide getLayer] getName]
@@ -630,6 +645,11 @@ proc route_unrouted_nets {args} {
     }
     odb::dbWire_destroy $wire
     # the router takes a special net's guides for a net of its own and stops (DRT-0218)
+    set guides([$net getName]) [lmap guide [$net getGuides] {
+      set box [$guide getBox]
+      list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
+    }]
     $net clearGuides
     $net setSpecial
     lappend held $net
@@ -643,6 +663,9 @@ proc route_unrouted_nets {args} {
     }
   }
   puts "eco: [llength $held] routed nets held, $specials shapes as special wires and [llength $obstructions] as obstructions"
+  if {[llength $unguided]} {
+    puts "eco: [llength $unguided] nets to route have no guides and stay unrouted: [lrange $unguided 0 9]"
+  }
 
   try {
     detailed_route {*}$args
@@ -658,6 +681,13 @@ proc route_unrouted_nets {args} {
         odb::dbWire_destroy $wire
       }
       [odb::dbWire_create $net] append [[$stash findNet [$net getName]] getWire]
+      # a new guide goes to the head of the net's list, and the router reads them in order
+      foreach guide [lreverse $guides([$net getName])] {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
+        set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $restored setIsJumper $jumper
+        $restored setIsConnectedToTerm $to_term
+      }
     }
     odb::dbBlock_destroy $stash
     puts "eco: [llength $held] held nets have their wires back"
@@ -667,7 +697,7 @@ proc route_unrouted_nets {args} {
 # The router's own checker over the whole block, in vertical strips that overlap by a micron, since over the
 # whole lane at once it reached 44.5 GB and the kernel stopped it. The strips' reports are joined into one in the
 # router's format, and their markers removed from the database again. Returns the count that sign-off's routing
-# check would take, the markers between two nets.
+# check would take (routing_markers).
 proc check_routing {report {strips 8}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -688,9 +718,42 @@ proc check_routing {report {strips 8}} {
     file delete $report.$strip
   }
   close $joined
-  set between [dict size [two_net_markers $report]]
-  puts "eco: $count markers in $report, $between of them between two nets"
+  set between [dict size [routing_markers $report]]
+  puts "eco: $count markers in $report, $between of them that sign-off counts"
   return $between
+}
+
+# Signal nets that the round leaves open: those with two or more pins and no wire, and those whose extracted
+# resistors do not join all of their pins (scripts/spef_opens.py). Sign-off found 116 nets without a wire in
+# top-33's round, which its check had passed over. Fails when the SPEF cannot be judged.
+proc open_nets {spef} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  set output [exec python3 $::env(PROJECT_DIR)/scripts/spef_opens.py $spef]
+  if {![regexp -line {^nets \d+ open \d+$} $output]} {
+    error "eco: no verdict from spef_opens.py on $spef"
+  }
+  foreach {-> name} [regexp -all -inline -line {^open (.*)$} $output] {
+    if {$name ni $names} {
+      lappend names $name
+    }
+  }
+  puts "eco: [llength $names] open nets[expr {[llength $names] ? ": [lrange $names 0 9]" : ""}]"
+  return $names
+}
+
+# The worst slew at a register clock pin, in ps
+proc worst_clock_slew {} {
+  set worst 0.0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
 }
 
 # Parasitics of the round's result extracted from its wires, as the flow's final report takes them

@@ -19,6 +19,7 @@ read_routed_constraints $::env(ECO_SPEF)
 
 set setup_before [slack max]
 set hold_before [slack min]
+set clock_slew_before [worst_clock_slew]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
@@ -63,7 +64,8 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $unbuffered] || [llength $
 
 # route and check in sessions of their own, as on the lane
 set lines [list "setup before [format %.1f $setup_before] ps" "hold before [format %.1f $hold_before] ps" \
-  "unbuffered ports before [llength $unbuffered]" "drivers over $eco_data_slew_ps ps before [llength $slow_drivers]"]
+  "clock slew before [format %.1f $clock_slew_before] ps" "unbuffered ports before [llength $unbuffered]" \
+  "drivers over $eco_data_slew_ps ps before [llength $slow_drivers]"]
 if {$edits} {
   lappend lines "cells added [expr {[llength [$block getInsts]] - $count_before}]" \
     "setup estimate after repair [format %.1f $setup_estimate] ps" "hold estimate after repair [format %.1f $hold_estimate] ps"
