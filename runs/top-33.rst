@@ -132,3 +132,36 @@ are given for what they are:
 
 The top's ECO database (``make top-image``), with the four lanes drawn as their abstracts on either side of the
 spine and the above-line memory in the spine.
+
+Where the round's open nets came from
+-------------------------------------
+
+Read in a later session from the round's own databases (``build/top_flow/results/asap7/sefton_cclm/eco``), with
+OpenROAD sessions that count nets and guides; no route ran for it on the top. The round's last database holds 116
+signal nets with two or more pins and no wire, and they are sign-off's 116: its SPEF has no ``*D_NET`` for them.
+None of them has a global-route guide, and the database that the third route started from held the same 116
+without wires or guides, beside 40,491 routed nets that had lost their guides and 22 that kept them.
+
+The route session makes every routed net special to hold it, and cleared its guides, since the router would take
+a special net's guides for a net of its own. The detailed router routes no net without guides. The second pass
+removed the wires of both nets of each marker of the first check, so each net that the first route had held lost
+its wire with no guide left to route it by, and stayed open through the second and third routes. The marker nets
+were of every kind, which is why the open nets are port nets, placement buffers and register-block nets.
+
+Nineteen of the 116 are clock nets: 14 leaves, two branches, a gated clock, an alignment buffer's net and
+``net9916``, driven by ``wire9918`` on the clock path of ``u_collect_recon/g_lane_queue[3].u_queue/count[2]``.
+Timed without its wire, that register's clock arrived about 55 ps early, which accounts for the second check's
+-53.1 ps setup.
+
+The check of the short: the router's checker reported it as two ``Short`` markers between
+``u_south_station/_0147_`` and the instance ``scan_lockup_chain3_lane3``. A marker that names one net and a cell was
+not counted by the round's check; with it counted, the last check reads 3 markers instead of 1.
+
+The mend (d3476cb) gives each held net its guides back with its wire, counts
+open nets and shorts to cells in the check, routes again only the signal net of a marker that names a clock net,
+and copies the round's database only where the check keeps it. It was run on the flow's sample design ``gcd``: with
+every 25th signal net unrouted and routed by the session, then 22 nets unrouted again (17 that the first session
+held and 5 that it routed) and routed by a second session, the second session left 17 nets without a wire before
+the mend and none after it. On top-33's round database and reports the new counts read 116 open nets and 3
+markers, so its check would have written ``keep: no`` and left the routed top in place. The round has not run again
+on the top.

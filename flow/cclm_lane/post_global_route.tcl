@@ -16,8 +16,9 @@ report_worst_slack -min
 
 global_route -start_incremental
 
-# the scan stitch after the tree leaves scan ports on their chains' end flops, past the port buffers
-buffer_ports [unbuffered_ports] [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
+# The scan stitch after the tree leaves scan ports on their chains' end flops, past the port buffers. The buffer is
+# the platform's smallest (MIN_BUF_CELL_AND_PORTS), which the flow does not pass to this stage.
+buffer_ports [unbuffered_ports] BUFx2_ASAP7_75t_L
 
 # Clock drivers as the ECO round takes them: every memory's leaf driver, and every leaf over 60 ps at the
 # session's slowest corner, get the largest buffer, and a leaf that has it already is split in two.
