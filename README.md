@@ -6,7 +6,7 @@ Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 V
 
 The picture is the top's ECO database of run top-33, 329.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine and the above-line memory in the spine.
 
-**Status: not signed off.** The RTL was frozen at ced6ddb, with four changes since that the specification lists in its opening section. The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. The lane was last built from the committed files as lane-25 (every figure of lane-23 and lane-24, its detailed route ending without a violation) and signed off without an ECO round: SIGNOFF OPEN, 23 checks pass, open on size, slack, clocks, electrical and the IR drop (1.26% against the lane's 1.0% share), whose cause is now traced to a rail end fed by one strap beside the neighbour store's halo with clock cells at its free end (runs/lane-25). The top on the RTL of 0545a8d was built again on lane-25's routed views as top-33, with every figure of top-32 through its clean detailed route, and its ECO round ran to its end for the first time on this layout (route peak 43.2 GB) but left 116 open nets and one short, which its own check does not count; the top's sign-off on that database is SIGNOFF FAIL on routing, lvs and parasitics, with setup -53.1 ps and hold -18.9 ps (runs/top-33). Neither level is signed off. The README's figures stand as of the commit that adds runs/top-33, each with the run that made it.
+**Status: not signed off.** The RTL was frozen at ced6ddb, with four changes since that the specification lists in its opening section. The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. The last lane signed off is lane-25 (SIGNOFF OPEN, 23 checks pass, open on size, slack, clocks, electrical and the IR drop, 1.26% against the lane's 1.0% share, from a rail end fed by one strap beside a memory's halo; runs/lane-25). The lane is being laid out again as lane-26 with a second set of M5 straps, which puts every rail end within 2.6 um of a strap's via, and a repair on global-route parasitics before its detailed route that buffers the scan ports and repairs slew, clock drivers, setup and hold; its detailed route was stopped at the end of the session during its fourth iteration, with 818 violations left at 90% of it, where lane-25's had 77 after it, so lane-26 has no routed database, views or sign-off (runs/lane-26). The top on the RTL of 0545a8d was built on lane-25's routed views as top-33, whose ECO round left 116 open nets and one short; sign-off on that database is SIGNOFF FAIL on routing, lvs and parasitics, with setup -53.1 ps and hold -18.9 ps (runs/top-33). The cause, held nets that lost their guides and could not be routed again, is traced and mended in the flow (d3476cb), whose check now counts open nets and shorts to cells and whose targets keep the routed database unless the round leaves it no worse; the mended round has not run on either level. Neither level is signed off. The README's figures stand as of the commit that adds runs/lane-26, each with the run that made it.
 
 ## Targets and measured results
 
@@ -32,7 +32,7 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 | scan shift through every chain | passes | passes at both levels on the routed netlists (the lane's four chains of 4,037 and 4,038 flops; the top's chains 0 to 3 through the four lanes and chains 4 and 5 of 6,644 and 6,645 flops) | `make scan-sim` on lane-24 and top-28 |
 | four-state simulation after reset | no control output unknown | passes at both levels on the routed netlists | `make four-state` on lane-24 and top-28 |
 | flat timing over both levels | every lane port on its budget in all four placements | 475 port figures miss: the lanes' `scan_in` in func behind the lockup latches (up to 186 ps over at SS, which top-28's tree stage answers) and the hold of the lanes' outputs outside the lane (up to -35.6 ps at FF) | flat-03 (lane-16 in top-23) |
-| static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 1.26% VDD, 1.08% VSS at a clock leaf on a rail end fed from one strap, over its share (lane-24, lane-25; 0.63% VDD on lane-17, with no clock cell at such an end); top 2.12% VDD at `u_lane1`'s pins (top-33), 2.13% VDD and 1.43% VSS (top-28); summed 3.39% VDD over the 3%, 2.51% VSS on lane-24 with top-28 | lane-25, top-28, top-33 (`scripts/check_ir_sum.py` not run on lane-25 with top-33) |
+| static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 1.26% VDD, 1.08% VSS at a clock leaf on a rail end fed from one strap, over its share (lane-24, lane-25; 0.63% VDD on lane-17, with no clock cell at such an end); top 2.12% VDD at `u_lane1`'s pins (top-33), 2.13% VDD and 1.43% VSS (top-28); summed 3.39% VDD over the 3%, 2.51% VSS on lane-24 with top-28; lane-26's grid, with a strap every 2.7 um, has not been routed or checked | lane-25, top-28, top-33 (`scripts/check_ir_sum.py` not run on lane-25 with top-33) |
 
 ## What is closed
 
@@ -45,13 +45,14 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 - The project's own checks: SLVT share, lane utilization, channels, pin order, register-stage latencies and the IR sum (`make checks`, each shown failing on a doctored input by `make checks-doctored`), the scan shift and four-state simulations (`make scan-sim`, `make four-state`, shown failing by `make scan-doctored`), flat timing (`make flat-timing`), and `make signoff`, which chains the rebuild, sign-off and all of these.
 - Gate-level runs of both benches pass from every start (gatesim-01). The rtl check's register differences on the lane were names that synthesis moved (rtl-01). The lane's port budgets come from flat timing (flat-01, a874810), and the scan ports' from the lockup latches' timing (1329e7a).
 - Design changes since the first pass, each with its run record: the lane's memories upright with pins east (F14, lane-15), its tree balancing (clock-01) and the scan restitch along the finished tree (485bf7d, lane-15), the above-line arbiter behind registers (F13, top-16), the 58 um spine (F16, top-23), the lockup latches on the ungated clock net (F17, top-28), the top's rows clear of the south edge (010115d, top-28), hold repair with the kit's delay cells (b826e28), the cut of `scan_en`'s setup in the tree stage (2c16b4b, lane-22) and in placement (d6bed5d, lane-23), and the dispatcher's join decision from whichever input shows the next block first, the rows of a joined picture and the output flags in a core reset (0545a8d, each with a run of the top testbench that fails without it), and the top's tree stage aiming the groups of input registers half a stage before the expected mean arrival (a478aa6, top-32).
-- The ECO round: repair, route and check as sessions of their own (5a68295), with every routed net held and the wires near the nets to route given as obstructions (7f7c995), on the guides' own layers only since 2615369, and a wire estimate for every net whose pins the round changes (70316a2).
+- The ECO round: repair, route and check as sessions of their own (5a68295), with every routed net held and the wires near the nets to route given as obstructions (7f7c995), on the guides' own layers only since 2615369, and a wire estimate for every net whose pins the round changes (70316a2). Since d3476cb a held net keeps its guides, so that a later pass can route it again; the check counts open nets (`scripts/spef_opens.py`, with its tests) and shorts between a net and a cell as sign-off does; a marker that names a clock net routes only the other net again; and the round's database replaces the routed one only where the check keeps it, with no marker, no open net and setup, hold, clock slew and port buffers no worse than before. Traced on top-33's round, whose 116 open nets were nets held by its first route and left without wires or guides by the second (runs/top-33); the mended round has run on the flow's sample design `gcd` only.
 
 ## What is open
 
-- The top's ECO round (top-33) leaves 116 open nets and a short between ``scan_lockup_chain3_lane3`` and ``u_south_station/_0147_``, found by sign-off's routing, lvs and parasitics checks; the round's check counts only the router's markers between two nets, so it passed over them. Its second route also moved the clock of the recon collector's queue of lane 3 about 55 ps earlier (setup -7.0 ps after the first route, -53.1 ps after the second). Neither cause has been traced. The routed top before the round had no router violation but has not been signed off.
-- The lane's IR drop: the grid feeds each row end beside a memory's halo or the lane's edge from one M5 strap up to 4.9 um away; a strap or ring at such ends needs a new floorplan and a lane layout, not yet tried (runs/lane-25).
-- The lane's sign-off on lane-25 (SIGNOFF OPEN; the same figures as lane-24's): setup -36.6 ps at SS (108 endpoints, transpose B's write data and the vertical engine's accumulators), hold -13.7 ps at FF (15 endpoints), 65 pins over the slew limit at SS and 7 scan ports without a buffer, register clock slew 89.7 ps at TT on 30 pins, the IR drop (1.26% VDD against 1.0%, at a clock leaf on a rail end fed from one side) and the size limit (signoff/pending, runs/lane-25). The memory clocks on lane-24's extraction lie within 9 ps before and 18 ps after the registers' mean, so lane-22's window on transpose A's write data is not in this layout (runs/lane-24).
+- The top's ECO round has not run again since its mend (d3476cb). On top-33 it left 116 open nets, among them 19 clock nets whose missing wires made the recon collector's queue of lane 3 see its clock about 55 ps early (setup -53.1 ps), and a short between `scan_lockup_chain3_lane3` and `u_south_station/_0147_`; build/sefton_cclm holds that round's database, which the mended targets would not have copied. The routed top before the round had no router violation but has not been signed off.
+- lane-26's detailed route: stopped in its fourth iteration at the end of the session, after 3 h 49 min at 14 threads with a peak of 44.6 GB, and with more violations than lane-25's after each iteration (2,941 against 1,951 after the third); whether it ends clean within the flow's cap of iterations is not known. It needs the machine to itself (runs/lane-26).
+- The lane's IR drop: lane-25's grid fed each row end beside a memory's halo or the lane's edge from one M5 strap up to 4.9 um away (runs/lane-25). lane-26 lays out a second set of M5 straps, which puts every rail end of its floorplan within 2.6 um of a strap's via; its IR check has not run, so the lane's share and the sum with the top are not yet measured on it (runs/lane-26).
+- The lane's last sign-off, on lane-25 (SIGNOFF OPEN; the same figures as lane-24's): setup -36.6 ps at SS (108 endpoints, transpose B's write data and the vertical engine's accumulators), hold -13.7 ps at FF (15 endpoints), 65 pins over the slew limit at SS and 7 scan ports without a buffer, register clock slew 89.7 ps at TT on 30 pins, the IR drop (1.26% VDD against 1.0%, at a clock leaf on a rail end fed from one side) and the size limit (signoff/pending, runs/lane-25). The memory clocks on lane-24's extraction lie within 9 ps before and 18 ps after the registers' mean, so lane-22's window on transpose A's write data is not in this layout (runs/lane-24). lane-26 repairs slew at a 10% margin, the clock drivers and setup on global-route parasitics, with one hold pass, and buffers the scan ports, before its detailed route; it has not been signed off (runs/lane-26).
 - The lane's ECO round has not run on the current lane. Its repair session ran on lane-24 (setup +0.1 ps and hold +4.2 ps in its own view, an estimate of -93.8 ps and +8.0 ps on the changed nets), but its route session, which holds every routed net as special wires and the wires near the nets to route as obstructions, grew past 49 GB and was killed at 14 and at 8 threads. The route session now takes only the held shapes on a guide's own layer as obstructions (2615369); on the top that route still peaked at 43.2 GB (top-33), against about 44.6 GB before (top-32), so the lane's is not expected to fit the machine's 47 GB. A try of the lane's repair session capped at 16 GB beside the top was stopped by the cap (runs/lane-25).
 - The top on the RTL of 0545a8d, built again on lane-25's routed views with the tree stage of a478aa6 (top-33, the figures of top-32 through its detailed route): besides the ECO round's opens and short above, its sign-off on the ECO database misses setup (-53.1 ps at SS), hold (-18.9 ps at FF), register clock slew at TT on 4 pins at the lockup latches, the VDD drop at the lanes' pins (2.12% against the top's 2.0% share; no grid change over the lanes tried) and the lanes' scan inputs behind the lockup latches in the equivalence and rtl checks; port register skew and electrical now pass. `make top-abstract` wrote its views from that database. The constraints that this sign-off timed carry the 20 ps clk-to-aclk pin skew (integration notes, Clocks, resets and test). The DRC deck has not run on this layout and has never finished at the top (about 272 of 368 windows judged on top-28).
 - Port paths at the top are timed from a reference register whose clock path earns no common-path credit, so derating takes about 60 ps at FF and 95 ps at SS from every port's window on a tree of about 830 ps. The chroma input's skid registers have no window left, and hold cells there would cost setup one for one (runs/top-28). top-28 was routed on lane-16's views and signed off on lane-17's, whose clock tree paths differ by under 2 ps.
@@ -60,7 +61,7 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 - Mutant survivors (runs/mutants-01): lane 2 and top 4. Four change no output by the arguments in the record; the recon collector's inverted block flag moves only the cycle in which an input beat is taken, which no data check sees; the downsampler's line flag stuck at 1 is caught by the lane testbench, but its top case would take about 96,000 more cycles.
 - No testbench run at `SCORE_WIDTH` 8 in the suite (review row R13 rests on run lane-width).
 - Near copies still to merge: the two register-file wrappers and their memory models, the quantizer's and dequantizer's carry-save rows, the benches' random, verdict and file-reading routines, and the block that arms the RTL assertions after the first long reset. They were left at RTL freeze, because a change would move the mutant draw and the lane's netlist.
-- CI took 1,437 s on a clean clone at 90967ac beside the top's detailed route and final stage (9 steps passed; later commits change only records, the README and signoff/pending's reasons), 1,247 s at 9ae484c beside the lane's synthesis and placement at 8 threads (its lane placement step 1,102 s), 786 s at 1ba00de beside the lane's placement, 1,256 s at c9a2004 beside the lane's final stage (its lane placement step 1,078 s), 1,619 s at 0545a8d beside the lane's detailed route at 14 threads, and 1,281 s at a484003 beside the top's placement (9 steps passed each time), against the 20 minutes aimed at; the lane's synthesis and placement lie on its critical path (1,433 s at 0545a8d). The lane's bench runs take about 28 s together on an idle machine (runs/bench-02). The top's nine runs simulate 319,629 cycles and took 50 s together beside a lane route at 0545a8d, against the 40 s aimed at; they have not been timed on an idle machine.
+- CI took 1,279 s on a clean clone at d3476cb beside the lane's placement and tree stage at 8 threads (9 steps passed; later commits change the lane's hook after global routing, which CI does not run, records, the README and signoff/pending's reasons), 1,437 s at 90967ac beside the top's detailed route and final stage, 1,247 s at 9ae484c beside the lane's synthesis and placement at 8 threads (its lane placement step 1,102 s), 786 s at 1ba00de beside the lane's placement, 1,256 s at c9a2004 beside the lane's final stage (its lane placement step 1,078 s), 1,619 s at 0545a8d beside the lane's detailed route at 14 threads, and 1,281 s at a484003 beside the top's placement (9 steps passed each time), against the 20 minutes aimed at; the lane's synthesis and placement lie on its critical path (1,433 s at 0545a8d). The lane's bench runs take about 28 s together on an idle machine (runs/bench-02). The top's nine runs simulate 319,629 cycles and took 50 s together beside a lane route at 0545a8d, against the 40 s aimed at; they have not been timed on an idle machine.
 
 ## Tools
 
@@ -68,7 +69,7 @@ The project needs these installed tools: the machine's `signoff` command (the pr
 
 ## Use
 
-The test command is `make ci`. It runs the model's tests, the transform's unit bench, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its gate (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check, and `signoff run --early` on the placed lane and on the top's synthesized netlist.
+The test command is `make ci`. It runs the Python tests (the model's, and those of the ECO round's open-net test on small SPEF files), the transform's unit bench, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its gate (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check, and `signoff run --early` on the placed lane and on the top's synthesized netlist.
 
 Other targets: `make synth|floorplan|gplace|place|cts|groute|route|final|eco|lane-abstract` for the lane, `make top-place|top-final|top-eco|top-abstract|top-check|top-timing|top-signoff` for the top, `make checks`, `make scan-sim|four-state LEVEL=...`, `make flat-timing`, `make signoff` (hours, outside CI), `make cases` (regenerates tests/cases/) and `make pinlist`.
 
