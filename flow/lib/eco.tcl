@@ -555,6 +555,18 @@ proc split_clock_leaf {driver} {
   return $buffer
 }
 
+# Signal nets with two or more pins and no wire, the nets that a route has yet to route
+proc unwired_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # The detailed route of the nets without wires, with every routed net held. The router's own iterations route
 # every net of a routed block again whatever changed (on the routed lane, for 16 changed nets as slowly as for
 # 3,140), and its incremental ripup mode visits the whole block and crossed the others' wires (lane-18: 70 minutes
@@ -574,12 +586,9 @@ proc route_unrouted_nets {args} {
   set bin [$block micronsToDbu 1.0]
   array set near {}
   array set via_layers {}
-  set unguided {}
+  set unguided [lmap net [unwired_nets] {expr {[llength [$net getGuides]] ? [continue] : [$net getName]}}]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend unguided [$net getName]
-    }
     foreach guide [$net getGuides] {
       set box [$guide getBox]
       set layer [[$guide getLayer] getName]
@@ -727,13 +736,7 @@ proc check_routing {report {strips 8}} {
 # resistors do not join all of their pins (scripts/spef_opens.py). Sign-off found 116 nets without a wire in
 # top-33's round, which its check had passed over. Fails when the SPEF cannot be judged.
 proc open_nets {spef} {
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend names [$net getName]
-    }
-  }
+  set names [lmap net [unwired_nets] {$net getName}]
   set output [exec python3 $::env(PROJECT_DIR)/scripts/spef_opens.py $spef]
   if {![regexp -line {^nets \d+ open \d+$} $output]} {
     error "eco: no verdict from spef_opens.py on $spef"
