@@ -25,8 +25,8 @@ Grid
 ----
 
 A second set of M5 straps at the same 5.4 um pitch, offset by half of it, gives each net a strap every 2.7 um
-(flow/cclm_lane/pdn.tcl). A script that finds, for each row end, its nearest M2-to-M5 via (uncommitted, run on
-the floorplan databases) read:
+(flow/cclm_lane/pdn.tcl). ``scripts/rail_ends.tcl``, which finds for each row end its nearest M2 via up to the
+straps, read on lane-25's final database and lane-26's floorplan database:
 
 .. list-table:: Rail ends and their nearest strap via, on the floorplan
    :header-rows: 1
@@ -45,9 +45,10 @@ the floorplan databases) read:
      - 2.54 um (west ends beside a memory's halo at x = 73.98 um)
 
 Under the same load per micron, the free end of a rail 2.5 um past its last via drops as much as the middle of a
-rail between two vias 5 um apart, close to the interior of the old grid (5.4 um). Before the run, the same global route on lane-25's tree-stage database with each grid
-(4 threads, the flow's layer adjustments) read no overflow with either, 4.5% fewer M3 tracks and 6.1% fewer M5
-tracks with two sets, and 805,876 um against 798,578 um of wire.
+rail between two vias 5 um apart, close to the interior of the old grid (5.4 um). Before the run, a session outside
+the flow (not committed) took lane-25's tree-stage database, laid each grid on it and ran the global route with
+the flow's layer adjustments at 4 threads: no overflow with either, 4.5% fewer M3 tracks and 6.1% fewer M5 tracks
+with two sets, and 805,876 um against 798,578 um of wire.
 
 Repair after global routing
 ---------------------------
@@ -116,16 +117,16 @@ The detailed route started at 16:29 at 14 threads. Its iterations, beside lane-2
    eolKeepOut           0    756    132      0    168      0     39      0      0
 
 The route was stopped in its fourth iteration (3 h 49 min after it started), so that the session's work could land
-within its time; the flow's cap allows one more iteration after it. lane-26 therefore
-has no routed database, no views and no sign-off. Its global-route database (``build/cclm_lane/groute.odb`` and
+within its time; the flow's cap allows one more iteration after it. lane-26 therefore has no routed database, no
+views and no sign-off. Its global-route database (``build/cclm_lane/groute.odb`` and
 the flow's ``5_1_grt.odb``) is the starting point of the next route, which needs the machine to itself for its
 44.6 GB.
 
 The second strap set and the hook left the router more to mend than lane-25's route had: 16% more violations after
 the first iteration and 44% and 51% more after the second and third, most of them on M2 and M3 (end-of-line
 keep-outs on M2, spacing on M3). The straps' via stacks take tracks on those layers; whether they are the cause
-has not been checked against the places of the markers. Whether the route still ends without
-a violation within the flow's cap of iterations is not known.
+has not been checked against the places of the markers. Whether the route still ends without a violation within
+the flow's cap of iterations is not known.
 
 .. image:: lane-26-groute.png
    :width: 50%

@@ -6,7 +6,7 @@ Sefton-CCLM is the cross-component linear-model (CCLM) chroma search of a 4K60 V
 
 The picture is the top's ECO database of run top-33, 329.1 x 539.5 um, with the lanes drawn as their abstracts on either side of the spine and the above-line memory in the spine.
 
-**Status: not signed off.** The RTL was frozen at ced6ddb, with four changes since that the specification lists in its opening section. The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. The last lane signed off is lane-25 (SIGNOFF OPEN, 23 checks pass, open on size, slack, clocks, electrical and the IR drop, 1.26% against the lane's 1.0% share, from a rail end fed by one strap beside a memory's halo; runs/lane-25). The lane is being laid out again as lane-26 with a second set of M5 straps, which puts every rail end within 2.6 um of a strap's via, and a repair on global-route parasitics before its detailed route that buffers the scan ports and repairs slew, clock drivers, setup and hold; its detailed route was stopped at the end of the session during its fourth iteration, with 818 violations left at 90% of it, where lane-25's had 77 after it, so lane-26 has no routed database, views or sign-off (runs/lane-26). The top on the RTL of 0545a8d was built on lane-25's routed views as top-33, whose ECO round left 116 open nets and one short; sign-off on that database is SIGNOFF FAIL on routing, lvs and parasitics, with setup -53.1 ps and hold -18.9 ps (runs/top-33). The cause, held nets that lost their guides and could not be routed again, is traced and mended in the flow (d3476cb), whose check now counts open nets and shorts to cells and whose targets keep the routed database unless the round leaves it no worse; the mended round has not run on either level. Neither level is signed off. The README's figures stand as of the commit that adds runs/lane-26, each with the run that made it.
+**Status: not signed off.** The RTL was frozen at ced6ddb, with four changes since that the specification lists in its opening section. The lane's outline is fixed at 135.54 x 248.67 um and the top's is 329.1 x 539.5 um. The lane's last sign-off ran on lane-25 (SIGNOFF OPEN, 23 checks pass, open on size, slack, clocks, electrical and the IR drop, 1.26% against the lane's 1.0% share, from a rail end fed by one strap beside a memory's halo; runs/lane-25). The lane is being laid out again as lane-26 with a second set of M5 straps, which puts every rail end within 2.6 um of a strap's via, and a repair on global-route parasitics before its detailed route that buffers the scan ports and repairs slew, clock drivers, setup and hold; its detailed route was stopped at the end of the session during its fourth iteration, with 818 violations left at 90% of it, where lane-25's had 77 after it, so lane-26 has no routed database, views or sign-off (runs/lane-26). The top on the RTL of 0545a8d was built on lane-25's routed views as top-33, whose ECO round left 116 open nets and one short; sign-off on that database is SIGNOFF FAIL on routing, lvs and parasitics, with setup -53.1 ps and hold -18.9 ps (runs/top-33). The cause, held nets that lost their guides and could not be routed again, is traced and mended in the flow (d3476cb), whose check now counts open nets and shorts to cells and whose targets keep the routed database unless the round leaves it no worse; the mended round has not run on either level. Neither level is signed off. The README's figures stand as of the commit that adds runs/lane-26, each with the run that made it.
 
 ## Targets and measured results
 
