@@ -61,7 +61,7 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 - Mutant survivors (runs/mutants-01): lane 2 and top 4. Four change no output by the arguments in the record; the recon collector's inverted block flag moves only the cycle in which an input beat is taken, which no data check sees; the downsampler's line flag stuck at 1 is caught by the lane testbench, but its top case would take about 96,000 more cycles.
 - No testbench run at `SCORE_WIDTH` 8 in the suite (review row R13 rests on run lane-width).
 - Near copies still to merge: the two register-file wrappers and their memory models, the quantizer's and dequantizer's carry-save rows, the benches' random, verdict and file-reading routines, and the block that arms the RTL assertions after the first long reset. They were left at RTL freeze, because a change would move the mutant draw and the lane's netlist.
-- CI took 1,279 s on a clean clone at d3476cb beside the lane's placement and tree stage at 8 threads (9 steps passed; later commits change the lane's hook after global routing, which CI does not run, records, the README and signoff/pending's reasons), 1,437 s at 90967ac beside the top's detailed route and final stage, 1,247 s at 9ae484c beside the lane's synthesis and placement at 8 threads (its lane placement step 1,102 s), 786 s at 1ba00de beside the lane's placement, 1,256 s at c9a2004 beside the lane's final stage (its lane placement step 1,078 s), 1,619 s at 0545a8d beside the lane's detailed route at 14 threads, and 1,281 s at a484003 beside the top's placement (9 steps passed each time), against the 20 minutes aimed at; the lane's synthesis and placement lie on its critical path (1,433 s at 0545a8d). The lane's bench runs take about 28 s together on an idle machine (runs/bench-02). The top's nine runs simulate 319,629 cycles and took 50 s together beside a lane route at 0545a8d, against the 40 s aimed at; they have not been timed on an idle machine.
+- CI took 1,279 s on a clean clone at d3476cb beside the lane's placement and tree stage at 8 threads (9 steps passed; later commits change the lane's hook after global routing and one procedure of the ECO round's scripts, which CI does not run, add a measuring script that CI does not run, and change records, the README and signoff/pending's reasons), 1,437 s at 90967ac beside the top's detailed route and final stage, 1,247 s at 9ae484c beside the lane's synthesis and placement at 8 threads (its lane placement step 1,102 s), 786 s at 1ba00de beside the lane's placement, 1,256 s at c9a2004 beside the lane's final stage (its lane placement step 1,078 s), 1,619 s at 0545a8d beside the lane's detailed route at 14 threads, and 1,281 s at a484003 beside the top's placement (9 steps passed each time), against the 20 minutes aimed at; the lane's synthesis and placement lie on its critical path (1,433 s at 0545a8d). The lane's bench runs take about 28 s together on an idle machine (runs/bench-02). The top's nine runs simulate 319,629 cycles and took 50 s together beside a lane route at 0545a8d, against the 40 s aimed at; they have not been timed on an idle machine.
 
 ## Tools
 
