@@ -65,3 +65,4 @@ top-32,sefton_cclm,a478aa6,detailed route on lane-24 routed views (tree stage of
 lane-25,cclm_lane,9ae484c,final and full sign-off (rebuilt from the committed files of 609bbc7 on a machine of lane-23 speed; every printed figure equals lane-24: 3582 hold buffers and 801802 um after global route and 27562 2859 1951 77 and 0 violations and 600754 um after the detailed route at 14 threads in 3 h 51 min; final stage and views written with lane-23 worst slacks; no ECO round; sign-off in the next session OPEN on size and ir and slack and clocks and electrical as lane-24),-36.6,,-13.7,0,0,16135.9,54.0
 top-33,sefton_cclm,fc13391,ECO round and sign-off on lane-25 routed views (every figure of top-32 through the detailed route: 615671 um global route with no overflow and 15585 to 0 violations and 530229 um; ECO route peak 43.2 GB; check after three routes setup -53.1 ps and hold -18.9 ps with 1 marker; sign-off FAIL on routing and lvs and parasitics: 116 open nets and 1 short left by the ECO round),-53.1,,-18.9,0,2,,
 lane-26,cclm_lane,4b3fd45,detailed route stopped in its fourth iteration at the end of the session (second M5 strap set and repair hook after global route: 811042 um global route with no overflow and 2 cells at overflow 1 after the hook; 7 ports buffered and 17 clock drivers upsized and 408 hold buffers; worst slacks on the global-route estimate at SS; router violations 32024 4117 2941 and 818 at 90% of the fourth),-44.1,,2.7,2,,,
+lane-27,cclm_lane,2d59c24,final and full sign-off (rebuilt on a new machine from the committed files of lane-26's flow; every figure of lane-26 through its third route iteration; router violations 32024 4117 2941 146 and 10 at the cap of five iterations in 2 h 2 min at 14 threads; route mend session stopped on DRT-1231; sign-off FAIL on routing and lvs with 9 markers and 2 shorts; ir 0.58% VDD and 0.64% VSS and electrical pass; open on size and slack and clocks),-46.7,-364.6,3.3,0,9,16202,54.1

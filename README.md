@@ -17,9 +17,9 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 | throughput | at most 640 cycles per Cb/Cr pair per lane | 599.8 (lane testbench), 602.7 (top testbench, slowest lane with all four lanes busy) | workload runs at b4aad14 and 0240d56 (bench-02) |
 | recon-to-fit loop | at most 13 cycles | 12 (RTL assertions; 10 register stages and 2 shared-datapath cycles counted on the netlist) | `scripts/check_latency.py` on lane-05 |
 | spine latency, each way | at most 5 cycles | 4 for lanes 0 and 2, 5 for lanes 1 and 3 (RTL assertions and the netlist count) | `scripts/check_latency.py` on top-03 |
-| setup at SS, lane | 0 at sign-off | -36.6 ps (108 endpoints, into transpose B's write data) on the routed lane without an ECO round (lane-24); -76.7 ps before any ECO round on lane-22; -21.2 ps after the first ECO round (lane-17) | lane-17, lane-22, lane-24 |
+| setup at SS, lane | 0 at sign-off | -46.7 ps (24 endpoints, into transpose B's write data) on the routed lane without an ECO round (lane-27); -36.6 ps on lane-24; -21.2 ps after the first ECO round (lane-17) | lane-17, lane-24, lane-27 |
 | setup at SS, top | 0 at sign-off | -25.5 ps (72 endpoints, the above-line memory's error counters) before any ECO round | top-28 |
-| hold at FF | 0 | lane -13.7 ps in both modes (15 endpoints) without an ECO round (lane-24); -4.7 ps after the first ECO round (lane-17); top -12.6 ps in both modes (157 endpoints, the chroma input's skid registers and the south station into the collectors' queues) | lane-17, lane-24, top-28 |
+| hold at FF | 0 | lane +3.3 ps in both modes without an ECO round, with the repair after global routing (lane-27); -13.7 ps without it (lane-24); top -12.6 ps in both modes (157 endpoints, the chroma input's skid registers and the south station into the collectors' queues) | lane-24, lane-27, top-28 |
 | lane size | at most 78,000 synthesized cells (1.5 times the specification's 52,000) | 108,061 synthesized (lane-21), 100,280 as sign-off counts them on the routed lane, buffers and ties aside (lane-22, lane-24); three attempts to reduce it missed (runs/lane-size, lane-09, runs/lane-size-3) | lane-21, lane-24 |
 | top size, own cells | at most 36,000 synthesized | 34,201 | top-16 |
 | SLVT share per level | at most 32% | lane 17.7% of 113,592 cells; top 21.7% of 40,044 cells | lane-22, top-28 (`scripts/check_slvt.py`) |
@@ -27,8 +27,8 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 | channels between lanes | at most 12 um | 10.002 um | top-28 (`make checks`) |
 | top outline | near 1.7:1 | 329.1 x 539.5 um, 1.64, with the spine widened to 58 um after RTL freeze (review row F16) | top-23 |
 | pin order | as doc/pinlist.csv | 542 pins in order on the south edge of the routed top | top-28 (`make checks`) |
-| global routing | no overflow | lane 0; top 0 after one extra iteration, 0 on lane-22's views (621,173 um) and on lane-24's routed views (615,671 um) | lane-22, top-28, top-30, top-32 |
-| detailed routing, DRC, LVS | clean | lane routing and LVS pass, and no DRC deck marker on the 73 of 364 windows that the deck judges (lane-24, lane-25); top-33's ECO database fails routing and LVS on 116 open nets and one short that its ECO round left, where its route before the round had no router violation (not signed off); top-28 routing and LVS passed; the top's DRC deck has never finished | lane-25, top-28, top-33 |
+| global routing | no overflow | lane 0 (811,042 um, lane-27); top 0 after one extra iteration, 0 on lane-22's views (621,173 um) and on lane-24's routed views (615,671 um) | lane-22, top-28, top-30, top-32 |
+| detailed routing, DRC, LVS | clean | lane routing and LVS fail on 9 markers, two of them M2 shorts, that the detailed route left at the flow's cap of five iterations (lane-27), where lane-24 and lane-25 passed; no DRC deck marker on the 73 of 364 windows that the deck judges (lane-27); top-33's ECO database fails routing and LVS on 116 open nets and one short that its ECO round left, where its route before the round had no router violation (not signed off); top-28 routing and LVS passed; the top's DRC deck has never finished | lane-27, top-28, top-33 |
 | scan shift through every chain | passes | passes at both levels on the routed netlists (the lane's four chains of 4,037 and 4,038 flops; the top's chains 0 to 3 through the four lanes and chains 4 and 5 of 6,644 and 6,645 flops) | `make scan-sim` on lane-24 and top-28 |
 | four-state simulation after reset | no control output unknown | passes at both levels on the routed netlists | `make four-state` on lane-24 and top-28 |
 | flat timing over both levels | every lane port on its budget in all four placements | 475 port figures miss: the lanes' `scan_in` in func behind the lockup latches (up to 186 ps over at SS, which top-28's tree stage answers) and the hold of the lanes' outputs outside the lane (up to -35.6 ps at FF) | flat-03 (lane-16 in top-23) |
@@ -44,15 +44,14 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 - Both levels routed to GDS and through full sign-off runs (lane-16, lane-17, top-23, top-28), with the lane's views written one corner a session (`make lane-abstract`, and `make top-abstract` for the top's, which `make signoff` runs after the top's ECO round), and flat timing over both levels on extracted parasitics (flat-01 to flat-03).
 - The project's own checks: SLVT share, lane utilization, channels, pin order, register-stage latencies and the IR sum (`make checks`, each shown failing on a doctored input by `make checks-doctored`), the scan shift and four-state simulations (`make scan-sim`, `make four-state`, shown failing by `make scan-doctored`), flat timing (`make flat-timing`), and `make signoff`, which chains the rebuild, sign-off and all of these.
 - Gate-level runs of both benches pass from every start (gatesim-01). The rtl check's register differences on the lane were names that synthesis moved (rtl-01). The lane's port budgets come from flat timing (flat-01, a874810), and the scan ports' from the lockup latches' timing (1329e7a).
-- Design changes since the first pass, each with its run record: the lane's memories upright with pins east (F14, lane-15), its tree balancing (clock-01) and the scan restitch along the finished tree (485bf7d, lane-15), the above-line arbiter behind registers (F13, top-16), the 58 um spine (F16, top-23), the lockup latches on the ungated clock net (F17, top-28), the top's rows clear of the south edge (010115d, top-28), hold repair with the kit's delay cells (b826e28), the cut of `scan_en`'s setup in the tree stage (2c16b4b, lane-22) and in placement (d6bed5d, lane-23), and the dispatcher's join decision from whichever input shows the next block first, the rows of a joined picture and the output flags in a core reset (0545a8d, each with a run of the top testbench that fails without it), and the top's tree stage aiming the groups of input registers half a stage before the expected mean arrival (a478aa6, top-32).
+- Design changes since the first pass, each with its run record: the lane's memories upright with pins east (F14, lane-15), its tree balancing (clock-01) and the scan restitch along the finished tree (485bf7d, lane-15), the above-line arbiter behind registers (F13, top-16), the 58 um spine (F16, top-23), the lockup latches on the ungated clock net (F17, top-28), the top's rows clear of the south edge (010115d, top-28), hold repair with the kit's delay cells (b826e28), the cut of `scan_en`'s setup in the tree stage (2c16b4b, lane-22) and in placement (d6bed5d, lane-23), and the dispatcher's join decision from whichever input shows the next block first, the rows of a joined picture and the output flags in a core reset (0545a8d, each with a run of the top testbench that fails without it), and the top's tree stage aiming the groups of input registers half a stage before the expected mean arrival (a478aa6, top-32), and the lane's second set of M5 straps with a repair after global routing (19149f8, 4b3fd45), which on lane-27 bring the lane's IR drop to 0.58% on VDD and 0.64% on VSS, within its 1.0% share, leave no pin over the slew limit and no scan port without a buffer, and meet hold.
 - The ECO round: repair, route and check as sessions of their own (5a68295), with every routed net held and the wires near the nets to route given as obstructions (7f7c995), on the guides' own layers only since 2615369, and a wire estimate for every net whose pins the round changes (70316a2). Since d3476cb a held net keeps its guides, so that a later pass can route it again; the check counts open nets (`scripts/spef_opens.py`, with its tests) and shorts between a net and a cell as sign-off does; a marker that names a clock net routes only the other net again; and the round's database replaces the routed one only where the check keeps it, with no marker, no open net and setup, hold, clock slew and port buffers no worse than before. Traced on top-33's round, whose 116 open nets were nets held by its first route and left without wires or guides by the second (runs/top-33); the mended round has run on the flow's sample design `gcd` only.
 
 ## What is open
 
 - The top's ECO round has not run again since its mend (d3476cb). On top-33 it left 116 open nets, among them 19 clock nets whose missing wires made the recon collector's queue of lane 3 see its clock about 55 ps early (setup -53.1 ps), and a short between `scan_lockup_chain3_lane3` and `u_south_station/_0147_`; build/sefton_cclm holds that round's database, which the mended targets would not have copied. The routed top before the round had no router violation but has not been signed off.
-- lane-26's detailed route: stopped in its fourth iteration at the end of the session, after 3 h 49 min at 14 threads with a peak of 44.6 GB, and with more violations than lane-25's after each iteration (2,941 against 1,951 after the third); whether it ends clean within the flow's cap of iterations is not known. It needs the machine to itself (runs/lane-26).
-- The lane's IR drop: lane-25's grid fed each row end beside a memory's halo or the lane's edge from one M5 strap up to 4.9 um away (runs/lane-25). lane-26 lays out a second set of M5 straps, which puts every rail end of its floorplan within 2.6 um of a strap's via; its IR check has not run, so the lane's share and the sum with the top are not yet measured on it (runs/lane-26).
-- The lane's last sign-off, on lane-25 (SIGNOFF OPEN; the same figures as lane-24's): setup -36.6 ps at SS (108 endpoints, transpose B's write data and the vertical engine's accumulators), hold -13.7 ps at FF (15 endpoints), 65 pins over the slew limit at SS and 7 scan ports without a buffer, register clock slew 89.7 ps at TT on 30 pins, the IR drop (1.26% VDD against 1.0%, at a clock leaf on a rail end fed from one side) and the size limit (signoff/pending, runs/lane-25). The memory clocks on lane-24's extraction lie within 9 ps before and 18 ps after the registers' mean, so lane-22's window on transpose A's write data is not in this layout (runs/lane-24). lane-26 repairs slew at a 10% margin, the clock drivers and setup on global-route parasitics, with one hold pass, and buffers the scan ports, before its detailed route; it has not been signed off (runs/lane-26).
+- The lane's routing and LVS (lane-27): the detailed route ends at the flow's cap of five iterations with 10 markers, 9 of which sign-off counts: two shorts and three end-of-line keep-outs on M2 between nets of the inverse transform, and four M3 spacings between signal nets and the M3 pads of VSS strap via stacks from M2 to M5. lane-26's grid doubled those stacks, and lane-26 and lane-27 had more router violations than lane-25 after every iteration. A session that routed the markers' nets again on the routed database stopped after 9 minutes on DRT-1231 at a pin that it had not touched, and was not tried again (runs/lane-27).
+- The lane's last sign-off, on lane-27 (SIGNOFF FAIL, 21 checks pass): besides routing and LVS above, setup -46.7 ps at SS (24 endpoints, transpose B's write data), register clock slew 77.9 ps at TT on 10 pins and the size limit stay open (signoff/pending). Hold (+3.3 ps at FF), slew, capacitance, the scan ports' buffers and the IR drop (0.58% VDD, 0.64% VSS) now pass. signoff/pending was brought in line with that run afterwards (the electrical and ir rows removed, routing and lvs rows added), and the run has not been repeated against it (runs/lane-27).
 - The lane's ECO round has not run on the current lane. Its repair session ran on lane-24 (setup +0.1 ps and hold +4.2 ps in its own view, an estimate of -93.8 ps and +8.0 ps on the changed nets), but its route session, which holds every routed net as special wires and the wires near the nets to route as obstructions, grew past 49 GB and was killed at 14 and at 8 threads. The route session now takes only the held shapes on a guide's own layer as obstructions (2615369); on the top that route still peaked at 43.2 GB (top-33), against about 44.6 GB before (top-32), so the lane's is not expected to fit the machine's 47 GB. A try of the lane's repair session capped at 16 GB beside the top was stopped by the cap (runs/lane-25).
 - The top on the RTL of 0545a8d, built again on lane-25's routed views with the tree stage of a478aa6 (top-33, the figures of top-32 through its detailed route): besides the ECO round's opens and short above, its sign-off on the ECO database misses setup (-53.1 ps at SS), hold (-18.9 ps at FF), register clock slew at TT on 4 pins at the lockup latches, the VDD drop at the lanes' pins (2.12% against the top's 2.0% share; no grid change over the lanes tried) and the lanes' scan inputs behind the lockup latches in the equivalence and rtl checks; port register skew and electrical now pass. `make top-abstract` wrote its views from that database. The constraints that this sign-off timed carry the 20 ps clk-to-aclk pin skew (integration notes, Clocks, resets and test). The DRC deck has not run on this layout and has never finished at the top (about 272 of 368 windows judged on top-28).
 - Port paths at the top are timed from a reference register whose clock path earns no common-path credit, so derating takes about 60 ps at FF and 95 ps at SS from every port's window on a tree of about 830 ps. The chroma input's skid registers have no window left, and hold cells there would cost setup one for one (runs/top-28). top-28 was routed on lane-16's views and signed off on lane-17's, whose clock tree paths differ by under 2 ps.
