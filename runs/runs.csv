@@ -66,3 +66,4 @@ lane-25,cclm_lane,9ae484c,final and full sign-off (rebuilt from the committed fi
 top-33,sefton_cclm,fc13391,ECO round and sign-off on lane-25 routed views (every figure of top-32 through the detailed route: 615671 um global route with no overflow and 15585 to 0 violations and 530229 um; ECO route peak 43.2 GB; check after three routes setup -53.1 ps and hold -18.9 ps with 1 marker; sign-off FAIL on routing and lvs and parasitics: 116 open nets and 1 short left by the ECO round),-53.1,,-18.9,0,2,,
 lane-26,cclm_lane,4b3fd45,detailed route stopped in its fourth iteration at the end of the session (second M5 strap set and repair hook after global route: 811042 um global route with no overflow and 2 cells at overflow 1 after the hook; 7 ports buffered and 17 clock drivers upsized and 408 hold buffers; worst slacks on the global-route estimate at SS; router violations 32024 4117 2941 and 818 at 90% of the fourth),-44.1,,2.7,2,,,
 lane-27,cclm_lane,2d59c24,final and full sign-off (rebuilt on a new machine from the committed files of lane-26's flow; every figure of lane-26 through its third route iteration; router violations 32024 4117 2941 146 and 10 at the cap of five iterations in 2 h 2 min at 14 threads; route mend session stopped on DRT-1231; sign-off FAIL on routing and lvs with 9 markers and 2 shorts; ir 0.58% VDD and 0.64% VSS and electrical pass; open on size and slack and clocks),-46.7,-364.6,3.3,0,9,16202,54.1
+top-34,sefton_cclm,2d59c24,final and sign-off without an ECO round on lane-27 routed views (rebuilt on a new machine; synthesis 34246 cells; tree mean arrival clk 860.1 ps; 619316 um global route with no overflow; router violations 15900 1945 1244 40 9 9 and 0 in 33 min at 8 threads and 533279 um; sign-off FAIL on electrical with 10 slew pins and 1 unbuffered port; routing and lvs and parasitics pass; open on slack and clocks port skew 71.5 ps and ir 2.12% and equiv and rtl and levels; IR sum with lane-27 2.71% VDD),-31.3,-239.5,-30.9,0,0,7887.1,
