@@ -169,6 +169,9 @@ The ir and electrical failures are their pending rows, under which nothing fails
 The worst setup path runs from ``u_transform/written_b[3]`` into transpose B's write data (``wdata_in[27]``), the
 endpoint group of lane-24. The own checks on the final database: utilization 54.1% (cells 16,323.7 um2 in a core
 of 134.676 x 247.590 um) and SLVT 19.2% of 112,741 cells. The scan shift and four-state simulations, the latency
-count and flat timing were not run on lane-27. After the run, signoff/pending lost its ir and electrical rows and
-gained rows for routing and lvs, and the slack and clocks rows carry lane-27's figures; sign-off has not run again
-against the changed list.
+count and flat timing were not run on lane-27.
+
+After the run, signoff/pending lost its ir and electrical rows and gained rows for routing and lvs, and the slack
+and clocks rows carry lane-27's figures. A partial run against the changed list (``--only
+electrical,ir,routing,lvs,slack,clocks,size`` at 3 jobs) read size, lvs, slack and clocks open and electrical and ir
+passing; its routing check had not finished after 23 minutes and was stopped at the end of the session.

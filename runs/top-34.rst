@@ -89,7 +89,8 @@ The IR sum, ``scripts/check_ir_sum.py`` on the two sign-off reports::
    PASS  VSS  2.059% = lane 0.636% + top 1.423% (at most 3%)
 
 signoff/pending was brought in line with this run afterwards (slack, clocks, ir, equiv, rtl and levels rows with
-top-34's figures, and an electrical row again); sign-off has not run again against it.
+top-34's figures, and an electrical row again). A partial run against the changed list (``--only
+electrical,ir,slack,clocks,equiv,rtl,levels``, 11 minutes) reads each of those seven checks open.
 
 .. image:: top-34-route.png
    :width: 40%

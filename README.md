@@ -51,7 +51,7 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 
 - The ECO round has not run at either level since its mend (d3476cb). On top-33 it had left 116 open nets and a short, and its database had replaced the routed top's; the mended targets keep the routed database unless the round's check reads no marker, no open net and setup, hold, clock slew and port buffers no worse. top-34's routed database, which the top hands over, still needs what the round repairs: the port buffer of `scan_out[4]`, 10 slew misses at the above-line memory's logic, setup and hold (runs/top-34).
 - The lane's routing and LVS (lane-27): the detailed route ends at the flow's cap of five iterations with 10 markers, 9 of which sign-off counts: two shorts and three end-of-line keep-outs on M2 between nets of the inverse transform, and four M3 spacings between signal nets and the M3 pads of VSS strap via stacks from M2 to M5. lane-26's grid doubled those stacks, and lane-26 and lane-27 had more router violations than lane-25 after every iteration. A session that routed the markers' nets again on the routed database stopped after 9 minutes on DRT-1231 at a pin that it had not touched, and was not tried again (runs/lane-27).
-- The lane's last sign-off, on lane-27 (SIGNOFF FAIL, 21 checks pass): besides routing and LVS above, setup -46.7 ps at SS (24 endpoints, transpose B's write data), register clock slew 77.9 ps at TT on 10 pins and the size limit stay open (signoff/pending). Hold (+3.3 ps at FF), slew, capacitance, the scan ports' buffers and the IR drop (0.58% VDD, 0.64% VSS) now pass. signoff/pending was brought in line with that run afterwards (the electrical and ir rows removed, routing and lvs rows added), and the run has not been repeated against it (runs/lane-27).
+- The lane's last sign-off, on lane-27 (SIGNOFF FAIL, 21 checks pass): besides routing and LVS above, setup -46.7 ps at SS (24 endpoints, transpose B's write data), register clock slew 77.9 ps at TT on 10 pins and the size limit stay open (signoff/pending). Hold (+3.3 ps at FF), slew, capacitance, the scan ports' buffers and the IR drop (0.58% VDD, 0.64% VSS) now pass. signoff/pending was brought in line with that run afterwards (the electrical and ir rows removed, routing and lvs rows added); a partial run against it read lvs, slack, clocks and size open and electrical and ir passing, and its routing check was stopped unfinished at the end of the session (runs/lane-27).
 - The lane's ECO round has not run on the current lane. Its repair session ran on lane-24 (setup +0.1 ps and hold +4.2 ps in its own view, an estimate of -93.8 ps and +8.0 ps on the changed nets), but its route session, which holds every routed net as special wires and the wires near the nets to route as obstructions, grew past 49 GB and was killed at 14 and at 8 threads. The route session now takes only the held shapes on a guide's own layer as obstructions (2615369); on the top that route still peaked at 43.2 GB (top-33), against about 44.6 GB before (top-32), so the lane's is not expected to fit the machine's 47 GB. A try of the lane's repair session capped at 16 GB beside the top was stopped by the cap (runs/lane-25).
 - The top on the RTL of 0545a8d, built on lane-27's views as top-34: its sign-off on the routed database misses setup (-31.3 ps at SS, 38 endpoints), hold (-25.4 ps at FF in func, -30.9 ps in scan_shift, and -16.2 ps at SS), port register skew (71.5 ps at SS against 45.5 ps on 305 of 602 port registers, where top-33 passed, with the tree's mean arrival 89.5 ps later than top-33's; cause not traced), slew at 10 pins and the buffer of `scan_out[4]` (electrical), the VDD drop at the lanes' pins (2.12% against the top's 2.0% share; no grid change over the lanes tried) and the lanes' scan inputs behind the lockup latches in the equivalence and rtl checks. The constraints that this sign-off timed carry the 20 ps clk-to-aclk pin skew (integration notes, Clocks, resets and test). The DRC deck has not run on this layout and has never finished at the top (about 272 of 368 windows judged on top-28). The scan shift and four-state simulations and flat timing have not run on lane-27 and top-34.
 - Port paths at the top are timed from a reference register whose clock path earns no common-path credit, so derating takes about 60 ps at FF and 95 ps at SS from every port's window on a tree of about 830 ps. The chroma input's skid registers have no window left, and hold cells there would cost setup one for one (runs/top-28). top-28 was routed on lane-16's views and signed off on lane-17's, whose clock tree paths differ by under 2 ps.
@@ -60,7 +60,7 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 - Mutant survivors (runs/mutants-01): lane 2 and top 4. Four change no output by the arguments in the record; the recon collector's inverted block flag moves only the cycle in which an input beat is taken, which no data check sees; the downsampler's line flag stuck at 1 is caught by the lane testbench, but its top case would take about 96,000 more cycles.
 - No testbench run at `SCORE_WIDTH` 8 in the suite (review row R13 rests on run lane-width).
 - Near copies still to merge: the two register-file wrappers and their memory models, the quantizer's and dequantizer's carry-save rows, the benches' random, verdict and file-reading routines, and the block that arms the RTL assertions after the first long reset. They were left at RTL freeze, because a change would move the mutant draw and the lane's netlist.
-- CI took 1,279 s on a clean clone at d3476cb beside the lane's placement and tree stage at 8 threads (9 steps passed; later commits change the lane's hook after global routing and one procedure of the ECO round's scripts, which CI does not run, add a measuring script that CI does not run, and change records, the README and signoff/pending's reasons), 1,437 s at 90967ac beside the top's detailed route and final stage, 1,247 s at 9ae484c beside the lane's synthesis and placement at 8 threads (its lane placement step 1,102 s), 786 s at 1ba00de beside the lane's placement, 1,256 s at c9a2004 beside the lane's final stage (its lane placement step 1,078 s), 1,619 s at 0545a8d beside the lane's detailed route at 14 threads, and 1,281 s at a484003 beside the top's placement (9 steps passed each time), against the 20 minutes aimed at; the lane's synthesis and placement lie on its critical path (1,433 s at 0545a8d). The lane's bench runs take about 28 s together on an idle machine (runs/bench-02). The top's nine runs simulate 319,629 cycles and took 50 s together beside a lane route at 0545a8d, against the 40 s aimed at; they have not been timed on an idle machine.
+- CI took 690 s on a clean clone at d6d15ae, on this machine with two partial sign-off runs beside it for part of the time, and 780 s at 2d59c24 beside the lane's tree stage and global route at 8 threads (9 steps passed each time; the later commits change records, the README and signoff/pending only). On earlier machines it took 1,279 s at d3476cb beside the lane's placement and tree stage at 8 threads, 1,437 s at 90967ac beside the top's detailed route and final stage, 1,247 s at 9ae484c beside the lane's synthesis and placement at 8 threads (its lane placement step 1,102 s), 786 s at 1ba00de beside the lane's placement, 1,256 s at c9a2004 beside the lane's final stage (its lane placement step 1,078 s), 1,619 s at 0545a8d beside the lane's detailed route at 14 threads, and 1,281 s at a484003 beside the top's placement (9 steps passed each time), against the 20 minutes aimed at; the lane's synthesis and placement lie on its critical path (1,433 s at 0545a8d). The lane's bench runs take about 28 s together on an idle machine (runs/bench-02). The top's nine runs simulate 319,629 cycles and took 50 s together beside a lane route at 0545a8d, against the 40 s aimed at; they have not been timed on an idle machine.
 
 ## Tools
 
