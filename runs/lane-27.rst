@@ -2,8 +2,8 @@ lane-27: lane-26's layout routed to the end, on a new machine
 =============================================================
 
 The build area was gone with the machine, so the lane was laid out again from the committed files of 2d59c24,
-whose lane flow is that of lane-26 (the second M5 strap set and the repair after global routing), on the sources
-of a478aa6. Synthesis to the global route and its hook ran at 8 threads, the detailed route at 14 threads on the
+whose lane flow is that of lane-26 (the second M5 strap set and the repair after global routing), on its own lane
+sources, unchanged since 609bbc7. Synthesis to the global route and its hook ran at 8 threads, the detailed route at 14 threads on the
 machine alone, the final stage at 8 and the views one corner a session.
 
 .. list-table:: Time on this machine
@@ -96,8 +96,8 @@ stacks, which is consistent with lane-26's higher counts on M2 and M3 after ever
 the ten markers are shown to touch one.
 
 A session that took the signal nets of the markers (9 nets, a clock net left as it was) off their wires, routed
-them globally again and ran the detailed router on the routed database, as the flow's sample design had done in a
-test here, stopped after 9 min 22 s of its first iteration on a net that it had not touched::
+them globally again and ran the detailed router on the routed database, a method that had ended clean on the
+flow's sample design gcd in a test here, stopped after 9 min 22 s of its first iteration on a net that it had not touched::
 
    [ERROR DRT-1231] Pin u_neighbor/g_slot\[9\].cb_field\[8\]$_DFF_P_/SE does not have access point
 

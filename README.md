@@ -20,7 +20,7 @@ Runs are recorded in `runs/`, whose table `runs/runs.csv` lists every run and `r
 | setup at SS, lane | 0 at sign-off | -46.7 ps (24 endpoints, into transpose B's write data) on the routed lane without an ECO round (lane-27); -36.6 ps on lane-24; -21.2 ps after the first ECO round (lane-17) | lane-17, lane-24, lane-27 |
 | setup at SS, top | 0 at sign-off | -31.3 ps (38 endpoints, the above-line memory's error counters) on the routed top without an ECO round (top-34); -25.5 ps on top-28 | top-28, top-34 |
 | hold at FF | 0 | lane +3.3 ps in both modes without an ECO round, with the repair after global routing (lane-27); -13.7 ps without it (lane-24); top -25.4 ps in func and -30.9 ps in scan_shift (61 and 64 endpoints, the register block's read data and valid) on the routed top without an ECO round (top-34); -12.6 ps on top-28 | lane-24, lane-27, top-28, top-34 |
-| lane size | at most 78,000 synthesized cells (1.5 times the specification's 52,000) | 108,061 synthesized (lane-21), 100,280 as sign-off counts them on the routed lane, buffers and ties aside (lane-22, lane-24); three attempts to reduce it missed (runs/lane-size, lane-09, runs/lane-size-3) | lane-21, lane-24 |
+| lane size | at most 78,000 synthesized cells (1.5 times the specification's 52,000) | 108,061 synthesized (lane-21), 100,280 as sign-off counts them on the routed lane, buffers and ties aside (lane-22, lane-24, lane-27); three attempts to reduce it missed (runs/lane-size, lane-09, runs/lane-size-3) | lane-21, lane-27 |
 | top size, own cells | at most 36,000 synthesized | 34,201 | top-16 |
 | SLVT share per level | at most 32% | lane 19.2% of 112,741 cells; top 21.9% of 40,155 cells | lane-27, top-34 (`scripts/check_slvt.py`) |
 | lane utilization | 54% on the routed lane | 54.1% on the routed lane (52 to 56% accepted) | lane-27 (`scripts/check_utilization.py`) |
